@@ -1,0 +1,585 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers, formats and behaviour of the segment fitter
+.. ============================================================================
+
+==============================================
+Segment Fitter Interface Specification
+==============================================
+
+1. Overview
+===========
+
+The segment fitter receives drift-tube hits of one superlayer slice (4 layers
+by 64 cells) on four links, stores them in eight group memories, cuts time into
+16 ns slices and, at the close of each slice, fits every window of three
+adjacent cells per layer that holds a hit of that slice. Four identical fitter
+tiles fit the windows. The segments leave on one 80-bit port. A 129-bit readout
+bus passes through the block with two register stages, and a byte-wide ring
+carries the configuration.
+
+Everything seen at the ports is defined here. The reference model
+(``model/``) implements sections 4 to 9 bit for bit, and the testbench compares
+every segment with it.
+
+1.1 Clocks and units
+--------------------
+
+The block has two clocks. ``clk`` runs at 137.5 MHz (7.27 ns) and clocks
+everything except the ring, which runs on ``ring_clk`` at 40 MHz. The two
+clocks are asynchronous. All times in hit words are in nanoseconds.
+
+The following units are used in the fit.
+
+=================  ======================  =====================================
+Symbol             Unit                    Use
+=================  ======================  =====================================
+L                  1/256 mm                internal lengths in the fit
+output length      1/16 mm                 segment position
+slope unit         2^-10                   segment slope
+crossing unit      1/8 ns                  segment crossing time
+ct unit            1/16 ns                 cell drift time
+v unit             2^-15 (1/16 mm)/ns      drift velocity
+=================  ======================  =====================================
+
+1.2 Chamber geometry
+--------------------
+
+The geometry is fixed in the design. The table gives the values in L.
+
+=========================  =============  =====================================
+Quantity                   Value (L)      Note
+=========================  =============  =====================================
+Cell pitch                 10752          42 mm
+Stagger of layers 1 and 3  5376           half a cell, towards higher cells
+Layer pitch                3328           13 mm
+Fit height unit            1664           6.5 mm, so layer l is at z = 2l - 3
+=========================  =============  =====================================
+
+Layer 0 is the lowest layer. The position of a segment is measured at the
+middle of the superlayer (z = 0), from the wire of the window's middle cell
+in layer 0.
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The top level ``segment_fitter`` has the ports below. Inputs are sampled and
+outputs driven at the rising edge of the clock given.
+
+=======================  ===  =====  ==========  ==================================
+Port                     Dir  Width  Clock       Function
+=======================  ===  =====  ==========  ==================================
+clk                      in   1                  core clock
+rst_n                    in   1      async       core reset, active low
+ring_clk                 in   1                  ring clock
+ring_rst_n               in   1      async       ring reset, active low
+hit_l0_data..hit_l3_data in   32     clk         link word of layer 0 to 3
+hit_l0_valid..           in   1      clk         link word valid
+hit_l3_valid
+seg_data                 out  80     clk         segment word (section 8)
+seg_valid                out  1      clk         segment valid
+rdo_in_data              in   128    clk         readout bus in
+rdo_in_valid             in   1      clk         readout bus valid in
+rdo_out_data             out  128    clk         readout bus out
+rdo_out_valid            out  1      clk         readout bus valid out
+ring_in_data             in   8      ring_clk    ring byte in
+ring_in_valid            in   1      ring_clk    ring byte valid
+ring_in_update           in   1      ring_clk    apply the ring contents
+ring_out_data            out  8      ring_clk    ring byte out
+ring_out_valid           out  1      ring_clk    ring byte valid out
+ring_out_update          out  1      ring_clk    update passed on
+scan_en                  in   1                  scan shift enable
+test_mode                in   1                  test mode
+scan_in                  in   5      clk         scan chain inputs (4: ring_clk)
+scan_out                 out  5      clk         scan chain outputs (4: ring_clk)
+=======================  ===  =====  ==========  ==================================
+
+No port has a ready signal. The segment port and the readout bus are never
+stalled. ``scan_out`` is driven low in the RTL and connected to the chains when
+scan is inserted. ``scan_en`` and ``test_mode`` must be low in functional use.
+
+2.2 Fitter tile
+---------------
+
+The tile ``fitter_tile`` has the parameter ``FIT_UNITS`` (default 2, the
+value in use) and the ports below, all on ``clk``.
+
+=======================  ===  =====  ==================================================
+Port                     Dir  Width  Function
+=======================  ===  =====  ==================================================
+clk, rst_n               in   1      clock and reset (reset driven by a top register)
+scan_en, test_mode       in   1      scan controls
+scan_in, scan_out        i/o  4      tile scan chains
+load_valid               in   1      a load cycle
+load_header              in   1      the load cycle is a window header
+load_last                in   1      the load cycle ends the window load
+load_enable              in   2      write enables of write ports a and b
+load_address_a, _b       in   5      register-file addresses
+load_data_a, _b          in   16     register-file entries or header fields
+load_ready               out  1      the loading bank is free for a header
+result_valid             out  1      a segment is offered
+result_data              out  80     the segment word
+result_ready             in   1      the segment is taken
+cfg_drift_velocity       in   16     drift velocity (v unit)
+cfg_cell_time            in   16     cell drift time (ct unit)
+cfg_chi2_cut             in   16     chi-square cut
+=======================  ===  =====  ==================================================
+
+3. Link words and link time
+===========================
+
+3.1 Word format
+---------------
+
+Every link carries one 32-bit word per cycle at most. A word is a hit or a
+time marker, as the table shows.
+
+========  ==========  =============================================
+Bits      Hit         Marker
+========  ==========  =============================================
+31        1           0
+30:29     layer       0
+28:23     cell        0
+22:17     0           0
+16:0      timestamp   current time of the link
+========  ==========  =============================================
+
+The link number gives the layer, so the layer field is not used. A link's
+words are in timestamp order, modulo 2^17. The upstream sends a marker in
+every cycle in which it has no hit, so a link's time advances in each cycle.
+
+3.2 Corrected time and slices
+-----------------------------
+
+The receiver subtracts the layer's time offset (section 10) from each
+timestamp, modulo 2^17. A link's corrected time is that of its last word.
+A slice is 16 ns of corrected time, and the slice number of a time t is
+t[16:4]. All comparisons of times and slice numbers are modulo 2^17 and 2^13,
+with the difference taken as a signed number.
+
+3.3 Silent links
+----------------
+
+A link that delivers no word for 16 cycles is silent. A silent link is left
+out of the slice close (section 4.2) until it delivers a word again. While any
+link is silent, the silent-link status bit of that link is set (section 10.3),
+and the segments of every slice that closes meanwhile carry flag 2.
+
+3.4 Words ignored
+-----------------
+
+Words are ignored while the core is in reset and until the configuration has
+been reloaded after it (section 11). A hit whose slice has already closed is
+dropped and counted (late hit). A hit that finds its link buffer full is
+dropped and counted. Each link buffer holds 16 hits.
+
+4. Hit storage and slice close
+==============================
+
+4.1 Group memories
+------------------
+
+Cells are grouped by eight: group g holds cells 8g to 8g+7 of all four
+layers. Each group has one 256 x 32 single-port SRAM used as a ring of hit
+records in arrival order, one record per word.
+
+=======  ======================================
+Bits     Record field
+=======  ======================================
+31:22    0
+21:20    layer
+19:17    cell within the group
+16:0     corrected time
+=======  ======================================
+
+A write pointer and an oldest pointer per group are the only metadata. A hit
+that finds its group ring full (256 records) is dropped and counted. Each SRAM
+takes one access per cycle, and writes have priority over reads. A hit whose
+slice is eight or more slices after the oldest open slice waits in its link
+buffer.
+
+4.2 Slice close
+---------------
+
+Slices close one at a time, in order, at most one per cycle. Slice S closes
+when both conditions hold:
+
+- the corrected time of every link that is not silent is at or after the end
+  of slice S, and
+- no hit of slice S or earlier is still in a link buffer or in the write
+  stage of the feeder.
+
+After a reset the first slice to close is the slice before that of the first
+word received.
+
+4.3 Retention
+-------------
+
+Records leave a group ring in arrival order. While the dispatcher reads a
+group for a window of slice S (section 5), the records at the head of the ring
+whose time lies before the span of slice S are removed. At each slice close,
+every group whose last write is more than 128 slices older than the closing
+slice is emptied. So no record is read when its 17-bit time could be
+ambiguous.
+
+5. Windows and dispatch
+=======================
+
+5.1 Windows and spans
+---------------------
+
+Window w (0 to 61) covers cells w, w+1 and w+2 of every layer. The cell in
+window of a hit is its cell minus w (0 to 2). The span of slice S is the
+1,024 ns of corrected time [16(S-63), 16(S+1)). The tile time of a hit is its
+corrected time minus 16(S-63), from 0 to 1023. A hit is new when it lies in
+slice S, that is when its tile time is 1008 or more.
+
+5.2 Candidate windows
+---------------------
+
+At the close of slice S, every window that holds a hit of slice S is a
+candidate window. The set of candidate windows of a slice enters the window
+queue, which holds four slices. A slice that finds the queue full is dropped,
+with all its windows, and counted. A slice whose windows are still waiting 64
+slices after it closed is dropped and counted in the same way.
+
+5.3 Dispatch
+------------
+
+The dispatcher serves the queue in order, and each slice's windows in
+ascending order. For the lowest waiting window w0 of the head slice it reads
+groups g = w0 div 8 and g+1 (group 7 alone when g is 7) side by side, and
+loads in the same pass every waiting window of that slice up to 8g+13, one
+per free tile, lowest window to lowest free tile. Each SRAM word is read once
+per pass. Each record goes into every tile of the pass whose window holds its
+cell, when its time lies in the span of slice S. Records of later slices are
+left for later passes.
+
+Each layer of a window holds at most 8 hits. When more records of one layer
+arrive, the newest 8 are kept, and the segments of the window carry flag 0.
+The i-th record of a layer (from 0, in arrival order) goes into register-file
+slot i mod 8 of that layer.
+
+5.4 Tile load sequence
+----------------------
+
+A tile takes a header only while ``load_ready`` is high, and then takes the
+whole load without back pressure. A load is a header cycle, any number of
+entry cycles, and a last cycle. Cycles with ``load_valid`` low may come in
+between. The fields are given below.
+
+=========  ===================  ============================================
+Cycle      Signal               Content
+=========  ===================  ============================================
+header     load_data_a[5:0]     window index w
+header     load_data_b[12:0]    slice number S
+header     load_data_b[15]      a link was silent at the close of S
+entry      load_enable[k]       port k writes its entry
+entry      load_address_k       layer x 8 + slot
+entry      load_data_k          entry (below)
+last       load_data_a[0]       a layer of the window had more than 8 hits
+=========  ===================  ============================================
+
+An entry holds, from bit 15 down: valid (1), layer (2 bits), cell in window
+(2 bits) and tile time (11 bits). The header clears the valid bits of the
+loading bank. The two ports of one cycle never write the same address.
+
+The tile copies ``cfg_drift_velocity``, ``cfg_cell_time`` and
+``cfg_chi2_cut`` when it takes the header, and fits the window with that copy.
+
+6. Candidates
+=============
+
+6.1 Issue order
+---------------
+
+When a load has ended and the previous window of the tile has issued its last
+candidate, the tile swaps banks and issues the candidates of the new window.
+A window with hits on fewer than three layers ends at once with no candidate.
+
+Let the hits of layer l be the valid entries of that layer in slot order. The
+candidates are issued in this order:
+
+1. patterns in the order: layers {0,1,2,3}, {0,1,2}, {0,1,3}, {0,2,3},
+   {1,2,3};
+2. within a pattern, the hit tuples in lexicographic order of slots, with the
+   lowest layer outermost, keeping only tuples that hold at least one new
+   hit;
+3. within a tuple, the laterality codes 0 to 2^k - 1 in ascending order, where
+   bit j of the code is the laterality of the j-th hit in layer order (1: the
+   track passes on the side of higher cells).
+
+The candidate index counts the issued candidates of the window from 0. With
+``FIT_UNITS`` = 2, candidates 2i and 2i+1 are issued in one cycle to fit units
+0 and 1, and the next window starts in a new cycle. A window issues at most
+256 candidates. When more exist, the rest are not issued and the segments of
+the window carry flag 1.
+
+A clean window, with one new hit on each layer, has 16 + 4 x 8 = 48
+candidates and issues them in 24 cycles.
+
+6.2 Uniform lateralities
+------------------------
+
+A candidate whose lateralities are all equal has no solution for the
+crossing time. It is issued and counted, and marked as no fit, so it is never
+accepted.
+
+7. Fit arithmetic
+=================
+
+7.1 Rounding
+------------
+
+All divisions round to nearest with ties away from zero. For integers a and
+b > 0, rha(a, b) = sign(a) x floor((2|a| + b) / (2b)). A saturation to n bits
+clamps a signed value to [-2^(n-1), 2^(n-1) - 1]. ``isqrt`` is the integer
+square root (floor).
+
+7.2 Observations
+----------------
+
+For hit i of a candidate, with layer l, cell in window k, tile time t (ns),
+laterality s = +1 or -1 (code bit 1 or 0) and drift velocity v:
+
+- drift distance d = floor((t x v + 1024) / 2048), in L;
+- wire position x = (k - 1) x 10752, plus 5376 when l is odd, in L;
+- observation y = x + s x d, in L (at most 17 bits signed);
+- height z = 2l - 3.
+
+The track is y = p + m z + s u, where p is the position, m the slope per
+height unit, and u the drift distance that corresponds to the crossing time.
+
+7.3 Coefficient tables
+----------------------
+
+For a candidate of k hits, let A be the k x 3 matrix with rows (1, z_i, s_i),
+M = A^T A, D = det(M) and N = adj(M) A^T, all exact integers, with D > 0
+(negate N and D together otherwise). The coefficients are:
+
+- Cp_i = rha(2^12 x N[0][i], D);
+- Cm_i = rha(2^22 x N[1][i], 1664 x D);
+- Cu_i = rha(2^12 x N[2][i], D).
+
+They depend only on the layer pattern and the laterality code.
+
+7.4 Results
+-----------
+
+The fit computes:
+
+- position = saturate16(rha(sum Cp_i y_i, 2^16)), in 1/16 mm;
+- slope = saturate14(rha(sum Cm_i y_i, 2^12)), in 2^-10;
+- u = rha(sum Cu_i y_i, 2^12), in L;
+- T = rha(u x ct x 24966, 2^28), the crossing time from the span start in
+  1/8 ns, where ct is the cell drift time;
+- crossing time = (128 x (S - 63) + T) mod 2^16, in 1/8 ns.
+
+The fit is rejected when, for any hit, 16t - 2T < 0 or 16t - 2T > ct, that
+is, when a drift time lies outside 0 to the cell drift time.
+
+7.5 Chi-square
+--------------
+
+A three-hit fit has chi-square 0. For a four-hit fit, with the lateralities
+s_i of layers 0 to 3:
+
+- a = (1, -2, 1, 0), b = (0, 1, -2, 1), alpha = a.s, beta = b.s;
+- n = beta a - alpha b, nn = n.n, Kq = floor((isqrt(floor(2^34 / nn)) + 1) / 2);
+- q = sum n_i y_i, qs = rha(q x Kq, 2^16);
+- chi-square = 65535 if |qs| >= 4096, else floor((qs^2 + 128) / 256).
+
+This is the sum of squared residuals in (1/16 mm)^2, saturated to 16 bits.
+
+7.6 Acceptance
+--------------
+
+A candidate is accepted when it is not marked no fit, is not rejected, and
+is a three-hit fit or has a chi-square at or below ``chi2_cut``.
+
+8. Ranking and segment word
+===========================
+
+8.1 Ranking
+-----------
+
+The tile keeps the best two accepted candidates of a window: four-hit before
+three-hit, then lower chi-square, then lower candidate index. When the
+window's last candidate has been fitted, it writes 0, 1 or 2 segments, rank 0
+first, to its result buffer of four segments. A tile starts a window only
+when the buffer has room for two more segments beyond those that windows
+already in flight may write.
+
+8.2 Segment word
+----------------
+
+The segment word has the fields below.
+
+=======  =================  ===============================================
+Bits     Field              Content
+=======  =================  ===============================================
+79:64    position           signed, 1/16 mm (section 7.4)
+63:50    slope              signed, 2^-10
+49:34    crossing time      unsigned, 1/8 ns, modulo 8,192 ns
+33:18    chi-square         unsigned, (1/16 mm)^2, saturated
+17:12    window             window index w
+11:8     layer mask         bit l set when layer l is in the candidate
+7:4      lateralities       bit l is the laterality of layer l, 0 if absent
+3        rank               0 for the best segment of the window
+2        flag 2             a link was silent when slice S closed
+1        flag 1             the window reached the candidate limit
+0        flag 0             a layer of the window had more than 8 hits
+=======  =================  ===============================================
+
+8.3 Merge
+---------
+
+A round-robin arbiter moves one segment per cycle from the four tiles to
+``seg_data``, starting after the tile served last. The order between tiles is
+free. The order within a tile is window order, then rank. Overlapping windows
+that hold the same hits each report their own segments.
+
+9. Performance
+==============
+
+9.1 Throughput
+--------------
+
+Each tile issues ``FIT_UNITS`` candidates per cycle while it has a window
+loaded, and loads its next window while it fits the current one, so clean
+windows follow each other with no idle cycle. The figure ``fits_per_tile_cycle``
+is the number of candidates issued, divided by four times the number of
+cycles, over the interval in which every tile has a window waiting.
+
+9.2 Latency
+-----------
+
+The latency of a clean track is counted from the cycle in which its last hit
+is on the link ports to the cycle in which its last segment is on
+``seg_data``, without contention. It is at most 64 cycles with time offsets
+of 0 to 15 ns on the four layers. The figure ``latency_cycles`` is the
+largest latency measured for an isolated clean track whose last hit falls in
+each position of a slice and that is clean in three overlapping windows.
+
+10. Configuration ring
+======================
+
+10.1 Protocol
+-------------
+
+The ring is a chain of 8 byte registers, clocked by ``ring_clk``. In a cycle
+with ``ring_in_valid`` high, every byte moves one position up, position 0
+takes ``ring_in_data``, and the byte leaving position 7 appears on
+``ring_out_data`` one cycle later with ``ring_out_valid`` high. In a cycle
+with ``ring_in_update`` high, after any shift of the same cycle, positions 7
+to 2 are copied to the configuration registers and the status (section 10.3)
+is copied into positions 1 and 0. ``ring_out_update`` follows
+``ring_in_update`` one cycle later. So the first byte of a burst of eight
+ends in position 7.
+
+10.2 Configuration registers
+----------------------------
+
+The configuration registers are listed below with their values after a ring
+reset.
+
+=========  =================  =======  ==========================================
+Position   Register           Reset    Content
+=========  =================  =======  ==========================================
+7, 6       drift_velocity     0x6F9E   v, high byte in position 7 (54.5 um/ns)
+5          offset 0 and 1     0x00     layer 0 offset in bits 3:0, layer 1 in 7:4
+4          offset 2 and 3     0x00     layer 2 offset in bits 3:0, layer 3 in 7:4
+3, 2       chi2_cut           0x0400   chi-square cut, high byte in position 3
+=========  =================  =======  ==========================================
+
+Offsets are 0 to 15 ns. The cell drift time is derived from the drift
+velocity in the core as ct = min(65535, rha(176160768, v)), or 65535 when v
+is 0 (336 x 2^19 / v, the time to cross half a cell).
+
+10.3 Status
+-----------
+
+The core keeps the counters and bits below. It takes a snapshot of them each
+time it receives a configuration and then clears the counters. A ring update
+copies the last snapshot into positions 1 and 0, except while a transfer to
+the core is still running, when those positions keep their bytes.
+
+==========  ==========  ====================================================
+Position    Bits        Content
+==========  ==========  ====================================================
+1           7:0         hits dropped (late, link buffer full, ring full),
+                        saturating
+0           7:4         slices dropped by the window queue, saturating
+0           3:0         link l silent
+==========  ==========  ====================================================
+
+10.4 Transfer to the core and update timing
+-------------------------------------------
+
+Each update starts a transfer of the configuration registers to the core by
+a four-phase request and acknowledge. An update during a transfer is sent when
+that transfer ends. The core takes the values, derives the cell drift time,
+and applies them at the next slice close. Offsets apply to hit words received
+after that close. A tile fits each window with the values in force when it
+takes the window's header, so a window of an earlier slice that is still
+waiting may be fitted with the new values.
+
+After a core reset the core asks the ring side for a transfer, and applies it
+as soon as it arrives. A ring reset alone starts no transfer, so the core keeps
+the configuration it last applied. When a ring reset begins while the core is
+taking a transfer, the core keeps its previous configuration.
+
+11. Resets
+==========
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. The table gives the effect of each reset
+alone and its minimum length.
+
+===========  ===================  ========================================================
+Reset        Minimum length       Effect
+===========  ===================  ========================================================
+rst_n        8 clk cycles         clears link buffers, slices, group rings, the window
+                                  queue, the tiles and the merger; segments in flight are
+                                  lost; ``seg_valid`` and ``rdo_out_valid`` are low; the
+                                  ring keeps its registers
+ring_rst_n   4 ring_clk cycles    returns the ring registers to the values of section
+                                  10.2; ``ring_out_valid`` and ``ring_out_update`` are low;
+                                  the core keeps running with its configuration
+===========  ===================  ========================================================
+
+No port accepts a transfer while the logic behind it is in reset. Hit words
+and readout words in the core reset, and ring bytes and updates in the ring
+reset, are ignored. After the core reset ends, hit words are ignored until
+the configuration has been reloaded, which takes at most 64 clk cycles. A hit
+word 64 cycles after the end of the core reset is accepted. Readout words are
+accepted from the first cycle after the core reset ends.
+
+12. Readout bus
+===============
+
+``rdo_out_data`` and ``rdo_out_valid`` repeat ``rdo_in_data`` and
+``rdo_in_valid`` exactly two ``clk`` cycles later. The data is undefined in
+cycles in which ``rdo_out_valid`` is low.
+
+13. Conflicts on shared resources
+=================================
+
+The cases in which two requests meet on one resource are listed below with
+their outcome.
+
+=====================================  =========================================================
+Case                                   Outcome
+=====================================  =========================================================
+two links write one group SRAM         the lower layer writes first; the other waits a cycle
+write and dispatcher read on one SRAM  the write goes first; the read waits
+a slice closes while the queue is full the slice's windows are dropped and counted
+more windows waiting than free tiles   the rest wait for the next pass, in window order
+two tiles offer a segment              round robin from the tile after the one served last
+ring update during a transfer          sent when the transfer ends
+ring shift and update in one cycle     the shift happens first, the update copies the result
+ring reset during a transfer           the core keeps its previous configuration
+=====================================  =========================================================
