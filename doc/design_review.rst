@@ -1,0 +1,167 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan, their fixes and their tests
+.. ============================================================================
+
+=======================
+Design Review Record
+=======================
+
+1. Scope
+========
+
+The plan of the segment fitter was reviewed against the requirements before
+design work began. Each finding below was shown with a concrete failing case.
+A second review of the plan added findings R2-1 to R2-6, and the change of the
+group record format during design added DR-14. Test names refer to the
+testbench runs (``test=NAME``) and to the reference model's test suite.
+
+2. Findings
+===========
+
+The table lists each finding with its severity, the fix now in the
+Segment Fitter Interface Specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With 1,024 ns frames closed by markers, a track 450 ns into a frame
+       waits 79 cycles for the close, about 135 cycles in all.
+     - high
+     - 16 ns slices, closed by the corrected time of every link, with a
+       marker on every idle link cycle.
+     - ``test=latency``, figure ``latency_cycles``
+   * - DR-2
+     - A track clean in windows 8, 9 and 10 made three serial reads of one
+       SRAM, and the third window took 67 cycles.
+     - high
+     - One dispatch pass reads each word once and loads every window of the
+       group pair that holds the record.
+     - ``test=latency`` (three windows per track)
+   * - DR-3
+     - Uniform lateralities make the normal matrix singular; three-hit fits
+       have no degree of freedom; observations lacked the wire position.
+     - high
+     - Observation is wire position plus signed drift distance; uniform
+       lateralities are no fit; three-hit chi-square is 0; drift times
+       outside the cell time reject the fit.
+     - model tests of every pattern and laterality; every run compares each
+       segment with the model
+   * - DR-4
+     - With a 16 ns offset on layer 2, a hit just after a raw-time marker was
+       corrected into a closed frame and lost.
+     - medium
+     - Slices close on each link's corrected time.
+     - ``test=offsets``
+   * - DR-5
+     - The crossing time had no defined base.
+     - low
+     - Crossing time is corrected time modulo 8,192 ns; the position is
+       measured from the layer-0 wire of the window's middle cell.
+     - model tests; every run
+   * - DR-6
+     - Busy windows had no hit or candidate bound, and writes could overwrite
+       records still in use.
+     - high
+     - At most 8 hits per layer (newest kept, flag 0) and 256 candidates
+       (flag 1); a full ring refuses the write and counts the drop.
+     - ``test=busy``, ``test=ringfull``
+   * - DR-7
+     - A window with no valid candidate never ended, so the tile hung.
+     - high
+     - Only windows with a hit of the closing slice are loaded; a window with
+       fewer than three layers ends at once.
+     - ``test=sparse``, bench watchdog
+   * - DR-8
+     - An update after a drain corrected stored and new hits differently; a
+       hit right after a core reset used reset offsets.
+     - medium
+     - Updates apply at a slice close; tiles copy fit values at the header;
+       hits are ignored until the reload after a core reset.
+     - ``test=config``, reset runs
+   * - DR-9
+     - The per-tile reset register sat after the test-mode bypass, so shift
+       data reset the tiles.
+     - medium
+     - The bypass sits after the last register, at each synchronizer output
+       and in front of each tile's reset pin.
+     - scan shift simulation (with scan insertion)
+   * - DR-10
+     - One fit unit needs 48 issue cycles, 80 in all, and gives one fit per
+       tile cycle.
+     - high
+     - Two fit units; the latency budget counts every access and segment.
+     - ``test=latency``, ``test=workload``
+   * - DR-11
+     - Per-cell occupancy counters needed 3,072 flops.
+     - medium
+     - Group rings with two pointers per group.
+     - cell count at synthesis
+   * - DR-12
+     - The register file was 66% of a region planned at 40% of a smaller
+       tile.
+     - medium
+     - The tile is sized from the register file.
+     - region check of the floorplan script
+   * - DR-13
+     - One clock gate per 16-bit entry drove 16 flops, over the fanout limit
+       of 8.
+     - low
+     - One gate per byte.
+     - electrical check of sign-off
+   * - DR-14
+     - With 11-bit times in 16-bit records, a record kept for more than
+       2,048 ns in a quiet group reads back as a new hit (see R2-3).
+     - high
+     - One record per 32-bit word with the full 17-bit corrected time, and a
+       group whose last write is 128 slices old is emptied.
+     - model tests of span edges; ``test=sparse``
+   * - R2-1
+     - Sixteen hits for group 0 queue behind one SRAM while the markers close
+       the slice, so a track of group 3 in the same slice is never fitted.
+     - high
+     - A slice closes only when no hit of it or an earlier slice is still in
+       a link buffer or the write stage.
+     - ``test=busy``
+   * - R2-2
+     - A window queued behind 256-cycle windows loses its records to the
+       moving span.
+     - high
+     - Each queued slice keeps its own span; records are removed only when
+       older than the span of the oldest queued slice; a slice still queued
+       after 64 slices is dropped and counted.
+     - ``test=ringfull``
+   * - R2-3
+     - An old record in a quiet group aliases into a later span when the
+       11-bit time wraps.
+     - high
+     - See DR-14.
+     - model tests; ``test=sparse``
+   * - R2-4
+     - A clean track whose hits fall in different slices is ranked in
+       separate dispatches, so its early three-hit fits never compete with
+       its four-hit fit.
+     - medium
+     - None yet. The specification ranks the candidates of each dispatch,
+       in which every combination is fitted exactly once. The item is open.
+     - open; see the README
+   * - R2-5
+     - A ring reset in the cycle in which the core samples a transfer gives a
+       mix of old, default and unknown bits.
+     - medium
+     - The core captures into a shadow and commits it only if the
+       synchronized ring reset stayed inactive.
+     - reset runs (ring reset in each cycle of a transfer)
+   * - R2-6
+     - A 40 ns offset on one layer delays the close by 8 cycles, 66 in all.
+     - medium
+     - Offsets are limited to 0 to 15 ns, and the latency bound is measured
+       with offsets spread over that range.
+     - ``test=latency``

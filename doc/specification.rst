@@ -1,0 +1,221 @@
+.. ============================================================================
+.. specification.rst
+.. Architecture, floorplan and clocking of the segment fitter
+.. ============================================================================
+
+=====================================
+Segment Fitter Design Specification
+=====================================
+
+1. Design
+=========
+
+The segment fitter is the trigger path of a chamber-mounted chip that reads
+one superlayer slice of 4 layers by 64 drift cells. Hits from four links are
+sorted by time into eight group memories, windows of three adjacent cells per
+layer are formed at the close of each 16 ns slice, and four identical fitter
+tiles fit every three-hit and four-hit candidate of a window with a
+closed-form least-squares solution and keep the best two. The top level
+merges the segments onto one 80-bit port. A 129-bit readout bus from the
+neighbouring TDC block passes through with two register stages, and a
+byte-wide ring carries the configuration.
+
+Ports, formats and behaviour are given in the Segment Fitter Interface
+Specification. This document gives the structure, the floorplan and the
+clocking, and derives the main sizes.
+
+The block is built as two levels, named below as in the sign-off
+configuration.
+
+============  ===================  =========================================  ==============
+Level         Module               Instances                                  Planned cells
+============  ===================  =========================================  ==============
+Tile          ``fitter_tile``      4, hardened once                           18,000
+Top           ``segment_fitter``   1, with 4 tiles and 8 SRAMs                13,000
+============  ===================  =========================================  ==============
+
+The tile parameter ``FIT_UNITS`` is 2. One fit unit misses both the
+throughput and the latency bound (48 issue cycles for a clean window), and
+three would need a 12-port register file of about 183,000 um2 that does not
+fit in 40% of the tile.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clock domains and two modes. The clock names are the port
+names and the SDC clock names.
+
+============  =======================  =================  ==================================
+Clock         Mode ``func``            Mode ``shift``     Domain
+============  =======================  =================  ==================================
+clk           7.27 ns (137.5 MHz)      40 ns (25 MHz)     everything except the ring
+ring_clk      25 ns, asynchronous      40 ns              ring registers
+============  =======================  =================  ==================================
+
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold in both modes. Setup is
+closed at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold
+at the slow and fast corners. In ``shift`` the pins ``scan_en`` and
+``test_mode`` are held at 1, and in ``func`` at 0.
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-stage synchronizer (``reset_sync``). The tiles take
+the synchronized core reset through one register stage per tile, so that the
+reset tree meets recovery at 7.27 ns. In test mode the raw reset replaces
+each synchronized reset after its last register, at the synchronizer output
+and in front of each tile's reset pin, so that no shifting scan register
+drives a reset.
+
+The only signals that cross between the domains are the configuration
+transfer (a four-phase request and acknowledge through ``sync_cell``, with the
+configuration and the status snapshot held stable while they are sampled),
+the core's reload request, and the ring reset seen from the core.
+
+3. Data flow
+============
+
+Hits travel north to south. The links enter on the north edge, the memory hub
+stores them, and the dispatcher loads the tile row below it. Segments return
+to the merger at the east end of the hub and leave on the east edge.
+
+===================  ==========================================================
+Unit                 Function
+===================  ==========================================================
+link_receiver (x4)   input register, offset correction, link time, silent
+                     timer, 16-hit buffer
+hit_feeder           SRAM write arbitration, ring pointers, drop counting,
+                     per-slice hit maps
+hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
+window_dispatcher    slice close, candidate windows, window queue, dispatch
+                     passes, tile loading
+segment_merger       round-robin merge onto the segment port
+config_ring          ring chain and configuration registers (ring_clk)
+config_sync          transfer into the core, status snapshot
+drift_time_divider   cell drift time from the drift velocity
+readout_pipe         two 129-bit register stages
+hit_register_file    tile: double-buffered 2-write, 8-read register file
+candidate_generator  tile: bank control, candidate enumeration, read addresses
+fit_unit (x2)        tile: least-squares fit, chi-square, drift-time check
+segment_ranker       tile: best two per window, result buffer
+clock_gate           wrapper of the kit's integrated clock gate
+reset_sync           reset synchronizer with test-mode bypass
+sync_cell            two-stage synchronizer
+===================  ==========================================================
+
+4. Latency budget
+=================
+
+The latency bound is 64 cycles from the last hit of a clean track at the link
+ports to its last segment at the output, without contention. The budget
+below is for a track that is clean in three overlapping windows, which run
+side by side in three tiles, with layer offsets spread over 0 to 15 ns.
+
+======================================================  =========
+Step                                                    Cycles
+======================================================  =========
+Link register, offset, buffer and SRAM write            3
+Slice close: 16 ns slice plus 15 ns offset spread       5
+Window selection and tile assignment                    1
+SRAM read and read register                             3
+Load into the tiles and bank swap                       4
+Candidate issue, 48 at two per cycle                    24
+Register-file read and fit pipeline                     11
+Ranker, result buffer and tile result register          3
+Merger, six segments at one per cycle, output register  7
+Total                                                   61
+======================================================  =========
+
+The measured figure is reported by the latency run of the testbench.
+
+5. Memories and register file
+=============================
+
+The hub holds eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs (416.64 x
+118.78 um), one per group of eight cells, behind ``hit_memory``, which ties
+the BIST inputs off and ``A_DLY`` to 1. Each word holds one hit record with
+its full 17-bit corrected time, so a record can never be taken for a newer
+one when the time wraps. At the planned hit rates a group holds far fewer
+than its 256 records within the 1,024 ns span. Clock to data out is 5.19 ns
+at the slow corner, so ``A_DOUT`` goes straight to a register.
+
+Each tile holds a register file of 2 banks x 32 entries x 16 bits in
+flip-flops (1,024 flops), with two write ports into the loading bank and
+eight read ports of 32 ways on the fitting bank. Each entry is clock gated per
+byte, so that no gated clock net drives more than 8 flops.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 2:1 rectangle, fixed at RTL freeze from the measured cell
+areas and the starting utilizations (tile 54%, top 52% of its own area). The
+figures below are the plan's estimates. They are replaced by measured
+figures at RTL freeze.
+
+=============================================  ==================================
+Item                                           Estimate
+=============================================  ==================================
+Tile cell area at 54%                          375,000 um2 core, about 720 x 970 um
+Register-file region, at most 40% of the tile  0.28 mm2
+Top cells and eight SRAMs at 52%               1.43 mm2 of own area
+Die, with three 30 um channels                 about 2.95 x 1.47 mm
+=============================================  ==================================
+
+6.2 Bands
+---------
+
+The die has three bands, so that data flows north to south and out east.
+
+- North band (memory hub). Link receivers along the north edge; SRAM row A
+  (groups 0 to 3, R0, pins facing south); the central logic row with the
+  feeder, the dispatcher and the SRAM output registers; SRAM row B (groups 4
+  to 7, MX, pins facing north); the tile load and result registers above the
+  tiles. The merger sits at the east end next to the ``seg_`` pins.
+- Tile row. Four ``fitter_tile`` instances in R0, side by side, with plain
+  channels of at most 30 um. Their ``load_``, ``result_``, clock and test pins
+  are on the north edge at the same offsets, and the ``cfg_`` pins on the
+  south edge.
+- South band. ``readout_pipe`` stage 1 near the west edge and stage 2 near
+  the east edge, with the 129-bit bus between them, and the configuration
+  ring, its crossing and the ``cfg_`` registers next to the ``ring_`` pins.
+  The readout bus does not use the channels between tiles.
+
+6.3 Tile
+--------
+
+Fit unit 0 occupies the north part of the tile, the register file with its
+read trees a fenced region across the middle of at most 40% of the tile, and
+fit unit 1 the south part. The candidate generator and the ranker sit beside
+the register file.
+
+6.4 Routing layers and power grid
+---------------------------------
+
+Tiles route signals on Metal1 to Metal4. Their grid is the Metal1 rails,
+Metal4 straps that join them, and Metal5 straps that carry the tile's supply
+pins. The top routes signals up to Metal5, with Metal5 straps over the SRAMs
+to reach their Metal4 supply pins, and puts its grid on TopMetal1 (vertical,
+joining the tiles' Metal5 straps) and TopMetal2. The static IR drop limit of
+3% per rail is shared as 1.0% inside the tile and 2.0% in the top, because
+the drops of the two levels add.
+
+7. Clock tree and scan
+======================
+
+The ``clk`` pin is at the centre of the north edge. The top tree drives the
+four tile clock pins, the eight SRAMs and the top registers, and delays the
+top registers to match the tiles' insertion delay, which each tile's Liberty
+gives. The ``ring_clk`` tree is local to the south band.
+
+The top has five scan chains. Chains 0 to 3 run through a quarter of the
+top's ``clk`` registers and then through chain k of tiles 0 to 3 in turn.
+Chain 4 holds the ``ring_clk`` registers. Each tile has four chains. A
+lockup latch ends each tile chain and each top segment before a tile, and no
+chain ends on a synchronizer's first stage.
+
+8. Status
+=========
+
+RTL is not frozen. The outline of section 6.1 is the plan's estimate until
+the first complete synthesis of both levels.
