@@ -214,7 +214,59 @@ Chain 4 holds the ``ring_clk`` registers. Each tile has four chains. A
 lockup latch ends each tile chain and each top segment before a tile, and no
 chain ends on a synchronizer's first stage.
 
-8. Status
+8. Derivation of the main sizes and margins
+===========================================
+
+8.1 Time scales
+---------------
+
+The cell drift time at the default drift velocity (0x6F9E, 54.5 um/ns) is
+ct = rha(176160768, 28574) = 6165 in units of 1/16 ns, or 385 ns, the time
+to cross half of the 42 mm cell. Every hit of a track lies within one drift
+time of its crossing time, so a window needs at least 385 ns plus one slice
+of history. The span of 1,024 ns gives room for drift velocities down to
+about 40% of the default and fits the 11-bit tile time (0 to 1,023 ns) with
+one bit to spare for the drift-time test. A slice of 16 ns is two to three
+clock cycles, so the wait for a slice to close costs at most 5 cycles with
+the 15 ns offset spread.
+
+8.2 Memories and buffers
+------------------------
+
+A group of eight cells holds 32 drift cells across the four layers. Its 256
+records cover eight hits per drift cell within the span and the 64 slices
+that a window may wait in the queue (2,048 ns in all), which is a rate of
+about 4 MHz per cell and far above the rate expected on the chamber. The
+link buffers hold 16 hits, which absorbs a burst in which all four links
+write the same group for 16 cycles at one SRAM write per cycle.
+
+8.3 Throughput
+--------------
+
+A clean window has 16 four-hit and 32 three-hit candidates, which two fit
+units issue in 24 cycles. Four tiles then need one clean window every 6
+cycles from the dispatcher. A dispatch pass reads each SRAM word once and
+loads up to three overlapping windows side by side, so it serves that rate
+as long as fewer than 24 records are read per pass.
+
+8.4 Timing margins
+------------------
+
+Of the 7.27 ns period, 0.22 ns is uncertainty and 5% of the data path is
+on-chip variation, so a path from clock to data of 6.7 ns closes. The
+SRAM's clock to data out of 5.19 ns at the slow corner leaves about 1.5 ns,
+so its output goes straight to a register. The fit unit's sums and squarer
+are cut into stages of about 5.5 ns after synthesis, which leaves about
+1 ns for placement and wiring.
+
+8.5 Latency
+-----------
+
+The budget of section 4 totals 61 cycles against the bound of 64, a margin
+of 3 cycles. The largest items are the candidate issue (24 cycles, fixed by
+the number of fit units) and the fit pipeline.
+
+9. Status
 =========
 
 RTL is not frozen. The outline of section 6.1 is the plan's estimate until
