@@ -251,7 +251,7 @@ slices after it closed is dropped and counted in the same way.
 
 The dispatcher serves the queue in order, and each slice's windows in
 ascending order. For the lowest waiting window w0 of the head slice it reads
-groups g = w0 div 8 and g+1 (group 7 alone when g is 7) side by side, and
+group g = w0 div 8 and then group g+1 (group 7 alone when g is 7), and
 loads in the same pass every waiting window of that slice up to 8g+13, one
 per free tile, lowest window to lowest free tile. Each SRAM word is read once
 per pass. Each record goes into every tile of the pass whose window holds its
@@ -260,8 +260,11 @@ left for later passes.
 
 Each layer of a window holds at most 8 hits. When more records of one layer
 arrive, the newest 8 are kept, and the segments of the window carry flag 0.
-The i-th record of a layer (from 0, in arrival order) goes into register-file
-slot i mod 8 of that layer.
+The records of a layer are counted from 0, first those of group g in the
+order in which they were written and then those of group g+1 in the same
+way, and the i-th record goes into register-file slot i mod 8 of that layer.
+The order of the slots is therefore fixed by the stored records alone and
+does not depend on when the reads are made.
 
 5.4 Tile load sequence
 ----------------------

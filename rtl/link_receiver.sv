@@ -1,0 +1,142 @@
+// ============================================================================
+// link_receiver.sv
+// Link input register, corrected time and hit buffer
+// ============================================================================
+
+module link_receiver (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] hit_data,
+  input  logic        hit_valid,
+  input  logic        config_valid,
+  input  logic [3:0]  offset,
+  input  logic [12:0] open_slice,
+  input  logic        slice_close,
+  output logic        link_active,
+  output logic        link_silent,
+  output logic [16:0] link_time,
+  output logic        link_past,
+  output logic        head_valid,
+  output logic [5:0]  head_cell,
+  output logic [16:0] head_time,
+  input  logic        head_pop,
+  output logic        buffer_drop
+);
+
+  localparam int BUFFER_DEPTH = 16;
+  localparam int SILENT_LIMIT = 16;
+
+  logic        word_valid;
+  logic        word_hit;
+  logic [5:0]  word_cell;
+  logic [16:0] word_time;
+  logic [16:0] corrected_time;
+  logic        word_is_hit;
+  logic [12:0] next_slice;
+  logic        next_active;
+  logic [12:0] next_delta;
+  logic        past_now;
+  logic        past_next;
+  logic [4:0]  idle_count;
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic        buffer_full;
+  logic [5:0]  buffer_cell [BUFFER_DEPTH];
+  logic [16:0] buffer_time [BUFFER_DEPTH];
+
+  // ---- Input register -------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= hit_valid && config_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_hit  <= hit_data[31];
+    word_cell <= hit_data[28:23];
+    word_time <= hit_data[16:0];
+  end
+
+  // ---- Corrected time -------------------------------------------------------
+  assign corrected_time = word_time - {13'd0, offset};
+  assign word_is_hit    = word_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_active <= 1'b0;
+    end else if (word_valid) begin
+      link_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      link_time <= corrected_time;
+    end
+  end
+
+  // ---- Link time against the open slice -----------------------------------
+  // The comparison is taken one cycle ahead, for the open slice and the one
+  // after it, so that the slice close sees a registered flag. A close in the
+  // previous cycle selects the second flag.
+  assign next_slice  = word_valid ? corrected_time[16:4] : link_time[16:4];
+  assign next_active = word_valid || link_active;
+  assign next_delta  = next_slice - open_slice;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_now  <= 1'b0;
+      past_next <= 1'b0;
+    end else begin
+      past_now  <= next_active && (next_delta >= 13'd1) && (next_delta < 13'h1000);
+      past_next <= next_active && (next_delta >= 13'd2) && (next_delta < 13'h1000);
+    end
+  end
+
+  assign link_past = slice_close ? past_next : past_now;
+
+  // ---- Silent-link timer ----------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 5'd0;
+    end else if (word_valid || !config_valid) begin
+      idle_count <= 5'd0;
+    end else if (idle_count != 5'(SILENT_LIMIT)) begin
+      idle_count <= idle_count + 5'd1;
+    end
+  end
+
+  assign link_silent = idle_count[4];
+
+  // ---- Hit buffer -----------------------------------------------------------
+  assign buffer_full = (write_pointer[4] != read_pointer[4]) && (write_pointer[3:0] == read_pointer[3:0]);
+  assign head_valid  = write_pointer != read_pointer;
+  assign head_cell   = buffer_cell[read_pointer[3:0]];
+  assign head_time   = buffer_time[read_pointer[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
+      buffer_drop   <= 1'b0;
+    end else begin
+      buffer_drop <= word_valid && word_is_hit && buffer_full;
+      if (word_valid && word_is_hit && !buffer_full) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (head_pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_is_hit && !buffer_full) begin
+      buffer_cell[write_pointer[3:0]] <= word_cell;
+      buffer_time[write_pointer[3:0]] <= corrected_time;
+    end
+  end
+
+endmodule

@@ -1,0 +1,660 @@
+// ============================================================================
+// window_dispatcher.sv
+// Slice close, window queue and tile loading
+// ============================================================================
+
+module window_dispatcher (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [3:0]            link_active,
+  input  logic [3:0]            link_silent,
+  input  logic [3:0][16:0]      link_time,
+  input  logic [3:0]            link_past,
+  input  logic                  hits_pending,
+  input  logic [63:0]           slice_map,
+  output logic                  open_valid,
+  output logic [12:0]           open_slice,
+  output logic                  slice_close,
+  output logic [12:0]           close_slice,
+  input  logic [7:0][8:0]       write_pointer,
+  input  logic [7:0][8:0]       oldest_pointer,
+  output logic [1:0]            read_request,
+  output logic [2:0]            read_group,
+  output logic [1:0][7:0]       read_address,
+  input  logic [1:0]            read_grant,
+  input  logic [7:0][31:0]      read_data,
+  output logic [1:0]            oldest_update,
+  output logic [2:0]            oldest_update_group,
+  output logic [1:0][8:0]       oldest_update_pointer,
+  output logic                  queue_drop,
+  output logic [3:0]            load_valid,
+  output logic [3:0]            load_header,
+  output logic [3:0]            load_last,
+  output logic [3:0][1:0]       load_enable,
+  output logic [3:0][4:0]       load_address_a,
+  output logic [3:0][4:0]       load_address_b,
+  output logic [3:0][15:0]      load_data_a,
+  output logic [3:0][15:0]      load_data_b,
+  input  logic [3:0]            load_ready
+);
+
+  localparam int LINKS        = 4;
+  localparam int TILES        = 4;
+  localparam int WINDOWS      = 62;
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int PASS_WINDOWS = 14;
+  localparam int QUEUE_AGE    = 64;
+  localparam int SPAN_SLICES  = 63;
+
+  // ==== Slice close ==========================================================
+
+  logic [3:0]       ready_sample;
+  logic [3:0]       link_clear;
+  logic             close_now;
+  logic [61:0]      close_windows;
+  logic             close_silent;
+  logic             first_stage_valid;
+  logic [1:0][12:0] first_pair_slice;
+  logic [1:0]       first_pair_valid;
+  logic             first_pair_behind;
+  logic [12:0]      first_slice;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_sample <= 4'd0;
+    end else begin
+      ready_sample <= load_ready;
+    end
+  end
+
+  // ---- Initial slice --------------------------------------------------------
+  // The earliest of the links that deliver their first word together sets the
+  // first slice, so that none of them is late. Two stages of pairwise minimum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage_valid <= 1'b0;
+      first_pair_valid  <= 2'd0;
+    end else begin
+      first_stage_valid <= !open_valid && !first_stage_valid && (|link_active);
+      for (int pair = 0; pair < 2; pair++) begin
+        first_pair_valid[pair] <= link_active[2 * pair] || link_active[2 * pair + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [12:0] low_slice;
+      logic [12:0] high_slice;
+      low_slice  = link_time[2 * pair][16:4];
+      high_slice = link_time[2 * pair + 1][16:4];
+      if (!link_active[2 * pair] || (link_active[2 * pair + 1] && ((high_slice - low_slice) >= 13'h1000))) begin
+        first_pair_slice[pair] <= high_slice;
+      end else begin
+        first_pair_slice[pair] <= low_slice;
+      end
+    end
+  end
+
+  assign first_pair_behind = (first_pair_slice[1] - first_pair_slice[0]) >= 13'h1000;
+
+  always_comb begin
+    if (!first_pair_valid[0] || (first_pair_valid[1] && first_pair_behind)) begin
+      first_slice = first_pair_slice[1];
+    end else begin
+      first_slice = first_pair_slice[0];
+    end
+  end
+
+  // ---- Close condition ------------------------------------------------------
+  // With every link silent nothing closes, so that the slice count does not
+  // run away from the link times.
+  assign link_clear = link_silent | link_past;
+
+  assign close_now    = open_valid && (&link_clear) && !(&link_silent) && !hits_pending;
+  assign close_silent = |link_silent;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      close_windows[w] = slice_map[w] || slice_map[w + 1] || slice_map[w + 2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid  <= 1'b0;
+      open_slice  <= 13'd0;
+      slice_close <= 1'b0;
+      close_slice <= 13'd0;
+    end else begin
+      slice_close <= close_now;
+      if (first_stage_valid) begin
+        open_valid <= 1'b1;
+        open_slice <= first_slice - 13'd1;
+      end else if (close_now) begin
+        open_slice  <= open_slice + 13'd1;
+        close_slice <= open_slice;
+      end
+    end
+  end
+
+  // ==== Window queue =========================================================
+
+  logic [3:0]        queue_valid;
+  logic [3:0][12:0]  queue_slice;
+  logic [3:0]        queue_silent;
+  logic [3:0][61:0]  queue_windows;
+  logic              clear_valid;
+  logic [2:0]        clear_group;
+  logic [12:0]       clear_slice;
+  logic [13:0]       clear_taken;
+  logic [61:0]       clear_wide;
+  logic [61:0]       head_windows;
+  logic [12:0]       head_age;
+  logic              head_expired;
+  logic              head_empty;
+  logic              age_drop;
+  logic              pass_start;
+  logic              queue_pop;
+  logic              queue_push;
+  logic              push_fits;
+  logic [2:0]        queue_count;
+  logic [2:0]        push_index;
+
+  assign clear_wide = 62'(clear_taken) << {clear_group, 3'b000};
+
+  always_comb begin
+    head_windows = queue_windows[0];
+    if (clear_valid && (clear_slice == queue_slice[0])) begin
+      head_windows = queue_windows[0] & ~clear_wide;
+    end
+  end
+
+  assign head_age     = open_slice - queue_slice[0];
+  assign head_expired = !head_age[12] && (head_age >= 13'(QUEUE_AGE));
+  assign head_empty   = head_windows == 62'd0;
+  // An age drop that meets a pass start waits for the next close, so that no
+  // window of a slice counted as dropped is loaded.
+  assign age_drop     = close_now && queue_valid[0] && head_expired && !head_empty && !pass_start;
+  assign queue_pop    = queue_valid[0] && (head_empty || age_drop);
+  assign queue_push   = close_now && (close_windows != 62'd0);
+
+  always_comb begin
+    queue_count = 3'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_count = queue_count + 3'(queue_valid[i]);
+    end
+  end
+
+  assign push_index = queue_count - 3'(queue_pop);
+  assign push_fits  = push_index != 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 4'd0;
+      queue_drop  <= 1'b0;
+    end else begin
+      queue_drop <= age_drop || (queue_push && !push_fits);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_pop) begin
+          queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[i + 1] : 1'b0;
+        end
+        if (queue_push && push_fits && (push_index == 3'(i))) begin
+          queue_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop && (i < QUEUE_DEPTH - 1)) begin
+        queue_slice[i]   <= queue_slice[i + 1];
+        queue_silent[i]  <= queue_silent[i + 1];
+        queue_windows[i] <= queue_windows[i + 1];
+      end else if (i == 0) begin
+        queue_windows[i] <= head_windows;
+      end
+      if (queue_push && push_fits && (push_index == 3'(i))) begin
+        queue_slice[i]   <= open_slice;
+        queue_silent[i]  <= close_silent;
+        queue_windows[i] <= close_windows;
+      end
+    end
+  end
+
+  // ==== Pass selection =======================================================
+
+  logic [7:0]        group_waiting;
+  logic [2:0]        head_group;
+  logic [71:0]       head_padded;
+  logic              select_valid;
+  logic [2:0]        select_group;
+  logic [13:0]       select_windows;
+  logic [12:0]       select_slice;
+  logic              select_silent;
+  logic [1:0][8:0]   select_oldest;
+  logic [1:0][8:0]   select_write;
+  logic [1:0]        settle_count;
+
+  // ---- Lowest waiting group -------------------------------------------------
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_waiting[g] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (8 * g + j < WINDOWS) begin
+          group_waiting[g] = group_waiting[g] || queue_windows[0][8 * g + j];
+        end
+      end
+    end
+    head_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_waiting[g]) begin
+        head_group = 3'(g);
+      end
+    end
+  end
+
+  assign head_padded = {10'd0, queue_windows[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= queue_valid[0] && (|group_waiting);
+    end
+  end
+
+  // Group 7 has no upper neighbour, so its second port gets an empty range.
+  always_ff @(posedge clk) begin
+    select_group     <= head_group;
+    select_windows   <= head_padded[{1'b0, head_group, 3'b000} +: PASS_WINDOWS];
+    select_slice     <= queue_slice[0];
+    select_silent    <= queue_silent[0];
+    select_oldest[0] <= oldest_pointer[head_group];
+    select_write[0]  <= write_pointer[head_group];
+    if (head_group == 3'd7) begin
+      select_oldest[1] <= 9'd0;
+      select_write[1]  <= 9'd0;
+    end else begin
+      select_oldest[1] <= oldest_pointer[head_group + 3'd1];
+      select_write[1]  <= write_pointer[head_group + 3'd1];
+    end
+  end
+
+  // ---- Tile assignment ------------------------------------------------------
+  // The i-th lowest waiting window goes to the i-th lowest free tile.
+  logic [3:0]        tile_busy;
+  logic [3:0]        tile_free;
+  logic [2:0]        free_count;
+  logic [3:0][1:0]   free_rank;
+  logic [13:0][3:0]  window_rank;
+  logic [3:0]        window_count;
+  logic [13:0]       window_taken;
+  logic [3:0]        tile_taken;
+  logic [3:0][3:0]   tile_offset;
+  logic [3:0][5:0]   tile_window_new;
+  logic              reader_active;
+  logic              pass_tag;
+
+  assign tile_free  = ready_sample & ~tile_busy;
+  assign pass_start = select_valid && (settle_count == 2'd0) && (|tile_free) && !reader_active;
+
+  always_comb begin
+    free_count = 3'd0;
+    for (int k = 0; k < TILES; k++) begin
+      free_rank[k] = free_count[1:0];
+      free_count   = free_count + 3'(tile_free[k]);
+    end
+    window_count = 4'd0;
+    for (int j = 0; j < PASS_WINDOWS; j++) begin
+      window_rank[j]  = window_count;
+      window_count    = window_count + 4'(select_windows[j]);
+      window_taken[j] = select_windows[j] && (window_rank[j] < 4'(free_count));
+    end
+    for (int k = 0; k < TILES; k++) begin
+      tile_taken[k]  = tile_free[k] && (4'(free_rank[k]) < window_count);
+      tile_offset[k] = 4'd0;
+      for (int j = 0; j < PASS_WINDOWS; j++) begin
+        if (select_windows[j] && (window_rank[j] == 4'(free_rank[k]))) begin
+          tile_offset[k] = tile_offset[k] | 4'(j);
+        end
+      end
+      tile_window_new[k] = {select_group, 3'b000} + 6'(tile_offset[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+      clear_valid  <= 1'b0;
+      pass_tag     <= 1'b0;
+    end else begin
+      clear_valid <= pass_start;
+      if (pass_start) begin
+        settle_count <= 2'd2;
+        pass_tag     <= !pass_tag;
+      end else if (age_drop) begin
+        settle_count <= 2'd1;
+      end else if (settle_count != 2'd0) begin
+        settle_count <= settle_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      clear_group <= select_group;
+      clear_slice <= select_slice;
+      clear_taken <= window_taken;
+    end
+  end
+
+  // ==== Memory reads =========================================================
+  // Port 0 reads group g and port 1 group g+1, side by side. Each port
+  // advances on its own grant, because a write to its group goes first. The
+  // first reads go out in the cycle the pass starts.
+
+  logic [1:0][8:0]   reader_pointer;
+  logic [1:0][8:0]   reader_end;
+  logic [1:0]        reader_first;
+  logic [2:0]        reader_group;
+  logic [12:0]       reader_base;
+  logic              reader_tag;
+  logic              current_active;
+  logic [1:0][8:0]   current_pointer;
+  logic [1:0][8:0]   current_end;
+  logic [1:0]        current_first;
+  logic [2:0]        current_group;
+  logic [12:0]       current_base;
+  logic              current_tag;
+  logic [1:0]        remaining;
+  logic              reader_done;
+
+  always_comb begin
+    if (pass_start) begin
+      current_active  = 1'b1;
+      current_pointer = select_oldest;
+      current_end     = select_write;
+      current_first   = 2'b11;
+      current_group   = select_group;
+      current_base    = select_slice - 13'(SPAN_SLICES);
+      current_tag     = !pass_tag;
+    end else begin
+      current_active  = reader_active;
+      current_pointer = reader_pointer;
+      current_end     = reader_end;
+      current_first   = reader_first;
+      current_group   = reader_group;
+      current_base    = reader_base;
+      current_tag     = reader_tag;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      remaining[p]    = current_pointer[p] != current_end[p];
+      read_request[p] = current_active && remaining[p];
+      read_address[p] = current_pointer[p][7:0];
+    end
+  end
+
+  assign read_group  = current_group;
+  assign reader_done = current_active && (remaining == 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+    end else begin
+      reader_active <= current_active && !reader_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reader_end   <= current_end;
+    reader_group <= current_group;
+    reader_base  <= current_base;
+    reader_tag   <= current_tag;
+    for (int p = 0; p < 2; p++) begin
+      if (read_grant[p]) begin
+        reader_pointer[p] <= current_pointer[p] + 9'd1;
+        reader_first[p]   <= 1'b0;
+      end else begin
+        reader_pointer[p] <= current_pointer[p];
+        reader_first[p]   <= current_first[p];
+      end
+    end
+  end
+
+  // ---- Read pipeline --------------------------------------------------------
+  // Stage 0 is the macro access, stage 1 lines up with the read data register.
+  logic [1:0][1:0]      stage_record;
+  logic [1:0]           stage_end;
+  logic [1:0][2:0]      stage_group;
+  logic [1:0][1:0][8:0] stage_pointer;
+  logic [1:0][1:0]      stage_first;
+  logic [1:0][12:0]     stage_base;
+  logic [1:0]           stage_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_record <= '0;
+      stage_end    <= 2'd0;
+    end else begin
+      stage_record <= {stage_record[0], read_grant};
+      stage_end    <= {stage_end[0], reader_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_group[0]   <= current_group;
+    stage_pointer[0] <= current_pointer;
+    stage_first[0]   <= current_first;
+    stage_base[0]    <= current_base;
+    stage_tag[0]     <= current_tag;
+    stage_group[1]   <= stage_group[0];
+    stage_pointer[1] <= stage_pointer[0];
+    stage_first[1]   <= stage_first[0];
+    stage_base[1]    <= stage_base[0];
+    stage_tag[1]     <= stage_tag[0];
+  end
+
+  // ==== Record decode ========================================================
+
+  logic [1:0][31:0]  record;
+  logic [1:0][12:0]  record_delta;
+  logic [1:0]        record_older;
+  logic [1:0]        record_valid;
+  logic [1:0][1:0]   record_layer;
+  logic [1:0][5:0]   record_cell;
+  logic [1:0][9:0]   record_tile_time;
+  logic              record_end;
+  logic              record_tag;
+  logic [1:0]        retire_prefix;
+  logic [1:0]        retire_open;
+
+  always_comb begin
+    record[0] = read_data[stage_group[1]];
+    record[1] = read_data[stage_group[1] + 3'd1];
+    for (int p = 0; p < 2; p++) begin
+      record_delta[p] = record[p][16:4] - stage_base[1];
+    end
+  end
+
+  // Records of later slices stay in the ring for later passes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 2'd0;
+      record_end   <= 1'b0;
+    end else begin
+      record_end <= stage_end[1];
+      for (int p = 0; p < 2; p++) begin
+        record_valid[p] <= stage_record[1][p] && (record_delta[p][12:6] == 7'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_tag <= stage_tag[1];
+    for (int p = 0; p < 2; p++) begin
+      record_layer[p]     <= record[p][21:20];
+      record_cell[p]      <= {stage_group[1] + 3'(p), record[p][19:17]};
+      record_tile_time[p] <= {record_delta[p][5:0], record[p][3:0]};
+    end
+  end
+
+  // ---- Head-of-ring removal -------------------------------------------------
+  // A run of records older than the span at the start of the read order is
+  // removed by moving the oldest pointer past it.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      record_older[p] = record_delta[p][12];
+      retire_open[p]  = stage_first[1][p] || retire_prefix[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_prefix <= 2'd0;
+      oldest_update <= 2'd0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        oldest_update[p] <= stage_record[1][p] && retire_open[p] && record_older[p];
+        if (stage_record[1][p]) begin
+          retire_prefix[p] <= retire_open[p] && record_older[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_update_group <= stage_group[1];
+    for (int p = 0; p < 2; p++) begin
+      oldest_update_pointer[p] <= stage_pointer[1][p] + 9'd1;
+    end
+  end
+
+  // ==== Record distribution ==================================================
+
+  logic [3:0]           tile_active;
+  logic [3:0]           tile_tag;
+  logic [3:0][5:0]      tile_window;
+  logic [3:0][3:0][3:0] layer_count;
+  logic [3:0]           tile_overflow;
+  logic [3:0][1:0]      release_count;
+  logic [3:0][1:0]      tile_match;
+  logic [3:0]           tile_end;
+  logic [3:0][1:0][5:0] tile_cell_offset;
+  logic [3:0]           tile_pair;
+  logic                 upper_first;
+  logic [3:0][1:0][2:0] tile_slot;
+  logic [3:0][3:0][1:0] layer_step;
+  logic [3:0][3:0][3:0] layer_count_next;
+  logic [3:0]           overflow_next;
+
+  // Two records of one layer in one cycle take consecutive slots, the older
+  // record first. Equal times keep the lower group first.
+  assign upper_first = record_tile_time[1] < record_tile_time[0];
+
+  always_comb begin
+    for (int k = 0; k < TILES; k++) begin
+      tile_end[k]      = record_end && tile_active[k] && (tile_tag[k] == record_tag);
+      overflow_next[k] = tile_overflow[k];
+      for (int p = 0; p < 2; p++) begin
+        tile_cell_offset[k][p] = record_cell[p] - tile_window[k];
+        tile_match[k][p]       = record_valid[p] && tile_active[k] && (tile_tag[k] == record_tag) && (tile_cell_offset[k][p] < 6'd3);
+      end
+      tile_pair[k]    = (&tile_match[k]) && (record_layer[0] == record_layer[1]);
+      tile_slot[k][0] = layer_count[k][record_layer[0]][2:0] + 3'(tile_pair[k] && upper_first);
+      tile_slot[k][1] = layer_count[k][record_layer[1]][2:0] + 3'(tile_pair[k] && !upper_first);
+      for (int l = 0; l < LINKS; l++) begin
+        layer_step[k][l] = 2'(tile_match[k][0] && (record_layer[0] == 2'(l))) + 2'(tile_match[k][1] && (record_layer[1] == 2'(l)));
+        layer_count_next[k][l][2:0] = layer_count[k][l][2:0] + 3'(layer_step[k][l]);
+        layer_count_next[k][l][3]   = layer_count[k][l][3] || ({1'b0, layer_count[k][l][2:0]} + 4'(layer_step[k][l]) > 4'd7);
+        if ((layer_count[k][l][3] && (layer_step[k][l] != 2'd0)) || ((layer_count[k][l][2:0] == 3'd7) && (layer_step[k][l] == 2'd2))) begin
+          overflow_next[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---- Tile state -----------------------------------------------------------
+  // A tile stays busy for two cycles after its last load cycle, so that the
+  // sampled load_ready reflects the end of that load before it is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_active   <= 4'd0;
+      tile_busy     <= 4'd0;
+      release_count <= '0;
+    end else begin
+      for (int k = 0; k < TILES; k++) begin
+        if (pass_start && tile_taken[k]) begin
+          tile_active[k] <= 1'b1;
+          tile_busy[k]   <= 1'b1;
+        end else if (tile_end[k]) begin
+          tile_active[k]   <= 1'b0;
+          release_count[k] <= 2'd2;
+        end else if (release_count[k] != 2'd0) begin
+          release_count[k] <= release_count[k] - 2'd1;
+          if (release_count[k] == 2'd1) begin
+            tile_busy[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      if (pass_start && tile_taken[k]) begin
+        tile_tag[k]      <= !pass_tag;
+        tile_window[k]   <= tile_window_new[k];
+        layer_count[k]   <= '0;
+        tile_overflow[k] <= 1'b0;
+      end else begin
+        layer_count[k]   <= layer_count_next[k];
+        tile_overflow[k] <= overflow_next[k];
+      end
+    end
+  end
+
+  // ==== Tile load registers ==================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid  <= 4'd0;
+      load_header <= 4'd0;
+      load_last   <= 4'd0;
+      load_enable <= '0;
+    end else begin
+      for (int k = 0; k < TILES; k++) begin
+        load_valid[k]  <= (pass_start && tile_taken[k]) || (|tile_match[k]) || tile_end[k];
+        load_header[k] <= pass_start && tile_taken[k];
+        load_last[k]   <= tile_end[k];
+        load_enable[k] <= tile_match[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      if (pass_start && tile_taken[k]) begin
+        load_address_a[k] <= 5'd0;
+        load_address_b[k] <= 5'd0;
+        load_data_a[k]    <= {10'd0, tile_window_new[k]};
+        load_data_b[k]    <= {select_silent, 2'd0, select_slice};
+      end else if (tile_end[k]) begin
+        load_address_a[k] <= 5'd0;
+        load_address_b[k] <= 5'd0;
+        load_data_a[k]    <= {15'd0, tile_overflow[k]};
+        load_data_b[k]    <= 16'd0;
+      end else begin
+        load_address_a[k] <= {record_layer[0], tile_slot[k][0]};
+        load_address_b[k] <= {record_layer[1], tile_slot[k][1]};
+        load_data_a[k]    <= {1'b1, record_layer[0], tile_cell_offset[k][0][1:0], 1'b0, record_tile_time[0]};
+        load_data_b[k]    <= {1'b1, record_layer[1], tile_cell_offset[k][1][1:0], 1'b0, record_tile_time[1]};
+      end
+    end
+  end
+
+endmodule

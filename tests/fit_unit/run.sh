@@ -1,0 +1,29 @@
+#!/bin/bash
+# ============================================================================
+# run.sh
+# Builds and runs the fit unit testbench
+# ============================================================================
+# Usage: tests/fit_unit/run.sh [vector count] [seed]
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+build=${FIT_UNIT_BUILD:-/var/cache/piombino/fit_unit}
+mkdir -p "$build"
+
+# The latency is the one the RTL declares
+latency=$(sed -n 's/.*localparam int FIT_LATENCY *= *\([0-9]*\).*/\1/p' rtl/fit_unit.sv | head -1)
+if [ -z "$latency" ]; then
+  echo "FAIL no FIT_LATENCY in rtl/fit_unit.sv"
+  exit 1
+fi
+
+python3 tests/fit_unit/fit_vectors.py "$build/vectors.hex" "${1:-20000}" "${2:-1}"
+
+verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module fit_unit_tb -GLATENCY="$latency" -Mdir "$build/obj" \
+  tests/fit_unit/fit_unit_tb.sv tests/fit_unit/sg13g2_slgcp_1.sv \
+  rtl/fit_unit.sv rtl/fit_coefficient_table.sv rtl/digit_product_sum.sv \
+  rtl/booth_recoder.sv rtl/compressor_tree.sv rtl/clock_gate.sv > "$build/build.log" 2>&1
+
+"$build/obj/Vfit_unit_tb" +vectors="$build/vectors.hex" +count="$(wc -l < "$build/vectors.hex")" | tee "$build/run.log"
+grep -q '^PASS' "$build/run.log"
