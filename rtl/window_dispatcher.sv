@@ -38,7 +38,6 @@ module window_dispatcher (
   input  logic [3:0]            load_ready
 );
 
-  localparam int LINKS        = 4;
   localparam int TILES        = 4;
   localparam int WINDOWS      = 62;
   localparam int QUEUE_DEPTH  = 4;
@@ -351,9 +350,11 @@ module window_dispatcher (
   end
 
   // ==== Memory reads =========================================================
-  // Port 0 reads group g and port 1 group g+1, side by side. Each port
-  // advances on its own grant, because a write to its group goes first. The
-  // first reads go out in the cycle the pass starts.
+  // Group g is read to its end before group g+1 starts, so that the slot
+  // order of a layer follows the stored records and not the read timing.
+  // Port 0 serves group g and port 1 group g+1, one record per cycle in all.
+  // A write to the group goes first, so a port advances on its grant. The
+  // first read goes out in the cycle the pass starts.
 
   logic [1:0][8:0]   reader_pointer;
   logic [1:0][8:0]   reader_end;
@@ -369,6 +370,8 @@ module window_dispatcher (
   logic [12:0]       current_base;
   logic              current_tag;
   logic [1:0]        remaining;
+  logic              read_side;
+  logic              read_taken;
   logic              reader_done;
 
   always_comb begin
@@ -394,13 +397,16 @@ module window_dispatcher (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       remaining[p]    = current_pointer[p] != current_end[p];
-      read_request[p] = current_active && remaining[p];
       read_address[p] = current_pointer[p][7:0];
     end
   end
 
-  assign read_group  = current_group;
-  assign reader_done = current_active && (remaining == 2'b00);
+  assign read_side       = !remaining[0];
+  assign read_request[0] = current_active && remaining[0];
+  assign read_request[1] = current_active && !remaining[0] && remaining[1];
+  assign read_group      = current_group;
+  assign read_taken      = |read_grant;
+  assign reader_done     = current_active && (remaining == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,30 +434,33 @@ module window_dispatcher (
 
   // ---- Read pipeline --------------------------------------------------------
   // Stage 0 is the macro access, stage 1 lines up with the read data register.
-  logic [1:0][1:0]      stage_record;
-  logic [1:0]           stage_end;
-  logic [1:0][2:0]      stage_group;
-  logic [1:0][1:0][8:0] stage_pointer;
-  logic [1:0][1:0]      stage_first;
-  logic [1:0][12:0]     stage_base;
-  logic [1:0]           stage_tag;
+  logic [1:0]       stage_record;
+  logic [1:0]       stage_end;
+  logic [1:0]       stage_side;
+  logic [1:0][2:0]  stage_group;
+  logic [1:0][8:0]  stage_pointer;
+  logic [1:0]       stage_first;
+  logic [1:0][12:0] stage_base;
+  logic [1:0]       stage_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_record <= '0;
+      stage_record <= 2'd0;
       stage_end    <= 2'd0;
     end else begin
-      stage_record <= {stage_record[0], read_grant};
+      stage_record <= {stage_record[0], read_taken};
       stage_end    <= {stage_end[0], reader_done};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_group[0]   <= current_group;
-    stage_pointer[0] <= current_pointer;
-    stage_first[0]   <= current_first;
+    stage_side[0]    <= read_side;
+    stage_group[0]   <= current_group + 3'(read_side);
+    stage_pointer[0] <= current_pointer[read_side];
+    stage_first[0]   <= current_first[read_side];
     stage_base[0]    <= current_base;
     stage_tag[0]     <= current_tag;
+    stage_side[1]    <= stage_side[0];
     stage_group[1]   <= stage_group[0];
     stage_pointer[1] <= stage_pointer[0];
     stage_first[1]   <= stage_first[0];
@@ -461,76 +470,63 @@ module window_dispatcher (
 
   // ==== Record decode ========================================================
 
-  logic [1:0][31:0]  record;
-  logic [1:0][12:0]  record_delta;
-  logic [1:0]        record_older;
-  logic [1:0]        record_valid;
-  logic [1:0][1:0]   record_layer;
-  logic [1:0][5:0]   record_cell;
-  logic [1:0][9:0]   record_tile_time;
-  logic              record_end;
-  logic              record_tag;
-  logic [1:0]        retire_prefix;
-  logic [1:0]        retire_open;
+  logic [21:0]  record;
+  logic [12:0]  record_delta;
+  logic         record_older;
+  logic         record_valid;
+  logic [1:0]   record_layer;
+  logic [5:0]   record_cell;
+  logic [9:0]   record_tile_time;
+  logic         record_end;
+  logic         record_tag;
+  logic         retire_prefix;
+  logic         retire_open;
 
-  always_comb begin
-    record[0] = read_data[stage_group[1]];
-    record[1] = read_data[stage_group[1] + 3'd1];
-    for (int p = 0; p < 2; p++) begin
-      record_delta[p] = record[p][16:4] - stage_base[1];
-    end
-  end
+  assign record       = read_data[stage_group[1]][21:0];
+  assign record_delta = record[16:4] - stage_base[1];
 
   // Records of later slices stay in the ring for later passes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid <= 2'd0;
+      record_valid <= 1'b0;
       record_end   <= 1'b0;
     end else begin
-      record_end <= stage_end[1];
-      for (int p = 0; p < 2; p++) begin
-        record_valid[p] <= stage_record[1][p] && (record_delta[p][12:6] == 7'd0);
-      end
+      record_valid <= stage_record[1] && (record_delta[12:6] == 7'd0);
+      record_end   <= stage_end[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    record_tag <= stage_tag[1];
-    for (int p = 0; p < 2; p++) begin
-      record_layer[p]     <= record[p][21:20];
-      record_cell[p]      <= {stage_group[1] + 3'(p), record[p][19:17]};
-      record_tile_time[p] <= {record_delta[p][5:0], record[p][3:0]};
-    end
+    record_tag       <= stage_tag[1];
+    record_layer     <= record[21:20];
+    record_cell      <= {stage_group[1], record[19:17]};
+    record_tile_time <= {record_delta[5:0], record[3:0]};
   end
 
   // ---- Head-of-ring removal -------------------------------------------------
-  // A run of records older than the span at the start of the read order is
-  // removed by moving the oldest pointer past it.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      record_older[p] = record_delta[p][12];
-      retire_open[p]  = stage_first[1][p] || retire_prefix[p];
-    end
-  end
+  // A run of records older than the span at the start of a group's read order
+  // is removed by moving the oldest pointer of that group past it.
+  assign record_older = record_delta[12];
+  assign retire_open  = stage_first[1] || retire_prefix;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      retire_prefix <= 2'd0;
+      retire_prefix <= 1'b0;
       oldest_update <= 2'd0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        oldest_update[p] <= stage_record[1][p] && retire_open[p] && record_older[p];
-        if (stage_record[1][p]) begin
-          retire_prefix[p] <= retire_open[p] && record_older[p];
-        end
+        oldest_update[p] <= stage_record[1] && (stage_side[1] == 1'(p)) && retire_open && record_older;
+      end
+      if (stage_record[1]) begin
+        retire_prefix <= retire_open && record_older;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    oldest_update_group <= stage_group[1];
+    oldest_update_group <= stage_group[1] - 3'(stage_side[1]);
     for (int p = 0; p < 2; p++) begin
-      oldest_update_pointer[p] <= stage_pointer[1][p] + 9'd1;
+      oldest_update_pointer[p] <= stage_pointer[1] + 9'd1;
     end
   end
 
@@ -542,38 +538,25 @@ module window_dispatcher (
   logic [3:0][3:0][3:0] layer_count;
   logic [3:0]           tile_overflow;
   logic [3:0][1:0]      release_count;
-  logic [3:0][1:0]      tile_match;
+  logic [3:0]           tile_match;
   logic [3:0]           tile_end;
-  logic [3:0][1:0][5:0] tile_cell_offset;
-  logic [3:0]           tile_pair;
-  logic                 upper_first;
-  logic [3:0][1:0][2:0] tile_slot;
-  logic [3:0][3:0][1:0] layer_step;
+  logic [3:0][5:0]      tile_cell_offset;
+  logic [3:0][3:0]      tile_count;
   logic [3:0][3:0][3:0] layer_count_next;
   logic [3:0]           overflow_next;
 
-  // Two records of one layer in one cycle take consecutive slots, the older
-  // record first. Equal times keep the lower group first.
-  assign upper_first = record_tile_time[1] < record_tile_time[0];
-
+  // Bit 3 of a layer count is set from the ninth record on.
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      tile_end[k]      = record_end && tile_active[k] && (tile_tag[k] == record_tag);
-      overflow_next[k] = tile_overflow[k];
-      for (int p = 0; p < 2; p++) begin
-        tile_cell_offset[k][p] = record_cell[p] - tile_window[k];
-        tile_match[k][p]       = record_valid[p] && tile_active[k] && (tile_tag[k] == record_tag) && (tile_cell_offset[k][p] < 6'd3);
-      end
-      tile_pair[k]    = (&tile_match[k]) && (record_layer[0] == record_layer[1]);
-      tile_slot[k][0] = layer_count[k][record_layer[0]][2:0] + 3'(tile_pair[k] && upper_first);
-      tile_slot[k][1] = layer_count[k][record_layer[1]][2:0] + 3'(tile_pair[k] && !upper_first);
-      for (int l = 0; l < LINKS; l++) begin
-        layer_step[k][l] = 2'(tile_match[k][0] && (record_layer[0] == 2'(l))) + 2'(tile_match[k][1] && (record_layer[1] == 2'(l)));
-        layer_count_next[k][l][2:0] = layer_count[k][l][2:0] + 3'(layer_step[k][l]);
-        layer_count_next[k][l][3]   = layer_count[k][l][3] || ({1'b0, layer_count[k][l][2:0]} + 4'(layer_step[k][l]) > 4'd7);
-        if ((layer_count[k][l][3] && (layer_step[k][l] != 2'd0)) || ((layer_count[k][l][2:0] == 3'd7) && (layer_step[k][l] == 2'd2))) begin
-          overflow_next[k] = 1'b1;
-        end
+      tile_end[k]         = record_end && tile_active[k] && (tile_tag[k] == record_tag);
+      tile_cell_offset[k] = record_cell - tile_window[k];
+      tile_match[k]       = record_valid && tile_active[k] && (tile_tag[k] == record_tag) && (tile_cell_offset[k] < 6'd3);
+      tile_count[k]       = layer_count[k][record_layer];
+      overflow_next[k]    = tile_overflow[k] || (tile_match[k] && tile_count[k][3]);
+      layer_count_next[k] = layer_count[k];
+      if (tile_match[k]) begin
+        layer_count_next[k][record_layer][2:0] = tile_count[k][2:0] + 3'd1;
+        layer_count_next[k][record_layer][3]   = tile_count[k][3] || (tile_count[k][2:0] == 3'd7);
       end
     end
   end
@@ -619,6 +602,7 @@ module window_dispatcher (
   end
 
   // ==== Tile load registers ==================================================
+  // Entries use write port a. Port b carries only the header and last fields.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -628,10 +612,10 @@ module window_dispatcher (
       load_enable <= '0;
     end else begin
       for (int k = 0; k < TILES; k++) begin
-        load_valid[k]  <= (pass_start && tile_taken[k]) || (|tile_match[k]) || tile_end[k];
+        load_valid[k]  <= (pass_start && tile_taken[k]) || tile_match[k] || tile_end[k];
         load_header[k] <= pass_start && tile_taken[k];
         load_last[k]   <= tile_end[k];
-        load_enable[k] <= tile_match[k];
+        load_enable[k] <= {1'b0, tile_match[k]};
       end
     end
   end
@@ -649,10 +633,8 @@ module window_dispatcher (
         load_data_a[k]    <= {15'd0, tile_overflow[k]};
         load_data_b[k]    <= 16'd0;
       end else begin
-        load_address_a[k] <= {record_layer[0], tile_slot[k][0]};
-        load_address_b[k] <= {record_layer[1], tile_slot[k][1]};
-        load_data_a[k]    <= {1'b1, record_layer[0], tile_cell_offset[k][0][1:0], 1'b0, record_tile_time[0]};
-        load_data_b[k]    <= {1'b1, record_layer[1], tile_cell_offset[k][1][1:0], 1'b0, record_tile_time[1]};
+        load_address_a[k] <= {record_layer, tile_count[k][2:0]};
+        load_data_a[k]    <= {1'b1, record_layer, tile_cell_offset[k][1:0], 1'b0, record_tile_time};
       end
     end
   end

@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate_cases.py
+# Writes the testbench cases in tests/cases
+# ============================================================================
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import segment_fitter_model as model  # noqa: E402
+import stimulus  # noqa: E402
+
+CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+VELOCITY       = model.DEFAULT_DRIFT_VELOCITY
+TRACK_SPACING  = 3
+DRAIN_CYCLES   = 1500
+
+# Delays of the tile and the ring path that a case must not depend on
+TIMING_CORNERS = (
+    model.Timing(),
+    model.Timing(fit_depth=5, ranker_delay=0, merger_delay=1, transfer_delay=20),
+    model.Timing(fit_depth=12, ranker_delay=3, merger_delay=4, transfer_delay=120),
+    model.Timing(fit_depth=10, ranker_delay=2, merger_delay=2, transfer_delay=80),
+)
+
+
+# ---- Case description -------------------------------------------------------
+
+@dataclass
+class Case:
+    name: str
+    start: int
+    configurations: list
+    hits: list = field(default_factory=list)
+    clean_slices: set = field(default_factory=set)
+    silences: list = field(default_factory=list)
+    tail: int = 300
+    tracks: list = None
+    allow_late: bool = False
+    status: tuple = (0, 0, 0)
+
+
+def slice_of(time):
+    return time // model.SLICE_NS
+
+
+def free_cell(rng, busy, low=2, high=61):
+    """A cell for a track that shares no window with the cells in busy."""
+    choices = [cell for cell in range(low, high + 1)
+               if all(abs(cell - other) >= TRACK_SPACING for other in busy)]
+    return rng.choice(choices) if choices else None
+
+
+def relative_times(cell, shift_mm, slope, velocity=VELOCITY, layers=range(model.LAYERS)):
+    """Drift times of a track near the middle of cell, or None if it leaves the cell."""
+    hits = stimulus.track_hits(cell * stimulus.PITCH_MM + 10.5 + shift_mm, slope, 0, velocity,
+                               layers)
+    if hits is None or any(hit_cell != cell for _, hit_cell, _ in hits):
+        return None
+    return [(layer, time) for layer, _, time in hits]
+
+
+def clean_track(rng, cell, slice_number, velocity=VELOCITY, spread=0.15, layers=range(4)):
+    """Hits of one track in one cell, all in one slice, placed at random inside it."""
+    while True:
+        times = relative_times(cell, rng.uniform(-spread, spread),
+                               rng.uniform(-spread / 40, spread / 40), velocity, layers)
+        if times is None:
+            continue
+        low = min(time for _, time in times)
+        high = max(time for _, time in times)
+        if high - low > 12:
+            continue
+        crossing = rng.randint(16 * slice_number - low, 16 * slice_number + 15 - high)
+        return [(layer, cell, crossing + time) for layer, time in times]
+
+
+# ---- Case output and checks -------------------------------------------------
+
+def continuation(words, start, length):
+    """Markers after the stimulus, as the testbench drives them; silent links stay silent."""
+    last = words[-1]
+    extra = []
+    for k in range(len(words), len(words) + length):
+        marker = model.marker_word(stimulus.tdc(k, start))
+        extra.append(tuple((1, marker) if last[l][0] else (0, 0) for l in range(model.LAYERS)))
+    return extra
+
+
+def simulate(case, words, timing=model.Timing(), slot_order="read"):
+    extended = list(words) + continuation(words, case.start, DRAIN_CYCLES)
+    return model.run(extended, case.configurations, timing, slot_order)
+
+
+def expected_of(result):
+    """Segments by slice, window and rank, slices counted from the first close."""
+    base = next(iter(result.closes), 0)
+    ordered = sorted(result.dispatches,
+                     key=lambda d: ((d.slice_number - base) & model.SLICE_MASK, d.window))
+    return [(d.candidates, word) for d in ordered for word in d.segments]
+
+
+def check_clean(case, result):
+    """Every window of a clean slice holds one clean track."""
+    by_slice = {}
+    for dispatch in result.dispatches:
+        by_slice.setdefault(dispatch.slice_number, []).append(dispatch)
+    for slice_number in case.clean_slices:
+        dispatches = by_slice.get(slice_number & model.SLICE_MASK, [])
+        for dispatch in dispatches:
+            if dispatch.candidates != 48 or len(dispatch.segments) != 2 or dispatch.flags:
+                raise AssertionError(f"{case.name}: slice {slice_number} window "
+                                     f"{dispatch.window} is not clean: {dispatch}")
+        if not dispatches or len(dispatches) % 3:
+            raise AssertionError(f"{case.name}: slice {slice_number} has "
+                                 f"{len(dispatches)} windows")
+
+
+def produce(case, directory):
+    words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                          case.silences, case.tail)
+    result = simulate(case, words)
+    if result.counters.late_hits and not case.allow_late:
+        raise AssertionError(f"{case.name}: {result.counters.late_hits} late hits")
+    check_clean(case, result)
+    expected = expected_of(result)
+
+    # The tile and ring delays are estimates, so the case must not depend on them
+    for timing in TIMING_CORNERS[1:]:
+        other = expected_of(simulate(case, words, timing))
+        if sorted(other) != sorted(expected):
+            raise AssertionError(f"{case.name}: segments depend on the timing {timing}")
+
+    # Segments that change with another slot order
+    order_sensitive = []
+    for slot_order in ("arrival", "ports"):
+        other = expected_of(simulate(case, words, slot_order=slot_order))
+        order_sensitive.append(len(set(other) ^ set(expected)))
+
+    tracks = None
+    if case.tracks is not None:
+        tracks = []
+        for indices, slice_number in case.tracks:
+            count = sum(len(d.segments) for d in result.dispatches
+                        if d.slice_number == slice_number & model.SLICE_MASK)
+            tracks.append((max(sent[index] for index in indices), count))
+        if sum(count for _, count in tracks) != len(expected):
+            raise AssertionError(f"{case.name}: segments outside the tracks")
+
+    status = None
+    if case.status is not None:
+        counters = result.counters
+        status = (min(255, counters.hits_dropped()), min(15, counters.slices_dropped()),
+                  result.final_silent)
+        if status != case.status:
+            raise AssertionError(f"{case.name}: status {status}, planned {case.status}")
+
+    stimulus.write_case(directory, case.name, words, case.configurations, expected, tracks,
+                        status)
+    replay_words, replay_configurations, replay_expected = stimulus.read_case(directory, case.name)
+    replay = model.run(list(replay_words) + continuation(replay_words, case.start, DRAIN_CYCLES),
+                       replay_configurations)
+    if expected_of(replay) != expected or replay_expected != expected:
+        raise AssertionError(f"{case.name}: round trip through the files differs")
+    return words, expected, result, order_sensitive
+
+
+# ---- workload ---------------------------------------------------------------
+
+def workload_case():
+    """Bursts of clean tracks, then tracks repeating in one cell that keep every tile busy."""
+    rng = random.Random(1001)
+    start = (1 << 17) - 9000
+    case = Case("workload", start, [model.Configuration()])
+    recent = []
+    cycle = 100
+    while cycle < 1500:
+        now = stimulus.tdc(cycle, start)
+        slice_number = slice_of(now) + 2
+        recent = [(time, cell) for time, cell in recent if now - time < 1300]
+        busy = [cell for _, cell in recent]
+        count = rng.choice((3, 4, 4, 5, 5, 6))
+        for _ in range(count):
+            cell = free_cell(rng, busy)
+            busy.append(cell)
+            recent.append((now, cell))
+            case.hits.extend(clean_track(rng, cell, slice_number))
+        case.clean_slices.add(slice_number)
+        cycle += 26 * count + rng.randint(0, 2)
+
+    # One track every 90 cycles in cell 30. Each window also holds the previous
+    # track, so it reaches the candidate limit and issues for 128 cycles, and
+    # three windows every 90 cycles keep the four tiles busy.
+    cycle = 1800
+    while cycle < 3000:
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        case.hits.extend(clean_track(rng, 30, slice_number))
+        cycle += 90
+    return case
+
+
+# ---- latency ----------------------------------------------------------------
+
+def latency_case():
+    """Isolated clean tracks, the last hit in every position of a slice."""
+    rng = random.Random(2002)
+    offsets = (0, 15, 7, 3)
+    start = 70000
+    case = Case("latency", start, [model.Configuration(offsets=offsets)], tracks=[])
+    for index in range(32):
+        position = index % 16
+        phase = (3 * index + index // 16) % 7
+        cell = 2 + (index * 11) % 60
+        target = 120 + 100 * index
+        while True:
+            times = relative_times(cell, rng.uniform(-0.1, 0.1), rng.uniform(-0.002, 0.002))
+            if times is None:
+                continue
+            raw = [time + offsets[layer] for layer, time in times]
+            last = max(range(model.LAYERS), key=lambda layer: (raw[layer], layer))
+            found = None
+            for cycle in range(target, target + 60):
+                crossing = stimulus.tdc(cycle, start) - phase - raw[last]
+                corrected = [crossing + time for _, time in times]
+                if corrected[last] % 16 == position and \
+                        len({slice_of(time) for time in corrected}) == 1:
+                    found = crossing
+                    break
+            if found is not None:
+                break
+        first = len(case.hits)
+        case.hits.extend((layer, cell, found + time) for layer, time in times)
+        slice_number = slice_of(found + times[0][1])
+        case.clean_slices.add(slice_number)
+        case.tracks.append((range(first, first + 4), slice_number))
+    case.tail = 200
+    return case
+
+
+# ---- busy -------------------------------------------------------------------
+
+def busy_case():
+    """A shower over the hit and candidate limits, then a noisy pair of layers, then clean tracks."""
+    rng = random.Random(4004)
+    start = 30000
+    case = Case("busy", start, [model.Configuration()])
+
+    # Shower: ten hits per layer in cells 20 to 22 within one slice
+    shower_slice = slice_of(stimulus.tdc(100, start)) + 1
+    for layer in range(model.LAYERS):
+        for index in range(10):
+            case.hits.append((layer, 20 + index % 3, 16 * shower_slice + rng.randint(0, 15)))
+
+    # A smaller shower in cells 40 and 41: nine hits on layer 0, three on the others
+    small_slice = slice_of(stimulus.tdc(450, start)) + 1
+    for index in range(9):
+        case.hits.append((0, 40 + index % 2, 16 * small_slice + rng.randint(0, 15)))
+    for layer in (1, 2, 3):
+        case.hits.extend(clean_track(rng, 40, small_slice)[layer:layer + 1])
+        case.hits.append((layer, 41, 16 * small_slice + rng.randint(0, 15)))
+
+    # Noise on layers 0 and 1 of cell 44: one hit per cycle fills the group ring
+    # and the buffer of link 1, and fills the window queue; two layers give no fit
+    noise_first = stimulus.tdc(700, start)
+    noise_last = stimulus.tdc(1200, start)
+    for layer in (0, 1):
+        for time in range(noise_first, noise_last, 7 + layer):
+            case.hits.append((layer, 44, time))
+
+    # Clean tracks in the noisy group and elsewhere once the group has expired
+    for index, cycle in enumerate((2000, 2100, 2200)):
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        case.hits.extend(clean_track(rng, (44, 52, 12)[index], slice_number))
+        case.clean_slices.add(slice_number)
+    case.allow_late = True
+    case.status = None
+    return case
+
+
+# ---- sparse -----------------------------------------------------------------
+
+def sparse_case():
+    """Isolated hits, two-layer windows, every three-layer pattern and a stale record."""
+    rng = random.Random(5005)
+    start = 12000
+    case = Case("sparse", start, [model.Configuration()])
+    cycle = 80
+    for index in range(16):
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        cell = 3 + (index * 5) % 58
+        kind = index % 4
+        if kind == 0:
+            case.hits.append(((index // 4) % 4, cell, 16 * slice_number + rng.randint(0, 15)))
+        elif kind == 1:
+            case.hits.extend(clean_track(rng, cell, slice_number)[index // 4 % 3:][:2])
+        elif kind == 2:
+            layers = [layer for layer in range(4) if layer != index // 4]
+            case.hits.extend(clean_track(rng, cell, slice_number, layers=layers))
+        else:
+            case.hits.extend(clean_track(rng, cell, slice_number)[1:3])
+            case.hits.append((3, cell + 1, 16 * slice_number + rng.randint(0, 15)))
+        cycle += 60
+
+    # A record in a quiet group, then a three-layer track in its cell exactly
+    # 2,048 ns later; the old record lies outside the span and stays out
+    old_time = stimulus.tdc(cycle, start) + 3
+    case.hits.append((3, 52, old_time))
+    new_slice = slice_of(old_time + 2048)
+    case.hits.extend(clean_track(rng, 52, new_slice, layers=(0, 1, 2)))
+    case.tail = 150
+    return case
+
+
+# ---- edges ------------------------------------------------------------------
+
+def edges_case():
+    """Unequal offsets, slice, span, group and chamber edges, and the time wrap."""
+    rng = random.Random(6006)
+    offsets = (15, 0, 9, 4)
+    start = (1 << 17) - 5000
+    case = Case("edges", start, [model.Configuration(offsets=offsets, chi2_cut=0x0800)])
+
+    # Track positions (mm from the layer-0 wire of cell 0): chamber edges and
+    # every group boundary, where layers 0 and 2 hit cell 8g and layers 1 and 3 cell 8g-1
+    positions = [10.0, 47.0, 42.0 * 62 + 5.0, 42.0 * 63 + 10.0]
+    positions += [42.0 * 8 * group - 9.0 for group in range(1, 8)]
+    cycle = 100
+    for index, position in enumerate(positions * 2):
+        slope = rng.uniform(-0.01, 0.01)
+        hits = stimulus.track_hits(position + rng.uniform(-0.5, 0.5), slope, 0, VELOCITY)
+        times = [time for _, _, time in hits]
+        base = 16 * slice_of(stimulus.tdc(cycle, start))
+        kind = index % 4
+        if kind == 0:
+            crossing = base + 15 - max(times)
+        elif kind == 1:
+            crossing = base + 16 - min(times)
+        elif kind == 2:
+            crossing = base + 16 - times[1]
+        else:
+            crossing = base + 16 - times[2]
+        case.hits.extend((layer, cell, crossing + time) for layer, cell, time in hits)
+        cycle += 70
+
+    # Two tracks across the boundary of groups 1 and 2 within 1 us, so that the
+    # slots of windows 14 and 15 hold records of both groups
+    for cell, delay in ((16, 0), (15, 30), (8, 200), (7, 240)):
+        slice_number = slice_of(stimulus.tdc(cycle + delay, start))
+        case.hits.extend(clean_track(rng, cell, slice_number))
+    cycle += 300
+
+    # Hits at the first nanosecond of a span and the last one before it
+    span_slice = slice_of(stimulus.tdc(cycle + 200, start))
+    case.hits.extend(clean_track(rng, 33, span_slice, layers=(0, 1, 2)))
+    case.hits.append((3, 33, 16 * (span_slice - 63)))
+    case.hits.append((3, 34, 16 * (span_slice - 63) - 1))
+    case.hits.sort(key=lambda hit: hit[2])
+    case.tail = 150
+    return case
+
+
+# ---- silent -----------------------------------------------------------------
+
+def silent_case():
+    """Link 2 silent for 500 cycles, then link 0 silent from cycle 1,600 to the end."""
+    rng = random.Random(7007)
+    start = 90000
+    case = Case("silent", start, [model.Configuration()])
+    case.silences.append((2, 500, 1000))
+    case.silences.append((0, 1600, 1 << 30))
+    for index, cycle in enumerate(range(100, 1900, 100)):
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        cell = 4 + (index * 9) % 56
+        if 460 < cycle < 560 or 960 < cycle < 1060 or 1560 < cycle < 1660:
+            continue
+        if 500 < cycle < 1000:
+            layers = (0, 1, 3)
+        elif cycle > 1600:
+            layers = (1, 2, 3)
+        else:
+            layers = range(4)
+        case.hits.extend(clean_track(rng, cell, slice_number, layers=layers))
+    case.tail = 100
+    case.status = (0, 0, 0b0001)
+    return case
+
+
+# ---- update -----------------------------------------------------------------
+
+def update_case():
+    """Clean and smeared tracks, a configuration update in a quiet gap, then more tracks."""
+    rng = random.Random(8008)
+    start = 40000
+    before = model.Configuration(drift_velocity=VELOCITY, offsets=(0, 5, 10, 15), chi2_cut=0x0400)
+    after = model.Configuration(cycle=900, drift_velocity=0x7400, offsets=(12, 3, 0, 7),
+                                chi2_cut=0x0010)
+    case = Case("update", start, [before, after])
+    for cycle in list(range(100, 700, 60)) + list(range(1250, 1900, 60)):
+        velocity = (before if cycle < 900 else after).drift_velocity
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        cell = rng.randint(2, 61)
+        case.hits.extend(clean_track(rng, cell, slice_number, velocity=velocity, spread=1.5))
+    return case
+
+
+# ---- reset ------------------------------------------------------------------
+
+def reset_case():
+    """Isolated clean tracks, replayed after each reset, and an update between them."""
+    rng = random.Random(3003)
+    start = 9000
+    offsets = (4, 9, 1, 12)
+    before = model.Configuration(drift_velocity=0x7000, offsets=offsets, chi2_cut=0x0300)
+    after = model.Configuration(cycle=470, drift_velocity=0x7400, offsets=offsets, chi2_cut=0x0008)
+    case = Case("reset", start, [before, after], tracks=[])
+    for index, cycle in enumerate((100, 260, 420, 640, 800)):
+        velocity = (before if cycle < after.cycle else after).drift_velocity
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        cell = 5 + 12 * index
+        first = len(case.hits)
+        case.hits.extend(clean_track(rng, cell, slice_number, velocity=velocity, spread=0.6))
+        case.tracks.append((range(first, first + 4), slice_number))
+    case.tail = 80
+    return case
+
+
+# ---- Main -------------------------------------------------------------------
+
+CASES = {
+    "workload": workload_case,
+    "latency": latency_case,
+    "busy": busy_case,
+    "sparse": sparse_case,
+    "edges": edges_case,
+    "silent": silent_case,
+    "update": update_case,
+    "reset": reset_case,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--directory", type=Path, default=CASE_DIRECTORY)
+    arguments = parser.parse_args()
+    arguments.directory.mkdir(parents=True, exist_ok=True)
+    total = 0
+    print(f"{'case':10s} {'cycles':>7s} {'segments':>8s} {'windows':>7s} {'dropped':>7s} "
+          f"{'slices':>6s} {'arriv':>5s} {'ports':>5s}")
+    for name in arguments.names or CASES:
+        words, expected, result, order_sensitive = produce(CASES[name](), arguments.directory)
+        counters = result.counters
+        total += len(words)
+        print(f"{name:10s} {len(words):7d} {len(expected):8d} {len(result.dispatches):7d} "
+              f"{counters.hits_dropped():7d} {counters.slices_dropped():6d} "
+              f"{order_sensitive[0]:5d} {order_sensitive[1]:5d}")
+    print(f"{'total':10s} {total:7d}")
+
+
+if __name__ == "__main__":
+    main()

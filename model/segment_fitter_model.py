@@ -1,0 +1,1005 @@
+# ============================================================================
+# segment_fitter_model.py
+# Bit-exact reference model of the segment fitter
+# ============================================================================
+
+import functools
+import itertools
+import math
+from collections import deque
+from dataclasses import dataclass, field, replace
+from fractions import Fraction
+
+# ---- Geometry and formats ---------------------------------------------------
+
+CELL_PITCH          = 10752
+STAGGER             = 5376
+HEIGHT_UNIT         = 1664
+LAYERS              = 4
+CELLS               = 64
+GROUPS              = 8
+WINDOWS             = 62
+TILES               = 4
+SLICE_NS            = 16
+SPAN_SLICES         = 64
+TIME_BITS           = 17
+SLICE_BITS          = 13
+CROSSING_BITS       = 16
+HITS_PER_LAYER      = 8
+CANDIDATE_LIMIT     = 256
+SILENT_CYCLES       = 16
+LINK_BUFFER         = 16
+RING_RECORDS        = 256
+AHEAD_SLICES        = 8
+RETENTION_SLICES    = 128
+QUEUE_DEPTH         = 4
+QUEUE_AGE           = 64
+PASS_WINDOWS        = 14
+RESULT_BUFFER       = 4
+CHI2_MAX            = 65535
+CELL_TIME_MAX       = 65535
+CROSSING_FACTOR     = 24966
+CELL_TIME_NUMERATOR = 176160768
+
+DEFAULT_DRIFT_VELOCITY = 0x6F9E
+DEFAULT_CHI2_CUT       = 0x0400
+
+PATTERNS = ((0, 1, 2, 3), (0, 1, 2), (0, 1, 3), (0, 2, 3), (1, 2, 3))
+
+TIME_MASK  = (1 << TIME_BITS) - 1
+SLICE_MASK = (1 << SLICE_BITS) - 1
+
+
+# ---- Integer arithmetic -----------------------------------------------------
+
+def rha(numerator, denominator):
+    """Divide, rounding to nearest with ties away from zero."""
+    assert denominator > 0
+    quotient = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return quotient if numerator >= 0 else -quotient
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def slice_difference(later, earlier):
+    """Signed difference of two 13-bit slice numbers."""
+    return to_signed(later - earlier, SLICE_BITS)
+
+
+def cell_time(drift_velocity):
+    if drift_velocity == 0:
+        return CELL_TIME_MAX
+    return min(CELL_TIME_MAX, rha(CELL_TIME_NUMERATOR, drift_velocity))
+
+
+# ---- Geometry of a hit ------------------------------------------------------
+
+def height(layer):
+    return 2 * layer - 3
+
+
+def wire_position(layer, cell_in_window):
+    return (cell_in_window - 1) * CELL_PITCH + (STAGGER if layer % 2 else 0)
+
+
+def drift_distance(tile_time, drift_velocity):
+    return (tile_time * drift_velocity + 1024) // 2048
+
+
+def laterality_signs(code, count):
+    return [1 if (code >> j) & 1 else -1 for j in range(count)]
+
+
+# ---- Coefficient tables -----------------------------------------------------
+
+def normal_system(pattern, code):
+    """Return N = adj(A^T A) A^T and D = det(A^T A) with D >= 0."""
+    signs = laterality_signs(code, len(pattern))
+    rows = [(1, height(layer), sign) for layer, sign in zip(pattern, signs)]
+    matrix = [[sum(row[i] * row[j] for row in rows) for j in range(3)] for i in range(3)]
+
+    def minor(i, j):
+        keep_rows = [r for r in range(3) if r != i]
+        keep_cols = [c for c in range(3) if c != j]
+        (a, b), (c, d) = [[matrix[r][k] for k in keep_cols] for r in keep_rows]
+        return a * d - b * c
+
+    determinant = sum((-1) ** j * matrix[0][j] * minor(0, j) for j in range(3))
+    adjugate = [[(-1) ** (i + j) * minor(j, i) for j in range(3)] for i in range(3)]
+    product = [[sum(adjugate[i][j] * rows[h][j] for j in range(3)) for h in range(len(rows))]
+               for i in range(3)]
+    if determinant < 0:
+        determinant = -determinant
+        product = [[-value for value in line] for line in product]
+    return product, determinant
+
+
+@functools.cache
+def coefficients(pattern, code):
+    """Cp, Cm, Cu for one layer pattern and laterality code, or None for no fit."""
+    product, determinant = normal_system(pattern, code)
+    if determinant == 0:
+        return None
+    position = tuple(rha((1 << 12) * value, determinant) for value in product[0])
+    slope = tuple(rha((1 << 22) * value, HEIGHT_UNIT * determinant) for value in product[1])
+    offset = tuple(rha((1 << 12) * value, determinant) for value in product[2])
+    return position, slope, offset
+
+
+@functools.cache
+def chi2_vector(code):
+    """Residual direction n and scale Kq of a four-hit candidate."""
+    signs = laterality_signs(code, 4)
+    a = (1, -2, 1, 0)
+    b = (0, 1, -2, 1)
+    alpha = sum(x * s for x, s in zip(a, signs))
+    beta = sum(x * s for x, s in zip(b, signs))
+    normal = tuple(beta * x - alpha * y for x, y in zip(a, b))
+    norm = sum(x * x for x in normal)
+    scale = (math.isqrt((1 << 34) // norm) + 1) // 2
+    return normal, scale
+
+
+def exact_solution(pattern, code):
+    """(A^T A)^-1 A^T as fractions."""
+    product, determinant = normal_system(pattern, code)
+    return [[Fraction(value, determinant) for value in line] for line in product]
+
+
+# ---- Fit --------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Entry:
+    layer: int
+    cell_in_window: int
+    tile_time: int
+    new: bool
+
+
+@dataclass(frozen=True)
+class Fit:
+    fitted: bool
+    accepted_range: bool
+    position: int = 0
+    slope: int = 0
+    crossing: int = 0
+    chi2: int = 0
+
+
+def chi_square(observations, code):
+    normal, scale = chi2_vector(code)
+    q = sum(n * y for n, y in zip(normal, observations))
+    qs = rha(q * scale, 1 << 16)
+    if abs(qs) >= 4096:
+        return CHI2_MAX
+    return (qs * qs + 128) // 256
+
+
+def observation(entry, sign, drift_velocity):
+    return wire_position(entry.layer, entry.cell_in_window) \
+        + sign * drift_distance(entry.tile_time, drift_velocity)
+
+
+def fit_candidate(entries, code, drift_velocity, cell_time_value):
+    """Fit one candidate: entries in layer order, code bit j for entry j."""
+    pattern = tuple(entry.layer for entry in entries)
+    table = coefficients(pattern, code)
+    if table is None:
+        return Fit(fitted=False, accepted_range=False)
+    signs = laterality_signs(code, len(entries))
+    observations = [observation(entry, sign, drift_velocity)
+                    for entry, sign in zip(entries, signs)]
+    position_table, slope_table, offset_table = table
+    position = saturate(rha(sum(c * y for c, y in zip(position_table, observations)), 1 << 16), 16)
+    slope = saturate(rha(sum(c * y for c, y in zip(slope_table, observations)), 1 << 12), 14)
+    offset = rha(sum(c * y for c, y in zip(offset_table, observations)), 1 << 12)
+    crossing = rha(offset * cell_time_value * CROSSING_FACTOR, 1 << 28)
+    in_range = all(0 <= 16 * entry.tile_time - 2 * crossing <= cell_time_value for entry in entries)
+    chi2 = chi_square(observations, code) if len(entries) == 4 else 0
+    return Fit(True, in_range, position, slope, crossing, chi2)
+
+
+# ---- Candidates -------------------------------------------------------------
+
+def candidates(layer_entries):
+    """Every candidate of a window in issue order: (entries, code)."""
+    if sum(1 for entries in layer_entries if entries) < 3:
+        return
+    for pattern in PATTERNS:
+        lists = [layer_entries[layer] for layer in pattern]
+        if not all(lists):
+            continue
+        for combination in itertools.product(*lists):
+            if not any(entry.new for entry in combination):
+                continue
+            for code in range(1 << len(pattern)):
+                yield combination, code
+
+
+def register_file(records, window):
+    """Slots of one window from its records, each (layer, cell, tile time), in load order.
+
+    Returns the valid entries of each layer in slot order and whether a layer
+    had more than eight records.
+    """
+    slots = [dict() for _ in range(LAYERS)]
+    counts = [0] * LAYERS
+    for layer, cell, tile_time in records:
+        new = tile_time >= (SPAN_SLICES - 1) * SLICE_NS
+        slots[layer][counts[layer] % HITS_PER_LAYER] = Entry(layer, cell - window, tile_time, new)
+        counts[layer] += 1
+    layers = [[slots[layer][slot] for slot in sorted(slots[layer])] for layer in range(LAYERS)]
+    return layers, any(count > HITS_PER_LAYER for count in counts)
+
+
+# ---- Segment word -----------------------------------------------------------
+
+@dataclass(frozen=True)
+class Configuration:
+    cycle: int = 0
+    drift_velocity: int = DEFAULT_DRIFT_VELOCITY
+    offsets: tuple = (0, 0, 0, 0)
+    chi2_cut: int = DEFAULT_CHI2_CUT
+
+
+def segment_word(fit, window, slice_number, pattern, code, rank, flags):
+    crossing = to_unsigned(128 * (slice_number - (SPAN_SLICES - 1)) + fit.crossing, CROSSING_BITS)
+    mask = 0
+    lateralities = 0
+    for j, layer in enumerate(pattern):
+        mask |= 1 << layer
+        lateralities |= ((code >> j) & 1) << layer
+    word = to_unsigned(fit.position, 16) << 64
+    word |= to_unsigned(fit.slope, 14) << 50
+    word |= crossing << 34
+    word |= fit.chi2 << 18
+    word |= window << 12
+    word |= mask << 8
+    word |= lateralities << 4
+    word |= rank << 3
+    word |= flags
+    return word
+
+
+def decode_segment(word):
+    return {
+        "position": to_signed(word >> 64, 16),
+        "slope": to_signed(word >> 50, 14),
+        "crossing": (word >> 34) & 0xFFFF,
+        "chi2": (word >> 18) & 0xFFFF,
+        "window": (word >> 12) & 0x3F,
+        "layer_mask": (word >> 8) & 0xF,
+        "lateralities": (word >> 4) & 0xF,
+        "rank": (word >> 3) & 1,
+        "flags": word & 0x7,
+    }
+
+
+# ---- Window fit and ranking -------------------------------------------------
+
+def fit_window(window, slice_number, layers, configuration, flags=0):
+    """Fit every candidate of one window; returns (issued, words, flags)."""
+    velocity = configuration.drift_velocity
+    cell_time_value = cell_time(velocity)
+    issued = 0
+    best = []
+    for entries, code in candidates(layers):
+        if issued == CANDIDATE_LIMIT:
+            flags |= 2
+            break
+        index = issued
+        issued += 1
+        fit = fit_candidate(entries, code, velocity, cell_time_value)
+        if not fit.fitted or not fit.accepted_range:
+            continue
+        if len(entries) == 4 and fit.chi2 > configuration.chi2_cut:
+            continue
+        key = (0 if len(entries) == 4 else 1, fit.chi2, index)
+        best.append((key, fit, tuple(entry.layer for entry in entries), code))
+        best.sort(key=lambda item: item[0])
+        del best[2:]
+
+    words = [segment_word(fit, window, slice_number, pattern, code, rank, flags)
+             for rank, (_, fit, pattern, code) in enumerate(best)]
+    return issued, words, flags
+
+
+# ---- Link words -------------------------------------------------------------
+
+def hit_word(layer, cell, timestamp):
+    return (1 << 31) | (layer << 29) | (cell << 23) | to_unsigned(timestamp, TIME_BITS)
+
+
+def marker_word(timestamp):
+    return to_unsigned(timestamp, TIME_BITS)
+
+
+def configuration_at(configurations, cycle):
+    """The configuration sent last at or before a stimulus cycle."""
+    current = configurations[0]
+    for configuration in configurations:
+        if configuration.cycle <= cycle:
+            current = configuration
+    return current
+
+
+# ---- Configuration ring ----------------------------------------------------
+
+RING_RESET = (0x6F, 0x9E, 0x00, 0x00, 0x04, 0x00)
+
+
+class ConfigurationRing:
+    """The eight ring positions and the configuration registers, one ring_clk cycle per step."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.positions = [0] * 8
+        self.registers = list(RING_RESET)
+        self.out_valid = False
+        self.out_data = 0
+        self.out_update = False
+
+    def step(self, valid, data, update, status=(0, 0)):
+        self.out_valid = valid
+        self.out_update = update
+        if valid:
+            self.out_data = self.positions[7]
+            self.positions = [data & 0xFF] + self.positions[:7]
+        if update:
+            self.registers = [self.positions[position] for position in range(7, 1, -1)]
+            self.positions[1], self.positions[0] = status
+
+    def configuration(self):
+        high, low, offsets01, offsets23, cut_high, cut_low = self.registers
+        offsets = (offsets01 & 0xF, offsets01 >> 4, offsets23 & 0xF, offsets23 >> 4)
+        return Configuration(drift_velocity=(high << 8) | low, offsets=offsets,
+                             chi2_cut=(cut_high << 8) | cut_low)
+
+
+def ring_bytes(configuration):
+    """The eight bytes of a burst that leaves configuration in the registers, first byte first."""
+    offsets = configuration.offsets
+    velocity = configuration.drift_velocity
+    return [velocity >> 8, velocity & 0xFF, offsets[0] | (offsets[1] << 4),
+            offsets[2] | (offsets[3] << 4), configuration.chi2_cut >> 8,
+            configuration.chi2_cut & 0xFF, 0, 0]
+
+
+def status_bytes(hits_dropped, slices_dropped, silent_links):
+    return (min(255, hits_dropped), (min(15, slices_dropped) << 4) | silent_links)
+
+
+# ---- Timing of the parts outside the slice logic ----------------------------
+
+@dataclass(frozen=True)
+class Timing:
+    """Delays of the tile and the configuration path, in clk cycles.
+
+    The link receivers, the feeder, the slice close, the window queue and the
+    dispatcher are modelled cycle by cycle. The delays below are estimates,
+    and case generation checks that a case does not depend on them.
+    """
+    fit_depth: int = 8
+    ranker_delay: int = 1
+    merger_delay: int = 2
+    transfer_delay: int = 50
+
+
+# ---- Results ----------------------------------------------------------------
+
+@dataclass
+class Dispatch:
+    slice_number: int
+    window: int
+    header_cycle: int
+    candidates: int
+    segments: list
+    flags: int
+    tile: int = 0
+    done_cycle: int = 0
+    out_cycles: list = field(default_factory=list)
+    layers: list = field(default_factory=list)
+
+
+@dataclass
+class Counters:
+    late_hits: int = 0
+    buffer_full: int = 0
+    ring_full: int = 0
+    queue_full: int = 0
+    queue_age: int = 0
+
+    def hits_dropped(self):
+        return self.late_hits + self.buffer_full + self.ring_full
+
+    def slices_dropped(self):
+        return self.queue_full + self.queue_age
+
+
+@dataclass
+class ModelResult:
+    dispatches: list = field(default_factory=list)
+    closes: dict = field(default_factory=dict)
+    counters: Counters = field(default_factory=Counters)
+    dropped_slices: list = field(default_factory=list)
+    dropped_hits: list = field(default_factory=list)
+    applied: list = field(default_factory=list)
+    last_write: dict = field(default_factory=dict)
+    final_silent: int = 0
+
+    def expected(self):
+        return [(dispatch.candidates, word) for dispatch in self.dispatches
+                for word in dispatch.segments]
+
+
+# ---- Block model ------------------------------------------------------------
+
+@dataclass
+class Link:
+    word_valid: bool = False
+    word_data: int = 0
+    active: bool = False
+    time: int = 0
+    idle: int = 0
+    buffer: deque = field(default_factory=deque)
+
+
+@dataclass
+class QueueEntry:
+    slice_number: int
+    silent: bool
+    windows: int
+
+
+@dataclass
+class TileLoad:
+    window: int
+    slice_number: int
+    silent: bool
+    configuration: Configuration
+    header_cycle: int
+    records: list = field(default_factory=list)
+    overflow: bool = False
+
+
+class Tile:
+    """Bank control, issue length, result credit and buffer of one fitter tile."""
+
+    def __init__(self):
+        self.state = "free"
+        self.load_ready = False
+        self.loading = None
+        self.loaded = None
+        self.issue_start = None
+        self.issue_end = None
+        self.committed = 0
+        self.in_flight = []
+        self.buffer = deque()
+
+
+class SegmentFitterModel:
+    """The core clock domain, one call of step() per clk cycle.
+
+    The records of a layer fill the register-file slots in read order, group g
+    before group g+1 and each group in write order. For comparison slot_order
+    can also be "arrival" (arrival order at the block) or "ports" (groups g and
+    g+1 read side by side, the lower tile time first when two records arrive
+    together).
+    """
+
+    def __init__(self, configurations=None, timing=Timing(), slot_order="read"):
+        self.configurations = list(configurations or [Configuration()])
+        self.timing = timing
+        self.slot_order = slot_order
+        self.applied = self.configurations[0]
+        self.pending = deque(replace(c, cycle=c.cycle + timing.transfer_delay)
+                             for c in self.configurations[1:])
+        self.waiting = None
+        self.cycle = 0
+        self.sequence = 0
+        self.result = ModelResult()
+        self.result.applied.append((0, self.applied))
+
+        self.links = [Link() for _ in range(LAYERS)]
+
+        self.write_pointer = [0] * GROUPS
+        self.oldest_pointer = [0] * GROUPS
+        self.last_slice = [0] * GROUPS
+        self.stage = [None] * GROUPS
+        self.memory = [[None] * RING_RECORDS for _ in range(GROUPS)]
+        self.hit_map = [0] * 8
+
+        self.open_valid = False
+        self.open_slice = 0
+        self.slice_close = False
+        self.close_slice = 0
+        self.first_stage_valid = False
+        self.first_pair_valid = [False, False]
+        self.first_pair_slice = [0, 0]
+
+        self.queue = []
+        self.clear = None
+        self.select = None
+        self.settle = 0
+        self.pass_tag = 0
+        self.ready_sample = [False] * TILES
+        self.tile_busy = [False] * TILES
+        self.tile_active = [False] * TILES
+        self.tile_tag = [0] * TILES
+        self.tile_window = [0] * TILES
+        self.release_count = [0] * TILES
+        self.layer_count = [[0] * LAYERS for _ in range(TILES)]
+        self.tile_overflow = [False] * TILES
+
+        self.reader = None
+        self.read_stages = [None, None]
+        self.retire_prefix = False
+        self.oldest_update = None
+        self.load = [None] * TILES
+
+        self.tiles = [Tile() for _ in range(TILES)]
+        self.last_tile = TILES - 1
+
+    def silent(self):
+        return [link.idle == SILENT_CYCLES for link in self.links]
+
+    # ---- One clk cycle ------------------------------------------------------
+    def step(self, words):
+        cycle = self.cycle
+        links = self.links
+        silent = self.silent()
+
+        # Feeder head classification
+        heads = [link.buffer[0] if link.buffer else None for link in links]
+        buffer_full = [len(link.buffer) == LINK_BUFFER for link in links]
+        late = [False] * LAYERS
+        eligible = [False] * LAYERS
+        waiting = [False] * LAYERS
+        for layer, head in enumerate(heads):
+            if head is None:
+                continue
+            delta = slice_difference(head[1] >> 4, self.open_slice)
+            late[layer] = self.open_valid and delta < 0
+            eligible[layer] = self.open_valid and 0 <= delta < AHEAD_SLICES
+            waiting[layer] = delta <= 0
+
+        ring_full = [(self.write_pointer[g] - self.oldest_pointer[g]) % 512 == RING_RECORDS
+                     for g in range(GROUPS)]
+        grant = [False] * LAYERS
+        full_drop = [False] * LAYERS
+        for layer in range(LAYERS):
+            if not eligible[layer]:
+                continue
+            group = heads[layer][0] >> 3
+            if ring_full[group]:
+                full_drop[layer] = True
+                continue
+            grant[layer] = not any(eligible[lower] and heads[lower][0] >> 3 == group
+                                   for lower in range(layer))
+        pop = [grant[l] or full_drop[l] or late[l] for l in range(LAYERS)]
+
+        stage_waiting = any(stage is not None and (stage[2] >> 4) == self.open_slice
+                            for stage in self.stage)
+        hits_pending = any(waiting) or stage_waiting
+        slice_map = self.hit_map[self.open_slice & 7]
+
+        # Slice close
+        clear = []
+        for layer, link in enumerate(links):
+            delta = slice_difference(link.time >> 4, self.open_slice)
+            clear.append(silent[layer] or (link.active and delta > 0))
+        close_now = self.open_valid and all(clear) and not all(silent) and not hits_pending
+        close_silent = any(silent)
+        close_windows = 0
+        for window in range(WINDOWS):
+            if (slice_map >> window) & 7:
+                close_windows |= 1 << window
+
+        # Window queue
+        head_windows = self.queue[0].windows if self.queue else 0
+        if self.clear is not None and self.queue and self.clear[0] == self.queue[0].slice_number:
+            head_windows &= ~self.clear[1]
+        head_expired = False
+        if self.queue:
+            age = slice_difference(self.open_slice, self.queue[0].slice_number)
+            head_expired = age >= QUEUE_AGE
+        head_empty = head_windows == 0
+        age_drop = close_now and bool(self.queue) and head_expired and not head_empty
+        queue_pop = bool(self.queue) and (head_empty or age_drop)
+        queue_push = close_now and close_windows != 0
+        push_fits = len(self.queue) - int(queue_pop) != QUEUE_DEPTH
+
+        # Pass selection
+        head_group = None
+        if self.queue:
+            for group in range(GROUPS):
+                if (self.queue[0].windows >> (8 * group)) & 0xFF:
+                    head_group = group
+                    break
+        tile_free = [self.ready_sample[k] and not self.tile_busy[k] for k in range(TILES)]
+        select = self.select
+        pass_start = select is not None and self.settle == 0 and any(tile_free) \
+            and self.reader is None
+        taken_windows = 0
+        assignment = {}
+        if pass_start:
+            free_tiles = [k for k in range(TILES) if tile_free[k]]
+            offsets = [j for j in range(PASS_WINDOWS) if (select["windows"] >> j) & 1]
+            for tile, offset in zip(free_tiles, offsets):
+                assignment[tile] = 8 * select["group"] + offset
+                taken_windows |= 1 << (8 * select["group"] + offset)
+
+        # Memory reads
+        if pass_start:
+            current = {
+                "a": [select["oldest_a"], select["write_a"]],
+                "b": [select["oldest_b"], select["write_b"]],
+                "group": select["group"],
+                "base": (select["slice"] - (SPAN_SLICES - 1)) & SLICE_MASK,
+                "first_a": True,
+                "first_b": True,
+                "start_a": select["oldest_a"],
+                "start_b": select["oldest_b"],
+                "tag": 1 - self.pass_tag,
+            }
+        else:
+            current = self.reader
+        read = None
+        reader_done = False
+        read_grant = False
+        if current is not None:
+            remaining_a = current["a"][0] != current["a"][1]
+            remaining_b = current["b"][0] != current["b"][1]
+            if remaining_a or remaining_b:
+                side = "a" if remaining_a else "b"
+                group = current["group"] if remaining_a else (current["group"] + 1) % GROUPS
+                pointer = current[side][0]
+                read_grant = self.stage[group] is None
+                read = (group, pointer, current["base"], current["first_" + side],
+                        current["tag"], side, (pointer - current["start_" + side]) % 512)
+            else:
+                reader_done = True
+
+        # Record distribution
+        record_stage = self.read_stages[1]
+        tile_match = [False] * TILES
+        tile_end = [False] * TILES
+        record_fields = None
+        retire = None
+        if record_stage is not None:
+            kind, group, pointer, base, first, tag, record, position = record_stage
+            for k in range(TILES):
+                if kind == "end" and self.tile_active[k] and self.tile_tag[k] == tag:
+                    tile_end[k] = True
+            if kind == "record":
+                layer, cell_low, time, number = record
+                cell = 8 * group + cell_low
+                delta = ((time >> 4) - base) & SLICE_MASK
+                in_span = delta < SPAN_SLICES
+                older = delta >> 12 == 1
+                tile_time = ((delta & 0x7F) << 4) | (time & 0xF)
+                record_fields = (layer, cell, tile_time, number, position, group)
+                for k in range(TILES):
+                    offset = (cell - self.tile_window[k]) % 64
+                    tile_match[k] = self.tile_active[k] and self.tile_tag[k] == tag \
+                        and in_span and offset < 3
+                retire_open = first or self.retire_prefix
+                retire = (retire_open and older, group, pointer)
+
+        # Tiles
+        tile_start = [False] * TILES
+        for k, tile in enumerate(self.tiles):
+            issuing = tile.issue_end is not None and tile.issue_start < cycle < tile.issue_end
+            tile_start[k] = not issuing and tile.state == "loaded" and tile.committed <= 2
+
+        # Merger
+        offered = [k for k in range(TILES) if self.tiles[k].buffer
+                   and self.tiles[k].buffer[0][0] <= cycle]
+        served = None
+        for step in range(1, TILES + 1):
+            k = (self.last_tile + step) % TILES
+            if k in offered:
+                served = k
+                break
+
+        # ==== Register updates ===============================================
+
+        # Configuration applies at a slice close
+        while self.pending and self.pending[0].cycle <= cycle:
+            self.waiting = self.pending.popleft()
+        apply_configuration = close_now and self.waiting is not None
+
+        # Tiles, from the load registers of this cycle
+        for k, tile in enumerate(self.tiles):
+            self.step_tile(k, tile, tile_start[k], served == k)
+        if served is not None:
+            self.last_tile = served
+
+        # Load registers
+        load = [None] * TILES
+        for k in range(TILES):
+            if pass_start and k in assignment:
+                load[k] = ("header", assignment[k], select["slice"], select["silent"])
+            elif tile_match[k]:
+                load[k] = ("entry", record_fields)
+            elif tile_end[k]:
+                load[k] = ("last", self.tile_overflow[k])
+        self.load = load
+
+        # Tile state of the dispatcher
+        for k in range(TILES):
+            if pass_start and k in assignment:
+                self.tile_active[k] = True
+                self.tile_busy[k] = True
+                self.tile_tag[k] = 1 - self.pass_tag
+                self.tile_window[k] = assignment[k]
+                self.layer_count[k] = [0] * LAYERS
+                self.tile_overflow[k] = False
+            elif tile_end[k]:
+                self.tile_active[k] = False
+                self.release_count[k] = 2
+            elif self.release_count[k]:
+                self.release_count[k] -= 1
+                if self.release_count[k] == 0:
+                    self.tile_busy[k] = False
+            if tile_match[k] and not (pass_start and k in assignment):
+                layer = record_fields[0]
+                if self.layer_count[k][layer] >= HITS_PER_LAYER:
+                    self.tile_overflow[k] = True
+                self.layer_count[k][layer] += 1
+
+        # Head-of-ring removal
+        update = self.oldest_update
+        if record_stage is not None and record_stage[0] == "record":
+            self.oldest_update = (retire[1], (retire[2] + 1) % 512) if retire[0] else None
+            self.retire_prefix = retire[0]
+        else:
+            self.oldest_update = None
+
+        # Read pipeline, data taken at the access
+        stage0 = None
+        if read_grant:
+            group, pointer, base, first, tag, side, position = read
+            stage0 = ("record", group, pointer, base, first, tag,
+                      self.memory[group][pointer % RING_RECORDS], position)
+        elif reader_done:
+            stage0 = ("end", None, None, None, None, current["tag"], None, None)
+        self.read_stages = [stage0, self.read_stages[0]]
+
+        # Reader registers
+        if current is not None and not reader_done:
+            reader = dict(current)
+            reader["a"] = list(current["a"])
+            reader["b"] = list(current["b"])
+            if read_grant:
+                side = read[5]
+                reader[side][0] = (reader[side][0] + 1) % 512
+                reader["first_" + side] = False
+            self.reader = reader
+        else:
+            self.reader = None
+
+        # Pass settle and clear
+        self.clear = (select["slice"], taken_windows) if pass_start else None
+        if pass_start:
+            self.settle = 2
+            self.pass_tag = 1 - self.pass_tag
+        elif age_drop:
+            self.settle = 1
+        elif self.settle:
+            self.settle -= 1
+
+        # Selection registers
+        if self.queue and head_group is not None:
+            g = head_group
+            self.select = {
+                "group": g,
+                "windows": ((self.queue[0].windows >> (8 * g)) & ((1 << PASS_WINDOWS) - 1)),
+                "slice": self.queue[0].slice_number,
+                "silent": self.queue[0].silent,
+                "oldest_a": self.oldest_pointer[g],
+                "write_a": self.write_pointer[g],
+                "oldest_b": self.oldest_pointer[g + 1] if g < 7 else 0,
+                "write_b": self.write_pointer[g + 1] if g < 7 else 0,
+            }
+        else:
+            self.select = None
+
+        # Window queue
+        if age_drop:
+            self.result.counters.queue_age += 1
+            self.result.dropped_slices.append((self.queue[0].slice_number, "age", cycle))
+        if queue_push and not push_fits:
+            self.result.counters.queue_full += 1
+            self.result.dropped_slices.append((self.open_slice, "full", cycle))
+        if self.queue and not queue_pop:
+            self.queue[0].windows = head_windows
+        if queue_pop:
+            self.queue.pop(0)
+        if queue_push and push_fits:
+            self.queue.append(QueueEntry(self.open_slice, close_silent, close_windows))
+
+        # Ready sample
+        self.ready_sample = [tile.load_ready for tile in self.tiles]
+
+        # Oldest pointers: dispatcher updates, then emptied groups
+        if update is not None:
+            group, pointer = update
+            span = (pointer - self.oldest_pointer[group]) % 512
+            fill = (self.write_pointer[group] - self.oldest_pointer[group]) % 512
+            if span <= fill:
+                self.oldest_pointer[group] = pointer
+        if self.slice_close:
+            for group in range(GROUPS):
+                idle = slice_difference(self.close_slice, self.last_slice[group])
+                if idle > RETENTION_SLICES:
+                    self.oldest_pointer[group] = self.write_pointer[group]
+
+        # Hit maps and memory writes from the write stage
+        if self.slice_close:
+            self.hit_map[self.close_slice & 7] = 0
+        for group, stage in enumerate(self.stage):
+            if stage is None:
+                continue
+            layer, cell_low, time, number, address = stage
+            self.memory[group][address] = (layer, cell_low, time, number)
+            self.result.last_write[time >> 4] = cycle
+            self.hit_map[(time >> 4) & 7] |= 1 << (8 * group + cell_low)
+
+        # Write stage
+        stage = [None] * GROUPS
+        for layer in range(LAYERS):
+            if late[layer]:
+                self.result.counters.late_hits += 1
+                self.result.dropped_hits.append(("late", layer, heads[layer], cycle))
+            if full_drop[layer]:
+                self.result.counters.ring_full += 1
+                self.result.dropped_hits.append(("ring", layer, heads[layer], cycle))
+            if grant[layer]:
+                cell, time, number = heads[layer]
+                group = cell >> 3
+                stage[group] = (layer, cell & 7, time, number,
+                                self.write_pointer[group] % RING_RECORDS)
+                self.write_pointer[group] = (self.write_pointer[group] + 1) % 512
+                self.last_slice[group] = time >> 4
+        self.stage = stage
+
+        # Slice registers
+        self.slice_close = close_now
+        if self.first_stage_valid:
+            self.open_valid = True
+            self.open_slice = (self.first_slice() - 1) & SLICE_MASK
+        elif close_now:
+            self.result.closes[self.open_slice] = cycle
+            self.close_slice = self.open_slice
+            self.open_slice = (self.open_slice + 1) & SLICE_MASK
+        active = [link.active for link in links]
+        self.first_stage_valid = not self.open_valid and not self.first_stage_valid and any(active)
+        for pair in range(2):
+            low, high = links[2 * pair], links[2 * pair + 1]
+            self.first_pair_valid[pair] = low.active or high.active
+            if not low.active or (high.active and slice_difference(high.time >> 4, low.time >> 4) < 0):
+                self.first_pair_slice[pair] = high.time >> 4
+            else:
+                self.first_pair_slice[pair] = low.time >> 4
+
+        # Link receivers
+        for layer, link in enumerate(links):
+            if pop[layer]:
+                link.buffer.popleft()
+            if link.word_valid:
+                corrected = (link.word_data - self.applied.offsets[layer]) & TIME_MASK
+                link.active = True
+                link.time = corrected
+                if link.word_data >> 31:
+                    if buffer_full[layer]:
+                        self.result.counters.buffer_full += 1
+                        self.result.dropped_hits.append(("buffer", layer, link.word_data, cycle))
+                    else:
+                        link.buffer.append(((link.word_data >> 23) & 0x3F, corrected, self.sequence))
+                        self.sequence += 1
+            link.idle = 0 if link.word_valid else min(SILENT_CYCLES, link.idle + 1)
+            valid, data = words[layer]
+            link.word_valid = bool(valid)
+            link.word_data = data
+
+        if apply_configuration:
+            self.applied = replace(self.waiting, cycle=cycle)
+            self.result.applied.append((cycle, self.waiting))
+            self.waiting = None
+        self.cycle += 1
+
+    def first_slice(self):
+        low, high = self.first_pair_slice
+        if not self.first_pair_valid[0] or (self.first_pair_valid[1]
+                                            and slice_difference(high, low) < 0):
+            return high
+        return low
+
+    # ---- Tile ---------------------------------------------------------------
+    def step_tile(self, k, tile, start, taken):
+        cycle = self.cycle
+        timing = self.timing
+        load = self.load[k]
+        released = 0
+
+        for dispatch in list(tile.in_flight):
+            if dispatch.done_cycle == cycle:
+                tile.in_flight.remove(dispatch)
+                released += 2 - len(dispatch.segments)
+                for word in dispatch.segments:
+                    tile.buffer.append((cycle + timing.ranker_delay, word, dispatch))
+        if taken:
+            _, word, dispatch = tile.buffer.popleft()
+            dispatch.out_cycles.append(cycle + timing.merger_delay)
+            released += 1
+
+        state = tile.state
+        if start:
+            dispatch = self.fit_load(k, tile.loaded)
+            pairs = (dispatch.candidates + 1) // 2
+            tile.issue_start = cycle
+            tile.issue_end = cycle + max(1, pairs)
+            dispatch.done_cycle = tile.issue_end + timing.fit_depth
+            tile.in_flight.append(dispatch)
+            self.result.dispatches.append(dispatch)
+            tile.loaded = None
+            state = "free"
+        elif load is not None and load[0] == "header" and tile.state == "free":
+            _, window, slice_number, silent = load
+            tile.loading = TileLoad(window, slice_number, silent, self.applied, cycle)
+            state = "loading"
+        elif load is not None and load[0] == "last" and tile.state == "loading":
+            tile.loading.overflow = load[1]
+            tile.loaded = tile.loading
+            tile.loading = None
+            state = "loaded"
+        if load is not None and load[0] == "entry" and tile.state == "loading":
+            tile.loading.records.append(load[1])
+        tile.state = state
+        tile.committed += (2 if start else 0) - released
+        tile.load_ready = state == "free"
+
+    def fit_load(self, k, loaded):
+        records = list(loaded.records)
+        if self.slot_order == "arrival":
+            records.sort(key=lambda record: record[3])
+        elif self.slot_order == "ports":
+            records.sort(key=lambda record: (record[4], record[2], record[5]))
+        layers, _ = register_file([record[:3] for record in records], loaded.window)
+        flags = (4 if loaded.silent else 0) | (1 if loaded.overflow else 0)
+        issued, words, flags = fit_window(loaded.window, loaded.slice_number, layers,
+                                          loaded.configuration, flags)
+        return Dispatch(loaded.slice_number, loaded.window, loaded.header_cycle, issued, words,
+                        flags, tile=k, layers=layers)
+
+
+def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0):
+    """Model a whole stimulus: one (valid, data) pair per link for each cycle.
+
+    drain cycles of idle links follow the stimulus, so that every window
+    already closed is fitted; the links then fall silent.
+    """
+    model = SegmentFitterModel(configurations, timing, slot_order)
+    for words in stimulus:
+        model.step(words)
+    idle = ((0, 0),) * LAYERS
+    for _ in range(drain):
+        model.step(idle)
+    model.result.final_silent = sum(1 << link for link, silent in enumerate(model.silent()) if silent)
+    return model.result

@@ -1,0 +1,529 @@
+# ============================================================================
+# test_segment_fitter_model.py
+# Unit tests of the segment fitter reference model
+# ============================================================================
+
+import random
+import sys
+import unittest
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import segment_fitter_model as model  # noqa: E402
+import stimulus  # noqa: E402
+
+NEW_TIME = 1008
+
+
+def entry(layer, cell_in_window, tile_time):
+    return model.Entry(layer, cell_in_window, tile_time, tile_time >= NEW_TIME)
+
+
+def track_entries(position, slope, crossing, layers=range(4), velocity=model.DEFAULT_DRIFT_VELOCITY):
+    """Entries of an ideal track in L units: y = position + slope z, crossing in ns of tile time."""
+    entries = []
+    code = 0
+    for j, layer in enumerate(layers):
+        z = model.height(layer)
+        y = position + slope * z
+        best = None
+        for cell in range(3):
+            wire = model.wire_position(layer, cell)
+            if best is None or abs(y - wire) < abs(y - best[1]):
+                best = (cell, wire)
+        cell, wire = best
+        distance = abs(y - wire)
+        drift = round(distance * 2048 / velocity)
+        if y > wire:
+            code |= 1 << j
+        entries.append(entry(layer, cell, crossing + drift))
+    return entries, code
+
+
+def run_hits(hits, start=20000, configurations=None, tail=400, silences=()):
+    configurations = configurations or [model.Configuration()]
+    words, sent = stimulus.build_stimulus(hits, start, configurations, silences, tail)
+    idle = [tuple((1, model.marker_word(stimulus.tdc(k, start))) for _ in range(4))
+            for k in range(len(words), len(words) + 600)]
+    return model.run(list(words) + idle, configurations), words
+
+
+# ---- Arithmetic ---------------------------------------------------------------
+
+class RoundingTest(unittest.TestCase):
+
+    def test_ties_away_from_zero(self):
+        self.assertEqual(model.rha(5, 2), 3)
+        self.assertEqual(model.rha(-5, 2), -3)
+        self.assertEqual(model.rha(3, 2), 2)
+        self.assertEqual(model.rha(-3, 2), -2)
+        self.assertEqual(model.rha(1, 4), 0)
+        self.assertEqual(model.rha(-1, 4), 0)
+        self.assertEqual(model.rha(2, 4), 1)
+        self.assertEqual(model.rha(-2, 4), -1)
+
+    def test_matches_exact_rounding(self):
+        rng = random.Random(1)
+        for _ in range(5000):
+            numerator = rng.randint(-10 ** 6, 10 ** 6)
+            denominator = rng.randint(1, 5000)
+            exact = Fraction(numerator, denominator)
+            magnitude = abs(exact)
+            rounded = int(magnitude) + (1 if magnitude - int(magnitude) >= Fraction(1, 2) else 0)
+            self.assertEqual(model.rha(numerator, denominator), rounded if exact >= 0 else -rounded)
+
+    def test_saturation(self):
+        self.assertEqual(model.saturate(40000, 16), 32767)
+        self.assertEqual(model.saturate(-40000, 16), -32768)
+        self.assertEqual(model.saturate(9000, 14), 8191)
+        self.assertEqual(model.saturate(-9000, 14), -8192)
+        self.assertEqual(model.saturate(-8192, 14), -8192)
+
+    def test_cell_time(self):
+        self.assertEqual(model.cell_time(0), 65535)
+        self.assertEqual(model.cell_time(1), 65535)
+        self.assertEqual(model.cell_time(0x6F9E), model.rha(176160768, 0x6F9E))
+        self.assertEqual(model.cell_time(0x6F9E), 6165)
+
+
+# ---- Coefficients over every pattern and laterality ---------------------------
+
+class CoefficientTest(unittest.TestCase):
+
+    def test_every_pattern_and_laterality(self):
+        fitted = 0
+        for pattern in model.PATTERNS:
+            for code in range(1 << len(pattern)):
+                uniform = code in (0, (1 << len(pattern)) - 1)
+                table = model.coefficients(pattern, code)
+                if uniform:
+                    self.assertIsNone(table, (pattern, code))
+                    continue
+                self.assertIsNotNone(table, (pattern, code))
+                fitted += 1
+                exact = model.exact_solution(pattern, code)
+                scales = (Fraction(1 << 12), Fraction(1 << 22, model.HEIGHT_UNIT), Fraction(1 << 12))
+                for row, scale, coefficients in zip(exact, scales, table):
+                    for value, coefficient in zip(row, coefficients):
+                        self.assertLessEqual(abs(value * scale - coefficient), Fraction(1, 2))
+        self.assertEqual(fitted, 14 + 4 * 6)
+
+    def test_ideal_track_in_every_pattern(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        cell_time = model.cell_time(velocity)
+        for pattern in model.PATTERNS:
+            for position, slope in ((1000, 300), (-2500, -700), (4000, 0), (200, 1500)):
+                entries, code = track_entries(position, slope, 1010, pattern)
+                fit = model.fit_candidate(entries, code, velocity, cell_time)
+                self.assertTrue(fit.fitted)
+                self.assertTrue(fit.accepted_range, (pattern, position, slope))
+                self.assertLessEqual(abs(fit.position - position / 16), 2)
+                self.assertLessEqual(abs(fit.slope - slope * 1024 / model.HEIGHT_UNIT), 3)
+                self.assertLessEqual(abs(fit.crossing - 1010 * 8), 24)
+                if len(pattern) == 4:
+                    self.assertLessEqual(fit.chi2, 4)
+
+    def test_three_hit_chi_square_is_zero(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        for pattern in model.PATTERNS[1:]:
+            entries = [entry(layer, 1, 1009 + 3 * layer) for layer in pattern]
+            for code in range(1, 7):
+                fit = model.fit_candidate(entries, code, velocity, model.cell_time(velocity))
+                self.assertEqual(fit.chi2, 0)
+
+    def test_uniform_laterality_is_no_fit(self):
+        entries, _ = track_entries(1000, 300, 1010)
+        for code in (0, 15):
+            fit = model.fit_candidate(entries, code, 0x6F9E, model.cell_time(0x6F9E))
+            self.assertFalse(fit.fitted)
+
+
+# ---- Rejection, saturation and chi-square ---------------------------------------
+
+class FitLimitTest(unittest.TestCase):
+
+    def test_rejection_outside_cell_time(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        cell_time = model.cell_time(velocity)
+        entries, code = track_entries(1000, 300, 1010)
+        self.assertTrue(model.fit_candidate(entries, code, velocity, cell_time).accepted_range)
+        self.assertFalse(model.fit_candidate(entries, code, velocity, 100).accepted_range)
+
+        # Random three-hit candidates: rejected exactly when a drift time leaves 0 to ct
+        rng = random.Random(2)
+        seen = set()
+        for _ in range(3000):
+            pattern = rng.choice(model.PATTERNS[1:])
+            layers = [entry(layer, rng.randint(0, 2), rng.randint(900, 1023)) for layer in pattern]
+            code = rng.randint(1, 6)
+            fit = model.fit_candidate(layers, code, velocity, cell_time)
+            drifts = [16 * e.tile_time - 2 * fit.crossing for e in layers]
+            inside = all(0 <= drift <= cell_time for drift in drifts)
+            self.assertEqual(fit.accepted_range, inside)
+            if not inside:
+                seen.add("negative" if min(drifts) < 0 else "long")
+            else:
+                seen.add("accepted")
+        self.assertEqual(seen, {"negative", "long", "accepted"})
+
+    def test_chi_square_saturates(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        entries = [entry(0, 1, 861), entry(1, 0, 530), entry(2, 2, 995), entry(3, 1, 621)]
+        fit = model.fit_candidate(entries, 8, velocity, 65535)
+        self.assertEqual(fit.chi2, 65535)
+        normal, scale = model.chi2_vector(8)
+        signs = model.laterality_signs(8, 4)
+        q = sum(n * model.observation(e, s, velocity) for n, e, s in zip(normal, entries, signs))
+        self.assertGreaterEqual(abs(model.rha(q * scale, 1 << 16)), 4096)
+        self.assertEqual(model.chi_square([0, 0, 0, 0], 8), 0)
+
+    def test_chi_square_formula(self):
+        observations = [100, -200, 300, 50]
+        code = 0b0110
+        normal, scale = model.chi2_vector(code)
+        q = sum(n * y for n, y in zip(normal, observations))
+        qs = model.rha(q * scale, 1 << 16)
+        self.assertEqual(model.chi_square(observations, code), (qs * qs + 128) // 256)
+        # q_s is the residual norm in 1/16 mm, so chi-square is near q^2/(nn 256)
+        nn = sum(n * n for n in normal)
+        self.assertAlmostEqual(model.chi_square(observations, code), q * q / nn / 256, delta=2)
+
+    def test_position_and_slope_saturate(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        entries = [entry(0, 0, 0), entry(1, 2, 1023), entry(2, 0, 0), entry(3, 2, 1023)]
+        fits = [model.fit_candidate(entries, code, velocity, 65535) for code in range(1, 15)]
+        self.assertIn(8191, [fit.slope for fit in fits] + [-fit.slope - 1 for fit in fits])
+        # Observations of 17 bits keep the position far below 16 bits, so only
+        # the saturation itself is checked here
+        self.assertEqual(model.saturate(model.rha(40000 << 16, 1 << 16), 16), 32767)
+
+
+# ---- Window: candidates, limits and ranking -----------------------------------
+
+class WindowTest(unittest.TestCase):
+
+    def test_clean_window_has_48_candidates(self):
+        entries, _ = track_entries(1000, 300, 1010)
+        layers = [[e] for e in entries]
+        issued, words, flags = model.fit_window(5, 100, layers, model.Configuration())
+        self.assertEqual(issued, 48)
+        self.assertEqual(len(words), 2)
+        self.assertEqual(flags, 0)
+
+    def test_candidate_order(self):
+        layers = [[entry(0, 1, 1010), entry(0, 1, 1012)], [entry(1, 1, 1011)],
+                  [entry(2, 1, 500)], [entry(3, 1, 1013)]]
+        order = [(tuple((e.layer, e.tile_time) for e in entries), code)
+                 for entries, code in model.candidates(layers)]
+        self.assertEqual(order[0][0], ((0, 1010), (1, 1011), (2, 500), (3, 1013)))
+        self.assertEqual([code for _, code in order[:16]], list(range(16)))
+        self.assertEqual(order[16][0][0], (0, 1012))
+        patterns = []
+        for entries, _ in order:
+            pattern = tuple(layer for layer, _ in entries)
+            if not patterns or patterns[-1] != pattern:
+                patterns.append(pattern)
+        self.assertEqual(patterns, [(0, 1, 2, 3), (0, 1, 2), (0, 1, 3), (0, 2, 3), (1, 2, 3)])
+        # The tuple of old hits {0 slot 0, 2} has no new hit in pattern {0, 2} alone,
+        # so every issued tuple holds a new hit
+        for entries, _ in order:
+            self.assertTrue(any(time >= NEW_TIME for _, time in entries))
+        self.assertEqual(len(order), 2 * 16 + 2 * 8 + 2 * 8 + 2 * 8 + 8)
+
+    def test_fewer_than_three_layers(self):
+        layers = [[entry(0, 1, 1010)], [entry(1, 1, 1011)], [], []]
+        self.assertEqual(list(model.candidates(layers)), [])
+        self.assertEqual(model.fit_window(3, 10, layers, model.Configuration()), (0, [], 0))
+
+    def test_candidate_limit(self):
+        layers = [[entry(layer, 1, 1010 + slot) for slot in range(2)] for layer in range(4)]
+        issued, _, flags = model.fit_window(3, 10, layers, model.Configuration())
+        self.assertEqual(issued, 256)
+        self.assertEqual(flags & 2, 2)
+        layers[2] = layers[2][:1]
+        layers[3] = layers[3][:1]
+        issued, _, flags = model.fit_window(3, 10, layers, model.Configuration())
+        self.assertEqual(issued, 4 * 16 + 4 * 8 + 4 * 8 + 2 * 8 + 2 * 8)
+        self.assertLess(issued, 256)
+        self.assertEqual(flags & 2, 0)
+
+    def test_hit_limit_keeps_newest(self):
+        records = [(1, 5 + index % 2, 1000 + index) for index in range(11)]
+        records.append((2, 5, 1010))
+        layers, overflow = model.register_file(records, 4)
+        self.assertTrue(overflow)
+        self.assertEqual([e.tile_time for e in layers[1]],
+                         [1008, 1009, 1010, 1003, 1004, 1005, 1006, 1007])
+        self.assertEqual(len(layers[2]), 1)
+        _, overflow = model.register_file(records[:8], 4)
+        self.assertFalse(overflow)
+
+    def test_ranking(self):
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        entries, _ = track_entries(1000, 300, 1010)
+        layers = [[e] for e in entries]
+        fits = []
+        for index, (candidate, code) in enumerate(model.candidates(layers)):
+            fit = model.fit_candidate(candidate, code, velocity, model.cell_time(velocity))
+            if fit.fitted and fit.accepted_range and (len(candidate) == 3 or fit.chi2 <= 0x400):
+                fits.append(((0 if len(candidate) == 4 else 1, fit.chi2, index), candidate, code))
+        fits.sort(key=lambda item: item[0])
+        _, words, _ = model.fit_window(7, 100, layers, model.Configuration())
+        for rank, (word, (_, candidate, code)) in enumerate(zip(words, fits)):
+            fields = model.decode_segment(word)
+            self.assertEqual(fields["rank"], rank)
+            self.assertEqual(fields["layer_mask"], sum(1 << e.layer for e in candidate))
+        # Two four-hit fits, the better first
+        self.assertEqual(model.decode_segment(words[0])["layer_mask"], 15)
+        self.assertLessEqual(model.decode_segment(words[0])["chi2"],
+                             model.decode_segment(words[1])["chi2"])
+
+    def test_ranking_tie_takes_lower_index(self):
+        # Three-hit fits only, all with chi-square 0: the two lowest indices win
+        entries, _ = track_entries(1000, 300, 1010, layers=(0, 1, 2))
+        layers = [[entries[0]], [entries[1]], [entries[2]], []]
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        accepted = []
+        for index, (candidate, code) in enumerate(model.candidates(layers)):
+            fit = model.fit_candidate(candidate, code, velocity, model.cell_time(velocity))
+            if fit.fitted and fit.accepted_range:
+                accepted.append(code)
+        _, words, _ = model.fit_window(7, 100, layers, model.Configuration())
+        self.assertEqual([model.decode_segment(w)["lateralities"] for w in words],
+                         [sum(((c >> j) & 1) << j for j in range(3)) for c in accepted[:2]])
+
+    def test_chi2_cut_applies_to_four_hit_fits(self):
+        entries, _ = track_entries(1000, 300, 1010)
+        moved = list(entries)
+        moved[2] = model.Entry(2, moved[2].cell_in_window, moved[2].tile_time + 6, True)
+        layers = [[e] for e in moved]
+        _, words, _ = model.fit_window(7, 100, layers, model.Configuration(chi2_cut=0))
+        self.assertTrue(all(model.decode_segment(w)["layer_mask"] != 15 for w in words))
+        _, words, _ = model.fit_window(7, 100, layers, model.Configuration(chi2_cut=65535))
+        self.assertEqual(model.decode_segment(words[0])["layer_mask"], 15)
+
+
+# ---- Segment word --------------------------------------------------------------
+
+class SegmentWordTest(unittest.TestCase):
+
+    def test_layout(self):
+        fit = model.Fit(True, True, position=-2, slope=-3, crossing=5, chi2=0x1234)
+        word = model.segment_word(fit, 61, 70, (0, 2, 3), 0b101, 1, 0b110)
+        self.assertEqual(word >> 64, 0xFFFE)
+        self.assertEqual((word >> 50) & 0x3FFF, 0x3FFD)
+        self.assertEqual((word >> 34) & 0xFFFF, 128 * 7 + 5)
+        self.assertEqual((word >> 18) & 0xFFFF, 0x1234)
+        self.assertEqual((word >> 12) & 0x3F, 61)
+        self.assertEqual((word >> 8) & 0xF, 0b1101)
+        self.assertEqual((word >> 4) & 0xF, 0b1001)
+        self.assertEqual((word >> 3) & 1, 1)
+        self.assertEqual(word & 7, 0b110)
+
+    def test_crossing_wraps(self):
+        fit = model.Fit(True, True, crossing=100)
+        word = model.segment_word(fit, 0, 20, (0, 1, 2), 1, 0, 0)
+        self.assertEqual((word >> 34) & 0xFFFF, (128 * (20 - 63) + 100) % 65536)
+
+
+# ---- Configuration ring ---------------------------------------------------------
+
+class RingTest(unittest.TestCase):
+
+    def test_reset_values(self):
+        ring = model.ConfigurationRing()
+        self.assertEqual(ring.configuration(), model.Configuration())
+
+    def test_burst_and_update(self):
+        ring = model.ConfigurationRing()
+        wanted = model.Configuration(drift_velocity=0x7123, offsets=(1, 15, 7, 3), chi2_cut=0x0456)
+        for byte in model.ring_bytes(wanted):
+            ring.step(True, byte, False)
+        self.assertEqual(ring.configuration(), model.Configuration())
+        ring.step(False, 0, True, model.status_bytes(300, 2, 0b0100))
+        self.assertEqual(ring.configuration(), wanted)
+        self.assertEqual(ring.positions[1], 255)
+        self.assertEqual(ring.positions[0], 0x24)
+
+    def test_shift_before_update(self):
+        ring = model.ConfigurationRing()
+        wanted = model.Configuration(drift_velocity=0x1234, offsets=(2, 3, 4, 5), chi2_cut=0x0010)
+        burst = model.ring_bytes(wanted)
+        for byte in burst[:-1]:
+            ring.step(True, byte, False)
+        ring.step(True, burst[-1], True)
+        self.assertEqual(ring.configuration(), wanted)
+
+    def test_bytes_leave_after_eight(self):
+        ring = model.ConfigurationRing()
+        out = []
+        for byte in range(1, 17):
+            ring.step(True, byte, False)
+            out.append(ring.out_data)
+        self.assertEqual(out[8:], list(range(1, 9)))
+
+
+# ---- Block: slices, groups and retention ---------------------------------------
+
+class BlockTest(unittest.TestCase):
+
+    def test_clean_track_three_windows(self):
+        rng = random.Random(3)
+        hits = stimulus_track(rng, 20, 2000)
+        result, _ = run_hits(hits)
+        windows = sorted(d.window for d in result.dispatches)
+        self.assertEqual(windows, [18, 19, 20])
+        for dispatch in result.dispatches:
+            self.assertEqual(dispatch.candidates, 48)
+            self.assertEqual(len(dispatch.segments), 2)
+
+    def test_segment_matches_track(self):
+        start = 20000
+        velocity = model.DEFAULT_DRIFT_VELOCITY
+        crossing = stimulus.tdc(100, start) - 150
+        position = 42.0 * 30 + 17.3
+        slope = 0.12
+        hits = stimulus.track_hits(position, slope, crossing, velocity)
+        result, _ = run_hits(hits, start)
+        # The hits span several slices, and the slice of the last hit gives the four-hit fit
+        last = max(d.slice_number for d in result.dispatches)
+        final = [d for d in result.dispatches if d.slice_number == last]
+        self.assertEqual(sorted(d.window for d in final), [28, 29, 30])
+        for dispatch in final:
+            fields = model.decode_segment(dispatch.segments[0])
+            truth = stimulus.truth(position, slope, crossing, dispatch.window)
+            self.assertEqual(fields["layer_mask"], 15)
+            self.assertLess(abs(fields["position"] - truth["position"]), 16)
+            self.assertLess(abs(fields["slope"] - truth["slope"]), 16)
+            self.assertLess(abs(fields["crossing"] - truth["crossing"] % 65536), 16)
+
+    def test_close_waits_for_hits_behind_busy_group(self):
+        # Twelve hits per layer for cell 3 (group 0) in one slice queue behind the
+        # group 0 memory, while a track of group 3 in the same slice closes the links
+        start = 20000
+        slice_number = (stimulus.tdc(100, start)) // 16
+        hits = []
+        for layer in range(4):
+            for index in range(12):
+                hits.append((layer, 3, 16 * slice_number + index))
+        track = [(layer, 27, 16 * slice_number + 8 + layer) for layer in range(4)]
+        hits.extend(track)
+        result, words = run_hits(hits, start)
+        self.assertEqual(result.counters.hits_dropped(), 0)
+        windows = {d.window for d in result.dispatches if d.slice_number == slice_number}
+        self.assertTrue({25, 26, 27} <= windows, windows)
+        self.assertTrue({1, 2, 3} <= windows, windows)
+        busy = [d for d in result.dispatches if d.window == 3]
+        self.assertEqual(busy[0].flags & 1, 1)
+        self.assertEqual(busy[0].candidates, 256)
+        # Every record of slice S was written before S closed
+        closed = result.closes[slice_number]
+        written = result.last_write[slice_number & model.SLICE_MASK]
+        self.assertGreater(closed, written)
+
+    def test_stale_record_does_not_reappear(self):
+        start = 20000
+        old_time = stimulus.tdc(100, start) + 5
+        hits = [(3, 44, old_time)]
+        rng = random.Random(4)
+        new_slice = (old_time + 2048) // 16
+        hits.extend(track for track in stimulus_track(rng, 44, None, slice_number=new_slice,
+                                                      layers=(0, 1, 2)))
+        result, _ = run_hits(hits, start)
+        late = [d for d in result.dispatches if d.slice_number == new_slice]
+        self.assertEqual(len(late), 3)
+        for dispatch in late:
+            self.assertEqual(dispatch.candidates, 8)
+            for word in dispatch.segments:
+                self.assertEqual(model.decode_segment(word)["layer_mask"], 0b0111)
+        # The same record 1,000 ns earlier is inside the span and is used
+        hits[0] = (3, 44, old_time + 2048 - 1000)
+        result, _ = run_hits(hits, start)
+        late = [d for d in result.dispatches if d.slice_number == new_slice]
+        self.assertTrue(all(d.candidates == 8 + 16 + 24 for d in late))
+
+    def test_slots_take_group_g_first(self):
+        # A track in cell 16 (group 2), then one in cell 15 (group 1): window 14
+        # puts the later record of group 1 into slot 0 of each layer
+        rng = random.Random(6)
+        start = 20000
+        first = stimulus_track(rng, 16, 100, start)
+        second = stimulus_track(rng, 15, 140, start)
+        result, _ = run_hits(first + second, start)
+        window = [d for d in result.dispatches if d.window == 14][-1]
+        for layer in range(4):
+            self.assertEqual([e.cell_in_window for e in window.layers[layer]], [1, 2])
+        words, _ = stimulus.build_stimulus(first + second, start, [model.Configuration()], (), 400)
+        arrival = model.run(words, [model.Configuration()], slot_order="arrival", drain=600)
+        window = [d for d in arrival.dispatches if d.window == 14][-1]
+        self.assertEqual([e.cell_in_window for e in window.layers[0]], [2, 1])
+
+    def test_group_emptied_after_retention(self):
+        start = 20000
+        hits = [(0, 44, stimulus.tdc(100, start))]
+        result, words = run_hits(hits, start, tail=600)
+        self.assertGreater(len(words), 400)
+        model_run = model.SegmentFitterModel()
+        for line in words:
+            model_run.step(line)
+        group = 44 // 8
+        self.assertEqual(model_run.write_pointer[group], model_run.oldest_pointer[group])
+
+    def test_silent_link_sets_flag(self):
+        rng = random.Random(5)
+        hits = stimulus_track(rng, 30, 300, layers=(0, 1, 3))
+        result, _ = run_hits(hits, silences=[(2, 100, 600)])
+        self.assertTrue(result.dispatches)
+        for dispatch in result.dispatches:
+            self.assertEqual(dispatch.flags & 4, 4)
+            for word in dispatch.segments:
+                self.assertEqual(word & 4, 4)
+
+    def test_late_hit_is_dropped(self):
+        start = 20000
+        hits = [(2, 30, stimulus.tdc(200, start))]
+        silences = [(2, 100, 400)]
+        result, _ = run_hits(hits, start, silences=silences)
+        self.assertEqual(result.counters.late_hits, 1)
+
+    def test_first_slice(self):
+        start = 20000
+        result, _ = run_hits([(0, 5, stimulus.tdc(50, start))], start)
+        first = next(iter(result.closes))
+        self.assertEqual(first, stimulus.tdc(0, start) // 16 - 1)
+
+
+# ---- Generated cases ------------------------------------------------------------
+
+class CaseFileTest(unittest.TestCase):
+    """The files in tests/cases must be those that the model gives today."""
+
+    CASES = ("workload", "latency", "busy", "sparse", "edges", "silent", "update", "reset")
+
+    def test_case_files_match_the_model(self):
+        import generate_cases
+        directory = generate_cases.CASE_DIRECTORY
+        for name in self.CASES:
+            with self.subTest(case=name):
+                words, configurations, expected = stimulus.read_case(directory, name)
+                start = stimulus.start_of(words)
+                extended = list(words) + generate_cases.continuation(
+                    words, start, generate_cases.DRAIN_CYCLES)
+                result = model.run(extended, configurations)
+                self.assertEqual(generate_cases.expected_of(result), expected)
+
+
+def stimulus_track(rng, cell, cycle, start=20000, slice_number=None, layers=range(4)):
+    if slice_number is None:
+        slice_number = stimulus.tdc(cycle, start) // 16
+    times = []
+    for layer in layers:
+        times.append((layer, cell, 16 * slice_number + 200 + rng.randint(0, 3)))
+    crossing = -200 + rng.randint(0, 8)
+    return [(layer, cell, time + crossing) for layer, cell, time in times]
+
+
+if __name__ == "__main__":
+    unittest.main()

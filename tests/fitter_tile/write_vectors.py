@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+# ============================================================================
+# write_vectors.py
+# Load sequences and expected results for the tile testbench
+# ============================================================================
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import segment_fitter_model as model  # noqa: E402
+import stimulus  # noqa: E402
+
+# ---- Stimulus line kinds ----------------------------------------------------
+
+IDLE   = 0
+HEADER = 1
+ENTRY  = 2
+LAST   = 3
+READY  = 4
+DRAIN  = 5
+
+NEW_TIME = (model.SPAN_SLICES - 1) * model.SLICE_NS
+SPAN_NS  = model.SPAN_SLICES * model.SLICE_NS
+
+
+@dataclass
+class Window:
+    index: int
+    slice_number: int
+    silent: bool
+    overflow: bool
+    velocity: int
+    chi2_cut: int
+    layers: list
+    slots: dict
+    writes: list
+
+
+# ---- Window contents --------------------------------------------------------
+
+def from_records(records):
+    """Window as the dispatcher loads it: record i of a layer into slot i mod 8."""
+    contents = [dict() for _ in range(model.LAYERS)]
+    writes = []
+    for layer, layer_records in enumerate(records):
+        for index, (cell, time) in enumerate(layer_records):
+            slot = index % model.HITS_PER_LAYER
+            contents[layer][slot] = (cell, time)
+            writes.append((layer, slot, cell, time))
+    layers, slots, _ = from_slots(contents)
+    overflow = any(len(layer) > model.HITS_PER_LAYER for layer in records)
+    return layers, slots, writes, overflow
+
+
+def from_slots(contents):
+    """Window with entries in chosen slots: contents[layer] maps slot to (cell, time)."""
+    layers = []
+    slots = {}
+    writes = []
+    for layer, layer_contents in enumerate(contents):
+        entries = []
+        for slot in sorted(layer_contents):
+            cell, time = layer_contents[slot]
+            entry = model.Entry(layer, cell, time, time >= NEW_TIME)
+            slots[id(entry)] = slot
+            entries.append(entry)
+            writes.append((layer, slot, cell, time))
+        layers.append(entries)
+    return layers, slots, writes
+
+
+def track_records(rng, window, velocity, crossing, hit_layers=range(model.LAYERS)):
+    """Records (cell in window, tile time) of a straight track through the window."""
+    for _ in range(200):
+        position = middle_wire_mm(window) + rng.uniform(-30.0, 30.0)
+        slope = rng.uniform(-1.2, 1.2)
+        hits = stimulus.track_hits(position, slope, crossing, velocity, hit_layers)
+        if hits is None:
+            continue
+        if all(window <= cell <= window + 2 and 0 <= time < SPAN_NS for _, cell, time in hits):
+            records = [[] for _ in range(model.LAYERS)]
+            for layer, cell, time in hits:
+                records[layer].append((cell - window, time))
+            return records
+    return None
+
+
+def middle_wire_mm(window):
+    return stimulus.PITCH_MM * (window + 1)
+
+
+def clean_records(rng, window, velocity):
+    """One new hit per layer from a steep track between two wires."""
+    while True:
+        side = rng.choice((-10.5, 10.5))
+        position = middle_wire_mm(window) + side + rng.uniform(-1.0, 1.0)
+        hits = stimulus.track_hits(position, rng.uniform(-0.06, 0.06), 0, velocity)
+        times = [time for _, _, time in hits]
+        low = NEW_TIME - min(times)
+        high = SPAN_NS - 1 - max(times)
+        if low <= high and all(window <= cell <= window + 2 for _, cell, _ in hits):
+            crossing = rng.randint(low, high)
+            records = [[] for _ in range(model.LAYERS)]
+            for layer, cell, time in hits:
+                records[layer].append((cell - window, time + crossing))
+            return records
+
+
+def random_records(rng, window, velocity):
+    """A track, maybe with a layer missing, plus noise hits old and new."""
+    records = track_records(rng, window, velocity, rng.randint(600, NEW_TIME + 10))
+    if records is None or rng.random() < 0.15:
+        records = [[] for _ in range(model.LAYERS)]
+    if rng.random() < 0.3:
+        records[rng.randrange(model.LAYERS)] = []
+    for layer in range(model.LAYERS):
+        for _ in range(rng.choice((0, 0, 0, 1, 1, 2, 3))):
+            time = rng.randint(NEW_TIME, SPAN_NS - 1) if rng.random() < 0.5 else rng.randint(0, SPAN_NS - 1)
+            records[layer].insert(rng.randint(0, len(records[layer])), (rng.randint(0, 2), time))
+    if not any(time >= NEW_TIME for layer in records for _, time in layer):
+        layer = rng.randrange(model.LAYERS)
+        records[layer].append((rng.randint(0, 2), rng.randint(NEW_TIME, SPAN_NS - 1)))
+    return records
+
+
+def make_window(rng, kind, index, slice_number, velocity, chi2_cut, silent=False):
+    if kind == "exact":
+        counts = (4, 4, 2, 0)
+        contents = [{slot: (rng.randint(0, 2), rng.randint(NEW_TIME, SPAN_NS - 1)) for slot in range(count)}
+                    for count in counts]
+        layers, slots, writes = from_slots(contents)
+        overflow = False
+    elif kind == "sparse":
+        contents = []
+        for layer in range(model.LAYERS):
+            count = rng.randint(1, 4)
+            chosen = rng.sample(range(model.HITS_PER_LAYER), count)
+            contents.append({slot: (rng.randint(0, 2), rng.randint(880, SPAN_NS - 1)) for slot in chosen})
+        layers, slots, writes = from_slots(contents)
+        overflow = False
+    else:
+        if kind == "clean":
+            records = clean_records(rng, index, velocity)
+        elif kind == "crowded":
+            records = clean_records(rng, index, velocity)
+            for layer in range(model.LAYERS):
+                extra = 11 if layer == 2 else 7
+                for _ in range(extra):
+                    records[layer].insert(0, (rng.randint(0, 2), rng.randint(NEW_TIME, SPAN_NS - 1)))
+        elif kind == "two_layer":
+            records = clean_records(rng, index, velocity)
+            records[1] = []
+            records[3] = []
+        else:
+            records = random_records(rng, index, velocity)
+        layers, slots, writes, overflow = from_records(records)
+    return Window(index, slice_number, silent, overflow, velocity, chi2_cut, layers, slots, writes)
+
+
+# ---- Expected results -------------------------------------------------------
+
+def expected(window):
+    configuration = model.Configuration(drift_velocity=window.velocity, chi2_cut=window.chi2_cut)
+    flags = (4 if window.silent else 0) | (1 if window.overflow else 0)
+    issued, words, _ = model.fit_window(window.index, window.slice_number, window.layers,
+                                        configuration, flags)
+    candidates = []
+    if sum(1 for entries in window.layers if entries) >= 3:
+        for entries, code in model.candidates(window.layers):
+            if len(candidates) == issued:
+                break
+            mask = 0
+            lateralities = 0
+            slot_field = 0
+            for j, entry in enumerate(entries):
+                mask |= 1 << entry.layer
+                lateralities |= ((code >> j) & 1) << entry.layer
+                slot_field |= window.slots[id(entry)] << (3 * entry.layer)
+            candidates.append((len(candidates), mask, lateralities, slot_field))
+    assert len(candidates) == issued
+    return candidates, words
+
+
+# ---- Load sequence ----------------------------------------------------------
+
+def load_lines(rng, window, gaps):
+    cell_time = model.cell_time(window.velocity)
+    config = (window.velocity << 48) | (cell_time << 32) | (window.chi2_cut << 16)
+    header_b = (int(window.silent) << 15) | (window.slice_number & 0x1FFF)
+    lines = [line(HEADER, data_a=window.index, data_b=header_b, config=config)]
+    writes = list(window.writes)
+    while writes:
+        first = writes.pop(0)
+        second = None
+        if writes and rng.random() < 0.7 and writes[0][:2] != first[:2]:
+            second = writes.pop(0)
+        ports = [first, second]
+        if rng.random() < 0.3:
+            ports.reverse()
+        enable = (1 if ports[0] else 0) | (2 if ports[1] else 0)
+        junk = (rng.randrange(32), rng.getrandbits(16))
+        port_a = (address(ports[0]), entry(ports[0])) if ports[0] else junk
+        port_b = (address(ports[1]), entry(ports[1])) if ports[1] else junk
+        lines.append(line(ENTRY, enable=enable, address_a=port_a[0], data_a=port_a[1],
+                          address_b=port_b[0], data_b=port_b[1]))
+        if gaps and rng.random() < 0.2:
+            lines.append(line(IDLE))
+    lines.append(line(LAST, data_a=int(window.overflow)))
+    return lines
+
+
+def address(write):
+    layer, slot, _, _ = write
+    return 8 * layer + slot
+
+
+def entry(write):
+    layer, _, cell, time = write
+    return (1 << 15) | (layer << 13) | (cell << 11) | time
+
+
+def line(kind, enable=0, address_a=0, address_b=0, data_a=0, data_b=0, config=0):
+    value = kind << 108
+    value |= enable << 106
+    value |= address_a << 101
+    value |= address_b << 96
+    value |= data_a << 80
+    value |= data_b << 64
+    value |= config
+    return value
+
+
+# ---- Test sequence ----------------------------------------------------------
+
+def build(seed, random_windows):
+    rng = random.Random(seed)
+    velocity = model.DEFAULT_DRIFT_VELOCITY
+    cut = model.DEFAULT_CHI2_CUT
+    lines = []
+    windows = []
+
+    def add(kind, index, slice_number=2000, window_velocity=velocity, chi2_cut=cut, silent=False,
+            gaps=False):
+        window = make_window(rng, kind, index, slice_number, window_velocity, chi2_cut, silent)
+        windows.append(window)
+        lines.extend(load_lines(rng, window, gaps))
+
+    # Isolated clean window, measured
+    add("clean", 20)
+    lines.append(line(DRAIN))
+
+    # Candidate limit, two layers, silent link
+    add("crowded", 33, slice_number=8000)
+    add("two_layer", 7)
+    add("exact", 40)
+    add("clean", 61, slice_number=63, silent=True)
+    lines.append(line(DRAIN))
+
+    # Back to back, with gaps and other configurations
+    for number in range(6):
+        add("clean", rng.randrange(model.WINDOWS), slice_number=rng.randrange(1 << 13),
+            window_velocity=rng.choice((velocity, 0x5A00, 0x7800)), gaps=number % 2 == 1)
+    add("sparse", 12)
+
+    # Result buffer full
+    lines.append(line(READY, data_b=400))
+    for _ in range(5):
+        add("clean", rng.randrange(model.WINDOWS))
+    lines.append(line(DRAIN))
+
+    # Random windows
+    for number in range(random_windows):
+        kind = rng.choice(("random", "random", "random", "sparse", "clean", "two_layer"))
+        add(kind, rng.randrange(model.WINDOWS), slice_number=rng.randrange(1 << 13),
+            window_velocity=rng.choice((velocity, velocity, 0x5A00, 0x7800)),
+            chi2_cut=rng.choice((cut, cut, 0, 40, 0xFFFF)), silent=rng.random() < 0.1,
+            gaps=rng.random() < 0.3)
+        if rng.random() < 0.05:
+            lines.append(line(READY, data_b=rng.randint(1, 80)))
+    lines.append(line(DRAIN))
+    return lines, windows
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the tile testbench vectors")
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--windows", type=int, default=300)
+    parser.add_argument("--corrupt", type=int, default=None,
+                        help="flip bit 0 of this expected segment, to see the bench fail")
+    arguments = parser.parse_args()
+
+    lines, windows = build(arguments.seed, arguments.windows)
+    candidate_lines = []
+    segment_lines = []
+    for number, window in enumerate(windows):
+        candidates, words = expected(window)
+        for index, mask, lateralities, slot_field in candidates:
+            candidate_lines.append((number << 32) | (index << 20) | (mask << 16) | (lateralities << 12) | slot_field)
+        for word in words:
+            segment_lines.append((number << 80) | word)
+    if arguments.corrupt is not None:
+        segment_lines[arguments.corrupt] ^= 1
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    write_hex(arguments.out / "load.hex", [len(lines)] + lines, 28)
+    write_hex(arguments.out / "candidates.hex", [len(candidate_lines)] + candidate_lines, 12)
+    write_hex(arguments.out / "segments.hex", [len(segment_lines)] + segment_lines, 24)
+    print(f"{len(windows)} windows, {len(lines)} load lines, "
+          f"{len(candidate_lines)} candidates, {len(segment_lines)} segments")
+
+
+if __name__ == "__main__":
+    main()
