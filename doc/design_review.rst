@@ -13,7 +13,8 @@ Design Review Record
 The plan of the segment fitter was reviewed against the requirements before
 design work began. Each finding below was shown with a concrete failing case.
 A second review of the plan added findings R2-1 to R2-6, and the change of the
-group record format during design added DR-14. Test names refer to the
+group record format and of the register-file read ports during design
+added DR-14 and DR-15. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -59,7 +60,7 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        corrected into a closed frame and lost.
      - medium
      - Slices close on each link's corrected time.
-     - ``test=offsets``
+     - ``test=edges``
    * - DR-5
      - The crossing time had no defined base.
      - low
@@ -72,7 +73,7 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - high
      - At most 8 hits per layer (newest kept, flag 0) and 256 candidates
        (flag 1); a full ring refuses the write and counts the drop.
-     - ``test=busy``, ``test=ringfull``
+     - ``test=busy``
    * - DR-7
      - A window with no valid candidate never ended, so the tile hung.
      - high
@@ -85,7 +86,7 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - medium
      - Updates apply at a slice close; tiles copy fit values at the header;
        hits are ignored until the reload after a core reset.
-     - ``test=config``, reset runs
+     - ``test=update``, reset runs
    * - DR-9
      - The per-tile reset register sat after the test-mode bypass, so shift
        data reset the tiles.
@@ -123,6 +124,15 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - One record per 32-bit word with the full 17-bit corrected time, and a
        group whose last write is 128 slices old is emptied.
      - model tests of span edges; ``test=sparse``
+   * - DR-15
+     - A read port of 32 ways per operand loaded every register-file bit
+       with eight read trees and set the tile's wiring and area, although a
+       candidate reads one entry of each layer.
+     - low
+     - Each read port serves one layer and selects one of its 8 entries by
+       slot; the layer field is not stored. Ports, banks and entries are
+       unchanged, and the results are the same.
+     - tile unit bench; every bench run
    * - R2-1
      - Sixteen hits for group 0 queue behind one SRAM while the markers close
        the slice, so a track of group 3 in the same slice is never fitted.
@@ -137,7 +147,7 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - Each queued slice keeps its own span; records are removed only when
        older than the span of the oldest queued slice; a slice still queued
        after 64 slices is dropped and counted.
-     - ``test=ringfull``
+     - ``test=busy``
    * - R2-3
      - An old record in a quiet group aliases into a later span when the
        11-bit time wraps.

@@ -137,10 +137,13 @@ one when the time wraps. At the planned hit rates a group holds far fewer
 than its 256 records within the 1,024 ns span. Clock to data out is 5.19 ns
 at the slow corner, so ``A_DOUT`` goes straight to a register.
 
-Each tile holds a register file of 2 banks x 32 entries x 16 bits in
-flip-flops (1,024 flops), with two write ports into the loading bank and
-eight read ports of 32 ways on the fitting bank. Each entry is clock gated per
-byte, so that no gated clock net drives more than 8 flops.
+Each tile holds a register file of 2 banks x 32 entries in flip-flops, with
+two write ports into the loading bank and eight read ports on the fitting
+bank. An entry is addressed by layer x 8 + slot, so its layer field equals
+its address and is not stored, which leaves 14 bits and 896 flops. A
+candidate holds at most one hit per layer, so read port p serves layer
+p mod 4 and selects one of that layer's 8 entries by its slot. Each entry is
+clock gated per byte, so that no gated clock net drives more than 8 flops.
 
 6. Floorplan
 ============
