@@ -69,11 +69,11 @@
       "+test=edges",
       "+test=silent",
       "+test=update",
+      "+test=readout",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=reset_transfer",
-      "+test=reset_transfer +seed=2"
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,14 +193,15 @@ def workload_case():
         case.clean_slices.add(slice_number)
         cycle += 26 * count + rng.randint(0, 2)
 
-    # One track every 90 cycles in cell 30. Each window also holds the previous
+    # One track every 95 cycles in cell 30. Each window also holds the previous
     # track, so it reaches the candidate limit and issues for 128 cycles, and
-    # three windows every 90 cycles keep the four tiles busy.
+    # three windows every 95 cycles keep the four tiles busy. A shorter spacing
+    # lets the queue wait grow towards the age limit.
     cycle = 1800
-    while cycle < 3000:
+    while cycle < 4500:
         slice_number = slice_of(stimulus.tdc(cycle, start))
         case.hits.extend(clean_track(rng, 30, slice_number))
-        cycle += 90
+        cycle += 95
     return case
 
 

@@ -8,19 +8,19 @@
 module segment_fitter_tb;
 
   // ---- Constants ------------------------------------------------------------
-  localparam real RING_PERIOD_NS  = 25.0;
-  localparam int  MAX_ERRORS      = 20;
-  localparam int  CORE_RESET_MIN  = 8;
-  localparam int  RING_RESET_MIN  = 4;
-  localparam int  RELOAD_CYCLES   = 64;
-  localparam int  CONFIG_WAIT     = 100;
-  localparam int  TRANSFER_WAIT   = 20;
-  localparam int  DRAIN_CYCLES    = 300;
-  localparam int  PROBE_LEAD_NS   = 40;
-  localparam int  PROBE_SPACING   = 150;
-  localparam int  RANDOM_START    = 150;
+  localparam real RING_PERIOD_NS   = 25.0;
+  localparam int  MAX_ERRORS       = 20;
+  localparam int  CORE_RESET_MIN   = 8;
+  localparam int  RING_RESET_MIN   = 4;
+  localparam int  RELOAD_CYCLES    = 64;
+  localparam int  CONFIG_WAIT      = 100;
+  localparam int  TRANSFER_WAIT    = 20;
+  localparam int  DRAIN_CYCLES     = 300;
+  localparam int  PROBE_LEAD_NS    = 40;
+  localparam int  PROBE_SPACING    = 150;
+  localparam int  RANDOM_START     = 150;
   localparam int  TRANSFER_OFFSETS = 11;
-  localparam int  READOUT_RESETS  = 12;
+  localparam int  READOUT_RESETS   = 12;
 
   // ---- Ports ----------------------------------------------------------------
   logic         clk;
@@ -902,8 +902,10 @@ module segment_fitter_tb;
 
   // Core resets of 8 to 11 cycles at random spacing, with readout words in
   // every cycle, so that the readout checker sees words taken and ignored
-  // on both sides of many resets
+  // on both sides of many resets. The links stay silent, so the status of
+  // the case does not apply.
   task automatic run_readout();
+    status_line.delete();
     start_run(0);
     repeat (READOUT_RESETS) begin
       idle_links(10 + random_below(40));

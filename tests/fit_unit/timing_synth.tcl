@@ -2,15 +2,17 @@
 # timing_synth.tcl
 # Quick slow-corner synthesis of the fit unit alone
 # ============================================================================
-# Usage: yosys -c tests/fit_unit/timing_synth.tcl (BUILD names the output folder)
+# Usage: yosys -c tests/fit_unit/timing_synth.tcl (BUILD names the output folder,
+# FIT_UNIT_RTL the source folder, rtl by default)
 
 yosys -import
 
 set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set build   $::env(BUILD)
-set sources {
-  rtl/fit_unit.sv rtl/fit_coefficient_table.sv rtl/digit_product_sum.sv
-  rtl/booth_recoder.sv rtl/compressor_tree.sv rtl/clock_gate.sv
+set folder  [expr {[info exists ::env(FIT_UNIT_RTL)] ? $::env(FIT_UNIT_RTL) : "rtl"}]
+set sources [list rtl/clock_gate.sv]
+foreach name {fit_unit fit_coefficient_table digit_product_sum booth_recoder compressor_tree} {
+  lappend sources $folder/$name.sv
 }
 
 read_liberty -lib -overwrite $liberty

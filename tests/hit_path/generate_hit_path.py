@@ -21,6 +21,13 @@ TILE_BLOCK    = (1985, 2330)
 SILENT_LINK   = 2
 SILENT_CYCLES = (1000, 1200)
 RING_GROUP    = 5
+AHEAD_LINK    = 1
+AHEAD_TIME    = 600
+AHEAD_CYCLES  = (3300, 3330)
+AHEAD_QUIET   = 3420
+LATE_LINK     = 3
+LATE_CYCLES   = (3600, 3640)
+TIME_MASK     = (1 << 17) - 1
 
 
 def tdc(cycle):
@@ -29,7 +36,7 @@ def tdc(cycle):
 
 # ---- Scenario ---------------------------------------------------------------
 
-def scenario(straddle):
+def scenario():
     """Hits as (cycle, link, cell, time before tdc)."""
     hits = []
 
@@ -45,13 +52,14 @@ def scenario(straddle):
         for link in range(LINKS):
             hits.append((cycle + link % 2, link, min(63, cell + link // 2), 2 + link))
 
-    # Two tracks close in time on both sides of a group border. Windows 6
-    # and 7 then hold two records of one layer from two groups, which the
-    # dispatcher puts into slots in read order, not in arrival order.
-    if straddle:
-        for link in range(LINKS):
-            hits.append((750, link, 7, 1))
-            hits.append((753, link, 8, 2))
+    # Two tracks close in time on both sides of a group border, so that
+    # windows 6 and 7 hold records of one layer from two groups. In the second
+    # pair group 1 is written first, but group 0 still takes the lower slots.
+    for link in range(LINKS):
+        hits.append((750, link, 7, 1))
+        hits.append((753, link, 8, 2))
+        hits.append((3100, link, 8, 1))
+        hits.append((3103, link, 7, 2))
 
     # layer 2 silent: tracks on layers 0, 1 and 3 only
     for cycle, cell in ((1100, 12), (1130, 44)):
@@ -81,25 +89,66 @@ def scenario(straddle):
     return hits
 
 
+def special_hits():
+    """Hits with their own raw time: (cycle, link, cell, raw time)."""
+    hits = []
+
+    # Link 1 runs AHEAD_TIME ns ahead for 30 cycles of hits, then falls
+    # silent until the other links catch up. Its head waits 8 or more slices
+    # ahead of the open slice, so the link buffer fills and 14 hits drop.
+    for cycle in range(AHEAD_CYCLES[0], AHEAD_CYCLES[1]):
+        hits.append((cycle, AHEAD_LINK, 50, tdc(cycle) + AHEAD_TIME))
+
+    # Eleven records per layer across a group border, group 1 first. Their
+    # times lie within 11 ns, so that few slices and windows are queued.
+    for step in range(11):
+        for link in range(LINKS):
+            hits.append((3800 + step, link, 8 if step < 6 else 7, tdc(3800) - 40 + step))
+
+    # Link 3 comes back from silence with a hit of a slice already closed
+    hits.append((LATE_CYCLES[1], LATE_LINK, 25, tdc(LATE_CYCLES[0]) - 2))
+    return hits
+
+
+def all_hits():
+    """Every hit as (cycle, link, cell, raw time)."""
+    hits = [(cycle, link, cell, tdc(cycle) - early) for cycle, link, cell, early in scenario()]
+    return hits + special_hits()
+
+
 def link_words(hits):
     """Per cycle and link (valid, word), markers on every idle cycle."""
     per_link = [dict() for _ in range(LINKS)]
-    for cycle, link, cell, early in hits:
+    for cycle, link, cell, raw in hits:
         assert cycle not in per_link[link], (cycle, link)
-        per_link[link][cycle] = (cell, tdc(cycle) - early)
+        per_link[link][cycle] = (cell, raw)
+    quiet = [set() for _ in range(LINKS)]
+    quiet[SILENT_LINK].update(range(*SILENT_CYCLES))
+    quiet[AHEAD_LINK].update(range(AHEAD_CYCLES[1], AHEAD_QUIET))
+    quiet[LATE_LINK].update(range(*LATE_CYCLES))
+
+    # a marker never passes the time of a later hit on its link
+    ceiling = [[tdc(cycle) for cycle in range(CYCLES)] for _ in range(LINKS)]
+    for link in range(LINKS):
+        lowest = None
+        for cycle in range(CYCLES - 1, -1, -1):
+            if lowest is not None:
+                ceiling[link][cycle] = min(ceiling[link][cycle], lowest)
+            if cycle in per_link[link]:
+                raw = per_link[link][cycle][1]
+                lowest = raw if lowest is None else min(lowest, raw)
+
     stimulus = []
     for cycle in range(CYCLES):
         words = []
         for link in range(LINKS):
-            if link == SILENT_LINK and SILENT_CYCLES[0] <= cycle < SILENT_CYCLES[1]:
+            if cycle in quiet[link]:
                 words.append((0, 0))
             elif cycle in per_link[link]:
                 cell, raw = per_link[link][cycle]
                 words.append((1, model.hit_word(link, cell, raw)))
             else:
-                pending = [raw for c, (_, raw) in per_link[link].items() if c > cycle]
-                marker = min([tdc(cycle)] + pending[:1])
-                words.append((1, model.marker_word(marker)))
+                words.append((1, model.marker_word(ceiling[link][cycle])))
         stimulus.append(words)
     return stimulus
 
@@ -121,14 +170,23 @@ def reference(hits, stimulus):
     # arrival order is word order on the ports: cycle, then link
     arrivals = []
     held = []
-    for cycle, link, cell, early in sorted(hits, key=lambda hit: (hit[0], hit[1])):
-        time = tdc(cycle) - early - OFFSETS[link]
+    for cycle, link, cell, raw in sorted(hits, key=lambda hit: (hit[0], hit[1])):
         if cell // 8 == RING_GROUP and TILE_BLOCK[0] <= cycle < TILE_BLOCK[1]:
             held.append(len(arrivals))
-        arrivals.append((link, cell, time))
-    # the ring of the held group is empty when the tiles are held
-    group_hits = held
-    dropped = set(group_hits[RING_RECORDS:])
+        arrivals.append((link, cell, raw - OFFSETS[link]))
+
+    # The ring of the held group is empty when the tiles are held. Late hits
+    # and hits that find their link buffer full are taken from the model.
+    ring_dropped = set(held[RING_RECORDS:])
+    model_dropped = set()
+    for kind, layer, item, _ in result.dropped_hits:
+        if kind == "buffer":
+            model_dropped.add((layer, (item >> 23) & 0x3F, ((item & TIME_MASK) - OFFSETS[layer]) & TIME_MASK))
+        elif kind == "late":
+            model_dropped.add((layer, item[0], item[1]))
+    keys = [(link, cell, time & TIME_MASK) for link, cell, time in arrivals]
+    assert len(set(keys)) == len(keys), "two hits of one link share cell and time"
+    dropped = ring_dropped | {n for n, key in enumerate(keys) if key in model_dropped}
 
     loads = []
     for close_cycle in sorted(slice_of_close):
@@ -148,18 +206,27 @@ def reference(hits, stimulus):
                        for n, (link, cell, time) in enumerate(arrivals)
                        if n not in dropped and window <= cell <= window + 2
                        and span_start <= time < span_start + 1024]
-            layers, overflow = model.register_file(records, window)
-            # a layer fed by both groups of a pass is loaded in read order
-            straddle = any(len({cell // 8 for link, cell, _ in records if link == layer}) > 1
-                           for layer in range(model.LAYERS))
-            image = [0] * 32
-            for layer, entries in enumerate(layers):
-                for slot, entry in enumerate(entries):
-                    image[8 * layer + slot] = ((1 << 15) | (layer << 13)
-                                               | (entry.cell_in_window << 11) | entry.tile_time)
+            # Read order: the lower group first, each group in write order.
+            # A layer comes from one link, so write order is arrival order.
+            read_order = sorted(records, key=lambda record: record[1] // 8)
+            image, overflow = register_image(read_order, window)
+            two_groups = any(len({cell // 8 for link, cell, _ in records if link == layer}) > 1
+                             for layer in range(model.LAYERS))
+            order_matters = image != register_image(records, window)[0]
             silent = int(close_cycle in silent_cycles)
-            loads.append((slice_number % 8192, window, silent, int(overflow), image, int(straddle)))
-    return loads, len(dropped), result
+            loads.append((slice_number % 8192, window, silent, int(overflow), image,
+                          int(two_groups), int(order_matters)))
+    return loads, len(ring_dropped), result
+
+
+def register_image(records, window):
+    layers, overflow = model.register_file(records, window)
+    image = [0] * 32
+    for layer, entries in enumerate(layers):
+        for slot, entry in enumerate(entries):
+            image[8 * layer + slot] = ((1 << 15) | (layer << 13)
+                                       | (entry.cell_in_window << 11) | entry.tile_time)
+    return image, overflow
 
 
 # ---- Files ------------------------------------------------------------------
@@ -168,18 +235,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected entry")
-    parser.add_argument("--straddle", action="store_true", help="add the two-group slot-order case")
     arguments = parser.parse_args()
 
-    hits = scenario(arguments.straddle)
+    hits = all_hits()
     stimulus = link_words(hits)
     loads, dropped, result = reference(hits, stimulus)
-    assert result.counters.late_hits == 0, "the scenario has late hits"
-    assert result.counters.buffer_full == 0, "the scenario fills a link buffer"
+    late = result.counters.late_hits
+    buffer_full = result.counters.buffer_full
+    assert late > 0 and buffer_full > 0, "the scenario misses the late hit or the full buffer"
     if arguments.corrupt:
-        slice_number, window, silent, overflow, image, straddle = loads[0]
+        image = loads[0][4]
         image[0] ^= 1
-        loads[0] = (slice_number, window, silent, overflow, image, straddle)
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "stim.hex"), "w") as handle:
@@ -190,14 +256,16 @@ def main():
                 line |= ((valid << 32) | data) << (33 * link)
             handle.write(f"{line:034x}\n")
     with open(os.path.join(arguments.out, "expect.hex"), "w") as handle:
-        for slice_number, window, silent, overflow, image, straddle in loads:
-            line = (straddle << 533) | (slice_number << 8) | (window << 2) | (silent << 1) | overflow
+        for slice_number, window, silent, overflow, image, two_groups, order_matters in loads:
+            line = ((order_matters << 534) | (two_groups << 533) | (slice_number << 8)
+                    | (window << 2) | (silent << 1) | overflow)
             for address, entry in enumerate(image):
                 line |= entry << (21 + 16 * address)
             handle.write(f"{line:134x}\n".replace(" ", "0"))
     with open(os.path.join(arguments.out, "setup.hex"), "w") as handle:
         offsets = sum(offset << (4 * link) for link, offset in enumerate(OFFSETS))
-        handle.write(f"{CYCLES:08x}\n{len(loads):08x}\n{dropped:08x}\n{offsets:08x}\n")
+        for value in (CYCLES, len(loads), dropped, offsets, late, buffer_full):
+            handle.write(f"{value:08x}\n")
     print(f"{CYCLES} cycles, {len(loads)} windows, {dropped} ring drops, "
           f"{len(result.closes)} slices closed, model counters {result.counters}")
 

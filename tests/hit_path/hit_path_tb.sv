@@ -21,12 +21,14 @@ module hit_path_tb;
 
   // ---- Vectors -------------------------------------------------------------
   logic [135:0] stim [MAX_CYCLES];
-  logic [533:0] expect_table [MAX_WINDOWS];
-  logic [31:0]  setup [4];
+  logic [534:0] expect_table [MAX_WINDOWS];
+  logic [31:0]  setup [6];
   logic         expect_seen [MAX_WINDOWS];
   int           cycles;
   int           windows;
   int           ring_expected;
+  int           late_expected;
+  int           buffer_expected;
   logic [3:0][3:0] offset;
 
   // ---- Design --------------------------------------------------------------
@@ -181,7 +183,8 @@ module hit_path_tb;
   // end while the tiles are held.
   int          errors = 0;
   int          loads_checked = 0;
-  int          order_differs = 0;
+  int          two_group_loads = 0;
+  int          order_loads = 0;
   int          silent_loads = 0;
   int          overflow_loads = 0;
   int          cycle = 0;
@@ -224,32 +227,10 @@ module hit_path_tb;
                tile_window[k], tile_slice[k], tile_silent[k], overflow, expect_table[index][1], expect_table[index][0]);
       errors++;
     end
-    // A layer fed by both groups is compared as a set, its order counted apart.
-    if (expect_table[index][533]) begin
-      for (int a = 0; a < 32; a++) begin
-        if (tile_image[k][a] != expect_table[index][21 + 16 * a +: 16]) begin
-          order_differs++;
-          break;
-        end
-      end
-      for (int a = 0; a < 32; a++) begin
-        int expected_count;
-        int loaded_count;
-        expected_count = 0;
-        loaded_count   = 0;
-        for (int b = 8 * (a / 8); b < 8 * (a / 8) + 8; b++) begin
-          expected_count += int'(expect_table[index][21 + 16 * b +: 16] == expect_table[index][21 + 16 * a +: 16]);
-          loaded_count   += int'(tile_image[k][b] == expect_table[index][21 + 16 * a +: 16]);
-        end
-        if (expected_count != loaded_count) begin
-          $display("ERROR cycle %0d tile %0d: window %0d slice %0d layer %0d holds other entries", cycle, k,
-                   tile_window[k], tile_slice[k], a / 8);
-          errors++;
-          break;
-        end
-      end
-      return;
-    end
+    // Windows with a layer fed by two groups, and those among them whose
+    // slots differ from arrival order, are counted to show the case is met.
+    two_group_loads += int'(expect_table[index][533]);
+    order_loads     += int'(expect_table[index][534]);
     for (int a = 0; a < 32; a++) begin
       if (tile_image[k][a] != expect_table[index][21 + 16 * a +: 16]) begin
         $display("ERROR cycle %0d tile %0d: window %0d slice %0d entry %0d is %h, expected %h", cycle, k,
@@ -323,14 +304,34 @@ module hit_path_tb;
 
   // ---- Drop counters -------------------------------------------------------
   int ring_drops = 0;
-  int other_drops = 0;
+  int late_drops = 0;
+  int buffer_drops = 0;
   int slice_drops = 0;
+  int ahead_cycles = 0;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      ring_drops  <= ring_drops + $countones(ring_drop);
-      other_drops <= other_drops + $countones(late_drop) + $countones(buffer_drop);
-      slice_drops <= slice_drops + int'(queue_drop);
+      ring_drops   <= ring_drops + $countones(ring_drop);
+      late_drops   <= late_drops + $countones(late_drop);
+      buffer_drops <= buffer_drops + $countones(buffer_drop);
+      slice_drops  <= slice_drops + int'(queue_drop);
+    end
+  end
+
+  // ---- Hits ahead --------------------------------------------------------
+  // A buffer head 8 or more slices after the open slice must wait. The cycles
+  // in which one waits are counted to show that the case was reached.
+  always_ff @(posedge clk) begin
+    if (rst_n && open_valid) begin
+      for (int l = 0; l < 4; l++) begin
+        if (head_valid[l] && 13'(head_time[l][16:4] - open_slice) >= 13'd8 && 13'(head_time[l][16:4] - open_slice) < 13'h1000) begin
+          if (head_pop[l]) begin
+            $display("ERROR cycle %0d: link %0d hit of slice %0d taken while slice %0d is open", cycle, l, head_time[l][16:4], open_slice);
+            errors++;
+          end
+          ahead_cycles <= ahead_cycles + 1;
+        end
+      end
     end
   end
 
@@ -419,8 +420,10 @@ module hit_path_tb;
     $readmemh("expect.hex", expect_table);
     cycles        = int'(setup[0]);
     windows       = int'(setup[1]);
-    ring_expected = int'(setup[2]);
-    offset        = setup[3][15:0];
+    ring_expected   = int'(setup[2]);
+    offset          = setup[3][15:0];
+    late_expected   = int'(setup[4]);
+    buffer_expected = int'(setup[5]);
     for (int i = 0; i < MAX_WINDOWS; i++) begin
       expect_seen[i] = 1'b0;
     end
@@ -452,17 +455,20 @@ module hit_path_tb;
     $display("loads checked %0d, windows expected %0d, missing %0d in %0d slices", loads_checked, windows, missing_windows, missing_slices);
     $display("loads with the silent flag %0d, with the overflow flag %0d", silent_loads, overflow_loads);
     $display("cycles with every link past the open slice and a hit of it queued: %0d", close_held);
-    $display("windows fed by two groups in another slot order than arrival: %0d", order_differs);
-    $display("slices dropped %0d, ring drops %0d (expected %0d), other hit drops %0d", slice_drops, ring_drops, ring_expected, other_drops);
+    $display("loads with a layer from two groups %0d, with slots other than arrival order %0d", two_group_loads, order_loads);
+    $display("cycles with a buffer head 8 or more slices ahead: %0d", ahead_cycles);
+    $display("slices dropped %0d, ring drops %0d (expected %0d), late hits %0d (expected %0d), buffer drops %0d (expected %0d)",
+             slice_drops, ring_drops, ring_expected, late_drops, late_expected, buffer_drops, buffer_expected);
     if (missing_slices != slice_drops) begin
       $display("ERROR: %0d slices missing, %0d dropped", missing_slices, slice_drops);
       errors++;
     end
-    if (ring_drops != ring_expected || other_drops != 0) begin
+    if (ring_drops != ring_expected || late_drops != late_expected || buffer_drops != buffer_expected) begin
       $display("ERROR: hit drops differ");
       errors++;
     end
-    if (loads_checked == 0 || slice_drops == 0 || close_held == 0 || silent_loads == 0 || overflow_loads == 0) begin
+    if (loads_checked == 0 || slice_drops == 0 || close_held == 0 || silent_loads == 0 || overflow_loads == 0 ||
+        order_loads == 0 || ahead_cycles == 0 || late_drops == 0 || buffer_drops == 0) begin
       $display("ERROR: the run did not reach its cases");
       errors++;
     end
