@@ -1,0 +1,59 @@
+# ============================================================================
+# Makefile
+# Build flow of the segment fitter and its tile
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+PYTHON       ?= python3
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+THREADS      := 8
+export THREADS
+
+KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_VIEWS    := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+                $(wildcard $(KIT_DIR)/lib/sg13g2_stdcell_*_1p*.lib) $(KIT_DIR)/setRC.tcl
+TOOL_VERSION := $(shell $(YOSYS) -V; $(OPENROAD) -version)
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make tile-synth | tile-floorplan | tile-gplace | tile-place | tile-check | tile-early | tile-picture"
+
+# ---- Content stamps --------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs, the tool versions and any
+# settings given in $(2). It is rewritten only when one of them changes, so
+# that make's date test follows content, not dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(TOOL_VERSION)'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Runs $(3) and appends its wall time to $(1)/reports/runtime.rpt as $(2).
+define timed
+	@mkdir -p $(1)/reports
+	@start=$$(date +%s); $(3); \
+	  printf '%-16s %6d s  %s\n' $(2) $$(( $$(date +%s) - start )) "$$(date -u +%FT%TZ)" >> $(1)/reports/runtime.rpt
+endef
+
+# One OpenROAD stage: $(1) build folder, $(2) stage, $(3) script, $(4) the
+# previous product, $(5) other inputs, $(6) environment.
+define openroad_stage
+$(1)/$(2).stamp: FORCE | $(4)
+	$$(call content_stamp,$(3) $(4) $(5))
+
+$(1)/$(2).odb: $(1)/$(2).stamp
+	@mkdir -p $(1)/logs
+	$$(call timed,$(1),$(2),$(6) $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) $(3) 2>&1 | tee $(1)/logs/$(2).log)
+endef
+
+# ---- Blocks ----------------------------------------------------------------
+include flow/fitter_tile/block.mk
+-include flow/segment_fitter/block.mk

@@ -1,0 +1,118 @@
+# ============================================================================
+# floorplan.tcl
+# Fitter tile outline, scan flops, pins and unit regions
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/reports.tcl
+
+# ---- Netlist ---------------------------------------------------------------
+read_netlist $build_dir/1_synth.v
+read_constraints
+
+# ABC's buffers are taken out, and repair after global placement buffers the
+# nets again against real wire loads.
+remove_buffers
+
+# ---- Scan flops ------------------------------------------------------------
+# Flops become scan flops here because scan_replace fails once the power grid
+# exists. Stitching follows placement.
+scan_replace
+
+# ---- Outline ---------------------------------------------------------------
+# The core is sized from the scan netlist's cell area at the starting
+# utilisation, with the rows and tracks of the margins on the cell grid.
+set block [ord::get_db_block]
+set design_area [cell_area [$block getInsts]]
+set core_area   [expr {$design_area / $core_utilisation}]
+set core_width  [snap_down [expr {sqrt($core_area / $core_aspect)}] $site_width]
+set core_height [snap_down [expr {$core_area / $core_width}] $row_height]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+make_cell_grid_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
+apply_session_settings
+
+# ---- Ties ------------------------------------------------------------------
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell pin
+  repair_tie_fanout -separation 5 [get_lib_pins */$cell/$pin]
+}
+
+# ---- Pins ------------------------------------------------------------------
+set centre [snap_down [expr {$die_width / 2}] $site_width]
+set west_names [ports_matching $north_west_pins]
+set west_start [expr {$centre - $pin_group_gap - [llength $west_names] * $pin_pitch}]
+place_edge_pins $west_names north $west_start $pin_pitch $pin_layer
+place_edge_pins [ports_matching $north_centre_pins] north $centre $pin_pitch $pin_layer
+place_edge_pins [ports_matching $north_east_pins] north [expr {$centre + $pin_group_gap}] $pin_pitch $pin_layer
+
+set south_names [ports_matching $south_pins]
+set south_start [snap_down [expr {$centre - [llength $south_names] * $pin_pitch / 2}] $site_width]
+place_edge_pins $south_names south $south_start $pin_pitch $pin_layer
+
+# ---- Unit bands ------------------------------------------------------------
+# The placer keeps every region free of cells outside its group, so the core
+# is split without overlap. Fit unit 0 takes a band across the north, the
+# other fit units one across the south, each at the tile's utilisation. The
+# middle band holds the register file fence in the west and the candidate
+# generator, the ranker and the port buffers in the east.
+set core [$block getCoreArea]
+set core_x1 [to_microns [$core xMin]]
+set core_y1 [to_microns [$core yMin]]
+set core_x2 [to_microns [$core xMax]]
+set core_y2 [to_microns [$core yMax]]
+
+set fence_instance [instances_of_module $fence_unit]
+if {[llength $fence_instance] != 1} {
+  error "expected one $fence_unit instance, found [llength $fence_instance]"
+}
+set fence_cells    [unit_cells $fence_instance]
+set side_instances [instances_of_module $side_unit]
+set north_cells    [unit_cells [lindex $side_instances 0]]
+set south_cells    {}
+foreach instance [lrange $side_instances 1 end] {
+  lappend south_cells {*}[unit_cells $instance]
+}
+
+# The utilisation is measured again here because the ties were added since
+# the core was sized.
+set utilisation  [expr {[cell_area [$block getInsts]] / ($core_width * $core_height)}]
+set north_height [snap_down [expr {[cell_area $north_cells] / $utilisation / $core_width}] $row_height]
+set south_height [snap_down [expr {[cell_area $south_cells] / $utilisation / $core_width}] $row_height]
+set band_y1      [expr {$core_y1 + $south_height}]
+set band_y2      [expr {$core_y2 - $north_height}]
+set band_height  [expr {$band_y2 - $band_y1}]
+
+# The fence holds the register file at the tile's utilisation, but never
+# more than its share of the core.
+set fence_area   [expr {min([cell_area $fence_cells] / $utilisation, $fence_core_share * $core_area)}]
+set fence_width  [snap_down [expr {$fence_area / $band_height}] $site_width]
+set fence_height $band_height
+
+create_region register_file EXCLUSIVE \
+  [list $core_x1 $band_y1 [expr {$core_x1 + $fence_width}] $band_y2] $fence_cells
+create_region [lindex $side_instances 0] INCLUSIVE \
+  [list $core_x1 $band_y2 $core_x2 $core_y2] $north_cells
+create_region south_fit_units INCLUSIVE \
+  [list $core_x1 $core_y1 $core_x2 $band_y1] $south_cells
+
+# ---- Report ----------------------------------------------------------------
+set channel [open $report_dir/floorplan.rpt w]
+puts $channel [format "%-28s %10.1f um2" "cell area" $design_area]
+puts $channel [format "%-28s %10.1f x %.1f um" "core" $core_width $core_height]
+puts $channel [format "%-28s %10.1f x %.1f um" "die" $die_width $die_height]
+puts $channel [format "%-28s %10.3f" "utilisation" [expr {$design_area / ($core_width * $core_height)}]]
+puts $channel [format "%-28s %10.3f" "register file share of core" \
+  [expr {$fence_width * $fence_height / ($core_width * $core_height)}]]
+puts $channel [format "%-28s %10.3f" "register file density" \
+  [expr {[cell_area $fence_cells] / ($fence_width * $fence_height)}]]
+close $channel
+puts [read_report floorplan.rpt]
+
+save_stage 2_1_floorplan

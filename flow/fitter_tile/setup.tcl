@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl
+# Fitter tile settings for every flow stage
+# ============================================================================
+
+# ---- Design ----------------------------------------------------------------
+set design_name        fitter_tile
+set clock_period_ns    7.27
+set planned_cells      18000
+set synth_units        {hit_register_file candidate_generator fit_unit segment_ranker}
+set flow_sdc           constraints/fitter_tile.func.sdc
+
+# ---- Floorplan -------------------------------------------------------------
+# The tile is taller than wide because four of them sit side by side in the
+# die, which is twice as wide as tall.
+set core_utilisation   0.54
+set core_aspect        1.35
+set core_margin_x      4.80
+set core_margin_y      3.78
+
+# Pins sit on Metal4 tracks at four-track spacing. North groups run from the
+# west edge to the centre and on from the centre, so each pin has the same
+# offset in all four tiles.
+set pin_layer          Metal4
+set pin_pitch          1.92
+set north_west_pins    {scan_en test_mode scan_in* scan_out* load_*}
+set north_centre_pins  {clk rst_n}
+set north_east_pins    {result_*}
+set south_pins         {cfg_drift_velocity* cfg_cell_time* cfg_chi2_cut*}
+set pin_group_gap      19.2
+
+# The register file is fenced in the west of a band across the middle, with
+# the candidate generator and ranker east of it and fit units on each side.
+set fence_unit         hit_register_file
+set fence_core_share   0.40
+set side_unit          fit_unit
+
+# ---- Power grid ------------------------------------------------------------
+set rail_width         0.44
+set strap4_width       1.60
+set strap4_pitch       50.40
+set strap5_width       3.00
+set strap5_pitch       30.24
+
+# ---- Placement and routing -------------------------------------------------
+set routing_layers     Metal2-Metal4
+set layer_adjustment   {Metal2 0.65 Metal3 0.50 Metal4 0.15}
+set place_density      0.64

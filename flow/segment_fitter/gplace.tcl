@@ -1,0 +1,38 @@
+# ============================================================================
+# gplace.tcl
+# Global placement and electrical repair of the top level
+# ============================================================================
+
+source flow/segment_fitter/views.tcl
+read_timing_views {slow fast}
+read_db $build/2_2_pdn.odb
+read_sdc $::env(SDC_FUNC)
+set_parasitic_estimates
+
+# ---- Routing layers --------------------------------------------------------
+# Lower layers carry less of the estimate because the cells' pins crowd them.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---- Port buffers ----------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# ---- Global placement ------------------------------------------------------
+global_placement -density $place_density -timing_driven
+
+# ---- Electrical repair -----------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# ---- Reports ---------------------------------------------------------------
+estimate_parasitics -placement
+set summary $build/reports/3_1_gplace.rpt
+report_worst_slack -max -digits 3 > $summary
+report_tns -max -digits 3 >> $summary
+report_worst_slack -min -digits 3 >> $summary
+report_design_area >> $summary
+puts [exec cat $summary]
+
+write_db $build/3_1_gplace.odb

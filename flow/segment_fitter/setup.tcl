@@ -1,0 +1,62 @@
+# ============================================================================
+# setup.tcl
+# Settings of the top level by flow stage
+# ============================================================================
+
+# ---- Design ----------------------------------------------------------------
+set design_top        segment_fitter
+set clock_period_ns   7.27
+set planned_cells     13000
+set synth_units {
+  link_receiver
+  hit_feeder
+  hit_memory
+  window_dispatcher
+  segment_merger
+  config_ring
+  config_sync
+  drift_time_divider
+  readout_pipe
+}
+
+# ---- Hardened and kit macros -----------------------------------------------
+set sram_master       RM_IHPSG13_1P_256x32_c2_bm_bist
+set tile_master       fitter_tile
+set tile_count        4
+set sram_count        8
+
+# ---- Floorplan -------------------------------------------------------------
+# Utilization counts the top's own cells and SRAMs over the core less the
+# tile outlines. The bands are stacked from the south core edge upwards.
+set utilization       0.52
+set aspect_ratio      2.0
+set core_margin       10.0
+set tile_channel      20.0
+set channel_limit     30.0
+set tile_edge_space   25.0
+set south_band        80.0
+set link_band         30.0
+set central_row       80.0
+set load_band         40.0
+set sram_gap          20.0
+set macro_halo        10.0
+
+# ---- Pins ------------------------------------------------------------------
+set pin_layer_ns      Metal4
+set pin_layer_ew      {Metal3 Metal5}
+set clock_pin_span    40.0
+set south_pin_span    600.0
+set pin_group_gap     10.0
+
+# ---- Routing ---------------------------------------------------------------
+set min_signal_layer  Metal2
+set max_signal_layer  Metal5
+
+# ---- Power grid ------------------------------------------------------------
+set strap_width       4.0
+set strap_pitch       60.0
+set sram_strap_width  2.0
+set sram_strap_pitch  15.0
+
+# ---- Placement -------------------------------------------------------------
+set place_density     0.60

@@ -1,0 +1,51 @@
+# ============================================================================
+# fitter_tile.toml
+# Sign-off configuration of the hardened fitter tile
+# ============================================================================
+
+include = "signoff/fitter_tile.limits.toml"
+design  = "designs/fitter_tile.json"
+
+[files]
+synth = "build/fitter_tile/1_synth.v"
+odb   = "build/fitter_tile/6_final.odb"
+gds   = "build/fitter_tile/6_final.gds"
+
+# ---- Modes -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fitter_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fitter_tile.shift.sdc"]
+
+# ---- Port budgets ----------------------------------------------------------
+# The top's registers at the load, result, configuration and reset pins take
+# 40% of the core period outside the tile. Scan pins take 30% in both modes.
+[[timing.port]]
+name   = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name       = ["load_*", "result_*", "cfg_*", "rst_n"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 15

@@ -1,0 +1,67 @@
+# ============================================================================
+# segment_fitter.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/segment_fitter.limits.toml"
+design = "design.json"
+
+[vars]
+tile_views = "build/fitter_tile"
+
+[files]
+synth = "build/segment_fitter/1_synth.v"
+odb   = "build/segment_fitter/6_final.odb"
+gds   = "build/segment_fitter/6_final.gds"
+
+# ---- Modes -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/segment_fitter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/segment_fitter.shift.sdc"]
+
+# ---- Macros ----------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "fitter_tile"
+lef  = "$tile_views/fitter_tile.lef"
+gds  = "$tile_views/fitter_tile.gds"
+lib  = { slow = "$tile_views/fitter_tile_slow.lib", typical = "$tile_views/fitter_tile_typ.lib", fast = "$tile_views/fitter_tile_fast.lib" }
+
+# ---- Crossings -------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted without a clock and released through a two-stage synchroniser of its own domain; the ring reset also sets a flag in clk through a synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins bypass the synchronisers and are timed from the tester like any input"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_ring.transfer_request"]
+reason = "transfer request of the four-phase handshake, ring_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.transfer_acknowledge", "u_config_sync.reload_request"]
+reason = "acknowledge and reload request back to ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.transfer_data"]
+reason = "configuration bytes held by the ring from the request until the acknowledge falls; captured in clk under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.status"]
+reason = "status word that clk changes only while a transfer or reload runs; copied in ring_clk only while the synchronised acknowledge and reload request are low"
