@@ -1,0 +1,97 @@
+.. ============================================================================
+.. README.rst
+.. Table of implementation and sign-off runs
+.. ============================================================================
+
+=========
+Run Table
+=========
+
+Each run that decided something is listed below, failed ones too, with its
+record. Timing is at the slow corner (1.08 V, 125 C) with 0.22 ns setup
+uncertainty and 5% derates, on ideal clocks and placement parasitics, unless
+the record says otherwise. Hold is the worst of the slow and fast corners on
+ideal clocks. No run has reached global routing, so overflow and DRC counts
+are not measured yet (shown as a dash).
+
+The RTL of a run is named by its commit, or by the time of the working tree
+when the run used RTL between commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - tile-synth-1
+     - tile
+     - tree 17:58
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 79,056
+     - 945,489
+   * - tile-place-1
+     - tile
+     - tree 18:48
+     - detailed placement
+     - -1.487
+     - -47.18
+     - +0.099
+     - \-
+     - \-
+     - 81,922
+     - 954,422
+   * - tile-place-2
+     - tile
+     - tree 19:05
+     - detailed placement
+     - +0.047
+     - 0
+     - +0.115
+     - \-
+     - \-
+     - 75,591
+     - 893,042
+   * - tile-place-3
+     - tile
+     - tree 19:21
+     - detailed placement
+     - -3.225
+     - -334.1
+     - +0.110
+     - \-
+     - \-
+     - 74,885
+     - 840,608
+   * - top-place-1
+     - top
+     - tree 19:21, stand-in tile view
+     - detailed placement
+     - -0.174
+     - -4.43
+     - -0.584
+     - \-
+     - \-
+     - 31,168 (synthesis)
+     - 495,010 own cells
+
+Records:
+
+- ``tile_synthesis.rst``: first synthesis, cell count and the size of
+  ``FIT_UNITS``
+- ``tile_placement.rst``: placement of the tile on three RTL snapshots
+- ``top_placement.rst``: first placement of the top
+- ``function_signoff.rst``: testbench and mutant runs of the sign-off
+  command

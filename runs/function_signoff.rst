@@ -1,0 +1,51 @@
+.. ============================================================================
+.. function_signoff.rst
+.. Testbench and mutant runs of the sign-off command
+.. ============================================================================
+
+==============================
+Testbench and Mutant Runs
+==============================
+
+1. Testbench
+============
+
+``signoff run signoff/segment_fitter.toml --only lock,design,bench`` was run
+on commit 791ad01 and again on the working tree after the dispatcher change
+to group-ordered reads (19:20 UTC). Both passed.
+
+==============  ==========================  ============================
+Check           791ad01                     tree 19:20
+==============  ==========================  ============================
+lock            PASS, 2 of 2                PASS, 2 of 2
+design          PASS, 14 of 14              PASS, 14 of 14
+bench           PASS, 16 of 16, 22 s        PASS, 16 of 16, 29 s
+fits per tile   2                           2
+cycle
+latency cycles  58                          57
+==============  ==========================  ============================
+
+Before the top integration wired the links' slice-close flags, no slice
+closed and every run failed (212 hits dropped, no segment). A later
+snapshot swapped rank 0 and rank 1 in windows fed by two groups, which led
+to the slot-order rule of interface section 5.3.
+
+2. Mutants
+==========
+
+``signoff run signoff/segment_fitter.toml --only mutants -j 4`` was run on
+commit 791ad01 (654 s). The check passed.
+
+=========  ======  ========  ==========  =====
+Draw       Caught  Survived  Equivalent  Bar
+=========  ======  ========  ==========  =====
+all        26      4         0           26 of 30
+control    15      5         2           14 of 20
+=========  ======  ========  ==========  =====
+
+The survivors were a register-file read or write of one rarely used entry in
+one tile (three mutants), the feeder's pending flag that holds a slice
+close, the fourth entry of the window queue, the silent timer of links 1
+and 3 before the reload, and two digits of the fit unit's chi-square
+scaling. The all-draw result sits at the bar, so each survivor gets a
+directed test.
