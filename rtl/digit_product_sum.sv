@@ -1,6 +1,6 @@
 // ============================================================================
 // digit_product_sum.sv
-// Sum of signed-digit multiples in carry-save form
+// Sum of signed-digit multiples of its operands
 // ============================================================================
 
 module digit_product_sum #(
@@ -8,20 +8,25 @@ module digit_product_sum #(
   parameter int               IN_WIDTH = 8,
   parameter int               WIDTH    = 16,
   parameter int               DIGITS   = TERMS,
+  parameter int               STEP     = 2,
+  parameter int               HEADROOM = 1,
+  parameter int               DROPPED  = 0,
   parameter logic [WIDTH-1:0] ADDEND   = '0
 ) (
-  input  logic [TERMS-1:0][IN_WIDTH-1:0] multiplicand,
-  input  logic [TERMS-1:0][2:0]          digit,      // {negative, double, single}
-  input  logic [WIDTH-1:0]               extra_row,
-  output logic [WIDTH-1:0]               sum_row,
-  output logic [WIDTH-1:0]               carry_row
+  input  logic [TERMS-1:0][IN_WIDTH-1:0]         multiplicand,
+  input  logic [TERMS-1:0][IN_WIDTH+HEADROOM-1:0] triple,
+  input  logic [TERMS-1:0][4:0]                  digit,      // {negative, quadruple, triple, double, single}
+  input  logic [WIDTH-1:0]                       extra_row,
+  output logic [WIDTH-1:0]                       total
 );
 
+  localparam int MAGNITUDE = IN_WIDTH + HEADROOM;
+
   // ---- Row placement ---------------------------------------------------------
-  // Terms come in groups of DIGITS radix-4 digits of one multiplicand,
-  // lowest digit first.
+  // Terms come in groups of DIGITS digits of one multiplicand, lowest digit
+  // first, STEP bits apart.
   function automatic int offset(int term);
-    return 2 * (term % DIGITS);
+    return STEP * (term % DIGITS);
   endfunction
 
   // The negation bits of terms with one offset go to separate rows, so the
@@ -37,8 +42,15 @@ module digit_product_sum #(
     return slot;
   endfunction
 
+  // Terms that all sit at offset 0 share one row, which takes the count of
+  // their negation bits.
+  localparam bit SHARED = DIGITS == 1;
+
   function automatic int negation_rows();
     int count;
+    if (SHARED) begin
+      return 1;
+    end
     count = 0;
     for (int term = 0; term < TERMS; term++) begin
       if (negation_slot(term) + 1 > count) begin
@@ -51,17 +63,17 @@ module digit_product_sum #(
   // Each term is added with its sign bit inverted, and the constant takes
   // away the bias this adds, so that no term needs sign extension.
   function automatic logic [WIDTH-1:0] bias_correction();
-    logic [WIDTH-1:0] total;
+    logic [WIDTH-1:0] correction;
     logic [WIDTH-1:0] bias;
-    total = ADDEND;
+    correction = ADDEND;
     for (int term = 0; term < TERMS; term++) begin
       bias = '0;
-      if (IN_WIDTH + offset(term) < WIDTH) begin
-        bias[IN_WIDTH + offset(term)] = 1'b1;
+      if (MAGNITUDE - 1 + offset(term) < WIDTH) begin
+        bias[MAGNITUDE - 1 + offset(term)] = 1'b1;
       end
-      total = total - bias;
+      correction = correction - bias;
     end
-    return total;
+    return correction;
   endfunction
 
   localparam int NEGATION_ROWS = negation_rows();
@@ -74,29 +86,40 @@ module digit_product_sum #(
 
   // ---- Partial products ------------------------------------------------------
   for (genvar term = 0; term < TERMS; term++) begin : terms
-    logic [IN_WIDTH:0] magnitude;
-    logic [IN_WIDTH:0] signed_multiple;
+    logic [MAGNITUDE-1:0] single;
+    logic [MAGNITUDE-1:0] magnitude;
+    logic [MAGNITUDE-1:0] signed_multiple;
+
+    assign single = MAGNITUDE'($signed(multiplicand[term]));
 
     always_comb begin
+      magnitude = '0;
+      if (digit[term][0]) begin
+        magnitude = magnitude | single;
+      end
       if (digit[term][1]) begin
-        magnitude = {multiplicand[term], 1'b0};
-      end else if (digit[term][0]) begin
-        magnitude = {multiplicand[term][IN_WIDTH-1], multiplicand[term]};
-      end else begin
-        magnitude = '0;
+        magnitude = magnitude | (single << 1);
+      end
+      if (digit[term][2]) begin
+        magnitude = magnitude | triple[term];
+      end
+      if (digit[term][3]) begin
+        magnitude = magnitude | (single << 2);
       end
     end
 
-    assign signed_multiple = magnitude ^ {(IN_WIDTH+1){digit[term][2]}};
-    assign rows[term]      = WIDTH'({{WIDTH{1'b0}}, ~signed_multiple[IN_WIDTH], signed_multiple[IN_WIDTH-1:0]} << offset(term));
+    assign signed_multiple = magnitude ^ {MAGNITUDE{digit[term][4]}};
+    assign rows[term]      = WIDTH'({{WIDTH{1'b0}}, ~signed_multiple[MAGNITUDE-1], signed_multiple[MAGNITUDE-2:0]} << offset(term));
   end
 
   // ---- Negation bits ---------------------------------------------------------
   always_comb begin
     negation = '0;
     for (int term = 0; term < TERMS; term++) begin
-      if (offset(term) < WIDTH) begin
-        negation[negation_slot(term)][offset(term)] = digit[term][2];
+      if (SHARED) begin
+        negation[0] = negation[0] + WIDTH'(digit[term][4]);
+      end else if (offset(term) < WIDTH) begin
+        negation[negation_slot(term)][offset(term)] = digit[term][4];
       end
     end
   end
@@ -110,12 +133,12 @@ module digit_product_sum #(
 
   // ---- Reduction -------------------------------------------------------------
   compressor_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS    (ROWS),
+    .WIDTH   (WIDTH),
+    .DROPPED (DROPPED)
   ) tree (
-    .rows      (rows),
-    .sum_row   (sum_row),
-    .carry_row (carry_row)
+    .rows  (rows),
+    .total (total)
   );
 
 endmodule

@@ -4,116 +4,152 @@
 // ============================================================================
 
 module fit_coefficient_table (
-  input  logic [3:0]                layer_mask,
-  input  logic [3:0]                laterality,
-  output logic [5:0][3:0][1:0][2:0] dot_digit,
-  output logic [1:0]                position_shift,
-  output logic [5:0][2:0]           position_scale,
-  output logic [1:0]                drift_shift,
-  output logic [5:0][2:0]           drift_scale,
-  output logic [5:0][2:0]           slope_scale,
-  output logic [7:0][2:0]           chi_scale
+  input  logic [3:0]           layer_mask,
+  input  logic [3:0]           laterality,
+  output logic [5:0][3:0][4:0] dot_digit,
+  output logic [1:0]           slope_five,
+  output logic [1:0]           position_shift,
+  output logic [1:0]           drift_shift,
+  output logic [8:0]           scale,
+  output logic [3:0][16:0]     slope_row,
+  output logic [27:0]          slope_constant,
+  output logic [4:0][16:0]     chi_row,
+  output logic [30:0]          chi_constant
 );
 
   // Do not edit. Run model/write_fit_table.py after a change of the model.
   // Position and drift vectors are 2^(9+shift) x multiple + scale x factor,
-  // slope vectors scale x factor, and chi-square takes n/2 and Kq. The six
-  // dot products are position multiple, position factor, drift multiple,
-  // drift factor, slope factor and n/2, with two digits per layer. Digits
-  // are radix-4 signed digits {negative, double, single}, lowest first.
-  // Uniform lateralities and patterns of fewer than three layers read 0.
-  logic [81:0] scales;
+  // slope vectors the slope scale x factor, and chi-square takes n/2 and
+  // Kq. The six dot products are position multiple, position factor,
+  // drift multiple, drift factor, slope factor and n/2, one digit
+  // {negative, quadruple, triple, double, single} per layer. Only the
+  // slope factor of layers 0 and 3 reaches a magnitude of 5, which is the
+  // quadruple with slope_five set. The slope scale and Kq come as rows
+  // {negative, one-hot shift} of x or ~x and a constant row. Uniform
+  // lateralities and patterns of fewer than three layers read 0.
+  logic [121:0] digits;
+  logic [18:0]  scales;
+  logic [2:0]   slope_class;
+  logic [2:0]   chi_class;
 
   // ---- Dot-product digits
   always_comb begin
     case ({layer_mask, laterality})
-      8'hf1:   dot_digit = 144'h14e140040140041040045a4e14514038100e;
-      8'hf2:   dot_digit = 144'h3a900120102da4100e0453863a900100e380;
-      8'hf3:   dot_digit = 144'h045141045045a69a69069345a69a6938e38e;
-      8'hf4:   dot_digit = 144'h14034624016838006918e141040a4e00e380;
-      8'hf5:   dot_digit = 144'h18e386041145a69a6914da41a69a6938e38e;
-      8'hf6:   dot_digit = 144'h069345341169a69a6918e386a69a6938e38e;
-      8'hf7:   dot_digit = 144'h00538500100500514518d04500514538004e;
-      8'hf8:   dot_digit = 144'h0011810010050010413a914100514538004e;
-      8'hf9:   dot_digit = 144'h14da41341169a69a6938618ea69a6938e38e;
-      8'hfa:   dot_digit = 144'h38618e041145a69a69069345a69a6938e38e;
-      8'hfb:   dot_digit = 144'h040a4e24016818014d386045040a4e00e380;
-      8'hfc:   dot_digit = 144'h141045045045a69a6914da41a69a6938e38e;
-      8'hfd:   dot_digit = 144'h18d00520102d34500614118e3a900100e380;
-      8'hfe:   dot_digit = 144'h04604004014014514014134614514038100e;
-      8'h71:   dot_digit = 144'h000000001140a69a69001181a69a6900e141;
-      8'h72:   dot_digit = 144'h000000001005a69a69005385a69a6900e380;
-      8'h73:   dot_digit = 144'h000000000045a69a69005385a69a6900e380;
-      8'h74:   dot_digit = 144'h000000000045a69a69001181a69a6900e380;
-      8'h75:   dot_digit = 144'h000000001005a69a69001181a69a6900e380;
-      8'h76:   dot_digit = 144'h000000001140a69a69005385a69a6900e141;
-      8'hb1:   dot_digit = 144'h000000040140a69a69040a4ea69a6938000e;
-      8'hb2:   dot_digit = 144'h000000040005040005140385040005040381;
-      8'hb3:   dot_digit = 144'h000000000045a69a69140346a69a6938000e;
-      8'hb8:   dot_digit = 144'h000000000045a69a69040a4ea69a6938000e;
-      8'hb9:   dot_digit = 144'h000000040005140001040181040005040381;
-      8'hba:   dot_digit = 144'h000000040140a69a69140346a69a6938000e;
-      8'hd1:   dot_digit = 144'h000000045000a69a693a9001a69a6938000e;
-      8'hd4:   dot_digit = 144'h00000004000514000114e00514000104e001;
-      8'hd5:   dot_digit = 144'h000000001005a69a6918d005a69a6938000e;
-      8'hd8:   dot_digit = 144'h000000001005a69a693a9001a69a6938000e;
-      8'hd9:   dot_digit = 144'h00000004000504000504600114000104e001;
-      8'hdc:   dot_digit = 144'h000000045000a69a6918d005a69a6938000e;
-      8'he2:   dot_digit = 144'h000000045000a69a69046040a69a6900e380;
-      8'he4:   dot_digit = 144'h000000040140a69a6914e140a69a6900e380;
-      8'he6:   dot_digit = 144'h000000001140a69a6914e140a69a69045380;
-      8'he8:   dot_digit = 144'h000000001140a69a69046040a69a69045380;
-      8'hea:   dot_digit = 144'h000000040140a69a69046040a69a6900e380;
-      8'hec:   dot_digit = 144'h000000045000a69a6914e140a69a6900e380;
-      default: dot_digit = '0;
+      8'hf1:   digits = 122'h222880208802108031a0a3188041008;
+      8'hf2:   digits = 122'h0540050106281008311485400401081;
+      8'hf3:   digits = 122'h031884310c400000342440000021084;
+      8'hf4:   digits = 122'h220249008e0400d24288420a0801082;
+      8'hf5:   digits = 122'h242148218c40000224a040000021084;
+      8'hf6:   digits = 122'h034244818d000002210c40000021084;
+      8'hf7:   digits = 122'h01114401044118c6440c4118c440088;
+      8'hf8:   digits = 122'h001904010440108454884118c440088;
+      8'hf9:   digits = 122'h224a04818d000000318840000021084;
+      8'hfa:   digits = 122'h052908218c400000342440000021084;
+      8'hfb:   digits = 122'h020a09008e240890520c420a0801082;
+      8'hfc:   digits = 122'h2210c4310c40000224a040000021084;
+      8'hfd:   digits = 122'h244045010609104a219085400401081;
+      8'hfe:   digits = 122'h03208020882318822124a3188041008;
+      8'h71:   digits = 122'h0000000188000000019040000002884;
+      8'h72:   digits = 122'h0000000104400000111440000001080;
+      8'h73:   digits = 122'h000000000c400000111440000001080;
+      8'h74:   digits = 122'h000000000c400000019040000001080;
+      8'h75:   digits = 122'h0000000104400000019040000001080;
+      8'h76:   digits = 122'h0000000188000000111440000002884;
+      8'hb1:   digits = 122'h000000208800000020a080000020004;
+      8'hb2:   digits = 122'h0000002004420046201442004420104;
+      8'hb3:   digits = 122'h000000000c400002202480000020004;
+      8'hb8:   digits = 122'h000000000c40000020a080000020004;
+      8'hb9:   digits = 122'h0000002004620004209042004420104;
+      8'hba:   digits = 122'h0000002088000002202480000020004;
+      8'hd1:   digits = 122'h0000003100000000540040000020004;
+      8'hd4:   digits = 122'h0000002004620006220462000422004;
+      8'hd5:   digits = 122'h0000000104400002440440000020004;
+      8'hd8:   digits = 122'h0000000104400000540040000020004;
+      8'hd9:   digits = 122'h0000002004420044320062000422004;
+      8'hdc:   digits = 122'h0000003100000002440440000020004;
+      8'he2:   digits = 122'h0000003100000000320800000001080;
+      8'he4:   digits = 122'h0000002088000002228800000001080;
+      8'he6:   digits = 122'h0000000188000002228800000031100;
+      8'he8:   digits = 122'h0000000188000000320800000031100;
+      8'hea:   digits = 122'h0000002088000000320800000001080;
+      8'hec:   digits = 122'h0000003100000002228800000001080;
+      default: digits = '0;
     endcase
   end
 
   // ---- Scales
   always_comb begin
     case ({layer_mask, laterality})
-      8'hf1:   scales = 82'h10492504924dc36348201;
-      8'hf2:   scales = 82'h13a8d53a8d41dae38e236;
-      8'hf3:   scales = 82'h00000100000dc36200000;
-      8'hf4:   scales = 82'h13a8d53a8d41dae38e236;
-      8'hf5:   scales = 82'h00000000000122d380000;
-      8'hf6:   scales = 82'h000000000001c063a9b85;
-      8'hf7:   scales = 82'h10492504924dc36348201;
-      8'hf8:   scales = 82'h10492504924dc36348201;
-      8'hf9:   scales = 82'h000000000001c063a9b85;
-      8'hfa:   scales = 82'h00000000000122d380000;
-      8'hfb:   scales = 82'h13a8d53a8d41dae38e236;
-      8'hfc:   scales = 82'h00000100000dc36200000;
-      8'hfd:   scales = 82'h13a8d53a8d41dae38e236;
-      8'hfe:   scales = 82'h10492504924dc36348201;
-      8'h71:   scales = 82'h200002000009168000000;
-      8'h72:   scales = 82'h10000100000dc36000000;
-      8'h73:   scales = 82'h100002000009168000000;
-      8'h74:   scales = 82'h100002000009168000000;
-      8'h75:   scales = 82'h10000100000dc36000000;
-      8'h76:   scales = 82'h200002000009168000000;
-      8'hb1:   scales = 82'h10000100000dc36000000;
-      8'hb2:   scales = 82'h10492504924eb88000000;
-      8'hb3:   scales = 82'h100002000009168000000;
-      8'hb8:   scales = 82'h100002000009168000000;
-      8'hb9:   scales = 82'h10492504924eb88000000;
-      8'hba:   scales = 82'h10000100000dc36000000;
-      8'hd1:   scales = 82'h100002000009168000000;
-      8'hd4:   scales = 82'h10492504924eb88000000;
-      8'hd5:   scales = 82'h10000100000dc36000000;
-      8'hd8:   scales = 82'h10000100000dc36000000;
-      8'hd9:   scales = 82'h10492504924eb88000000;
-      8'hdc:   scales = 82'h100002000009168000000;
-      8'he2:   scales = 82'h100002000009168000000;
-      8'he4:   scales = 82'h10000100000dc36000000;
-      8'he6:   scales = 82'h200002000009168000000;
-      8'he8:   scales = 82'h200002000009168000000;
-      8'hea:   scales = 82'h10000100000dc36000000;
-      8'hec:   scales = 82'h100002000009168000000;
+      8'hf1:   scales = 19'h2d56c;
+      8'hf2:   scales = 19'h4edcb;
+      8'hf3:   scales = 19'h2802d;
+      8'hf4:   scales = 19'h4edcb;
+      8'hf5:   scales = 19'h2001a;
+      8'hf6:   scales = 19'h28011;
+      8'hf7:   scales = 19'h2d56c;
+      8'hf8:   scales = 19'h2d56c;
+      8'hf9:   scales = 19'h28011;
+      8'hfa:   scales = 19'h2001a;
+      8'hfb:   scales = 19'h4edcb;
+      8'hfc:   scales = 19'h2802d;
+      8'hfd:   scales = 19'h4edcb;
+      8'hfe:   scales = 19'h2d56c;
+      8'h71:   scales = 19'h50030;
+      8'h72:   scales = 19'h48028;
+      8'h73:   scales = 19'h50030;
+      8'h74:   scales = 19'h50030;
+      8'h75:   scales = 19'h48028;
+      8'h76:   scales = 19'h50030;
+      8'hb1:   scales = 19'h48028;
+      8'hb2:   scales = 19'h2d560;
+      8'hb3:   scales = 19'h50030;
+      8'hb8:   scales = 19'h50030;
+      8'hb9:   scales = 19'h2d560;
+      8'hba:   scales = 19'h48028;
+      8'hd1:   scales = 19'h50030;
+      8'hd4:   scales = 19'h2d560;
+      8'hd5:   scales = 19'h48028;
+      8'hd8:   scales = 19'h48028;
+      8'hd9:   scales = 19'h2d560;
+      8'hdc:   scales = 19'h50030;
+      8'he2:   scales = 19'h50030;
+      8'he4:   scales = 19'h48028;
+      8'he6:   scales = 19'h50030;
+      8'he8:   scales = 19'h50030;
+      8'hea:   scales = 19'h48028;
+      8'hec:   scales = 19'h50030;
       default: scales = '0;
     endcase
   end
 
-  assign {position_shift, position_scale, drift_shift, drift_scale, slope_scale, chi_scale} = scales;
+  // ---- Slope rows
+  always_comb begin
+    case (slope_class)
+      3'd0:    {slope_row, slope_constant} = 96'h000000000000000000000000;
+      3'd1:    {slope_row, slope_constant} = 96'h00404008200100002ab00028;
+      3'd2:    {slope_row, slope_constant} = 96'h00000000001010002bf00002;
+      3'd3:    {slope_row, slope_constant} = 96'h008000102000900015d80005;
+      3'd4:    {slope_row, slope_constant} = 96'h01004020000400004ae00080;
+      3'd5:    {slope_row, slope_constant} = 96'h01000020200110002bb0000a;
+      3'd6:    {slope_row, slope_constant} = 96'h020000402002100047600014;
+      default: {slope_row, slope_constant} = '0;
+    endcase
+  end
+
+  // ---- Chi rows
+  always_comb begin
+    case (chi_class)
+      3'd0:    {chi_row, chi_constant} = 116'h00000000000000000000000000000;
+      3'd1:    {chi_row, chi_constant} = 116'h100041000010000208000edaf8401;
+      3'd2:    {chi_row, chi_constant} = 116'h00000000000000000100070000000;
+      3'd3:    {chi_row, chi_constant} = 116'h1000008000081000880016edb000a;
+      3'd4:    {chi_row, chi_constant} = 116'h200044000080000400000d5df9000;
+      3'd5:    {chi_row, chi_constant} = 116'h00000000000000000200060000000;
+      default: {chi_row, chi_constant} = '0;
+    endcase
+  end
+
+  assign {dot_digit, slope_five} = digits;
+  assign {position_shift, drift_shift, scale, slope_class, chi_class} = scales;
 
 endmodule

@@ -5,7 +5,7 @@
 
 module fit_unit #(
   // Cycles from the issue cycle to the result, operand register included
-  localparam int FIT_LATENCY = 7
+  localparam int FIT_LATENCY = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -40,6 +40,10 @@ module fit_unit #(
   localparam int SLOPE_FACTOR      = 4;
   localparam int CHI_FACTOR        = 5;
 
+  // Widths of the six dot products, from the coefficient table and the
+  // largest drift distance of 32736
+  localparam int PROJECTION_WIDTH [6] = '{19, 19, 20, 19, 20, 19};
+
   logic test_enable;
 
   assign test_enable = test_mode | scan_en;
@@ -69,7 +73,6 @@ module fit_unit #(
   logic projected_clk;
   logic summed_clk;
   logic rounded_clk;
-  logic crossed_clk;
   logic result_clk;
 
   clock_gate operand_gate (
@@ -107,16 +110,9 @@ module fit_unit #(
     .gated_clk   (rounded_clk)
   );
 
-  clock_gate crossed_gate (
-    .clk         (clk),
-    .enable      (stage_valid[4]),
-    .test_enable (test_enable),
-    .gated_clk   (crossed_clk)
-  );
-
   clock_gate result_gate (
     .clk         (clk),
-    .enable      (stage_valid[5]),
+    .enable      (stage_valid[4]),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -150,29 +146,36 @@ module fit_unit #(
   logic [9:0]       earliest;
   logic [9:0]       latest;
 
+  // 3v serves the radix-8 digits of all four layers.
+  logic [18:0] triple_velocity;
+
+  assign triple_velocity = {3'd0, operand_velocity} + {2'd0, operand_velocity, 1'b0};
+
   for (genvar layer = 0; layer < 4; layer++) begin : observations
     localparam int STAGGER = (layer % 2 == 1) ? 5376 : 0;
 
-    logic [5:0][2:0]  time_digit;
-    logic [5:0][2:0]  signed_digit;
+    logic [3:0][4:0]  time_digit;
+    logic [3:0][4:0]  signed_digit;
     logic [27:0]      base;
-    logic [27:0]      sum_row;
-    logic [27:0]      carry_row;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [27:0]      total;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic             lateral;
 
     assign lateral = operand_laterality[layer];
 
     booth_recoder #(
-      .WIDTH  (11),
-      .DIGITS (6)
+      .WIDTH      (11),
+      .DIGIT_BITS (3),
+      .DIGITS     (4)
     ) time_recoder (
       .value ({1'b0, operand_time[layer]}),
       .digit (time_digit)
     );
 
     always_comb begin
-      for (int position = 0; position < 6; position++) begin
-        signed_digit[position] = {time_digit[position][2] ^ ~lateral, time_digit[position][1:0]};
+      for (int index = 0; index < 4; index++) begin
+        signed_digit[index] = {time_digit[index][4] ^ ~lateral, time_digit[index][3:0]};
       end
     end
 
@@ -186,18 +189,21 @@ module fit_unit #(
     end
 
     digit_product_sum #(
-      .TERMS    (6),
+      .TERMS    (4),
       .IN_WIDTH (17),
-      .WIDTH    (28)
+      .WIDTH    (28),
+      .STEP     (3),
+      .HEADROOM (2),
+      .DROPPED  (11)
     ) product (
-      .multiplicand ({6{1'b0, operand_velocity}}),
+      .multiplicand ({4{1'b0, operand_velocity}}),
+      .triple       ({4{triple_velocity}}),
       .digit        (signed_digit),
       .extra_row    (base),
-      .sum_row      (sum_row),
-      .carry_row    (carry_row)
+      .total        (total)
     );
 
-    assign observation[layer] = 17'((sum_row + carry_row) >> 11);
+    assign observation[layer] = total[27:11];
   end
 
   // Earliest and latest tile time of the candidate
@@ -222,28 +228,7 @@ module fit_unit #(
   assign latest_high   = late_time[3] > late_time[2] ? late_time[3] : late_time[2];
   assign latest        = latest_high > latest_low ? latest_high : latest_low;
 
-  // Digits of the small-integer dot products, one stage ahead of their use.
-  // The scale outputs of this lookup are left unused, and the next stage
-  // looks them up again to avoid a second register.
-  logic [5:0][3:0][1:0][2:0] dot_digit;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [81:0]               early_scales;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  fit_coefficient_table factor_table (
-    .layer_mask     (operand_mask),
-    .laterality     (operand_laterality),
-    .dot_digit      (dot_digit),
-    .position_shift (early_scales[81:80]),
-    .position_scale (early_scales[79:62]),
-    .drift_shift    (early_scales[61:60]),
-    .drift_scale    (early_scales[59:42]),
-    .slope_scale    (early_scales[41:24]),
-    .chi_scale      (early_scales[23:0])
-  );
-
-  logic [3:0][16:0]          observed_y;
-  logic [5:0][3:0][1:0][2:0] observed_dot_digit;
+  logic [3:0][16:0] observed_y;
   logic [9:0]       observed_earliest;
   logic [9:0]       observed_latest;
   logic [15:0]      observed_cell_time;
@@ -253,7 +238,6 @@ module fit_unit #(
 
   always_ff @(posedge observed_clk) begin
     observed_y          <= observation;
-    observed_dot_digit  <= dot_digit;
     observed_earliest   <= earliest;
     observed_latest     <= latest;
     observed_cell_time  <= operand_cell_time;
@@ -263,260 +247,300 @@ module fit_unit #(
   end
 
   // ---- Dot products with small integers ----------------------------------------
-  logic [5:0][20:0] projection;
+  // Every digit selects one row out of y, 2y, 3y and 4y, with 3y formed once
+  // per layer for all six sums.
+  logic [5:0][3:0][4:0] dot_digit;
+  logic [1:0]           slope_five;
+  logic [3:0][18:0]     triple_y;
+  logic [5:0][19:0]     projection;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]      early_position_shift;
+  logic [1:0]      early_drift_shift;
+  logic [8:0]      early_scale;
+  logic [3:0][16:0] early_slope_row;
+  logic [27:0]      early_slope_constant;
+  logic [4:0][16:0] early_chi_row;
+  logic [30:0]      early_chi_constant;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  fit_coefficient_table factor_table (
+    .layer_mask     (observed_mask),
+    .laterality     (observed_laterality),
+    .dot_digit      (dot_digit),
+    .slope_five     (slope_five),
+    .position_shift (early_position_shift),
+    .drift_shift    (early_drift_shift),
+    .scale          (early_scale),
+    .slope_row      (early_slope_row),
+    .slope_constant (early_slope_constant),
+    .chi_row        (early_chi_row),
+    .chi_constant   (early_chi_constant)
+  );
+
+  always_comb begin
+    for (int layer = 0; layer < 4; layer++) begin
+      triple_y[layer] = 19'($signed(observed_y[layer])) + 19'($signed({observed_y[layer], 1'b0}));
+    end
+  end
 
   for (genvar sum = 0; sum < 6; sum++) begin : projections
-    logic [7:0][16:0] multiplicand;
-    logic [7:0][2:0]  digit;
-    logic [20:0]      sum_row;
-    logic [20:0]      carry_row;
+    localparam int WIDTH = PROJECTION_WIDTH[sum];
+    localparam int TERMS = (sum == SLOPE_FACTOR) ? 6 : 4;
 
-    for (genvar term = 0; term < 8; term++) begin : terms
-      assign multiplicand[term] = observed_y[term / 2];
-      assign digit[term]        = observed_dot_digit[sum][term / 2][term % 2];
+    logic [TERMS-1:0][16:0] multiplicand;
+    logic [TERMS-1:0][18:0] triple;
+    logic [TERMS-1:0][4:0]  digit;
+    logic [WIDTH-1:0]       total;
+
+    for (genvar layer = 0; layer < 4; layer++) begin : layers
+      assign multiplicand[layer] = observed_y[layer];
+      assign triple[layer]       = triple_y[layer];
+      assign digit[layer]        = dot_digit[sum][layer];
+    end
+
+    // A slope digit of 5 is its quadruple plus one more row.
+    if (sum == SLOPE_FACTOR) begin : fives
+      for (genvar extra = 0; extra < 2; extra++) begin : extras
+        localparam int LAYER = 3 * extra;
+        assign multiplicand[4+extra] = observed_y[LAYER];
+        assign triple[4+extra]       = '0;
+        assign digit[4+extra]        = {dot_digit[sum][LAYER][4], 3'b000, slope_five[extra]};
+      end
     end
 
     digit_product_sum #(
-      .TERMS    (8),
+      .TERMS    (TERMS),
       .IN_WIDTH (17),
-      .WIDTH    (21),
-      .DIGITS   (2)
+      .WIDTH    (WIDTH),
+      .DIGITS   (1),
+      .HEADROOM (2)
     ) product (
       .multiplicand (multiplicand),
+      .triple       (triple),
       .digit        (digit),
       .extra_row    ('0),
-      .sum_row      (sum_row),
-      .carry_row    (carry_row)
+      .total        (total)
     );
 
-    assign projection[sum] = sum_row + carry_row;
+    assign projection[sum] = 20'($signed(total));
   end
 
-  // Scales of the next stage
-  logic [1:0]      position_shift;
-  logic [5:0][2:0] position_scale;
-  logic [1:0]      drift_shift;
-  logic [5:0][2:0] drift_scale;
-  logic [5:0][2:0] slope_scale;
-  logic [7:0][2:0] chi_scale;
+  // With |q/2| of 2^15 or more, |qs| is above 4096 for every Kq, so only
+  // 16 bits of q/2 go on.
+  logic chi_large;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0][3:0][1:0][2:0] late_digit;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign chi_large = projection[CHI_FACTOR][18:15] != {4{projection[CHI_FACTOR][15]}};
 
-  fit_coefficient_table scale_table (
-    .layer_mask     (observed_mask),
-    .laterality     (observed_laterality),
-    .dot_digit      (late_digit),
-    .position_shift (position_shift),
-    .position_scale (position_scale),
-    .drift_shift    (drift_shift),
-    .drift_scale    (drift_scale),
-    .slope_scale    (slope_scale),
-    .chi_scale      (chi_scale)
-  );
-
-  logic [5:0][20:0] projected;
-  logic [1:0]       projected_position_shift;
-  logic [5:0][2:0]  projected_position_scale;
-  logic [1:0]       projected_drift_shift;
-  logic [5:0][2:0]  projected_drift_scale;
-  logic [5:0][2:0]  projected_slope_scale;
-  logic [7:0][2:0]  projected_chi_scale;
-  logic [9:0]       projected_earliest;
-  logic [9:0]       projected_latest;
-  logic [15:0]      projected_cell_time;
-  logic [3:0]       projected_mask;
-  logic [3:0]       projected_laterality;
-  logic [7:0]       projected_index;
+  logic [18:0] projected_position_multiple;
+  logic [18:0] projected_position_factor;
+  logic [19:0] projected_drift_multiple;
+  logic [18:0] projected_drift_factor;
+  logic [19:0] projected_slope_factor;
+  logic [15:0] projected_chi_factor;
+  logic        projected_chi_large;
+  logic [9:0]  projected_earliest;
+  logic [9:0]  projected_latest;
+  logic [15:0] projected_cell_time;
+  logic [3:0]  projected_mask;
+  logic [3:0]  projected_laterality;
+  logic [7:0]  projected_index;
 
   always_ff @(posedge projected_clk) begin
-    projected                <= projection;
-    projected_position_shift <= position_shift;
-    projected_position_scale <= position_scale;
-    projected_drift_shift    <= drift_shift;
-    projected_drift_scale    <= drift_scale;
-    projected_slope_scale    <= slope_scale;
-    projected_chi_scale      <= chi_scale;
-    projected_earliest   <= observed_earliest;
-    projected_latest     <= observed_latest;
-    projected_cell_time  <= observed_cell_time;
-    projected_mask       <= observed_mask;
-    projected_laterality <= observed_laterality;
-    projected_index      <= observed_index;
+    projected_position_multiple <= projection[POSITION_MULTIPLE][18:0];
+    projected_position_factor   <= projection[POSITION_FACTOR][18:0];
+    projected_drift_multiple    <= projection[DRIFT_MULTIPLE];
+    projected_drift_factor      <= projection[DRIFT_FACTOR][18:0];
+    projected_slope_factor      <= projection[SLOPE_FACTOR];
+    projected_chi_factor        <= projection[CHI_FACTOR][15:0];
+    projected_chi_large         <= chi_large;
+    projected_earliest          <= observed_earliest;
+    projected_latest            <= observed_latest;
+    projected_cell_time         <= observed_cell_time;
+    projected_mask              <= observed_mask;
+    projected_laterality        <= observed_laterality;
+    projected_index             <= observed_index;
   end
 
   // ---- Scaled sums -------------------------------------------------------------
+  logic [1:0]  position_shift;
+  logic [1:0]  drift_shift;
+  logic [8:0]  scale;
+  logic [3:0][16:0] slope_row;
+  logic [27:0]      slope_constant;
+  logic [4:0][16:0] chi_row;
+  logic [30:0]      chi_constant;
 
-  // Position and drift, 2^(9+shift) x multiple + scale x factor
-  logic [29:0] position_sum;
-  logic [30:0] drift_sum;
-  logic [27:0] slope_sum;
-  logic [30:0] chi_sum;
-  logic        chi_large;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0][3:0][4:0] late_digit;
+  logic [1:0]           late_five;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [29:0] position_multiple;
-  logic [30:0] drift_multiple;
-  logic [29:0] position_sum_row;
-  logic [29:0] position_carry_row;
-  logic [30:0] drift_sum_row;
-  logic [30:0] drift_carry_row;
-
-  assign position_multiple = 30'($signed(projected[POSITION_MULTIPLE])) << (9 + 32'(projected_position_shift));
-  assign drift_multiple    = 31'($signed(projected[DRIFT_MULTIPLE])) << (9 + 32'(projected_drift_shift));
-
-  digit_product_sum #(
-    .TERMS    (6),
-    .IN_WIDTH (21),
-    .WIDTH    (30)
-  ) position_product (
-    .multiplicand ({6{projected[POSITION_FACTOR]}}),
-    .digit        (projected_position_scale),
-    .extra_row    (position_multiple),
-    .sum_row      (position_sum_row),
-    .carry_row    (position_carry_row)
+  fit_coefficient_table scale_table (
+    .layer_mask     (projected_mask),
+    .laterality     (projected_laterality),
+    .dot_digit      (late_digit),
+    .slope_five     (late_five),
+    .position_shift (position_shift),
+    .drift_shift    (drift_shift),
+    .scale          (scale),
+    .slope_row      (slope_row),
+    .slope_constant (slope_constant),
+    .chi_row        (chi_row),
+    .chi_constant   (chi_constant)
   );
 
-  digit_product_sum #(
-    .TERMS    (6),
-    .IN_WIDTH (21),
-    .WIDTH    (31)
-  ) drift_product (
-    .multiplicand ({6{projected[DRIFT_FACTOR]}}),
-    .digit        (projected_drift_scale),
-    .extra_row    (drift_multiple),
-    .sum_row      (drift_sum_row),
-    .carry_row    (drift_carry_row)
-  );
-
-  assign position_sum = position_sum_row + position_carry_row;
-  assign drift_sum    = drift_sum_row + drift_carry_row;
-
-  // Slope, scale x factor
-  logic [27:0] slope_sum_row;
-  logic [27:0] slope_carry_row;
-
-  digit_product_sum #(
-    .TERMS    (6),
-    .IN_WIDTH (21),
-    .WIDTH    (28)
-  ) slope_product (
-    .multiplicand ({6{projected[SLOPE_FACTOR]}}),
-    .digit        (projected_slope_scale),
-    .extra_row    ('0),
-    .sum_row      (slope_sum_row),
-    .carry_row    (slope_carry_row)
-  );
-
-  assign slope_sum = slope_sum_row + slope_carry_row;
-
-  // Chi-square, q/2 x Kq. With |q| of 2^16 or more, |qs| is above 4096 for
-  // every Kq, so only 16 bits of q/2 are multiplied.
-  logic [30:0] chi_sum_row;
-  logic [30:0] chi_carry_row;
-
-  assign chi_large = projected[CHI_FACTOR][20:15] != {6{projected[CHI_FACTOR][15]}};
-
-  digit_product_sum #(
-    .TERMS    (8),
-    .IN_WIDTH (16),
-    .WIDTH    (31)
-  ) chi_product (
-    .multiplicand ({8{projected[CHI_FACTOR][15:0]}}),
-    .digit        (projected_chi_scale),
-    .extra_row    ('0),
-    .sum_row      (chi_sum_row),
-    .carry_row    (chi_carry_row)
-  );
-
-  assign chi_sum = chi_sum_row + chi_carry_row;
-
-  // Cell time scale, ct x 12483 (half of 24966)
-  logic [7:0][2:0] time_scale_digit;
-  logic [29:0]     time_scale_sum_row;
-  logic [29:0]     time_scale_carry_row;
-  logic [29:0]     time_scale;
-  logic [17:0]     late_bound;
+  logic [4:0][4:0] factor_digit;
 
   booth_recoder #(
-    .WIDTH  (16),
-    .DIGITS (8)
-  ) time_scale_recoder (
-    .value (16'd12483),
-    .digit (time_scale_digit)
+    .WIDTH  (10),
+    .DIGITS (5)
+  ) scale_recoder (
+    .value ({1'b0, scale}),
+    .digit (factor_digit)
+  );
+
+  // Position and drift, 2^(9+shift) x multiple + scale x factor
+  logic [28:0] position_multiple;
+  logic [29:0] drift_multiple;
+  logic [28:0] position_sum;
+  logic [29:0] drift_sum;
+
+  assign position_multiple = 29'($signed(projected_position_multiple)) << (9 + 32'(position_shift));
+  assign drift_multiple    = 30'($signed(projected_drift_multiple)) << (9 + 32'(drift_shift));
+
+  digit_product_sum #(
+    .TERMS    (5),
+    .IN_WIDTH (19),
+    .WIDTH    (29)
+  ) position_product (
+    .multiplicand ({5{projected_position_factor}}),
+    .triple       ('0),
+    .digit        (factor_digit),
+    .extra_row    (position_multiple),
+    .total        (position_sum)
   );
 
   digit_product_sum #(
-    .TERMS    (8),
-    .IN_WIDTH (17),
+    .TERMS    (5),
+    .IN_WIDTH (19),
     .WIDTH    (30)
-  ) time_scale_product (
-    .multiplicand ({8{1'b0, projected_cell_time}}),
-    .digit        (time_scale_digit),
-    .extra_row    ('0),
-    .sum_row      (time_scale_sum_row),
-    .carry_row    (time_scale_carry_row)
+  ) drift_product (
+    .multiplicand ({5{projected_drift_factor}}),
+    .triple       ('0),
+    .digit        (factor_digit),
+    .extra_row    (drift_multiple),
+    .total        (drift_sum)
   );
 
-  assign time_scale = time_scale_sum_row + time_scale_carry_row;
-  assign late_bound = {4'd0, projected_latest, 4'd0} - {2'd0, projected_cell_time};
 
-  logic [29:0] summed_position;
-  logic [30:0] summed_drift;
-  logic [27:0] summed_slope;
-  logic [30:0] summed_chi;
-  logic        summed_chi_large;
-  logic [29:0] summed_time_scale;
-  logic [17:0] summed_late_bound;
+  // Slope and chi-square, one row of x or ~x per non-zero digit of the
+  // scale, at its shift, and the table's constant row
+  logic [4:0][27:0] slope_rows;
+  logic [27:0]      slope_sum;
+  logic [5:0][30:0] chi_rows;
+  logic [30:0]      chi_sum;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      logic [19:0] term;
+      term            = projected_slope_factor ^ {20{slope_row[row][16]}};
+      slope_rows[row] = '0;
+      for (int shift = 0; shift < 16; shift++) begin
+        if (slope_row[row][shift]) begin
+          slope_rows[row] = slope_rows[row] | (28'({~term[19], term[18:0]}) << shift);
+        end
+      end
+    end
+    slope_rows[4] = slope_constant;
+    for (int row = 0; row < 5; row++) begin
+      logic [15:0] term;
+      term          = projected_chi_factor ^ {16{chi_row[row][16]}};
+      chi_rows[row] = '0;
+      for (int shift = 0; shift < 16; shift++) begin
+        if (chi_row[row][shift]) begin
+          chi_rows[row] = chi_rows[row] | (31'({~term[15], term[14:0]}) << shift);
+        end
+      end
+    end
+    chi_rows[5] = chi_constant;
+  end
+
+  compressor_tree #(
+    .ROWS  (5),
+    .WIDTH (28)
+  ) slope_tree (
+    .rows  (slope_rows),
+    .total (slope_sum)
+  );
+
+  compressor_tree #(
+    .ROWS  (6),
+    .WIDTH (31)
+  ) chi_tree (
+    .rows  (chi_rows),
+    .total (chi_sum)
+  );
+
+  // A value is rounded half away from zero by adding one to its upper bits
+  // when the dropped bits are above one half, or exactly one half of a
+  // positive value. The addition is left to the next stage.
+  logic position_round;
+  logic slope_round;
+  logic drift_round;
+  logic chi_round;
+  logic chi_saturated;
+
+  assign position_round = position_sum[15] & ((|position_sum[14:0]) | ~position_sum[28]);
+  assign slope_round    = slope_sum[11] & ((|slope_sum[10:0]) | ~slope_sum[27]);
+  assign drift_round    = drift_sum[11] & ((|drift_sum[10:0]) | ~drift_sum[29]);
+  assign chi_round      = chi_sum[14] & ((|chi_sum[13:0]) | ~chi_sum[30]);
+
+  assign chi_saturated = projected_chi_large | (chi_sum[30:27] != {4{chi_sum[27]}});
+
+  logic [12:0] summed_position;
+  logic        summed_position_round;
+  logic [15:0] summed_slope;
+  logic        summed_slope_round;
+  logic [17:0] summed_drift;
+  logic        summed_drift_round;
+  logic [12:0] summed_chi;
+  logic        summed_chi_round;
+  logic        summed_chi_saturated;
   logic [9:0]  summed_earliest;
+  logic [9:0]  summed_latest;
+  logic [15:0] summed_cell_time;
   logic [3:0]  summed_mask;
   logic [3:0]  summed_laterality;
   logic [7:0]  summed_index;
 
+  // |position| stays below 4096 for tile times below 1024, so the
+  // 16-bit saturation never acts and is not built.
   always_ff @(posedge summed_clk) begin
-    summed_position   <= position_sum;
-    summed_drift      <= drift_sum;
-    summed_slope      <= slope_sum;
-    summed_chi        <= chi_sum;
-    summed_chi_large  <= chi_large;
-    summed_time_scale <= time_scale;
-    summed_late_bound <= late_bound;
-    summed_earliest   <= projected_earliest;
-    summed_mask       <= projected_mask;
-    summed_laterality <= projected_laterality;
-    summed_index      <= projected_index;
+    summed_position       <= position_sum[28:16];
+    summed_position_round <= position_round;
+    summed_slope          <= slope_sum[27:12];
+    summed_slope_round    <= slope_round;
+    summed_drift          <= drift_sum[29:12];
+    summed_drift_round    <= drift_round;
+    summed_chi            <= chi_sum[27:15];
+    summed_chi_round      <= chi_round;
+    summed_chi_saturated  <= chi_saturated;
+    summed_earliest       <= projected_earliest;
+    summed_latest         <= projected_latest;
+    summed_cell_time      <= projected_cell_time;
+    summed_mask           <= projected_mask;
+    summed_laterality     <= projected_laterality;
+    summed_index          <= projected_index;
   end
 
-  // ---- Rounding and crossing rows ---------------------------------------------
-  // A value is rounded half away from zero by adding one to its upper bits
-  // when the dropped bits are above one half, or exactly one half of a
-  // positive value.
-  logic        position_round;
-  logic        slope_round;
-  logic        drift_round;
-  logic        chi_round;
-  logic [13:0] position;
+  // ---- Rounding, chi-square and u x ct ----------------------------------------
+  logic [12:0] position;
   logic [15:0] slope_wide;
   logic [13:0] slope;
-  logic [15:0] chi_root_wide;
-  logic        chi_saturated;
 
-  assign position_round = summed_position[15] & ((|summed_position[14:0]) | ~summed_position[29]);
-  assign slope_round    = summed_slope[11] & ((|summed_slope[10:0]) | ~summed_slope[27]);
-  assign drift_round    = summed_drift[11] & ((|summed_drift[10:0]) | ~summed_drift[30]);
-  assign chi_round      = summed_chi[14] & ((|summed_chi[13:0]) | ~summed_chi[30]);
-
-  // |position| stays below 6,200 for tile times below 1024, so the
-  // 16-bit saturation never acts and is not built.
-  assign position      = summed_position[29:16] + 14'(position_round);
-  assign slope_wide    = summed_slope[27:12] + 16'(slope_round);
-  assign chi_root_wide = summed_chi[30:15] + 16'(chi_round);
-
-  // A scaled residual of -4096 saturates as well, so it is caught apart
-  // from the range test.
-  assign chi_saturated = summed_chi_large |
-                         (chi_root_wide[15:12] != {4{chi_root_wide[15]}}) |
-                         (chi_root_wide == 16'hf000);
+  assign position   = summed_position + 13'(summed_position_round);
+  assign slope_wide = summed_slope + 16'(summed_slope_round);
 
   always_comb begin
     if (slope_wide[15:13] != {3{slope_wide[15]}}) begin
@@ -526,37 +550,92 @@ module fit_unit #(
     end
   end
 
-  // u x ct x 12483, with the rounding of u added as one more row
-  logic [9:0][2:0]  drift_digit;
-  logic [47:0]      crossing_sum_row;
-  logic [47:0]      crossing_carry_row;
+  // Square of |qs| for qs = h + r without the increment. With g the ones'
+  // complement of a negative h (h itself otherwise), |qs| is g + e with e
+  // one for r = 1 and h >= 0 or for r = 0 and h < 0, so |qs|^2 = g^2 +
+  // e (2g + 1). A scaled residual of -4096 or 4096 saturates.
+  logic              residual_negative;
+  logic              residual_extra;
+  logic [11:0]       complement;
+  logic [13:0][23:0] square_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]       square_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]       square;
+  logic              chi_limit;
+  logic [15:0]       chi2;
+
+  assign residual_negative = summed_chi[12];
+  assign residual_extra    = summed_chi_round ^ residual_negative;
+  assign complement        = summed_chi[11:0] ^ {12{residual_negative}};
+  assign chi_limit         = summed_chi_saturated |
+                             (summed_chi == 13'h0fff && summed_chi_round) |
+                             (summed_chi == 13'h1000 && !summed_chi_round);
+
+  always_comb begin
+    square_rows = '0;
+    for (int row = 0; row < 12; row++) begin
+      square_rows[row][2*row] = complement[row];
+      for (int column = row + 1; column < 12; column++) begin
+        square_rows[row][row+column+1] = complement[row] & complement[column];
+      end
+    end
+    square_rows[12] = residual_extra ? {11'd0, complement, 1'b1} : 24'd0;
+    square_rows[13] = 24'd128;
+  end
+
+  compressor_tree #(
+    .ROWS    (14),
+    .WIDTH   (24),
+    .DROPPED (8)
+  ) square_tree (
+    .rows  (square_rows),
+    .total (square_total)
+  );
+
+  assign square = square_total[23:8];
+
+  always_comb begin
+    if (summed_mask != 4'hf) begin
+      chi2 = 16'd0;
+    end else if (chi_limit) begin
+      chi2 = 16'hffff;
+    end else begin
+      chi2 = square;
+    end
+  end
+
+  // u x ct, with the rounding of u added as one more row
+  logic [8:0][4:0] drift_digit;
+  logic [33:0]     drift_time;
+  logic [17:0]     late_bound;
 
   booth_recoder #(
-    .WIDTH  (19),
-    .DIGITS (10)
-  ) drift_recoder (
-    .value (summed_drift[30:12]),
+    .WIDTH  (17),
+    .DIGITS (9)
+  ) cell_time_recoder (
+    .value ({1'b0, summed_cell_time}),
     .digit (drift_digit)
   );
 
   digit_product_sum #(
-    .TERMS    (10),
-    .IN_WIDTH (31),
-    .WIDTH    (48)
-  ) crossing_product_sum (
-    .multiplicand ({10{1'b0, summed_time_scale}}),
+    .TERMS    (9),
+    .IN_WIDTH (18),
+    .WIDTH    (34)
+  ) drift_time_product (
+    .multiplicand ({9{summed_drift}}),
+    .triple       ('0),
     .digit        (drift_digit),
-    .extra_row    (drift_round ? {18'd0, summed_time_scale} : 48'd0),
-    .sum_row      (crossing_sum_row),
-    .carry_row    (crossing_carry_row)
+    .extra_row    (summed_drift_round ? {18'd0, summed_cell_time} : 34'd0),
+    .total        (drift_time)
   );
 
-  logic [13:0] rounded_position;
+  assign late_bound = {4'd0, summed_latest, 4'd0} - {2'd0, summed_cell_time};
+
+  logic [12:0] rounded_position;
   logic [13:0] rounded_slope;
-  logic [47:0] rounded_crossing_sum;
-  logic [47:0] rounded_crossing_carry;
-  logic [12:0] rounded_chi_root;
-  logic        rounded_chi_saturated;
+  logic [15:0] rounded_chi2;
+  logic [33:0] rounded_drift_time;
   logic [17:0] rounded_late_bound;
   logic [9:0]  rounded_earliest;
   logic [3:0]  rounded_mask;
@@ -564,111 +643,71 @@ module fit_unit #(
   logic [7:0]  rounded_index;
 
   always_ff @(posedge rounded_clk) begin
-    rounded_position       <= position;
-    rounded_slope          <= slope;
-    rounded_crossing_sum   <= crossing_sum_row;
-    rounded_crossing_carry <= crossing_carry_row;
-    rounded_chi_root       <= chi_root_wide[12:0];
-    rounded_chi_saturated  <= chi_saturated;
-    rounded_late_bound     <= summed_late_bound;
-    rounded_earliest       <= summed_earliest;
-    rounded_mask           <= summed_mask;
-    rounded_laterality     <= summed_laterality;
-    rounded_index          <= summed_index;
+    rounded_position   <= position;
+    rounded_slope      <= slope;
+    rounded_chi2       <= chi2;
+    rounded_drift_time <= drift_time;
+    rounded_late_bound <= late_bound;
+    rounded_earliest   <= summed_earliest;
+    rounded_mask       <= summed_mask;
+    rounded_laterality <= summed_laterality;
+    rounded_index      <= summed_index;
   end
 
-  // ---- Crossing time and chi-square --------------------------------------------
-  logic [47:0]     crossing_product;
-  logic            crossing_round;
-  logic [6:0][2:0] root_digit;
-  logic [23:0]     square_sum_row;
-  logic [23:0]     square_carry_row;
-  logic [15:0]     square;
-  logic [15:0]     chi2;
-
-  assign crossing_product = rounded_crossing_sum + rounded_crossing_carry;
-  assign crossing_round   = crossing_product[26] & ((|crossing_product[25:0]) | ~crossing_product[47]);
+  // ---- Crossing time and rejection ---------------------------------------------
+  // T = rha(u ct 24966, 2^28) = floor((u ct 12483 + 2^26 - n) / 2^27), where n
+  // is 1 for a negative product. Bits 27 to 43 hold T whenever u ct fits in
+  // 30 bits; a larger |u ct| puts |T| above 49,000 and fails the range test.
+  logic [7:0][4:0]  crossing_digit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [43:0]      crossing_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0]      crossing;
+  logic             crossing_wide;
+  logic             too_early;
+  logic             too_late;
+  logic             uniform;
+  logic             usable;
 
   booth_recoder #(
-    .WIDTH  (13),
-    .DIGITS (7)
-  ) root_recoder (
-    .value (rounded_chi_root),
-    .digit (root_digit)
+    .WIDTH  (16),
+    .DIGITS (8)
+  ) crossing_recoder (
+    .value (16'd12483),
+    .digit (crossing_digit)
   );
 
   digit_product_sum #(
-    .TERMS    (7),
-    .IN_WIDTH (13),
-    .WIDTH    (24),
-    .ADDEND   (24'd128)
-  ) square_product (
-    .multiplicand ({7{rounded_chi_root}}),
-    .digit        (root_digit),
-    .extra_row    ('0),
-    .sum_row      (square_sum_row),
-    .carry_row    (square_carry_row)
+    .TERMS    (8),
+    .IN_WIDTH (34),
+    .WIDTH    (44),
+    .DROPPED  (27)
+  ) crossing_product_sum (
+    .multiplicand ({8{rounded_drift_time}}),
+    .triple       ('0),
+    .digit        (crossing_digit),
+    .extra_row    (rounded_drift_time[33] ? 44'h3ffffff : 44'h4000000),
+    .total        (crossing_total)
   );
 
-  assign square = 16'((square_sum_row + square_carry_row) >> 8);
+  assign crossing         = crossing_total[43:27];
+  assign crossing_wide    = rounded_drift_time[33:29] != {5{rounded_drift_time[29]}};
 
-  always_comb begin
-    if (rounded_mask != 4'hf) begin
-      chi2 = 16'd0;
-    end else if (rounded_chi_saturated) begin
-      chi2 = 16'hffff;
-    end else begin
-      chi2 = square;
-    end
-  end
-
-  logic [13:0] crossed_position;
-  logic [13:0] crossed_slope;
-  logic [20:0] crossed_time;
-  logic        crossed_round;
-  logic [15:0] crossed_chi2;
-  logic [17:0] crossed_late_bound;
-  logic [9:0]  crossed_earliest;
-  logic [3:0]  crossed_mask;
-  logic [3:0]  crossed_laterality;
-  logic [7:0]  crossed_index;
-
-  always_ff @(posedge crossed_clk) begin
-    crossed_position   <= rounded_position;
-    crossed_slope      <= rounded_slope;
-    crossed_time       <= crossing_product[47:27];
-    crossed_round      <= crossing_round;
-    crossed_chi2       <= chi2;
-    crossed_late_bound <= rounded_late_bound;
-    crossed_earliest   <= rounded_earliest;
-    crossed_mask       <= rounded_mask;
-    crossed_laterality <= rounded_laterality;
-    crossed_index      <= rounded_index;
-  end
-
-  // ---- Rejection ---------------------------------------------------------------
-  logic [20:0] crossing;
-  logic        too_early;
-  logic        too_late;
-  logic        uniform;
-  logic        usable;
-
-  assign crossing  = crossed_time + 21'(crossed_round);
-  assign too_early = $signed(crossing) > $signed({8'd0, crossed_earliest, 3'd0});
-  assign too_late  = $signed({crossing, 1'b0}) < $signed({{4{crossed_late_bound[17]}}, crossed_late_bound});
-  assign uniform   = (crossed_laterality & crossed_mask) == 4'd0 ||
-                     (crossed_laterality & crossed_mask) == crossed_mask;
-  assign usable    = ~uniform & ~too_early & ~too_late;
+  assign too_early = $signed(crossing) > $signed({4'd0, rounded_earliest, 3'd0});
+  assign too_late  = $signed({crossing, 1'b0}) < $signed(rounded_late_bound);
+  assign uniform   = (rounded_laterality & rounded_mask) == 4'd0 ||
+                     (rounded_laterality & rounded_mask) == rounded_mask;
+  assign usable    = ~uniform & ~crossing_wide & ~too_early & ~too_late;
 
   // ---- Result register ---------------------------------------------------------
   always_ff @(posedge result_clk) begin
-    result_index      <= crossed_index;
-    result_layer_mask <= crossed_mask;
-    result_laterality <= crossed_laterality;
+    result_index      <= rounded_index;
+    result_layer_mask <= rounded_mask;
+    result_laterality <= rounded_laterality;
     result_usable     <= usable;
-    result_chi2       <= crossed_chi2;
-    result_position   <= 16'($signed(crossed_position));
-    result_slope      <= crossed_slope;
+    result_chi2       <= rounded_chi2;
+    result_position   <= 16'($signed(rounded_position));
+    result_slope      <= rounded_slope;
     result_time       <= crossing[15:0];
   end
 

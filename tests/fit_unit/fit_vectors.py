@@ -85,7 +85,7 @@ def main():
     rng = random.Random(int(sys.argv[3]) if len(sys.argv) > 3 else 1)
     lines = []
     tally = {"fitted": 0, "in range": 0, "early edge": 0, "late edge": 0, "chi2 saturated": 0,
-             "slope saturated": 0, "qs -4096": 0}
+             "slope saturated": 0, "qs -4096": 0, "T half": 0}
 
     def add(pattern, code, cells, times, velocity, cell_time):
         stuffing = [rng.getrandbits(16) for _ in range(4)]
@@ -182,6 +182,31 @@ def main():
                 add((0, 1, 2, 3), code, cells, times, velocity, model.cell_time(velocity))
                 tally["qs -4096"] += qs == -4096
                 found += 1
+
+    # Crossing products u ct 24966 of exactly one half of 2^28, which round
+    # away from zero for both signs. u needs exactly 11 trailing zero bits
+    # for a cell time of 2^15.
+    halves = 0
+    for _ in range(400000):
+        if halves >= 60:
+            break
+        pattern = rng.choice(model.PATTERNS)
+        code = rng.randrange(1 << len(pattern))
+        table = model.coefficients(pattern, code)
+        if table is None:
+            continue
+        cells = [rng.randrange(3) for _ in range(4)]
+        times = [rng.randrange(TILE_TIME_MAX + 1) for _ in range(4)]
+        velocity = rng.getrandbits(16)
+        signs = model.laterality_signs(code, len(pattern))
+        observations = [model.wire_position(layer, cells[layer]) + sign *
+                        model.drift_distance(times[layer], velocity)
+                        for layer, sign in zip(pattern, signs)]
+        offset = model.rha(sum(c * y for c, y in zip(table[2], observations)), 1 << 12)
+        if offset != 0 and offset % 2048 == 0 and offset % 4096 != 0:
+            add(pattern, code, cells, times, velocity, 1 << 15)
+            tally["T half"] += 1
+            halves += 1
 
     # Random candidates
     while len(lines) < count:
