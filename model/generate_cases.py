@@ -43,6 +43,7 @@ class Case:
     tracks: list = None
     allow_late: bool = False
     status: tuple = (0, 0, 0)
+    every_slot: bool = False
 
 
 def slice_of(time):
@@ -121,6 +122,51 @@ def check_clean(case, result):
                                  f"{len(dispatches)} windows")
 
 
+def segment_slots(dispatch, applied):
+    """(layer, slot) of every hit in the segments of a dispatch, as fit_window ranks them."""
+    configuration = [c for cycle, c in applied if cycle <= dispatch.header_cycle][-1]
+    velocity = configuration.drift_velocity
+    cell_time_value = model.cell_time(velocity)
+    best = []
+    for index, (entries, code) in enumerate(model.candidates(dispatch.layers)):
+        if index == model.CANDIDATE_LIMIT:
+            break
+        fit = model.fit_candidate(entries, code, velocity, cell_time_value)
+        if not fit.fitted or not fit.accepted_range:
+            continue
+        if len(entries) == 4 and fit.chi2 > configuration.chi2_cut:
+            continue
+        best.append(((0 if len(entries) == 4 else 1, fit.chi2, index), entries))
+        best.sort(key=lambda item: item[0])
+        del best[2:]
+    slots = set()
+    for _, entries in best:
+        for entry in entries:
+            layer = dispatch.layers[entry.layer]
+            slots.add((entry.layer, next(i for i, other in enumerate(layer) if other is entry)))
+    return slots
+
+
+def check_every_slot(case, result):
+    """Each slot of each layer gives a segment in every tile and bank.
+
+    A tile fits its first window after a reset from bank 1, and the banks
+    then alternate.
+    """
+    fitted = [0] * model.TILES
+    missing = {(tile, bank, layer, slot) for tile in range(model.TILES) for bank in (0, 1)
+               for layer in range(model.LAYERS) for slot in range(model.HITS_PER_LAYER)}
+    for dispatch in result.dispatches:
+        bank = 1 - fitted[dispatch.tile] % 2
+        fitted[dispatch.tile] += 1
+        if dispatch.segments:
+            slots = segment_slots(dispatch, result.applied)
+            missing -= {(dispatch.tile, bank, *slot) for slot in slots}
+    if missing:
+        raise AssertionError(f"{case.name}: no segment from tile, bank, layer, slot "
+                             f"{sorted(missing)}")
+
+
 def produce(case, directory):
     words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
                                           case.silences, case.tail)
@@ -128,6 +174,8 @@ def produce(case, directory):
     if result.counters.late_hits and not case.allow_late:
         raise AssertionError(f"{case.name}: {result.counters.late_hits} late hits")
     check_clean(case, result)
+    if case.every_slot:
+        check_every_slot(case, result)
     expected = expected_of(result)
 
     # The tile and ring delays are estimates, so the case must not depend on them
@@ -360,32 +408,126 @@ def edges_case():
     case.hits.extend(clean_track(rng, 33, span_slice, layers=(0, 1, 2)))
     case.hits.append((3, 33, 16 * (span_slice - 63)))
     case.hits.append((3, 34, 16 * (span_slice - 63) - 1))
+    cycle += 400
+
+    cycle = add_high_slots(case, rng, cycle)
+    case.every_slot = True
+    add_full_queue(case, rng, cycle + 100)
     case.hits.sort(key=lambda hit: hit[2])
     case.tail = 150
     return case
 
 
+# Older hits before a track put its hits in higher register-file slots. In
+# each pair, the first layer gets the first count of older hits and the
+# second layer the second count. The track is then still among the first 256
+# candidates, so its fit is issued. Together the pairs reach slots 1 to 7 of
+# every layer.
+SLOT_PAIRS = (
+    ((0, 1), (1, 7)), ((0, 7), (1, 1)), ((2, 1), (3, 7)), ((2, 7), (3, 1)),
+    ((0, 2), (1, 4)), ((0, 4), (1, 2)), ((2, 2), (3, 4)), ((2, 4), (3, 2)),
+    ((0, 3), (1, 3)), ((2, 3), (3, 3)), ((0, 1), (1, 6)), ((0, 6), (1, 1)),
+    ((0, 1), (2, 6)), ((0, 1), (3, 6)), ((0, 1), (1, 5)), ((0, 5), (1, 1)),
+    ((0, 1), (2, 5)), ((0, 1), (3, 5)),
+)
+
+# Two tracks in each slot slice: one in a chamber-end cell (one window) and
+# one three cells in (three windows). The four windows go to the four tiles.
+SLOT_REGIONS = ((0, 3), (63, 60))
+SLOT_OLD_LEAD = 65
+SLOT_PERIOD   = 230
+FLIP_CELLS    = (46, 47)
+
+
+def add_high_slots(case, rng, cycle):
+    """Tracks whose hits sit in slots 1 to 7, in every tile and in both banks.
+
+    The older hits of an event lie in one slice 65 cycles before the track
+    slice, more than a cell drift time earlier, so no fit with them is
+    accepted. They sit on two layers only, so their own windows issue no
+    candidate. Every event gives each tile one window of older hits and one
+    window with a track. Each pair of slots is used twice, with a slice of
+    four empty windows in between, so that each tile fits it from both banks.
+    """
+    for index in range(2 * len(SLOT_PAIRS)):
+        pair = SLOT_PAIRS[index // 2]
+        cells = SLOT_REGIONS[index % 2]
+        old_slice = slice_of(stimulus.tdc(cycle, case.start))
+        track_slice = slice_of(stimulus.tdc(cycle + SLOT_OLD_LEAD, case.start))
+        for cell in cells:
+            for layer, count in pair:
+                for _ in range(count):
+                    case.hits.append((layer, cell, 16 * old_slice + rng.randint(0, 15)))
+            case.hits.extend(clean_track(rng, cell, track_slice))
+        if index % 2 == 0:
+            flip_slice = slice_of(stimulus.tdc(cycle + SLOT_OLD_LEAD + 75, case.start))
+            for cell in FLIP_CELLS:
+                case.hits.append((0, cell, 16 * flip_slice + rng.randint(0, 15)))
+        cycle += SLOT_PERIOD
+    return cycle
+
+
+def add_full_queue(case, rng, cycle):
+    """Four slices with tracks waiting in the window queue at once.
+
+    Noise in cells 28 and 29 gives two slices of four windows at the
+    candidate limit, which fill both banks of every tile for about 256
+    cycles. The four slices that close meanwhile hold one window each and
+    are loaded when the first noise windows end, inside the age limit.
+    """
+    for delay in (0, 8):
+        noise_slice = slice_of(stimulus.tdc(cycle + delay, case.start))
+        for cell in (28, 29):
+            for layer in range(model.LAYERS):
+                for _ in range(2):
+                    case.hits.append((layer, cell, 16 * noise_slice + rng.randint(0, 15)))
+    for cell, delay in ((0, 85), (63, 95), (0, 152), (63, 162)):
+        case.hits.extend(clean_track(rng, cell, slice_of(stimulus.tdc(cycle + delay, case.start))))
+
+
 # ---- silent -----------------------------------------------------------------
 
+SILENT_LINKS = (
+    (2, 500, 800),
+    (1, 900, 1150),
+    (3, 1250, 1500),
+)
+ALL_SILENT   = (1600, 1700)
+LATE_LINK    = (3, 1775)
+LAST_SILENT  = 2200
+
+
 def silent_case():
-    """Link 2 silent for 500 cycles, then link 0 silent from cycle 1,600 to the end."""
+    """Links 2, 1 and 3 silent in turn, all links silent, then link 0 silent to the end."""
     rng = random.Random(7007)
     start = 90000
     case = Case("silent", start, [model.Configuration()])
-    case.silences.append((2, 500, 1000))
-    case.silences.append((0, 1600, 1 << 30))
-    for index, cycle in enumerate(range(100, 1900, 100)):
+    case.silences.extend(SILENT_LINKS)
+    case.silences.extend((link, ALL_SILENT[0], LATE_LINK[1] if link == LATE_LINK[0]
+                          else ALL_SILENT[1]) for link in range(model.LAYERS))
+    case.silences.append((0, LAST_SILENT, 1 << 30))
+    edges = [edge for _, first, end in SILENT_LINKS for edge in (first, end)]
+    edges += [*ALL_SILENT, LATE_LINK[1], LAST_SILENT]
+    cycles = list(range(100, 1600, 50)) + list(range(1800, 2150, 50))
+    cycles += list(range(2250, 2500, 50))
+    for index, cycle in enumerate(cycles):
+        if any(abs(cycle - edge) < 60 for edge in edges):
+            continue
         slice_number = slice_of(stimulus.tdc(cycle, start))
         cell = 4 + (index * 9) % 56
-        if 460 < cycle < 560 or 960 < cycle < 1060 or 1560 < cycle < 1660:
-            continue
-        if 500 < cycle < 1000:
-            layers = (0, 1, 3)
-        elif cycle > 1600:
-            layers = (1, 2, 3)
-        else:
-            layers = range(4)
+        layers = range(4)
+        for link, first, end in SILENT_LINKS + ((0, LAST_SILENT, 1 << 30),):
+            if first < cycle < end:
+                layers = [layer for layer in range(4) if layer != link]
         case.hits.extend(clean_track(rng, cell, slice_number, layers=layers))
+
+    # When the links speak again, the open slice is about 45 slices behind,
+    # and the closes catch up at one slice per cycle. These tracks close
+    # about 45 cycles later, while link 3 is still silent, so they carry flag 2.
+    for cell, cycle in ((13, ALL_SILENT[1] + 5), (40, ALL_SILENT[1] + 12)):
+        slice_number = slice_of(stimulus.tdc(cycle, start))
+        case.hits.extend(clean_track(rng, cell, slice_number, layers=(0, 1, 2)))
+    case.hits.sort(key=lambda hit: hit[2])
     case.tail = 100
     case.status = (0, 0, 0b0001)
     return case
@@ -393,20 +535,69 @@ def silent_case():
 
 # ---- update -----------------------------------------------------------------
 
+UPDATES = (
+    model.Configuration(0, VELOCITY, (0, 5, 10, 15), 0x0400),
+    model.Configuration(900, 0x7400, (12, 3, 0, 7), 0x0010),
+    model.Configuration(2000, 0x4000, (3, 14, 6, 9), 0xFFFF),
+    model.Configuration(3100, 0x9000, (8, 1, 11, 2), 0x0200),
+    model.Configuration(4200, 0xC000, (5, 10, 2, 13), 0x1000),
+)
+UPDATE_QUIET = 250
+
+
+def steep_track(rng, crossing, velocity):
+    """Hits of a track anywhere in the chamber with a slope of up to 0.8."""
+    while True:
+        hits = stimulus.track_hits(rng.uniform(42.0, 42.0 * 62), rng.uniform(-0.8, 0.8),
+                                   crossing, velocity)
+        if hits is not None:
+            return hits
+
+
 def update_case():
-    """Clean and smeared tracks, a configuration update in a quiet gap, then more tracks."""
+    """Tracks under five configurations in turn, each update sent in a quiet gap."""
     rng = random.Random(8008)
     start = 40000
-    before = model.Configuration(drift_velocity=VELOCITY, offsets=(0, 5, 10, 15), chi2_cut=0x0400)
-    after = model.Configuration(cycle=900, drift_velocity=0x7400, offsets=(12, 3, 0, 7),
-                                chi2_cut=0x0010)
-    case = Case("update", start, [before, after])
-    for cycle in list(range(100, 700, 60)) + list(range(1250, 1900, 60)):
-        velocity = (before if cycle < 900 else after).drift_velocity
+    case = Case("update", start, list(UPDATES))
+    ends = [configuration.cycle for configuration in UPDATES[1:]] + [5000]
+    for configuration, end in zip(UPDATES, ends):
+        velocity = configuration.drift_velocity
+        first = configuration.cycle + (100 if configuration.cycle == 0 else UPDATE_QUIET)
+        for index, cycle in enumerate(range(first, end - UPDATE_QUIET, 60)):
+            slice_number = slice_of(stimulus.tdc(cycle, start))
+            if index % 2 == 0:
+                cell = rng.randint(2, 61)
+                case.hits.extend(clean_track(rng, cell, slice_number, velocity=velocity,
+                                             spread=1.5))
+            else:
+                case.hits.extend(steep_track(rng, 16 * slice_number + rng.randint(0, 15),
+                                             velocity))
+
+    # Tracks whose lateralities (2, 4, 11 or 13) select the largest drift
+    # scale of the coefficient table
+    velocity = UPDATES[-1].drift_velocity
+    for cycle in range(5000, 7000, 80):
         slice_number = slice_of(stimulus.tdc(cycle, start))
-        cell = rng.randint(2, 61)
-        case.hits.extend(clean_track(rng, cell, slice_number, velocity=velocity, spread=1.5))
+        case.hits.extend(lateral_track(rng, 16 * slice_number + rng.randint(0, 15), velocity,
+                                       (2, 4, 11, 13)))
+    case.hits.sort(key=lambda hit: hit[2])
     return case
+
+
+def lateral_track(rng, crossing, velocity, codes):
+    """Hits of a steep track whose laterality code is one of codes."""
+    while True:
+        position = rng.uniform(42.0, 42.0 * 62)
+        slope = rng.uniform(-0.9, 0.9)
+        hits = stimulus.track_hits(position, slope, crossing, velocity)
+        if hits is None:
+            continue
+        code = 0
+        for layer, cell, _ in hits:
+            if position + slope * stimulus.layer_height_mm(layer) > stimulus.wire_mm(layer, cell):
+                code |= 1 << layer
+        if code in codes:
+            return hits
 
 
 # ---- reset ------------------------------------------------------------------
