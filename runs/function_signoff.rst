@@ -49,3 +49,24 @@ close, the fourth entry of the window queue, the silent timer of links 1
 and 3 before the reload, and two digits of the fit unit's chi-square
 scaling. The all-draw result sits at the bar, so each survivor gets a
 directed test.
+
+3. Mutants after the directed cases
+===================================
+
+The cases ``edges``, ``silent`` and ``update`` were extended for each
+survivor above, and the mutant check was run again on the working tree of
+20:42 UTC (the area-reduced fit unit, before commit of the cases).
+
+=========  ======  ========  ==========  =====
+Draw       Caught  Survived  Equivalent  Bar
+=========  ======  ========  ==========  =====
+all        28      2         1           26 of 30
+control    20      0         2           14 of 20
+=========  ======  ========  ==========  =====
+
+Two survivors remain, both in the fit unit. One changes a Booth digit of the
+drift scale in positions where the scale's digit is 0 only when the drift
+factor is 0 as well; it looks equivalent, but that was not proved. The other
+forces one carry bit of the low sum of an observation product, which moves an
+observation by 1/256 mm only near a carry boundary; no test aimed at it was
+written.
