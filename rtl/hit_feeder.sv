@@ -6,6 +6,7 @@
 module hit_feeder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [3:0]       head_valid,
   input  logic [3:0][5:0]  head_cell,
   input  logic [3:0][16:0] head_time,
@@ -33,10 +34,11 @@ module hit_feeder (
   output logic [3:0]       ring_drop
 );
 
-  localparam int LINKS       = 4;
-  localparam int GROUPS      = 8;
-  localparam int MAP_SLICES  = 8;
-  localparam int RETENTION   = 128;
+  localparam int LINKS      = 4;
+  localparam int GROUPS     = 8;
+  localparam int MAP_SLICES = 8;
+  localparam int RETENTION  = 128;
+  localparam int AGE_LIMIT  = RETENTION + 8;
 
   logic [3:0][12:0] head_delta;
   logic [3:0]       head_late;
@@ -44,39 +46,48 @@ module hit_feeder (
   logic [3:0]       head_eligible;
   logic [3:0][2:0]  head_group;
   logic [3:0]       head_waiting;
+  logic [3:0]       head_waiting_next;
   logic [7:0]       ring_full;
   logic [3:0]       write_grant;
   logic [3:0]       full_drop;
+  logic [7:0]       group_write;
+  logic [7:0][1:0]  group_link;
   logic [7:0]       stage_valid;
   logic [7:0][7:0]  stage_address;
   logic [7:0][1:0]  stage_layer;
   logic [7:0][2:0]  stage_cell;
   logic [7:0][16:0] stage_time;
-  logic [7:0]       stage_waiting;
-  logic [7:0][12:0] last_slice;
-  logic [7:0][12:0] idle_delta;
+  logic [2:0]       grant_ahead;
+  logic [2:0]       stage_ahead;
+  logic             open_parity;
+  logic             open_moved;
+  logic             stage_waiting;
+  logic             stage_waiting_next;
+  logic [7:0][7:0]  ring_age;
   logic [7:0]       ring_expired;
   logic [1:0][2:0]  port_group;
-  logic [1:0][2:0]  update_group;
-  logic [3:0]       head_waiting_next;
-  logic [7:0]       stage_waiting_next;
   logic             pending_now;
   logic             pending_next;
   logic             open_seen;
-  logic [1:0][8:0]  update_span;
-  logic [1:0][8:0]  fill_span;
-  logic [1:0]       update_in_range;
-  logic [63:0]      hit_map [MAP_SLICES];
+  logic             update_valid;
+  logic             update_side;
+  logic [2:0]       update_group;
+  logic [8:0]       update_pointer;
+  logic [8:0]       update_span;
+  logic [8:0]       fill_span;
+  logic             update_in_range;
+  logic [MAP_SLICES-1:0][63:0] hit_map;
+  logic [MAP_SLICES-1:0][7:0]  map_valid;
 
   // ---- Head classification --------------------------------------------------
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
-      head_delta[l]    = head_time[l][16:4] - open_slice;
-      head_late[l]     = head_valid[l] && open_valid && head_delta[l][12];
-      head_ahead[l]    = !head_delta[l][12] && (head_delta[l][11:3] != 9'd0);
-      head_eligible[l] = head_valid[l] && open_valid && !head_delta[l][12] && !head_ahead[l];
-      head_group[l]    = head_cell[l][5:3];
-      head_waiting[l]  = head_valid[l] && (head_delta[l][12] || (head_delta[l] == 13'd0));
+      head_delta[l]        = head_time[l][16:4] - open_slice;
+      head_late[l]         = head_valid[l] && open_valid && head_delta[l][12];
+      head_ahead[l]        = !head_delta[l][12] && (head_delta[l][11:3] != 9'd0);
+      head_eligible[l]     = head_valid[l] && open_valid && !head_delta[l][12] && !head_ahead[l];
+      head_group[l]        = head_cell[l][5:3];
+      head_waiting[l]      = head_valid[l] && (head_delta[l][12] || (head_delta[l] == 13'd0));
       head_waiting_next[l] = head_valid[l] && (head_delta[l][12] || (head_delta[l] <= 13'd1));
     end
   end
@@ -113,33 +124,75 @@ module hit_feeder (
     end
   end
 
-  // ---- Write stage ----------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid   <= 8'd0;
-      write_pointer <= '0;
-      last_slice    <= '0;
-    end else begin
-      stage_valid <= 8'd0;
+  // ---- Granted link of each group -------------------------------------------
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_write[g] = 1'b0;
+      group_link[g]  = 2'd0;
       for (int l = 0; l < LINKS; l++) begin
-        if (write_grant[l]) begin
-          stage_valid[head_group[l]]   <= 1'b1;
-          write_pointer[head_group[l]] <= write_pointer[head_group[l]] + 9'd1;
-          last_slice[head_group[l]]    <= head_time[l][16:4];
+        if (write_grant[l] && (head_group[l] == 3'(g))) begin
+          group_write[g] = 1'b1;
+          group_link[g]  = 2'(l);
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LINKS; l++) begin
-      if (write_grant[l]) begin
-        stage_address[head_group[l]] <= write_pointer[head_group[l]][7:0];
-        stage_layer[head_group[l]]   <= 2'(l);
-        stage_cell[head_group[l]]    <= head_cell[l][2:0];
-        stage_time[head_group[l]]    <= head_time[l];
+  // ---- Write stage ----------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid   <= 8'd0;
+      write_pointer <= '0;
+    end else begin
+      stage_valid <= group_write;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_write[g]) begin
+          write_pointer[g] <= write_pointer[g] + 9'd1;
+        end
       end
     end
+  end
+
+  // Stage registers are clock gated per group, in slices of at most 8 flops.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage
+    logic [3:0] stage_clk;
+    logic [1:0] link;
+    logic [7:0] address_byte;
+    logic [7:0] low_byte;
+    logic [7:0] high_byte;
+    logic [5:0] field_bits;
+
+    assign link = group_link[g];
+
+    for (genvar b = 0; b < 4; b++) begin : g_slice
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_write[g]),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk[b])
+      );
+    end
+
+    always_ff @(posedge stage_clk[0]) begin
+      address_byte <= write_pointer[g][7:0];
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+      low_byte <= head_time[link][7:0];
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      high_byte <= head_time[link][15:8];
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      field_bits <= {link, head_cell[link][2:0], head_time[link][16]};
+    end
+
+    assign stage_address[g] = address_byte;
+    assign stage_time[g]    = {field_bits[0], high_byte, low_byte};
+    assign stage_cell[g]    = field_bits[3:1];
+    assign stage_layer[g]   = field_bits[5:4];
   end
 
   // ---- Memory port ----------------------------------------------------------
@@ -171,45 +224,79 @@ module hit_feeder (
   // slice and the one after it are tracked, because a close in the previous
   // cycle has moved the open slice on since the flags were taken. The first
   // cycle after the open slice is set holds the close for the same reason.
+  // A staged hit is judged by how far its slice was ahead of the open slice
+  // when it was granted, and by whether the open slice has moved since.
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      stage_waiting[g]      = stage_valid[g] && (stage_time[g][16:4] == open_slice);
-      stage_waiting_next[g] = stage_valid[g] && ((stage_time[g][16:4] - open_slice) <= 13'd1);
+    grant_ahead = 3'd0;
+    for (int l = 0; l < LINKS; l++) begin
+      if (write_grant[l] && (head_delta[l][2:1] == 2'd0)) begin
+        grant_ahead[{1'b0, head_delta[l][0]}] = 1'b1;
+      end
+      if (write_grant[l] && (head_delta[l][2:0] == 3'd2)) begin
+        grant_ahead[2] = 1'b1;
+      end
     end
   end
 
+  assign open_moved         = open_slice[0] != open_parity;
+  assign stage_waiting      = open_moved ? stage_ahead[1] : stage_ahead[0];
+  assign stage_waiting_next = open_moved ? (stage_ahead[1] || stage_ahead[2]) : (stage_ahead[0] || stage_ahead[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_ahead  <= 3'd0;
+      open_parity  <= 1'b0;
       pending_now  <= 1'b0;
       pending_next <= 1'b0;
       open_seen    <= 1'b0;
     end else begin
-      pending_now  <= (|head_waiting) || (|stage_waiting);
-      pending_next <= (|head_waiting_next) || (|stage_waiting_next);
+      stage_ahead  <= grant_ahead;
+      open_parity  <= open_slice[0];
+      pending_now  <= (|head_waiting) || stage_waiting;
+      pending_next <= (|head_waiting_next) || stage_waiting_next;
       open_seen    <= open_valid;
     end
   end
 
   assign hits_pending = !open_seen || (slice_close ? pending_next : pending_now);
 
-  // ---- Oldest pointers ------------------------------------------------------
+  // ---- Ring retention -------------------------------------------------------
+  // At a close, the age of a group is the closing slice minus the slice of its
+  // last write, plus 7, so that it is never negative. It stops at RETENTION + 8,
+  // the first close more than RETENTION slices after the last write, which
+  // empties the ring. Later closes empty it again, which changes nothing while
+  // no hit is written.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      idle_delta[g]   = close_slice - last_slice[g];
-      ring_expired[g] = !idle_delta[g][12] && (idle_delta[g] > 13'(RETENTION));
+      ring_expired[g] = ring_age[g] == 8'(AGE_LIMIT);
     end
   end
 
-  // A dispatcher update that lies behind the oldest pointer comes from a pass
-  // that began before the ring was emptied, so it is ignored.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      update_group[p]    = oldest_update_group + 3'(p);
-      update_span[p]     = oldest_update_pointer[p] - oldest_pointer[update_group[p]];
-      fill_span[p]       = write_pointer[update_group[p]] - oldest_pointer[update_group[p]];
-      update_in_range[p] = update_span[p] <= fill_span[p];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_age <= {GROUPS{8'(AGE_LIMIT)}};
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_write[g]) begin
+          ring_age[g] <= {5'd0, ~head_delta[group_link[g]][2:0]};
+        end else if (slice_close && !ring_expired[g]) begin
+          ring_age[g] <= ring_age[g] + 8'd1;
+        end
+      end
     end
   end
+
+  // ---- Oldest pointers ------------------------------------------------------
+  // The dispatcher raises at most one of its two updates at a time. An update
+  // that lies behind the oldest pointer comes from a pass that began before
+  // the ring was emptied, so it is ignored.
+  assign update_valid    = |oldest_update;
+  assign update_side     = oldest_update[1];
+  assign update_group    = oldest_update_group + 3'(update_side);
+  assign update_pointer  = oldest_update_pointer[update_side];
+  assign update_span     = update_pointer - oldest_pointer[update_group];
+  assign fill_span       = write_pointer[update_group] - oldest_pointer[update_group];
+  assign update_in_range = update_span <= fill_span;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,35 +305,63 @@ module hit_feeder (
       for (int g = 0; g < GROUPS; g++) begin
         if (slice_close && ring_expired[g]) begin
           oldest_pointer[g] <= write_pointer[g];
-        end else begin
-          for (int p = 0; p < 2; p++) begin
-            if (oldest_update[p] && update_in_range[p] && (update_group[p] == 3'(g))) begin
-              oldest_pointer[g] <= oldest_update_pointer[p];
-            end
-          end
+        end else if (update_valid && update_in_range && (update_group == 3'(g))) begin
+          oldest_pointer[g] <= update_pointer;
         end
       end
     end
   end
 
   // ---- Slice hit maps -------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < MAP_SLICES; s++) begin
-        hit_map[s] <= 64'd0;
-      end
-    end else begin
-      if (slice_close) begin
-        hit_map[close_slice[2:0]] <= 64'd0;
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        if (stage_valid[g]) begin
-          hit_map[stage_time[g][6:4]][{3'(g), stage_cell[g]}] <= 1'b1;
+  // A map byte holds the cells of one group and is clock gated, opening only
+  // for a set. The close of its slice clears the byte's fresh flag instead of
+  // its bits, and the next set overwrites the stale bits. A set in the cycle
+  // of the clear wins.
+  for (genvar s = 0; s < MAP_SLICES; s++) begin : g_map
+    logic map_clear;
+
+    assign map_clear = slice_close && (close_slice[2:0] == 3'(s));
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_byte
+      logic       byte_set;
+      logic       byte_fresh;
+      logic       byte_keep;
+      logic       byte_clk;
+      logic [7:0] byte_bits;
+
+      assign byte_set  = stage_valid[g] && (stage_time[g][6:4] == 3'(s));
+      assign byte_keep = byte_fresh && !map_clear;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          byte_fresh <= 1'b0;
+        end else begin
+          byte_fresh <= byte_set || byte_keep;
         end
       end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (byte_set),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        for (int c = 0; c < 8; c++) begin
+          byte_bits[c] <= (stage_cell[g] == 3'(c)) || (byte_keep && byte_bits[c]);
+        end
+      end
+
+      assign hit_map[s][8 * g +: 8] = byte_bits;
+      assign map_valid[s][g]        = byte_fresh;
     end
   end
 
-  assign slice_map = hit_map[open_slice[2:0]];
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      slice_map[8 * g +: 8] = hit_map[open_slice[2:0]][8 * g +: 8] & {8{map_valid[open_slice[2:0]][g]}};
+    end
+  end
 
 endmodule

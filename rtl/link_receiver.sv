@@ -6,6 +6,7 @@
 module link_receiver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [31:0] hit_data,
   input  logic        hit_valid,
   input  logic        config_valid,
@@ -41,8 +42,8 @@ module link_receiver (
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic        buffer_full;
-  logic [5:0]  buffer_cell [BUFFER_DEPTH];
-  logic [16:0] buffer_time [BUFFER_DEPTH];
+  logic        buffer_write;
+  logic [BUFFER_DEPTH-1:0][22:0] buffer_entry;
 
   // ---- Input register -------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,10 +112,11 @@ module link_receiver (
   assign link_silent = idle_count[4];
 
   // ---- Hit buffer -----------------------------------------------------------
-  assign buffer_full = (write_pointer[4] != read_pointer[4]) && (write_pointer[3:0] == read_pointer[3:0]);
-  assign head_valid  = write_pointer != read_pointer;
-  assign head_cell   = buffer_cell[read_pointer[3:0]];
-  assign head_time   = buffer_time[read_pointer[3:0]];
+  assign buffer_full  = (write_pointer[4] != read_pointer[4]) && (write_pointer[3:0] == read_pointer[3:0]);
+  assign buffer_write = word_valid && word_is_hit && !buffer_full;
+  assign head_valid   = write_pointer != read_pointer;
+  assign head_cell    = buffer_entry[read_pointer[3:0]][22:17];
+  assign head_time    = buffer_entry[read_pointer[3:0]][16:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,7 +125,7 @@ module link_receiver (
       buffer_drop   <= 1'b0;
     end else begin
       buffer_drop <= word_valid && word_is_hit && buffer_full;
-      if (word_valid && word_is_hit && !buffer_full) begin
+      if (buffer_write) begin
         write_pointer <= write_pointer + 5'd1;
       end
       if (head_pop) begin
@@ -132,11 +134,39 @@ module link_receiver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid && word_is_hit && !buffer_full) begin
-      buffer_cell[write_pointer[3:0]] <= word_cell;
-      buffer_time[write_pointer[3:0]] <= corrected_time;
+  // ---- Buffer entries -------------------------------------------------------
+  // Each entry is clock gated in slices of at most eight flops.
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+    logic       entry_write;
+    logic [2:0] entry_clk;
+    logic [7:0] low_byte;
+    logic [7:0] middle_byte;
+    logic [6:0] high_byte;
+
+    assign entry_write = buffer_write && (write_pointer[3:0] == 4'(e));
+
+    for (genvar b = 0; b < 3; b++) begin : g_slice
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk[b])
+      );
     end
+
+    always_ff @(posedge entry_clk[0]) begin
+      low_byte <= corrected_time[7:0];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      middle_byte <= corrected_time[15:8];
+    end
+
+    always_ff @(posedge entry_clk[2]) begin
+      high_byte <= {word_cell, corrected_time[16]};
+    end
+
+    assign buffer_entry[e] = {high_byte, middle_byte, low_byte};
   end
 
 endmodule

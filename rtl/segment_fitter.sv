@@ -190,6 +190,7 @@ module segment_fitter (
     link_receiver u_receiver (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .test_enable  (scan_en),
       .hit_data     (hit_data[l]),
       .hit_valid    (hit_valid[l]),
       .config_valid (config_valid),
@@ -233,6 +234,7 @@ module segment_fitter (
   hit_feeder u_feeder (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_en),
     .head_valid            (head_valid),
     .head_cell             (head_cell),
     .head_time             (head_time),
@@ -284,6 +286,7 @@ module segment_fitter (
   window_dispatcher u_dispatcher (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_en),
     .link_active           (link_active),
     .link_silent           (link_silent),
     .link_time             (link_time),

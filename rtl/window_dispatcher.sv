@@ -6,6 +6,7 @@
 module window_dispatcher (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [3:0]            link_active,
   input  logic [3:0]            link_silent,
   input  logic [3:0][16:0]      link_time,
@@ -138,87 +139,112 @@ module window_dispatcher (
   end
 
   // ==== Window queue =========================================================
+  // The queue is a ring of four entries that are written only on a push. The
+  // windows that passes have taken from the head slice are kept in a mask,
+  // which is cleared when the head moves on.
 
-  logic [3:0]        queue_valid;
-  logic [3:0][12:0]  queue_slice;
-  logic [3:0]        queue_silent;
-  logic [3:0][61:0]  queue_windows;
-  logic              clear_valid;
-  logic [2:0]        clear_group;
-  logic [12:0]       clear_slice;
-  logic [13:0]       clear_taken;
-  logic [61:0]       clear_wide;
-  logic [61:0]       head_windows;
-  logic [12:0]       head_age;
-  logic              head_expired;
-  logic              head_empty;
-  logic              age_drop;
-  logic              pass_start;
-  logic              queue_pop;
-  logic              queue_push;
-  logic              push_fits;
-  logic [2:0]        queue_count;
-  logic [2:0]        push_index;
+  localparam int ENTRY_BITS   = 76;
+  localparam int ENTRY_SLICES = (ENTRY_BITS + 7) / 8;
 
-  assign clear_wide = 62'(clear_taken) << {clear_group, 3'b000};
+  logic [3:0][ENTRY_BITS-1:0]  queue_entry;
+  logic [ENTRY_BITS-1:0]       push_entry;
+  logic [1:0]                  queue_head;
+  logic [2:0]                  queue_count;
+  logic [61:0]                 queue_taken;
+  logic                        head_valid;
+  logic [12:0]                 head_slice;
+  logic                        head_silent;
+  logic [61:0]                 head_stored;
+  logic [61:0]                 head_waiting;
+  logic                        clear_valid;
+  logic [2:0]                  clear_group;
+  logic [12:0]                 clear_slice;
+  logic [13:0]                 clear_taken;
+  logic                        clear_silent;
+  logic [61:0]                 clear_wide;
+  logic                        clear_head;
+  logic [61:0]                 head_windows;
+  logic [12:0]                 head_age;
+  logic                        head_expired;
+  logic                        head_empty;
+  logic                        age_drop;
+  logic                        pass_start;
+  logic                        queue_pop;
+  logic                        queue_push;
+  logic                        push_fits;
+  logic [2:0]                  push_index;
+  logic [1:0]                  push_slot;
 
-  always_comb begin
-    head_windows = queue_windows[0];
-    if (clear_valid && (clear_slice == queue_slice[0])) begin
-      head_windows = queue_windows[0] & ~clear_wide;
-    end
-  end
+  assign head_valid   = queue_count != 3'd0;
+  assign head_stored  = queue_entry[queue_head][61:0];
+  assign head_slice   = queue_entry[queue_head][74:62];
+  assign head_silent  = queue_entry[queue_head][75];
+  assign head_waiting = head_stored & ~queue_taken;
 
-  assign head_age     = open_slice - queue_slice[0];
+  assign clear_wide   = 62'(clear_taken) << {clear_group, 3'b000};
+  assign clear_head   = clear_valid && (clear_slice == head_slice);
+  assign head_windows = clear_head ? (head_waiting & ~clear_wide) : head_waiting;
+
+  assign head_age     = open_slice - head_slice;
   assign head_expired = !head_age[12] && (head_age >= 13'(QUEUE_AGE));
   assign head_empty   = head_windows == 62'd0;
   // An age drop that meets a pass start waits for the next close, so that no
   // window of a slice counted as dropped is loaded.
-  assign age_drop     = close_now && queue_valid[0] && head_expired && !head_empty && !pass_start;
-  assign queue_pop    = queue_valid[0] && (head_empty || age_drop);
+  assign age_drop     = close_now && head_valid && head_expired && !head_empty && !pass_start;
+  assign queue_pop    = head_valid && (head_empty || age_drop);
   assign queue_push   = close_now && (close_windows != 62'd0);
-
-  always_comb begin
-    queue_count = 3'd0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_count = queue_count + 3'(queue_valid[i]);
-    end
-  end
-
-  assign push_index = queue_count - 3'(queue_pop);
-  assign push_fits  = push_index != 3'(QUEUE_DEPTH);
+  assign push_index   = queue_count - 3'(queue_pop);
+  assign push_fits    = push_index != 3'(QUEUE_DEPTH);
+  assign push_slot    = queue_head + queue_count[1:0];
+  assign push_entry   = {close_silent, open_slice, close_windows};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= 4'd0;
+      queue_head  <= 2'd0;
+      queue_count <= 3'd0;
       queue_drop  <= 1'b0;
     end else begin
-      queue_drop <= age_drop || (queue_push && !push_fits);
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_pop) begin
-          queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[i + 1] : 1'b0;
-        end
-        if (queue_push && push_fits && (push_index == 3'(i))) begin
-          queue_valid[i] <= 1'b1;
-        end
+      queue_drop  <= age_drop || (queue_push && !push_fits);
+      queue_count <= push_index + 3'(queue_push && push_fits);
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop && (i < QUEUE_DEPTH - 1)) begin
-        queue_slice[i]   <= queue_slice[i + 1];
-        queue_silent[i]  <= queue_silent[i + 1];
-        queue_windows[i] <= queue_windows[i + 1];
-      end else if (i == 0) begin
-        queue_windows[i] <= head_windows;
+    if (queue_pop || !head_valid) begin
+      queue_taken <= 62'd0;
+    end else if (clear_head) begin
+      queue_taken <= queue_taken | clear_wide;
+    end
+  end
+
+  // Entries are clock gated in slices of at most 8 flops.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_write;
+
+    assign entry_write = queue_push && push_fits && (push_slot == 2'(i));
+
+    for (genvar b = 0; b < ENTRY_SLICES; b++) begin : g_slice
+      localparam int LOW  = 8 * b;
+      localparam int HIGH = (8 * b + 7 < ENTRY_BITS) ? 8 * b + 7 : ENTRY_BITS - 1;
+
+      logic                slice_clk;
+      logic [HIGH-LOW:0]   slice_bits;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (test_enable),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        slice_bits <= push_entry[HIGH:LOW];
       end
-      if (queue_push && push_fits && (push_index == 3'(i))) begin
-        queue_slice[i]   <= open_slice;
-        queue_silent[i]  <= close_silent;
-        queue_windows[i] <= close_windows;
-      end
+
+      assign queue_entry[i][HIGH:LOW] = slice_bits;
     end
   end
 
@@ -242,7 +268,7 @@ module window_dispatcher (
       group_waiting[g] = 1'b0;
       for (int j = 0; j < 8; j++) begin
         if (8 * g + j < WINDOWS) begin
-          group_waiting[g] = group_waiting[g] || queue_windows[0][8 * g + j];
+          group_waiting[g] = group_waiting[g] || head_waiting[8 * g + j];
         end
       end
     end
@@ -254,13 +280,13 @@ module window_dispatcher (
     end
   end
 
-  assign head_padded = {10'd0, queue_windows[0]};
+  assign head_padded = {10'd0, head_waiting};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= queue_valid[0] && (|group_waiting);
+      select_valid <= head_valid && (|group_waiting);
     end
   end
 
@@ -268,8 +294,8 @@ module window_dispatcher (
   always_ff @(posedge clk) begin
     select_group     <= head_group;
     select_windows   <= head_padded[{1'b0, head_group, 3'b000} +: PASS_WINDOWS];
-    select_slice     <= queue_slice[0];
-    select_silent    <= queue_silent[0];
+    select_slice     <= head_slice;
+    select_silent    <= head_silent;
     select_oldest[0] <= oldest_pointer[head_group];
     select_write[0]  <= write_pointer[head_group];
     if (head_group == 3'd7) begin
@@ -291,6 +317,7 @@ module window_dispatcher (
   logic [3:0]        window_count;
   logic [13:0]       window_taken;
   logic [3:0]        tile_taken;
+  logic [3:0][3:0]   rank_offset;
   logic [3:0][3:0]   tile_offset;
   logic [3:0][5:0]   tile_window_new;
   logic              reader_active;
@@ -311,14 +338,17 @@ module window_dispatcher (
       window_count    = window_count + 4'(select_windows[j]);
       window_taken[j] = select_windows[j] && (window_rank[j] < 4'(free_count));
     end
-    for (int k = 0; k < TILES; k++) begin
-      tile_taken[k]  = tile_free[k] && (4'(free_rank[k]) < window_count);
-      tile_offset[k] = 4'd0;
+    for (int r = 0; r < TILES; r++) begin
+      rank_offset[r] = 4'd0;
       for (int j = 0; j < PASS_WINDOWS; j++) begin
-        if (select_windows[j] && (window_rank[j] == 4'(free_rank[k]))) begin
-          tile_offset[k] = tile_offset[k] | 4'(j);
+        if (select_windows[j] && (window_rank[j] == 4'(r))) begin
+          rank_offset[r] = rank_offset[r] | 4'(j);
         end
       end
+    end
+    for (int k = 0; k < TILES; k++) begin
+      tile_taken[k]      = tile_free[k] && (4'(free_rank[k]) < window_count);
+      tile_offset[k]     = rank_offset[free_rank[k]];
       tile_window_new[k] = {select_group, 3'b000} + 6'(tile_offset[k]);
     end
   end
@@ -341,13 +371,34 @@ module window_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      clear_group <= select_group;
-      clear_slice <= select_slice;
-      clear_taken <= window_taken;
+  // Pass fields are clock gated in slices of at most 8 flops.
+  logic [30:0] pass_next;
+  logic [30:0] pass_fields;
+
+  assign pass_next = {select_silent, select_group, select_slice, window_taken};
+
+  for (genvar b = 0; b < 4; b++) begin : g_pass
+    localparam int LOW  = 8 * b;
+    localparam int HIGH = (b == 3) ? 30 : 8 * b + 7;
+
+    logic              pass_clk;
+    logic [HIGH-LOW:0] pass_bits;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pass_start),
+      .test_enable (test_enable),
+      .gated_clk   (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+      pass_bits <= pass_next[HIGH:LOW];
     end
+
+    assign pass_fields[HIGH:LOW] = pass_bits;
   end
+
+  assign {clear_silent, clear_group, clear_slice, clear_taken} = pass_fields;
 
   // ==== Memory reads =========================================================
   // Group g is read to its end before group g+1 starts, so that the slot
@@ -602,7 +653,10 @@ module window_dispatcher (
   end
 
   // ==== Tile load registers ==================================================
-  // Entries use write port a. Port b carries only the header and last fields.
+  // Entries use write port a. Port b carries only the header fields, which
+  // are the same for every tile of a pass, so the pass fields drive all tiles.
+  assign load_address_b = '0;
+  assign load_data_b    = {TILES{clear_silent, 2'd0, clear_slice}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -624,14 +678,10 @@ module window_dispatcher (
     for (int k = 0; k < TILES; k++) begin
       if (pass_start && tile_taken[k]) begin
         load_address_a[k] <= 5'd0;
-        load_address_b[k] <= 5'd0;
         load_data_a[k]    <= {10'd0, tile_window_new[k]};
-        load_data_b[k]    <= {select_silent, 2'd0, select_slice};
       end else if (tile_end[k]) begin
         load_address_a[k] <= 5'd0;
-        load_address_b[k] <= 5'd0;
         load_data_a[k]    <= {15'd0, tile_overflow[k]};
-        load_data_b[k]    <= 16'd0;
       end else begin
         load_address_a[k] <= {record_layer, tile_count[k][2:0]};
         load_data_a[k]    <= {1'b1, record_layer, tile_cell_offset[k][1:0], 1'b0, record_tile_time};

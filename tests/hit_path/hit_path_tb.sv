@@ -81,6 +81,7 @@ module hit_path_tb;
     link_receiver u_receiver (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_enable  (1'b0),
       .hit_data     (hit_data[l]),
       .hit_valid    (hit_valid[l]),
       .config_valid (config_valid),
@@ -102,6 +103,7 @@ module hit_path_tb;
   hit_feeder u_feeder (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_enable           (1'b0),
     .head_valid            (head_valid),
     .head_cell             (head_cell),
     .head_time             (head_time),
@@ -143,6 +145,7 @@ module hit_path_tb;
   window_dispatcher u_dispatcher (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_enable           (1'b0),
     .link_active           (link_active),
     .link_silent           (link_silent),
     .link_time             (link_time),
