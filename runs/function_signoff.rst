@@ -70,3 +70,23 @@ factor is 0 as well; it looks equivalent, but that was not proved. The other
 forces one carry bit of the low sum of an observation product, which moves an
 observation by 1/256 mm only near a carry boundary; no test aimed at it was
 written.
+
+4. Mutants after the hit-path area cut
+======================================
+
+The hit path was reworked for area (commit bad521e), so the mutant check was
+run again on that commit (563 s). It passed.
+
+=========  ======  ========  ==========  =====
+Draw       Caught  Survived  Equivalent  Bar
+=========  ======  ========  ==========  =====
+all        27      3         1           26 of 30
+control    18      2         0           14 of 20
+=========  ======  ========  ==========  =====
+
+The two fit-unit survivors of section 3 remain. The new ones are in the
+feeder: one map byte set for any slice number of a staged hit, the ring-full
+test of link 3 reading the wrong group for cells 16 to 31, and the "8 or more
+slices ahead" test of link 3 stuck at false. They are open and need directed
+cases (a full ring in a group that link 3 writes while another group is
+not full, and link 3 running far ahead).
