@@ -81,6 +81,20 @@ def clean_track(rng, cell, slice_number, velocity=VELOCITY, spread=0.15, layers=
         return [(layer, cell, crossing + time) for layer, time in times]
 
 
+def split_track(rng, cell, slice_number):
+    """Hits of a track in one cell, layer 3 in slice_number and the others one slice before."""
+    while True:
+        times = relative_times(cell, rng.uniform(-0.5, 0.0), rng.uniform(-0.06, -0.03))
+        if times is None:
+            continue
+        last = dict(times)[3]
+        early = max(time for layer, time in times if layer != 3)
+        if last - early < 4:
+            continue
+        crossing = rng.randint(16 * slice_number - last, 16 * slice_number - 1 - early)
+        return [(layer, cell, crossing + time) for layer, time in times]
+
+
 # ---- Case output and checks -------------------------------------------------
 
 def continuation(words, start, length):
@@ -321,6 +335,11 @@ def busy_case():
         for time in range(noise_first, noise_last, 7 + layer):
             case.hits.append((layer, 44, time))
 
+    # A track in group 7 while the ring of group 5 is full and the open slice
+    # lags the links by more than eight slices. Its layer 3 hit lies one slice
+    # after the other three, so only that hit marks its window in that slice.
+    case.hits.extend(split_track(rng, 58, slice_of(stimulus.tdc(1180, start))))
+
     # Clean tracks in the noisy group and elsewhere once the group has expired
     for index, cycle in enumerate((2000, 2100, 2200)):
         slice_number = slice_of(stimulus.tdc(cycle, start))
@@ -334,7 +353,7 @@ def busy_case():
 # ---- sparse -----------------------------------------------------------------
 
 def sparse_case():
-    """Isolated hits, two-layer windows, every three-layer pattern and a stale record."""
+    """Isolated hits, two-layer windows, three-layer patterns, a stale record, a full queue."""
     rng = random.Random(5005)
     start = 12000
     case = Case("sparse", start, [model.Configuration()])
@@ -361,8 +380,40 @@ def sparse_case():
     case.hits.append((3, 52, old_time))
     new_slice = slice_of(old_time + 2048)
     case.hits.extend(clean_track(rng, 52, new_slice, layers=(0, 1, 2)))
+    add_lone_queue(case, rng, stimulus.first_cycle_at(16 * new_slice, start) + 150)
     case.tail = 150
     return case
+
+
+# Lone hits that fill the window queue, as (cell, delay in cycles)
+LONE_HITS = ((0, 100), (63, 115), (0, 130))
+LONE_GROUP_DELAY = 140
+
+
+def add_lone_queue(case, rng, cycle):
+    """Noise in one bank of every tile, then four slices of lone hits that fill the window queue.
+
+    Hits in cells 2 and 63 one slice later take the other bank of every tile
+    but issue nothing, so the queue drains at once when the noise ends. The
+    last lone hit lies in group 6 in a slice that is a multiple of 8. The next
+    slice, of map byte 1, holds no hit and closes while the queue is full, so
+    a mark there in the group 6 byte would drop a slice.
+    """
+    noise_slice = slice_of(stimulus.tdc(cycle, case.start))
+    for cell in (28, 29):
+        for layer in range(model.LAYERS):
+            for _ in range(2):
+                case.hits.append((layer, cell, 16 * noise_slice + rng.randint(0, 15)))
+    for cell in (2, 63):
+        case.hits.append((0, cell, 16 * (noise_slice + 1) + rng.randint(0, 15)))
+    for cell, delay in LONE_HITS:
+        slice_number = slice_of(stimulus.tdc(cycle + delay, case.start))
+        if slice_number % 8 == 1:
+            raise AssertionError(f"{case.name}: lone hit in slice {slice_number} of map byte 1")
+        case.hits.append((0, cell, 16 * slice_number + rng.randint(0, 15)))
+    slice_number = slice_of(stimulus.tdc(cycle + LONE_GROUP_DELAY, case.start))
+    slice_number += -slice_number % 8
+    case.hits.append((0, 50, 16 * slice_number + rng.randint(0, 15)))
 
 
 # ---- edges ------------------------------------------------------------------
