@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/segment_fitter/block.mk",
     "sdc": [
-      "constraints/segment_fitter.func.sdc",
-      "constraints/segment_fitter.shift.sdc"
+      "constraints/segment_fitter.func.sdc"
     ]
   },
   "goal": {

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/fitter_tile/block.mk",
     "sdc": [
-      "constraints/fitter_tile.func.sdc",
-      "constraints/fitter_tile.shift.sdc"
+      "constraints/fitter_tile.func.sdc"
     ]
   },
   "goal": {

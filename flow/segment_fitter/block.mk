@@ -8,25 +8,29 @@ TOP_BUILD        := build/segment_fitter
 TOP_CONFIG       := signoff/segment_fitter.toml
 TOP_NAME         := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(TOP_DESIGN))
 TOP_RTL          := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-TOP_SDC          := constraints/segment_fitter.func.sdc constraints/segment_fitter.shift.sdc
+TOP_SDC          := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' $(TOP_DESIGN))
 TOP_SETUP        := flow/lib/kit.tcl flow/segment_fitter/setup.tcl flow/segment_fitter/views.tcl $(KIT_VIEWS)
 
-# The tile comes in through its abstract and timing views. Until the tile
-# flow writes them, a stand-in set is made from the globally placed tile.
-TILE_VIEW_SOURCE ?= $(TILE_BUILD)/3_1_gplace.odb
-TILE_VIEWS       ?= $(TOP_BUILD)/tile_views
+# The tile comes in through the abstract and timing views that tile-views
+# writes, read here as they are, so that no top target remakes the tile. A
+# stand-in set can be made from any placed tile database (top-stand-in-views)
+# and chosen with TILE_VIEWS.
+TILE_VIEWS       ?= $(TILE_BUILD)
 TILE_VIEW_FILES  := $(TILE_VIEWS)/fitter_tile.lef $(foreach corner,slow fast typ,$(TILE_VIEWS)/fitter_tile_$(corner).lib)
+STAND_IN_SOURCE  ?= $(TILE_BUILD)/3_1_gplace.odb
+STAND_IN_VIEWS   := $(TOP_BUILD)/tile_views
+STAND_IN_FILES   := $(STAND_IN_VIEWS)/fitter_tile.lef $(foreach corner,slow fast typ,$(STAND_IN_VIEWS)/fitter_tile_$(corner).lib)
 
 TOP_ENV          := BLOCK=segment_fitter BLOCK_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
-                    SDC_FUNC=constraints/segment_fitter.func.sdc
+                    FLOW_SDC="$(TOP_SDC)"
 
 # OpenROAD runs of the top are pinned to four threads.
 $(TOP_BUILD)/%.odb: THREADS := 4
 
-.PHONY: top-synth top-views top-floorplan top-gplace top-place top-check top-early top-early-synth top-design ci
+.PHONY: top-synth top-stand-in-views top-floorplan top-gplace top-place top-check top-early top-early-synth top-design top-picture ci
 
 top-synth:      $(TOP_BUILD)/1_synth.v
-top-views:      $(TILE_VIEW_FILES)
+top-stand-in-views: $(STAND_IN_FILES)
 top-floorplan:  $(TOP_BUILD)/2_2_pdn.odb
 top-gplace:     $(TOP_BUILD)/3_1_gplace.odb
 top-place:      $(TOP_BUILD)/3_2_place.odb
@@ -41,19 +45,22 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	  $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c flow/segment_fitter/synth.tcl
 	@cat $(TOP_BUILD)/reports/synth_cells.rpt
 
-# ---- Tile views ------------------------------------------------------------
+# ---- Stand-in tile views ---------------------------------------------------
 # The slow session places the tile if needed and leaves that database for the
-# other corners, each in a session of its own.
-$(TILE_VIEWS)/views.stamp: FORCE | $(TILE_VIEW_SOURCE)
-	$(call content_stamp,$(TILE_VIEW_SOURCE) flow/segment_fitter/tile_views.tcl flow/lib/kit.tcl)
+# other corners, each in a session of its own. A placed source is read as is.
+$(STAND_IN_VIEWS)/views.stamp: FORCE | $(STAND_IN_SOURCE)
+	$(call content_stamp,$(STAND_IN_SOURCE) flow/segment_fitter/tile_views.tcl flow/lib/kit.tcl)
 
-$(TILE_VIEW_FILES) &: $(TILE_VIEWS)/views.stamp
+$(STAND_IN_FILES) &: $(STAND_IN_VIEWS)/views.stamp
 	@mkdir -p $(TOP_BUILD)/logs
-	CORNER=slow TILE_ODB=$(TILE_VIEW_SOURCE) TILE_VIEWS=$(TILE_VIEWS) \
+	rm -f $(STAND_IN_VIEWS)/fitter_tile.placed.odb
+	CORNER=slow TILE_ODB=$(STAND_IN_SOURCE) TILE_VIEWS=$(STAND_IN_VIEWS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/segment_fitter/tile_views.tcl \
 	  2>&1 | tee $(TOP_BUILD)/logs/tile_views_slow.log
+	source=$(STAND_IN_SOURCE); \
+	if [ -f $(STAND_IN_VIEWS)/fitter_tile.placed.odb ]; then source=$(STAND_IN_VIEWS)/fitter_tile.placed.odb; fi; \
 	for corner in fast typ; do \
-	  CORNER=$$corner TILE_ODB=$(TILE_VIEWS)/fitter_tile.placed.odb TILE_VIEWS=$(TILE_VIEWS) \
+	  CORNER=$$corner TILE_ODB=$$source TILE_VIEWS=$(STAND_IN_VIEWS) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/segment_fitter/tile_views.tcl \
 	    2>&1 | tee $(TOP_BUILD)/logs/tile_views_$$corner.log; \
 	done
@@ -74,21 +81,93 @@ top-check: $(TOP_BUILD)/2_1_floorplan.odb
 top-design:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out $(TOP_BUILD)/signoff-design
 
-top-early: $(TOP_BUILD)/3_2_place.odb $(TILE_VIEW_FILES)
+top-early: $(TOP_BUILD)/3_2_place.odb
 	$(SIGNOFF) run $(TOP_CONFIG) -j 4 -D tile_views=$(TILE_VIEWS) --early $< --out $(TOP_BUILD)/signoff-early
 
-top-early-synth: $(TOP_BUILD)/1_synth.v $(TILE_VIEW_FILES)
+top-early-synth: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run $(TOP_CONFIG) -j 4 -D tile_views=$(TILE_VIEWS) --early $< --out $(TOP_BUILD)/signoff-early-synth
 
+# ---- Picture ---------------------------------------------------------------
+top-picture: $(TOP_BUILD)/top_place.png
+
+$(TOP_BUILD)/top_place.png: $(TOP_BUILD)/3_2_place.odb flow/segment_fitter/picture.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/segment_fitter/picture.tcl \
+	  2>&1 | tee $(TOP_BUILD)/logs/picture.log
+
 # ---- Continuous integration ------------------------------------------------
-# Benches and lock at both levels, the model tests, the tile through global
-# placement with its checks and early sign-off, and the top's constraints on
-# its netlist with its floorplan check.
+# Every step runs even when another fails, and a step whose inputs failed is
+# reported as not run, which fails CI too. Steps write their logs to
+# build/ci/logs and a line each to build/ci/steps.rpt. The tile stops at
+# global placement, and the top reads stand-in views made from that tile.
+CI_BUILD := build/ci
+CI_VIEWS := $(STAND_IN_VIEWS)
+CI_TILE  := $(TILE_ENV) CHECK_STAGE=3_1_gplace
+CI_BENCH := lock,design,bench
+CI_STEPS := tile-bench top-bench top-mutants model \
+            tile-gplace tile-check tile-floorplan tile-early \
+            top-synth top-views top-floorplan top-early
+
+# Runs $(2) as step $(1), logs it and records its verdict and wall time.
+define ci_step
+	@mkdir -p $(CI_BUILD)/logs
+	@echo "ci: $(1) started $$(date -u +%TZ)"
+	@start=$$(date +%s); \
+	  if ( $(2) ) > $(CI_BUILD)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%-16s %-8s %5d s\n' $(1) $$verdict $$(( $$(date +%s) - start )) >> $(CI_BUILD)/steps.rpt; \
+	  echo "ci: $(1) $$verdict $$(date -u +%TZ)"; \
+	  if [ $$verdict = FAIL ]; then tail -n 40 $(CI_BUILD)/logs/$(1).log; exit 1; fi
+endef
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
 ci:
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench --out $(TOP_BUILD)/ci/tile-bench
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out $(TOP_BUILD)/ci/top-bench
-	$(PYTHON) -m unittest discover model
-	$(MAKE) tile-gplace tile-check
-	$(SIGNOFF) run $(TILE_CONFIG) -j 4 --early $(TILE_BUILD)/3_1_gplace.odb --out $(TOP_BUILD)/ci/tile-early
-	$(MAKE) top-early-synth
-	$(MAKE) top-check
+	@rm -rf $(CI_BUILD)
+	@mkdir -p $(CI_BUILD)
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory -k -j 3 $(addprefix ci-,$(CI_STEPS)) || status=1; \
+	  for step in $(CI_STEPS); do \
+	    grep -q "^$$step " $(CI_BUILD)/steps.rpt || printf '%-16s %-8s\n' $$step "NOT RUN" >> $(CI_BUILD)/steps.rpt; \
+	  done; \
+	  grep -q -v ' PASS ' $(CI_BUILD)/steps.rpt && status=1; \
+	  printf '%-16s %-8s %5d s\n' total $$( [ $$status = 0 ] && echo PASS || echo FAIL ) $$(( $$(date +%s) - start )) >> $(CI_BUILD)/steps.rpt; \
+	  echo; cat $(CI_BUILD)/steps.rpt; exit $$status
+
+# ---- Benches, mutants and model --------------------------------------------
+ci-tile-bench:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TILE_CONFIG) --only $(CI_BENCH) --out $(CI_BUILD)/tile-bench)
+
+ci-top-bench:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_BENCH) --out $(CI_BUILD)/top-bench)
+
+ci-top-mutants:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only mutants -j 4 --out build/signoff-top-mutants)
+
+ci-model:
+	$(call ci_step,$(@:ci-%=%),$(PYTHON) -m unittest discover model)
+
+# ---- Tile through global placement -----------------------------------------
+ci-tile-gplace:
+	$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory tile-gplace THREADS=4)
+
+ci-tile-check: ci-tile-gplace
+	$(call ci_step,$(@:ci-%=%),$(CI_TILE) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/fitter_tile/check.tcl)
+
+ci-tile-floorplan: ci-tile-gplace
+	$(call ci_step,$(@:ci-%=%),$(CI_TILE) CHECK_BLOCK=fitter_tile $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl)
+
+ci-tile-early: ci-tile-gplace
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TILE_CONFIG) -j 4 --early $(TILE_BUILD)/3_1_gplace.odb --out $(CI_BUILD)/tile-early)
+
+# ---- Top on stand-in tile views --------------------------------------------
+ci-top-synth:
+	$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory top-synth)
+
+ci-top-views: ci-tile-gplace
+	$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory top-stand-in-views STAND_IN_SOURCE=$(TILE_BUILD)/3_1_gplace.odb)
+
+ci-top-floorplan: ci-top-synth ci-top-views
+	$(call ci_step,$(@:ci-%=%),$(MAKE) --no-print-directory top-check TILE_VIEWS=$(CI_VIEWS))
+
+ci-top-early: ci-top-synth ci-top-views
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) -j 4 -D tile_views=$(CI_VIEWS) --early $(TOP_BUILD)/1_synth.v --out $(CI_BUILD)/top-early)

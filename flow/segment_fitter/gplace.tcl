@@ -6,7 +6,9 @@
 source flow/segment_fitter/views.tcl
 read_timing_views {slow fast}
 read_db $build/2_2_pdn.odb
-read_sdc $::env(SDC_FUNC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 set_parasitic_estimates
 
 # ---- Routing layers --------------------------------------------------------
