@@ -31,12 +31,30 @@ read_liberty -lib -overwrite $liberty(slow)
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$parameters {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
 
+# ---- One module per unit ---------------------------------------------------
+# The reader elaborates a module for every instance. All copies of a unit are
+# moved onto the first copy's module, renamed to the unit's own name, so that
+# the unit is mapped once and every copy gets the same cells.
+foreach unit $synth_units {
+  set copies [lsort -dictionary [tee -q -s result.string select -list "$top/t:$unit\$*"]]
+  if {![llength $copies]} {
+    continue
+  }
+  set first [lindex [split [lindex $copies 0] /] end]
+  yosys rename "$unit\$$top.$first" $unit
+  foreach copy $copies {
+    set instance [lindex [split $copy /] end]
+    chtype -map "$unit\$$top.$instance" $unit
+  }
+}
+hierarchy -top $top
+
 # ---- Coarse, keeping the units apart ---------------------------------------
 # The units stay separate modules until mapping is done, so that their cells
 # carry the instance path that floorplan regions select by.
 synth -top $top -booth -run :fine
 foreach unit $synth_units {
-  setattr -mod -set keep_hierarchy 1 "$unit\$*"
+  setattr -mod -set keep_hierarchy 1 $unit
 }
 synth -top $top -flatten -booth -run coarse:fine
 

@@ -11,6 +11,12 @@ synth = "build/fitter_tile/1_synth.v"
 odb   = "build/fitter_tile/6_final.odb"
 gds   = "build/fitter_tile/6_final.gds"
 
+# ---- Macros ----------------------------------------------------------------
+# The top's bench simulates the tile where it stands, so the SRAMs of the top
+# are named here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ---- Modes -----------------------------------------------------------------
 [[mode]]
 name = "func"

@@ -6,16 +6,14 @@
 TILE_BUILD     := build/fitter_tile
 TILE_CONFIG    := signoff/fitter_tile.toml
 TILE_TOP       := fitter_tile
-TILE_RTL       := rtl/booth_recoder.sv rtl/clock_gate.sv rtl/compressor_tree.sv \
-                  rtl/digit_product_sum.sv rtl/fit_coefficient_table.sv rtl/fit_unit.sv \
-                  rtl/hit_register_file.sv rtl/candidate_generator.sv rtl/segment_ranker.sv \
-                  rtl/fitter_tile.sv
+TILE_DESIGN    := designs/fitter_tile.json
+TILE_RTL       := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN))
 TILE_SDC       := constraints/fitter_tile.func.sdc constraints/fitter_tile.shift.sdc
 TILE_SETUP     := flow/lib/kit.tcl flow/lib/setup.tcl flow/fitter_tile/setup.tcl $(KIT_VIEWS)
 TILE_FIT_UNITS ?=
 TILE_ENV       := BLOCK=fitter_tile BLOCK_BUILD=$(TILE_BUILD)
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-early tile-picture
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-early tile-picture tile-views
 
 tile-synth:     $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_2_pdn.odb
@@ -23,8 +21,11 @@ tile-gplace:    $(TILE_BUILD)/3_1_gplace.odb
 tile-place:     $(TILE_BUILD)/3_2_place.odb
 
 # ---- Synthesis -------------------------------------------------------------
+# The RTL list is read from the design file, so a missing or unreadable one
+# stops synthesis here.
 $(TILE_BUILD)/1_synth.stamp: FORCE
-	$(call content_stamp,$(TILE_RTL) flow/synth.tcl $(TILE_SETUP),FIT_UNITS=$(TILE_FIT_UNITS))
+	@test -n "$(TILE_RTL)" || { echo "no RTL files read from $(TILE_DESIGN)"; exit 1; }
+	$(call content_stamp,$(TILE_DESIGN) $(TILE_RTL) flow/synth.tcl $(TILE_SETUP),FIT_UNITS=$(TILE_FIT_UNITS))
 
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
 	@mkdir -p $(TILE_BUILD)/logs
@@ -52,9 +53,29 @@ tile-check: $(TILE_BUILD)/3_2_place.odb
 	$(TILE_ENV) CHECK_BLOCK=fitter_tile CHECK_STAGE=3_2_place $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(TILE_BUILD)/logs/check_floorplan.log
 
-tile-early: $(TILE_BUILD)/3_2_place.odb
+tile-early: $(TILE_BUILD)/3_2_place.odb $(TILE_CONFIG) $(TILE_DESIGN) $(TILE_SDC)
 	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) --early $< --out build/signoff-tile-early
 
+# ---- Views for the top -----------------------------------------------------
+# The abstract and each corner's timing model come from the placed tile, one
+# OpenROAD session each.
+TILE_VIEW_STAGE ?= 3_2_place
+TILE_HANDOFF    := $(TILE_BUILD)/fitter_tile.lef \
+                   $(foreach view,slow typ fast,$(TILE_BUILD)/fitter_tile_$(view).lib)
+TILE_VIEW_INPUTS := $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/fitter_tile/views.tcl \
+                    constraints/fitter_tile.views.sdc $(TILE_SETUP)
+
+tile-views: $(TILE_HANDOFF)
+
+$(TILE_BUILD)/fitter_tile.lef: $(TILE_VIEW_INPUTS)
+	$(TILE_ENV) VIEW=lef VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/fitter_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_lef.log
+
+$(TILE_BUILD)/fitter_tile_%.lib: $(TILE_VIEW_INPUTS)
+	$(TILE_ENV) VIEW=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/fitter_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log
+
+# ---- Picture ---------------------------------------------------------------
 tile-picture: $(TILE_BUILD)/tile_place.png
 
 $(TILE_BUILD)/tile_place.png: $(TILE_BUILD)/3_2_place.odb flow/fitter_tile/picture.tcl

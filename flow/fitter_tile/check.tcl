@@ -64,8 +64,12 @@ foreach instance [$block getInsts] {
   }
 }
 puts "macros: $macros"
-if {[catch {check_placement} message]} {
-  lappend failures "check_placement: $message"
+# Standard cells are legal only after detailed placement, so the legality
+# check runs on later stages. Macros are checked above at every stage.
+if {$::env(CHECK_STAGE) ne "3_1_gplace"} {
+  if {[catch {check_placement} message]} {
+    lappend failures "check_placement: $message"
+  }
 }
 
 # ---- Supplies --------------------------------------------------------------

@@ -10,6 +10,7 @@ source flow/lib/place.tcl
 source flow/lib/reports.tcl
 
 load_stage 3_1_gplace
+set_dont_use $repair_dont_use
 
 # ---- Legalise --------------------------------------------------------------
 detailed_placement
@@ -17,6 +18,9 @@ detailed_placement
 # ---- Setup repair ----------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
+remove_buffer_chains rebuffer*
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -skip_buffering
 join_regions
 detailed_placement
 optimize_mirroring

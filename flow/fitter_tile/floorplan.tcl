@@ -38,12 +38,6 @@ initialize_floorplan -site $site \
 make_cell_grid_tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 apply_session_settings
 
-# ---- Ties ------------------------------------------------------------------
-foreach tie [list $tie_high $tie_low] {
-  lassign $tie cell pin
-  repair_tie_fanout -separation 5 [get_lib_pins */$cell/$pin]
-}
-
 # ---- Pins ------------------------------------------------------------------
 set centre [snap_down [expr {$die_width / 2}] $site_width]
 set west_names [ports_matching $north_west_pins]
@@ -80,8 +74,6 @@ foreach instance [lrange $side_instances 1 end] {
   lappend south_cells {*}[unit_cells $instance]
 }
 
-# The utilisation is measured again here because the ties were added since
-# the core was sized.
 set utilisation  [expr {[cell_area [$block getInsts]] / ($core_width * $core_height)}]
 set north_height [snap_down [expr {[cell_area $north_cells] / $utilisation / $core_width}] $row_height]
 set south_height [snap_down [expr {[cell_area $south_cells] / $utilisation / $core_width}] $row_height]
@@ -102,6 +94,14 @@ create_region [lindex $side_instances 0] INCLUSIVE \
 create_region south_fit_units INCLUSIVE \
   [list $core_x1 $core_y1 $core_x2 $band_y1] $south_cells
 
+# ---- Ties ------------------------------------------------------------------
+# Flops without a reset have their reset pin tied high, since the kit has
+# only flops with one. A tie serves up to the fanout limit of 8.
+lassign $tie_high cell pin
+set ties [share_ties $cell $pin $tie_fanout tie_high]
+lassign $tie_low cell pin
+incr ties [share_ties $cell $pin $tie_fanout tie_low]
+
 # ---- Report ----------------------------------------------------------------
 set channel [open $report_dir/floorplan.rpt w]
 puts $channel [format "%-28s %10.1f um2" "cell area" $design_area]
@@ -112,6 +112,7 @@ puts $channel [format "%-28s %10.3f" "register file share of core" \
   [expr {$fence_width * $fence_height / ($core_width * $core_height)}]]
 puts $channel [format "%-28s %10.3f" "register file density" \
   [expr {[cell_area $fence_cells] / ($fence_width * $fence_height)}]]
+puts $channel [format "%-28s %10d" "tie cells" $ties]
 close $channel
 puts [read_report floorplan.rpt]
 

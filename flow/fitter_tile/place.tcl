@@ -10,13 +10,19 @@ source flow/lib/place.tcl
 source flow/lib/reports.tcl
 
 load_stage 2_2_pdn
+set_dont_use $repair_dont_use
 
 # ---- Port buffers ----------------------------------------------------------
 buffer_ports -buffer_cell sg13g2_buf_2
 buffer_remaining_inputs sg13g2_buf_2
 
 # ---- Global placement ------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density
+# The timing-driven passes keep none of their buffers. Those join no group
+# and would all be put in the free area outside the regions, where density
+# then passes 1.0 and the placer diverges. Buffering follows below, where
+# each new buffer joins the region that it lands in.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
 
 # ---- Scan chains -----------------------------------------------------------
 # Four chains are stitched in placement order onto the tile's own scan

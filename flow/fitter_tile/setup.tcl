@@ -17,6 +17,7 @@ set core_utilisation   0.54
 set core_aspect        1.35
 set core_margin_x      4.80
 set core_margin_y      3.78
+set tie_fanout         8
 
 # Pins sit on Metal4 tracks at four-track spacing. North groups run from the
 # west edge to the centre and on from the centre, so each pin has the same
@@ -46,3 +47,7 @@ set strap5_pitch       30.24
 set routing_layers     Metal2-Metal4
 set layer_adjustment   {Metal2 0.65 Metal3 0.50 Metal4 0.15}
 set place_density      0.64
+
+# Buffer trees of the smallest buffer cost 0.4 to 0.8 ns a level at the
+# fanout limit of 8, so repair builds them from larger ones.
+set repair_dont_use    {sg13g2_buf_1}

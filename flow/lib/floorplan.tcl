@@ -115,3 +115,62 @@ proc create_region {name type box cells} {
     $name $type [llength $cells] [expr {($x2 - $x1) * ($y2 - $y1)}] $box]
   return $region
 }
+
+# ---- Ties ------------------------------------------------------------------
+# Each tie cell drives up to max_fanout pins, all of one group, so that it is
+# placed in that group's region. Loads are taken in name order, which keeps
+# the pins of one register on one tie. A tie that drives a port is kept.
+proc share_ties {cell pin max_fanout prefix} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set loads  [dict create]
+  set old    {}
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $cell} {
+      continue
+    }
+    set net [[$instance findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      continue
+    }
+    lappend old $instance
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $instance} {
+        dict lappend loads [[$iterm getInst] getGroup] [list [[$iterm getInst] getName] $iterm]
+      }
+    }
+  }
+
+  set created 0
+  dict for {group members} $loads {
+    set members [lsort -dictionary -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $max_fanout} {
+      set name ${prefix}_$created
+      set tie [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm $pin] connect $net
+      foreach member [lrange $members $first [expr {$first + $max_fanout - 1}]] {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {$group ne "NULL"} {
+        $group addInst $tie
+      }
+      incr created
+    }
+  }
+
+  foreach instance $old {
+    set net [[$instance findITerm $pin] getNet]
+    odb::dbInst_destroy $instance
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "share_ties: %d %s cells replaced by %d" [llength $old] $cell $created]
+  return $created
+}

@@ -5,9 +5,12 @@
 
 # Repair buffers join no group, so the legaliser and the placer would push
 # those that landed inside a region out of it. Each is added to the group of
-# the region that holds its centre.
+# the region that holds its centre. A centre beyond the core edge is taken
+# to the edge first, since a buffer left there could not reach the free area
+# outside the regions within the legaliser's reach.
 proc join_regions {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set regions [$block getRegions]
   set joined 0
   foreach instance [$block getInsts] {
@@ -17,6 +20,8 @@ proc join_regions {} {
     lassign [$instance getLocation] x y
     set x [expr {$x + [[$instance getMaster] getWidth] / 2}]
     set y [expr {$y + [[$instance getMaster] getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
     foreach region $regions {
       foreach box [$region getBoundaries] {
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -111,4 +116,29 @@ proc buffer_scan_outputs {buffer_cell pattern} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_output_buffer -net_name ${name}_buffered
   }
+}
+
+# repair_timing strings single-load buffers into chains of up to 30, which
+# only add delay. Every one that drives a single cell pin is removed, and a
+# later repair without buffering takes over the paths.
+proc remove_buffer_chains {pattern} {
+  set names {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$instance getName]] || ![[$instance getMaster] isCore]} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        lappend names [$instance getName]
+      }
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "remove_buffer_chains: [llength $names] buffers removed"
 }
