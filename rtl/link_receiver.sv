@@ -41,9 +41,18 @@ module link_receiver (
   logic [4:0]  idle_count;
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
+  logic [3:0]  second_pointer;
+  logic [4:0]  fill_count;
+  logic        fill_many;
   logic        buffer_full;
   logic        buffer_write;
   logic [BUFFER_DEPTH-1:0][22:0] buffer_entry;
+  logic [22:0] write_entry;
+  logic [22:0] second_entry;
+  logic [22:0] refill_entry;
+  logic        refill_valid;
+  logic        head_keep;
+  logic [22:0] head_entry;
 
   // ---- Input register -------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,25 +123,59 @@ module link_receiver (
   // ---- Hit buffer -----------------------------------------------------------
   assign buffer_full  = (write_pointer[4] != read_pointer[4]) && (write_pointer[3:0] == read_pointer[3:0]);
   assign buffer_write = word_valid && word_is_hit && !buffer_full;
-  assign head_valid   = write_pointer != read_pointer;
-  assign head_cell    = buffer_entry[read_pointer[3:0]][22:17];
-  assign head_time    = buffer_entry[read_pointer[3:0]][16:0];
+  assign write_entry  = {word_cell, corrected_time};
+  assign fill_count   = write_pointer - read_pointer;
+  assign fill_many    = fill_count > 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
-      buffer_drop   <= 1'b0;
+      write_pointer  <= 5'd0;
+      read_pointer   <= 5'd0;
+      second_pointer <= 4'd1;
+      buffer_drop    <= 1'b0;
     end else begin
       buffer_drop <= word_valid && word_is_hit && buffer_full;
       if (buffer_write) begin
         write_pointer <= write_pointer + 5'd1;
       end
       if (head_pop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer   <= read_pointer + 5'd1;
+        second_pointer <= second_pointer + 4'd1;
       end
     end
   end
+
+  // ---- Head register --------------------------------------------------------
+  // The head is a flop copy of the oldest entry, to keep the entry read mux
+  // off the feeder arbitration. The entry stays in the buffer until it is
+  // popped, so the head matches a direct read cycle for cycle. The refill is
+  // the entry behind the head, or the word being written when there is none,
+  // and head_pop only selects it.
+  assign second_entry = buffer_entry[second_pointer];
+  assign refill_entry = fill_many ? second_entry : write_entry;
+  assign refill_valid = fill_many || buffer_write;
+  assign head_keep    = head_valid && !head_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_keep) begin
+      head_valid <= 1'b1;
+    end else if (head_valid) begin
+      head_valid <= refill_valid;
+    end else begin
+      head_valid <= buffer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_keep) begin
+      head_entry <= head_valid ? refill_entry : write_entry;
+    end
+  end
+
+  assign head_cell = head_entry[22:17];
+  assign head_time = head_entry[16:0];
 
   // ---- Buffer entries -------------------------------------------------------
   // Each entry is clock gated in slices of at most eight flops.

@@ -194,7 +194,9 @@ module window_dispatcher (
   assign queue_pop    = head_valid && (head_empty || age_drop);
   assign queue_push   = close_now && (close_windows != 62'd0);
   assign push_index   = queue_count - 3'(queue_pop);
-  assign push_fits    = push_index != 3'(QUEUE_DEPTH);
+  // The pop arrives late, so it enters the fit as the last gate. A push
+  // always fits when the head pops, because the count never exceeds the depth.
+  assign push_fits    = queue_pop || (queue_count != 3'(QUEUE_DEPTH));
   assign push_slot    = queue_head + queue_count[1:0];
   assign push_entry   = {close_silent, open_slice, close_windows};
 
@@ -404,8 +406,10 @@ module window_dispatcher (
   // Group g is read to its end before group g+1 starts, so that the slot
   // order of a layer follows the stored records and not the read timing.
   // Port 0 serves group g and port 1 group g+1, one record per cycle in all.
-  // A write to the group goes first, so a port advances on its grant. The
-  // first read goes out in the cycle the pass starts.
+  // A write to the group goes first, so a port advances on its grant.
+  // The reader is loaded when the pass starts and its first read goes out in
+  // the next cycle. Requests, group and addresses come straight from flops
+  // because they cross the die to the SRAM enables.
 
   logic [1:0][8:0]   reader_pointer;
   logic [1:0][8:0]   reader_end;
@@ -413,72 +417,59 @@ module window_dispatcher (
   logic [2:0]        reader_group;
   logic [12:0]       reader_base;
   logic              reader_tag;
-  logic              current_active;
-  logic [1:0][8:0]   current_pointer;
-  logic [1:0][8:0]   current_end;
-  logic [1:0]        current_first;
-  logic [2:0]        current_group;
-  logic [12:0]       current_base;
-  logic              current_tag;
   logic [1:0]        remaining;
+  logic [1:0]        remaining_start;
+  logic [1:0]        remaining_step;
   logic              read_side;
   logic              read_taken;
   logic              reader_done;
 
   always_comb begin
-    if (pass_start) begin
-      current_active  = 1'b1;
-      current_pointer = select_oldest;
-      current_end     = select_write;
-      current_first   = 2'b11;
-      current_group   = select_group;
-      current_base    = select_slice - 13'(SPAN_SLICES);
-      current_tag     = !pass_tag;
-    end else begin
-      current_active  = reader_active;
-      current_pointer = reader_pointer;
-      current_end     = reader_end;
-      current_first   = reader_first;
-      current_group   = reader_group;
-      current_base    = reader_base;
-      current_tag     = reader_tag;
-    end
-  end
-
-  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      remaining[p]    = current_pointer[p] != current_end[p];
-      read_address[p] = current_pointer[p][7:0];
+      read_address[p]    = reader_pointer[p][7:0];
+      remaining_start[p] = select_oldest[p] != select_write[p];
+      remaining_step[p]  = (reader_pointer[p] + 9'd1) != reader_end[p];
     end
   end
 
   assign read_side       = !remaining[0];
-  assign read_request[0] = current_active && remaining[0];
-  assign read_request[1] = current_active && !remaining[0] && remaining[1];
-  assign read_group      = current_group;
+  assign read_request[0] = reader_active && remaining[0];
+  assign read_request[1] = reader_active && !remaining[0] && remaining[1];
+  assign read_group      = reader_group;
   assign read_taken      = |read_grant;
-  assign reader_done     = current_active && (remaining == 2'b00);
+  assign reader_done     = reader_active && (remaining == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reader_active <= 1'b0;
+      remaining     <= 2'b00;
+    end else if (pass_start) begin
+      reader_active <= 1'b1;
+      remaining     <= remaining_start;
     end else begin
-      reader_active <= current_active && !reader_done;
+      reader_active <= reader_active && !reader_done;
+      for (int p = 0; p < 2; p++) begin
+        if (read_grant[p]) begin
+          remaining[p] <= remaining_step[p];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    reader_end   <= current_end;
-    reader_group <= current_group;
-    reader_base  <= current_base;
-    reader_tag   <= current_tag;
-    for (int p = 0; p < 2; p++) begin
-      if (read_grant[p]) begin
-        reader_pointer[p] <= current_pointer[p] + 9'd1;
-        reader_first[p]   <= 1'b0;
-      end else begin
-        reader_pointer[p] <= current_pointer[p];
-        reader_first[p]   <= current_first[p];
+    if (pass_start) begin
+      reader_pointer <= select_oldest;
+      reader_end     <= select_write;
+      reader_first   <= 2'b11;
+      reader_group   <= select_group;
+      reader_base    <= select_slice - 13'(SPAN_SLICES);
+      reader_tag     <= !pass_tag;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (read_grant[p]) begin
+          reader_pointer[p] <= reader_pointer[p] + 9'd1;
+          reader_first[p]   <= 1'b0;
+        end
       end
     end
   end
@@ -506,11 +497,11 @@ module window_dispatcher (
 
   always_ff @(posedge clk) begin
     stage_side[0]    <= read_side;
-    stage_group[0]   <= current_group + 3'(read_side);
-    stage_pointer[0] <= current_pointer[read_side];
-    stage_first[0]   <= current_first[read_side];
-    stage_base[0]    <= current_base;
-    stage_tag[0]     <= current_tag;
+    stage_group[0]   <= reader_group + 3'(read_side);
+    stage_pointer[0] <= reader_pointer[read_side];
+    stage_first[0]   <= reader_first[read_side];
+    stage_base[0]    <= reader_base;
+    stage_tag[0]     <= reader_tag;
     stage_side[1]    <= stage_side[0];
     stage_group[1]   <= stage_group[0];
     stage_pointer[1] <= stage_pointer[0];
