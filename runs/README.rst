@@ -75,6 +75,17 @@ when the run used RTL between commits.
      - \-
      - 74,885
      - 840,608
+   * - tile-place-4
+     - tile
+     - 55567e0
+     - detailed placement
+     - -1.210
+     - -130.7
+     - +0.110
+     - \-
+     - \-
+     - 46,812
+     - 620,365
    * - top-place-1
      - top
      - tree 19:21, stand-in tile view
@@ -86,6 +97,17 @@ when the run used RTL between commits.
      - \-
      - 31,168 (synthesis)
      - 495,010 own cells
+   * - top-place-3
+     - top
+     - bad521e, tile views of tile-place-4
+     - detailed placement
+     - -0.991
+     - -176.8
+     - -0.657
+     - \-
+     - \-
+     - 24,055 (synthesis)
+     - 436,441 own cells
 
 Records:
 

@@ -41,9 +41,43 @@ run, so fit unit 1 was 2.4 ns worse than the equal fit unit 0 (-0.827 ns).
 Repair then raised the utilization to 0.712, which the floorplan check
 rejects (at most 0.66).
 
-3. Open
-=======
+3. Area-reduced fit unit (tile-place-4)
+=======================================
 
-The tile's placement is to be repeated on the area-reduced fit unit, with
-the two fit units mapped alike and the tie cells shared. No clock tree or
-routing has been run.
+The fit unit of commit 55567e0 (13,356 cells, six stages) brought the tile
+to 45,853 cells at synthesis and a die of 893.3 x 1198.3 um at 54.1%. The
+first placement on it reached -2.064 ns. Three causes were found in the
+reports and fixed in the flow, one run each:
+
+=============================================  =========  ===========
+Change                                         WNS (ns)   TNS (ns)
+=============================================  =========  ===========
+first run on 55567e0                           -2.064     -309.1
+repair buffers kept out of timing-driven       -1.389     -286.0
+global placement, buf_1 barred from repair
+buffer chains rebuilt without buffering        -1.210     -130.7
+=============================================  =========  ===========
+
+The divergence came from the timing-driven global placement, whose repair
+buffers (11,600, then 18,500) belong to no region and were all put in the
+small area outside the fences, where the density rose to 1.62. The placer
+now keeps no buffers in that step, and repair runs afterwards with each
+buffer joined to the region it lands in. The fit unit is now mapped once
+for both copies, which ends within 0.05 ns of each other (-1.210 and
+-1.157 ns). Ties now drive up to 8 pins (368 instead of 2,922 cells).
+
+The remaining misses are all inside the fit unit, 47 cells deep: the scale
+table, Booth recoding and product sum in one stage (-1.210 ns), the
+coefficient lookup and projection product in one stage (-1.157 ns), and the
+crossing product into the result flag (-1.016 ns). Repair stalls at
+-1.17 ns with the gates on those paths already upsized, so the fix is in
+the RTL: the table outputs are registered a stage ahead and the crossing
+stage is split.
+
+=============  ========  =========  ========  ==========  ===========  ===========
+Run            RTL       Cells      WNS (ns)  TNS (ns)    Hold (ns)    Utilization
+=============  ========  =========  ========  ==========  ===========  ===========
+tile-place-4   55567e0   46,812     -1.210    -130.7      +0.110       0.590
+=============  ========  =========  ========  ==========  ===========  ===========
+
+No clock tree or routing has been run.

@@ -46,3 +46,34 @@ hold misses are at the SRAM data inputs before any clock tree is built.
 The die is set by the tile row and cannot reach the planned 2.95 x 1.47 mm
 with tiles of this size. The top's own logic is 28,344 cells, over the
 26,000 of the specification's limit.
+
+4. Placement on the tile's own views (top-place-3)
+===================================================
+
+The top was placed again on commit bad521e (hit path cut by about 6,000
+cells) with the LEF and Liberty written from tile-place-4, one corner per
+session. The die is set by the tile row.
+
+=================================  ===================
+Figure                             Value
+=================================  ===================
+die                                3704 x 1852 um
+tile outline                       893.3 x 1198.3 um
+own cells at synthesis             24,055
+own cell area                      436,441 um2
+utilization of own area            33.9%
+WNS / TNS after placement          -0.991 / -176.8 ns
+hold (ideal clocks)                -0.657 ns
+paths through the tile pins        setup +1.23 ns, hold +0.41 ns (fast)
+=================================  ===================
+
+All 30 worst paths ran from the link buffer's read pointer through the
+buffer's read multiplexer into the feeder's compare and grant logic (about
+35 cells), and an earlier run on the same views ended at the SRAM enable
+after a combinational path from the dispatcher's tile assignment across the
+die (-0.922 ns). The link receiver now offers its head from a register and
+the SRAM request, group and address come from flops (commit after 74cd977,
+one cycle more of latency). The hold misses are all at SRAM inputs driven
+straight from flops: the SRAM needs 0.77 to 0.90 ns of hold at the slow
+corner, which a balanced clock tree does not give, so hold repair after the
+tree is needed on about 290 nets.
