@@ -118,10 +118,10 @@ Window selection and tile assignment                    1
 SRAM request register, read and read register          4
 Load into the tiles and bank swap                       4
 Candidate issue, 48 at two per cycle                    24
-Register-file read and fit pipeline (6 stages)          7
+Register-file read and fit pipeline (7 stages)          8
 Ranker, result buffer and tile result register          3
 Merger, six segments at one per cycle, output register  7
-Total                                                   58
+Total                                                   59
 ======================================================  =========
 
 The measured figure is reported by the latency run of the testbench.
@@ -265,8 +265,8 @@ are cut into stages of about 5.5 ns after synthesis, which leaves about
 8.5 Latency
 -----------
 
-The budget of section 4 totals 58 cycles against the bound of 64, a margin
-of 6 cycles. The largest items are the candidate issue (24 cycles, fixed by
+The budget of section 4 totals 59 cycles against the bound of 64, a margin
+of 5 cycles. The largest items are the candidate issue (24 cycles, fixed by
 the number of fit units) and the fit pipeline.
 
 9. Status

@@ -5,7 +5,7 @@
 
 module fit_unit #(
   // Cycles from the issue cycle to the result, operand register included
-  localparam int FIT_LATENCY = 6
+  localparam int FIT_LATENCY = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -73,6 +73,7 @@ module fit_unit #(
   logic projected_clk;
   logic summed_clk;
   logic rounded_clk;
+  logic crossed_clk;
   logic result_clk;
 
   clock_gate operand_gate (
@@ -110,9 +111,16 @@ module fit_unit #(
     .gated_clk   (rounded_clk)
   );
 
-  clock_gate result_gate (
+  clock_gate crossed_gate (
     .clk         (clk),
     .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (crossed_clk)
+  );
+
+  clock_gate result_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -146,16 +154,11 @@ module fit_unit #(
   logic [9:0]       earliest;
   logic [9:0]       latest;
 
-  // 3v serves the radix-8 digits of all four layers.
-  logic [18:0] triple_velocity;
-
-  assign triple_velocity = {3'd0, operand_velocity} + {2'd0, operand_velocity, 1'b0};
-
   for (genvar layer = 0; layer < 4; layer++) begin : observations
     localparam int STAGGER = (layer % 2 == 1) ? 5376 : 0;
 
-    logic [3:0][4:0]  time_digit;
-    logic [3:0][4:0]  signed_digit;
+    logic [5:0][4:0]  time_digit;
+    logic [5:0][4:0]  signed_digit;
     logic [27:0]      base;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [27:0]      total;
@@ -164,17 +167,17 @@ module fit_unit #(
 
     assign lateral = operand_laterality[layer];
 
+    // Radix-4 digits need no 3v adder ahead of the rows.
     booth_recoder #(
-      .WIDTH      (11),
-      .DIGIT_BITS (3),
-      .DIGITS     (4)
+      .WIDTH  (11),
+      .DIGITS (6)
     ) time_recoder (
       .value ({1'b0, operand_time[layer]}),
       .digit (time_digit)
     );
 
     always_comb begin
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < 6; index++) begin
         signed_digit[index] = {time_digit[index][4] ^ ~lateral, time_digit[index][3:0]};
       end
     end
@@ -189,15 +192,13 @@ module fit_unit #(
     end
 
     digit_product_sum #(
-      .TERMS    (4),
+      .TERMS    (6),
       .IN_WIDTH (17),
       .WIDTH    (28),
-      .STEP     (3),
-      .HEADROOM (2),
       .DROPPED  (11)
     ) product (
-      .multiplicand ({4{1'b0, operand_velocity}}),
-      .triple       ({4{triple_velocity}}),
+      .multiplicand ({6{1'b0, operand_velocity}}),
+      .triple       ('0),
       .digit        (signed_digit),
       .extra_row    (base),
       .total        (total)
@@ -228,16 +229,48 @@ module fit_unit #(
   assign latest_high   = late_time[3] > late_time[2] ? late_time[3] : late_time[2];
   assign latest        = latest_high > latest_low ? latest_high : latest_low;
 
-  logic [3:0][16:0] observed_y;
-  logic [9:0]       observed_earliest;
-  logic [9:0]       observed_latest;
-  logic [15:0]      observed_cell_time;
-  logic [3:0]       observed_mask;
-  logic [3:0]       observed_laterality;
-  logic [7:0]       observed_index;
+  // Dot-product digits, looked up a stage ahead of their use
+  logic [5:0][3:0][4:0] dot_digit;
+  logic [1:0]           slope_five;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]       early_position_shift;
+  logic [1:0]       early_drift_shift;
+  logic [8:0]       early_scale;
+  logic [3:0][16:0] early_slope_row;
+  logic [27:0]      early_slope_constant;
+  logic [4:0][16:0] early_chi_row;
+  logic [30:0]      early_chi_constant;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  fit_coefficient_table factor_table (
+    .layer_mask     (operand_mask),
+    .laterality     (operand_laterality),
+    .dot_digit      (dot_digit),
+    .slope_five     (slope_five),
+    .position_shift (early_position_shift),
+    .drift_shift    (early_drift_shift),
+    .scale          (early_scale),
+    .slope_row      (early_slope_row),
+    .slope_constant (early_slope_constant),
+    .chi_row        (early_chi_row),
+    .chi_constant   (early_chi_constant)
+  );
+
+  logic [3:0][16:0]     observed_y;
+  logic [5:0][3:0][4:0] observed_dot_digit;
+  logic [1:0]           observed_slope_five;
+  logic [9:0]           observed_earliest;
+  logic [9:0]           observed_latest;
+  logic [15:0]          observed_cell_time;
+  logic [3:0]           observed_mask;
+  logic [3:0]           observed_laterality;
+  logic [7:0]           observed_index;
 
   always_ff @(posedge observed_clk) begin
     observed_y          <= observation;
+    observed_dot_digit  <= dot_digit;
+    observed_slope_five <= slope_five;
     observed_earliest   <= earliest;
     observed_latest     <= latest;
     observed_cell_time  <= operand_cell_time;
@@ -249,34 +282,8 @@ module fit_unit #(
   // ---- Dot products with small integers ----------------------------------------
   // Every digit selects one row out of y, 2y, 3y and 4y, with 3y formed once
   // per layer for all six sums.
-  logic [5:0][3:0][4:0] dot_digit;
-  logic [1:0]           slope_five;
-  logic [3:0][18:0]     triple_y;
-  logic [5:0][19:0]     projection;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]      early_position_shift;
-  logic [1:0]      early_drift_shift;
-  logic [8:0]      early_scale;
-  logic [3:0][16:0] early_slope_row;
-  logic [27:0]      early_slope_constant;
-  logic [4:0][16:0] early_chi_row;
-  logic [30:0]      early_chi_constant;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  fit_coefficient_table factor_table (
-    .layer_mask     (observed_mask),
-    .laterality     (observed_laterality),
-    .dot_digit      (dot_digit),
-    .slope_five     (slope_five),
-    .position_shift (early_position_shift),
-    .drift_shift    (early_drift_shift),
-    .scale          (early_scale),
-    .slope_row      (early_slope_row),
-    .slope_constant (early_slope_constant),
-    .chi_row        (early_chi_row),
-    .chi_constant   (early_chi_constant)
-  );
+  logic [3:0][18:0] triple_y;
+  logic [5:0][19:0] projection;
 
   always_comb begin
     for (int layer = 0; layer < 4; layer++) begin
@@ -296,7 +303,7 @@ module fit_unit #(
     for (genvar layer = 0; layer < 4; layer++) begin : layers
       assign multiplicand[layer] = observed_y[layer];
       assign triple[layer]       = triple_y[layer];
-      assign digit[layer]        = dot_digit[sum][layer];
+      assign digit[layer]        = observed_dot_digit[sum][layer];
     end
 
     // A slope digit of 5 is its quadruple plus one more row.
@@ -305,7 +312,7 @@ module fit_unit #(
         localparam int LAYER = 3 * extra;
         assign multiplicand[4+extra] = observed_y[LAYER];
         assign triple[4+extra]       = '0;
-        assign digit[4+extra]        = {dot_digit[sum][LAYER][4], 3'b000, slope_five[extra]};
+        assign digit[4+extra]        = {observed_dot_digit[sum][LAYER][4], 3'b000, observed_slope_five[extra]};
       end
     end
 
@@ -332,40 +339,10 @@ module fit_unit #(
 
   assign chi_large = projection[CHI_FACTOR][18:15] != {4{projection[CHI_FACTOR][15]}};
 
-  logic [18:0] projected_position_multiple;
-  logic [18:0] projected_position_factor;
-  logic [19:0] projected_drift_multiple;
-  logic [18:0] projected_drift_factor;
-  logic [19:0] projected_slope_factor;
-  logic [15:0] projected_chi_factor;
-  logic        projected_chi_large;
-  logic [9:0]  projected_earliest;
-  logic [9:0]  projected_latest;
-  logic [15:0] projected_cell_time;
-  logic [3:0]  projected_mask;
-  logic [3:0]  projected_laterality;
-  logic [7:0]  projected_index;
-
-  always_ff @(posedge projected_clk) begin
-    projected_position_multiple <= projection[POSITION_MULTIPLE][18:0];
-    projected_position_factor   <= projection[POSITION_FACTOR][18:0];
-    projected_drift_multiple    <= projection[DRIFT_MULTIPLE];
-    projected_drift_factor      <= projection[DRIFT_FACTOR][18:0];
-    projected_slope_factor      <= projection[SLOPE_FACTOR];
-    projected_chi_factor        <= projection[CHI_FACTOR][15:0];
-    projected_chi_large         <= chi_large;
-    projected_earliest          <= observed_earliest;
-    projected_latest            <= observed_latest;
-    projected_cell_time         <= observed_cell_time;
-    projected_mask              <= observed_mask;
-    projected_laterality        <= observed_laterality;
-    projected_index             <= observed_index;
-  end
-
-  // ---- Scaled sums -------------------------------------------------------------
-  logic [1:0]  position_shift;
-  logic [1:0]  drift_shift;
-  logic [8:0]  scale;
+  // Scale rows and Booth digits, looked up a stage ahead of their use
+  logic [1:0]       position_shift;
+  logic [1:0]       drift_shift;
+  logic [8:0]       scale;
   logic [3:0][16:0] slope_row;
   logic [27:0]      slope_constant;
   logic [4:0][16:0] chi_row;
@@ -377,8 +354,8 @@ module fit_unit #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   fit_coefficient_table scale_table (
-    .layer_mask     (projected_mask),
-    .laterality     (projected_laterality),
+    .layer_mask     (observed_mask),
+    .laterality     (observed_laterality),
     .dot_digit      (late_digit),
     .slope_five     (late_five),
     .position_shift (position_shift),
@@ -400,14 +377,59 @@ module fit_unit #(
     .digit (factor_digit)
   );
 
+  logic [18:0]      projected_position_multiple;
+  logic [18:0]      projected_position_factor;
+  logic [19:0]      projected_drift_multiple;
+  logic [18:0]      projected_drift_factor;
+  logic [19:0]      projected_slope_factor;
+  logic [15:0]      projected_chi_factor;
+  logic             projected_chi_large;
+  logic [9:0]       projected_earliest;
+  logic [9:0]       projected_latest;
+  logic [15:0]      projected_cell_time;
+  logic [3:0]       projected_mask;
+  logic [3:0]       projected_laterality;
+  logic [7:0]       projected_index;
+  logic [1:0]       projected_position_shift;
+  logic [1:0]       projected_drift_shift;
+  logic [4:0][4:0]  projected_factor_digit;
+  logic [3:0][16:0] projected_slope_row;
+  logic [27:0]      projected_slope_constant;
+  logic [4:0][16:0] projected_chi_row;
+  logic [30:0]      projected_chi_constant;
+
+  always_ff @(posedge projected_clk) begin
+    projected_position_multiple <= projection[POSITION_MULTIPLE][18:0];
+    projected_position_factor   <= projection[POSITION_FACTOR][18:0];
+    projected_drift_multiple    <= projection[DRIFT_MULTIPLE];
+    projected_drift_factor      <= projection[DRIFT_FACTOR][18:0];
+    projected_slope_factor      <= projection[SLOPE_FACTOR];
+    projected_chi_factor        <= projection[CHI_FACTOR][15:0];
+    projected_chi_large         <= chi_large;
+    projected_earliest          <= observed_earliest;
+    projected_latest            <= observed_latest;
+    projected_cell_time         <= observed_cell_time;
+    projected_mask              <= observed_mask;
+    projected_laterality        <= observed_laterality;
+    projected_index             <= observed_index;
+    projected_position_shift    <= position_shift;
+    projected_drift_shift       <= drift_shift;
+    projected_factor_digit      <= factor_digit;
+    projected_slope_row         <= slope_row;
+    projected_slope_constant    <= slope_constant;
+    projected_chi_row           <= chi_row;
+    projected_chi_constant      <= chi_constant;
+  end
+
+  // ---- Scaled sums -------------------------------------------------------------
   // Position and drift, 2^(9+shift) x multiple + scale x factor
   logic [28:0] position_multiple;
   logic [29:0] drift_multiple;
   logic [28:0] position_sum;
   logic [29:0] drift_sum;
 
-  assign position_multiple = 29'($signed(projected_position_multiple)) << (9 + 32'(position_shift));
-  assign drift_multiple    = 30'($signed(projected_drift_multiple)) << (9 + 32'(drift_shift));
+  assign position_multiple = 29'($signed(projected_position_multiple)) << (9 + 32'(projected_position_shift));
+  assign drift_multiple    = 30'($signed(projected_drift_multiple)) << (9 + 32'(projected_drift_shift));
 
   digit_product_sum #(
     .TERMS    (5),
@@ -416,7 +438,7 @@ module fit_unit #(
   ) position_product (
     .multiplicand ({5{projected_position_factor}}),
     .triple       ('0),
-    .digit        (factor_digit),
+    .digit        (projected_factor_digit),
     .extra_row    (position_multiple),
     .total        (position_sum)
   );
@@ -428,7 +450,7 @@ module fit_unit #(
   ) drift_product (
     .multiplicand ({5{projected_drift_factor}}),
     .triple       ('0),
-    .digit        (factor_digit),
+    .digit        (projected_factor_digit),
     .extra_row    (drift_multiple),
     .total        (drift_sum)
   );
@@ -444,26 +466,26 @@ module fit_unit #(
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       logic [19:0] term;
-      term            = projected_slope_factor ^ {20{slope_row[row][16]}};
+      term            = projected_slope_factor ^ {20{projected_slope_row[row][16]}};
       slope_rows[row] = '0;
       for (int shift = 0; shift < 16; shift++) begin
-        if (slope_row[row][shift]) begin
+        if (projected_slope_row[row][shift]) begin
           slope_rows[row] = slope_rows[row] | (28'({~term[19], term[18:0]}) << shift);
         end
       end
     end
-    slope_rows[4] = slope_constant;
+    slope_rows[4] = projected_slope_constant;
     for (int row = 0; row < 5; row++) begin
       logic [15:0] term;
-      term          = projected_chi_factor ^ {16{chi_row[row][16]}};
+      term          = projected_chi_factor ^ {16{projected_chi_row[row][16]}};
       chi_rows[row] = '0;
       for (int shift = 0; shift < 16; shift++) begin
-        if (chi_row[row][shift]) begin
+        if (projected_chi_row[row][shift]) begin
           chi_rows[row] = chi_rows[row] | (31'({~term[15], term[14:0]}) << shift);
         end
       end
     end
-    chi_rows[5] = chi_constant;
+    chi_rows[5] = projected_chi_constant;
   end
 
   compressor_tree #(
@@ -514,6 +536,19 @@ module fit_unit #(
   logic [3:0]  summed_laterality;
   logic [7:0]  summed_index;
 
+  // Cell time digits, recoded a stage ahead of their use
+  logic [8:0][4:0] drift_digit;
+
+  booth_recoder #(
+    .WIDTH  (17),
+    .DIGITS (9)
+  ) cell_time_recoder (
+    .value ({1'b0, projected_cell_time}),
+    .digit (drift_digit)
+  );
+
+  logic [8:0][4:0] summed_drift_digit;
+
   // |position| stays below 4096 for tile times below 1024, so the
   // 16-bit saturation never acts and is not built.
   always_ff @(posedge summed_clk) begin
@@ -532,6 +567,7 @@ module fit_unit #(
     summed_mask           <= projected_mask;
     summed_laterality     <= projected_laterality;
     summed_index          <= projected_index;
+    summed_drift_digit    <= drift_digit;
   end
 
   // ---- Rounding, chi-square and u x ct ----------------------------------------
@@ -558,12 +594,13 @@ module fit_unit #(
   logic              residual_extra;
   logic [11:0]       complement;
   logic [13:0][23:0] square_rows;
+  logic [7:0][23:0]  low_rows;
+  logic [5:0][11:0]  high_rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]       square_total;
+  logic [23:0]       low_total;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0]       square;
+  logic [11:0]       high_total;
   logic              chi_limit;
-  logic [15:0]       chi2;
 
   assign residual_negative = summed_chi[12];
   assign residual_extra    = summed_chi_round ^ residual_negative;
@@ -584,39 +621,37 @@ module fit_unit #(
     square_rows[13] = 24'd128;
   end
 
-  compressor_tree #(
-    .ROWS    (14),
-    .WIDTH   (24),
-    .DROPPED (8)
-  ) square_tree (
-    .rows  (square_rows),
-    .total (square_total)
-  );
-
-  assign square = square_total[23:8];
-
+  // The square is left as two sums, added after the stage register. Rows 6
+  // to 11 hold nothing below bit 12, so their sum needs only 12 bits.
   always_comb begin
-    if (summed_mask != 4'hf) begin
-      chi2 = 16'd0;
-    end else if (chi_limit) begin
-      chi2 = 16'hffff;
-    end else begin
-      chi2 = square;
+    for (int row = 0; row < 6; row++) begin
+      low_rows[row]  = square_rows[row];
+      high_rows[row] = square_rows[row+6][23:12];
     end
+    low_rows[6] = square_rows[12];
+    low_rows[7] = square_rows[13];
   end
 
-  // u x ct, with the rounding of u added as one more row
-  logic [8:0][4:0] drift_digit;
-  logic [33:0]     drift_time;
-  logic [17:0]     late_bound;
-
-  booth_recoder #(
-    .WIDTH  (17),
-    .DIGITS (9)
-  ) cell_time_recoder (
-    .value ({1'b0, summed_cell_time}),
-    .digit (drift_digit)
+  compressor_tree #(
+    .ROWS    (8),
+    .WIDTH   (24),
+    .DROPPED (8)
+  ) square_low_tree (
+    .rows  (low_rows),
+    .total (low_total)
   );
+
+  compressor_tree #(
+    .ROWS  (6),
+    .WIDTH (12)
+  ) square_high_tree (
+    .rows  (high_rows),
+    .total (high_total)
+  );
+
+  // u x ct, with the rounding of u added as one more row
+  logic [33:0] drift_time;
+  logic [17:0] late_bound;
 
   digit_product_sum #(
     .TERMS    (9),
@@ -625,7 +660,7 @@ module fit_unit #(
   ) drift_time_product (
     .multiplicand ({9{summed_drift}}),
     .triple       ('0),
-    .digit        (drift_digit),
+    .digit        (summed_drift_digit),
     .extra_row    (summed_drift_round ? {18'd0, summed_cell_time} : 34'd0),
     .total        (drift_time)
   );
@@ -634,7 +669,9 @@ module fit_unit #(
 
   logic [12:0] rounded_position;
   logic [13:0] rounded_slope;
-  logic [15:0] rounded_chi2;
+  logic [15:0] rounded_square_low;
+  logic [11:0] rounded_square_high;
+  logic        rounded_chi_limit;
   logic [33:0] rounded_drift_time;
   logic [17:0] rounded_late_bound;
   logic [9:0]  rounded_earliest;
@@ -643,31 +680,29 @@ module fit_unit #(
   logic [7:0]  rounded_index;
 
   always_ff @(posedge rounded_clk) begin
-    rounded_position   <= position;
-    rounded_slope      <= slope;
-    rounded_chi2       <= chi2;
-    rounded_drift_time <= drift_time;
-    rounded_late_bound <= late_bound;
-    rounded_earliest   <= summed_earliest;
-    rounded_mask       <= summed_mask;
-    rounded_laterality <= summed_laterality;
-    rounded_index      <= summed_index;
+    rounded_position    <= position;
+    rounded_slope       <= slope;
+    rounded_square_low  <= low_total[23:8];
+    rounded_square_high <= high_total;
+    rounded_chi_limit   <= chi_limit;
+    rounded_drift_time  <= drift_time;
+    rounded_late_bound  <= late_bound;
+    rounded_earliest    <= summed_earliest;
+    rounded_mask        <= summed_mask;
+    rounded_laterality  <= summed_laterality;
+    rounded_index       <= summed_index;
   end
 
-  // ---- Crossing time and rejection ---------------------------------------------
+  // ---- Crossing time -----------------------------------------------------------
   // T = rha(u ct 24966, 2^28) = floor((u ct 12483 + 2^26 - n) / 2^27), where n
   // is 1 for a negative product. Bits 27 to 43 hold T whenever u ct fits in
   // 30 bits; a larger |u ct| puts |T| above 49,000 and fails the range test.
-  logic [7:0][4:0]  crossing_digit;
+  logic [7:0][4:0] crossing_digit;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [43:0]      crossing_total;
+  logic [43:0]     crossing_total;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [16:0]      crossing;
-  logic             crossing_wide;
-  logic             too_early;
-  logic             too_late;
-  logic             uniform;
-  logic             usable;
+  logic            crossing_wide;
+  logic            uniform;
 
   booth_recoder #(
     .WIDTH  (16),
@@ -690,25 +725,69 @@ module fit_unit #(
     .total        (crossing_total)
   );
 
-  assign crossing         = crossing_total[43:27];
-  assign crossing_wide    = rounded_drift_time[33:29] != {5{rounded_drift_time[29]}};
+  assign crossing_wide = rounded_drift_time[33:29] != {5{rounded_drift_time[29]}};
+  assign uniform       = (rounded_laterality & rounded_mask) == 4'd0 ||
+                         (rounded_laterality & rounded_mask) == rounded_mask;
 
-  assign too_early = $signed(crossing) > $signed({4'd0, rounded_earliest, 3'd0});
-  assign too_late  = $signed({crossing, 1'b0}) < $signed(rounded_late_bound);
-  assign uniform   = (rounded_laterality & rounded_mask) == 4'd0 ||
-                     (rounded_laterality & rounded_mask) == rounded_mask;
-  assign usable    = ~uniform & ~crossing_wide & ~too_early & ~too_late;
+  logic [16:0] crossed_time;
+  logic        crossed_reject;
+  logic [17:0] crossed_late_bound;
+  logic [9:0]  crossed_earliest;
+  // Chi-square select
+  logic [15:0] square;
+  logic [15:0] chi2;
+
+  assign square = rounded_square_low + {rounded_square_high, 4'd0};
+
+  always_comb begin
+    if (rounded_mask != 4'hf) begin
+      chi2 = 16'd0;
+    end else if (rounded_chi_limit) begin
+      chi2 = 16'hffff;
+    end else begin
+      chi2 = square;
+    end
+  end
+
+  logic [12:0] crossed_position;
+  logic [13:0] crossed_slope;
+  logic [15:0] crossed_chi2;
+  logic [3:0]  crossed_mask;
+  logic [3:0]  crossed_laterality;
+  logic [7:0]  crossed_index;
+
+  always_ff @(posedge crossed_clk) begin
+    crossed_time       <= crossing_total[43:27];
+    crossed_reject     <= uniform | crossing_wide;
+    crossed_late_bound <= rounded_late_bound;
+    crossed_earliest   <= rounded_earliest;
+    crossed_position   <= rounded_position;
+    crossed_slope      <= rounded_slope;
+    crossed_chi2       <= chi2;
+    crossed_mask       <= rounded_mask;
+    crossed_laterality <= rounded_laterality;
+    crossed_index      <= rounded_index;
+  end
+
+  // ---- Rejection -----------------------------------------------------------------
+  logic too_early;
+  logic too_late;
+  logic usable;
+
+  assign too_early = $signed(crossed_time) > $signed({4'd0, crossed_earliest, 3'd0});
+  assign too_late  = $signed({crossed_time, 1'b0}) < $signed(crossed_late_bound);
+  assign usable    = ~crossed_reject & ~too_early & ~too_late;
 
   // ---- Result register ---------------------------------------------------------
   always_ff @(posedge result_clk) begin
-    result_index      <= rounded_index;
-    result_layer_mask <= rounded_mask;
-    result_laterality <= rounded_laterality;
+    result_index      <= crossed_index;
+    result_layer_mask <= crossed_mask;
+    result_laterality <= crossed_laterality;
     result_usable     <= usable;
-    result_chi2       <= rounded_chi2;
-    result_position   <= 16'($signed(rounded_position));
-    result_slope      <= rounded_slope;
-    result_time       <= crossing[15:0];
+    result_chi2       <= crossed_chi2;
+    result_position   <= 16'($signed(crossed_position));
+    result_slope      <= crossed_slope;
+    result_time       <= crossed_time[15:0];
   end
 
 endmodule
