@@ -108,6 +108,17 @@ when the run used RTL between commits.
      - \-
      - 24,055 (synthesis)
      - 436,441 own cells
+   * - top-place-4
+     - top
+     - 89ee90a, tile views of tile-place-4
+     - detailed placement
+     - -0.167
+     - -0.167
+     - -0.657
+     - \-
+     - \-
+     - 25,378 (synthesis)
+     - 450,379 own cells
 
 Records:
 

@@ -77,3 +77,27 @@ one cycle more of latency). The hold misses are all at SRAM inputs driven
 straight from flops: the SRAM needs 0.77 to 0.90 ns of hold at the slow
 corner, which a balanced clock tree does not give, so hold repair after the
 tree is needed on about 290 nets.
+
+5. Placement with the registered head and SRAM request (top-place-4)
+=====================================================================
+
+The top was placed on commit 89ee90a with the same tile views as
+top-place-3.
+
+=================================  ===================
+Figure                             Value
+=================================  ===================
+die                                3704 x 1852 um
+own cells at synthesis             25,378
+own cell area                      450,379 um2
+utilization of own area            34.4%
+WNS / TNS after placement          -0.167 / -0.167 ns
+hold (ideal clocks)                -0.657 ns
+=================================  ===================
+
+The link-head and SRAM-enable paths no longer limit. The one remaining miss
+is the recovery check of the core reset from the synchronizer's second stage
+to the link receivers' pointers, through a repair tree of single-drive
+buffers (3.8 ns). It is within the -0.36 ns target; the reset tree is to be
+built with stronger buffers, as the tile's repair already does. The hold
+misses at the SRAM inputs are unchanged.
