@@ -86,6 +86,17 @@ when the run used RTL between commits.
      - \-
      - 46,812
      - 620,365
+   * - tile-place-5
+     - tile
+     - f1800db
+     - detailed placement
+     - -0.084
+     - -0.084
+     - +0.107
+     - \-
+     - \-
+     - 50,741
+     - 677,121
    * - top-place-1
      - top
      - tree 19:21, stand-in tile view

@@ -90,3 +90,21 @@ test of link 3 reading the wrong group for cells 16 to 31, and the "8 or more
 slices ahead" test of link 3 stuck at false. They are open and need directed
 cases (a full ring in a group that link 3 writes while another group is
 not full, and link 3 running far ahead).
+
+5. Mutants on commit f1800db
+============================
+
+After the feeder cases, the registered link head and SRAM request and the
+seven-stage fit unit, the mutant check was run on commit f1800db (470 s).
+It passed. The bench on the same commit gives latency_cycles = 59.
+
+=========  ======  ========  ==========  =====
+Draw       Caught  Survived  Equivalent  Bar
+=========  ======  ========  ==========  =====
+all        29      1         2           26 of 30
+control    20      0         1           14 of 20
+=========  ======  ========  ==========  =====
+
+The one survivor forces a carry bit of the dropped low sum of an
+observation product in one fit unit (section 3); no test aimed at it has
+been written yet.

@@ -81,3 +81,19 @@ tile-place-4   55567e0   46,812     -1.210    -130.7      +0.110       0.590
 =============  ========  =========  ========  ==========  ===========  ===========
 
 No clock tree or routing has been run.
+
+4. Seven-stage fit unit (tile-place-5)
+======================================
+
+The fit unit of commit f1800db registers its table outputs a stage ahead of
+their use and splits the crossing stage. The tile grew to 49,830 cells at
+synthesis (die 940.8 x 1262.5 um at 54.1%) and placed within the target.
+
+=============  ========  =========  ========  ==========  ===========  ===========
+Run            RTL       Cells      WNS (ns)  TNS (ns)    Hold (ns)    Utilization
+=============  ========  =========  ========  ==========  ===========  ===========
+tile-place-5   f1800db   50,741     -0.084    -0.084      +0.107       0.579
+=============  ========  =========  ========  ==========  ===========  ===========
+
+The register-file fence takes 16.7% of the core. The tile's views (LEF and
+one Liberty per corner) were written from this run for the top.
