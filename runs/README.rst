@@ -130,6 +130,17 @@ when the run used RTL between commits.
      - \-
      - 25,378 (synthesis)
      - 450,379 own cells
+   * - top-place-5
+     - top
+     - f1800db, tile views of tile-place-5
+     - detailed placement
+     - +0.004
+     - 0
+     - -0.657
+     - \-
+     - \-
+     - 25,378 (synthesis)
+     - 450,379 own cells
 
 Records:
 

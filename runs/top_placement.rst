@@ -101,3 +101,25 @@ to the link receivers' pointers, through a repair tree of single-drive
 buffers (3.8 ns). It is within the -0.36 ns target; the reset tree is to be
 built with stronger buffers, as the tile's repair already does. The hold
 misses at the SRAM inputs are unchanged.
+
+6. Placement on the seven-stage tile's views (top-place-5)
+===========================================================
+
+The tile views were written again from tile-place-5, and the top was placed
+on commit f1800db. The larger tile widens the die.
+
+=================================  ===================
+Figure                             Value
+=================================  ===================
+die                                3894 x 1947 um
+tile outline                       940.8 x 1262.5 um
+own cells at synthesis             25,378
+own cell area                      450,379 um2
+utilization of own area            31.3%
+WNS / TNS after placement          +0.004 / 0 ns
+hold (ideal clocks)                -0.657 ns
+=================================  ===================
+
+Setup is met after placement. The worst paths end in the merger's
+registers for the tile result handshake. The hold misses at the SRAM inputs
+are unchanged and wait for hold repair after the clock tree.
