@@ -33,7 +33,7 @@ rdo_out\_                  east, lower part       3.6 ns output delay
 ring_in\_, ring_out\_      south                  10 ns on ``ring_clk``
 clk, rst_n                 north centre
 ring_clk, ring_rst_n       south
-scan_en, test_mode, scan\_ south                  30% of the shift period
+test and scan pins         south                  30% of the shift period
 =========================  =====================  ==========================
 
 Every input is driven as by ``sg13g2_buf_4`` and every output sees 15 fF in

@@ -76,9 +76,8 @@ clk                      in   1                  core clock
 rst_n                    in   1      async       core reset, active low
 ring_clk                 in   1                  ring clock
 ring_rst_n               in   1      async       ring reset, active low
-hit_l0_data..hit_l3_data in   32     clk         link word of layer 0 to 3
-hit_l0_valid..           in   1      clk         link word valid
-hit_l3_valid
+hit_lN_data (N = 0..3)   in   32     clk         link word of layer N
+hit_lN_valid             in   1      clk         link word valid
 seg_data                 out  80     clk         segment word (section 8)
 seg_valid                out  1      clk         segment valid
 rdo_in_data              in   128    clk         readout bus in
@@ -393,7 +392,7 @@ s_i of layers 0 to 3:
 - a = (1, -2, 1, 0), b = (0, 1, -2, 1), alpha = a.s, beta = b.s;
 - n = beta a - alpha b, nn = n.n, Kq = floor((isqrt(floor(2^34 / nn)) + 1) / 2);
 - q = sum n_i y_i, qs = rha(q x Kq, 2^16);
-- chi-square = 65535 if |qs| >= 4096, else floor((qs^2 + 128) / 256).
+- chi-square = 65535 if abs(qs) >= 4096, else floor((qs^2 + 128) / 256).
 
 This is the sum of squared residuals in (1/16 mm)^2, saturated to 16 bits.
 
@@ -579,7 +578,7 @@ Case                                   Outcome
 =====================================  =========================================================
 two links write one group SRAM         the lower layer writes first; the other waits a cycle
 write and dispatcher read on one SRAM  the write goes first; the read waits
-a slice closes while the queue is full the slice's windows are dropped and counted
+a slice closes with the queue full     the slice's windows are dropped and counted
 more windows waiting than free tiles   the rest wait for the next pass, in window order
 two tiles offer a segment              round robin from the tile after the one served last
 ring update during a transfer          sent when the transfer ends

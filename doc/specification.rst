@@ -115,7 +115,7 @@ Step                                                    Cycles
 Link register, offset, buffer and SRAM write            3
 Slice close: 16 ns slice plus 15 ns offset spread       5
 Window selection and tile assignment                    1
-SRAM request register, read and read register          4
+SRAM request, read and read register                    4
 Load into the tiles and bank swap                       4
 Candidate issue, 48 at two per cycle                    24
 Register-file read and fit pipeline (7 stages)          8
