@@ -13,7 +13,7 @@ mkdir -p "$build"
 
 verilator --binary -j 2 --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module config_tb -Mdir "$build/obj" \
-  tests/config/config_tb.sv tests/config/sg13g2_slgcp_1.sv \
+  tests/config/config_tb.sv tests/models/sg13g2_slgcp_1.sv \
   "$rtl/config_ring.sv" "$rtl/config_sync.sv" "$rtl/drift_time_divider.sv" \
   "$rtl/reset_sync.sv" "$rtl/sync_cell.sv" "$rtl/clock_gate.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"

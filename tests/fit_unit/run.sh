@@ -23,7 +23,7 @@ python3 tests/fit_unit/fit_vectors.py "$build/vectors.hex" "${1:-20000}" "${2:-1
 
 verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module fit_unit_tb -GLATENCY="$latency" -Mdir "$build/obj" \
-  tests/fit_unit/fit_unit_tb.sv tests/fit_unit/sg13g2_slgcp_1.sv \
+  tests/fit_unit/fit_unit_tb.sv tests/models/sg13g2_slgcp_1.sv \
   "$sources/fit_unit.sv" "$sources/fit_coefficient_table.sv" "$sources/digit_product_sum.sv" \
   "$sources/booth_recoder.sv" "$sources/compressor_tree.sv" rtl/clock_gate.sv > "$build/build.log" 2>&1
 

@@ -17,7 +17,7 @@ cd "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module hit_path_tb -Mdir obj \
   "$repo/tests/hit_path/hit_path_tb.sv" \
-  "$repo/tests/hit_path/sg13g2_slgcp_1.sv" \
+  "$repo/tests/models/sg13g2_slgcp_1.sv" \
   "$repo/rtl/clock_gate.sv" \
   "$repo/rtl/link_receiver.sv" \
   "$repo/rtl/hit_feeder.sv" \

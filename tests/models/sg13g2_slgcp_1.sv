@@ -1,6 +1,6 @@
 // ============================================================================
 // sg13g2_slgcp_1.sv
-// Behavioural clock gate for the fit unit testbench
+// Behavioural clock gate for the unit testbenches
 // ============================================================================
 
 module sg13g2_slgcp_1 (
