@@ -272,5 +272,21 @@ the number of fit units) and the fit pipeline.
 9. Status
 =========
 
-RTL is not frozen. The outline of section 6.1 is the plan's estimate until
-the first complete synthesis of both levels.
+RTL is not frozen. The first complete synthesis of both levels gave the
+figures below, which replace the estimates of section 6.1 for the present
+floorplan. The tile is sized from its cell area at 54%, and the die is set
+by the row of four tiles. The outline is fixed only at RTL freeze.
+
+=============================  ===================  ======================
+Item                           Plan                 Measured
+=============================  ===================  ======================
+Tile cells at synthesis        18,000               49,830
+Tile outline                   about 720 x 970 um   940.8 x 1262.5 um
+Top own cells at synthesis     13,000               25,378
+Die                            2.95 x 1.47 mm       3.894 x 1.947 mm
+Top utilization of own area    52%                  31.3%
+=============================  ===================  ======================
+
+The fit units are the cause: each maps to about 20,000 cells, because the
+kit has no full-adder cell and every product of the fit has a coefficient
+that is selected per candidate.
