@@ -272,7 +272,7 @@ the number of fit units) and the fit pipeline.
 9. Status
 =========
 
-RTL is not frozen. The first complete synthesis of both levels gave the
+RTL is not frozen. The runs tile-place-5 and top-place-5 (commit f1800db) gave the
 figures below, which replace the estimates of section 6.1 for the present
 floorplan. The tile is sized from its cell area at 54%, and the die is set
 by the row of four tiles. The outline is fixed only at RTL freeze.
