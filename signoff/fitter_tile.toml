@@ -55,3 +55,15 @@ output_pct = [0, 30]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 15
+
+# ---- Scan ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops at the floorplan and four chains are stitched after global placement, so the RTL's scan outputs are tied low"
+
+[[allow]]
+what   = "latch"
+names  = ["lockup_scan_out*"]
+reason = "lockup latch at each chain end, open while clk is low, so that the next chain segment behind another tree gets half a period of hold margin"

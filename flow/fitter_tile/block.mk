@@ -81,3 +81,41 @@ tile-picture: $(TILE_BUILD)/tile_place.png
 $(TILE_BUILD)/tile_place.png: $(TILE_BUILD)/3_2_place.odb flow/fitter_tile/picture.tcl
 	$(TILE_ENV) PICTURE_STAGE=3_2_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(THREADS) flow/fitter_tile/picture.tcl 2>&1 | tee $(TILE_BUILD)/logs/picture.log
+
+# ---- Clock tree, routing and layout ----------------------------------------
+TILE_ROUTE_INPUTS := $(TILE_PLACE_INPUTS) flow/lib/cts.tcl flow/lib/route.tcl
+TILE_GDS_INPUTS   := $(KIT_DIR)/sg13g2.lyt $(KIT_DIR)/sg13g2.map $(KIT_DIR)/gds/sg13g2_stdcell.gds flow/lib/gds.py
+
+.PHONY: tile-cts tile-groute tile-droute tile-final tile-gds
+
+tile-cts:    $(TILE_BUILD)/4_cts.odb
+tile-groute: $(TILE_BUILD)/5_1_groute.odb
+tile-droute: $(TILE_BUILD)/5_2_droute.odb
+tile-final:  $(TILE_BUILD)/6_final.odb
+tile-gds:    $(TILE_BUILD)/6_final.gds
+
+$(eval $(call openroad_stage,$(TILE_BUILD),4_cts,flow/fitter_tile/cts.tcl,$(TILE_BUILD)/3_2_place.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),5_1_groute,flow/fitter_tile/groute.tcl,$(TILE_BUILD)/4_cts.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),5_2_droute,flow/fitter_tile/droute.tcl,$(TILE_BUILD)/5_1_groute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),6_final,flow/fitter_tile/final.tcl,$(TILE_BUILD)/5_2_droute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_GDS_INPUTS)
+	$(call timed,$(TILE_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \
+	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef" \
+	  -rd def_file=$(TILE_BUILD)/6_final.def -rd gds_files=$(KIT_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd top=$(TILE_TOP) -rd out_file=$(TILE_BUILD)/6_final.part.gds -r flow/lib/gds.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log)
+	mv $(TILE_BUILD)/6_final.part.gds $@
+
+# ---- Hand-off --------------------------------------------------------------
+# The routed tile's views: abstract and timing models (tile-views with
+# TILE_VIEW_STAGE=6_final), layout, netlist, parasitics and constraints.
+.PHONY: tile-handoff
+tile-handoff: $(TILE_BUILD)/fitter_tile.gds $(TILE_BUILD)/fitter_tile.v
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=6_final
+
+$(TILE_BUILD)/fitter_tile.gds: $(TILE_BUILD)/6_final.gds
+	cp $< $@
+
+$(TILE_BUILD)/fitter_tile.v: $(TILE_BUILD)/6_final.odb flow/fitter_tile/views.tcl $(TILE_SETUP)
+	$(TILE_ENV) VIEW=handoff VIEW_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/fitter_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_handoff.log

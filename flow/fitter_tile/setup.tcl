@@ -51,3 +51,20 @@ set place_density      0.64
 # Buffer trees of the smallest buffer cost 0.4 to 0.8 ns a level at the
 # fanout limit of 8, so repair builds them from larger ones.
 set repair_dont_use    {sg13g2_buf_1}
+
+# ---- Clock tree ------------------------------------------------------------
+set lockup_cell           sg13g2_dllrq_1
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   100
+set hold_margin           0.08
+
+# ---- Routing and fill ------------------------------------------------------
+set routing_bottom        Metal2
+set routing_top           Metal4
+set antenna_cell          sg13g2_antennanp
+set antenna_rounds        3
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules             $kit_dir/IHP_rcx_patterns.rules

@@ -16,6 +16,20 @@ if {$view eq "lef"} {
   exit
 }
 
+# ---- Netlist, parasitics and constraints -----------------------------------
+# The routed tile's netlist, its extracted SPEF and the functional SDC as
+# read, for integration.
+if {$view eq "handoff"} {
+  read_liberty $liberty(typ)
+  read_db $build_dir/$stage.odb
+  read_sdc $flow_sdc
+  extract_parasitics -ext_model_file $rcx_rules
+  write_verilog -remove_cells $fill_cells $build_dir/$design_name.v
+  write_spef $build_dir/$design_name.spef
+  write_sdc -no_timestamp $build_dir/$design_name.sdc
+  exit
+}
+
 # ---- Timing model ----------------------------------------------------------
 # Each corner is written in a session of its own, because with several
 # corners loaded every view got the slow corner's clock-to-output.
@@ -23,7 +37,17 @@ read_liberty $liberty($view)
 read_db $build_dir/$stage.odb
 source $kit_dir/setRC.tcl
 read_sdc constraints/fitter_tile.views.sdc
-estimate_parasitics -placement
+
+# A routed tile is extracted, and its clocks are propagated once the tree
+# exists, so that the model carries the tile's insertion delay.
+if {$stage eq "6_final"} {
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  estimate_parasitics -placement
+}
+if {$stage in {4_cts 5_1_groute 5_2_droute 6_final}} {
+  set_propagated_clock [all_clocks]
+}
 
 set library $build_dir/${design_name}_$view.lib
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name $library.part

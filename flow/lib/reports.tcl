@@ -30,11 +30,15 @@ proc design_utilisation {} {
 }
 
 # ---- Stage report ----------------------------------------------------------
-# Setup is read at the slow corner, hold at both, with placement
-# parasitics from the session's wire RC.
+# Setup is read at the slow corner, hold at both, with parasitics estimated
+# from placement or global routes, or as extracted before the call (none).
+set parasitics_source placement
+
 proc report_stage {stage {path_count 40}} {
-  global report_dir
-  estimate_parasitics -placement
+  global report_dir parasitics_source
+  if {$parasitics_source ne "none"} {
+    estimate_parasitics -$parasitics_source
+  }
   set block [ord::get_db_block]
 
   set channel [open $report_dir/$stage.rpt w]

@@ -67,11 +67,41 @@ $(STAND_IN_FILES) &: $(STAND_IN_VIEWS)/views.stamp
 
 # ---- Floorplan, grid and placement -----------------------------------------
 TOP_STAGE_INPUTS := $(TOP_SETUP) $(TILE_VIEW_FILES)
+TOP_SCAN_INPUTS  := flow/segment_fitter/scan.tcl flow/lib/place.tcl flow/lib/cts.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAGE_INPUTS) $(TOP_SDC) $(TOP_SCAN_INPUTS) flow/segment_fitter/report.tcl \
+                    flow/lib/route.tcl flow/lib/pdn.tcl
 
 $(eval $(call openroad_stage,$(TOP_BUILD),2_1_floorplan,flow/segment_fitter/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$(TOP_STAGE_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),2_2_pdn,flow/segment_fitter/pdn.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_STAGE_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_BUILD),3_1_gplace,flow/segment_fitter/gplace.tcl,$(TOP_BUILD)/2_2_pdn.odb,$(TOP_STAGE_INPUTS) $(TOP_SDC),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),3_1_gplace,flow/segment_fitter/gplace.tcl,$(TOP_BUILD)/2_2_pdn.odb,$(TOP_STAGE_INPUTS) $(TOP_SDC) $(TOP_SCAN_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),3_2_place,flow/segment_fitter/place.tcl,$(TOP_BUILD)/3_1_gplace.odb,$(TOP_STAGE_INPUTS) $(TOP_SDC),$(TOP_ENV)))
+
+# ---- Clock trees, routing and layout ---------------------------------------
+SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_GDS_INPUTS   := $(TILE_GDS_INPUTS) $(TILE_VIEWS)/fitter_tile.gds \
+                    $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+.PHONY: top-cts top-groute top-droute top-final top-gds
+
+top-cts:    $(TOP_BUILD)/4_cts.odb
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+top-droute: $(TOP_BUILD)/5_2_droute.odb
+top-final:  $(TOP_BUILD)/6_final.odb
+top-gds:    $(TOP_BUILD)/6_final.gds
+
+$(eval $(call openroad_stage,$(TOP_BUILD),4_cts,flow/segment_fitter/cts.tcl,$(TOP_BUILD)/3_2_place.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_1_groute,flow/segment_fitter/groute.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_2_droute,flow/segment_fitter/droute.tcl,$(TOP_BUILD)/5_1_groute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),6_final,flow/segment_fitter/final.tcl,$(TOP_BUILD)/5_2_droute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_GDS_INPUTS)
+	$(call timed,$(TOP_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \
+	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(TILE_VIEWS)/fitter_tile.lef" \
+	  -rd def_file=$(TOP_BUILD)/6_final.def \
+	  -rd gds_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(TILE_VIEWS)/fitter_tile.gds" \
+	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  -rd top=$(TOP_NAME) -rd out_file=$(TOP_BUILD)/6_final.part.gds -r flow/lib/gds.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log)
+	mv $(TOP_BUILD)/6_final.part.gds $@
 
 # ---- Checks ----------------------------------------------------------------
 top-check: $(TOP_BUILD)/2_1_floorplan.odb
@@ -104,7 +134,7 @@ CI_BUILD := build/ci
 CI_VIEWS := $(STAND_IN_VIEWS)
 CI_TILE  := $(TILE_ENV) CHECK_STAGE=3_1_gplace
 CI_BENCH := lock,design,bench
-CI_STEPS := tile-bench top-bench top-mutants model \
+CI_STEPS := tile-bench top-bench top-mutants tile-coverage top-coverage model \
             tile-gplace tile-check tile-floorplan tile-early \
             top-synth top-views top-floorplan top-early
 
@@ -143,6 +173,12 @@ ci-top-bench:
 ci-top-mutants:
 	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only mutants -j 4 --out build/signoff-top-mutants)
 
+ci-tile-coverage:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TILE_CONFIG) --only coverage --out $(CI_BUILD)/tile-coverage)
+
+ci-top-coverage:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only coverage --out $(CI_BUILD)/top-coverage)
+
 ci-model:
 	$(call ci_step,$(@:ci-%=%),$(PYTHON) -m unittest discover model)
 
@@ -171,3 +207,14 @@ ci-top-floorplan: ci-top-synth ci-top-views
 
 ci-top-early: ci-top-synth ci-top-views
 	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) -j 4 -D tile_views=$(CI_VIEWS) --early $(TOP_BUILD)/1_synth.v --out $(CI_BUILD)/top-early)
+
+# ---- Hand-off --------------------------------------------------------------
+# Abstract, timing models one corner per session, netlist, parasitics and
+# constraints of the routed top, beside its layout.
+.PHONY: top-handoff
+top-handoff: $(TOP_BUILD)/6_final.gds
+	for view in lef files slow typ fast; do \
+	  $(TOP_ENV) VIEW=$$view $(OPENROAD) -no_init -no_splash -exit -threads 4 \
+	    flow/segment_fitter/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff_$$view.log; \
+	done
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/handoff/$(TOP_NAME).gds

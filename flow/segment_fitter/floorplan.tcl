@@ -10,6 +10,11 @@ read_verilog $build/1_synth.v
 link_design $design_top
 set block [ord::get_db_block]
 
+# ---- Scan flops ------------------------------------------------------------
+# Flops become scan flops before the grid exists, since scan_replace fails
+# once it does. The chains are stitched after global placement.
+scan_replace
+
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 
 # ---- Areas from the netlist ------------------------------------------------

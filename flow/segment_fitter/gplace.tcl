@@ -4,6 +4,9 @@
 # ============================================================================
 
 source flow/segment_fitter/views.tcl
+source flow/lib/place.tcl
+source flow/lib/cts.tcl
+source flow/segment_fitter/scan.tcl
 read_timing_views {slow fast}
 read_db $build/2_2_pdn.odb
 foreach sdc $::env(FLOW_SDC) {
@@ -23,6 +26,15 @@ buffer_ports -inputs -outputs
 
 # ---- Global placement ------------------------------------------------------
 global_placement -density $place_density -timing_driven
+
+# ---- Scan chains -----------------------------------------------------------
+# Stitched in placement order. The ties and port buffers that the scan
+# outputs leave are removed, and the scan ports get buffers of their own.
+stitch_top_chains
+remove_dangling_cells
+buffer_remaining_inputs sg13g2_buf_2
+buffer_scan_outputs sg13g2_buf_2 scan_out*
+global_connect
 
 # ---- Electrical repair -----------------------------------------------------
 estimate_parasitics -placement

@@ -60,3 +60,21 @@ set sram_strap_pitch  15.0
 
 # ---- Placement -------------------------------------------------------------
 set place_density     0.60
+
+# ---- Scan and clock tree ---------------------------------------------------
+set lockup_cell              sg13g2_dllrq_1
+set synchroniser_first_stage {*.first_stage$_DFF*}
+set cts_buffers              {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer          sg13g2_buf_16
+set cts_cluster_size         8
+set cts_cluster_diameter     60
+set cts_buffer_distance      150
+set hold_margin              0.08
+
+# ---- Routing and fill ------------------------------------------------------
+set routing_bottom           Metal2
+set routing_top              Metal5
+set antenna_cell             sg13g2_antennanp
+set antenna_rounds           3
+set fill_cells               {sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules                $kit_dir/IHP_rcx_patterns.rules

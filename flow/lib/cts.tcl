@@ -1,0 +1,107 @@
+# ============================================================================
+# cts.tcl
+# Lockup latches, clock tree and repair after it
+# ============================================================================
+
+# ---- Lockup latches --------------------------------------------------------
+# A latch open while the clock is low sits between a chain's last flop and the
+# cell that carries the chain on, so that the next segment, on another tree,
+# gets half a period of hold margin. The latch takes the clock net of the
+# flop that it follows, and its reset is tied high.
+proc insert_lockup_latch {driver_net load_iterm clock_net name} {
+  global lockup_cell tie_high
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
+  lassign $tie_high tie_cell tie_pin
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset]
+  [$tie findITerm $tie_pin] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+
+  set out_net [odb::dbNet_create $block ${name}_q]
+  $load_iterm disconnect
+  $load_iterm connect $out_net
+  [$latch findITerm D] connect $driver_net
+  [$latch findITerm Q] connect $out_net
+  [$latch findITerm GATE_N] connect $clock_net
+
+  set core [$block getCoreArea]
+  set box [$load_iterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set group [[$load_iterm getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+    $group addInst $tie
+  }
+  return $latch
+}
+
+# The clock net that reaches a flop's clock pin, named by the flop.
+proc clock_net_of {instance} {
+  foreach iterm [$instance getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return [$iterm getNet]
+    }
+  }
+  error "no clock pin on [$instance getName]"
+}
+
+# ---- Test signal trees -----------------------------------------------------
+# Both modes hold scan_en and test_mode constant by case analysis, so repair
+# leaves their nets unbuffered, scan_en with a load on every scan flop. They
+# are buffered here with the case analysis lifted, and the SDC is read again.
+proc buffer_test_signals {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  repair_design
+  read_constraints
+}
+
+# ---- Clock tree ------------------------------------------------------------
+# Leaves are clustered by eight and buffers placed at most cts_buffer_distance
+# apart, because the kit's Liberty limits every output, clock buffers too,
+# to a fanout of 8.
+proc build_clock_tree {} {
+  global cts_buffers cts_root_buffer cts_cluster_size cts_cluster_diameter cts_buffer_distance
+  clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+}
+
+# The SDC is read again once the tree exists, so that the port budgets are
+# taken from the propagated mean arrival at the registers.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# ---- Clock net fanout ------------------------------------------------------
+proc report_clock_fanout {report} {
+  set worst 0
+  set worst_net ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $worst} {
+      set worst $loads
+      set worst_net [$net getName]
+    }
+  }
+  set channel [open $report a]
+  puts $channel [format "%-28s %10d  %s" "largest clock net fanout" $worst $worst_net]
+  close $channel
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# groute.tcl
+# Global routing, repair and antenna diodes of the top level
+# ============================================================================
+
+source flow/segment_fitter/views.tcl
+source flow/segment_fitter/report.tcl
+read_timing_views {slow fast}
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_parasitic_estimates
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---- Global route ----------------------------------------------------------
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/5_1_groute_congestion.rpt
+
+# ---- Repair on routed wires ------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 90 -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+global_connect
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ---- Antennas --------------------------------------------------------------
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+
+report_top_stage 5_1_groute global_routing
+write_db $build/5_1_groute.odb
