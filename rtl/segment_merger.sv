@@ -93,14 +93,19 @@ module segment_merger (
 
   // ---- Round robin -----------------------------------------------------------
   // The search starts at the tile after the one served last.
+  // The candidate is an unsigned two-bit sum, so that the index wraps from
+  // tile 3 to tile 0. A size cast of a signed sum stays signed, and a strict
+  // simulator then reads tiles 2 and 3 as negative indices.
   always_comb begin
+    logic [1:0] candidate;
     grant      = '0;
     grant_tile = last_tile;
     grant_any  = 1'b0;
     for (int offset = 1; offset <= TILES; offset++) begin
-      if (!grant_any && request[2'(int'(last_tile) + offset)]) begin
+      candidate = last_tile + 2'(offset);
+      if (!grant_any && request[candidate]) begin
         grant_any  = 1'b1;
-        grant_tile = 2'(int'(last_tile) + offset);
+        grant_tile = candidate;
       end
     end
     grant[grant_tile] = grant_any;
