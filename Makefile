@@ -57,3 +57,17 @@ endef
 # ---- Blocks ----------------------------------------------------------------
 include flow/fitter_tile/block.mk
 -include flow/segment_fitter/block.mk
+
+# ---- Sign-off --------------------------------------------------------------
+# Every level is built to its layout and judged whole, the tile first, since
+# the top reads the tile's views and its sign-off verdict. The project's own
+# checks follow. Each run writes to its default folder under build/signoff.
+.PHONY: signoff tile-signoff top-signoff own-checks
+
+signoff: tile-signoff top-signoff own-checks
+
+tile-signoff: tile-handoff
+	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) 2>&1 | tee build/signoff-fitter_tile.log
+
+top-signoff: top-handoff
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) 2>&1 | tee build/signoff-segment_fitter.log

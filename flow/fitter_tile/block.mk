@@ -86,18 +86,20 @@ $(TILE_BUILD)/tile_place.png: $(TILE_BUILD)/3_2_place.odb flow/fitter_tile/pictu
 TILE_ROUTE_INPUTS := $(TILE_PLACE_INPUTS) flow/lib/cts.tcl flow/lib/route.tcl
 TILE_GDS_INPUTS   := $(KIT_DIR)/sg13g2.lyt $(KIT_DIR)/sg13g2.map $(KIT_DIR)/gds/sg13g2_stdcell.gds flow/lib/gds.py
 
-.PHONY: tile-cts tile-groute tile-droute tile-final tile-gds
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-final tile-gds
 
 tile-cts:    $(TILE_BUILD)/4_cts.odb
 tile-groute: $(TILE_BUILD)/5_1_groute.odb
 tile-droute: $(TILE_BUILD)/5_2_droute.odb
+tile-eco:    $(TILE_BUILD)/5_3_eco.odb
 tile-final:  $(TILE_BUILD)/6_final.odb
 tile-gds:    $(TILE_BUILD)/6_final.gds
 
 $(eval $(call openroad_stage,$(TILE_BUILD),4_cts,flow/fitter_tile/cts.tcl,$(TILE_BUILD)/3_2_place.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_1_groute,flow/fitter_tile/groute.tcl,$(TILE_BUILD)/4_cts.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_2_droute,flow/fitter_tile/droute.tcl,$(TILE_BUILD)/5_1_groute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
-$(eval $(call openroad_stage,$(TILE_BUILD),6_final,flow/fitter_tile/final.tcl,$(TILE_BUILD)/5_2_droute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),5_3_eco,flow/fitter_tile/eco.tcl,$(TILE_BUILD)/5_2_droute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),6_final,flow/fitter_tile/final.tcl,$(TILE_BUILD)/5_3_eco.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_GDS_INPUTS)
 	$(call timed,$(TILE_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \

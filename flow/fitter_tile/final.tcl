@@ -10,7 +10,7 @@ source flow/lib/route.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 5_2_droute
+load_stage 5_3_eco
 
 # ---- Fill ------------------------------------------------------------------
 filler_placement $fill_cells

@@ -1,0 +1,73 @@
+# ============================================================================
+# eco.tcl
+# Fitter tile timing ECO on the routed database
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/pdn.tcl
+source flow/lib/place.tcl
+source flow/lib/route.tcl
+source flow/lib/reports.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_droute
+set_dont_use $repair_dont_use
+
+# ---- Extracted parasitics --------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+
+# ---- Repair ----------------------------------------------------------------
+# Cells are resized and swapped in place, and buffers are added only for
+# hold, so that few nets change. Unchanged cells are locked while the new
+# ones are legalised.
+set block [ord::get_db_block]
+set before [dict create]
+foreach instance [$block getInsts] {
+  dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0.03
+
+set changed {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$instance getMaster] getName] [$instance getLocation]]} {
+    $instance setPlacementStatus LOCKED
+  } else {
+    lappend changed $instance
+  }
+}
+join_regions
+detailed_placement
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "LOCKED"} {
+    $instance setPlacementStatus PLACED
+  }
+}
+connect_supplies
+
+# The wires of every net that touches a changed cell are removed, so that
+# the router connects them again.
+set nets {}
+foreach instance $changed {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
+global_route -end_incremental
+route_details $report_dir/5_3_eco
+
+save_stage 5_3_eco
