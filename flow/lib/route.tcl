@@ -7,9 +7,8 @@
 # again, up to antenna_rounds times.
 proc route_details {report_prefix} {
   global routing_bottom routing_top antenna_cell antenna_rounds
-  detailed_route -output_drc $report_prefix.drc.rpt \
-    -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
-    -verbose 1
+  set_routing_layers -signal $routing_bottom-$routing_top
+  detailed_route -output_drc $report_prefix.drc.rpt -verbose 1
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set faults [check_antennas -report_file $report_prefix.antenna_$round.rpt]
     puts "antenna round $round: $faults nets"
@@ -18,8 +17,6 @@ proc route_details {report_prefix} {
     }
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     connect_supplies
-    detailed_route -output_drc $report_prefix.drc.rpt \
-      -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
-      -verbose 1
+    detailed_route -output_drc $report_prefix.drc.rpt -verbose 1
   }
 }
