@@ -97,13 +97,18 @@ module four_state_tb;
   initial $timeformat(-9, 2, " ns", 0);
 
   // ---- Resets ---------------------------------------------------------------
-  // Both resets are asserted 1 ns after the clocks start, so that every
-  // asynchronous reset sees a falling edge, and released at a falling clock
-  // edge after the given number of rising edges.
+  // Each reset starts high for three rising edges of its clock, so that the
+  // synchronizer and the tile reset stages release before it is asserted.
+  // A two-state simulator starts their outputs low, and the registers behind
+  // them would see no falling edge and keep their initial values. The reset
+  // is asserted and released at falling clock edges, the release after the
+  // given number of rising edges.
   initial begin
     rst_n = 1'b1;
     #1;
     if (core_reset_cycles >= 0) begin
+      repeat (3) @(posedge clk);
+      @(negedge clk);
       rst_n = 1'b0;
       repeat (core_reset_cycles) @(posedge clk);
       @(negedge clk);
@@ -116,6 +121,8 @@ module four_state_tb;
     ring_rst_n = 1'b1;
     #1;
     if (ring_reset_cycles >= 0) begin
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
       ring_rst_n = 1'b0;
       repeat (ring_reset_cycles) @(posedge ring_clk);
       @(negedge ring_clk);
