@@ -13,8 +13,8 @@ Design Review Record
 The plan of the segment fitter was reviewed against the requirements before
 design work began. Each finding below was shown with a concrete failing case.
 A second review of the plan added findings R2-1 to R2-6, and the change of the
-group record format and of the register-file read ports during design
-added DR-14 and DR-15. Test names refer to the
+group record format, of the register-file read ports and of the scan chain
+order during design added DR-14 to DR-16. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -133,6 +133,16 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        slot; the layer field is not stored. Ports, banks and entries are
        unchanged, and the results are the same.
      - tile unit bench; every bench run
+   * - DR-16
+     - With the top's segment ahead of the tiles, tile 3's lockup latch
+       drove ``scan_out[0]`` to ``scan_out[3]``. It opens at the falling
+       edge, so in functional mode those outputs missed the 30% output
+       budget by 0.64 ns after the clock tree (run top-cts-1).
+     - low
+     - Each chain enters tile 0 from its scan input and ends in the top's
+       registers, so a rising-edge register drives every scan output. The
+       tiles' own lockup latches guard each step between trees.
+     - scan shift simulation; sign-off timing of both modes
    * - R2-1
      - Sixteen hits for group 0 queue behind one SRAM while the markers close
        the slice, so a track of group 3 in the same slice is never fitted.

@@ -211,11 +211,19 @@ four tile clock pins, the eight SRAMs and the top registers, and delays the
 top registers to match the tiles' insertion delay, which each tile's Liberty
 gives. The ``ring_clk`` tree is local to the south band.
 
-The top has five scan chains. Chains 0 to 3 run through a quarter of the
-top's ``clk`` registers and then through chain k of tiles 0 to 3 in turn.
-Chain 4 holds the ``ring_clk`` registers. Each tile has four chains. A
-lockup latch ends each tile chain and each top segment before a tile, and no
-chain ends on a synchronizer's first stage.
+The top has five scan chains. Chain k of 0 to 3 enters tile 0 from
+``scan_in[k]``, runs through chain k of tiles 0 to 3 in turn and then
+through a quarter of the top's ``clk`` registers to ``scan_out[k]``. Chain 4
+holds the ``ring_clk`` registers. Each tile has four chains, and a lockup
+latch, open while ``clk`` is low, ends each of them. That latch also guards
+the step from one tile to the next and from tile 3 onto the top's tree. A
+rising-edge register of the top drives every scan output, and no chain ends
+on a synchronizer's first stage.
+
+Every flop is a scan flop, and every scan enable pin is driven from
+``scan_en`` through a buffer tree. ``test_mode`` holds every clock gate open
+and passes ``rst_n`` and ``ring_rst_n`` around the reset synchronizers and
+the tile reset registers.
 
 8. Derivation of the main sizes and margins
 ===========================================

@@ -71,9 +71,4 @@ reason = "status word that clk changes only while a transfer or reload runs; cop
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops become scan flops at the floorplan and five chains are stitched after global placement, through the tiles' own chains, so the RTL's scan outputs are tied low"
-
-[[allow]]
-what   = "latch"
-names  = ["lockup_chain_*"]
-reason = "lockup latch at the end of each top segment in front of tile 0, open while clk is low, since the tiles' flops sit behind their own trees"
+reason = "flops become scan flops at the floorplan and five chains are stitched after global placement, four of them through the tiles' own chains, so the RTL's scan outputs are tied low"

@@ -5,7 +5,6 @@
 
 source flow/segment_fitter/views.tcl
 source flow/lib/place.tcl
-source flow/lib/cts.tcl
 source flow/segment_fitter/scan.tcl
 read_timing_views {slow fast}
 read_db $build/2_2_pdn.odb

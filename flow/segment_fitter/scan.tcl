@@ -3,9 +3,11 @@
 # Top-level scan chains through the tiles
 # ============================================================================
 
-# Chains 0 to 3 run through a quarter each of the top's clk registers in
-# placement order, then a lockup latch, then chain k of tiles 0 to 3. Each
-# tile chain ends in its own lockup latch. Chain 4 holds the ring_clk
+# Chain k of 0 to 3 enters tile 0 from its scan input, runs through chain k
+# of tiles 0 to 3 and then through a quarter of the top's clk registers in
+# placement order, so that a rising-edge register drives each scan output.
+# Each tile chain ends in the tile's own lockup latch, which also guards the
+# step from tile 3 onto the top's tree. Chain 4 holds the ring_clk
 # registers. Every chain is stitched on the scan flops' SCD pins, and every
 # SCE pin joins the scan_en port net.
 
@@ -82,6 +84,19 @@ proc keep_synchronisers_off_end {flops pattern} {
   return $flops
 }
 
+# The segment starts at whichever end lies nearer the pin it follows.
+proc nearest_end_first {flops iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[lindex $flops 0] getLocation] x0 y0
+  lassign [[lindex $flops end] getLocation] x1 y1
+  if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} {
+    return [lreverse $flops]
+  }
+  return $flops
+}
+
 proc connect_iterm {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -125,20 +140,10 @@ proc stitch_top_chains {} {
   # Chains 0 to 3
   set core_flops [snake_order [dict get $domains clk] 100000]
   set count [llength $core_flops]
-  set clock_net [scan_net_of_port clk]
   set tiles [instances_of $::tile_master]
   for {set chain 0} {$chain < 4} {incr chain} {
-    set first [expr {$chain * $count / 4}]
-    set last  [expr {($chain + 1) * $count / 4 - 1}]
-    set flops [keep_synchronisers_off_end [lrange $core_flops $first $last] $synchroniser_first_stage]
-    set net [stitch_flops $flops [scan_net_of_port "scan_in\[$chain\]"]]
-
     set tile_in [[lindex $tiles 0] findITerm "scan_in\[$chain\]"]
-    if {[$tile_in getNet] eq "NULL"} {
-      $tile_in connect [odb::dbNet_create $block scan_chain_${chain}_tile_0]
-    }
-    insert_lockup_latch $net $tile_in $clock_net lockup_chain_$chain
-
+    connect_iterm $tile_in [scan_net_of_port "scan_in\[$chain\]"]
     for {set tile 1} {$tile < $tile_count} {incr tile} {
       set from [[lindex $tiles [expr {$tile - 1}]] findITerm "scan_out\[$chain\]"]
       set to   [[lindex $tiles $tile] findITerm "scan_in\[$chain\]"]
@@ -149,9 +154,20 @@ proc stitch_top_chains {} {
       }
       connect_iterm $to $net
     }
-    set from [[lindex $tiles end] findITerm "scan_out\[$chain\]"]
-    replace_port_driver "scan_out\[$chain\]" $from
-    puts [format "scan chain %d: %d top flops, then %d tiles" $chain [llength $flops] $tile_count]
+
+    set tile_out [[lindex $tiles end] findITerm "scan_out\[$chain\]"]
+    set net [$tile_out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_chain_${chain}_from_tiles]
+      $tile_out connect $net
+    }
+    set first [expr {$chain * $count / 4}]
+    set last  [expr {($chain + 1) * $count / 4 - 1}]
+    set flops [nearest_end_first [lrange $core_flops $first $last] $tile_out]
+    set flops [keep_synchronisers_off_end $flops $synchroniser_first_stage]
+    stitch_flops $flops $net
+    replace_port_driver "scan_out\[$chain\]" [[lindex $flops end] findITerm Q]
+    puts [format "scan chain %d: %d tiles, then %d top flops" $chain $tile_count [llength $flops]]
   }
 
   # Chain 4
