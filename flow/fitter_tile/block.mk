@@ -99,7 +99,10 @@ $(eval $(call openroad_stage,$(TILE_BUILD),4_cts,flow/fitter_tile/cts.tcl,$(TILE
 $(eval $(call openroad_stage,$(TILE_BUILD),5_1_groute,flow/fitter_tile/groute.tcl,$(TILE_BUILD)/4_cts.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_2_droute,flow/fitter_tile/droute.tcl,$(TILE_BUILD)/5_1_groute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_3_eco,flow/fitter_tile/eco.tcl,$(TILE_BUILD)/5_2_droute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
-$(eval $(call openroad_stage,$(TILE_BUILD),6_final,flow/fitter_tile/final.tcl,$(TILE_BUILD)/5_3_eco.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+# The layout is finished from the detailed route, or from the ECO stage
+# with TILE_ROUTED_STAGE=5_3_eco.
+TILE_ROUTED_STAGE ?= 5_2_droute
+$(eval $(call openroad_stage,$(TILE_BUILD),6_final,flow/fitter_tile/final.tcl,$(TILE_BUILD)/$(TILE_ROUTED_STAGE).odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV) ROUTED_STAGE=$(TILE_ROUTED_STAGE)))
 
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_GDS_INPUTS)
 	$(call timed,$(TILE_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \

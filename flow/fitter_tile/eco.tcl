@@ -28,8 +28,8 @@ foreach instance [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0.0
 
 set changed {}
 foreach instance [$block getInsts] {
@@ -39,6 +39,13 @@ foreach instance [$block getInsts] {
   } else {
     lappend changed $instance
   }
+}
+# A database without violations is kept as routed.
+if {![llength $changed]} {
+  global_route -end_incremental
+  puts "eco: no cell changed"
+  save_stage 5_3_eco
+  exit
 }
 join_regions
 detailed_placement
@@ -58,6 +65,14 @@ foreach instance $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+# The router cannot read back the short jogs that it wrote on some pin
+# access wires at the tile's edge (DRT-1010, non-orthogonal wire), so every
+# net with a block pin is routed again too.
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] && ![$net isSpecial]} {
+    dict set nets [$net getName] $net
   }
 }
 dict for {name net} $nets {

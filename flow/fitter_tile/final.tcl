@@ -7,10 +7,11 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/pdn.tcl
 source flow/lib/route.tcl
+source flow/lib/cts.tcl
 source flow/lib/reports.tcl
 
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage $::env(ROUTED_STAGE)
 
 # ---- Fill ------------------------------------------------------------------
 filler_placement $fill_cells
