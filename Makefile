@@ -57,12 +57,13 @@ endef
 # ---- Blocks ----------------------------------------------------------------
 include flow/fitter_tile/block.mk
 -include flow/segment_fitter/block.mk
+include flow/checks.mk
 
 # ---- Sign-off --------------------------------------------------------------
 # Every level is built to its layout and judged whole, the tile first, since
 # the top reads the tile's views and its sign-off verdict. The project's own
 # checks follow. Each run writes to its default folder under build/signoff.
-.PHONY: signoff tile-signoff top-signoff own-checks
+.PHONY: signoff tile-signoff top-signoff
 
 signoff: tile-signoff top-signoff own-checks
 

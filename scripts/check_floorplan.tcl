@@ -31,11 +31,15 @@ proc box_area {box} {
 }
 
 # ---- Shared measures -------------------------------------------------------
+# Fill cells are left out, so that a finished layout reads like a placed one.
 proc utilisation {} {
   set block [ord::get_db_block]
   set area 0.0
   foreach instance [$block getInsts] {
     set master [$instance getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return [expr {$area / [box_area [$block getCoreArea]]}]

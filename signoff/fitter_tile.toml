@@ -67,3 +67,9 @@ reason = "flops become scan flops at the floorplan and four chains are stitched 
 what   = "latch"
 names  = ["lockup_scan_out*"]
 reason = "lockup latch at each chain end, open while clk is low, so that the next chain segment behind another tree gets half a period of hold margin"
+
+# ---- Unread inputs ---------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["load_data_a[13]", "load_data_a[14]", "load_data_b[13]", "load_data_b[14]"]
+reason = "bits 14 and 13 of a loaded record hold its layer, which the register file does not store, since the write address already carries it (layer times 8 plus slot) and each read port serves one layer"

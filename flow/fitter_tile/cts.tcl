@@ -41,14 +41,15 @@ detailed_placement
 # ---- Repair on the propagated clock ----------------------------------------
 # Hold is repaired at both corners with a margin, since sign-off extracts the
 # wires and reads each corner alone. Setup repair follows so that the hold
-# buffers are seen.
+# buffers are seen, with a margin for the wires that global routing adds.
 read_constraints_after_tree
+set cts_setup_margin 0.4
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_utilization 80
 remove_buffer_chains rebuffer*
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_utilization 80 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 join_regions
 connect_supplies

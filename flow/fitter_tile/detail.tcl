@@ -15,12 +15,20 @@ set_dont_use $repair_dont_use
 # ---- Legalise --------------------------------------------------------------
 detailed_placement
 
+# ---- Scan input buffers ----------------------------------------------------
+# The scan inputs drive their chains' first flops directly after stitching.
+buffer_remaining_inputs sg13g2_buf_2
+
 # ---- Setup repair ----------------------------------------------------------
+# Placement parasitics read the fit units' paths 0.6 to 0.8 ns better than
+# global routing and sign-off did (tile-route-3, tile-signoff-1), so repair
+# aims that far beyond the period.
+set place_setup_margin 0.6
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization 75
 remove_buffer_chains rebuffer*
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -skip_buffering
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization 75 -skip_buffering
 join_regions
 detailed_placement
 optimize_mirroring

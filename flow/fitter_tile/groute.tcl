@@ -25,7 +25,7 @@ global_route -congestion_iterations 30 -verbose \
 # ---- Repair on routed wires ------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 join_regions
 connect_supplies

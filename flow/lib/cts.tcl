@@ -65,8 +65,9 @@ proc buffer_test_signals {} {
 # ---- Clock tree ------------------------------------------------------------
 # Leaves are clustered by eight and buffers placed at most cts_buffer_distance
 # apart, because the kit's Liberty limits every output, clock buffers too,
-# to a fanout of 8.
-proc build_clock_tree {} {
+# to a fanout of 8. Further options, such as the clustering of clock gates
+# and macros, are passed on as given.
+proc build_clock_tree {args} {
   global cts_buffers cts_root_buffer cts_cluster_size cts_cluster_diameter cts_buffer_distance
   clock_tree_synthesis \
     -buf_list $cts_buffers \
@@ -75,9 +76,9 @@ proc build_clock_tree {} {
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -balance_levels \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$args
 }
 
 # The SDC is read again once the tree exists, so that the port budgets are

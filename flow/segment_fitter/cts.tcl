@@ -27,12 +27,25 @@ detailed_placement
 # ---- Clock trees -----------------------------------------------------------
 # The clk tree reaches the top's registers, the SRAMs and the four tile
 # clock pins, whose insertion delay the tiles' Liberty gives. The ring_clk
-# tree stays in the south band with its registers.
-build_clock_tree
+# tree stays in the south band with its registers. The clock gates count as
+# macro sinks, so they are clustered by eight within 100 um like registers,
+# since the tool's default put four gates up to 2.5 mm apart on one leaf.
+build_clock_tree \
+  -macro_clustering_size $cts_macro_cluster \
+  -macro_clustering_max_diameter $cts_macro_diameter
+global_connect
+detailed_placement
+
+# Clock wires that legalisation stretched get repeaters.
+estimate_parasitics -placement
+repair_clock_nets
 global_connect
 detailed_placement
 
 # ---- Repair on the propagated clocks ---------------------------------------
+# The clock nets are estimated before the SDC is read again, so that the
+# mean arrival and its reference register are taken on wired clock nets.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc

@@ -62,13 +62,18 @@ set sram_strap_pitch  15.0
 set place_density     0.60
 
 # ---- Scan and clock tree ---------------------------------------------------
-set lockup_cell              sg13g2_dllrq_1
+# At 150 um between buffers the trunk to the tiles took 18 buffers, and
+# every other sink was padded to a tile pin's arrival plus the tile's own
+# insertion delay, over 5 ns at slow (top-cts-3). At 800 um the macro tree
+# takes 4 to 5 levels.
 set synchroniser_first_stage {*.first_stage$_DFF*}
 set cts_buffers              {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer          sg13g2_buf_16
 set cts_cluster_size         8
 set cts_cluster_diameter     60
-set cts_buffer_distance      150
+set cts_buffer_distance      800
+set cts_macro_cluster        8
+set cts_macro_diameter       100
 set hold_margin              0.08
 
 # ---- Routing and fill ------------------------------------------------------
