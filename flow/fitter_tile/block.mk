@@ -83,6 +83,7 @@ $(TILE_BUILD)/tile_place.png: $(TILE_BUILD)/3_2_place.odb flow/fitter_tile/pictu
 	  -threads $(THREADS) flow/fitter_tile/picture.tcl 2>&1 | tee $(TILE_BUILD)/logs/picture.log
 
 # ---- Clock tree, routing and layout ----------------------------------------
+TILE_CTS_INPUTS   := $(TILE_PLACE_INPUTS) flow/lib/cts.tcl
 TILE_ROUTE_INPUTS := $(TILE_PLACE_INPUTS) flow/lib/cts.tcl flow/lib/route.tcl
 TILE_GDS_INPUTS   := $(KIT_DIR)/sg13g2.lyt $(KIT_DIR)/sg13g2.map $(KIT_DIR)/gds/sg13g2_stdcell.gds flow/lib/gds.py
 
@@ -95,7 +96,7 @@ tile-eco:    $(TILE_BUILD)/5_3_eco.odb
 tile-final:  $(TILE_BUILD)/6_final.odb
 tile-gds:    $(TILE_BUILD)/6_final.gds
 
-$(eval $(call openroad_stage,$(TILE_BUILD),4_cts,flow/fitter_tile/cts.tcl,$(TILE_BUILD)/3_2_place.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
+$(eval $(call openroad_stage,$(TILE_BUILD),4_cts,flow/fitter_tile/cts.tcl,$(TILE_BUILD)/3_2_place.odb,$(TILE_CTS_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_1_groute,flow/fitter_tile/groute.tcl,$(TILE_BUILD)/4_cts.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_2_droute,flow/fitter_tile/droute.tcl,$(TILE_BUILD)/5_1_groute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))
 $(eval $(call openroad_stage,$(TILE_BUILD),5_3_eco,flow/fitter_tile/eco.tcl,$(TILE_BUILD)/5_2_droute.odb,$(TILE_ROUTE_INPUTS),$(TILE_ENV)))

@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/pdn.tcl
+source flow/lib/place.tcl
 source flow/lib/route.tcl
 source flow/lib/reports.tcl
 

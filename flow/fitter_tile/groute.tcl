@@ -25,7 +25,9 @@ global_route -congestion_iterations 30 -verbose \
 # ---- Repair on routed wires ------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+# Buffering is left out here: with it, the first repair pass on 296
+# endpoints had not ended after 15 minutes (tile-route-4).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 join_regions
 connect_supplies
@@ -34,8 +36,9 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ---- Antennas --------------------------------------------------------------
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-join_regions
+with_regions_open {
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+}
 connect_supplies
 check_placement -verbose
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 TOP_DESIGN       ?= design.json
-TOP_BUILD        := build/segment_fitter
+TOP_BUILD        ?= build/segment_fitter
 TOP_CONFIG       := signoff/segment_fitter.toml
 TOP_NAME         := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(TOP_DESIGN))
 TOP_RTL          := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))

@@ -5,6 +5,7 @@
 
 source flow/segment_fitter/views.tcl
 source flow/lib/pdn.tcl
+source flow/lib/place.tcl
 source flow/lib/route.tcl
 read_timing_views {slow fast}
 read_db $build/5_1_groute.odb

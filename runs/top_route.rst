@@ -1,0 +1,87 @@
+.. ============================================================================
+.. top_route.rst
+.. Scan chains, clock trees and routing of the top level
+.. ============================================================================
+
+=====================================
+Top Scan, Clock Trees and Routing
+=====================================
+
+1. Runs
+=======
+
+The top was taken from its synthesized netlist through scan replacement,
+placement, chain stitching, the clock trees and global routing by ``make
+top-groute``. Timing is at the slow corner with 0.22 ns uncertainty and 5%
+derates, with propagated clocks after the tree, and hold is the worse of the
+slow and fast corners.
+
+=============  ===============================  =============  ==========  =========  =========  ========
+Run            Tile views                       Stage reached  WNS (ns)    TNS (ns)   Hold (ns)  Overflow
+=============  ===============================  =============  ==========  =========  =========  ========
+top-cts-1      placed tile, ideal clocks        clock tree     -2.013      -503.3     \-         \-
+top-cts-2      tile-route-3 clock tree stage    clock tree     -0.638      -67.3      -0.005     \-
+top-cts-3      tile-route-3 clock tree stage    clock tree     -0.695      -4.77      +0.067     \-
+top-route-1    tile-route-3 layout              global route   -3.288      -80.7      +0.074     11,334
+=============  ===============================  =============  ==========  =========  =========  ========
+
+WNS, TNS and hold are the flow's figures after the clock tree stage; top-cts-1
+stopped in its first repair pass, and the figures are from its log.
+
+2. Scan order (top-cts-2)
+=========================
+
+With the top's segment ahead of the tiles, each chain ended in tile 3's
+lockup latch, which opens at the falling edge. In functional mode the scan
+outputs then missed their 30% output budget::
+
+  Startpoint: u_tile3 (falling edge-triggered flip-flop clocked by clk)
+  Endpoint: scan_out[3] (output port clocked by clk)   -0.638   slack (VIOLATED)
+
+Each chain now enters tile 0 from its scan input and ends in the top's
+registers (DR-16). top-cts-3 stitched 4 x 1,332 top flops after the tiles
+and 178 ring flops in chain 4.
+
+3. Clock tree (top-cts-3)
+=========================
+
+The register latency was 4.8 ns on average at slow (4.45 to 5.91 ns). The
+tile clock pins were reached at 3.31 ns over a trunk of 18 buffers at
+150 um spacing, and the tiles' Liberty adds 1.32 to 1.70 ns inside, so the
+tool padded every other sink to about 5 ns with 361 delay buffers. The 492
+clock gates counted as macro sinks and were clustered by four within
+2.5 mm, so their leaves averaged about 5 mm of wire. Two readout gates hung
+on a long leaf 0.94 ns late, and the fast-corner hold repair of the readout
+inputs then put five delay cells on each (3.5 ns at slow), which is the
+-0.695 ns setup miss on ``rdo_in_data``.
+
+A trial of the clock tree stage on the same placement, with buffers 800 um
+apart, clock gates clustered by eight within 100 um and parasitics
+estimated before the SDC is read again, gave:
+
+===========================================  ==============  ==============
+Figure                                       top-cts-3       trial
+===========================================  ==============  ==============
+setup WNS / TNS (ns), fresh session          -0.508 / -2.89  -0.042 / -0.04
+hold WNS at fast (ns)                        -0.099          +0.071
+register latency at slow, mean (ns)          4.81            3.65
+register latency at slow, range (ns)         4.45 to 5.91    3.17 to 4.39
+trunk levels to the macros                   18              4 to 5
+===========================================  ==============  ==============
+
+The flow now uses those settings. In the trial the readout valid registers
+still sat 0.55 ns after the mean arrival (sign-off allows 0.5 ns), and one
+dispatcher register had a clock pin slew of 0.80 ns at typical (150 ps
+allowed), on long leaves. The clock tree stage now repairs long clock wires
+after legalisation.
+
+4. Global routing (top-route-1)
+===============================
+
+Global routing on a tree built with the old settings (150 um) ended with
+11,334 overflowing edges at 37% total use. The overflow lay in the south-west
+corner, where the readout inputs enter and their delay cells stood, and in
+the north band between the link pins, the link receivers and SRAM row A.
+The setup miss of -3.288 ns ran from ``u_config_sync.time_offset`` in the
+south band to the link receivers in the north band, with 0.58 ns of clock
+skew against it and link receiver cells spread over long wires.
