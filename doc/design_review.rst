@@ -13,8 +13,8 @@ Design Review Record
 The plan of the segment fitter was reviewed against the requirements before
 design work began. Each finding below was shown with a concrete failing case.
 A second review of the plan added findings R2-1 to R2-6, and the change of the
-group record format, of the register-file read ports and of the scan chain
-order during design added DR-14 to DR-16. Test names refer to the
+group record format, of the register-file read ports, of the scan chain
+order and of the fit pipeline during design added DR-14 to DR-17. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -143,6 +143,17 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        registers, so a rising-edge register drives every scan output. The
        tiles' own lockup latches guard each step between trees.
      - scan shift simulation; sign-off timing of both modes
+   * - DR-17
+     - The routed tile missed setup by 0.68 ns in the fit unit's projection
+       stage, which formed 3y, selected Booth rows and summed six dot
+       products with their final adders in one cycle (tile-signoff-1).
+     - medium
+     - A digit of 3 becomes rows of 4y and -y, the stage registers each dot
+       product as sum and carry rows, and the final adders follow in a new
+       stage. The fit pipeline has 8 stages and the latency budget 60
+       cycles.
+     - fit unit bench; ``test=latency`` (60 cycles); sign-off timing of the
+       tile
    * - R2-1
      - Sixteen hits for group 0 queue behind one SRAM while the markers close
        the slice, so a track of group 3 in the same slice is never fitted.

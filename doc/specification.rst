@@ -118,10 +118,10 @@ Window selection and tile assignment                    1
 SRAM request, read and read register                    4
 Load into the tiles and bank swap                       4
 Candidate issue, 48 at two per cycle                    24
-Register-file read and fit pipeline (7 stages)          8
+Register-file read and fit pipeline (8 stages)          9
 Ranker, result buffer and tile result register          3
 Merger, six segments at one per cycle, output register  7
-Total                                                   59
+Total                                                   60
 ======================================================  =========
 
 The measured figure is reported by the latency run of the testbench.
@@ -267,14 +267,17 @@ Of the 7.27 ns period, 0.22 ns is uncertainty and 5% of the data path is
 on-chip variation, so a path from clock to data of 6.7 ns closes. The
 SRAM's clock to data out of 5.19 ns at the slow corner leaves about 1.5 ns,
 so its output goes straight to a register. The fit unit's sums and squarer
-are cut into stages of about 5.5 ns after synthesis, which leaves about
-1 ns for placement and wiring.
+are cut into stages of at most 4.7 ns after synthesis with ideal wires,
+because the routed tile added 2.5 to 3 ns of wire and buffer delay to the
+projection stage (tile-signoff-1). That stage now leaves its six dot
+products as sum and carry rows in a register of their own, and the final
+adders follow in the next stage, so the pipeline has 8 stages.
 
 8.5 Latency
 -----------
 
-The budget of section 4 totals 59 cycles against the bound of 64, a margin
-of 5 cycles. The largest items are the candidate issue (24 cycles, fixed by
+The budget of section 4 totals 60 cycles against the bound of 64, a margin
+of 4 cycles. The largest items are the candidate issue (24 cycles, fixed by
 the number of fit units) and the fit pipeline.
 
 9. Status

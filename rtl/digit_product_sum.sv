@@ -4,20 +4,21 @@
 // ============================================================================
 
 module digit_product_sum #(
-  parameter int               TERMS    = 1,
-  parameter int               IN_WIDTH = 8,
-  parameter int               WIDTH    = 16,
-  parameter int               DIGITS   = TERMS,
-  parameter int               STEP     = 2,
-  parameter int               HEADROOM = 1,
-  parameter int               DROPPED  = 0,
-  parameter logic [WIDTH-1:0] ADDEND   = '0
+  parameter int               TERMS       = 1,
+  parameter int               IN_WIDTH    = 8,
+  parameter int               WIDTH       = 16,
+  parameter int               DIGITS      = TERMS,
+  parameter int               STEP        = 2,
+  parameter int               HEADROOM    = 1,
+  parameter int               DROPPED     = 0,
+  parameter logic [WIDTH-1:0] ADDEND      = '0,
+  parameter int               OUTPUT_ROWS = 1
 ) (
   input  logic [TERMS-1:0][IN_WIDTH-1:0]         multiplicand,
   input  logic [TERMS-1:0][IN_WIDTH+HEADROOM-1:0] triple,
   input  logic [TERMS-1:0][4:0]                  digit,      // {negative, quadruple, triple, double, single}
   input  logic [WIDTH-1:0]                       extra_row,
-  output logic [WIDTH-1:0]                       total
+  output logic [OUTPUT_ROWS-1:0][WIDTH-1:0]      total
 );
 
   localparam int MAGNITUDE = IN_WIDTH + HEADROOM;
@@ -133,9 +134,10 @@ module digit_product_sum #(
 
   // ---- Reduction -------------------------------------------------------------
   compressor_tree #(
-    .ROWS    (ROWS),
-    .WIDTH   (WIDTH),
-    .DROPPED (DROPPED)
+    .ROWS        (ROWS),
+    .WIDTH       (WIDTH),
+    .DROPPED     (DROPPED),
+    .OUTPUT_ROWS (OUTPUT_ROWS)
   ) tree (
     .rows  (rows),
     .total (total)

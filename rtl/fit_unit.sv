@@ -5,7 +5,7 @@
 
 module fit_unit #(
   // Cycles from the issue cycle to the result, operand register included
-  localparam int FIT_LATENCY = 7
+  localparam int FIT_LATENCY = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -70,6 +70,7 @@ module fit_unit #(
   // candidate.
   logic operand_clk;
   logic observed_clk;
+  logic reduced_clk;
   logic projected_clk;
   logic summed_clk;
   logic rounded_clk;
@@ -90,37 +91,44 @@ module fit_unit #(
     .gated_clk   (observed_clk)
   );
 
-  clock_gate projected_gate (
+  clock_gate reduced_gate (
     .clk         (clk),
     .enable      (stage_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (reduced_clk)
+  );
+
+  clock_gate projected_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
     .test_enable (test_enable),
     .gated_clk   (projected_clk)
   );
 
   clock_gate summed_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .test_enable (test_enable),
     .gated_clk   (summed_clk)
   );
 
   clock_gate rounded_gate (
     .clk         (clk),
-    .enable      (stage_valid[3]),
+    .enable      (stage_valid[4]),
     .test_enable (test_enable),
     .gated_clk   (rounded_clk)
   );
 
   clock_gate crossed_gate (
     .clk         (clk),
-    .enable      (stage_valid[4]),
+    .enable      (stage_valid[5]),
     .test_enable (test_enable),
     .gated_clk   (crossed_clk)
   );
 
   clock_gate result_gate (
     .clk         (clk),
-    .enable      (stage_valid[5]),
+    .enable      (stage_valid[6]),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -257,8 +265,25 @@ module fit_unit #(
     .chi_constant   (early_chi_constant)
   );
 
+  // A digit of 3 becomes 4 in one row and -1 in a second, so that no 3y
+  // adder sits ahead of the rows.
+  logic [5:0][3:0][4:0] quadruple_digit;
+  logic [5:0][3:0][4:0] correction_digit;
+
+  always_comb begin
+    for (int sum = 0; sum < 6; sum++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        logic [4:0] value;
+        value                        = dot_digit[sum][layer];
+        quadruple_digit[sum][layer]  = {value[4], value[3] | value[2], 1'b0, value[1:0]};
+        correction_digit[sum][layer] = {value[2] & ~value[4], 3'b000, value[2]};
+      end
+    end
+  end
+
   logic [3:0][16:0]     observed_y;
-  logic [5:0][3:0][4:0] observed_dot_digit;
+  logic [5:0][3:0][4:0] observed_quadruple_digit;
+  logic [5:0][3:0][4:0] observed_correction_digit;
   logic [1:0]           observed_slope_five;
   logic [9:0]           observed_earliest;
   logic [9:0]           observed_latest;
@@ -268,71 +293,90 @@ module fit_unit #(
   logic [7:0]           observed_index;
 
   always_ff @(posedge observed_clk) begin
-    observed_y          <= observation;
-    observed_dot_digit  <= dot_digit;
-    observed_slope_five <= slope_five;
-    observed_earliest   <= earliest;
-    observed_latest     <= latest;
-    observed_cell_time  <= operand_cell_time;
-    observed_mask       <= operand_mask;
-    observed_laterality <= operand_laterality;
-    observed_index      <= operand_index;
+    observed_y                <= observation;
+    observed_quadruple_digit  <= quadruple_digit;
+    observed_correction_digit <= correction_digit;
+    observed_slope_five       <= slope_five;
+    observed_earliest         <= earliest;
+    observed_latest           <= latest;
+    observed_cell_time        <= operand_cell_time;
+    observed_mask             <= operand_mask;
+    observed_laterality       <= operand_laterality;
+    observed_index            <= operand_index;
   end
 
   // ---- Dot products with small integers ----------------------------------------
-  // Every digit selects one row out of y, 2y, 3y and 4y, with 3y formed once
-  // per layer for all six sums.
-  logic [3:0][18:0] triple_y;
+  // Every layer gives a row of 0, y, 2y or 4y and a row of 0 or y, each of
+  // either sign. A sum is registered as its sum and carry rows, and its
+  // final adder follows the register.
   logic [5:0][19:0] projection;
-
-  always_comb begin
-    for (int layer = 0; layer < 4; layer++) begin
-      triple_y[layer] = 19'($signed(observed_y[layer])) + 19'($signed({observed_y[layer], 1'b0}));
-    end
-  end
 
   for (genvar sum = 0; sum < 6; sum++) begin : projections
     localparam int WIDTH = PROJECTION_WIDTH[sum];
-    localparam int TERMS = (sum == SLOPE_FACTOR) ? 6 : 4;
+    localparam int TERMS = (sum == SLOPE_FACTOR) ? 10 : 8;
 
     logic [TERMS-1:0][16:0] multiplicand;
-    logic [TERMS-1:0][18:0] triple;
     logic [TERMS-1:0][4:0]  digit;
+    logic [1:0][WIDTH-1:0]  saved;
+    logic [1:0][WIDTH-1:0]  reduced_rows;
     logic [WIDTH-1:0]       total;
 
     for (genvar layer = 0; layer < 4; layer++) begin : layers
-      assign multiplicand[layer] = observed_y[layer];
-      assign triple[layer]       = triple_y[layer];
-      assign digit[layer]        = observed_dot_digit[sum][layer];
+      assign multiplicand[layer]   = observed_y[layer];
+      assign multiplicand[4+layer] = observed_y[layer];
+      assign digit[layer]          = observed_quadruple_digit[sum][layer];
+      assign digit[4+layer]        = observed_correction_digit[sum][layer];
     end
 
     // A slope digit of 5 is its quadruple plus one more row.
     if (sum == SLOPE_FACTOR) begin : fives
       for (genvar extra = 0; extra < 2; extra++) begin : extras
         localparam int LAYER = 3 * extra;
-        assign multiplicand[4+extra] = observed_y[LAYER];
-        assign triple[4+extra]       = '0;
-        assign digit[4+extra]        = {observed_dot_digit[sum][LAYER][4], 3'b000, observed_slope_five[extra]};
+        assign multiplicand[8+extra] = observed_y[LAYER];
+        assign digit[8+extra]        = {observed_quadruple_digit[sum][LAYER][4], 3'b000, observed_slope_five[extra]};
       end
     end
 
     digit_product_sum #(
-      .TERMS    (TERMS),
-      .IN_WIDTH (17),
-      .WIDTH    (WIDTH),
-      .DIGITS   (1),
-      .HEADROOM (2)
+      .TERMS       (TERMS),
+      .IN_WIDTH    (17),
+      .WIDTH       (WIDTH),
+      .DIGITS      (1),
+      .HEADROOM    (2),
+      .OUTPUT_ROWS (2)
     ) product (
       .multiplicand (multiplicand),
-      .triple       (triple),
+      .triple       ('0),
       .digit        (digit),
       .extra_row    ('0),
-      .total        (total)
+      .total        (saved)
     );
 
+    always_ff @(posedge reduced_clk) begin
+      reduced_rows <= saved;
+    end
+
+    assign total           = reduced_rows[0] + reduced_rows[1];
     assign projection[sum] = 20'($signed(total));
   end
 
+  logic [9:0]  reduced_earliest;
+  logic [9:0]  reduced_latest;
+  logic [15:0] reduced_cell_time;
+  logic [3:0]  reduced_mask;
+  logic [3:0]  reduced_laterality;
+  logic [7:0]  reduced_index;
+
+  always_ff @(posedge reduced_clk) begin
+    reduced_earliest   <= observed_earliest;
+    reduced_latest     <= observed_latest;
+    reduced_cell_time  <= observed_cell_time;
+    reduced_mask       <= observed_mask;
+    reduced_laterality <= observed_laterality;
+    reduced_index      <= observed_index;
+  end
+
+  // ---- Final additions ---------------------------------------------------------
   // With |q/2| of 2^15 or more, |qs| is above 4096 for every Kq, so only
   // 16 bits of q/2 go on.
   logic chi_large;
@@ -354,8 +398,8 @@ module fit_unit #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   fit_coefficient_table scale_table (
-    .layer_mask     (observed_mask),
-    .laterality     (observed_laterality),
+    .layer_mask     (reduced_mask),
+    .laterality     (reduced_laterality),
     .dot_digit      (late_digit),
     .slope_five     (late_five),
     .position_shift (position_shift),
@@ -377,9 +421,20 @@ module fit_unit #(
     .digit (factor_digit)
   );
 
-  logic [18:0]      projected_position_multiple;
+  // Position and drift multiples, 2^(9+shift) x multiple. The shift is done
+  // ahead of the register to keep its select off the scaled sums, and the
+  // nine zero bits below it are not registered.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] position_multiple;
+  logic [29:0] drift_multiple;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign position_multiple = 29'($signed(projection[POSITION_MULTIPLE][18:0])) << (9 + 32'(position_shift));
+  assign drift_multiple    = 30'($signed(projection[DRIFT_MULTIPLE])) << (9 + 32'(drift_shift));
+
+  logic [19:0]      projected_position_multiple;
   logic [18:0]      projected_position_factor;
-  logic [19:0]      projected_drift_multiple;
+  logic [20:0]      projected_drift_multiple;
   logic [18:0]      projected_drift_factor;
   logic [19:0]      projected_slope_factor;
   logic [15:0]      projected_chi_factor;
@@ -390,8 +445,6 @@ module fit_unit #(
   logic [3:0]       projected_mask;
   logic [3:0]       projected_laterality;
   logic [7:0]       projected_index;
-  logic [1:0]       projected_position_shift;
-  logic [1:0]       projected_drift_shift;
   logic [4:0][4:0]  projected_factor_digit;
   logic [3:0][16:0] projected_slope_row;
   logic [27:0]      projected_slope_constant;
@@ -399,21 +452,19 @@ module fit_unit #(
   logic [30:0]      projected_chi_constant;
 
   always_ff @(posedge projected_clk) begin
-    projected_position_multiple <= projection[POSITION_MULTIPLE][18:0];
+    projected_position_multiple <= position_multiple[28:9];
     projected_position_factor   <= projection[POSITION_FACTOR][18:0];
-    projected_drift_multiple    <= projection[DRIFT_MULTIPLE];
+    projected_drift_multiple    <= drift_multiple[29:9];
     projected_drift_factor      <= projection[DRIFT_FACTOR][18:0];
     projected_slope_factor      <= projection[SLOPE_FACTOR];
     projected_chi_factor        <= projection[CHI_FACTOR][15:0];
     projected_chi_large         <= chi_large;
-    projected_earliest          <= observed_earliest;
-    projected_latest            <= observed_latest;
-    projected_cell_time         <= observed_cell_time;
-    projected_mask              <= observed_mask;
-    projected_laterality        <= observed_laterality;
-    projected_index             <= observed_index;
-    projected_position_shift    <= position_shift;
-    projected_drift_shift       <= drift_shift;
+    projected_earliest          <= reduced_earliest;
+    projected_latest            <= reduced_latest;
+    projected_cell_time         <= reduced_cell_time;
+    projected_mask              <= reduced_mask;
+    projected_laterality        <= reduced_laterality;
+    projected_index             <= reduced_index;
     projected_factor_digit      <= factor_digit;
     projected_slope_row         <= slope_row;
     projected_slope_constant    <= slope_constant;
@@ -423,13 +474,8 @@ module fit_unit #(
 
   // ---- Scaled sums -------------------------------------------------------------
   // Position and drift, 2^(9+shift) x multiple + scale x factor
-  logic [28:0] position_multiple;
-  logic [29:0] drift_multiple;
   logic [28:0] position_sum;
   logic [29:0] drift_sum;
-
-  assign position_multiple = 29'($signed(projected_position_multiple)) << (9 + 32'(projected_position_shift));
-  assign drift_multiple    = 30'($signed(projected_drift_multiple)) << (9 + 32'(projected_drift_shift));
 
   digit_product_sum #(
     .TERMS    (5),
@@ -439,7 +485,7 @@ module fit_unit #(
     .multiplicand ({5{projected_position_factor}}),
     .triple       ('0),
     .digit        (projected_factor_digit),
-    .extra_row    (position_multiple),
+    .extra_row    ({projected_position_multiple, 9'd0}),
     .total        (position_sum)
   );
 
@@ -451,7 +497,7 @@ module fit_unit #(
     .multiplicand ({5{projected_drift_factor}}),
     .triple       ('0),
     .digit        (projected_factor_digit),
-    .extra_row    (drift_multiple),
+    .extra_row    ({projected_drift_multiple, 9'd0}),
     .total        (drift_sum)
   );
 
