@@ -77,13 +77,31 @@ until the merger takes them.
 In functional use ``scan_en`` and ``test_mode`` must be tied low. With
 ``test_mode`` high the synchronized resets are bypassed by ``rst_n`` and
 ``ring_rst_n``, so that the reset pins control every register during test.
-The top has five scan chains: chains 0 to 3 on ``clk``, through the top's
-registers and then chain k of tiles 0 to 3, and chain 4 on ``ring_clk``.
+The top has five scan chains. Chain k of 0 to 3 runs on ``clk`` from
+``scan_in[k]`` through chain k of tiles 0 to 3 and then through a quarter of
+the top's registers to ``scan_out[k]``. Chain 4 runs on ``ring_clk``
+through the ring's registers. Every chain is shifted with ``scan_en`` and
+``test_mode`` high at 25 MHz. The chain lengths are measured by the scan
+shift simulation of the routed netlists and reported with it.
 
 7. Views
 ========
 
 The Makefile builds the hand-off views of both levels: GDS, LEF, Liberty for
-the slow, typical and fast corners, the netlist, SPEF and SDC. The top uses
-the tile's LEF and Liberty as the views of its macro. Which views exist at a
-given commit is stated in the README.
+the slow, typical and fast corners, the netlist, SPEF and SDC.
+
+==============  ==========================================  ==========================================
+Target          Tile files in ``build/fitter_tile``          Top files in ``build/segment_fitter``
+==============  ==========================================  ==========================================
+tile-handoff    ``fitter_tile.{gds,lef,v,spef,sdc}``,
+                ``fitter_tile_{slow,typ,fast}.lib``
+top-handoff                                                 ``handoff/segment_fitter.{gds,lef,v,``
+                                                            ``spef,sdc}``, ``handoff/segment_fitter_``
+                                                            ``{slow,typ,fast}.lib``
+==============  ==========================================  ==========================================
+
+Each Liberty view is written in an OpenROAD session with only its own corner
+loaded, from extracted parasitics and propagated clocks, and without a
+driving cell on the clock pin, so that no arc counts the driver. The top
+uses the tile's LEF and Liberty as the views of its macro. Which views exist
+at a given commit, and the runs they come from, is stated in the README.
