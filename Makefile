@@ -24,7 +24,9 @@ TOOL_VERSION := $(shell $(YOSYS) -V; $(OPENROAD) -version)
 FORCE:
 
 help:
-	@echo "make tile-synth | tile-floorplan | tile-gplace | tile-place | tile-check | tile-early | tile-picture"
+	@echo "tile: tile-synth tile-place tile-cts tile-groute tile-droute tile-gds tile-handoff tile-check tile-early"
+	@echo "top:  top-synth top-place top-cts top-groute top-droute top-gds top-handoff top-check top-early"
+	@echo "all:  signoff (both levels to GDS, signoff run on each, own checks), own-checks, ci"
 
 # ---- Content stamps --------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs, the tool versions and any

@@ -8,11 +8,12 @@ design = "design.json"
 
 [vars]
 tile_views = "build/fitter_tile"
+top_build  = "build/segment_fitter"
 
 [files]
-synth = "build/segment_fitter/1_synth.v"
-odb   = "build/segment_fitter/6_final.odb"
-gds   = "build/segment_fitter/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # ---- Modes -----------------------------------------------------------------
 [[mode]]

@@ -36,9 +36,8 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ---- Antennas --------------------------------------------------------------
-# Diodes are added after detailed routing only. Added here, eight of them
-# found no legal site, with the exclusive region open or not (tile-route-5
-# and tile-route-6).
+remove_regions
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 connect_supplies
 check_placement -verbose
 

@@ -3,22 +3,21 @@
 # Detailed routing, antenna rounds and fill
 # ============================================================================
 
-# Antenna diodes and other cells that repair adds join no group, and an
-# exclusive region refuses them. Its type is lifted while the script runs,
-# each new cell joins the region that holds it, and the type is restored.
-proc with_regions_open {script} {
-  set exclusive {}
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[string match *EXCLUSIVE* [$region getRegionType]]} {
-      lappend exclusive $region
-      $region setRegionType INCLUSIVE
+# The unit regions serve placement. Antenna diodes join no group, and the
+# legaliser keeps cells without a group out of every region, so a diode for
+# a pin deep inside a fit unit's region found no site (tile-route-5,
+# tile-route-7), and the regions are taken down before the diodes go in.
+proc remove_regions {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
     }
+    odb::dbRegion_destroy $region
+    incr removed
   }
-  uplevel 1 $script
-  join_regions
-  foreach region $exclusive {
-    $region setRegionType EXCLUSIVE
-  }
+  puts "remove_regions: $removed regions removed"
 }
 
 # Antenna faults left by the router are repaired with diodes and routed
@@ -33,9 +32,7 @@ proc route_details {report_prefix} {
     if {$faults == 0} {
       break
     }
-    with_regions_open {
-      repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-    }
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     connect_supplies
     detailed_route -output_drc $report_prefix.drc.rpt -verbose 1
   }

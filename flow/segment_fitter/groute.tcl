@@ -18,7 +18,10 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 }
 
 # ---- Global route ----------------------------------------------------------
-global_route -congestion_iterations 30 -verbose \
+# The overflow that remains is reported and left to the detailed router:
+# 5,848 edges at 34% use in top-route-3, at the tiles' north pins below SRAM
+# row B and at the readout inputs in the south-west corner.
+global_route -congestion_iterations 30 -verbose -allow_congestion \
   -congestion_report_file $build/reports/5_1_groute_congestion.rpt
 
 # ---- Repair on routed wires ------------------------------------------------
