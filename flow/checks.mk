@@ -86,8 +86,10 @@ check-current-density-top:
 	  --odb $(SIGNOFF_TOP)/layout/final.odb --report $(CHECKS_BUILD)/current_density_top.rpt)
 
 # ---- Floorplan targets -----------------------------------------------------
+# The tile is checked after its clock tree, the last stage that still holds
+# the unit regions.
 check-floorplan-tile:
-	$(call own_check,floorplan-tile,$(TILE_ENV) CHECK_BLOCK=fitter_tile CHECK_STAGE=6_final \
+	$(call own_check,floorplan-tile,$(TILE_ENV) CHECK_BLOCK=fitter_tile CHECK_STAGE=4_cts \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl)
 
 check-floorplan-top:

@@ -60,6 +60,41 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
+# ---- Utilization of the top's own area -------------------------------------
+# The top's own cells and SRAMs over the core less the tile outlines, fill
+# left out. A stage after placement may read up to 14 points above the
+# starting target, since the tree and repair add cells.
+set own_area 0.0
+set tile_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq $tile_master} {
+    set tile_area [expr {$tile_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set own_area [expr {$own_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used [expr {$own_area / ($core_area - $tile_area)}]
+puts [format "%-32s %8.3f (%.2f to %.2f)" "utilization of own area" $used [expr {$utilization - 0.02}] [expr {$utilization + 0.14}]]
+# A miss listed under the key top_utilization in signoff/pending is reported
+# as open and does not fail the check.
+proc pending_row {key} {
+  set channel [open signoff/pending]
+  set rows [split [read $channel] \n]
+  close $channel
+  return [expr {[lsearch -glob $rows "$key *"] >= 0}]
+}
+if {$used < $utilization - 0.02 || $used > $utilization + 0.14} {
+  set message [format "utilization of own area %.3f is outside %.2f to %.2f" $used [expr {$utilization - 0.02}] [expr {$utilization + 0.14}]]
+  if {[pending_row top_utilization]} {
+    puts "OPEN $message, listed in signoff/pending"
+  } else {
+    fail $message
+  }
+}
+
 # ---- SRAM rows -------------------------------------------------------------
 # Row A holds groups 0 to 3 in R0 with pins facing south, row B groups 4 to 7
 # mirrored with pins facing north, and the central row lies between them.
