@@ -16,18 +16,26 @@ by ``make tile-handoff``, and judged whole by ``signoff run
 signoff/fitter_tile.toml``. Flow timing is at the slow corner with 0.22 ns
 uncertainty and 5% derates, with propagated clocks after the tree.
 
-==============  =================  ==========  =========  ==========  =========
-Run             Stage reached      WNS (ns)    TNS (ns)   Overflow    DRC
-==============  =================  ==========  =========  ==========  =========
-tile-route-1    global route       \-          \-         crash       \-
-tile-route-2    global route       -0.324      \-         754         \-
-tile-route-3    GDS                -0.863      -60.36     0           0
-tile-signoff-1  sign-off           -0.679      -15.8      \-          0
-==============  =================  ==========  =========  ==========  =========
+==============  ========  =================  ==========  =========  ==========  =========
+Run             RTL       Stage reached      WNS (ns)    TNS (ns)   Overflow    DRC
+==============  ========  =================  ==========  =========  ==========  =========
+tile-route-1    f1800db   global route       \-          \-         crash       \-
+tile-route-2    f1800db   global route       -0.324      \-         754         \-
+tile-route-3    f1800db   GDS                -0.863      -60.36     0           0
+tile-signoff-1  f1800db   sign-off           -0.679      -15.8      \-          0
+tile-route-4    f1800db   global route       -1.151 (1)  -187.5     0           \-
+tile-route-5    f1800db   global route       -0.971      -46.2      0           \-
+tile-route-6    f1800db   global route       -0.971      -46.2      0           \-
+tile-route-7    f1800db   detailed route     -0.971      -46.2      0           0
+tile-route-8    ee17b8d   GDS                -0.561      -25.16     0           0
+tile-signoff-2  ee17b8d   sign-off           -0.537      -2.80      \-          see below
+==============  ========  =================  ==========  =========  ==========  =========
 
 The WNS of the route runs is the flow's own figure at global route. The
-signoff row is the command's figure on the layout of tile-route-3, with
-parasitics that it extracted itself.
+signoff rows are the command's figures on the layouts of tile-route-3 and
+tile-route-8, with parasitics that it extracted itself. Runs 4 to 7 stopped
+or failed, and their layouts were not kept. (1) Before repair, which was
+stopped.
 
 2. Global routing
 =================
@@ -112,3 +120,51 @@ observation register's fanout to six dot products and the wires of a fit
 unit 936 um wide take the rest. Repair at placement had met timing with no
 margin on estimated wires, which read these paths 0.6 to 0.8 ns better than
 global routing did.
+
+5. Repair margins and antenna diodes (tile-route-4 to 7)
+========================================================
+
+Placement repair now aims 0.6 ns beyond the period and tree repair 0.4 ns,
+since placement parasitics had read the fit-unit paths 0.6 to 0.8 ns better
+than global routing. Placement then reached -0.082 ns instead of -0.084 ns,
+so the repair could not buy that margin on these paths. tile-route-4 let
+the global-route repair buffer, and its first pass on 296 endpoints had not
+ended after 15 minutes, so it was stopped and that repair keeps to sizing.
+
+Antenna diodes then found no legal site::
+
+  [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+This happened at global route (tile-route-5), again with the register
+file's exclusive region lifted (tile-route-6), and after detailed routing
+for 2 of 60 diodes (tile-route-7), which lost that run's finished route.
+The legaliser keeps a cell without a group out of every region, and the fit
+units' regions cover the north and south bands whole. The unit regions
+have served placement by then, so they are now removed before the diodes
+go in. On the global-route database of tile-route-7 that placed all 103
+diodes and left a clean placement check.
+
+6. Split projection stage (tile-route-8, tile-signoff-2)
+========================================================
+
+The RTL of commit ee17b8d registers the projection stage's dot products as
+sum and carry rows (DR-17). The tile grew from 49,830 to 52,614 cells at
+synthesis and to a die of 979.2 x 1315.4 um. Placement met timing
+(+0.032 ns), and global routing read -0.561 ns instead of -0.863 ns. The
+worst paths moved to the crossing stage, the observation stage and the
+chi-square sum:
+
+==========================================================  =========
+Path group at global route                                  Worst (ns)
+==========================================================  =========
+drift_time_product to crossing_product_sum                  -0.561
+crossing_product_sum to crossed_time                        -0.507
+observation time recoders to observed_y                     -0.453
+chi rows to summed_chi_saturated                            -0.410
+==========================================================  =========
+
+Sign-off of tile-route-8 failed setup by 0.537 ns on 27 of 8,300 endpoints
+(2.8 ns in all, from -15.8 ns), in the crossing stage. One clock buffer
+below a fit unit's result gate drove 16 leaf buffers, against the fanout
+limit of 8. Both stand in ``signoff/pending``.

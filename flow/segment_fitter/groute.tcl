@@ -27,7 +27,8 @@ global_route -congestion_iterations 30 -verbose -allow_congestion \
 # ---- Repair on routed wires ------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 90 -skip_buffering
+# Setup repair is left out here: on routes that detour round the overflow
+# its first pass had not ended after 20 minutes (top-route-3, -4.5 ns).
 repair_timing -hold -hold_margin $hold_margin -max_utilization 90
 global_connect
 detailed_placement

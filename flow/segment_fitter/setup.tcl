@@ -28,9 +28,10 @@ set sram_count        8
 # ---- Floorplan -------------------------------------------------------------
 # Utilization counts the top's own cells and SRAMs over the core less the
 # tile outlines. The bands are stacked from the south core edge upwards. The
-# tile row sets the die height, and the height it leaves over the bands goes
-# to the central logic row and the link band, whose wires overflowed global
-# routing between the SRAM rows at 80 and 30 um (top-route-2).
+# tile row sets the die height, and the height it leaves over the bands is
+# shared by the central logic row, the link band and the load band. At 80,
+# 30 and 40 um the central row overflowed global routing (top-route-2), at
+# 190, 100 and 40 um the load band under SRAM row B did (top-route-3).
 set utilization       0.52
 set aspect_ratio      2.0
 set core_margin       10.0
@@ -38,9 +39,9 @@ set tile_channel      20.0
 set channel_limit     30.0
 set tile_edge_space   25.0
 set south_band        80.0
-set link_band         100.0
-set central_row       190.0
-set load_band         40.0
+set link_band         70.0
+set central_row       150.0
+set load_band         110.0
 set sram_gap          40.0
 set macro_halo        10.0
 
