@@ -117,7 +117,9 @@ if {[llength $srams] == $sram_count} {
   set row_b_bottom [check_row B [lrange $srams 4 7] MX]
   set sram_height  [microns [[[lindex $srams 0] getMaster] getHeight]]
   set central_gap  [expr {$row_a_bottom - $row_b_bottom - $sram_height}]
-  if {$central_gap < $central_row - 0.01} {
+  # The rows sit on the cell row grid, so the gap may fall short of the
+  # setting by less than one row.
+  if {$central_gap < $central_row - $row_height} {
     fail [format "central row between the SRAM rows is %.1f um, expected at least %.1f" $central_gap $central_row]
   }
 }
