@@ -283,21 +283,64 @@ the number of fit units) and the fit pipeline.
 9. Status
 =========
 
-RTL is not frozen. The runs tile-place-5 and top-place-5 (commit f1800db) gave the
-figures below, which replace the estimates of section 6.1 for the present
-floorplan. The tile is sized from its cell area at 54%, and the die is set
-by the row of four tiles. The outline is fixed only at RTL freeze.
+RTL is not frozen, because the routed tile still misses setup in the fit
+unit's crossing stage (section 9.2). The runs tile-route-8 and top-route-5
+(RTL of commit ee17b8d) gave the figures below, which replace the
+estimates of section 6.1 for the present floorplan.
 
 =============================  ===================  ======================
 Item                           Plan                 Measured
 =============================  ===================  ======================
-Tile cells at synthesis        18,000               49,830
-Tile outline                   about 720 x 970 um   940.8 x 1262.5 um
-Top own cells at synthesis     13,000               25,378
-Die                            2.95 x 1.47 mm       3.894 x 1.947 mm
-Top utilization of own area    52%                  31.3%
+Tile cells at synthesis        18,000               52,614
+Tile cell area, placed         about 375,000 um2    818,169 um2
+Tile outline                   about 720 x 970 um   979.2 x 1315.4 um
+Top own cells at synthesis     13,000               25,371
+Die                            2.95 x 1.47 mm       4.048 x 2.024 mm
+Top utilization of own area    52%                  31.9%
 =============================  ===================  ======================
 
-The fit units are the cause: each maps to about 20,000 cells, because the
+The fit units are the cause: each maps to about 21,000 cells, because the
 kit has no full-adder cell and every product of the fit has a coefficient
 that is selected per candidate.
+
+9.1 Outline derivation
+----------------------
+
+The outline follows from the measured cell areas and the utilization
+targets as below. The tile's core is its scan netlist's cell area over the
+54% target at an aspect of 1.35, and the die adds the margins of one track
+pitch and one row.
+
+====================================  ==========================================
+Quantity                              Value
+====================================  ==========================================
+Tile scan netlist cell area           685,936 um2
+Tile core at 54%                      969.6 x 1307.9 um
+Tile die                              979.2 x 1315.4 um, 1,288,079 um2
+Top own area (cells and SRAMs)        530,104 + 395,908 = 926,012 um2
+Top own core at 52%                   1,780,792 um2
+Tile row width                        4 x 979.2 + 3 x 20 + 2 x 25 + 2 x 10 um
+                                      = 4,046.8 um
+Die at 2:1 from the tile row          4,048 x 2,024 um, 8,193,152 um2
+Die at 2:1 from the areas at 52%      about 3,754 x 1,877 um, 7.05 mm2
+====================================  ==========================================
+
+At 2:1 the die is set by the row of four tiles, 8,193,152 um2 for the top
+and 1,288,079 um2 for each tile. The areas alone would give a die of about
+7.05 mm2, but the tile row does not fit its width, so the top's own area is
+used at 31.9% against the 52% target. A narrower and taller tile gains
+almost nothing, because the die must then hold the taller tile plus the
+668 um of bands above and below it, and at 2:1 the two needs meet at a tile
+width of about 967 um. Reaching 52% needs a floorplan with the tiles in two
+rows or a shorter band stack. These two die areas are the candidates for
+the outline goal once RTL is frozen.
+
+9.2 Open timing
+---------------
+
+In tile-signoff-2 the tile missed setup by 0.537 ns on 27 endpoints, in the
+stage from the drift-time product to the crossing sum, with smaller misses
+in the observation stage and the chi-square sum. The projection stage that
+failed before now meets timing. The crossing stage is the next candidate
+for the same split (a registered carry-save row), at one more cycle of
+latency (61 of 64).

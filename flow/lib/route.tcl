@@ -21,11 +21,12 @@ proc remove_regions {} {
 }
 
 # Antenna faults left by the router are repaired with diodes and routed
-# again, up to antenna_rounds times.
-proc route_details {report_prefix} {
+# again, up to antenna_rounds times. The router stops after end_iteration
+# passes, 64 being its own default.
+proc route_details {report_prefix {end_iteration 64}} {
   global routing_bottom routing_top antenna_cell antenna_rounds
   set_routing_layers -signal $routing_bottom-$routing_top
-  detailed_route -output_drc $report_prefix.drc.rpt -verbose 1
+  detailed_route -output_drc $report_prefix.drc.rpt -verbose 1 -droute_end_iter $end_iteration
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set faults [check_antennas -report_file $report_prefix.antenna_$round.rpt]
     puts "antenna round $round: $faults nets"
@@ -34,6 +35,6 @@ proc route_details {report_prefix} {
     }
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     connect_supplies
-    detailed_route -output_drc $report_prefix.drc.rpt -verbose 1
+    detailed_route -output_drc $report_prefix.drc.rpt -verbose 1 -droute_end_iter $end_iteration
   }
 }

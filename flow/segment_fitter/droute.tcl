@@ -12,5 +12,7 @@ read_db $build/5_1_groute.odb
 set_parasitic_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-route_details $build/reports/5_2_droute
+# The overflow that global routing left makes the router's later passes
+# slow, so it stops after 24, and what remains is reported.
+route_details $build/reports/5_2_droute 24
 write_db $build/5_2_droute.odb

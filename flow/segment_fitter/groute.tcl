@@ -27,9 +27,9 @@ global_route -congestion_iterations 30 -verbose -allow_congestion \
 # ---- Repair on routed wires ------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-# Setup repair is left out here: on routes that detour round the overflow
-# its first pass had not ended after 20 minutes (top-route-3, -4.5 ns).
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+# Timing repair is left out here. On routes that detour round the overflow
+# the first setup pass had not ended after 20 minutes (top-route-3, -4.5 ns),
+# nor the first hold pass after 15 (top-route-5, -2.17 ns on 1,000 ends).
 global_connect
 detailed_placement
 global_route -start_incremental
