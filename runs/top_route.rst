@@ -23,6 +23,10 @@ top-cts-1      placed tile, ideal clocks        clock tree     -2.013      -503.
 top-cts-2      tile-route-3 clock tree stage    clock tree     -0.638      -67.3      -0.005     \-
 top-cts-3      tile-route-3 clock tree stage    clock tree     -0.695      -4.77      +0.067     \-
 top-route-1    tile-route-3 layout              global route   -3.288      -80.7      +0.074     11,334
+top-route-2    tile-route-3 layout              global route   -0.003      -0.003     +0.074     2,901
+top-route-3    tile-route-3 layout              global route   -0.242      -5.03      +0.079     5,848
+top-route-4    tile-route-3 layout              global route   -0.835      -48.9      +0.112     4,803
+top-route-5    tile-route-8 layout              @@R5STAGE@@    -0.312      -1.74      +0.057     @@R5OVF@@
 =============  ===============================  =============  ==========  =========  =========  ========
 
 WNS, TNS and hold are the flow's figures after the clock tree stage; top-cts-1
@@ -85,3 +89,36 @@ the north band between the link pins, the link receivers and SRAM row A.
 The setup miss of -3.288 ns ran from ``u_config_sync.time_offset`` in the
 south band to the link receivers in the north band, with 0.58 ns of clock
 skew against it and link receiver cells spread over long wires.
+
+5. Bands and global routing (top-route-2 to 5)
+==============================================
+
+With the shorter clock tree, top-route-2 came out of the tree stage at
+-0.003 ns, and its global route overflowed on 2,901 edges, all in the north
+centre between SRAM row A, the central row and the link pins. The die
+height is set by the tile row, so the height it left over the band stack
+went to the central row and the link band (190 and 100 um, SRAM gaps of
+40 um) in top-route-3. That cleared the north centre and moved the overflow
+(5,848 edges) to the load band under SRAM row B, where the north pins of
+tiles 1 and 2 sit, and to the readout inputs in the south-west corner.
+top-route-4 shared the height as 150, 70 and 110 um and overflowed on
+4,803 edges, in the same two places:
+
+=============================  =======  =======  =======  ========
+Run                            Central  Link     Load     Overflow
+=============================  =======  =======  =======  ========
+top-route-2                    80       30       40       2,901
+top-route-3                    190      100      40       5,848
+top-route-4                    150      70       110      4,803
+=============================  =======  =======  =======  ========
+
+The 129 readout inputs enter within the 80 um south band on the west edge,
+about 0.6 um of edge per pin over two layers, and escape vertically past
+tile 0 through a 25 um gap. Neither that corner nor the pin field of the
+middle tiles under SRAM row B can be relieved inside the present die, since
+the bands already take all the height the tile row leaves. Global routing
+now passes its overflow to the detailed router, and timing repair at global
+route is left out: on routes that detour round the overflow, the first
+setup pass had not ended after 20 minutes (top-route-3, -4.5 ns) nor the
+first hold pass after 15 (top-route-5, -2.17 ns on about 1,000 endpoints).
+@@R5TEXT@@

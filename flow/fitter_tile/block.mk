@@ -125,3 +125,12 @@ $(TILE_BUILD)/fitter_tile.gds: $(TILE_BUILD)/6_final.gds
 $(TILE_BUILD)/fitter_tile.v: $(TILE_BUILD)/6_final.odb flow/fitter_tile/views.tcl $(TILE_SETUP)
 	$(TILE_ENV) VIEW=handoff VIEW_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(THREADS) flow/fitter_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_handoff.log
+
+# ---- Picture of the routed tile --------------------------------------------
+.PHONY: tile-route-picture
+tile-route-picture: $(TILE_BUILD)/tile_route.png
+
+$(TILE_BUILD)/tile_route.png: $(TILE_BUILD)/6_final.odb flow/lib/layout_picture.tcl
+	PICTURE_ODB=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/lib/layout_picture.tcl \
+	  2>&1 | tee $(TILE_BUILD)/logs/route_picture.log

@@ -218,3 +218,12 @@ top-handoff: $(TOP_BUILD)/6_final.gds
 	    flow/segment_fitter/handoff.tcl 2>&1 | tee $(TOP_BUILD)/logs/handoff_$$view.log; \
 	done
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/handoff/$(TOP_NAME).gds
+
+# ---- Picture of the routed top ---------------------------------------------
+.PHONY: top-route-picture
+top-route-picture: $(TOP_BUILD)/top_route.png
+
+$(TOP_BUILD)/top_route.png: $(TOP_BUILD)/6_final.odb flow/lib/layout_picture.tcl
+	PICTURE_ODB=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/lib/layout_picture.tcl \
+	  2>&1 | tee $(TOP_BUILD)/logs/route_picture.log

@@ -33,7 +33,7 @@ repair_design
 global_connect
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ---- Antennas --------------------------------------------------------------
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
