@@ -11,8 +11,9 @@ Each run that decided something is listed below, failed ones too, with its
 record. Timing is at the slow corner (1.08 V, 125 C) with 0.22 ns setup
 uncertainty and 5% derates, on ideal clocks and placement parasitics, unless
 the record says otherwise. Hold is the worst of the slow and fast corners on
-ideal clocks. No run has reached global routing, so overflow and DRC counts
-are not measured yet (shown as a dash).
+ideal clocks, until the clock tree, and propagated clocks after it. Overflow
+is the global router's count of overflowing edges, and DRC the sign-off
+markers of the router's checker and KLayout's deck (a dash where not run).
 
 The RTL of a run is named by its commit, or by the time of the working tree
 when the run used RTL between commits.
@@ -142,6 +143,117 @@ when the run used RTL between commits.
      - 25,378 (synthesis)
      - 450,379 own cells
 
+   * - tile-route-3
+     - tile
+     - f1800db
+     - GDS
+     - -0.863 (global route)
+     - -60.36
+     - +0.107
+     - 0
+     - 0
+     - 53,492 placed
+     - 762,288
+   * - tile-signoff-1
+     - tile
+     - f1800db, layout of tile-route-3
+     - sign-off, FAIL
+     - -0.679
+     - -15.8
+     - +0.027
+     - \-
+     - 0
+     - 53,492 placed
+     - 762,288
+   * - tile-route-8
+     - tile
+     - ee17b8d
+     - GDS
+     - -0.561 (global route)
+     - -25.16
+     - +0.072
+     - 0
+     - 0
+     - 56,544 placed
+     - 818,169
+   * - tile-signoff-2
+     - tile
+     - ee17b8d, layout of tile-route-8
+     - sign-off, FAIL
+     - -0.537
+     - -2.80
+     - +0.034
+     - \-
+     - 0
+     - 56,544 placed
+     - 818,169
+   * - top-cts-3
+     - top
+     - 92a1ba9, tile views of tile-route-3's tree
+     - clock tree
+     - -0.695
+     - -4.77
+     - +0.067
+     - \-
+     - \-
+     - 34,909 instances
+     - \-
+   * - top-route-2
+     - top
+     - 50b93b8, tile views of tile-route-3
+     - global route
+     - -0.003 (clock tree)
+     - -0.003
+     - +0.074
+     - 2,901
+     - \-
+     - 34,423 instances
+     - \-
+   * - top-route-3
+     - top
+     - a68648c, tile views of tile-route-3
+     - global route
+     - -0.242 (clock tree)
+     - -5.03
+     - +0.079
+     - 5,848
+     - \-
+     - \-
+     - \-
+   * - top-route-4
+     - top
+     - bc03f08, tile views of tile-route-3
+     - global route
+     - -0.835 (clock tree)
+     - -48.9
+     - +0.112
+     - 4,803
+     - \-
+     - \-
+     - \-
+   * - top-route-5
+     - top
+     - bc03f08, tile views of tile-route-8
+     - global route
+     - -0.312 (clock tree)
+     - -1.74
+     - +0.057
+     - 3,487
+     - \-
+     - 33,595 instances
+     - \-
+   * - top-route-6
+     - top
+     - 81814cc, tile views of tile-route-8
+     - detailed route, running
+     - -3.487 (global route)
+     - -1191
+     - -1.284
+     - 4,211
+     - 3,323 (router)
+     - 33,595 instances
+     - \-
+
 Records:
 
 - ``tile_synthesis.rst``: first synthesis, cell count and the size of
@@ -150,3 +262,7 @@ Records:
 - ``top_placement.rst``: first placement of the top
 - ``function_signoff.rst``: testbench and mutant runs of the sign-off
   command
+- ``tile_route.rst``: clock tree, routing and sign-off of the tile
+- ``top_route.rst``: scan chains, clock trees, routing and sign-off of the top
+- ``signoff.csv``: the figures of the last recorded sign-off run of each
+  level, written by ``signoff run --record``

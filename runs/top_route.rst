@@ -26,7 +26,8 @@ top-route-1    tile-route-3 layout              global route   -3.288      -80.7
 top-route-2    tile-route-3 layout              global route   -0.003      -0.003     +0.074     2,901
 top-route-3    tile-route-3 layout              global route   -0.242      -5.03      +0.079     5,848
 top-route-4    tile-route-3 layout              global route   -0.835      -48.9      +0.112     4,803
-top-route-5    tile-route-8 layout              @@R5STAGE@@    -0.312      -1.74      +0.057     @@R5OVF@@
+top-route-5    tile-route-8 layout              global route   -0.312      -1.74      +0.057     3,487
+top-route-6    tile-route-8 layout              routing        -3.487      -1191      -1.284     4,211
 =============  ===============================  =============  ==========  =========  =========  ========
 
 WNS, TNS and hold are the flow's figures after the clock tree stage; top-cts-1
@@ -121,4 +122,20 @@ now passes its overflow to the detailed router, and timing repair at global
 route is left out: on routes that detour round the overflow, the first
 setup pass had not ended after 20 minutes (top-route-3, -4.5 ns) nor the
 first hold pass after 15 (top-route-5, -2.17 ns on about 1,000 endpoints).
-@@R5TEXT@@
+
+6. The top on the split fit pipeline (top-route-5 and 6)
+========================================================
+
+top-route-5 ran on the tile of tile-route-8 (die 4048 x 2024 um, own area
+used at 31.9%) and left the tree stage at -0.312 ns. Its global route
+overflowed on 3,487 edges. Three attempts to finish the stage stopped: hold
+repair on the detoured routes (-2.17 ns, first pass not ended after 15
+minutes), the incremental global route after repair (GRT-0116 on the
+overflow), and antenna repair, whose incremental routes had not ended 25
+minutes after the first 273 diodes. top-route-6 leaves timing and antenna
+repair out of the global-route stage, runs ten overflow passes (4,211
+edges left) and passes the rest to the detailed router, which stops after
+24 passes. At global route it reads -3.487 ns setup (-1,191 ns in all) and
+-1.284 ns hold at fast, with no repair.
+
+The detailed route of top-route-6 was running when this record was written: 3,323 markers after its sixth pass.

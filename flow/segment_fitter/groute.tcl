@@ -20,8 +20,9 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 # ---- Global route ----------------------------------------------------------
 # The overflow that remains is reported and left to the detailed router:
 # 5,848 edges at 34% use in top-route-3, at the tiles' north pins below SRAM
-# row B and at the readout inputs in the south-west corner.
-global_route -congestion_iterations 30 -verbose -allow_congestion \
+# row B and at the readout inputs in the south-west corner. Further passes
+# did not clear it there, so ten are run.
+global_route -congestion_iterations 10 -verbose -allow_congestion \
   -congestion_report_file $build/reports/5_1_groute_congestion.rpt
 
 # ---- Repair on routed wires ------------------------------------------------
@@ -36,7 +37,9 @@ global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
 # ---- Antennas --------------------------------------------------------------
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+# Diodes go in after detailed routing. Here, the incremental global routes
+# of antenna repair on the congested top had not ended 25 minutes after the
+# first 273 diodes (top-route-5).
 global_connect
 check_placement -verbose
 
