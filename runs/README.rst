@@ -240,7 +240,7 @@ when the run used RTL between commits.
      - +0.057
      - 3,487
      - \-
-     - 33,595 instances
+     - 33,534 instances
      - \-
    * - top-route-6
      - top

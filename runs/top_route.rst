@@ -30,8 +30,10 @@ top-route-5    tile-route-8 layout              global route   -0.312      -1.74
 top-route-6    tile-route-8 layout              routing        -3.487      -1191      -1.284     4,211
 =============  ===============================  =============  ==========  =========  =========  ========
 
-WNS, TNS and hold are the flow's figures after the clock tree stage; top-cts-1
-stopped in its first repair pass, and the figures are from its log.
+WNS, TNS and hold are the flow's figures after the clock tree stage, but
+for top-route-6, whose figures are at global route without repair.
+top-cts-1 stopped in its first repair pass, and its figures are from its
+log.
 
 2. Scan order (top-cts-2)
 =========================
