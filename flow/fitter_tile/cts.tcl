@@ -34,6 +34,7 @@ detailed_placement
 
 # ---- Clock tree ------------------------------------------------------------
 build_clock_tree
+split_clock_fanout $cts_cluster_size
 join_regions
 connect_supplies
 detailed_placement

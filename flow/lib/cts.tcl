@@ -81,6 +81,71 @@ proc build_clock_tree {args} {
     {*}$args
 }
 
+# The tool's first level below a clock gate can take more than eight
+# clusters (16 below one fit unit's result gate in tile-route-8). Such a
+# buffer is copied at the same level, each copy drives up to the limit of
+# its loads, taken in order along x, and sits at their centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+      puts "split_clock_fanout: [$net getName] has [llength $loads] loads and no buffer driver"
+      continue
+    }
+    set source [$input getNet]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set source_loads [expr {[llength [$source getITerms]] - 1}]
+    if {$source_loads + $groups - 1 > $limit} {
+      puts "split_clock_fanout: [$net getName] left, its source would drive [expr {$source_loads + $groups - 1}]"
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [$buffer getName]_copy_$group
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      set members [lrange $loads [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "split_clock_fanout: $copies clock buffers copied"
+  return $copies
+}
+
 # The SDC is read again once the tree exists, so that the port budgets are
 # taken from the propagated mean arrival at the registers.
 proc read_constraints_after_tree {} {

@@ -33,6 +33,7 @@ detailed_placement
 build_clock_tree \
   -macro_clustering_size $cts_macro_cluster \
   -macro_clustering_max_diameter $cts_macro_diameter
+split_clock_fanout $cts_cluster_size
 global_connect
 detailed_placement
 
