@@ -147,12 +147,19 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - The routed tile missed setup by 0.68 ns in the fit unit's projection
        stage, which formed 3y, selected Booth rows and summed six dot
        products with their final adders in one cycle (tile-signoff-1).
+       With that stage split, sign-off setup missed by 0.537 ns in the
+       stage that summed the drift-time product u x ct with its final
+       adder, with smaller misses in the observation stage and the
+       chi-square sum (tile-signoff-2).
      - medium
      - A digit of 3 becomes rows of 4y and -y, the stage registers each dot
        product as sum and carry rows, and the final adders follow in a new
-       stage. The fit pipeline has 8 stages and the latency budget 60
+       stage. The observations and u x ct are registered the same way, each
+       with a new stage for its final adders. The chi-square sum, the square
+       and the crossing product leave their final adders to the stage that
+       follows. The fit pipeline has 10 stages and the latency budget 62
        cycles.
-     - fit unit bench; ``test=latency`` (60 cycles); sign-off timing of the
+     - fit unit bench; ``test=latency`` (62 cycles); sign-off timing of the
        tile
    * - R2-1
      - Sixteen hits for group 0 queue behind one SRAM while the markers close

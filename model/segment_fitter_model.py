@@ -394,7 +394,7 @@ class Timing:
     dispatcher are modelled cycle by cycle. The delays below are estimates,
     and case generation checks that a case does not depend on them.
     """
-    fit_depth: int = 9
+    fit_depth: int = 11
     ranker_delay: int = 1
     merger_delay: int = 2
     transfer_delay: int = 50

@@ -5,7 +5,7 @@
 
 module fit_unit #(
   // Cycles from the issue cycle to the result, operand register included
-  localparam int FIT_LATENCY = 8
+  localparam int FIT_LATENCY = 10
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -69,10 +69,12 @@ module fit_unit #(
   // Each stage register loads only when the stage before it holds a
   // candidate.
   logic operand_clk;
+  logic scaled_clk;
   logic observed_clk;
   logic reduced_clk;
   logic projected_clk;
   logic summed_clk;
+  logic multiplied_clk;
   logic rounded_clk;
   logic crossed_clk;
   logic result_clk;
@@ -84,51 +86,65 @@ module fit_unit #(
     .gated_clk   (operand_clk)
   );
 
-  clock_gate observed_gate (
+  clock_gate scaled_gate (
     .clk         (clk),
     .enable      (stage_valid[0]),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_clk)
+  );
+
+  clock_gate observed_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
     .test_enable (test_enable),
     .gated_clk   (observed_clk)
   );
 
   clock_gate reduced_gate (
     .clk         (clk),
-    .enable      (stage_valid[1]),
+    .enable      (stage_valid[2]),
     .test_enable (test_enable),
     .gated_clk   (reduced_clk)
   );
 
   clock_gate projected_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .test_enable (test_enable),
     .gated_clk   (projected_clk)
   );
 
   clock_gate summed_gate (
     .clk         (clk),
-    .enable      (stage_valid[3]),
+    .enable      (stage_valid[4]),
     .test_enable (test_enable),
     .gated_clk   (summed_clk)
   );
 
+  clock_gate multiplied_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (test_enable),
+    .gated_clk   (multiplied_clk)
+  );
+
   clock_gate rounded_gate (
     .clk         (clk),
-    .enable      (stage_valid[4]),
+    .enable      (stage_valid[6]),
     .test_enable (test_enable),
     .gated_clk   (rounded_clk)
   );
 
   clock_gate crossed_gate (
     .clk         (clk),
-    .enable      (stage_valid[5]),
+    .enable      (stage_valid[7]),
     .test_enable (test_enable),
     .gated_clk   (crossed_clk)
   );
 
   clock_gate result_gate (
     .clk         (clk),
-    .enable      (stage_valid[6]),
+    .enable      (stage_valid[8]),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -157,10 +173,12 @@ module fit_unit #(
 
   // ---- Observations ------------------------------------------------------------
   // y = floor((2048 x + s t v + c) / 2048) with c = 1024 for s = +1 and
-  // 1023 for s = -1, which equals x + s d for both signs.
-  logic [3:0][16:0] observation;
-  logic [9:0]       earliest;
-  logic [9:0]       latest;
+  // 1023 for s = -1, which equals x + s d for both signs. The sum is
+  // registered as its sum and carry rows, and its final adder follows the
+  // register.
+  logic [3:0][1:0][27:0] observation_rows;
+  logic [9:0]            earliest;
+  logic [9:0]            latest;
 
   for (genvar layer = 0; layer < 4; layer++) begin : observations
     localparam int STAGGER = (layer % 2 == 1) ? 5376 : 0;
@@ -168,9 +186,6 @@ module fit_unit #(
     logic [5:0][4:0]  time_digit;
     logic [5:0][4:0]  signed_digit;
     logic [27:0]      base;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [27:0]      total;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic             lateral;
 
     assign lateral = operand_laterality[layer];
@@ -200,19 +215,17 @@ module fit_unit #(
     end
 
     digit_product_sum #(
-      .TERMS    (6),
-      .IN_WIDTH (17),
-      .WIDTH    (28),
-      .DROPPED  (11)
+      .TERMS       (6),
+      .IN_WIDTH    (17),
+      .WIDTH       (28),
+      .OUTPUT_ROWS (2)
     ) product (
       .multiplicand ({6{1'b0, operand_velocity}}),
       .triple       ('0),
       .digit        (signed_digit),
       .extra_row    (base),
-      .total        (total)
+      .total        (observation_rows[layer])
     );
-
-    assign observation[layer] = total[27:11];
   end
 
   // Earliest and latest tile time of the candidate
@@ -237,6 +250,36 @@ module fit_unit #(
   assign latest_high   = late_time[3] > late_time[2] ? late_time[3] : late_time[2];
   assign latest        = latest_high > latest_low ? latest_high : latest_low;
 
+  logic [3:0][1:0][27:0] scaled_rows;
+  logic [9:0]            scaled_earliest;
+  logic [9:0]            scaled_latest;
+  logic [15:0]           scaled_cell_time;
+  logic [3:0]            scaled_mask;
+  logic [3:0]            scaled_laterality;
+  logic [7:0]            scaled_index;
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_rows       <= observation_rows;
+    scaled_earliest   <= earliest;
+    scaled_latest     <= latest;
+    scaled_cell_time  <= operand_cell_time;
+    scaled_mask       <= operand_mask;
+    scaled_laterality <= operand_laterality;
+    scaled_index      <= operand_index;
+  end
+
+  // Final additions of the observations
+  logic [3:0][16:0] observation;
+
+  for (genvar layer = 0; layer < 4; layer++) begin : observation_sums
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [27:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign total              = scaled_rows[layer][0] + scaled_rows[layer][1];
+    assign observation[layer] = total[27:11];
+  end
+
   // Dot-product digits, looked up a stage ahead of their use
   logic [5:0][3:0][4:0] dot_digit;
   logic [1:0]           slope_five;
@@ -252,8 +295,8 @@ module fit_unit #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   fit_coefficient_table factor_table (
-    .layer_mask     (operand_mask),
-    .laterality     (operand_laterality),
+    .layer_mask     (scaled_mask),
+    .laterality     (scaled_laterality),
     .dot_digit      (dot_digit),
     .slope_five     (slope_five),
     .position_shift (early_position_shift),
@@ -297,12 +340,12 @@ module fit_unit #(
     observed_quadruple_digit  <= quadruple_digit;
     observed_correction_digit <= correction_digit;
     observed_slope_five       <= slope_five;
-    observed_earliest         <= earliest;
-    observed_latest           <= latest;
-    observed_cell_time        <= operand_cell_time;
-    observed_mask             <= operand_mask;
-    observed_laterality       <= operand_laterality;
-    observed_index            <= operand_index;
+    observed_earliest         <= scaled_earliest;
+    observed_latest           <= scaled_latest;
+    observed_cell_time        <= scaled_cell_time;
+    observed_mask             <= scaled_mask;
+    observed_laterality       <= scaled_laterality;
+    observed_index            <= scaled_index;
   end
 
   // ---- Dot products with small integers ----------------------------------------
@@ -503,11 +546,12 @@ module fit_unit #(
 
 
   // Slope and chi-square, one row of x or ~x per non-zero digit of the
-  // scale, at its shift, and the table's constant row
+  // scale, at its shift, and the table's constant row. The chi-square sum
+  // is registered as its sum and carry rows.
   logic [4:0][27:0] slope_rows;
   logic [27:0]      slope_sum;
   logic [5:0][30:0] chi_rows;
-  logic [30:0]      chi_sum;
+  logic [1:0][30:0] chi_saved;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
@@ -543,44 +587,39 @@ module fit_unit #(
   );
 
   compressor_tree #(
-    .ROWS  (6),
-    .WIDTH (31)
+    .ROWS        (6),
+    .WIDTH       (31),
+    .OUTPUT_ROWS (2)
   ) chi_tree (
     .rows  (chi_rows),
-    .total (chi_sum)
+    .total (chi_saved)
   );
 
   // A value is rounded half away from zero by adding one to its upper bits
   // when the dropped bits are above one half, or exactly one half of a
-  // positive value. The addition is left to the next stage.
+  // positive value. The addition is left to a later stage.
   logic position_round;
   logic slope_round;
   logic drift_round;
-  logic chi_round;
-  logic chi_saturated;
 
   assign position_round = position_sum[15] & ((|position_sum[14:0]) | ~position_sum[28]);
   assign slope_round    = slope_sum[11] & ((|slope_sum[10:0]) | ~slope_sum[27]);
   assign drift_round    = drift_sum[11] & ((|drift_sum[10:0]) | ~drift_sum[29]);
-  assign chi_round      = chi_sum[14] & ((|chi_sum[13:0]) | ~chi_sum[30]);
 
-  assign chi_saturated = projected_chi_large | (chi_sum[30:27] != {4{chi_sum[27]}});
-
-  logic [12:0] summed_position;
-  logic        summed_position_round;
-  logic [15:0] summed_slope;
-  logic        summed_slope_round;
-  logic [17:0] summed_drift;
-  logic        summed_drift_round;
-  logic [12:0] summed_chi;
-  logic        summed_chi_round;
-  logic        summed_chi_saturated;
-  logic [9:0]  summed_earliest;
-  logic [9:0]  summed_latest;
-  logic [15:0] summed_cell_time;
-  logic [3:0]  summed_mask;
-  logic [3:0]  summed_laterality;
-  logic [7:0]  summed_index;
+  logic [12:0]      summed_position;
+  logic             summed_position_round;
+  logic [15:0]      summed_slope;
+  logic             summed_slope_round;
+  logic [17:0]      summed_drift;
+  logic             summed_drift_round;
+  logic [1:0][30:0] summed_chi_rows;
+  logic             summed_chi_large;
+  logic [9:0]       summed_earliest;
+  logic [9:0]       summed_latest;
+  logic [15:0]      summed_cell_time;
+  logic [3:0]       summed_mask;
+  logic [3:0]       summed_laterality;
+  logic [7:0]       summed_index;
 
   // Cell time digits, recoded a stage ahead of their use
   logic [8:0][4:0] drift_digit;
@@ -604,9 +643,8 @@ module fit_unit #(
     summed_slope_round    <= slope_round;
     summed_drift          <= drift_sum[29:12];
     summed_drift_round    <= drift_round;
-    summed_chi            <= chi_sum[27:15];
-    summed_chi_round      <= chi_round;
-    summed_chi_saturated  <= chi_saturated;
+    summed_chi_rows       <= chi_saved;
+    summed_chi_large      <= projected_chi_large;
     summed_earliest       <= projected_earliest;
     summed_latest         <= projected_latest;
     summed_cell_time      <= projected_cell_time;
@@ -616,13 +654,90 @@ module fit_unit #(
     summed_drift_digit    <= drift_digit;
   end
 
-  // ---- Rounding, chi-square and u x ct ----------------------------------------
+  // ---- Chi-square residual and u x ct ------------------------------------------
+  logic [30:0] chi_sum;
+  logic        chi_round;
+  logic        chi_saturated;
+  logic [12:0] residual;
+
+  assign chi_sum       = summed_chi_rows[0] + summed_chi_rows[1];
+  assign chi_round     = chi_sum[14] & ((|chi_sum[13:0]) | ~chi_sum[30]);
+  assign chi_saturated = summed_chi_large | (chi_sum[30:27] != {4{chi_sum[27]}});
+  assign residual      = chi_sum[27:15];
+
+  // Square of |qs| for qs = h + r without the increment. With g the ones'
+  // complement of a negative h (h itself otherwise), |qs| is g + e with e
+  // one for r = 1 and h >= 0 or for r = 0 and h < 0, so |qs|^2 = g^2 +
+  // e (2g + 1). A scaled residual of -4096 or 4096 saturates.
+  logic        residual_negative;
+  logic        residual_extra;
+  logic [11:0] complement;
+  logic        chi_limit;
+
+  assign residual_negative = residual[12];
+  assign residual_extra    = chi_round ^ residual_negative;
+  assign complement        = residual[11:0] ^ {12{residual_negative}};
+  assign chi_limit         = chi_saturated |
+                             (residual == 13'h0fff && chi_round) |
+                             (residual == 13'h1000 && !chi_round);
+
+  // u x ct, with the rounding of u added as one more row, registered as its
+  // sum and carry rows
+  logic [1:0][33:0] drift_time_rows;
+  logic [17:0]      late_bound;
+
+  digit_product_sum #(
+    .TERMS       (9),
+    .IN_WIDTH    (18),
+    .WIDTH       (34),
+    .OUTPUT_ROWS (2)
+  ) drift_time_product (
+    .multiplicand ({9{summed_drift}}),
+    .triple       ('0),
+    .digit        (summed_drift_digit),
+    .extra_row    (summed_drift_round ? {18'd0, summed_cell_time} : 34'd0),
+    .total        (drift_time_rows)
+  );
+
+  assign late_bound = {4'd0, summed_latest, 4'd0} - {2'd0, summed_cell_time};
+
+  logic [12:0]      multiplied_position;
+  logic             multiplied_position_round;
+  logic [15:0]      multiplied_slope;
+  logic             multiplied_slope_round;
+  logic [11:0]      multiplied_complement;
+  logic             multiplied_residual_extra;
+  logic             multiplied_chi_limit;
+  logic [1:0][33:0] multiplied_drift_time;
+  logic [17:0]      multiplied_late_bound;
+  logic [9:0]       multiplied_earliest;
+  logic [3:0]       multiplied_mask;
+  logic [3:0]       multiplied_laterality;
+  logic [7:0]       multiplied_index;
+
+  always_ff @(posedge multiplied_clk) begin
+    multiplied_position       <= summed_position;
+    multiplied_position_round <= summed_position_round;
+    multiplied_slope          <= summed_slope;
+    multiplied_slope_round    <= summed_slope_round;
+    multiplied_complement     <= complement;
+    multiplied_residual_extra <= residual_extra;
+    multiplied_chi_limit      <= chi_limit;
+    multiplied_drift_time     <= drift_time_rows;
+    multiplied_late_bound     <= late_bound;
+    multiplied_earliest       <= summed_earliest;
+    multiplied_mask           <= summed_mask;
+    multiplied_laterality     <= summed_laterality;
+    multiplied_index          <= summed_index;
+  end
+
+  // ---- Rounding, square and final u x ct ---------------------------------------
   logic [12:0] position;
   logic [15:0] slope_wide;
   logic [13:0] slope;
 
-  assign position   = summed_position + 13'(summed_position_round);
-  assign slope_wide = summed_slope + 16'(summed_slope_round);
+  assign position   = multiplied_position + 13'(multiplied_position_round);
+  assign slope_wide = multiplied_slope + 16'(multiplied_slope_round);
 
   always_comb begin
     if (slope_wide[15:13] != {3{slope_wide[15]}}) begin
@@ -632,43 +747,27 @@ module fit_unit #(
     end
   end
 
-  // Square of |qs| for qs = h + r without the increment. With g the ones'
-  // complement of a negative h (h itself otherwise), |qs| is g + e with e
-  // one for r = 1 and h >= 0 or for r = 0 and h < 0, so |qs|^2 = g^2 +
-  // e (2g + 1). A scaled residual of -4096 or 4096 saturates.
-  logic              residual_negative;
-  logic              residual_extra;
-  logic [11:0]       complement;
   logic [13:0][23:0] square_rows;
   logic [7:0][23:0]  low_rows;
   logic [5:0][11:0]  high_rows;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]       low_total;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0]       high_total;
-  logic              chi_limit;
-
-  assign residual_negative = summed_chi[12];
-  assign residual_extra    = summed_chi_round ^ residual_negative;
-  assign complement        = summed_chi[11:0] ^ {12{residual_negative}};
-  assign chi_limit         = summed_chi_saturated |
-                             (summed_chi == 13'h0fff && summed_chi_round) |
-                             (summed_chi == 13'h1000 && !summed_chi_round);
+  logic [1:0][23:0]  low_saved;
+  logic [1:0][11:0]  high_saved;
 
   always_comb begin
     square_rows = '0;
     for (int row = 0; row < 12; row++) begin
-      square_rows[row][2*row] = complement[row];
+      square_rows[row][2*row] = multiplied_complement[row];
       for (int column = row + 1; column < 12; column++) begin
-        square_rows[row][row+column+1] = complement[row] & complement[column];
+        square_rows[row][row+column+1] = multiplied_complement[row] & multiplied_complement[column];
       end
     end
-    square_rows[12] = residual_extra ? {11'd0, complement, 1'b1} : 24'd0;
+    square_rows[12] = multiplied_residual_extra ? {11'd0, multiplied_complement, 1'b1} : 24'd0;
     square_rows[13] = 24'd128;
   end
 
-  // The square is left as two sums, added after the stage register. Rows 6
-  // to 11 hold nothing below bit 12, so their sum needs only 12 bits.
+  // The square is left as two sums of sum and carry rows, added after the
+  // stage register. Rows 6 to 11 hold nothing below bit 12, so their sum
+  // needs only 12 bits.
   always_comb begin
     for (int row = 0; row < 6; row++) begin
       low_rows[row]  = square_rows[row];
@@ -679,76 +778,63 @@ module fit_unit #(
   end
 
   compressor_tree #(
-    .ROWS    (8),
-    .WIDTH   (24),
-    .DROPPED (8)
+    .ROWS        (8),
+    .WIDTH       (24),
+    .OUTPUT_ROWS (2)
   ) square_low_tree (
     .rows  (low_rows),
-    .total (low_total)
+    .total (low_saved)
   );
 
   compressor_tree #(
-    .ROWS  (6),
-    .WIDTH (12)
+    .ROWS        (6),
+    .WIDTH       (12),
+    .OUTPUT_ROWS (2)
   ) square_high_tree (
     .rows  (high_rows),
-    .total (high_total)
+    .total (high_saved)
   );
 
-  // u x ct, with the rounding of u added as one more row
   logic [33:0] drift_time;
-  logic [17:0] late_bound;
 
-  digit_product_sum #(
-    .TERMS    (9),
-    .IN_WIDTH (18),
-    .WIDTH    (34)
-  ) drift_time_product (
-    .multiplicand ({9{summed_drift}}),
-    .triple       ('0),
-    .digit        (summed_drift_digit),
-    .extra_row    (summed_drift_round ? {18'd0, summed_cell_time} : 34'd0),
-    .total        (drift_time)
-  );
+  assign drift_time = multiplied_drift_time[0] + multiplied_drift_time[1];
 
-  assign late_bound = {4'd0, summed_latest, 4'd0} - {2'd0, summed_cell_time};
-
-  logic [12:0] rounded_position;
-  logic [13:0] rounded_slope;
-  logic [15:0] rounded_square_low;
-  logic [11:0] rounded_square_high;
-  logic        rounded_chi_limit;
-  logic [33:0] rounded_drift_time;
-  logic [17:0] rounded_late_bound;
-  logic [9:0]  rounded_earliest;
-  logic [3:0]  rounded_mask;
-  logic [3:0]  rounded_laterality;
-  logic [7:0]  rounded_index;
+  logic [12:0]      rounded_position;
+  logic [13:0]      rounded_slope;
+  logic [1:0][23:0] rounded_square_low;
+  logic [1:0][11:0] rounded_square_high;
+  logic             rounded_chi_limit;
+  logic [33:0]      rounded_drift_time;
+  logic [17:0]      rounded_late_bound;
+  logic [9:0]       rounded_earliest;
+  logic [3:0]       rounded_mask;
+  logic [3:0]       rounded_laterality;
+  logic [7:0]       rounded_index;
 
   always_ff @(posedge rounded_clk) begin
     rounded_position    <= position;
     rounded_slope       <= slope;
-    rounded_square_low  <= low_total[23:8];
-    rounded_square_high <= high_total;
-    rounded_chi_limit   <= chi_limit;
+    rounded_square_low  <= low_saved;
+    rounded_square_high <= high_saved;
+    rounded_chi_limit   <= multiplied_chi_limit;
     rounded_drift_time  <= drift_time;
-    rounded_late_bound  <= late_bound;
-    rounded_earliest    <= summed_earliest;
-    rounded_mask        <= summed_mask;
-    rounded_laterality  <= summed_laterality;
-    rounded_index       <= summed_index;
+    rounded_late_bound  <= multiplied_late_bound;
+    rounded_earliest    <= multiplied_earliest;
+    rounded_mask        <= multiplied_mask;
+    rounded_laterality  <= multiplied_laterality;
+    rounded_index       <= multiplied_index;
   end
 
   // ---- Crossing time -----------------------------------------------------------
   // T = rha(u ct 24966, 2^28) = floor((u ct 12483 + 2^26 - n) / 2^27), where n
   // is 1 for a negative product. Bits 27 to 43 hold T whenever u ct fits in
   // 30 bits; a larger |u ct| puts |T| above 49,000 and fails the range test.
-  logic [7:0][4:0] crossing_digit;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [43:0]     crossing_total;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic            crossing_wide;
-  logic            uniform;
+  // The product is registered as its sum and carry rows, and its final
+  // adder goes ahead of the range test.
+  logic [7:0][4:0]  crossing_digit;
+  logic [1:0][43:0] crossing_rows;
+  logic             crossing_wide;
+  logic             uniform;
 
   booth_recoder #(
     .WIDTH  (16),
@@ -759,31 +845,43 @@ module fit_unit #(
   );
 
   digit_product_sum #(
-    .TERMS    (8),
-    .IN_WIDTH (34),
-    .WIDTH    (44),
-    .DROPPED  (27)
+    .TERMS       (8),
+    .IN_WIDTH    (34),
+    .WIDTH       (44),
+    .OUTPUT_ROWS (2)
   ) crossing_product_sum (
     .multiplicand ({8{rounded_drift_time}}),
     .triple       ('0),
     .digit        (crossing_digit),
     .extra_row    (rounded_drift_time[33] ? 44'h3ffffff : 44'h4000000),
-    .total        (crossing_total)
+    .total        (crossing_rows)
   );
 
   assign crossing_wide = rounded_drift_time[33:29] != {5{rounded_drift_time[29]}};
   assign uniform       = (rounded_laterality & rounded_mask) == 4'd0 ||
                          (rounded_laterality & rounded_mask) == rounded_mask;
 
-  logic [16:0] crossed_time;
-  logic        crossed_reject;
-  logic [17:0] crossed_late_bound;
-  logic [9:0]  crossed_earliest;
-  // Chi-square select
-  logic [15:0] square;
-  logic [15:0] chi2;
+  // Chi-square select. The two square sums are added as one, with the
+  // upper sum 12 bits up.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]      square_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][23:0] square_parts;
+  logic [15:0]      chi2;
 
-  assign square = rounded_square_low + {rounded_square_high, 4'd0};
+  assign square_parts[0] = rounded_square_low[0];
+  assign square_parts[1] = rounded_square_low[1];
+  assign square_parts[2] = {rounded_square_high[0], 12'd0};
+  assign square_parts[3] = {rounded_square_high[1], 12'd0};
+
+  compressor_tree #(
+    .ROWS    (4),
+    .WIDTH   (24),
+    .DROPPED (8)
+  ) square_tree (
+    .rows  (square_parts),
+    .total (square_total)
+  );
 
   always_comb begin
     if (rounded_mask != 4'hf) begin
@@ -791,19 +889,23 @@ module fit_unit #(
     end else if (rounded_chi_limit) begin
       chi2 = 16'hffff;
     end else begin
-      chi2 = square;
+      chi2 = square_total[23:8];
     end
   end
 
-  logic [12:0] crossed_position;
-  logic [13:0] crossed_slope;
-  logic [15:0] crossed_chi2;
-  logic [3:0]  crossed_mask;
-  logic [3:0]  crossed_laterality;
-  logic [7:0]  crossed_index;
+  logic [1:0][43:0] crossed_rows;
+  logic             crossed_reject;
+  logic [17:0]      crossed_late_bound;
+  logic [9:0]       crossed_earliest;
+  logic [12:0]      crossed_position;
+  logic [13:0]      crossed_slope;
+  logic [15:0]      crossed_chi2;
+  logic [3:0]       crossed_mask;
+  logic [3:0]       crossed_laterality;
+  logic [7:0]       crossed_index;
 
   always_ff @(posedge crossed_clk) begin
-    crossed_time       <= crossing_total[43:27];
+    crossed_rows       <= crossing_rows;
     crossed_reject     <= uniform | crossing_wide;
     crossed_late_bound <= rounded_late_bound;
     crossed_earliest   <= rounded_earliest;
@@ -816,12 +918,19 @@ module fit_unit #(
   end
 
   // ---- Rejection -----------------------------------------------------------------
-  logic too_early;
-  logic too_late;
-  logic usable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [43:0] crossing_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] crossing_time;
+  logic        too_early;
+  logic        too_late;
+  logic        usable;
 
-  assign too_early = $signed(crossed_time) > $signed({4'd0, crossed_earliest, 3'd0});
-  assign too_late  = $signed({crossed_time, 1'b0}) < $signed(crossed_late_bound);
+  assign crossing_total = crossed_rows[0] + crossed_rows[1];
+  assign crossing_time  = crossing_total[43:27];
+
+  assign too_early = $signed(crossing_time) > $signed({4'd0, crossed_earliest, 3'd0});
+  assign too_late  = $signed({crossing_time, 1'b0}) < $signed(crossed_late_bound);
   assign usable    = ~crossed_reject & ~too_early & ~too_late;
 
   // ---- Result register ---------------------------------------------------------
@@ -833,7 +942,7 @@ module fit_unit #(
     result_chi2       <= crossed_chi2;
     result_position   <= 16'($signed(crossed_position));
     result_slope      <= crossed_slope;
-    result_time       <= crossed_time[15:0];
+    result_time       <= crossing_time[15:0];
   end
 
 endmodule
