@@ -108,3 +108,31 @@ control    20      0         1           14 of 20
 The one survivor forces a carry bit of the dropped low sum of an
 observation product in one fit unit (section 3); no test aimed at it has
 been written yet.
+
+6. Mutants of the fitter tile on commit 4466ea6
+===============================================
+
+After the fit unit was split into ten stages, ``signoff run --only
+lock,design,bench,mutants signoff/fitter_tile.toml -j 4`` was run on commit
+4466ea6 (239 s for the mutants). The tile is tested where it stands in the
+top's testbench, so its mutants are judged by the cases of section 3. The
+check passed.
+
+=========  ======  ========  ==========  =====
+Draw       Caught  Survived  Equivalent  Bar
+=========  ======  ========  ==========  =====
+all        27      3         3           26 of 30
+control    16      4         0           14 of 20
+=========  ======  ========  ==========  =====
+
+Survivor 18 drops the carry of bit 10 in one 3:2 counter of the crossing
+product's carry-save rows in the first fit unit. It moves T by one only when
+u ct 24966 lies less than 2^12 past one half of 2^28, which no case reaches.
+The fit unit and tile testbenches now hold such crossing products and fail
+with that carry forced to 0, but the top's cases were not extended, so the
+survivor stays. Survivors 21, 91 and 105 need a write on port b of the
+register file, which the dispatcher never enables. Survivor 101 needs port a
+idle at address 4 while bank 1 loads, 98 a four-hit fit with lateralities 3
+and a nonzero chi-square in the second fit unit, and 27 a segment held in
+result buffer entry 3 while the next window's position differs in its high
+byte. None of these six was proved equivalent.

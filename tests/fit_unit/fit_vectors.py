@@ -26,6 +26,24 @@ TILE_TIME_MAX = 1023
 
 
 # ---- One candidate ----------------------------------------------------------
+def random_offset(rng):
+    """Random candidate with its crossing offset u, or None without a fit."""
+    pattern = rng.choice(model.PATTERNS)
+    code = rng.randrange(1 << len(pattern))
+    table = model.coefficients(pattern, code)
+    if table is None:
+        return None
+    cells = [rng.randrange(3) for _ in range(4)]
+    times = [rng.randrange(TILE_TIME_MAX + 1) for _ in range(4)]
+    velocity = rng.getrandbits(16)
+    signs = model.laterality_signs(code, len(pattern))
+    observations = [model.wire_position(layer, cells[layer]) + sign *
+                    model.drift_distance(times[layer], velocity)
+                    for layer, sign in zip(pattern, signs)]
+    offset = model.rha(sum(c * y for c, y in zip(table[2], observations)), 1 << 12)
+    return pattern, code, cells, times, velocity, offset
+
+
 def candidate_line(pattern, code, cells, times, velocity, cell_time, stuffing):
     """Hex line of one candidate. cells and times are per layer (absent layers unused)."""
     entries = [model.Entry(layer, cells[layer], times[layer], True) for layer in pattern]
@@ -85,7 +103,7 @@ def main():
     rng = random.Random(int(sys.argv[3]) if len(sys.argv) > 3 else 1)
     lines = []
     tally = {"fitted": 0, "in range": 0, "early edge": 0, "late edge": 0, "chi2 saturated": 0,
-             "slope saturated": 0, "qs -4096": 0, "T half": 0}
+             "slope saturated": 0, "qs -4096": 0, "T half": 0, "T near half": 0}
 
     def add(pattern, code, cells, times, velocity, cell_time):
         stuffing = [rng.getrandbits(16) for _ in range(4)]
@@ -190,23 +208,39 @@ def main():
     for _ in range(400000):
         if halves >= 60:
             break
-        pattern = rng.choice(model.PATTERNS)
-        code = rng.randrange(1 << len(pattern))
-        table = model.coefficients(pattern, code)
-        if table is None:
+        drawn = random_offset(rng)
+        if drawn is None:
             continue
-        cells = [rng.randrange(3) for _ in range(4)]
-        times = [rng.randrange(TILE_TIME_MAX + 1) for _ in range(4)]
-        velocity = rng.getrandbits(16)
-        signs = model.laterality_signs(code, len(pattern))
-        observations = [model.wire_position(layer, cells[layer]) + sign *
-                        model.drift_distance(times[layer], velocity)
-                        for layer, sign in zip(pattern, signs)]
-        offset = model.rha(sum(c * y for c, y in zip(table[2], observations)), 1 << 12)
+        pattern, code, cells, times, velocity, offset = drawn
         if offset != 0 and offset % 2048 == 0 and offset % 4096 != 0:
             add(pattern, code, cells, times, velocity, 1 << 15)
             tally["T half"] += 1
             halves += 1
+
+    # Crossing products u ct 24966 just past one half of 2^28, by less than
+    # 2^12. T then rounds up by a margin that only the lowest bits of the
+    # product carry, so a carry lost anywhere below bit 12 moves T by one.
+    # The cell time is chosen for each u, which keeps |u ct| inside 2^29.
+    near_ties = 0
+    for _ in range(20000):
+        if near_ties >= 64:
+            break
+        drawn = random_offset(rng)
+        if drawn is None:
+            continue
+        pattern, code, cells, times, velocity, offset = drawn
+        if offset == 0:
+            continue
+        step = (offset * model.CROSSING_FACTOR) % (1 << 28)
+        limit = min(65535, ((1 << 29) - 1) // abs(offset))
+        residue = 0
+        for cell_time in range(1, limit + 1):
+            residue = (residue + step) % (1 << 28)
+            if (1 << 27) < residue < (1 << 27) + (1 << 12):
+                add(pattern, code, cells, times, velocity, cell_time)
+                tally["T near half"] += 1
+                near_ties += 1
+                break
 
     # Random candidates
     while len(lines) < count:

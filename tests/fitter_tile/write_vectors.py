@@ -27,6 +27,18 @@ DRAIN  = 5
 NEW_TIME = (model.SPAN_SLICES - 1) * model.SLICE_NS
 SPAN_NS  = model.SPAN_SLICES * model.SLICE_NS
 
+# ---- Tracks near a rounding tie ---------------------------------------------
+# Drift velocity and (cell in window, tile time) of layers 0 to 3. The
+# four-hit fit of each track has u ct 24966 past one half of 2^28 by less
+# than 2^12, so T rounds up by a margin that only the lowest bits of the
+# product carry. Its candidate index is even, so the first fit unit takes it.
+NEAR_TIE_TRACKS = (
+    (0x5E4C, ((1, 889), (0, 908), (1, 1022), (0, 775))),
+    (0x6FD4, ((1, 1021), (0, 806), (1, 951), (0, 877))),
+    (0x7ABD, ((1, 1021), (0, 790), (1, 904), (0, 906))),
+    (0x97DB, ((1, 1010), (0, 971), (1, 966), (0, 1015))),
+)
+
 
 @dataclass
 class Window:
@@ -128,8 +140,30 @@ def random_records(rng, window, velocity):
     return records
 
 
-def make_window(rng, kind, index, slice_number, velocity, chi2_cut, silent=False):
-    if kind == "exact":
+def near_tie_fits(window):
+    """Indices of accepted candidates whose crossing product lies just past a tie."""
+    cell_time = model.cell_time(window.velocity)
+    found = []
+    for index, (entries, code) in enumerate(model.candidates(window.layers)):
+        fit = model.fit_candidate(entries, code, window.velocity, cell_time)
+        if not fit.fitted or not fit.accepted_range:
+            continue
+        pattern = tuple(entry.layer for entry in entries)
+        signs = model.laterality_signs(code, len(entries))
+        observations = [model.observation(entry, sign, window.velocity)
+                        for entry, sign in zip(entries, signs)]
+        offset = model.rha(sum(c * y for c, y in zip(model.coefficients(pattern, code)[2],
+                                                     observations)), 1 << 12)
+        residue = (offset * cell_time * model.CROSSING_FACTOR) % (1 << 28)
+        if (1 << 27) < residue < (1 << 27) + (1 << 12):
+            found.append(index)
+    return found
+
+
+def make_window(rng, kind, index, slice_number, velocity, chi2_cut, silent=False, records=None):
+    if records is not None:
+        layers, slots, writes, overflow = from_records(records)
+    elif kind == "exact":
         counts = (4, 4, 2, 0)
         contents = [{slot: (rng.randint(0, 2), rng.randint(NEW_TIME, SPAN_NS - 1)) for slot in range(count)}
                     for count in counts]
@@ -245,8 +279,9 @@ def build(seed, random_windows):
     windows = []
 
     def add(kind, index, slice_number=2000, window_velocity=velocity, chi2_cut=cut, silent=False,
-            gaps=False):
-        window = make_window(rng, kind, index, slice_number, window_velocity, chi2_cut, silent)
+            gaps=False, records=None):
+        window = make_window(rng, kind, index, slice_number, window_velocity, chi2_cut, silent,
+                             records)
         windows.append(window)
         lines.extend(load_lines(rng, window, gaps))
 
@@ -271,6 +306,15 @@ def build(seed, random_windows):
     lines.append(line(READY, data_b=400))
     for _ in range(5):
         add("clean", rng.randrange(model.WINDOWS))
+    lines.append(line(DRAIN))
+
+    # Crossing products just past a rounding tie
+    for track_velocity, hits in NEAR_TIE_TRACKS:
+        records = [[hit] for hit in hits]
+        add("near_tie", 30, slice_number=rng.randrange(1 << 13), window_velocity=track_velocity,
+            records=records)
+        assert [index for index in near_tie_fits(windows[-1]) if index % 2 == 0], \
+            f"no near-tie fit for the first unit at velocity {track_velocity:#06x}"
     lines.append(line(DRAIN))
 
     # Random windows
