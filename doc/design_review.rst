@@ -14,7 +14,8 @@ The plan of the segment fitter was reviewed against the requirements before
 design work began. Each finding below was shown with a concrete failing case.
 A second review of the plan added findings R2-1 to R2-6, and the change of the
 group record format, of the register-file read ports, of the scan chain
-order and of the fit pipeline during design added DR-14 to DR-17. Test names refer to the
+order, of the fit pipeline and of the floorplan during design added
+DR-14 to DR-18. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -161,6 +162,23 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        cycles.
      - fit unit bench; ``test=latency`` (62 cycles); sign-off timing of the
        tile
+   * - DR-18
+     - With the tile grown to 1.47 mm2, the 2:1 die at 52% of the top's own
+       area is about 1,970 um high, and the tile row with the two stacked
+       SRAM rows and their bands needs 2,180 um. The stacked rows also put
+       SRAM row B over the north pins of tiles 1 and 2, where global routing
+       overflowed (top-route-3 to 6). A trial of one SRAM row over a 70 um
+       south band overflowed on 3,354 edges, 74 readout and ring wires
+       crossing the tiles, and a logic band sized to the die would hold its
+       465,000 um2 of cells at 64 to 79%.
+     - medium
+     - The eight SRAMs stand in one row under the north edge, pins facing a
+       logic band of 230 um sized from its own cells, over a south band of
+       100 um. The tile's width makes its row and the band stack give the
+       same 2:1 die, and the top's own area is used at 45% (open against
+       52%). The configuration wires to the link receivers cross the tile
+       row in the channels, which hold no cells.
+     - floorplan check; global route overflow and setup in the top runs
    * - R2-1
      - Sixteen hits for group 0 queue behind one SRAM while the markers close
        the slice, so a track of group 3 in the same slice is never fitted.

@@ -118,10 +118,10 @@ Window selection and tile assignment                    1
 SRAM request, read and read register                    4
 Load into the tiles and bank swap                       4
 Candidate issue, 48 at two per cycle                    24
-Register-file read and fit pipeline (8 stages)          9
+Register-file read and fit pipeline (10 stages)         11
 Ranker, result buffer and tile result register          3
 Merger, six segments at one per cycle, output register  7
-Total                                                   60
+Total                                                   62
 ======================================================  =========
 
 The measured figure is reported by the latency run of the testbench.
@@ -170,19 +170,30 @@ Die, with three 30 um channels                 about 2.95 x 1.47 mm
 
 The die has three bands, so that data flows north to south and out east.
 
-- North band (memory hub). Link receivers along the north edge; SRAM row A
-  (groups 0 to 3, R0, pins facing south); the central logic row with the
-  feeder, the dispatcher and the SRAM output registers; SRAM row B (groups 4
-  to 7, MX, pins facing north); the tile load and result registers above the
-  tiles. The merger sits at the east end next to the ``seg_`` pins.
+- North band (memory hub). A link band of 20 um along the north edge, the
+  row of eight SRAMs (groups 0 to 7 from west to east, R0, pins facing
+  south), and a logic band of 230 um above the tiles. Each SRAM is
+  centred in one eighth of the core, so two stand over each tile. The link
+  pins enter in the gaps between SRAMs, clock and reset in the middle gap.
+  The logic band holds the link receivers, the feeder, the dispatcher, the
+  SRAM output registers and the tile load and result registers, with the
+  merger at its east end next to the ``seg_`` pins.
 - Tile row. Four ``fitter_tile`` instances in R0, side by side, with plain
-  channels of at most 30 um. Their ``load_``, ``result_``, clock and test pins
-  are on the north edge at the same offsets, and the ``cfg_`` pins on the
-  south edge.
+  channels of 20 um. Their ``load_``, ``result_``, clock and test pins are
+  on the north edge at the same offsets, and the ``cfg_`` pins on the south
+  edge.
 - South band. ``readout_pipe`` stage 1 near the west edge and stage 2 near
   the east edge, with the 129-bit bus between them, and the configuration
   ring, its crossing and the ``cfg_`` registers next to the ``ring_`` pins.
   The readout bus does not use the channels between tiles.
+
+The plan stacked two SRAM rows with the central logic row between them.
+With the measured tile, that stack needs a die about 2,180 um high, and it
+put SRAM row B over the north pins of the middle tiles, where global
+routing overflowed. The SRAMs therefore stand in one row (DR-18). The logic
+band is sized from its own cells (about 465,000 um2 at 58% between the
+halos), and the south band carries the 129 readout wires, the ring and the
+tiles' ``cfg_`` wires side by side.
 
 6.3 Tile
 --------
@@ -271,13 +282,17 @@ are cut into stages of at most 4.7 ns after synthesis with ideal wires,
 because the routed tile added 2.5 to 3 ns of wire and buffer delay to the
 projection stage (tile-signoff-1). That stage now leaves its six dot
 products as sum and carry rows in a register of their own, and the final
-adders follow in the next stage, so the pipeline has 8 stages.
+adders follow in the next stage. The observations and the drift-time
+product u x ct are split in the same way, each with a stage of its own for
+the final adders, so the pipeline has 10 stages. The chi-square sum, the
+square and the crossing product are also registered as sum and carry rows,
+and their final adders move into the stage that follows.
 
 8.5 Latency
 -----------
 
-The budget of section 4 totals 60 cycles against the bound of 64, a margin
-of 4 cycles. The largest items are the candidate issue (24 cycles, fixed by
+The budget of section 4 totals 62 cycles against the bound of 64, a margin
+of 2 cycles. The largest items are the candidate issue (24 cycles, fixed by
 the number of fit units) and the fit pipeline.
 
 9. Status
@@ -307,33 +322,33 @@ that is selected per candidate.
 ----------------------
 
 The outline follows from the measured cell areas and the utilization
-targets as below. The tile's core is its scan netlist's cell area over the
-54% target at an aspect of 1.35, and the die adds the margins of one track
+targets as below. The tile's core holds its scan netlist's cell area at the
+54% target. Its width is chosen so that the top's tile row and its band
+stack give the same 2:1 die, and the die adds the margins of one track
 pitch and one row.
 
 ====================================  ==========================================
 Quantity                              Value
 ====================================  ==========================================
-Tile scan netlist cell area           685,936 um2
-Tile core at 54%                      969.6 x 1307.9 um
-Tile die                              979.2 x 1315.4 um, 1,288,079 um2
+Tile scan netlist cell area           779,983 um2
+Tile core at 54%                      960.0 x 1,504.4 um
+Tile die                              969.6 x 1,512.0 um, 1,466,035 um2
 Top own area (cells and SRAMs)        530,104 + 395,908 = 926,012 um2
-Top own core at 52%                   1,780,792 um2
-Tile row width                        4 x 979.2 + 3 x 20 + 2 x 25 + 2 x 10 um
-                                      = 4,046.8 um
-Die at 2:1 from the tile row          4,048 x 2,024 um, 8,193,152 um2
-Die at 2:1 from the areas at 52%      about 3,754 x 1,877 um, 7.05 mm2
+Die height from the areas at 52%      1,970.1 um
+Die height from the tile row          (4 x 969.6 + 3 x 20 + 2 x 25 + 2 x 10) / 2
+                                      = 2,004.2 um
+Die height from the band stack        100 + 1,512.0 + 230 + 118.8 + 20 + 2 x 10
+                                      = 2,000.8 um
+Die                                   4,010 x 2,005 um, 8,040,050 um2
+Top utilization of own area           45.4%
 ====================================  ==========================================
 
-At 2:1 the die is set by the row of four tiles, 8,193,152 um2 for the top
-and 1,288,079 um2 for each tile. The areas alone would give a die of about
-7.05 mm2, but the tile row does not fit its width, so the top's own area is
-used at 31.9% against the 52% target. A narrower and taller tile gains
-almost nothing, because the die must then hold the taller tile plus the
-668 um of bands above and below it, and at 2:1 the two needs meet at a tile
-width of about 967 um. Reaching 52% needs a floorplan with the tiles in two
-rows or a shorter band stack. These two die areas are the candidates for
-the outline goal once RTL is frozen.
+The areas alone would allow a die 1,970 um high, at which the logic band
+would hold its cells at 64 to 79% (DR-18). The die is therefore set by the
+tile row and the band stack, and the top's own area is used at 45.4%
+against the 52% target, which stands open in the sign-off list. The die
+areas for the outline goal are 8,040,050 um2 for the top and 1,466,035 um2
+for each tile.
 
 9.2 Open timing
 ---------------
@@ -341,6 +356,7 @@ the outline goal once RTL is frozen.
 In tile-signoff-2 the tile missed setup by 0.537 ns on 27 endpoints, in the
 stage from the drift-time product to the crossing sum, with smaller misses
 in the observation stage and the chi-square sum. The projection stage that
-failed before now meets timing. The crossing stage is the next candidate
-for the same split (a registered carry-save row), at one more cycle of
-latency (61 of 64).
+failed before now meets timing. The drift-time product, the observations,
+the chi-square sum and the crossing product are now registered as sum and
+carry rows (section 8.4), at two more cycles of latency (62 of 64). The tile
+has not been routed with this pipeline yet.

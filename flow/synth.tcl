@@ -59,9 +59,12 @@ foreach unit $synth_units {
 synth -top $top -flatten -booth -run coarse:fine
 
 # ---- Fine mapping ----------------------------------------------------------
-# Adders map to Kogge-Stone prefix trees, and the generic ABC pass is skipped
-# because the delay script below does the mapping.
-synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+# Adders map to Han-Carlson prefix trees, which take half the prefix cells of
+# Kogge-Stone trees for one more level (High-Speed Area-Minimized
+# Reconfigurable Adder Design, section 3.2.1). With Kogge-Stone trees the
+# tile had 55,281 logic cells against the limit of 54,000. The generic ABC
+# pass is skipped because the delay script below does the mapping.
+synth -top $top -noabc -extra-map +/choices/han-carlson.v -run fine:check
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*

@@ -245,13 +245,35 @@ when the run used RTL between commits.
    * - top-route-6
      - top
      - 81814cc, tile views of tile-route-8
-     - detailed route, running
+     - detailed route, stopped by the session's end
      - -3.487 (global route)
      - -1191
      - -1.284
      - 4,211
-     - 3,323 (router)
+     - 2,461 (router, 9 passes)
      - 33,595 instances
+     - \-
+   * - top-fp-1
+     - top
+     - 278e039, stand-in views of a 912 um tile
+     - global route
+     - -2.436 (clock tree)
+     - -181.0
+     - +0.072
+     - 3,368
+     - \-
+     - 35,589 instances
+     - \-
+   * - top-fp-2
+     - top
+     - 4466ea6, stand-in views of a 969.6 um tile
+     - global route, no clock tree
+     - -0.983 (global placement)
+     - -21.94
+     - \-
+     - 552
+     - \-
+     - 28,737 instances
      - \-
 
 Records:

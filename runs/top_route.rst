@@ -141,3 +141,47 @@ edges left) and passes the rest to the detailed router, which stops after
 -1.284 ns hold at fast, with no repair.
 
 The detailed route of top-route-6 was running when this record was written: 3,323 markers after its sixth pass.
+
+7. One SRAM row (top-fp-1 and top-fp-2)
+=======================================
+
+With the split fit pipeline the tile's scan netlist grew to 779,983 um2,
+and a tile at 54% is 1.47 mm2. The stacked SRAM rows with their bands then
+need a die about 2,180 um high, against 1,970 um from the areas at 52%, so
+the eight SRAMs were put in one row under the north edge, pins facing a
+logic band above the tiles (DR-18). Both trials read stand-in tile views
+made from a placed tile (abstract fully blocked on Metal1 to Metal5, ideal
+internal clock), so their timing is not comparable with the runs above.
+
+top-fp-1 used a 912 um tile, a 70 um south band and a 246 um logic band. Its
+global route overflowed on 3,368 edges::
+
+  Total          1126009        538816           47.85%             9 /  5 / 3368
+
+Of these, 2,324 lay on edges without capacity over tiles 1 and 2: 74
+readout, ring and ``cfg_`` wires found no room in the south band and were
+routed across the tiles. The rest lay in the logic band at the north
+centre, where the feeder and the dispatcher meet the SRAM buses.
+
+top-fp-2 took the south band to 100 um and sized the logic band from its
+own cells (about 465,000 um2 at 58% between the halos, 230 um). The tile's
+width, 969.6 um, makes the tile row and the band stack give the same die,
+4,010 x 2,005 um, with the top's own area at 45.4%. A global route of the
+placed design, without the clock tree and with the clock and scan enable
+nets still unbuffered, overflowed on 552 edges, all in the logic band at
+the north centre. These settings were taken for the flow.
+
+===========================  =============  =============
+Figure                       top-fp-1       top-fp-2
+===========================  =============  =============
+Tile die (um)                912 x 1414     970 x 1512
+South band (um)              70             100
+Logic band (um)              246            234
+Die (um)                     3778 x 1889    4010 x 2005
+Own area used                49.8%          45.4%
+Global route overflow        3,368          552
+===========================  =============  =============
+
+A third trial with a 300 um logic band (35.9% of the own area) and one with
+lower layer adjustments (Metal2 0.5, Metal3 0.3, Metal5 0.1) ended without
+a result, and were not repeated.

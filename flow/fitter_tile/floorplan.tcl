@@ -21,12 +21,12 @@ remove_buffers
 scan_replace
 
 # ---- Outline ---------------------------------------------------------------
-# The core is sized from the scan netlist's cell area at the starting
-# utilisation, with the rows and tracks of the margins on the cell grid.
+# The width is fixed by the top's tile row. The core height holds the scan
+# netlist's cell area at the starting utilisation, on the cell row grid.
 set block [ord::get_db_block]
 set design_area [cell_area [$block getInsts]]
 set core_area   [expr {$design_area / $core_utilisation}]
-set core_width  [snap_down [expr {sqrt($core_area / $core_aspect)}] $site_width]
+set core_width  [snap_down [expr {$die_width - 2 * $core_margin_x}] $site_width]
 set core_height [snap_down [expr {$core_area / $core_width}] $row_height]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]

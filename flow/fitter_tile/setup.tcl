@@ -11,10 +11,11 @@ set synth_units        {hit_register_file candidate_generator fit_unit segment_r
 set flow_sdc           constraints/fitter_tile.func.sdc
 
 # ---- Floorplan -------------------------------------------------------------
-# The tile is taller than wide because four of them sit side by side in the
-# die, which is twice as wide as tall.
+# The die width is chosen so that the top's tile row and its band stack
+# give the same 2:1 die (specification, section 9.1). The height follows
+# from the cell area at the starting utilisation.
 set core_utilisation   0.54
-set core_aspect        1.35
+set die_width          970.00
 set core_margin_x      4.80
 set core_margin_y      3.78
 set tie_fanout         8

@@ -95,33 +95,26 @@ if {$used < $utilization - 0.02 || $used > $utilization + 0.14} {
   }
 }
 
-# ---- SRAM rows -------------------------------------------------------------
-# Row A holds groups 0 to 3 in R0 with pins facing south, row B groups 4 to 7
-# mirrored with pins facing north, and the central row lies between them.
-proc check_row {name members orientation} {
+# ---- SRAM row --------------------------------------------------------------
+# Groups 0 to 7 stand level from west to east in R0, pins facing south.
+if {[llength $srams] == $sram_count} {
   set bottoms {}
-  foreach inst $members {
-    if {[$inst getOrient] ne $orientation} {
-      fail "[$inst getName] in row $name is [$inst getOrient], expected $orientation"
+  set previous_right {}
+  foreach inst $srams {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {[$inst getOrient] ne "R0"} {
+      fail "[$inst getName] is [$inst getOrient], expected R0"
     }
-    lappend bottoms [lindex [box_of $inst] 1]
+    if {$previous_right ne "" && $x1 <= $previous_right} {
+      fail "[$inst getName] is not east of the SRAM before it"
+    }
+    lappend bottoms $y1
+    set previous_right $x2
   }
   if {[llength [lsort -unique -real $bottoms]] != 1} {
-    fail "row $name is not level: $bottoms"
+    fail "SRAM row is not level: $bottoms"
   }
-  return [lindex $bottoms 0]
-}
-
-if {[llength $srams] == $sram_count} {
-  set row_a_bottom [check_row A [lrange $srams 0 3] R0]
-  set row_b_bottom [check_row B [lrange $srams 4 7] MX]
-  set sram_height  [microns [[[lindex $srams 0] getMaster] getHeight]]
-  set central_gap  [expr {$row_a_bottom - $row_b_bottom - $sram_height}]
-  # The rows sit on the cell row grid, so the gap may fall short of the
-  # setting by less than one row.
-  if {$central_gap < $central_row - $row_height} {
-    fail [format "central row between the SRAM rows is %.1f um, expected at least %.1f" $central_gap $central_row]
-  }
+  set row_bottom [lindex $bottoms 0]
 }
 
 # ---- Tile row --------------------------------------------------------------
@@ -146,8 +139,11 @@ if {[llength $tiles] == $tile_count} {
   if {[llength [lsort -unique -real $bottoms]] != 1} {
     fail "tile row is not level: $bottoms"
   }
-  if {[info exists row_b_bottom] && $tile_top > $row_b_bottom} {
-    fail "tile row reaches into the memory hub"
+  # The rows sit on the cell row grid, so the band may fall short of the
+  # setting by less than one row.
+  if {[info exists row_bottom] && $row_bottom - $tile_top < $logic_band - $row_height} {
+    fail [format "logic band between the tiles and the SRAM row is %.1f um, expected at least %.1f" \
+      [expr {$row_bottom - $tile_top}] $logic_band]
   }
 }
 

@@ -41,13 +41,14 @@ set tile_area      [expr {$tile_count * $tile_width * $tile_height}]
 
 # ---- Die size --------------------------------------------------------------
 # The die is W = 2H. Its height is the largest of three needs: the own area
-# at the target utilization, the tile row across the core, and the band stack.
+# at the target utilization, the tile row across the core, and the band
+# stack. The tile width is chosen so that the own area decides.
 set core_needed  [expr {$own_area / $utilization + $tile_area}]
 set m            $core_margin
 set from_area    [expr {(6 * $m + sqrt(36 * $m * $m - 8 * (4 * $m * $m - $core_needed))) / 4}]
 set tile_row     [expr {$tile_count * $tile_width + ($tile_count - 1) * $tile_channel + 2 * $tile_edge_space}]
 set from_row     [expr {($tile_row + 2 * $m) / $aspect_ratio}]
-set north_band   [expr {$link_band + 2 * $sram_height + $central_row + $load_band}]
+set north_band   [expr {$logic_band + $sram_height + $link_band}]
 set from_bands   [expr {$south_band + $tile_height + $north_band + 2 * $m}]
 set die_height   [expr {ceil(max($from_area, $from_row, $from_bands))}]
 set die_width    [expr {$aspect_ratio * $die_height}]
@@ -82,23 +83,18 @@ foreach tile $tiles {
 }
 set tile_top [expr {$tile_y + $tile_height}]
 
-# ---- SRAM rows -------------------------------------------------------------
-# Row A (groups 0 to 3) hangs below the link band with its pins facing south.
-# Row B (groups 4 to 7) is mirrored about x, pins facing north, so both rows
-# face the central logic row between them.
-set row_length [expr {4 * $sram_width + 3 * $sram_gap}]
-set row_left   [snap [expr {$core_centre - $row_length / 2}] $site_width]
-set row_a_y    [expr {$core_bottom + [snap [expr {$core_top - $link_band - $sram_height - $core_bottom}] $row_height]}]
-set row_b_y    [expr {$core_bottom + [snap [expr {$row_a_y - $central_row - $sram_height - $core_bottom}] $row_height]}]
-set sram_pitch [snap [expr {$sram_width + $sram_gap}] $site_width]
+# ---- SRAM row --------------------------------------------------------------
+# Groups 0 to 7 from west to east in R0 under the link band, pins facing
+# south onto the logic band. Each SRAM is centred in an eighth of the core,
+# so two stand over each tile and the gaps between them carry the link pins.
+set row_y      [expr {$core_bottom + [snap [expr {$core_top - $link_band - $sram_height - $core_bottom}] $row_height]}]
+set eighth     [expr {($core_right - $core_left) / $sram_count}]
+set sram_gap   [expr {$eighth - $sram_width}]
 set index 0
 foreach sram $srams {
-  set x [expr {$row_left + ($index % 4) * $sram_pitch}]
-  if {[incr index] <= 4} {
-    place_macro -macro_name [$sram getName] -location [list $x $row_a_y] -orientation R0 -exact
-  } else {
-    place_macro -macro_name [$sram getName] -location [list $x $row_b_y] -orientation MX -exact
-  }
+  set x [snap [expr {$core_left + ($index + 0.5) * $eighth - $sram_width / 2}] $site_width]
+  place_macro -macro_name [$sram getName] -location [list $x $row_y] -orientation R0 -exact
+  incr index
 }
 
 foreach inst [concat $srams $tiles] {
@@ -111,10 +107,11 @@ foreach inst [concat $srams $tiles] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---- Pins ------------------------------------------------------------------
-# Links enter north over the SRAM rows, on both sides of the clock and
-# reset at the north centre. Segments leave east in the upper half, beside
-# the merger. The readout bus enters west and leaves east within the south
-# band, and the ring and test pins sit at the south centre.
+# Clock and reset enter north in the middle SRAM gap and each link in a gap
+# of its own, so that the link wires drop straight into the logic band.
+# Segments leave east beside the logic band, next to the merger. The readout
+# bus enters west and leaves east within the south band, and the ring and
+# test pins sit at the south centre.
 proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -126,22 +123,32 @@ proc ports_matching {patterns} {
 }
 proc span {low high} { return [format "%.2f-%.2f" $low $high] }
 
-set clock_low   [expr {$core_centre - $clock_pin_span / 2}]
-set clock_high  [expr {$core_centre + $clock_pin_span / 2}]
-set row_right   [expr {$row_left + $row_length}]
-set upper_half  [expr {max($die_height / 2, $tile_top)}]
+# Gap k lies between SRAMs k-1 and k, clear of their halos.
+proc gap_span {k} {
+  global core_left eighth sram_width macro_halo
+  set centre [expr {$core_left + $k * $eighth}]
+  set half   [expr {($eighth - $sram_width) / 2 - $macro_halo}]
+  return [span [expr {$centre - $half}] [expr {$centre + $half}]]
+}
+
+set tile_top    [expr {$tile_y + $tile_height}]
 set south_top   [expr {$core_bottom + $south_band}]
 set south_low   [expr {$core_centre - $south_pin_span / 2}]
 set south_high  [expr {$core_centre + $south_pin_span / 2}]
 
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n}]                       -region top:[span $clock_low $clock_high]
-set_io_pin_constraint -pin_names [ports_matching {hit_l0_* hit_l1_*}]               -region top:[span $row_left [expr {$clock_low - $pin_group_gap}]]
-set_io_pin_constraint -pin_names [ports_matching {hit_l2_* hit_l3_*}]               -region top:[span [expr {$clock_high + $pin_group_gap}] $row_right]
-set_io_pin_constraint -pin_names [ports_matching {seg_*}]                           -region right:[span $upper_half $core_top]
-set_io_pin_constraint -pin_names [ports_matching {rdo_in_*}]                        -region left:[span $core_bottom $south_top]
-set_io_pin_constraint -pin_names [ports_matching {rdo_out_*}]                       -region right:[span $core_bottom $south_top]
-set_io_pin_constraint -pin_names [ports_matching {ring_* scan_* test_mode}]         -region bottom:[span $south_low $south_high]
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 1 -min_distance_in_tracks
+set_io_pin_constraint -pin_names [ports_matching {clk rst_n}]                 -region top:[gap_span 4]
+set_io_pin_constraint -pin_names [ports_matching {hit_l0_*}]                  -region top:[gap_span 2]
+set_io_pin_constraint -pin_names [ports_matching {hit_l1_*}]                  -region top:[gap_span 3]
+set_io_pin_constraint -pin_names [ports_matching {hit_l2_*}]                  -region top:[gap_span 5]
+set_io_pin_constraint -pin_names [ports_matching {hit_l3_*}]                  -region top:[gap_span 6]
+set_io_pin_constraint -pin_names [ports_matching {seg_*}]                     -region right:[span $tile_top $row_y]
+set_io_pin_constraint -pin_names [ports_matching {rdo_in_*}]                  -region left:[span $core_bottom $south_top]
+set_io_pin_constraint -pin_names [ports_matching {rdo_out_*}]                 -region right:[span $core_bottom $south_top]
+set_io_pin_constraint -pin_names [ports_matching {ring_* scan_* test_mode}]   -region bottom:[span $south_low $south_high]
+
+# Pins stand two tracks apart, so that each can leave on its own layer
+# without a jog where 129 readout inputs share the south band.
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
 
 # ---- Summary ---------------------------------------------------------------
 set own_core [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $tile_area}]

@@ -18,10 +18,9 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 }
 
 # ---- Global route ----------------------------------------------------------
-# The overflow that remains is reported and left to the detailed router:
-# 5,848 edges at 34% use in top-route-3, at the tiles' north pins below SRAM
-# row B and at the readout inputs in the south-west corner. Further passes
-# did not clear it there, so ten are run.
+# Overflow left after ten passes is reported and passed to the detailed
+# router. With the stacked SRAM rows it stood at 3,500 to 5,800 edges and
+# further passes did not clear it (top-route-3 to 6).
 global_route -congestion_iterations 10 -verbose -allow_congestion \
   -congestion_report_file $build/reports/5_1_groute_congestion.rpt
 

@@ -27,30 +27,25 @@ set sram_count        8
 
 # ---- Floorplan -------------------------------------------------------------
 # Utilization counts the top's own cells and SRAMs over the core less the
-# tile outlines. The bands are stacked from the south core edge upwards. The
-# tile row sets the die height, and the height it leaves over the bands is
-# shared by the central logic row, the link band and the load band. At 80,
-# 30 and 40 um the central row overflowed global routing (top-route-2), at
-# 190, 100 and 40 um the load band under SRAM row B did (top-route-3).
+# tile outlines. From the south core edge up: the south band, the tile row,
+# the logic band and the SRAM row under the link band (DR-18). The logic
+# band holds about 465,000 um2 of cells at 58% between the halos, and the
+# south band the readout bus, the ring and the tiles' cfg_ wires.
 set utilization       0.52
 set aspect_ratio      2.0
 set core_margin       10.0
 set tile_channel      20.0
 set channel_limit     30.0
 set tile_edge_space   25.0
-set south_band        80.0
-set link_band         70.0
-set central_row       150.0
-set load_band         110.0
-set sram_gap          40.0
+set south_band        100.0
+set logic_band        230.0
+set link_band         20.0
 set macro_halo        10.0
 
 # ---- Pins ------------------------------------------------------------------
 set pin_layer_ns      Metal4
 set pin_layer_ew      {Metal3 Metal5}
-set clock_pin_span    40.0
 set south_pin_span    600.0
-set pin_group_gap     10.0
 
 # ---- Routing ---------------------------------------------------------------
 set min_signal_layer  Metal2
