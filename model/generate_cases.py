@@ -44,6 +44,7 @@ class Case:
     allow_late: bool = False
     status: tuple = (0, 0, 0)
     every_slot: bool = False
+    near_tie: bool = False
 
 
 def slice_of(time):
@@ -181,6 +182,44 @@ def check_every_slot(case, result):
                              f"{sorted(missing)}")
 
 
+def near_tie_fits(dispatch, applied):
+    """Indices of accepted four-hit fits whose crossing product lies just above a tie."""
+    configuration = [c for cycle, c in applied if cycle <= dispatch.header_cycle][-1]
+    velocity = configuration.drift_velocity
+    cell_time_value = model.cell_time(velocity)
+    found = []
+    for index, (entries, code) in enumerate(model.candidates(dispatch.layers)):
+        if index == model.CANDIDATE_LIMIT:
+            break
+        fit = model.fit_candidate(entries, code, velocity, cell_time_value)
+        if len(entries) != 4 or not fit.fitted or not fit.accepted_range \
+                or fit.chi2 > configuration.chi2_cut:
+            continue
+        signs = model.laterality_signs(code, 4)
+        observations = [model.observation(entry, sign, velocity)
+                        for entry, sign in zip(entries, signs)]
+        offset_table = model.coefficients(tuple(range(4)), code)[2]
+        offset = model.rha(sum(c * y for c, y in zip(offset_table, observations)), 1 << 12)
+        residue = (offset * cell_time_value * model.CROSSING_FACTOR) % (1 << 28)
+        if (1 << 27) < residue < (1 << 27) + (1 << 12):
+            found.append(index)
+    return found
+
+
+def check_near_tie(case, result):
+    """Every tile fits a window whose best segment comes from a near-tie fit in its first unit.
+
+    The first fit unit takes the even candidate indices.
+    """
+    tiles = set()
+    for dispatch in result.dispatches:
+        if any(index % 2 == 0 for index in near_tie_fits(dispatch, result.applied)) \
+                and dispatch.segments and model.decode_segment(dispatch.segments[0])["chi2"] == 0:
+            tiles.add(dispatch.tile)
+    if tiles != set(range(model.TILES)):
+        raise AssertionError(f"{case.name}: near-tie fits only in tiles {sorted(tiles)}")
+
+
 def produce(case, directory):
     words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
                                           case.silences, case.tail)
@@ -190,6 +229,8 @@ def produce(case, directory):
     check_clean(case, result)
     if case.every_slot:
         check_every_slot(case, result)
+    if case.near_tie:
+        check_near_tie(case, result)
     expected = expected_of(result)
 
     # The tile and ring delays are estimates, so the case must not depend on them
@@ -595,6 +636,14 @@ UPDATES = (
 )
 UPDATE_QUIET = 250
 
+# One hit per layer (cell in window, tile time) at drift velocity 0x7E4C.
+# Their four-hit fit puts the crossing product just above a rounding tie of
+# the crossing time, with a bit pattern in the product's carry-save rows
+# that no other track of the cases gives, so a carry lost there moves T.
+NEAR_TIE_UPDATE  = model.Configuration(7250, 0x7E4C, (9, 2, 14, 6), 0x0800)
+NEAR_TIE_HITS    = ((1, 1019), (0, 958), (1, 963), (0, 1014))
+NEAR_TIE_WINDOWS = (10, 30, 50)
+
 
 def steep_track(rng, crossing, velocity):
     """Hits of a track anywhere in the chamber with a slope of up to 0.8."""
@@ -606,7 +655,7 @@ def steep_track(rng, crossing, velocity):
 
 
 def update_case():
-    """Tracks under five configurations in turn, each update sent in a quiet gap."""
+    """Tracks under six configurations in turn, each update sent in a quiet gap."""
     rng = random.Random(8008)
     start = 40000
     case = Case("update", start, list(UPDATES))
@@ -631,6 +680,16 @@ def update_case():
         slice_number = slice_of(stimulus.tdc(cycle, start))
         case.hits.extend(lateral_track(rng, 16 * slice_number + rng.randint(0, 15), velocity,
                                        (2, 4, 11, 13)))
+
+    # A sixth update, then the near-tie track in three windows of one slice.
+    # Nine windows close at once, so the near-tie fits reach every tile.
+    case.configurations.append(NEAR_TIE_UPDATE)
+    base = slice_of(stimulus.tdc(NEAR_TIE_UPDATE.cycle + UPDATE_QUIET, start)) \
+        - (model.SPAN_SLICES - 1)
+    for window in NEAR_TIE_WINDOWS:
+        case.hits.extend((layer, window + cell, 16 * base + time)
+                         for layer, (cell, time) in enumerate(NEAR_TIE_HITS))
+    case.near_tie = True
     case.hits.sort(key=lambda hit: hit[2])
     return case
 

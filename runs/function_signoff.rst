@@ -125,14 +125,20 @@ all        27      3         3           26 of 30
 control    16      4         0           14 of 20
 =========  ======  ========  ==========  =====
 
-Survivor 18 drops the carry of bit 10 in one 3:2 counter of the crossing
-product's carry-save rows in the first fit unit. It moves T by one only when
-u ct 24966 lies less than 2^12 past one half of 2^28, which no case reaches.
-The fit unit and tile testbenches now hold such crossing products and fail
-with that carry forced to 0, but the top's cases were not extended, so the
-survivor stays. Survivors 21, 91 and 105 need a write on port b of the
-register file, which the dispatcher never enables. Survivor 101 needs port a
-idle at address 4 while bank 1 loads, 98 a four-hit fit with lateralities 3
-and a nonzero chi-square in the second fit unit, and 27 a segment held in
-result buffer entry 3 while the next window's position differs in its high
-byte. None of these six was proved equivalent.
+Survivor 18 drops the carry of bit 10 in the first 3:2 counter of the second
+level of the crossing product's carry-save rows in the first fit unit. Its
+carry row is the second row of the third level, which the note names. It
+moves T by one only when u ct 24966 lies less than 2^12 past one half of
+2^28 and bit 10 of the counter's first and third rows is set while that of
+its second row is clear. No case reached this, and in the model the near-tie
+windows of the tile testbench reach the first counter of the third level
+instead. The update case now ends with three copies of a track at drift
+velocity 0x7E4C that reaches it. The mutants were run again with that case
+on the working tree (220 s), and test=update caught survivor 18, which gives
+28 of 30 in the all draw and 16 of 20 in the control draw. Survivors 21, 91
+and 105 need a write on port b of the register file, which the dispatcher
+never enables. Survivor 101 (100 in the second run) needs port a idle at
+address 4 while bank 1 loads, 98 a four-hit fit with lateralities 3 and a
+nonzero chi-square in the second fit unit, and 27 a segment held in result
+buffer entry 3 while the next window's position differs in its high byte.
+None of these six was proved equivalent.
