@@ -15,15 +15,21 @@ set derate             0.05
 # the tile's north edge, and its cfg_ and reset registers in the south band
 # below the tile, so the far register, up to 400 um of wire across the tile
 # and one repeater take under 2 ns of the period at slow. The outside is
-# given 40% of the period (2.91 ns) and the tile keeps 4.36 ns. Scan ports
-# take the 30% that the top gives its own scan pins.
+# given 40% of the period (2.91 ns) and the tile keeps 4.36 ns. The load
+# inputs fan out to every register-file entry, so they get 30% (2.18 ns):
+# the top's load registers sit in the logic band next to the tile's north
+# edge, and at global route the top met every load_ pin with 2.97 ns to
+# spare on the tile's timing view (top-route-7). Scan ports take the 30%
+# that the top gives its own scan pins.
 set outside_share      0.40
+set load_share         0.30
 set scan_share         0.30
 set port_driver        sg13g2_buf_4
 set clock_driver       sg13g2_buf_8
 set port_load          0.015
 
 set outside_ns [expr {$outside_share * $period}]
+set load_ns    [expr {$load_share * $period}]
 set scan_ns    [expr {$scan_share * $period}]
 
 source /opt/signoff/sdc.tcl
@@ -56,7 +62,7 @@ set outside [at_mean_arrival clk]
 
 # ---- Load interface --------------------------------------------------------
 set load_inputs [get_ports {load_valid load_header load_last load_enable* load_address_* load_data_*}]
-set_input_delay  {*}$outside -max $outside_ns $load_inputs
+set_input_delay  {*}$outside -max $load_ns    $load_inputs
 set_input_delay  {*}$outside -min 0.0         $load_inputs
 set_output_delay {*}$outside -max $outside_ns [get_ports load_ready]
 set_output_delay {*}$outside -min 0.0         [get_ports load_ready]

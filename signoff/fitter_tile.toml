@@ -27,14 +27,22 @@ name = "shift"
 sdc  = ["constraints/fitter_tile.shift.sdc"]
 
 # ---- Port budgets ----------------------------------------------------------
-# The top's registers at the load, result, configuration and reset pins take
-# 40% of the core period outside the tile. Scan pins take 30% in both modes.
+# The top's registers at the result, configuration and reset pins and at
+# load_ready take 40% of the core period outside the tile. The load inputs
+# fan out to every register-file entry and take 30%, since the top's load
+# registers sit next to the tile's north edge. Scan pins take 30% in both
+# modes.
 [[timing.port]]
 name   = ["clk"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
-name       = ["load_*", "result_*", "cfg_*", "rst_n"]
+name       = ["load_valid", "load_header", "load_last", "load_enable*", "load_address_*", "load_data_*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+
+[[timing.port]]
+name       = ["load_ready", "result_*", "cfg_*", "rst_n"]
 modes      = ["func"]
 input_pct  = [0, 40]
 output_pct = [0, 40]

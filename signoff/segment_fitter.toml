@@ -73,3 +73,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops at the floorplan and five chains are stitched after global placement, four of them through the tiles' own chains, so the RTL's scan outputs are tied low"
+
+# ---- Unread inputs ---------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hit_l0_data[17]", "hit_l0_data[18]", "hit_l0_data[19]", "hit_l0_data[20]", "hit_l0_data[21]", "hit_l0_data[22]", "hit_l0_data[29]", "hit_l0_data[30]", "hit_l1_data[17]", "hit_l1_data[18]", "hit_l1_data[19]", "hit_l1_data[20]", "hit_l1_data[21]", "hit_l1_data[22]", "hit_l1_data[29]", "hit_l1_data[30]", "hit_l2_data[17]", "hit_l2_data[18]", "hit_l2_data[19]", "hit_l2_data[20]", "hit_l2_data[21]", "hit_l2_data[22]", "hit_l2_data[29]", "hit_l2_data[30]", "hit_l3_data[17]", "hit_l3_data[18]", "hit_l3_data[19]", "hit_l3_data[20]", "hit_l3_data[21]", "hit_l3_data[22]", "hit_l3_data[29]", "hit_l3_data[30]"]
+reason = "bits 22 to 17 of a link word are zero and bits 30 and 29 hold the layer, which the link number already gives (interface specification, section 3.1)"

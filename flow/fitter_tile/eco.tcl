@@ -75,12 +75,7 @@ foreach net [$block getNets] {
     dict set nets [$net getName] $net
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental
 route_details $report_dir/5_3_eco

@@ -38,3 +38,14 @@ proc route_details {report_prefix {end_iteration 64}} {
     detailed_route -output_drc $report_prefix.drc.rpt -verbose 1 -droute_end_iter $end_iteration
   }
 }
+
+# Removes the wires of the given nets, so that the next global and detailed
+# route connects them again.
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}

@@ -81,17 +81,20 @@ SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_GDS_INPUTS   := $(TILE_GDS_INPUTS) $(TILE_VIEWS)/fitter_tile.gds \
                     $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-.PHONY: top-cts top-groute top-droute top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-final top-gds
 
 top-cts:    $(TOP_BUILD)/4_cts.odb
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 top-droute: $(TOP_BUILD)/5_2_droute.odb
+top-eco:    $(TOP_BUILD)/5_3_eco.odb
 top-final:  $(TOP_BUILD)/6_final.odb
 top-gds:    $(TOP_BUILD)/6_final.gds
 
 $(eval $(call openroad_stage,$(TOP_BUILD),4_cts,flow/segment_fitter/cts.tcl,$(TOP_BUILD)/3_2_place.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_BUILD),5_1_groute,flow/segment_fitter/groute.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_1_route,flow/segment_fitter/groute.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_1_groute,flow/segment_fitter/grepair.tcl,$(TOP_BUILD)/5_1_route.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),5_2_droute,flow/segment_fitter/droute.tcl,$(TOP_BUILD)/5_1_groute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_3_eco,flow/segment_fitter/eco.tcl,$(TOP_BUILD)/5_2_droute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),6_final,flow/segment_fitter/final.tcl,$(TOP_BUILD)/5_2_droute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_GDS_INPUTS)

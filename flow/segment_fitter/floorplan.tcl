@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/segment_fitter/views.tcl
+source flow/lib/floorplan.tcl
 read_physical_views
 read_timing_views slow
 read_verilog $build/1_synth.v
@@ -14,6 +15,16 @@ set block [ord::get_db_block]
 # Flops become scan flops before the grid exists, since scan_replace fails
 # once it does. The chains are stitched after global placement.
 scan_replace
+
+# ---- Ties ------------------------------------------------------------------
+# Flops without a reset have their reset pin tied high, since the kit has
+# only flops with one. Synthesis leaves one tie to a module, which drove 721
+# reset pins in the merger at a slew of 22.8 ns (top-signoff-1), so a tie
+# serves up to the fanout limit of 8.
+lassign $tie_high cell pin
+set ties [share_ties $cell $pin $tie_fanout tie_high]
+lassign $tie_low cell pin
+incr ties [share_ties $cell $pin $tie_fanout tie_low]
 
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 
@@ -161,6 +172,7 @@ puts $report [format "%-28s %10.0f um2" "cell area" $cell_area]
 puts $report [format "%-28s %10.0f um2" "SRAM area" [expr {$own_area - $cell_area}]]
 puts $report [format "%-28s %10.1f x %.1f um" "tile" $tile_width $tile_height]
 puts $report [format "%-28s %10.1f %%" "utilization of own area" [expr {100 * $own_area / $own_core}]]
+puts $report [format "%-28s %10d" "tie cells" $ties]
 close $report
 puts [exec cat $build/reports/floorplan.rpt]
 

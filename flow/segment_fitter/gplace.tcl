@@ -14,11 +14,7 @@ foreach sdc $::env(FLOW_SDC) {
 set_parasitic_estimates
 
 # ---- Routing layers --------------------------------------------------------
-# Lower layers carry less of the estimate because the cells' pins crowd them.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_top_routing_layers
 
 # ---- Port buffers ----------------------------------------------------------
 buffer_ports -inputs -outputs

@@ -41,6 +41,7 @@ set south_band        100.0
 set logic_band        230.0
 set link_band         20.0
 set macro_halo        10.0
+set tie_fanout        8
 
 # ---- Pins ------------------------------------------------------------------
 set pin_layer_ns      Metal4

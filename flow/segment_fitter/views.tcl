@@ -42,6 +42,15 @@ proc set_parasitic_estimates {} {
 }
 
 # ---- Queries ---------------------------------------------------------------
+# Signal layers, and the share of each layer that global routing keeps
+# free. Lower layers keep more, since the cells' pins crowd them.
+proc set_top_routing_layers {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # Instances of one master, in the order of their names (group or tile index).

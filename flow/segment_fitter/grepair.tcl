@@ -1,0 +1,33 @@
+# ============================================================================
+# grepair.tcl
+# Timing repair of the top level on global routes
+# ============================================================================
+
+source flow/segment_fitter/views.tcl
+source flow/segment_fitter/report.tcl
+read_timing_views {slow fast}
+read_db $build/5_1_route.odb
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_parasitic_estimates
+set_top_routing_layers
+
+# ---- Setup and hold repair -------------------------------------------------
+# With the SRAMs in one row the detours are short, and in a trial on the
+# routes of top-route-7 these passes took under a minute: -0.683 to
+# -0.135 ns setup and -0.783 to -0.109 ns hold at fast. Stacked rows had
+# left them unfinished after 20 minutes (top-route-3 to 5).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 90
+repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement -verbose
+
+report_top_stage 5_1_groute global_routing
+write_db $build/5_1_groute.odb
