@@ -298,65 +298,73 @@ the number of fit units) and the fit pipeline.
 9. Status
 =========
 
-RTL is not frozen, because the routed tile still misses setup in the fit
-unit's crossing stage (section 9.2). The runs tile-route-8 and top-route-5
-(RTL of commit ee17b8d) gave the figures below, which replace the
-estimates of section 6.1 for the present floorplan.
+RTL is not frozen. The fit units meet timing after routing, but the top's
+sign-off compares the tiles' scan inputs, which the RTL ties low while the
+layout's chains drive them, so the chain connections between the tiles are
+still to be written in the RTL (section 9.2). The runs tile-route-10 and
+top-route-7 (RTL of commit 4294715) gave the figures below, which replace
+the estimates of section 6.1.
 
 =============================  ===================  ======================
 Item                           Plan                 Measured
 =============================  ===================  ======================
-Tile cells at synthesis        18,000               52,614
-Tile cell area, placed         about 375,000 um2    818,169 um2
-Tile outline                   about 720 x 970 um   979.2 x 1315.4 um
+Tile cells at synthesis        18,000               56,200
+Tile cell area, placed         about 375,000 um2    801,099 um2
+Tile outline                   about 720 x 970 um   969.6 x 1474.2 um
 Top own cells at synthesis     13,000               25,371
-Die                            2.95 x 1.47 mm       4.048 x 2.024 mm
-Top utilization of own area    52%                  31.9%
+Die                            2.95 x 1.47 mm       4.010 x 2.005 mm
+Top utilization of own area    52%                  42.4%
 =============================  ===================  ======================
 
-The fit units are the cause: each maps to about 21,000 cells, because the
-kit has no full-adder cell and every product of the fit has a coefficient
-that is selected per candidate.
+The fit units are the cause: they hold most of the tile's cells, because
+the kit has no full-adder cell and every product of the fit has a
+coefficient that is selected per candidate.
 
 9.1 Outline derivation
 ----------------------
 
 The outline follows from the measured cell areas and the utilization
 targets as below. The tile's core holds its scan netlist's cell area at the
-54% target. Its width is chosen so that the top's tile row and its band
+54% target. Its width was chosen so that the top's tile row and its band
 stack give the same 2:1 die, and the die adds the margins of one track
 pitch and one row.
 
 ====================================  ==========================================
 Quantity                              Value
 ====================================  ==========================================
-Tile scan netlist cell area           779,983 um2
-Tile core at 54%                      960.0 x 1,504.4 um
-Tile die                              969.6 x 1,512.0 um, 1,466,035 um2
+Tile scan netlist cell area           761,578 um2
+Tile core at 54%                      960.0 x 1,466.6 um
+Tile die                              969.6 x 1,474.2 um, 1,429,384 um2
 Top own area (cells and SRAMs)        530,104 + 395,908 = 926,012 um2
-Die height from the areas at 52%      1,970.1 um
+Die height from the areas at 52%      1,951.3 um
 Die height from the tile row          (4 x 969.6 + 3 x 20 + 2 x 25 + 2 x 10) / 2
                                       = 2,004.2 um
-Die height from the band stack        100 + 1,512.0 + 230 + 118.8 + 20 + 2 x 10
-                                      = 2,000.8 um
+Die height from the band stack        100 + 1,474.2 + 230 + 118.8 + 20 + 2 x 10
+                                      = 1,963.0 um
 Die                                   4,010 x 2,005 um, 8,040,050 um2
-Top utilization of own area           45.4%
+Top utilization of own area           42.4%
 ====================================  ==========================================
 
-The areas alone would allow a die 1,970 um high, at which the logic band
-would hold its cells at 64 to 79% (DR-18). The die is therefore set by the
-tile row and the band stack, and the top's own area is used at 45.4%
-against the 52% target, which stands open in the sign-off list. The die
-areas for the outline goal are 8,040,050 um2 for the top and 1,466,035 um2
-for each tile.
+The tile's width was fixed with Kogge-Stone adders, when the tile was
+1,512.0 um high and the row and the band stack met at 2,004 um. Han-Carlson
+adders made the tile 38 um lower, so the row now sets the die. A tile
+969.6 um wide leaves the logic band 272 um high instead of 230 um. At a
+width of about 958 um the two would meet again, at a die of about 3,966 x
+1,983 um and 45.9% of the own area. The areas alone would allow a die 1,951
+um high, at which the logic band would hold its cells at 64 to 79% (DR-18),
+so the 52% target is not reached and stands open in the sign-off list. The
+die areas of the present layouts are 8,040,050 um2 for the top and
+1,429,384 um2 for each tile.
 
 9.2 Open timing
 ---------------
 
-In tile-signoff-2 the tile missed setup by 0.537 ns on 27 endpoints, in the
-stage from the drift-time product to the crossing sum, with smaller misses
-in the observation stage and the chi-square sum. The projection stage that
-failed before now meets timing. The drift-time product, the observations,
-the chi-square sum and the crossing product are now registered as sum and
-carry rows (section 8.4), at two more cycles of latency (62 of 64). The tile
-has not been routed with this pipeline yet.
+With ten fit stages the tile misses setup on one endpoint only, by
+0.190 ns, in the candidate generator, where one NOR gate drives a long net
+(tile-signoff-5). Hold is met at every corner (+0.042 ns). The top misses
+setup by 1.254 ns on 419 endpoints in the dispatcher, on repair buffers that
+drive 200 to 380 fF after extraction, and recovery and removal of the
+resets in shift mode (top-signoff-1). Flat timing across the hierarchy
+gives the same setup figure. Across the tile boundary its worst setup
+slack is +0.024 ns, from the top's load registers to tile 3, and its worst
+hold slack +0.041 ns.

@@ -275,6 +275,72 @@ when the run used RTL between commits.
      - \-
      - 28,737 instances
      - \-
+   * - tile-route-9
+     - tile
+     - 4466ea6
+     - GDS
+     - -0.023 (global route)
+     - -0.027
+     - +0.048
+     - 0
+     - 0 (router)
+     - 58,827 at synthesis
+     - 779,983 (scan netlist)
+   * - tile-route-10
+     - tile
+     - 4294715
+     - GDS
+     - -0.133 (global route)
+     - -0.506
+     - +0.060
+     - 0
+     - 0 (router)
+     - 56,200 at synthesis
+     - 761,578 (scan netlist)
+   * - tile-signoff-3
+     - tile
+     - 4294715, layout tile-route-10
+     - sign-off (SIGNOFF FAIL)
+     - -0.441
+     - -4.569
+     - +0.042
+     - \-
+     - 0
+     - \-
+     - \-
+   * - tile-signoff-5
+     - tile
+     - 4294715, layout tile-route-10
+     - sign-off (SIGNOFF OPEN)
+     - -0.190
+     - -0.190
+     - +0.042
+     - \-
+     - 0
+     - \-
+     - \-
+   * - top-route-7
+     - top
+     - 4294715, tile views of tile-route-10
+     - GDS
+     - -0.313 (global route)
+     - -2.312
+     - -0.109
+     - 92
+     - 0 (router)
+     - 34,788 instances
+     - \-
+   * - top-signoff-1
+     - top
+     - 4294715, layout top-route-7
+     - sign-off, stopped during DRC
+     - -1.254
+     - -153.6
+     - -0.0004
+     - \-
+     - see top_route.rst
+     - \-
+     - \-
 
 Records:
 

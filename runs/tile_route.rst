@@ -29,11 +29,15 @@ tile-route-6    f1800db   global route       -0.971      -46.2      0           
 tile-route-7    f1800db   detailed route     -0.971      -46.2      0           0
 tile-route-8    ee17b8d   GDS                -0.561      -25.16     0           0
 tile-signoff-2  ee17b8d   sign-off           -0.537      -2.80      \-          see below
+tile-route-9    4466ea6   GDS                -0.023      -0.027     0           0
+tile-route-10   4294715   GDS                -0.133      -0.506     0           0
+tile-signoff-3  4294715   sign-off           -0.441      -4.57      \-          see below
+tile-signoff-5  4294715   sign-off           -0.190      -0.19      \-          0
 ==============  ========  =================  ==========  =========  ==========  =========
 
 The WNS of the route runs is the flow's own figure at global route. The
-signoff rows are the command's figures on the layouts of tile-route-3 and
-tile-route-8, with parasitics that it extracted itself. Runs 4 to 7 stopped
+signoff rows are the command's figures on the layouts of tile-route-3,
+tile-route-8 and tile-route-10, with parasitics that it extracted itself. Runs 4 to 7 stopped
 or failed, and their layouts were not kept. (1) Before repair, which was
 stopped.
 
@@ -168,3 +172,61 @@ Sign-off of tile-route-8 failed setup by 0.537 ns on 27 of 8,300 endpoints
 (2.8 ns in all, from -15.8 ns), in the crossing stage. One clock buffer
 below a fit unit's result gate drove 16 leaf buffers, against the fanout
 limit of 8. Both stand in ``signoff/pending``.
+
+7. Ten-stage fit pipeline and Han-Carlson adders (tile-route-9 and 10)
+======================================================================
+
+The RTL of commit 4466ea6 registers the observations, the chi-square sum,
+u x ct, the square and the crossing product as sum and carry rows (DR-17),
+with ten fit stages and a latency of 62 cycles. The tile is 969.6 um wide,
+so that the top's tile row and band stack give the same die (DR-18).
+tile-route-9 mapped adders to Kogge-Stone trees as before. It routed with
+no router marker and met setup in the flow (-0.023 ns at global route,
++0.439 ns after extraction), but synthesis gave 55,281 logic cells, over
+the size check's 54,000. tile-route-10 maps them to Han-Carlson trees
+(commit 4294715):
+
+==========================================  ==============  ==============
+Figure                                      tile-route-9    tile-route-10
+==========================================  ==============  ==============
+Logic cells at synthesis                    55,281          52,673
+Scan netlist cell area (um2)                779,983         761,578
+Tile die (um)                               969.6 x 1512.0  969.6 x 1474.2
+Setup after placement (ns)                  +0.589          +0.614
+Setup after the clock tree (ns)             +0.400          +0.413
+Setup at global route (ns)                  -0.023          -0.133
+Setup after extraction, flow (ns)           +0.439          +0.477
+Largest clock net fanout                    8               8
+Router markers                              0               0
+==========================================  ==============  ==============
+
+tile-signoff-3 judged tile-route-10 whole. DRC, LVS, antennas, IR drop,
+power, the bench on both netlists, equivalence, coverage and the mutants
+(28 of 30, 16 of 20) passed, and the fanout limit was met, so its pending
+row was removed. Hold passed at every corner (+0.042 ns at fast). Setup
+missed by 0.441 ns on 19 endpoints, all from ``load_data_b`` into the
+register file's entries, which that input fans out to at 40% of the period
+outside. Every fit unit path met setup::
+
+  setup/func/slow_1p08V_125C: -0.44143 ns (at least 0), load_data_b[4] to
+  register_file.g_bank[0].g_entry[24].low_byte[4]$_DFF_P_/D; 19 of 10468
+  endpoints miss, by 4.569 ns in all
+
+At the top the load pins had 2.97 ns to spare at global route on the tile's
+timing view (top-route-7), so the load inputs now take 30% of the period
+outside (2.18 ns), in the SDC and in the sign-off configuration's port
+budgets. tile-signoff-4 was stopped once its sdc check showed the
+configuration still asking 40%. tile-signoff-5 judged the same layout with
+both changed: SIGNOFF OPEN, 26 checks passed, and setup open on one
+endpoint of the candidate generator::
+
+  setup/func/slow_1p08V_125C: -0.19012 ns (at least 0),
+  generator.fitting_bank$_DFF_PN0_/Q to generator.pending_summary[9]$_DFF_P_/D;
+  1 of 10468 endpoints miss, by 0.1901 ns in all
+
+On that path a ``sg13g2_nor4_1`` drives 61 fF at a slew of 1.6 ns (1.52 ns
+of delay), which repair after the tree left. A resize on the routed tile
+is the fix. It was not made, because the top's layout and views rest on
+this tile. The layout was built with the 40% budget, so it is judged here
+with a looser input budget than it was built for.
+

@@ -28,10 +28,12 @@ top-route-3    tile-route-3 layout              global route   -0.242      -5.03
 top-route-4    tile-route-3 layout              global route   -0.835      -48.9      +0.112     4,803
 top-route-5    tile-route-8 layout              global route   -0.312      -1.74      +0.057     3,487
 top-route-6    tile-route-8 layout              routing        -3.487      -1191      -1.284     4,211
+top-route-7    tile-route-10 layout             GDS            -0.313      -2.312     -0.109     92
 =============  ===============================  =============  ==========  =========  =========  ========
 
 WNS, TNS and hold are the flow's figures after the clock tree stage, but
-for top-route-6, whose figures are at global route without repair.
+for top-route-6, whose figures are at global route without repair, and
+top-route-7, whose figures are at global route after repair.
 top-cts-1 stopped in its first repair pass, and its figures are from its
 log.
 
@@ -185,3 +187,79 @@ Global route overflow        3,368          552
 A third trial with a 300 um logic band (35.9% of the own area) and one with
 lower layer adjustments (Metal2 0.5, Metal3 0.3, Metal5 0.1) ended without
 a result, and were not repeated.
+
+8. The top to GDS (top-route-7) and its sign-off (top-signoff-1)
+================================================================
+
+top-route-7 ran the flow of the one-row floorplan on the views of
+tile-route-10 (die 4,010 x 2,005 um, 42.4% of the own area at the
+floorplan). After the clock tree it read -0.451 ns setup and +0.074 ns
+hold. Global routing overflowed on 92 edges only::
+
+  Total          1364365        504967           37.01%             3 /  2 / 92
+
+With so few detours, timing repair at global route finished in 81 s, once
+it ran in a session of its own on routes for every net. Begun in the
+routing session before the electrical repair's new nets had routes, its
+first pass had not ended after ten minutes, twice.
+
+==========================  ==================  ==================
+Figure at global route      before repair       after repair
+==========================  ==================  ==================
+Setup WNS / TNS (ns)        -0.664 / -29.30     -0.313 / -2.31
+Hold WNS at fast (ns)       -0.755              -0.109
+Instances                   34,239              34,788
+==========================  ==================  ==================
+
+The detailed route reached 0 markers after 26 minutes, with antenna diodes
+in three rounds, and fill, GDS and the hand-off views followed. The flow's
+own extraction then read +0.661 ns setup and -0.268 ns hold at fast, at
+the SRAM inputs. A hold ECO on the routed database (``make top-eco``)
+added 170 cells, but the router stopped with DRT-1010 (non-orthogonal
+wire) on untouched nets at tile pins, ports and SRAM pins, also after the
+SRAM nets were routed again, so the layout is that of the detailed route.
+
+``signoff run signoff/segment_fitter.toml -j 12`` judged the layout whole
+(top-signoff-1). It was stopped after 110 minutes to land the session, with
+the deck's extra rules still running, so it has no DRC result and no
+verdict line, and its figures were not recorded in ``signoff.csv``. Every
+other check had ended. LVS, the bench on both netlists, coverage, mutants,
+crossings, placement, routing, antennas, the grid, IR drop and power
+passed. These failed:
+
+=============  ==============================================================
+Check          Finding
+=============  ==============================================================
+structure      32 link word bits that the design does not read (bits 22 to
+               17 and the layer field), now listed with their reason
+electrical     slew on 2,815 pins, worst 22.8 ns at the merger's reset pins,
+               which one tie cell drove (721 pins); capacitance on 17 pins
+slack          setup -1.254 ns in the dispatcher on 419 endpoints, recovery
+               -6.52 ns from ``ring_rst_n`` and removal -0.088 ns from
+               ``rst_n`` in shift mode, hold -0.0004 ns on one scan path
+clocks         port skew 0.535 ns at the readout's first stage, clock slew
+               208 ps at the merger's ``seg_valid`` register
+equiv, rtl     the tiles' ``scan_in`` pins, tied low in the RTL and driven
+               by the chains in the layout
+=============  ==============================================================
+
+The worst setup path runs through repair buffers of the global-route stage
+(``sg13g2_buf_1`` and ``buf_2``) that drive 200 to 380 fF after extraction,
+0.7 to 1.1 ns each, which the flow's extraction had not shown::
+
+  place10747/X (sg13g2_buf_2)   377.1 fF   1.204   0.999
+  place10332/X (sg13g2_buf_1)   209.4 fF   1.078   0.947
+  -1.2540   slack (VIOLATED)
+
+The floorplan now splits the ties to a fanout of 8, as the tile does. The
+remaining fixes are a repair pass on the sign-off parasitics, the ECO
+stage's reading of its own routes, and the chain connections between the
+tiles in the RTL. They are listed in ``signoff/pending``.
+
+The own checks ran on this layout and its sign-off files. Flat timing
+gives the sign-off setup figure (-1.254 ns) and -0.075 ns hold at fast,
+with +0.024 ns setup and +0.041 ns hold across the tile boundary. The scan
+shift simulation of the top did not finish in its 30-minute limit, and the
+clock tree check failed on a clock net with 10 loads and a sink slew of
+477 ps.
+

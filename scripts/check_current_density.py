@@ -35,6 +35,29 @@ foreach name $::env(GEOMETRY_NETS) {
     puts $channel "missing $name"
     continue
   }
+  # Supply pins of macros carry grid current too. Every macro stands in
+  # R0, so their shapes only move by the instance origin.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      puts $channel "badmacro $name [$inst getName] [$inst getOrient]"
+      continue
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set corners "[um [expr {[$box xMin] + $origin_x}]] [um [expr {[$box yMin] + $origin_y}]] [um [expr {[$box xMax] + $origin_x}]] [um [expr {[$box yMax] + $origin_y}]]"
+        puts $channel "wire $name [$layer getName] $corners"
+      }
+    }
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set corners "[um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
@@ -150,6 +173,17 @@ class Geometry:
                 if box[0] - EPSILON_UM <= x <= box[2] + EPSILON_UM
                 and box[1] - EPSILON_UM <= y <= box[3] + EPSILON_UM]
 
+    def vias_within(self, net, cut, x0, y0, x1, y1):
+        low_x, high_x = min(x0, x1), max(x0, x1)
+        low_y, high_y = min(y0, y1), max(y0, y1)
+        found = {}
+        for key in bins(low_x, low_y, high_x, high_y):
+            for via in self.vias[(net, cut)].get(key, []):
+                box = via[0]
+                if box[0] <= high_x and low_x <= box[2] and box[1] <= high_y and low_y <= box[3]:
+                    found[box] = via[1]
+        return list(found.items())
+
     def vias_at(self, net, cut, x, y):
         key = (int(x // BIN_UM), int(y // BIN_UM))
         return [via for via in self.vias[(net, cut)].get(key, [])
@@ -185,6 +219,8 @@ def read_geometry(odb_path, nets, work_dir, openroad):
                 raise CheckError(f"net {fields[1]} is not in {odb_path}")
             if fields[0] == "badvia":
                 raise CheckError(f"via {fields[2]} of {fields[1]} has no single cut layer")
+            if fields[0] == "badmacro":
+                raise CheckError(f"macro {fields[2]} on {fields[1]} stands in {fields[3]}, not R0")
             if fields[0] == "wire" and len(fields) == 7:
                 geometry.add_wire(fields[1], fields[2], tuple(map(float, fields[3:7])))
                 counts[(fields[1], fields[2])] += 1
@@ -259,6 +295,11 @@ def check_net(path, net, geometry, layers, kinds, tally):
                 for x, y in ((x0, y0), (x1, y1)):
                     for box, count in geometry.vias_at(net, cut, x, y):
                         found[box] = count
+                # The analysis puts some nodes of a stacked via off its cut,
+                # at the neighbouring via's height or the strap's edge. The
+                # via that the segment's span crosses is then taken.
+                if not found:
+                    found = dict(geometry.vias_within(net, cut, x0, y0, x1, y1))
                 if not found:
                     tally.unmatched.append(f"{where}: no {net} via on {cut} at {span}")
                     continue
