@@ -77,3 +77,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Unrelated tester clocks, so the return path has no hold relation either.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The ring reset also sets the core's record of a ring reset, a clk register.
+# The tester drives the port 30% into a ring_clk period, so its bound into
+# clk adds that budget to the core period of the other crossings.
+set_max_delay [expr {$budget + $crossing_bound}] -ignore_clock_latency \
+  -from [get_ports ring_rst_n] -to [get_clocks clk]

@@ -330,7 +330,7 @@ module segment_fitter (
     .rst_n              (tile_rst_n[0]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (4'b0000),
+    .scan_in            (scan_in[3:0]),
     .scan_out           (tile_scan_out[0]),
     .load_valid         (load_valid[0]),
     .load_header        (load_header[0]),
@@ -354,7 +354,7 @@ module segment_fitter (
     .rst_n              (tile_rst_n[1]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (4'b0000),
+    .scan_in            (tile_scan_out[0]),
     .scan_out           (tile_scan_out[1]),
     .load_valid         (load_valid[1]),
     .load_header        (load_header[1]),
@@ -378,7 +378,7 @@ module segment_fitter (
     .rst_n              (tile_rst_n[2]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (4'b0000),
+    .scan_in            (tile_scan_out[1]),
     .scan_out           (tile_scan_out[2]),
     .load_valid         (load_valid[2]),
     .load_header        (load_header[2]),
@@ -402,7 +402,7 @@ module segment_fitter (
     .rst_n              (tile_rst_n[3]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (4'b0000),
+    .scan_in            (tile_scan_out[2]),
     .scan_out           (tile_scan_out[3]),
     .load_valid         (load_valid[3]),
     .load_header        (load_header[3]),
@@ -445,7 +445,9 @@ module segment_fitter (
   );
 
   // ---- Scan ------------------------------------------------------------------
-  // The chains are stitched after synthesis.
+  // Chains 0 to 3 run through the tiles here. The top's own registers are
+  // stitched after synthesis, between tile 3 and the scan outputs, and chain 4
+  // through the ring registers.
   assign scan_out = 5'b00000;
 
 endmodule

@@ -15,7 +15,7 @@ load_stage 5_2_droute
 set_dont_use $repair_dont_use
 
 # ---- Extracted parasitics --------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics $build_dir/5_3_eco_start.spef
 
 # ---- Repair ----------------------------------------------------------------
 # Cells are resized and swapped in place, and buffers are added only for
@@ -28,8 +28,8 @@ foreach instance [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.0
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0.02
 
 set changed {}
 foreach instance [$block getInsts] {
@@ -67,17 +67,9 @@ foreach instance $changed {
     }
   }
 }
-# The router cannot read back the short jogs that it wrote on some pin
-# access wires at the tile's edge (DRT-1010, non-orthogonal wire), so every
-# net with a block pin is routed again too.
-foreach net [$block getNets] {
-  if {[llength [$net getBTerms]] && ![$net isSpecial]} {
-    dict set nets [$net getName] $net
-  }
-}
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental
-route_details $report_dir/5_3_eco
+route_eco $report_dir/5_3_eco 24
 
 save_stage 5_3_eco

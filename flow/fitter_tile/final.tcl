@@ -24,7 +24,7 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
 # ---- Report ----------------------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics $build_dir/6_final.spef
 set parasitics_source none
 report_stage 6_final
 report_clock_fanout $report_dir/6_final.rpt

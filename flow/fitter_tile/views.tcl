@@ -20,12 +20,12 @@ if {$view eq "lef"} {
 # The routed tile's netlist, its extracted SPEF and the functional SDC as
 # read, for integration.
 if {$view eq "handoff"} {
-  read_liberty $liberty(typ)
+  define_corners typ
+  read_liberty -corner typ $liberty(typ)
   read_db $build_dir/$stage.odb
   read_sdc $flow_sdc
-  extract_parasitics -ext_model_file $rcx_rules
+  read_extracted_parasitics $build_dir/$design_name.spef
   write_verilog -remove_cells $fill_cells $build_dir/$design_name.v
-  write_spef $build_dir/$design_name.spef
   write_sdc -no_timestamp $build_dir/$design_name.sdc
   exit
 }
@@ -33,15 +33,17 @@ if {$view eq "handoff"} {
 # ---- Timing model ----------------------------------------------------------
 # Each corner is written in a session of its own, because with several
 # corners loaded every view got the slow corner's clock-to-output.
-read_liberty $liberty($view)
+define_corners $view
+read_liberty -corner $view $liberty($view)
 read_db $build_dir/$stage.odb
 source $kit_dir/setRC.tcl
+set_corner_wire_rc
 read_sdc constraints/fitter_tile.views.sdc
 
 # A routed tile is extracted, and its clocks are propagated once the tree
 # exists, so that the model carries the tile's insertion delay.
 if {$stage eq "6_final"} {
-  extract_parasitics -ext_model_file $rcx_rules
+  read_extracted_parasitics $build_dir/views_$view.spef
 } else {
   estimate_parasitics -placement
 }

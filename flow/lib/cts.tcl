@@ -81,6 +81,21 @@ proc build_clock_tree {args} {
     {*}$args
 }
 
+# Clock nets with their driving pin, as a flat list of pairs.
+proc driven_clock_nets {} {
+  set pairs {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend pairs $net $driver
+    }
+  }
+  return $pairs
+}
+
 # The tool's first level below a clock gate can take more than eight
 # clusters (16 below one fit unit's result gate in tile-route-8). Such a
 # buffer is copied at the same level, each copy drives up to the limit of
@@ -88,14 +103,7 @@ proc build_clock_tree {args} {
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set copies 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
+  foreach {net driver} [driven_clock_nets] {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -144,6 +152,43 @@ proc split_clock_fanout {limit} {
   }
   puts "split_clock_fanout: $copies clock buffers copied"
   return $copies
+}
+
+# The tree builder leaves a few registers on trunk nets that span up to a
+# millimetre, where their clock pins saw 208 ps of slew (top-signoff-1).
+# Each register farther than max_distance from its net's driver gets a
+# buffer of its own beside it.
+proc buffer_trunk_sinks {buffer_cell max_distance} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set limit  [ord::microns_to_dbu $max_distance]
+  set count 0
+  foreach {net driver} [driven_clock_nets] {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$instance getMaster] isBlock]} {
+        continue
+      }
+      lassign [$instance getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        continue
+      }
+      set name trunk_sink_buffer_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      set sink_net [odb::dbNet_create $block ${name}_net]
+      $sink_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $sink_net
+      $iterm disconnect
+      $iterm connect $sink_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "buffer_trunk_sinks: $count registers given a buffer"
+  return $count
 }
 
 # The SDC is read again once the tree exists, so that the port budgets are

@@ -28,3 +28,47 @@ set tie_low        {sg13g2_tielo L_LO}
 set site           CoreSite
 set row_height     3.78
 set site_width     0.48
+
+# ---- Parasitics ------------------------------------------------------------
+# Sign-off extracts the slow corner at maximum and the fast corner at minimum
+# RC, with capacitance 12% above and below nominal. Estimates and extraction
+# here take the same scales, so that repair sees the wires that sign-off
+# sees. Without them a routed tile read +0.48 ns where sign-off read -0.19.
+set rc_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# The kit's nominal layer and wire values, set once for each loaded corner.
+proc set_corner_wire_rc {} {
+  set channel [open $::kit_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach name [sta::scenes] {
+    set scale [dict get $::rc_capacitance_scale $name]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+        continue
+      }
+      set index [lsearch -exact $arguments -capacitance]
+      if {$index >= 0} {
+        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+      }
+      $command {*}$arguments -corner $name
+    }
+  }
+}
+
+# Extracts the routed design once at nominal and reads it into every loaded
+# corner with that corner's capacitance scale in the SPEF header.
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach name [sta::scenes] {
+    set scale [dict get $::rc_capacitance_scale $name]
+    set scaled [file rootname $spef]_$name.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $scaled}]} {
+      error "no capacitance unit line in $spef"
+    }
+    read_spef -corner $name $scaled
+  }
+}

@@ -35,6 +35,7 @@ proc read_netlist {netlist} {
 proc apply_session_settings {} {
   global kit_dir dont_use_cells routing_layers layer_adjustment
   source $kit_dir/setRC.tcl
+  set_corner_wire_rc
   set_dont_use $dont_use_cells
   set_routing_layers -signal $routing_layers
   foreach {layer adjustment} $layer_adjustment {

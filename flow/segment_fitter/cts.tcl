@@ -43,6 +43,10 @@ repair_clock_nets
 global_connect
 detailed_placement
 
+buffer_trunk_sinks sg13g2_buf_4 $cts_trunk_sink_distance
+global_connect
+detailed_placement
+
 # ---- Repair on the propagated clocks ---------------------------------------
 # The clock nets are estimated before the SDC is read again, so that the
 # mean arrival and its reference register are taken on wired clock nets.

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold ECO of the routed top level
+# Timing ECO of the routed top level
 # ============================================================================
 
 source flow/segment_fitter/views.tcl
@@ -12,21 +12,18 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
+set_parasitic_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # ---- Extracted parasitics --------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics $build/5_3_eco_start.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 # ---- Repair ----------------------------------------------------------------
-# This stage does not finish yet: on the routes of top-route-7 the router
-# stopped with DRT-1010 (non-orthogonal wire) on untouched nets at tile
-# pins, ports and SRAM pins, so the layouts are finished from the detailed
-# route. Only hold buffers are added, since setup is met after extraction. The
-# extracted clock wires moved the SRAMs' clock arrivals against their input
-# registers by up to 0.3 ns at fast (top-route-7). Unchanged cells are
-# locked while the new ones are legalised.
+# Setup is repaired on the extracted wires, where the global-route estimate
+# left buffers that drive 200 to 380 fF (top-signoff-1), and then hold.
+# Unchanged cells are locked while the new ones are legalised.
 set block [ord::get_db_block]
 set before [dict create]
 foreach instance [$block getInsts] {
@@ -34,6 +31,8 @@ foreach instance [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -max_utilization 95
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03 -max_utilization 95 -skip_pin_swap
 
 set changed {}
@@ -64,20 +63,12 @@ foreach instance $changed {
     }
   }
 }
-# The router cannot read back the short jogs that it wrote on some pin
-# access wires at the SRAM pins (DRT-1010, non-orthogonal wire), so every
-# net with an SRAM pin is routed again too.
-foreach instance [instances_of $sram_master] {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
-route_details $build/reports/5_3_eco 24
+route_eco $build/reports/5_3_eco 24
 
+# ---- Reports ---------------------------------------------------------------
+read_extracted_parasitics $build/5_3_eco_end.spef
+report_top_stage 5_3_eco none
 write_db $build/5_3_eco.odb

@@ -6,7 +6,7 @@
 source flow/segment_fitter/views.tcl
 source flow/segment_fitter/report.tcl
 read_timing_views {slow fast}
-read_db $build/5_2_droute.odb
+read_db $build/$::env(ROUTED_STAGE).odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
@@ -23,5 +23,5 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics $build/6_final.spef
 report_top_stage 6_final none

@@ -24,9 +24,8 @@ if {$view eq "files"} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
   }
-  extract_parasitics -ext_model_file $rcx_rules
+  read_extracted_parasitics $output/$design_top.spef
   write_verilog -remove_cells $fill_cells $output/$design_top.v
-  write_spef $output/$design_top.spef
   write_sdc -no_timestamp $output/$design_top.sdc
   exit
 }
@@ -38,6 +37,6 @@ read_timing_views $view
 read_db $build/6_final.odb
 set_parasitic_estimates
 read_sdc constraints/segment_fitter.views.sdc
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics $build/views_$view.spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_top}_$view -cell_name $design_top $output/${design_top}_$view.lib

@@ -12,6 +12,24 @@ foreach sdc $::env(FLOW_SDC) {
 set_parasitic_estimates
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# ---- Core reset synchronizer input -----------------------------------------
+# In shift mode the tester releases rst_n at the mean clock arrival of the
+# registers, and the core reset synchronizer sits later on the tree, so
+# removal there missed by 0.11 ns at fast (top-signoff-1). A delay cell in
+# front of its two stages gives the margin. The functional bound of one core
+# period on rst_n keeps over 6 ns to spare.
+set reset_pins [get_pins {u_core_reset.*/RESET_B}]
+if {[llength $reset_pins] != 2} {
+  error "expected the two core reset synchronizer stages, found [llength $reset_pins]"
+}
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_pins \
+  -buffer_name rst_n_sync_delay -net_name rst_n_sync_delayed
+set delay_cell [[[[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet] getFirstOutput] getInst]
+if {[[$delay_cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+  error "the core reset synchronizer is not behind its delay cell"
+}
+$delay_cell setDoNotTouch 1
+
 # ---- Legalisation ----------------------------------------------------------
 detailed_placement
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ set cts_cluster_diameter     60
 set cts_buffer_distance      800
 set cts_macro_cluster        8
 set cts_macro_diameter       100
+set cts_trunk_sink_distance  150
 set hold_margin              0.08
 
 # ---- Routing and fill ------------------------------------------------------

@@ -38,6 +38,7 @@ proc read_timing_views {corners} {
 # Layer resistance and capacitance of the kit, then the dont-use list.
 proc set_parasitic_estimates {} {
   source $::kit_dir/setRC.tcl
+  set_corner_wire_rc
   set_dont_use $::dont_use_cells
 }
 
