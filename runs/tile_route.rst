@@ -230,3 +230,47 @@ is the fix. It was not made, because the top's layout and views rest on
 this tile. The layout was built with the 40% budget, so it is judged here
 with a looser input budget than it was built for.
 
+
+8. Extraction at the sign-off corners (tile-route-11)
+=====================================================
+
+The flow's extraction had read +0.477 ns on tile-route-10, where sign-off
+read -0.190 ns on the same layout. Reading sign-off's own SPEF into a flow
+session gave exactly -0.190 ns, so the timing setup agreed and the
+parasitics did not. Two faults were found in the flow:
+
+- In a session with the slow and fast corners, ``extract_parasitics``
+  without a process corner annotated pin capacitance only. The net of the
+  failing ``sg13g2_nor4_1`` read 0.01 pF in all, against 0.06 pF in
+  sign-off's SPEF.
+- Sign-off extracts the slow corner at maximum and the fast corner at
+  minimum RC. Its SPEF headers scale capacitance by 1.12 and 0.88. With the
+  wires extracted but not scaled the flow read +0.215 ns, and with the
+  scales -0.190 ns.
+
+The flow now extracts once at nominal, writes the SPEF and reads it into
+each corner with that corner's scale (``read_extracted_parasitics``), and
+the layer and wire values of the kit are set for each corner with the same
+scales (``set_corner_wire_rc``), so that placement, the tree and global
+routing repair on the same capacitance. The tile's timing views and its
+SPEF are written the same way.
+
+tile-route-11 rebuilt the tile from the floorplan with this flow and the
+load inputs' 30% budget:
+
+==========================================  ==============  ==============
+Figure                                      tile-route-10   tile-route-11
+==========================================  ==============  ==============
+Setup after the clock tree (ns)             +0.413          +0.454
+Setup at global route (ns)                  -0.133          -0.093
+Global route overflow                       0               0
+Setup after extraction, flow (ns)           +0.477 (wrong)  +0.256
+Hold at fast after extraction, flow (ns)    \-              +0.047
+Router markers                              0               0
+Antenna rounds                              2               2
+==========================================  ==============  ==============
+
+The flow edits made while tile-route-11 ran (the top's ECO and clock
+procedures in the shared library) do not reach the tile's stages, and the
+stage stamps were brought up to date by hand, so that make does not build
+the tile again. Its views were written from 6_final in a session a corner.

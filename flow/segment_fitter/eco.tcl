@@ -63,6 +63,25 @@ foreach instance $changed {
     }
   }
 }
+# Nets at the SRAM and tile pins and at the ports are routed again too,
+# since the router could not read back its own jogs at those off-grid pins
+# and named about 35 new ones in each round (DRT-1010).
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] && ![$net isSpecial]} {
+    dict set nets [$net getName] $net
+  }
+}
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion

@@ -28,7 +28,6 @@ set delay_cell [[[[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet] getFirstOu
 if {[[$delay_cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
   error "the core reset synchronizer is not behind its delay cell"
 }
-$delay_cell setDoNotTouch 1
 
 # ---- Legalisation ----------------------------------------------------------
 detailed_placement
