@@ -57,10 +57,19 @@ port_budget output $core_edge $budget [get_ports {scan_out[0] scan_out[1] scan_o
 # ---- Ring clock interfaces -------------------------------------------------
 set ring_edge [at_mean_arrival ring_clk]
 
-port_budget input  $ring_edge $budget [get_ports {ring_rst_n ring_in_data* ring_in_valid ring_in_update}]
+port_budget input  $ring_edge $budget [get_ports {ring_in_data* ring_in_valid ring_in_update}]
 port_budget output $ring_edge $budget [get_ports {ring_out_data* ring_out_valid ring_out_update}]
 port_budget input  $ring_edge $budget [get_ports {scan_in[4]}]
 port_budget output $ring_edge $budget [get_ports {scan_out[4]}]
+
+# ---- Ring reset ------------------------------------------------------------
+# The ring reset stays asynchronous as in functional mode, because it also
+# sets the core's record of a ring reset, a clk register. Timed from a
+# ring_clk edge at 30% of the period, that path could not meet the crossing
+# bound of one core period (-6.52 ns in top-signoff-1).
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
+# An asynchronous reset port has no hold relation to the registers.
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- Crossings between clk and ring_clk ------------------------------------
 # The tester clocks are unrelated. The group keeps its paths (-allow_paths),
@@ -77,9 +86,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Unrelated tester clocks, so the return path has no hold relation either.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# The ring reset also sets the core's record of a ring reset, a clk register.
-# The tester drives the port 30% into a ring_clk period, so its bound into
-# clk adds that budget to the core period of the other crossings.
-set_max_delay [expr {$budget + $crossing_bound}] -ignore_clock_latency \
-  -from [get_ports ring_rst_n] -to [get_clocks clk]

@@ -298,22 +298,24 @@ the number of fit units) and the fit pipeline.
 9. Status
 =========
 
-RTL is not frozen. The fit units meet timing after routing, but the top's
-sign-off compares the tiles' scan inputs, which the RTL ties low while the
-layout's chains drive them, so the chain connections between the tiles are
-still to be written in the RTL (section 9.2). The runs tile-route-10 and
-top-route-7 (RTL of commit 4294715) gave the figures below, which replace
-the estimates of section 6.1.
+RTL is frozen at commit 3044aa7. The last change carries the scan chains
+into and between the tiles, as the layout stitches them, because the top's
+sign-off compared the tiles' scan inputs and found them tied low in the RTL
+(top-signoff-1). No run since calls for another change, though the top has
+not yet been judged on the frozen RTL. A later RTL change needs a reason
+from a report, a review or a failing test. Review item R2-4 stands open as
+such a reason. The runs tile-route-11 and top-route-8 gave the figures
+below, which replace the estimates of section 6.1.
 
 =============================  ===================  ======================
 Item                           Plan                 Measured
 =============================  ===================  ======================
 Tile cells at synthesis        18,000               56,200
-Tile cell area, placed         about 375,000 um2    801,099 um2
+Tile cell area, placed         about 375,000 um2    801,831 um2
 Tile outline                   about 720 x 970 um   969.6 x 1474.2 um
 Top own cells at synthesis     13,000               25,371
 Die                            2.95 x 1.47 mm       4.010 x 2.005 mm
-Top utilization of own area    52%                  42.4%
+Top utilization of own area    52%                  42.6%
 =============================  ===================  ======================
 
 The fit units are the cause: they hold most of the tile's cells, because
@@ -335,14 +337,14 @@ Quantity                              Value
 Tile scan netlist cell area           761,578 um2
 Tile core at 54%                      960.0 x 1,466.6 um
 Tile die                              969.6 x 1,474.2 um, 1,429,384 um2
-Top own area (cells and SRAMs)        530,104 + 395,908 = 926,012 um2
-Die height from the areas at 52%      1,951.3 um
+Top own area (cells and SRAMs)        535,170 + 395,908 = 931,078 um2
+Die height from the areas at 52%      1,952.5 um
 Die height from the tile row          (4 x 969.6 + 3 x 20 + 2 x 25 + 2 x 10) / 2
                                       = 2,004.2 um
 Die height from the band stack        100 + 1,474.2 + 230 + 118.8 + 20 + 2 x 10
                                       = 1,963.0 um
 Die                                   4,010 x 2,005 um, 8,040,050 um2
-Top utilization of own area           42.4%
+Top utilization of own area           42.6%
 ====================================  ==========================================
 
 The tile's width was fixed with Kogge-Stone adders, when the tile was
@@ -350,7 +352,7 @@ The tile's width was fixed with Kogge-Stone adders, when the tile was
 adders made the tile 38 um lower, so the row now sets the die. A tile
 969.6 um wide leaves the logic band 272 um high instead of 230 um. At a
 width of about 958 um the two would meet again, at a die of about 3,966 x
-1,983 um and 45.9% of the own area. The areas alone would allow a die 1,951
+1,983 um and 45.9% of the own area. The areas alone would allow a die 1,953
 um high, at which the logic band would hold its cells at 64 to 79% (DR-18),
 so the 52% target is not reached and stands open in the sign-off list. The
 die areas of the present layouts are 8,040,050 um2 for the top and
@@ -359,12 +361,14 @@ die areas of the present layouts are 8,040,050 um2 for the top and
 9.2 Open timing
 ---------------
 
-With ten fit stages the tile misses setup on one endpoint only, by
-0.190 ns, in the candidate generator, where one NOR gate drives a long net
-(tile-signoff-5). Hold is met at every corner (+0.042 ns). The top misses
-setup by 1.254 ns on 419 endpoints in the dispatcher, on repair buffers that
-drive 200 to 380 fF after extraction, and recovery and removal of the
-resets in shift mode (top-signoff-1). Flat timing across the hierarchy
-gives the same setup figure. Across the tile boundary its worst setup
-slack is +0.024 ns, from the top's load registers to tile 3, and its worst
-hold slack +0.041 ns.
+The flow's own extraction read about 0.4 ns better than sign-off's until
+the flow took sign-off's RC corners (capacitance 1.12 of nominal at slow
+and 0.88 at fast) and annotated every corner. With that flow the tile meets
+setup and hold at every corner in sign-off (tile-signoff-6, layout
+tile-route-11). The top last
+judged by sign-off (top-signoff-1, top-route-7) missed setup by 1.254 ns in
+the dispatcher, on repair buffers that the old extraction had not loaded,
+and recovery and removal of the resets in shift mode. top-route-8 carries
+the fixes listed in section 9 of the run record "Top Scan, Clock Trees and
+Routing" and has not yet been judged. Flat timing on the earlier layouts gave the same setup figure,
+with +0.024 ns setup and +0.041 ns hold across the tile boundary.

@@ -263,3 +263,49 @@ shift simulation of the top did not finish in its 30-minute limit, and the
 clock tree check failed on a clock net with 10 loads and a sink slew of
 477 ps.
 
+
+9. Sign-off corners in the flow, and the fixes of top-signoff-1 (top-route-8)
+=============================================================================
+
+top-route-8 ran the flow of commit ef8f970 on the views of tile-route-11.
+The flow now estimates and extracts at sign-off's RC corners (capacitance
+1.12 of nominal at slow and 0.88 at fast, section 8 of the tile's record),
+so the flow's figures after routing are comparable with sign-off's. The
+misses of top-signoff-1 were met as follows:
+
+==========================================  ================================================
+Finding of top-signoff-1                    Change in top-route-8
+==========================================  ================================================
+equiv and rtl on the tiles' ``scan_in``     the RTL carries the chain connections into and
+                                            between the tiles (commit 3044aa7)
+721 reset pins on one tie cell              ties split to a fanout of 8 at the floorplan
+                                            (20 tie-high cells became 636, 11 tie-low 93)
+setup -1.254 ns on undersized buffers       repair at global route on the corner
+                                            capacitance
+removal -0.11 ns at the core reset          a delay cell in front of its two stages
+synchronizer in shift
+recovery -6.52 ns from ``ring_rst_n``       the shift-mode bound into clk adds the
+in shift                                    tester's 30% budget to one core period
+208 ps clock slew on a trunk net            registers farther than 150 um from their clock
+                                            net's driver get a buffer (23 registers)
+==========================================  ================================================
+
+The stages read as follows against top-route-7:
+
+==========================================  ==============  ==============
+Figure                                      top-route-7     top-route-8
+==========================================  ==============  ==============
+Setup after the clock tree (ns)             -0.451          -0.232
+Setup at global route, before repair (ns)   -0.664          -0.885
+Setup at global route, after repair (ns)    -0.313          -0.250
+Hold at fast after repair (ns)              -0.109          +0.016
+Global route overflow (edges)               92              134
+==========================================  ==============  ==============
+
+The ECO stage was tried on the layout of top-route-7 with the new repair
+and routing procedure. Setup and hold repair on the extracted wires changed
+488 cells. The router's first stop on DRT-1010 named 35 nets at SRAM, tile
+and port pins, and the next round 36 others, so the stage routed every net
+at those pins again (2,748 nets). Its first detailed pass then held 428,478
+markers, and the run was stopped. The layouts are finished from the
+detailed route, and the ECO stage stays open.
