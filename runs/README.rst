@@ -341,6 +341,50 @@ when the run used RTL between commits.
      - see top_route.rst
      - \-
      - \-
+   * - tile-route-11
+     - tile
+     - 3044aa7
+     - GDS
+     - +0.256 (flow extraction at the sign-off corners)
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - 56,200 at synthesis
+     - 801,831 (placed)
+   * - tile-signoff-6
+     - tile
+     - 3044aa7, layout tile-route-11
+     - sign-off (SIGNOFF FAIL on a stale pending row)
+     - +0.254
+     - 0
+     - +0.057
+     - \-
+     - 0
+     - \-
+     - \-
+   * - tile-signoff-7
+     - tile
+     - 3044aa7, layout tile-route-11
+     - sign-off (SIGNOFF PASS)
+     - +0.254
+     - 0
+     - +0.057
+     - \-
+     - 0
+     - \-
+     - 898,863
+   * - top-route-8
+     - top
+     - 3044aa7, tile views of tile-route-11
+     - detailed route
+     - -0.250 (global route)
+     - -2.335
+     - +0.016
+     - 134
+     - see top_route.rst
+     - 35,140 instances
+     - \-
 
 Records:
 

@@ -274,3 +274,19 @@ The flow edits made while tile-route-11 ran (the top's ECO and clock
 procedures in the shared library) do not reach the tile's stages, and the
 stage stamps were brought up to date by hand, so that make does not build
 the tile again. Its views were written from 6_final in a session a corner.
+
+tile-signoff-6 judged tile-route-11 whole. Every check passed but slack,
+which failed only because the pending row of the old setup miss no longer
+matched a failure. With the row removed, tile-signoff-7 gave the tile's
+first pass::
+
+  PASS  slack        42 of 42 items passed, 252 s
+  PASS  lvs          9 of 9 items passed, 709 s
+  PASS  drc          3 of 3 items passed, 1500 s
+  SIGNOFF PASS fitter_tile: 27 passed; not applicable: frozen, macros,
+  rebuilt, levels, goals, faults, record
+
+Setup is +0.254 ns at slow and hold +0.057 ns at fast, 2 ps and 10 ps from
+the flow's own figures. The mutants catch 28 of 30 and 16 of 20, with
+survivors 21, 27, 91, 98, 101 and 105. The deck's density rules were not
+checked, as the command notes.

@@ -309,3 +309,26 @@ and port pins, and the next round 36 others, so the stage routed every net
 at those pins again (2,748 nets). Its first detailed pass then held 428,478
 markers, and the run was stopped. The layouts are finished from the
 detailed route, and the ECO stage stays open.
+
+The detailed route reached 0 markers, with antenna diodes in three rounds
+(100, 6 and 1 nets). On the flow's extraction at the sign-off corners the
+routed top reads as below. The worst setup path is now the recovery of the
+core reset from the synchronizer's second stage into the feeder's ring age
+registers, and the worst hold path is in the configuration divider::
+
+  Startpoint: u_core_reset.second_stage$_DFF_PN0_
+  Endpoint: u_feeder.ring_age[17]$_DFFE_PN0P_
+            (recovery check against rising-edge clock clk)
+                                      -0.801   slack (VIOLATED)
+
+==========================================  ==============  ==============
+Figure after routing, extracted             top-route-7     top-route-8
+==========================================  ==============  ==============
+Setup WNS / TNS at slow (ns)                -1.254 / -153.6 -0.801 / -14.28
+                                            (sign-off)      (flow)
+Hold WNS at fast (ns)                       -0.075 (flat)   -0.299 (flow)
+Router markers                              0               0
+==========================================  ==============  ==============
+
+The hold misses after extraction are those that the ECO stage was written
+for. top-route-8 is not yet judged by the sign-off command as a whole.
