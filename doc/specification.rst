@@ -370,5 +370,7 @@ judged by sign-off (top-signoff-1, top-route-7) missed setup by 1.254 ns in
 the dispatcher, on repair buffers that the old extraction had not loaded,
 and recovery and removal of the resets in shift mode. top-route-8 carries
 the fixes listed in section 9 of the run record "Top Scan, Clock Trees and
-Routing" and has not yet been judged. Flat timing on the earlier layouts gave the same setup figure,
+Routing". Judged without DRC, LVS and the simulations (top-signoff-2), it
+misses setup by 0.801 ns in the dispatcher and in the core reset's recovery
+into the feeder, and hold by 0.299 ns at fast in the configuration divider. Flat timing on the earlier layouts gave the same setup figure,
 with +0.024 ns setup and +0.041 ns hold across the tile boundary.

@@ -385,6 +385,17 @@ when the run used RTL between commits.
      - see top_route.rst
      - 35,140 instances
      - \-
+   * - top-signoff-2
+     - top
+     - 3044aa7, layout top-route-8
+     - sign-off without DRC, LVS, bench, coverage, mutants and gatesim
+     - -0.801
+     - -14.27
+     - -0.299
+     - \-
+     - \-
+     - \-
+     - 737,170
 
 Records:
 

@@ -321,14 +321,27 @@ registers, and the worst hold path is in the configuration divider::
             (recovery check against rising-edge clock clk)
                                       -0.801   slack (VIOLATED)
 
-==========================================  ==============  ==============
-Figure after routing, extracted             top-route-7     top-route-8
-==========================================  ==============  ==============
-Setup WNS / TNS at slow (ns)                -1.254 / -153.6 -0.801 / -14.28
-                                            (sign-off)      (flow)
-Hold WNS at fast (ns)                       -0.075 (flat)   -0.299 (flow)
-Router markers                              0               0
-==========================================  ==============  ==============
+================================  ================  ================
+Figure after routing, extracted   top-route-7       top-route-8
+================================  ================  ================
+Setup WNS / TNS at slow (ns)      -1.254 / -153.6   -0.801 / -14.28
+                                  (sign-off)        (flow)
+Hold WNS at fast (ns)             -0.075 (flat)     -0.299 (flow)
+Router markers                    0                 0
+================================  ================  ================
 
 The hold misses after extraction are those that the ECO stage was written
-for. top-route-8 is not yet judged by the sign-off command as a whole.
+for. ``signoff run --only`` judged top-route-8 on every check but DRC, LVS,
+the bench, coverage, mutants and gate-level simulation (top-signoff-2).
+Equivalence and rtl now pass on the frozen RTL, as do crossings, routing,
+antennas, the grid, IR drop and power. The flow's figures equal sign-off's::
+
+  setup/func/slow_1p08V_125C: -0.80147 ns, u_dispatcher.stage_group[3] to
+  u_dispatcher.oldest_update[0]; 104 of 12151 endpoints miss
+  hold/func/fast_1p32V_m40C: -0.29852 ns, u_config_sync.time_offset[8] to
+  u_config_sync.u_divider.remainder[4]/SCD; 48 of 12098 endpoints miss
+  port_skew/func/slow_1p08V_125C/clk: 0.83775 ns, u_readout.first_valid at
+  4.357, mean 3.519; 2 of 442 port registers over
+
+Shift mode now meets setup, clock slew passes, and slew and capacitance are
+over on 27 pins instead of 2,815. DRC and LVS of top-route-8 were not run.
