@@ -85,8 +85,10 @@ link_receiver (x4)   input register, offset correction, link time, silent
 hit_feeder           SRAM write arbitration, ring pointers, drop counting,
                      per-slice hit maps of each layer
 hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
-window_dispatcher    slice close, pending windows, window queue, paired
-                     group reads, tile loading
+window_dispatcher    slice close, window queue head and count, pass
+                     selection, paired group reads, tile loading
+window_group (x8)    pending state, due decision and queue bits of the
+                     windows of one group
 segment_merger       round-robin merge onto the segment port
 config_ring          ring chain and configuration registers (ring_clk)
 config_sync          transfer into the core, status snapshot
@@ -109,6 +111,20 @@ A tile then ranks every candidate of a track in one dispatch. Each dispatch
 pass reads the two SRAMs of its group pair in lock step and loads two records
 per cycle, that of group g on tile write port a and that of group g+1 on
 port b.
+
+The window state is kept by group. Group g holds windows 8g to 8g + 7
+(group 7 holds windows 56 to 61) and reads the hit maps of cells 8g to
+8g + 9, so each group slice sees only its own cells and the first two of the
+next group. A slice keeps, for each of its windows, the pending layers, the
+age, the silent bit and new_from, and its bits of the four queue entries, of
+the taken mask and of the waiting set. It reports three bits to the
+dispatcher: a window is due, a window of the head entry is waiting, and a
+waiting window remains after the clear of the current cycle. The dispatcher
+selects the lowest waiting group as the head group h and returns its one-hot
+select. The slice of h then drives the fields of its eight windows and the
+slice of h + 1 those of its lowest six, and the dispatcher merges the parts
+with an OR into the pass registers. The slices behave cycle for cycle as
+one shared state would.
 
 4. Latency budget
 =================
@@ -282,7 +298,9 @@ The die has three bands, so that data flows north to south and out east.
   pins enter in the gaps between SRAMs, clock and reset in the middle gap.
   The logic band holds the link receivers, the feeder, the dispatcher, the
   SRAM output registers and the tile load and result registers, with the
-  merger at its east end next to the ``seg_`` pins.
+  merger at its east end next to the ``seg_`` pins. The group slices of the
+  feeder and the dispatcher stand in the upper half of the band, each under
+  the SRAM of its group.
 - Tile row. Four ``fitter_tile`` instances in R0, side by side, with plain
   channels of 20 um. Their ``load_``, ``result_``, clock and test pins are
   on the north edge at the same offsets, and the ``cfg_`` pins on the south
@@ -446,6 +464,10 @@ pair order, map bits of written hits   deferral
 Slice close in the cycle after the     The latency bound: the worst case of
 last write, no longer held by the      the model was 65 cycles with the
 write stage                            decision cycle, and is now 64
+Window state in one slice per group,   Global routing of the top: 1,218 nets
+under the SRAM of the group, with an   crossed the middle of the logic band,
+OR merge of the pass fields            656 of them from the dispatcher's
+                                       window state (top-route-20)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of

@@ -56,11 +56,6 @@ synth -top $top -booth -run :fine
 foreach unit $synth_units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
-if {[info exists kept_modules]} {
-  foreach module $kept_modules {
-    setattr -mod -set keep_hierarchy 1 "$module*"
-  }
-}
 synth -top $top -flatten -booth -run coarse:fine
 
 # ---- Fine mapping ----------------------------------------------------------

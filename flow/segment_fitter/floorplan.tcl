@@ -183,8 +183,9 @@ cut_rows -halo_width_x $channel_halo -halo_width_y $macro_halo
 proc cells_of_units {patterns} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $name]} {
         lappend cells $inst
         break
       }
@@ -213,6 +214,25 @@ set band_top     [on_rows [expr {$row_y - $macro_halo}] down]
 set merger_width [snap [expr {[cell_area $merger_cells] / $merger_density / ($band_top - $band_bottom)}] $site_width]
 create_region merger INCLUSIVE \
   [list [expr {$core_right - $merger_width}] $band_bottom $core_right $band_top] $merger_cells
+
+# Each group's slices of the feeder and the dispatcher hold the state of
+# its eight cells and windows, and read and write only its own SRAM and the
+# first cells of the next group. They are held in the upper half of the band
+# under their SRAM, so that the band carries the link heads, the group
+# results and the fields of one pass from west to east, not every window's
+# state (top-route-15).
+set group_top    $band_top
+set group_bottom [on_rows [expr {($band_top + $band_bottom) / 2}] up]
+set index 0
+foreach sram $srams {
+  set cells  [cells_of_units [list "u_dispatcher.g_group\\\[$index\\\].*" "u_feeder.g_ring\\\[$index\\\].*"]]
+  set centre [expr {[microns [[$sram getBBox] xMin]] + $sram_width / 2}]
+  set width  [snap [expr {[cell_area $cells] / $group_density / ($group_top - $group_bottom)}] $site_width]
+  create_region group_$index INCLUSIVE \
+    [list [expr {$centre - $width / 2}] $group_bottom [expr {$centre + $width / 2}] $group_top] $cells
+  puts [format "group region %d: %d cells, %.1f x %.1f um" $index [llength $cells] $width [expr {$group_top - $group_bottom}]]
+  incr index
+}
 
 # The south band holds the readout stages, the ring and the registers that
 # drive the tiles' cfg_ pins. Left to the placer, the cfg_ registers went

@@ -54,6 +54,7 @@ set link_band         20.0
 set macro_halo        10.0
 set channel_halo      15.0
 set merger_density    0.60
+set group_density     0.60
 set south_density     0.50
 set tie_fanout        8
 
