@@ -16,7 +16,8 @@ A second review of the plan added findings R2-1 to R2-6, and the change of the
 group record format, of the register-file read ports, of the scan chain
 order, of the fit pipeline and of the floorplan during design added
 DR-14 to DR-18. A review of the deferred windows, the paired group reads
-and the four-slice hit maps added R3-1 to R3-6. Test names refer to the
+and the four-slice hit maps added R3-1 to R3-6, and a review of the window
+state split by group added R4-1 to R4-6. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -312,3 +313,54 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        and in four slices, a margin of 0 (Specification, sections 4 and
        8.5).
      - latency budget of the Specification
+   * - R4-1
+     - The text claimed the slices behave cycle for cycle as one shared state
+       but named none of the signals between the slices and the dispatcher,
+       so the claim could not be checked.
+     - medium
+     - fixed. The Specification lists every signal, its direction and its
+       meaning, and states which check shows the claim (section 3).
+     - top testbench (16 runs), hit-path bench
+   * - R4-2
+     - Head group 7 was described with eight windows and a partner group 8,
+       and the pass fields with no group waiting were not defined.
+     - low
+     - fixed. Group 7 holds windows 56 to 61, positions 6 to 13 of its pass
+       are zero and port b reads nothing. With no group waiting, group 0 is
+       selected and no pass starts (section 3).
+     - ``test=edges``, hit-path bench
+   * - R4-3
+     - A pass that clears the last waiting windows of group h + 1 meets a
+       head select that still sees them, since group_waiting is taken before
+       the clear of the same cycle. If a pass could start on it, it would be
+       empty or load a window twice.
+     - low
+     - no change. A pass start waits 3 cycles after the previous one, by
+       which time the taken mask holds the clear (section 3, Interface
+       Specification, section 5.2).
+     - ``test=busy``, hit-path bench
+   * - R4-4
+     - The round trip from group_waiting through the head select to the
+       pass registers crosses the band twice in one cycle, about 5 mm of
+       wire from the die centre, with no budget. A register on it would add
+       a cycle, and the latency bound would fail by one.
+     - medium
+     - open. The dispatcher stands at the middle of the band, so the path
+       runs about 3.5 mm. Its slack is a figure of the placement runs.
+     - top placement runs
+   * - R4-5
+     - The feeder's per-group logic was named in the floorplan but not in
+       the unit table, and with a central feeder each western slice would
+       still draw 40 map bits across the band.
+     - medium
+     - fixed with the feeder's group slices (section 3).
+     - top placement runs
+   * - R4-6
+     - Sections 6.2, 8.2, 8.3 and 9 held stale figures: a logic band of
+       230 um against 223 um, channels of 20 um against 30 um, 1,116 flops
+       of window state without the queue bits, a pass of up to three
+       windows against up to four, and measured figures attributed to
+       top-place-13.
+     - low
+     - fixed in each section.
+     - document

@@ -112,19 +112,62 @@ pass reads the two SRAMs of its group pair in lock step and loads two records
 per cycle, that of group g on tile write port a and that of group g+1 on
 port b.
 
-The window state is kept by group. Group g holds windows 8g to 8g + 7
-(group 7 holds windows 56 to 61) and reads the hit maps of cells 8g to
-8g + 9, so each group slice sees only its own cells and the first two of the
-next group. A slice keeps, for each of its windows, the pending layers, the
-age, the silent bit and new_from, and its bits of the four queue entries, of
-the taken mask and of the waiting set. It reports three bits to the
-dispatcher: a window is due, a window of the head entry is waiting, and a
-waiting window remains after the clear of the current cycle. The dispatcher
-selects the lowest waiting group as the head group h and returns its one-hot
-select. The slice of h then drives the fields of its eight windows and the
-slice of h + 1 those of its lowest six, and the dispatcher merges the parts
-with an OR into the pass registers. The slices behave cycle for cycle as
-one shared state would.
+The window state is kept by group. Group g holds windows 8g to 8g + 7 and
+reads the hit maps of cells 8g to 8g + 9, so each group slice sees only its
+own cells and the first two of the next group. Group 7 holds windows 56 to
+61 and reads cells 56 to 63. For each of its windows a slice keeps the
+pending layers, the age, the held age test, both silent bits and new_from,
+and its bits of the four queue entries, of the taken mask and of the
+waiting set. The dispatcher keeps the slice of each queue entry, the queue
+head and count, the limit K and every pass register.
+
+The dispatcher and the slices exchange the signals below. All of them are
+combinational within the cycle, so the slices behave cycle for cycle as one
+shared state would, and the top testbench and the hit-path bench, which
+check every tile load against the reference model, run unchanged.
+
+======================  ===========  ==============================================
+Signal                  Direction    Meaning
+======================  ===========  ==============================================
+slice_close             to slices    decision cycle
+limit_close             to slices    age above which a window is due (K - 1)
+decision_silent         to slices    link silence of the close
+push_now                to slices    the due windows of this decision are queued
+entry_write[3:0]        to slices    entry slot written in this decision cycle
+queue_head              to slices    head entry
+taken_clear             to slices    the head pops, or the queue is empty
+clear_head              to slices    the pass started in the previous cycle took
+                                     windows of the head entry
+clear_group             to slices    head group of that pass
+clear_taken[13:0]       to slices    windows taken, bits 0 to 7 in group
+                                     clear_group and bits 8 to 13 in the next
+age_drop                to slices    the head entry is dropped for its age
+select_low              to slice h   h is the head group
+select_high             to h + 1     the group below is the head group
+group_due               from slices  a window of the group is due
+group_waiting           from slices  a window of the head entry is not taken
+group_occupied          from slices  such a window remains after this cycle's
+                                     clear
+low and high fields     from slices  waiting bits, new_from and dispatch silent
+                                     bit of the windows of the pass, zero unless
+                                     selected
+======================  ===========  ==============================================
+
+The head group h is the lowest group with group_waiting set, and group 0
+when none is. group_waiting is taken before the clear of the same cycle,
+as the shared state did. A pass that it selects for windows already taken
+cannot start, because a pass start waits 3 cycles after the previous one.
+The slice of h drives the fields of pass positions 0 to 7 and the slice of
+h + 1 those of positions 8 to 13 from its lowest six windows, and the
+dispatcher merges them with an OR into the pass registers. With h = 7 the
+positions of windows 62 to 69 are zero and port b reads nothing. With no
+group waiting, group 0 drives its fields and no pass starts.
+
+The round trip from the slices' group_waiting through the head select to
+the pass registers, and from group_due to the queue count, stays within one
+cycle. The slices stand under their SRAMs and the dispatcher at the middle
+of the band, so the farthest slice is about 1.7 mm away and each path runs
+about 3.5 mm of wire.
 
 4. Latency budget
 =================
@@ -291,9 +334,9 @@ Die, with three 30 um channels                 about 2.95 x 1.47 mm
 
 The die has three bands, so that data flows north to south and out east.
 
-- North band (memory hub). A link band of 20 um along the north edge, the
+- North band (memory hub). A link band of 21.1 um along the north edge, the
   row of eight SRAMs (groups 0 to 7 from west to east, R0, pins facing
-  south), and a logic band of 230 um above the tiles. Each SRAM is
+  south), and a logic band of 223 um above the tiles. Each SRAM is
   centred in one eighth of the core, so two stand over each tile. The link
   pins enter in the gaps between SRAMs, clock and reset in the middle gap.
   The logic band holds the link receivers, the feeder, the dispatcher, the
@@ -302,7 +345,7 @@ The die has three bands, so that data flows north to south and out east.
   feeder and the dispatcher stand in the upper half of the band, each under
   the SRAM of its group.
 - Tile row. Four ``fitter_tile`` instances in R0, side by side, with plain
-  channels of 20 um. Their ``load_``, ``result_``, clock and test pins are
+  channels of 30 um. Their ``load_``, ``result_``, clock and test pins are
   on the north edge at the same offsets, and the ``cfg_`` pins on the south
   edge.
 - South band. ``readout_pipe`` stage 1 near the west edge and stage 2 near
@@ -402,9 +445,10 @@ advance together, one word per cycle, and their offsets differ by at most
 15 ns, so a hit is rarely more than two slices ahead of the oldest open
 slice. The feeder therefore keeps maps for four slices, 4 slices x 4 layers
 x 64 cells = 1,024 map bits, and a hit four or more slices ahead waits in its
-link buffer. The dispatcher holds 4 bits of layers, a 6-bit age and 6 bits
-of new_from for each of the 62 windows, with a silent bit for the pending
-state and one kept with new_from, 1,116 flops in all.
+link buffer. The group slices of the dispatcher hold 4 bits of layers, a
+6-bit age, 6 bits of new_from, the held age test and two silent bits for
+each of the 62 windows (19 flops), and its bits of the four queue entries,
+the taken mask and the waiting set (6 flops), 1,550 flops in all.
 
 8.3 Throughput
 --------------
@@ -412,8 +456,9 @@ state and one kept with new_from, 1,116 flops in all.
 A clean window has 16 four-hit and 32 three-hit candidates, which two fit
 units issue in 24 cycles. Four tiles then need one clean window every 6
 cycles from the dispatcher. A dispatch pass reads the two SRAMs of its group
-pair side by side, each word once, and loads up to three overlapping windows,
-so it serves that rate as long as fewer than 24 pairs are read per pass.
+pair side by side, each word once, and loads up to four of the 14 windows
+that the pair covers, one into each free tile, so it serves that rate as
+long as fewer than 24 pairs are read per pass.
 A track is dispatched once per window, and not once for each slice that
 holds one of its hits.
 
@@ -473,8 +518,9 @@ OR merge of the pass fields            656 of them from the dispatcher's
 The first synthesis gave the sizes below. They replace the estimates of
 section 6.1, and the corrected plan of 54,000 cells for a tile and 26,000
 for the top's own logic sets the cell ceilings at twice those figures. The
-measured figures are those of the RTL after the changes above (tile-route-13
-and top-place-13).
+measured figures are those of the RTL with deferred windows and paired reads
+(tile-route-13 and top-place-14), before the window state was split by
+group.
 
 =============================  ===================  =======================
 Item                           Plan                 Measured
@@ -486,7 +532,7 @@ Tile outline                   about 720 x 970 um   943.7 x 1,512.0 um
 Top own cells at synthesis     26,000 (first        38,656 (25,371 before
                                estimate 13,000)     the changes above)
 Die                            2.95 x 1.47 mm       3.906 x 1.953 mm
-Top utilization of own area    52%                  64.6% (52.1% before
+Top utilization of own area    52%                  64.7% (52.1% before
                                                     the changes above)
 =============================  ===================  =======================
 

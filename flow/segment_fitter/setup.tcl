@@ -104,10 +104,11 @@ set fill_cells               {sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules                $kit_dir/IHP_rcx_patterns.rules
 
 # ---- Trial settings --------------------------------------------------------
-# Floorplan trials set the die height, the south band and the pin table from
-# the environment, each in a build folder of its own. A trial die may be
-# larger than the outline, which the floorplan then reports as a trial.
-foreach {variable name} {die_height_goal TOP_DIE_HEIGHT south_band TOP_SOUTH_BAND} {
+# Floorplan trials set the die height, the south band, the density of the
+# group regions and the pin table from the environment, each in a build
+# folder of its own. A trial die may be larger than the outline, which the
+# floorplan then reports as a trial.
+foreach {variable name} {die_height_goal TOP_DIE_HEIGHT south_band TOP_SOUTH_BAND group_density TOP_GROUP_DENSITY} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
