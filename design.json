@@ -14,6 +14,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/link_receiver.sv",
+    "rtl/ring_group.sv",
     "rtl/hit_feeder.sv",
     "rtl/hit_memory.sv",
     "rtl/window_group.sv",

@@ -21,6 +21,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$repo/tests/models/sg13g2_slgcp_1.sv" \
   "$repo/rtl/clock_gate.sv" \
   "$repo/rtl/link_receiver.sv" \
+  "$repo/rtl/ring_group.sv" \
   "$repo/rtl/hit_feeder.sv" \
   "$repo/rtl/hit_memory.sv" \
   "$repo/rtl/window_group.sv" \

@@ -1,0 +1,232 @@
+// ============================================================================
+// ring_group.sv
+// Ring writes, pointers and hit maps of one group
+// ============================================================================
+
+module ring_group #(
+  parameter int GROUP = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic [3:0]       head_eligible,
+  input  logic [3:0][5:0]  head_cell,
+  input  logic [3:0][16:0] head_time,
+  input  logic [2:0]       open_slice_low,
+  input  logic [1:0]       open_previous,
+  input  logic             slice_close,
+  input  logic [1:0]       close_slice_low,
+  input  logic [1:0]       oldest_update,
+  input  logic [2:0]       oldest_update_group,
+  input  logic [1:0][8:0]  oldest_update_pointer,
+  input  logic [1:0]       read_request,
+  input  logic [2:0]       read_group,
+  input  logic [1:0][7:0]  read_address,
+  output logic             ring_full,
+  output logic             stage_valid,
+  output logic [8:0]       write_pointer,
+  output logic [8:0]       oldest_pointer,
+  output logic             memory_enable,
+  output logic             memory_write,
+  output logic [7:0]       memory_address,
+  output logic [31:0]      memory_data,
+  output logic [3:0][7:0]  slice_map
+);
+
+  localparam int LINKS      = 4;
+  localparam int MAP_SLICES = 4;
+  localparam int RETENTION  = 128;
+  localparam int AGE_LIMIT  = RETENTION + 8;
+
+  logic [3:0]       head_match;
+  logic             group_write;
+  logic [1:0]       group_link;
+  logic [3:0]       stage_clk;
+  logic [7:0]       address_byte;
+  logic [7:0]       low_byte;
+  logic [7:0]       high_byte;
+  logic [5:0]       field_bits;
+  logic [7:0]       stage_address;
+  logic [1:0]       stage_layer;
+  logic [2:0]       stage_cell;
+  logic [16:0]      stage_time;
+  logic [2:0]       write_delta;
+  logic [7:0]       ring_age;
+  logic             ring_expired;
+  logic [1:0][2:0]  port_group;
+  logic [1:0][2:0]  update_group;
+  logic [1:0]       update_addressed;
+  logic [8:0]       update_pointer;
+  logic [8:0]       update_span;
+  logic [8:0]       fill_span;
+  logic             update_in_range;
+  logic [MAP_SLICES-1:0][3:0][7:0] hit_map;
+
+  // ---- Write decision -------------------------------------------------------
+  // The lowest eligible link of the group is written unless the ring is full,
+  // the same rule by which the feeder grants and drops the link heads.
+  always_comb begin
+    group_link = 2'd0;
+    for (int l = LINKS - 1; l >= 0; l--) begin
+      head_match[l] = head_eligible[l] && (head_cell[l][5:3] == 3'(GROUP));
+      if (head_match[l]) begin
+        group_link = 2'(l);
+      end
+    end
+  end
+
+  assign ring_full   = (write_pointer[8] != oldest_pointer[8]) && (write_pointer[7:0] == oldest_pointer[7:0]);
+  assign group_write = (|head_match) && !ring_full;
+
+  // ---- Write stage ----------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      write_pointer <= 9'd0;
+    end else begin
+      stage_valid <= group_write;
+      if (group_write) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+    end
+  end
+
+  // Stage registers are clock gated in slices of at most 8 flops.
+  for (genvar b = 0; b < 4; b++) begin : g_slice
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[b])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    address_byte <= write_pointer[7:0];
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    low_byte <= head_time[group_link][7:0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    high_byte <= head_time[group_link][15:8];
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    field_bits <= {group_link, head_cell[group_link][2:0], head_time[group_link][16]};
+  end
+
+  assign stage_address = address_byte;
+  assign stage_time    = {field_bits[0], high_byte, low_byte};
+  assign stage_cell    = field_bits[3:1];
+  assign stage_layer   = field_bits[5:4];
+
+  // ---- Memory port ----------------------------------------------------------
+  // Read port 0 serves group read_group and port 1 the group above it.
+  always_comb begin
+    memory_write   = stage_valid;
+    memory_enable  = stage_valid;
+    memory_address = stage_address;
+    memory_data    = {10'd0, stage_layer, stage_cell, stage_time};
+    for (int p = 0; p < 2; p++) begin
+      port_group[p] = read_group + 3'(p);
+      if (!stage_valid && read_request[p] && (port_group[p] == 3'(GROUP))) begin
+        memory_enable  = 1'b1;
+        memory_address = read_address[p];
+      end
+    end
+  end
+
+  // ---- Ring retention -------------------------------------------------------
+  // At a close, the age is the closing slice minus the slice of the last
+  // write, plus 7, so that it is never negative. It stops at RETENTION + 8,
+  // the first close more than RETENTION slices after the last write, which
+  // empties the ring. Later closes empty it again, which changes nothing while
+  // no hit is written.
+  assign write_delta  = head_time[group_link][6:4] - open_slice_low;
+  assign ring_expired = ring_age == 8'(AGE_LIMIT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_age <= 8'(AGE_LIMIT);
+    end else if (group_write) begin
+      ring_age <= {5'd0, ~write_delta};
+    end else if (slice_close && !ring_expired) begin
+      ring_age <= ring_age + 8'd1;
+    end
+  end
+
+  // ---- Oldest pointer -------------------------------------------------------
+  // Side 0 updates group oldest_update_group and side 1 the group above it,
+  // so at most one side addresses this group. An update that lies behind the
+  // oldest pointer comes from a pass that began before the ring was emptied,
+  // so it is ignored.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      update_group[p]     = oldest_update_group + 3'(p);
+      update_addressed[p] = oldest_update[p] && (update_group[p] == 3'(GROUP));
+    end
+  end
+
+  assign update_pointer  = (update_group[0] == 3'(GROUP)) ? oldest_update_pointer[0] : oldest_update_pointer[1];
+  assign update_span     = update_pointer - oldest_pointer;
+  assign fill_span       = write_pointer - oldest_pointer;
+  assign update_in_range = (|update_addressed) && (update_span <= fill_span);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_pointer <= 9'd0;
+    end else if (slice_close && ring_expired) begin
+      oldest_pointer <= write_pointer;
+    end else if (update_in_range) begin
+      oldest_pointer <= update_pointer;
+    end
+  end
+
+  // ---- Slice hit maps -------------------------------------------------------
+  // One byte per slice and layer holds the cells of the group. It is clock
+  // gated, opening for a set or a clear. The map of a slice is read in the
+  // cycle after its close, while slice_close is high, and is cleared at the
+  // end of that cycle. A set in the cycle of the clear wins.
+  for (genvar s = 0; s < MAP_SLICES; s++) begin : g_map
+    logic map_clear;
+
+    assign map_clear = slice_close && (close_slice_low == 2'(s));
+
+    for (genvar l = 0; l < LINKS; l++) begin : g_layer
+      logic       byte_set;
+      logic       byte_clk;
+      logic [7:0] byte_bits;
+
+      assign byte_set = stage_valid && (stage_time[5:4] == 2'(s)) && (stage_layer == 2'(l));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (byte_set || map_clear),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          byte_bits <= 8'd0;
+        end else begin
+          for (int c = 0; c < 8; c++) begin
+            byte_bits[c] <= (byte_set && (stage_cell == 3'(c))) || (!map_clear && byte_bits[c]);
+          end
+        end
+      end
+
+      assign hit_map[s][l] = byte_bits;
+    end
+  end
+
+  // Read select
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      slice_map[l] = hit_map[open_previous][l];
+    end
+  end
+
+endmodule
