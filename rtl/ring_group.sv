@@ -64,12 +64,14 @@ module ring_group #(
 
   // ---- Write decision -------------------------------------------------------
   // The lowest eligible link of the group is written unless the ring is full,
-  // the same rule by which the feeder grants and drops the link heads.
+  // the same rule by which the feeder grants and drops the link heads. The
+  // link stays 0 without a write, because the stage registers take it in
+  // scan mode, when their clock gates are open.
   always_comb begin
     group_link = 2'd0;
     for (int l = LINKS - 1; l >= 0; l--) begin
       head_match[l] = head_eligible[l] && (head_cell[l][5:3] == 3'(GROUP));
-      if (head_match[l]) begin
+      if (head_match[l] && !ring_full) begin
         group_link = 2'(l);
       end
     end
