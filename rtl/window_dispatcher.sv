@@ -209,12 +209,8 @@ module window_dispatcher (
   logic [7:0]                  group_waiting;
   logic [7:0]                  group_occupied;
   logic [7:0]                  head_select;
-  logic [7:0][7:0]             low_windows;
-  logic [7:0][7:0][5:0]        low_new_from;
-  logic [7:0][7:0]             low_silent;
-  logic [7:0][5:0]             high_windows;
-  logic [7:0][5:0][5:0]        high_new_from;
-  logic [7:0][5:0]             high_silent;
+  logic [8:0][7:0][7:0]        pass_low;
+  logic [8:0][5:0][7:0]        pass_high;
 
   assign head_valid   = queue_count != 3'd0;
   assign head_slice   = entry_slice[queue_head];
@@ -237,10 +233,16 @@ module window_dispatcher (
 
   // ---- Group slices ---------------------------------------------------------
   // Group g holds windows 8g to 8g + 7 and reads the maps of cells 8g to
-  // 8g + 9, two of them from the next group.
+  // 8g + 9, two of them from the next group. The pass fields run from group 0
+  // east to group 3 and from group 7 west to group 4, in pass_low and
+  // pass_high at the index of the group that drives them. Index 8 is the
+  // empty start of both chains.
+  assign pass_low[8]  = '0;
+  assign pass_high[8] = '0;
   for (genvar g = 0; g < 8; g++) begin : g_group
     localparam int GROUP         = g;
     localparam int GROUP_WINDOWS = (GROUP == 7) ? 6 : 8;
+    localparam int CHAIN_IN      = (GROUP == 0 || GROUP == 7) ? 8 : (GROUP < 4) ? GROUP - 1 : GROUP + 1;
 
     logic [3:0][GROUP_WINDOWS+1:0] cell_map;
 
@@ -271,15 +273,13 @@ module window_dispatcher (
       .age_drop        (age_drop),
       .select_low      (head_select[GROUP]),
       .select_high     (head_select[(GROUP + 7) % 8] && (GROUP > 0)),
+      .pass_low_in     (pass_low[CHAIN_IN]),
+      .pass_high_in    (pass_high[CHAIN_IN]),
       .group_due       (group_due[GROUP]),
       .group_waiting   (group_waiting[GROUP]),
       .group_occupied  (group_occupied[GROUP]),
-      .low_windows     (low_windows[GROUP]),
-      .low_new_from    (low_new_from[GROUP]),
-      .low_silent      (low_silent[GROUP]),
-      .high_windows    (high_windows[GROUP]),
-      .high_new_from   (high_new_from[GROUP]),
-      .high_silent     (high_silent[GROUP])
+      .pass_low_out    (pass_low[GROUP]),
+      .pass_high_out   (pass_high[GROUP])
     );
   end
 
@@ -389,20 +389,11 @@ module window_dispatcher (
 
   // ---- Merged fields --------------------------------------------------------
   always_comb begin
-    merged_windows  = '0;
-    merged_new_from = '0;
-    merged_silent   = '0;
-    for (int g = 0; g < 8; g++) begin
-      merged_windows[7:0]   = merged_windows[7:0] | low_windows[g];
-      merged_windows[13:8]  = merged_windows[13:8] | high_windows[g];
-      merged_silent[7:0]    = merged_silent[7:0] | low_silent[g];
-      merged_silent[13:8]   = merged_silent[13:8] | high_silent[g];
-      for (int j = 0; j < 8; j++) begin
-        merged_new_from[j] = merged_new_from[j] | low_new_from[g][j];
-      end
-      for (int j = 0; j < 6; j++) begin
-        merged_new_from[j + 8] = merged_new_from[j + 8] | high_new_from[g][j];
-      end
+    for (int j = 0; j < 8; j++) begin
+      {merged_windows[j], merged_silent[j], merged_new_from[j]} = pass_low[3][j] | pass_low[4][j];
+    end
+    for (int j = 0; j < 6; j++) begin
+      {merged_windows[j + 8], merged_silent[j + 8], merged_new_from[j + 8]} = pass_high[3][j] | pass_high[4][j];
     end
   end
 

@@ -27,15 +27,13 @@ module window_group #(
   input  logic                        age_drop,
   input  logic                        select_low,
   input  logic                        select_high,
+  input  logic [7:0][7:0]             pass_low_in,
+  input  logic [5:0][7:0]             pass_high_in,
   output logic                        group_due,
   output logic                        group_waiting,
   output logic                        group_occupied,
-  output logic [7:0]                  low_windows,
-  output logic [7:0][5:0]             low_new_from,
-  output logic [7:0]                  low_silent,
-  output logic [5:0]                  high_windows,
-  output logic [5:0][5:0]             high_new_from,
-  output logic [5:0]                  high_silent
+  output logic [7:0][7:0]             pass_low_out,
+  output logic [5:0][7:0]             pass_high_out
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -219,31 +217,24 @@ module window_group #(
 
   // ==== Pass fields ==========================================================
   // A pass of head group h takes the eight windows of h and the lowest six of
-  // h + 1. Each group drives its part only when selected, so the dispatcher
-  // merges the parts with an OR.
+  // h + 1, each as {waiting, silent, new_from}. Only the selected groups add
+  // their fields, and the fields pass from group to group towards the middle
+  // of the band, so that the merge stays beside the groups.
   always_comb begin
-    low_windows  = '0;
-    low_new_from = '0;
-    low_silent   = '0;
+    pass_low_out = pass_low_in;
     for (int w = 0; w < WINDOWS; w++) begin
-      low_windows[w]  = head_waiting[w] && select_low;
-      low_new_from[w] = new_from[w] & {6{select_low}};
-      low_silent[w]   = dispatch_silent[w] && select_low;
+      pass_low_out[w] = pass_low_in[w] | ({head_waiting[w], dispatch_silent[w], new_from[w]} & {8{select_low}});
     end
   end
 
   if (GROUP > 0) begin : g_high
     always_comb begin
       for (int w = 0; w < 6; w++) begin
-        high_windows[w]  = head_waiting[w] && select_high;
-        high_new_from[w] = new_from[w] & {6{select_high}};
-        high_silent[w]   = dispatch_silent[w] && select_high;
+        pass_high_out[w] = pass_high_in[w] | ({head_waiting[w], dispatch_silent[w], new_from[w]} & {8{select_high}});
       end
     end
   end else begin : g_no_high
-    assign high_windows  = '0;
-    assign high_new_from = '0;
-    assign high_silent   = '0;
+    assign pass_high_out = pass_high_in;
   end
 
 endmodule

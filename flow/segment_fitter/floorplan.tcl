@@ -234,6 +234,18 @@ foreach sram $srams {
   incr index
 }
 
+# The crossing into clk takes the ring's transfers from the south band and
+# drives the link receivers' offsets and the dispatcher's cell time. Left to
+# the placer beside the group regions, its request synchronizer stood in the
+# south band and its divider in the logic band, and the path between them
+# missed setup by 7.0 ns across the tile row (grpB placement). It is held
+# in the lower half of the band at the middle.
+set sync_cells  [cells_of_units {u_config_sync.*}]
+set sync_width  [snap [expr {[cell_area $sync_cells] / $group_density / ($group_bottom - $band_bottom)}] $site_width]
+set band_middle [expr {($core_left + $core_right) / 2}]
+create_region config_sync INCLUSIVE \
+  [list [expr {$band_middle - $sync_width / 2}] $band_bottom [expr {$band_middle + $sync_width / 2}] $group_bottom] $sync_cells
+
 # The south band holds the readout stages, the ring and the registers that
 # drive the tiles' cfg_ pins. Left to the placer, the cfg_ registers went
 # into the logic band, and their wires to the tiles' south edges crossed the
