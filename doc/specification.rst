@@ -82,8 +82,10 @@ Unit                 Function
 ===================  ==========================================================
 link_receiver (x4)   input register, offset correction, link time, silent
                      timer, 16-hit buffer
-hit_feeder           SRAM write arbitration, ring pointers, drop counting,
-                     per-slice hit maps of each layer
+hit_feeder           link head classification, write grants, drop counting,
+                     read grants, slice-close hold
+ring_group (x8)      write select, stage registers, ring pointers and age,
+                     SRAM port and per-slice hit maps of one group
 hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
 window_dispatcher    slice close, window queue head and count, pass
                      selection, paired group reads, tile loading
@@ -111,6 +113,13 @@ A tile then ranks every candidate of a track in one dispatch. Each dispatch
 pass reads the two SRAMs of its group pair in lock step and loads two records
 per cycle, that of group g on tile write port a and that of group g+1 on
 port b.
+
+The state of each group is kept in two group slices beside its SRAM. The
+feeder's slice of group g takes the four link heads, writes the hit of the
+lowest eligible link whose cell lies in the group, and keeps the group's
+ring pointers, ring age, SRAM port select and the hit maps of its eight
+cells. It reports only its full and write flags to the feeder, so the link
+heads cross the band once. The dispatcher's slice is described below.
 
 The window state is kept by group. Group g holds windows 8g to 8g + 7 and
 reads the hit maps of cells 8g to 8g + 9, so each group slice sees only its
@@ -148,9 +157,9 @@ group_due               from slices  a window of the group is due
 group_waiting           from slices  a window of the head entry is not taken
 group_occupied          from slices  such a window remains after this cycle's
                                      clear
-low and high fields     from slices  waiting bits, new_from and dispatch silent
-                                     bit of the windows of the pass, zero unless
-                                     selected
+pass fields             along the    waiting bit, dispatch silent bit and
+                        slices       new_from of each pass position, zero
+                                     unless selected
 ======================  ===========  ==============================================
 
 The head group h is the lowest group with group_waiting set, and group 0
@@ -158,8 +167,10 @@ when none is. group_waiting is taken before the clear of the same cycle,
 as the shared state did. A pass that it selects for windows already taken
 cannot start, because a pass start waits 3 cycles after the previous one.
 The slice of h drives the fields of pass positions 0 to 7 and the slice of
-h + 1 those of positions 8 to 13 from its lowest six windows, and the
-dispatcher merges them with an OR into the pass registers. With h = 7 the
+h + 1 those of positions 8 to 13 from its lowest six windows. Each slice
+ORs its fields into those of its outer neighbour, from group 0 east to
+group 3 and from group 7 west to group 4, and the dispatcher ORs the two
+halves into the pass registers. With h = 7 the
 positions of windows 62 to 69 are zero and port b reads nothing. With no
 group waiting, group 0 drives its fields and no pass starts.
 
@@ -509,10 +520,10 @@ pair order, map bits of written hits   deferral
 Slice close in the cycle after the     The latency bound: the worst case of
 last write, no longer held by the      the model was 65 cycles with the
 write stage                            decision cycle, and is now 64
-Window state in one slice per group,   Global routing of the top: 1,218 nets
-under the SRAM of the group, with an   crossed the middle of the logic band,
-OR merge of the pass fields            656 of them from the dispatcher's
-                                       window state (top-route-20)
+Feeder and window state in slices     Global routing of the top: 1,218 nets
+per group, under the SRAM of the       crossed the middle of the logic band,
+group, with the pass fields merged     656 of them from the dispatcher's
+from group to group                    window state (top-route-20)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of
