@@ -206,11 +206,11 @@ module window_dispatcher (
   (* keep *) logic             any_due;
   (* keep *) logic [2:0]       count_hold;
   (* keep *) logic [2:0]       count_decided;
-  logic [7:0]                  group_waiting;
+  localparam int PASS_BITS = 152;
+
   logic [7:0]                  group_occupied;
-  logic [7:0]                  head_select;
-  logic [8:0][7:0][7:0]        pass_low;
-  logic [8:0][5:0][7:0]        pass_high;
+  logic [8:0][5:0][7:0]        group_fields;
+  logic [8:0][PASS_BITS-1:0]   pass_chain;
 
   assign head_valid   = queue_count != 3'd0;
   assign head_slice   = entry_slice[queue_head];
@@ -233,16 +233,23 @@ module window_dispatcher (
 
   // ---- Group slices ---------------------------------------------------------
   // Group g holds windows 8g to 8g + 7 and reads the maps of cells 8g to
-  // 8g + 9, two of them from the next group. The pass fields run from group 0
-  // east to group 3 and from group 7 west to group 4, in pass_low and
-  // pass_high at the index of the group that drives them. Index 8 is the
-  // empty start of both chains.
-  assign pass_low[8]  = '0;
-  assign pass_high[8] = '0;
+  // 8g + 9, two of them from the next group. The pass selection runs from
+  // group 0 east to group 3 and from group 7 west to group 4, in pass_chain
+  // at the index of the group that drives it. Index 8 is the empty start of
+  // both chains and the empty neighbour of group 7.
+  assign pass_chain[8]   = '0;
+  assign group_fields[8] = '0;
   for (genvar g = 0; g < 8; g++) begin : g_group
     localparam int GROUP         = g;
     localparam int GROUP_WINDOWS = (GROUP == 7) ? 6 : 8;
     localparam int CHAIN_IN      = (GROUP == 0 || GROUP == 7) ? 8 : (GROUP < 4) ? GROUP - 1 : GROUP + 1;
+    localparam int NEXT          = GROUP + 1;
+
+    logic [8:0] next_oldest;
+    logic [8:0] next_write;
+
+    assign next_oldest = (GROUP == 7) ? 9'd0 : oldest_pointer[NEXT % 8];
+    assign next_write  = (GROUP == 7) ? 9'd0 : write_pointer[NEXT % 8];
 
     logic [3:0][GROUP_WINDOWS+1:0] cell_map;
 
@@ -271,15 +278,16 @@ module window_dispatcher (
       .clear_group     (clear_group),
       .clear_taken     (clear_taken),
       .age_drop        (age_drop),
-      .select_low      (head_select[GROUP]),
-      .select_high     (head_select[(GROUP + 7) % 8] && (GROUP > 0)),
-      .pass_low_in     (pass_low[CHAIN_IN]),
-      .pass_high_in    (pass_high[CHAIN_IN]),
+      .own_oldest      (oldest_pointer[GROUP]),
+      .own_write       (write_pointer[GROUP]),
+      .next_oldest     (next_oldest),
+      .next_write      (next_write),
+      .next_fields     (group_fields[NEXT]),
+      .pass_in         (pass_chain[CHAIN_IN]),
       .group_due       (group_due[GROUP]),
-      .group_waiting   (group_waiting[GROUP]),
       .group_occupied  (group_occupied[GROUP]),
-      .pass_low_out    (pass_low[GROUP]),
-      .pass_high_out   (pass_high[GROUP])
+      .own_fields      (group_fields[GROUP]),
+      .pass_out        (pass_chain[GROUP])
     );
   end
 
@@ -358,69 +366,37 @@ module window_dispatcher (
 
   // ==== Pass selection =======================================================
 
-  logic [2:0]        head_group;
-  logic              select_valid;
-  logic [2:0]        select_group;
-  logic [13:0]       select_windows;
-  logic [12:0]       select_slice;
-  logic [13:0]       select_silent;
-  logic [1:0][8:0]   select_oldest;
-  logic [1:0][8:0]   select_write;
-  logic [1:0]        select_slot;
-  logic [13:0][5:0]  select_new_from;
-  logic [13:0]       merged_windows;
-  logic [13:0][5:0]  merged_new_from;
-  logic [13:0]       merged_silent;
-  logic [1:0]        settle_count;
+  logic [PASS_BITS-1:0] pass_head;
+  logic                 select_valid;
+  logic [2:0]           select_group;
+  logic [13:0]          select_windows;
+  logic [12:0]          select_slice;
+  logic [13:0]          select_silent;
+  logic [1:0][8:0]      select_oldest;
+  logic [1:0][8:0]      select_write;
+  logic [1:0]           select_slot;
+  logic [13:0][5:0]     select_new_from;
+  logic [1:0]           settle_count;
 
-  // ---- Lowest waiting group -------------------------------------------------
-  // With no group waiting, group 0 is selected and no pass starts.
-  always_comb begin
-    head_group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_waiting[g]) begin
-        head_group = 3'(g);
-      end
-    end
-    for (int g = 0; g < 8; g++) begin
-      head_select[g] = head_group == 3'(g);
-    end
-  end
-
-  // ---- Merged fields --------------------------------------------------------
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      {merged_windows[j], merged_silent[j], merged_new_from[j]} = pass_low[3][j] | pass_low[4][j];
-    end
-    for (int j = 0; j < 6; j++) begin
-      {merged_windows[j + 8], merged_silent[j + 8], merged_new_from[j + 8]} = pass_high[3][j] | pass_high[4][j];
-    end
-  end
+  // The western chain holds the lowest waiting group if it found one. With
+  // no group waiting the pass fields are zero and no pass starts. Group 7
+  // has no upper neighbour, so its second port gets an empty range.
+  assign pass_head = pass_chain[3][PASS_BITS-1] ? pass_chain[3] : pass_chain[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= head_valid && (|group_waiting);
+      select_valid <= head_valid && pass_head[PASS_BITS-1];
     end
   end
 
-  // Group 7 has no upper neighbour, so its second port gets an empty range.
   always_ff @(posedge clk) begin
-    select_group     <= head_group;
-    select_windows   <= merged_windows;
-    select_slice     <= head_slice;
-    select_slot      <= queue_head;
-    select_oldest[0] <= oldest_pointer[head_group];
-    select_write[0]  <= write_pointer[head_group];
-    select_new_from  <= merged_new_from;
-    select_silent    <= merged_silent;
-    if (head_group == 3'd7) begin
-      select_oldest[1] <= 9'd0;
-      select_write[1]  <= 9'd0;
-    end else begin
-      select_oldest[1] <= oldest_pointer[head_group + 3'd1];
-      select_write[1]  <= write_pointer[head_group + 3'd1];
+    select_slice <= head_slice;
+    select_slot  <= queue_head;
+    {select_group, select_oldest, select_write} <= pass_head[PASS_BITS-2:112];
+    for (int j = 0; j < 14; j++) begin
+      {select_windows[j], select_silent[j], select_new_from[j]} <= pass_head[8 * j +: 8];
     end
   end
 

@@ -4,10 +4,11 @@
 // ============================================================================
 
 module window_group #(
-  parameter  int GROUP   = 0,
+  parameter  int GROUP     = 0,
   // Group 7 holds windows 56 to 61, so it has six windows and eight cells.
-  localparam int WINDOWS = (GROUP == 7) ? 6 : 8,
-  localparam int CELLS   = WINDOWS + 2
+  localparam int WINDOWS   = (GROUP == 7) ? 6 : 8,
+  localparam int CELLS     = WINDOWS + 2,
+  localparam int PASS_BITS = 152
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -25,15 +26,16 @@ module window_group #(
   input  logic [2:0]                  clear_group,
   input  logic [13:0]                 clear_taken,
   input  logic                        age_drop,
-  input  logic                        select_low,
-  input  logic                        select_high,
-  input  logic [7:0][7:0]             pass_low_in,
-  input  logic [5:0][7:0]             pass_high_in,
+  input  logic [8:0]                  own_oldest,
+  input  logic [8:0]                  own_write,
+  input  logic [8:0]                  next_oldest,
+  input  logic [8:0]                  next_write,
+  input  logic [5:0][7:0]             next_fields,
+  input  logic [PASS_BITS-1:0]        pass_in,
   output logic                        group_due,
-  output logic                        group_waiting,
   output logic                        group_occupied,
-  output logic [7:0][7:0]             pass_low_out,
-  output logic [5:0][7:0]             pass_high_out
+  output logic [5:0][7:0]             own_fields,
+  output logic [PASS_BITS-1:0]        pass_out
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -179,7 +181,6 @@ module window_group #(
   assign head_windows   = clear_head ? (head_waiting & ~clear_local) : head_waiting;
   assign window_waiting = waiting_held & ~(clear_head ? clear_local : '0);
 
-  assign group_waiting  = head_waiting != '0;
   assign group_occupied = head_windows != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,26 +216,35 @@ module window_group #(
     end
   end
 
-  // ==== Pass fields ==========================================================
+  // ==== Pass selection =======================================================
   // A pass of head group h takes the eight windows of h and the lowest six of
-  // h + 1, each as {waiting, silent, new_from}. Only the selected groups add
-  // their fields, and the fields pass from group to group towards the middle
-  // of the band, so that the merge stays beside the groups.
+  // h + 1, each as {waiting, silent, new_from}, with the ring pointers of both
+  // groups. The lowest group with a waiting window of the head entry is the
+  // head group. The choice is made along two chains that end at the middle
+  // of the band: groups 0 to 3 pass on the first waiting group from the west,
+  // and groups 7 to 4 the last one found from the east, so that the lower
+  // group always wins and no select returns from the middle.
+  logic [7:0][7:0]      low_fields;
+  logic [PASS_BITS-1:0] own_pass;
+  logic                 group_waiting;
+
   always_comb begin
-    pass_low_out = pass_low_in;
+    low_fields = '0;
     for (int w = 0; w < WINDOWS; w++) begin
-      pass_low_out[w] = pass_low_in[w] | ({head_waiting[w], dispatch_silent[w], new_from[w]} & {8{select_low}});
+      low_fields[w] = {head_waiting[w], dispatch_silent[w], new_from[w]};
+    end
+    for (int w = 0; w < 6; w++) begin
+      own_fields[w] = low_fields[w];
     end
   end
 
-  if (GROUP > 0) begin : g_high
-    always_comb begin
-      for (int w = 0; w < 6; w++) begin
-        pass_high_out[w] = pass_high_in[w] | ({head_waiting[w], dispatch_silent[w], new_from[w]} & {8{select_high}});
-      end
-    end
-  end else begin : g_no_high
-    assign pass_high_out = pass_high_in;
+  assign group_waiting = head_waiting != '0;
+  assign own_pass      = {1'b1, 3'(GROUP), next_oldest, own_oldest, next_write, own_write, next_fields, low_fields};
+
+  if (GROUP < 4) begin : g_from_west
+    assign pass_out = (!pass_in[PASS_BITS-1] && group_waiting) ? own_pass : pass_in;
+  end else begin : g_from_east
+    assign pass_out = group_waiting ? own_pass : pass_in;
   end
 
 endmodule

@@ -207,30 +207,35 @@ proc on_rows {y direction} {
 # 80-bit select crossed the die in one cycle and missed setup by 0.63 ns
 # (top-place-12). The merger is held at the east end of the logic band
 # instead, so the long wires run from the tile pins into the slot
-# registers and the select stays local.
+# registers and the select stays local. It takes the lower half of the band,
+# under the group region of SRAM 7, since legalization failed where the two
+# regions overlapped (DPL-0036, grpB clock tree).
 set merger_cells [cells_of_units {u_merger.*}]
 set band_bottom  [on_rows [expr {$tile_top + $macro_halo}] up]
 set band_top     [on_rows [expr {$row_y - $macro_halo}] down]
-set merger_width [snap [expr {[cell_area $merger_cells] / $merger_density / ($band_top - $band_bottom)}] $site_width]
+set group_top    $band_top
+set group_bottom [on_rows [expr {($band_top + $band_bottom) / 2}] up]
+set merger_width [snap [expr {[cell_area $merger_cells] / $merger_density / ($group_bottom - $band_bottom)}] $site_width]
 create_region merger INCLUSIVE \
-  [list [expr {$core_right - $merger_width}] $band_bottom $core_right $band_top] $merger_cells
+  [list [expr {$core_right - $merger_width}] $band_bottom $core_right $group_bottom] $merger_cells
 
 # Each group's slices of the feeder and the dispatcher hold the state of
 # its eight cells and windows, and read and write only its own SRAM and the
 # first cells of the next group. They are held in the upper half of the band
 # under their SRAM, so that the band carries the link heads, the group
 # results and the fields of one pass from west to east, not every window's
-# state (top-route-15).
-set group_top    $band_top
-set group_bottom [on_rows [expr {($band_top + $band_bottom) / 2}] up]
+# state (top-route-15). A region is at most one SRAM pitch wide, less a
+# halo on each side, so that neighbours never overlap.
 set index 0
 foreach sram $srams {
   set cells  [cells_of_units [list "u_dispatcher.g_group\\\[$index\\\].*" "u_feeder.g_ring\\\[$index\\\].*"]]
   set centre [expr {[microns [[$sram getBBox] xMin]] + $sram_width / 2}]
-  set width  [snap [expr {[cell_area $cells] / $group_density / ($group_top - $group_bottom)}] $site_width]
+  set area   [cell_area $cells]
+  set width  [snap [expr {min($area / $group_density / ($group_top - $group_bottom), $eighth - 2 * $macro_halo)}] $site_width]
   create_region group_$index INCLUSIVE \
     [list [expr {$centre - $width / 2}] $group_bottom [expr {$centre + $width / 2}] $group_top] $cells
-  puts [format "group region %d: %d cells, %.1f x %.1f um" $index [llength $cells] $width [expr {$group_top - $group_bottom}]]
+  puts [format "group region %d: %d cells, %.1f x %.1f um, %.0f%% of its rows" $index [llength $cells] \
+    $width [expr {$group_top - $group_bottom}] [expr {100 * $area / $width / ($group_top - $group_bottom)}]]
   incr index
 }
 

@@ -34,7 +34,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---- Setup repair ----------------------------------------------------------
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+# The rebuffering move is left out. On the grouped window state it built a
+# chain of 50 sg13g2_buf_1 on one window's due path within 60 um, which
+# added 7.4 ns (grpB placement). Long wires are buffered by repair_design.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,clone"
 
 detailed_placement
 check_placement -verbose
