@@ -345,8 +345,9 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        wire from the die centre, with no budget. A register on it would add
        a cycle, and the latency bound would fail by one.
      - medium
-     - open. The dispatcher stands at the middle of the band, so the path
-       runs about 3.5 mm. Its slack is a figure of the placement runs.
+     - fixed. The first build missed setup by 4.1 ns on this path at ideal
+       clocks. The head group is now found by two chains that end at the
+       middle, so no select returns to the slices (section 3).
      - top placement runs
    * - R4-5
      - The feeder's per-group logic was named in the floorplan but not in

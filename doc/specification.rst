@@ -151,34 +151,36 @@ clear_group             to slices    head group of that pass
 clear_taken[13:0]       to slices    windows taken, bits 0 to 7 in group
                                      clear_group and bits 8 to 13 in the next
 age_drop                to slices    the head entry is dropped for its age
-select_low              to slice h   h is the head group
-select_high             to h + 1     the group below is the head group
+ring pointers           to slices    write and oldest pointer of the group and
+                                     of the next group, from the feeder
 group_due               from slices  a window of the group is due
-group_waiting           from slices  a window of the head entry is not taken
-group_occupied          from slices  such a window remains after this cycle's
-                                     clear
-pass fields             along the    waiting bit, dispatch silent bit and
-                        slices       new_from of each pass position, zero
-                                     unless selected
+group_occupied          from slices  a window of the head entry is not taken
+                                     and not cleared in this cycle
+neighbour fields        from g + 1   waiting bit, dispatch silent bit and
+                        to g         new_from of the lowest six windows
+pass chain              along the    the pass of the first waiting group found,
+                        slices       with its group number and ring pointers
 ======================  ===========  ==============================================
 
-The head group h is the lowest group with group_waiting set, and group 0
-when none is. group_waiting is taken before the clear of the same cycle,
-as the shared state did. A pass that it selects for windows already taken
-cannot start, because a pass start waits 3 cycles after the previous one.
-The slice of h drives the fields of pass positions 0 to 7 and the slice of
-h + 1 those of positions 8 to 13 from its lowest six windows. Each slice
-ORs its fields into those of its outer neighbour, from group 0 east to
-group 3 and from group 7 west to group 4, and the dispatcher ORs the two
-halves into the pass registers. With h = 7 the
-positions of windows 62 to 69 are zero and port b reads nothing. With no
-group waiting, group 0 drives its fields and no pass starts.
+The head group h is the lowest group with a window of the head entry that
+is not taken, taken before the clear of the same cycle as the shared state
+did. A pass that it selects for windows already taken cannot start,
+because a pass start waits 3 cycles after the previous one. The pass of a
+group holds its own eight windows as positions 0 to 7, the lowest six of
+the next group as positions 8 to 13, and the write and oldest pointers of
+both groups. Two chains find h without a select that returns from the
+middle. Groups 0 to 3 pass on, from west to east, the first pass found, and
+groups 7 to 4 pass on, from east to west, the last one found. The
+dispatcher loads the western result into the pass registers when it holds
+a group and the eastern one otherwise. With h = 7 the positions of windows
+62 to 69 and the pointers of the next group are zero, so port b reads
+nothing. With no group waiting the pass registers load zeros and no pass
+starts.
 
-The round trip from the slices' group_waiting through the head select to
-the pass registers, and from group_due to the queue count, stays within one
-cycle. The slices stand under their SRAMs and the dispatcher at the middle
-of the band, so the farthest slice is about 1.7 mm away and each path runs
-about 3.5 mm of wire.
+The path from the head entry through the chains to the pass registers,
+and from group_due to the queue count, stays within one cycle. The slices
+stand under their SRAMs and the dispatcher at the middle of the band, so
+the farthest slice is about 1.7 mm away.
 
 4. Latency budget
 =================
