@@ -34,8 +34,7 @@
       "rtl/ring_group.sv",
       "rtl/hit_feeder.sv",
       "rtl/hit_memory.sv",
-      "rtl/window_group.sv",
-      "rtl/window_dispatcher.sv",
+        "rtl/window_dispatcher.sv",
       "rtl/drift_time_divider.sv",
       "rtl/config_ring.sv",
       "rtl/config_sync.sv",

@@ -17,7 +17,9 @@ group record format, of the register-file read ports, of the scan chain
 order, of the fit pipeline and of the floorplan during design added
 DR-14 to DR-18. A review of the deferred windows, the paired group reads
 and the four-slice hit maps added R3-1 to R3-6, and a review of the window
-state split by group added R4-1 to R4-6. Test names refer to the
+state split by group added R4-1 to R4-6. The dispatcher's part of that
+split was withdrawn after its placement runs, so R4-1 to R4-4 no longer
+apply to the design. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -318,37 +320,34 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        but named none of the signals between the slices and the dispatcher,
        so the claim could not be checked.
      - medium
-     - fixed. The Specification lists every signal, its direction and its
-       meaning, and states which check shows the claim (section 3).
-     - top testbench (16 runs), hit-path bench
+     - withdrawn with the dispatcher's group slices, which missed
+       setup by 4.6 ns after placement (runs, top route, section 15).
+     - \-
    * - R4-2
      - Head group 7 was described with eight windows and a partner group 8,
        and the pass fields with no group waiting were not defined.
      - low
-     - fixed. Group 7 holds windows 56 to 61, positions 6 to 13 of its pass
-       are zero and port b reads nothing. With no group waiting, group 0 is
-       selected and no pass starts (section 3).
-     - ``test=edges``, hit-path bench
+     - withdrawn with the dispatcher's group slices, which missed
+       setup by 4.6 ns after placement (runs, top route, section 15).
+     - \-
    * - R4-3
      - A pass that clears the last waiting windows of group h + 1 meets a
        head select that still sees them, since group_waiting is taken before
        the clear of the same cycle. If a pass could start on it, it would be
        empty or load a window twice.
      - low
-     - no change. A pass start waits 3 cycles after the previous one, by
-       which time the taken mask holds the clear (section 3, Interface
-       Specification, section 5.2).
-     - ``test=busy``, hit-path bench
+     - withdrawn with the dispatcher's group slices, which missed
+       setup by 4.6 ns after placement (runs, top route, section 15).
+     - \-
    * - R4-4
      - The round trip from group_waiting through the head select to the
        pass registers crosses the band twice in one cycle, about 5 mm of
        wire from the die centre, with no budget. A register on it would add
        a cycle, and the latency bound would fail by one.
      - medium
-     - fixed. The first build missed setup by 4.1 ns on this path at ideal
-       clocks. The head group is now found by two chains that end at the
-       middle, so no select returns to the slices (section 3).
-     - top placement runs
+     - withdrawn with the dispatcher's group slices, which missed
+       setup by 4.6 ns after placement (runs, top route, section 15).
+     - \-
    * - R4-5
      - The feeder's per-group logic was named in the floorplan but not in
        the unit table, and with a central feeder each western slice would

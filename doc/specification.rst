@@ -87,10 +87,8 @@ hit_feeder           link head classification, write grants, drop counting,
 ring_group (x8)      write select, stage registers, ring pointers and age,
                      SRAM port and per-slice hit maps of one group
 hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
-window_dispatcher    slice close, window queue head and count, pass
-                     selection, paired group reads, tile loading
-window_group (x8)    pending state, due decision and queue bits of the
-                     windows of one group
+window_dispatcher    slice close, pending windows, window queue, paired
+                     group reads, tile loading
 segment_merger       round-robin merge onto the segment port
 config_ring          ring chain and configuration registers (ring_clk)
 config_sync          transfer into the core, status snapshot
@@ -114,73 +112,12 @@ pass reads the two SRAMs of its group pair in lock step and loads two records
 per cycle, that of group g on tile write port a and that of group g+1 on
 port b.
 
-The state of each group is kept in two group slices beside its SRAM. The
-feeder's slice of group g takes the four link heads, writes the hit of the
+The feeder keeps the state of each group in a group slice beside its SRAM.
+The slice of group g takes the four link heads, writes the hit of the
 lowest eligible link whose cell lies in the group, and keeps the group's
 ring pointers, ring age, SRAM port select and the hit maps of its eight
 cells. It reports only its full and write flags to the feeder, so the link
-heads cross the band once. The dispatcher's slice is described below.
-
-The window state is kept by group. Group g holds windows 8g to 8g + 7 and
-reads the hit maps of cells 8g to 8g + 9, so each group slice sees only its
-own cells and the first two of the next group. Group 7 holds windows 56 to
-61 and reads cells 56 to 63. For each of its windows a slice keeps the
-pending layers, the age, the held age test, both silent bits and new_from,
-and its bits of the four queue entries, of the taken mask and of the
-waiting set. The dispatcher keeps the slice of each queue entry, the queue
-head and count, the limit K and every pass register.
-
-The dispatcher and the slices exchange the signals below. All of them are
-combinational within the cycle, so the slices behave cycle for cycle as one
-shared state would, and the top testbench and the hit-path bench, which
-check every tile load against the reference model, run unchanged.
-
-======================  ===========  ==============================================
-Signal                  Direction    Meaning
-======================  ===========  ==============================================
-slice_close             to slices    decision cycle
-limit_close             to slices    age above which a window is due (K - 1)
-decision_silent         to slices    link silence of the close
-push_now                to slices    the due windows of this decision are queued
-entry_write[3:0]        to slices    entry slot written in this decision cycle
-queue_head              to slices    head entry
-taken_clear             to slices    the head pops, or the queue is empty
-clear_head              to slices    the pass started in the previous cycle took
-                                     windows of the head entry
-clear_group             to slices    head group of that pass
-clear_taken[13:0]       to slices    windows taken, bits 0 to 7 in group
-                                     clear_group and bits 8 to 13 in the next
-age_drop                to slices    the head entry is dropped for its age
-ring pointers           to slices    write and oldest pointer of the group and
-                                     of the next group, from the feeder
-group_due               from slices  a window of the group is due
-group_occupied          from slices  a window of the head entry is not taken
-                                     and not cleared in this cycle
-neighbour fields        from g + 1   waiting bit, dispatch silent bit and
-                        to g         new_from of the lowest six windows
-pass chain              along the    the pass of the first waiting group found,
-                        slices       with its group number and ring pointers
-======================  ===========  ==============================================
-
-The head group h is the lowest group with a window of the head entry that
-is not taken, taken before the clear of the same cycle as the shared state
-did. A pass that it selects for windows already taken cannot start,
-because a pass start waits 3 cycles after the previous one. The pass of a
-group holds its own eight windows as positions 0 to 7, the lowest six of
-the next group as positions 8 to 13, and the write and oldest pointers of
-both groups. Two chains find h without a select that returns from the
-middle. Groups 0 to 3 pass on, from west to east, the first pass found, and
-groups 7 to 4 pass on, from east to west, the last one found. The
-dispatcher loads the western result into the pass registers when it holds
-a group and the eastern one otherwise. With h = 7 the positions of windows
-62 to 69 and the pointers of the next group are zero, so port b reads
-nothing. With no group waiting the pass registers load zeros and no pass
-starts.
-
-The path from the head entry through the chains to the pass registers,
-and from group_due to the queue count, stays within one cycle. The slices
-stand under their SRAMs and the dispatcher at the middle of the band, so
-the farthest slice is about 1.7 mm away.
+heads cross the logic band once.
 
 4. Latency budget
 =================
@@ -354,9 +291,9 @@ The die has three bands, so that data flows north to south and out east.
   pins enter in the gaps between SRAMs, clock and reset in the middle gap.
   The logic band holds the link receivers, the feeder, the dispatcher, the
   SRAM output registers and the tile load and result registers, with the
-  merger at its east end next to the ``seg_`` pins. The group slices of the
-  feeder and the dispatcher stand in the upper half of the band, each under
-  the SRAM of its group.
+  merger at its east end next to the ``seg_`` pins. The feeder's group
+  slices stand in the upper half of the band, each under the SRAM of its
+  group.
 - Tile row. Four ``fitter_tile`` instances in R0, side by side, with plain
   channels of 30 um. Their ``load_``, ``result_``, clock and test pins are
   on the north edge at the same offsets, and the ``cfg_`` pins on the south
@@ -458,10 +395,10 @@ advance together, one word per cycle, and their offsets differ by at most
 15 ns, so a hit is rarely more than two slices ahead of the oldest open
 slice. The feeder therefore keeps maps for four slices, 4 slices x 4 layers
 x 64 cells = 1,024 map bits, and a hit four or more slices ahead waits in its
-link buffer. The group slices of the dispatcher hold 4 bits of layers, a
-6-bit age, 6 bits of new_from, the held age test and two silent bits for
-each of the 62 windows (19 flops), and its bits of the four queue entries,
-the taken mask and the waiting set (6 flops), 1,550 flops in all.
+link buffer. The dispatcher holds 4 bits of layers, a 6-bit age, 6 bits of
+new_from, the held age test and two silent bits for each of the 62 windows
+(19 flops), and the four queue entries, the taken mask and the waiting set
+(6 flops per window), 1,550 flops in all.
 
 8.3 Throughput
 --------------
@@ -522,10 +459,10 @@ pair order, map bits of written hits   deferral
 Slice close in the cycle after the     The latency bound: the worst case of
 last write, no longer held by the      the model was 65 cycles with the
 write stage                            decision cycle, and is now 64
-Feeder and window state in slices     Global routing of the top: 1,218 nets
-per group, under the SRAM of the       crossed the middle of the logic band,
-group, with the pass fields merged     656 of them from the dispatcher's
-from group to group                    window state (top-route-20)
+Feeder state in one slice per group,   Global routing of the top: 1,218 nets
+under the SRAM of the group            crossed the middle of the logic band,
+                                       203 of them from the feeder
+                                       (top-route-20)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of

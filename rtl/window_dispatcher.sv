@@ -42,6 +42,7 @@ module window_dispatcher (
 );
 
   localparam int TILES        = 4;
+  localparam int WINDOWS      = 62;
   localparam int QUEUE_DEPTH  = 4;
   localparam int PASS_WINDOWS = 14;
   localparam int QUEUE_AGE    = 64;
@@ -136,15 +137,27 @@ module window_dispatcher (
   // A close is decided in the cycle after it, while slice_close and
   // close_slice hold it. Every input of the due decision then comes from a
   // flop: the slice maps, the pending state, the queue state and the silent
-  // flag and limit taken in the close cycle. The state of each group's
-  // windows is kept in a group slice of its own, beside the SRAM that holds
-  // the group's hits, so that only group results and the fields of a pass
-  // cross the logic band.
+  // flag and limit taken in the close cycle.
 
   logic [7:0]        limit_applied;
   logic [7:0]        limit_high;
   logic [5:0]        limit_close;
   logic              decision_silent;
+  logic [61:0][3:0]  close_layers;
+  logic [61:0][3:0]  pending_layers;
+  logic [61:0][5:0]  pending_age;
+  logic [61:0][5:0]  new_from;
+  logic [61:0]       pending_silent;
+  logic [61:0]       dispatch_silent;
+  logic [61:0]       silent_next;
+  logic [61:0][3:0]  layers_next;
+  logic [61:0][5:0]  age_next;
+  logic [61:0][5:0]  age_ahead;
+  logic [61:0]       age_over;
+  logic [61:0]       age_reached;
+  logic [61:0]       window_waiting;
+  logic [61:0]       waiting_held;
+  logic [61:0]       window_due;
 
   // ---- Deferral limit -------------------------------------------------------
   // K = min(62, ct[15:8] + 1), so S - F_w >= K is the same as an age above
@@ -171,26 +184,137 @@ module window_dispatcher (
     end
   end
 
+  // ---- Age test -------------------------------------------------------------
+  // The age test of a decision is made in the close cycle, on the age that the
+  // decision will see and the limit in force, and is held in age_over. Only a
+  // decision or a new cell time changes either, so the flops open for those.
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (pending_layers[w] == 4'd0) begin
+        age_next[w] = 6'd1;
+      end else if (pending_age[w] == 6'd63) begin
+        age_next[w] = 6'd63;
+      end else begin
+        age_next[w] = pending_age[w] + 6'd1;
+      end
+      age_ahead[w] = slice_close ? age_next[w] : pending_age[w];
+    end
+  end
+
+  for (genvar b = 0; b < (WINDOWS + 7) / 8; b++) begin : g_age_over
+    localparam int LOW  = 8 * b;
+    localparam int HIGH = (8 * b + 7 < WINDOWS) ? 8 * b + 7 : WINDOWS - 1;
+
+    logic over_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_close || config_load),
+      .test_enable (test_enable),
+      .gated_clk   (over_clk)
+    );
+
+    always_ff @(posedge over_clk) begin
+      for (int w = LOW; w <= HIGH; w++) begin
+        age_over[w] <= age_ahead[w] > limit_close;
+      end
+    end
+  end
+
+  // ---- Due decision ---------------------------------------------------------
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int l = 0; l < 4; l++) begin
+        close_layers[w][l] = slice_map[l][w] || slice_map[l][w + 1] || slice_map[l][w + 2];
+      end
+      layers_next[w] = pending_layers[w] | close_layers[w];
+      age_reached[w] = (pending_layers[w] != 4'd0) && age_over[w];
+      window_due[w]  = !window_waiting[w] && ((layers_next[w] == 4'hF) || age_reached[w]);
+      silent_next[w] = (layers_next[w] != 4'd0) && (decision_silent || ((pending_layers[w] != 4'd0) && pending_silent[w]));
+    end
+  end
+
+  // ---- Pending state --------------------------------------------------------
+  // Registers open in a decision cycle only, in clock gated slices of at most
+  // 8 flops. A due window starts from an empty layer set. The age and silent
+  // bit of an empty set are never read, so they need no clear.
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+    logic age_clk;
+    logic new_from_clk;
+
+    clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (slice_close),
+      .test_enable (test_enable),
+      .gated_clk   (age_clk)
+    );
+
+    clock_gate u_new_from_gate (
+      .clk         (clk),
+      .enable      (slice_close && window_due[w]),
+      .test_enable (test_enable),
+      .gated_clk   (new_from_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
+      pending_age[w]    <= age_next[w];
+      pending_silent[w] <= silent_next[w];
+    end
+
+    // new_from = 63 - min(63, S - F_w)
+    always_ff @(posedge new_from_clk) begin
+      new_from[w]        <= ~(pending_layers[w] == 4'd0 ? 6'd0 : pending_age[w]);
+      dispatch_silent[w] <= silent_next[w];
+    end
+  end
+
+  for (genvar pair = 0; pair < WINDOWS / 2; pair++) begin : g_layers
+    logic layers_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_close),
+      .test_enable (test_enable),
+      .gated_clk   (layers_clk)
+    );
+
+    always_ff @(posedge layers_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_layers[2 * pair]     <= 4'd0;
+        pending_layers[2 * pair + 1] <= 4'd0;
+      end else begin
+        pending_layers[2 * pair]     <= window_due[2 * pair] ? 4'd0 : layers_next[2 * pair];
+        pending_layers[2 * pair + 1] <= window_due[2 * pair + 1] ? 4'd0 : layers_next[2 * pair + 1];
+      end
+    end
+  end
+
   // ==== Window queue =========================================================
   // The queue is a ring of four entries that are written only on a push. The
-  // groups keep the window bits of the entries, and the slice of each entry
-  // is kept here. The windows that passes have taken from the head entry are
-  // kept in a mask, which is cleared when the head moves on. A window is
-  // waiting while it is in an entry and not taken.
+  // windows that passes have taken from the head entry are kept in a mask,
+  // which is cleared when the head moves on. A window is waiting while it is
+  // in an entry and not taken. The due decision reads this from its own
+  // register, which a push sets and a pass or an age drop clears.
 
-  localparam int SLICE_BITS   = 13;
-  localparam int SLICE_SLICES = (SLICE_BITS + 7) / 8;
+  localparam int ENTRY_BITS   = 75;
+  localparam int ENTRY_SLICES = (ENTRY_BITS + 7) / 8;
 
-  logic [3:0][12:0]            entry_slice;
+  logic [3:0][ENTRY_BITS-1:0]  queue_entry;
+  logic [ENTRY_BITS-1:0]       push_entry;
   logic [1:0]                  queue_head;
   logic [2:0]                  queue_count;
+  logic [61:0]                 queue_taken;
   logic                        head_valid;
   logic [12:0]                 head_slice;
+  logic [61:0]                 head_stored;
+  logic [61:0]                 head_waiting;
   logic                        clear_valid;
   logic [2:0]                  clear_group;
   logic [1:0]                  clear_slot;
   logic [13:0]                 clear_taken;
+  logic [61:0]                 clear_wide;
   logic                        clear_head;
+  logic [61:0]                 head_windows;
   logic [3:0][12:0]            entry_age;
   logic [3:0]                  entry_expired;
   logic [3:0]                  entry_write;
@@ -200,103 +324,60 @@ module window_dispatcher (
   logic                        pass_start;
   logic                        queue_pop;
   logic                        push_fits;
-  logic                        push_now;
   logic [1:0]                  push_slot;
   (* keep *) logic [7:0]       group_due;
   (* keep *) logic             any_due;
   (* keep *) logic [2:0]       count_hold;
   (* keep *) logic [2:0]       count_decided;
-  localparam int PASS_BITS = 152;
-
-  logic [7:0]                  group_occupied;
-  logic [8:0][5:0][7:0]        group_fields;
-  logic [8:0][PASS_BITS-1:0]   pass_chain;
+  logic [61:0]                 waiting_set;
+  logic [61:0]                 waiting_drop;
 
   assign head_valid   = queue_count != 3'd0;
-  assign head_slice   = entry_slice[queue_head];
+  assign head_stored  = queue_entry[queue_head][61:0];
+  assign head_slice   = queue_entry[queue_head][74:62];
+  assign head_waiting = head_stored & ~queue_taken;
+
+  assign clear_wide   = 62'(clear_taken) << {clear_group, 3'b000};
   assign clear_head   = clear_valid && (clear_slot == queue_head);
+  assign head_windows = clear_head ? (head_waiting & ~clear_wide) : head_waiting;
 
   assign head_expired = entry_expired[queue_head];
-  assign head_empty   = group_occupied == 8'd0;
+  assign head_empty   = head_windows == 62'd0;
   // An age drop that meets a pass start waits for the next close, so that no
   // window of a slice counted as dropped is loaded.
   assign age_drop     = slice_close && head_valid && head_expired && !head_empty && !pass_start;
   assign queue_pop    = head_valid && (head_empty || age_drop);
+
+  // The wide OR is kept in two stages of eight so that it maps as a tree.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_due[g] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (8 * g + j < WINDOWS) begin
+          group_due[g] = group_due[g] || window_due[8 * g + j];
+        end
+      end
+    end
+  end
 
   assign any_due      = group_due != 8'd0;
 
   // The pop arrives late, so it enters the fit as the last gate. A push
   // always fits when the head pops, because the count never exceeds the depth.
   assign push_fits    = queue_pop || (queue_count != 3'(QUEUE_DEPTH));
-  assign push_now     = slice_close && push_fits;
   assign push_slot    = queue_head + queue_count[1:0];
 
-  // ---- Group slices ---------------------------------------------------------
-  // Group g holds windows 8g to 8g + 7 and reads the maps of cells 8g to
-  // 8g + 9, two of them from the next group. The pass selection runs from
-  // group 0 east to group 3 and from group 7 west to group 4, in pass_chain
-  // at the index of the group that drives it. Index 8 is the empty start of
-  // both chains and the empty neighbour of group 7.
-  assign pass_chain[8]   = '0;
-  assign group_fields[8] = '0;
-  for (genvar g = 0; g < 8; g++) begin : g_group
-    localparam int GROUP         = g;
-    localparam int GROUP_WINDOWS = (GROUP == 7) ? 6 : 8;
-    localparam int CHAIN_IN      = (GROUP == 0 || GROUP == 7) ? 8 : (GROUP < 4) ? GROUP - 1 : GROUP + 1;
-    localparam int NEXT          = GROUP + 1;
-
-    logic [8:0] next_oldest;
-    logic [8:0] next_write;
-
-    assign next_oldest = (GROUP == 7) ? 9'd0 : oldest_pointer[NEXT % 8];
-    assign next_write  = (GROUP == 7) ? 9'd0 : write_pointer[NEXT % 8];
-
-    logic [3:0][GROUP_WINDOWS+1:0] cell_map;
-
-    always_comb begin
-      for (int l = 0; l < 4; l++) begin
-        cell_map[l] = slice_map[l][8 * GROUP +: GROUP_WINDOWS + 2];
-      end
-    end
-
-    window_group #(
-      .GROUP (GROUP)
-    ) u_group (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .test_enable     (test_enable),
-      .slice_close     (slice_close),
-      .config_load     (config_load),
-      .decision_silent (decision_silent),
-      .limit_close     (limit_close),
-      .cell_map        (cell_map),
-      .push_now        (push_now),
-      .entry_write     (entry_write),
-      .queue_head      (queue_head),
-      .taken_clear     (queue_pop || !head_valid),
-      .clear_head      (clear_head),
-      .clear_group     (clear_group),
-      .clear_taken     (clear_taken),
-      .age_drop        (age_drop),
-      .own_oldest      (oldest_pointer[GROUP]),
-      .own_write       (write_pointer[GROUP]),
-      .next_oldest     (next_oldest),
-      .next_write      (next_write),
-      .next_fields     (group_fields[NEXT]),
-      .pass_in         (pass_chain[CHAIN_IN]),
-      .group_due       (group_due[GROUP]),
-      .group_occupied  (group_occupied[GROUP]),
-      .own_fields      (group_fields[GROUP]),
-      .pass_out        (pass_chain[GROUP])
-    );
-  end
+  // The open slice is one past the decided slice throughout the decision
+  // cycle. Taking the slice from it leaves close_slice at the two bits that
+  // the feeder uses.
+  assign push_entry   = {open_slice - 13'd1, window_due};
 
   // ---- Entry age ------------------------------------------------------------
   // The age of every entry is tested in the close cycle against the closing
   // slice. An entry written in that cycle is one slice old at the decision.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry_age[i] = open_slice - entry_slice[i];
+      entry_age[i] = open_slice - queue_entry[i][74:62];
     end
   end
 
@@ -331,20 +412,40 @@ module window_dispatcher (
     end
   end
 
-  // ---- Entry slices ---------------------------------------------------------
-  // The open slice is one past the decided slice throughout the decision
-  // cycle. Taking the slice from it leaves close_slice at the two bits that
-  // the feeder uses. Entries are clock gated in slices of at most 8 flops.
-  logic [12:0] push_slice;
+  // ---- Waiting windows ------------------------------------------------------
+  // The windows that a pass took leave the waiting set in the cycle after its
+  // start, as they leave the head. An age drop frees the waiting windows of
+  // the head. The due windows of a decision are set whenever they fit, which
+  // needs no test for an empty set.
+  assign window_waiting = waiting_held & ~(clear_head ? clear_wide : 62'd0);
+  assign waiting_set    = (slice_close && push_fits) ? window_due : 62'd0;
+  assign waiting_drop   = age_drop ? head_windows : 62'd0;
 
-  assign push_slice = open_slice - 13'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_held <= 62'd0;
+    end else begin
+      waiting_held <= (window_waiting & ~waiting_drop) | waiting_set;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (queue_pop || !head_valid) begin
+      queue_taken <= 62'd0;
+    end else if (clear_head) begin
+      queue_taken <= queue_taken | clear_wide;
+    end
+  end
+
+  // Entries are clock gated in slices of at most 8 flops. The free slot
+  // after the tail is written in every decision cycle, so that the gate
+  // enables do not wait for the due windows. Only a push counts the entry in.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     assign entry_write[i] = slice_close && push_fits && (push_slot == 2'(i));
 
-    for (genvar b = 0; b < SLICE_SLICES; b++) begin : g_slice
+    for (genvar b = 0; b < ENTRY_SLICES; b++) begin : g_slice
       localparam int LOW  = 8 * b;
-      localparam int HIGH = (8 * b + 7 < SLICE_BITS) ? 8 * b + 7 : SLICE_BITS - 1;
+      localparam int HIGH = (8 * b + 7 < ENTRY_BITS) ? 8 * b + 7 : ENTRY_BITS - 1;
 
       logic                slice_clk;
       logic [HIGH-LOW:0]   slice_bits;
@@ -357,46 +458,79 @@ module window_dispatcher (
       );
 
       always_ff @(posedge slice_clk) begin
-        slice_bits <= push_slice[HIGH:LOW];
+        slice_bits <= push_entry[HIGH:LOW];
       end
 
-      assign entry_slice[i][HIGH:LOW] = slice_bits;
+      assign queue_entry[i][HIGH:LOW] = slice_bits;
     end
   end
 
   // ==== Pass selection =======================================================
 
-  logic [PASS_BITS-1:0] pass_head;
-  logic                 select_valid;
-  logic [2:0]           select_group;
-  logic [13:0]          select_windows;
-  logic [12:0]          select_slice;
-  logic [13:0]          select_silent;
-  logic [1:0][8:0]      select_oldest;
-  logic [1:0][8:0]      select_write;
-  logic [1:0]           select_slot;
-  logic [13:0][5:0]     select_new_from;
-  logic [1:0]           settle_count;
+  logic [7:0]        group_waiting;
+  logic [2:0]        head_group;
+  logic [71:0]       head_padded;
+  logic              select_valid;
+  logic [2:0]        select_group;
+  logic [13:0]       select_windows;
+  logic [12:0]       select_slice;
+  logic [13:0]       select_silent;
+  logic [1:0][8:0]   select_oldest;
+  logic [1:0][8:0]   select_write;
+  logic [1:0]        select_slot;
+  logic [13:0][5:0]  select_new_from;
+  logic [71:0][5:0]  new_from_padded;
+  logic [71:0]       silent_padded;
+  logic [1:0]        settle_count;
 
-  // The western chain holds the lowest waiting group if it found one. With
-  // no group waiting the pass fields are zero and no pass starts. Group 7
-  // has no upper neighbour, so its second port gets an empty range.
-  assign pass_head = pass_chain[3][PASS_BITS-1] ? pass_chain[3] : pass_chain[4];
+  // ---- Lowest waiting group -------------------------------------------------
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_waiting[g] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (8 * g + j < WINDOWS) begin
+          group_waiting[g] = group_waiting[g] || head_waiting[8 * g + j];
+        end
+      end
+    end
+    head_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_waiting[g]) begin
+        head_group = 3'(g);
+      end
+    end
+  end
+
+  assign head_padded     = {10'd0, head_waiting};
+  assign new_from_padded = {60'd0, new_from};
+  assign silent_padded   = {10'd0, dispatch_silent};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= head_valid && pass_head[PASS_BITS-1];
+      select_valid <= head_valid && (|group_waiting);
     end
   end
 
+  // Group 7 has no upper neighbour, so its second port gets an empty range.
   always_ff @(posedge clk) begin
-    select_slice <= head_slice;
-    select_slot  <= queue_head;
-    {select_group, select_oldest, select_write} <= pass_head[PASS_BITS-2:112];
-    for (int j = 0; j < 14; j++) begin
-      {select_windows[j], select_silent[j], select_new_from[j]} <= pass_head[8 * j +: 8];
+    select_group     <= head_group;
+    select_windows   <= head_padded[{1'b0, head_group, 3'b000} +: PASS_WINDOWS];
+    select_slice     <= head_slice;
+    select_slot      <= queue_head;
+    select_oldest[0] <= oldest_pointer[head_group];
+    select_write[0]  <= write_pointer[head_group];
+    for (int j = 0; j < PASS_WINDOWS; j++) begin
+      select_new_from[j] <= new_from_padded[{1'b0, head_group, 3'b000} + 7'(j)];
+      select_silent[j]   <= silent_padded[{1'b0, head_group, 3'b000} + 7'(j)];
+    end
+    if (head_group == 3'd7) begin
+      select_oldest[1] <= 9'd0;
+      select_write[1]  <= 9'd0;
+    end else begin
+      select_oldest[1] <= oldest_pointer[head_group + 3'd1];
+      select_write[1]  <= write_pointer[head_group + 3'd1];
     end
   end
 

@@ -219,16 +219,15 @@ set merger_width [snap [expr {[cell_area $merger_cells] / $merger_density / ($gr
 create_region merger INCLUSIVE \
   [list [expr {$core_right - $merger_width}] $band_bottom $core_right $group_bottom] $merger_cells
 
-# Each group's slices of the feeder and the dispatcher hold the state of
-# its eight cells and windows, and read and write only its own SRAM and the
-# first cells of the next group. They are held in the upper half of the band
-# under their SRAM, so that the band carries the link heads, the group
-# results and the fields of one pass from west to east, not every window's
-# state (top-route-15). A region is at most one SRAM pitch wide, less a
-# halo on each side, so that neighbours never overlap.
+# The feeder's slice of each group holds the ring pointers, the write stage
+# and the hit maps of its eight cells, and reads and writes only its own
+# SRAM. It is held in the upper half of the band under its SRAM, so that
+# the band carries the four link heads from west to east rather than each
+# group's write data (top-route-15). A region is at most one SRAM pitch
+# wide, less a halo on each side, so that neighbours never overlap.
 set index 0
 foreach sram $srams {
-  set cells  [cells_of_units [list "u_dispatcher.g_group\\\[$index\\\].*" "u_feeder.g_ring\\\[$index\\\].*"]]
+  set cells  [cells_of_units [list "u_feeder.g_ring\\\[$index\\\].*"]]
   set centre [expr {[microns [[$sram getBBox] xMin]] + $sram_width / 2}]
   set area   [cell_area $cells]
   set width  [snap [expr {min($area / $group_density / ($group_top - $group_bottom), $eighth - 2 * $macro_halo)}] $site_width]

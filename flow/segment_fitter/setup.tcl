@@ -19,10 +19,10 @@ set synth_units {
   readout_pipe
 }
 
-# Per-group slices of the feeder and the dispatcher stay modules of their
-# own through mapping, so that their cells carry the group's instance path
-# and the floorplan can hold each group beside its SRAM.
-set kept_modules {ring_group window_group}
+# The feeder's group slices stay modules of their own through mapping, so
+# that their cells carry the group's instance path and the floorplan can
+# hold each group beside its SRAM.
+set kept_modules {ring_group}
 
 # ---- Hardened and kit macros -----------------------------------------------
 set sram_master       RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -24,7 +24,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$repo/rtl/ring_group.sv" \
   "$repo/rtl/hit_feeder.sv" \
   "$repo/rtl/hit_memory.sv" \
-  "$repo/rtl/window_group.sv" \
   "$repo/rtl/window_dispatcher.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > build.log 2>&1 || { tail -30 build.log; exit 1; }
