@@ -24,26 +24,122 @@ buffer_test_signals
 global_connect
 detailed_placement
 
+# ---- Clock buffers placed by hand -----------------------------------------
+proc place_clock_buffer {cell name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A delay buffer in front of the given loads of one clock net.
+proc delay_loads {name loads} {
+  global clock_delay_buffer
+  lassign [pin_centre [lindex $loads 0]] x y
+  set net [place_clock_buffer $clock_delay_buffer $name $x $y [[lindex $loads 0] getNet]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # ---- Clock trees -----------------------------------------------------------
 # The tile clock pins are taken off clk here and get taps of their own
-# below. The tool's tree then reaches the top's registers, clock gates and
-# SRAMs only. The ring_clk tree stays in the south band with its registers.
-# The clock gates count as macro sinks, so they are clustered by eight
-# within 100 um like registers, since the tool's default put four gates up
-# to 2.5 mm apart on one leaf. Without level balancing, the free registers
-# were clocked 0.77 ns after the gated ones behind a chain of 13 delay
-# buffers (top-cts-12).
+# below. The ring_clk tree stays in the south band with its registers.
 set block [ord::get_db_block]
 set clock_port_net [[$block findBTerm clk] getNet]
 set tile_clock_pins {}
+set tile_bottom Inf
+set tile_top -Inf
 foreach tile [instances_of $tile_master] {
   set iterm [$tile findITerm clk]
   $iterm disconnect
   lappend tile_clock_pins $iterm
+  set box [$tile getBBox]
+  set tile_bottom [expr {min($tile_bottom, [microns [$box yMin]])}]
+  set tile_top [expr {max($tile_top, [microns [$box yMax]])}]
 }
 
+# One tree for both bands had its branch points in the tile row, and the
+# legaliser put half of them into the south band, so the east half of the
+# logic band was clocked through the south band up to 2.1 ns after the west
+# half. Each band is therefore a tree of its own, with its root under the
+# middle channel. The registers in the strips beside the outer tiles go to
+# the nearer band, and those of the lower half get a branch in each strip,
+# since a sink 400 um up a strip pulled the south tree into the tile row.
+set core [$block getCoreArea]
+set middle_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set middle_y [expr {($tile_bottom + $tile_top) / 2}]
+set band_sinks [dict create north {} south {} west {} east {}]
+foreach iterm [$clock_port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [pin_centre $iterm] x y
+  if {$y >= $middle_y} {
+    dict lappend band_sinks north $iterm
+  } elseif {$y < $tile_bottom} {
+    dict lappend band_sinks south $iterm
+  } else {
+    dict lappend band_sinks [expr {$x < $middle_x ? "west" : "east"}] [list $iterm $x $y]
+  }
+}
+set north_net [place_clock_buffer $cts_root_buffer clock_north_root $middle_x \
+  [expr {$tile_top + $macro_halo + 8 * $row_height}] $clock_port_net]
+set south_feed_net [place_clock_buffer $cts_root_buffer clock_south_feed $middle_x \
+  [expr {$tile_top + $macro_halo + 8 * $row_height}] $clock_port_net]
+set south_net [place_clock_buffer $cts_root_buffer clock_south_root $middle_x \
+  [expr {$tile_bottom - $macro_halo - 2 * $row_height}] $south_feed_net]
+set tree_nets [list [$north_net getName] [$south_net getName] ring_clk]
+foreach {band net} [list north $north_net south $south_net] {
+  foreach iterm [dict get $band_sinks $band] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+foreach strip {west east} {
+  set sinks [dict get $band_sinks $strip]
+  if {![llength $sinks]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set net [place_clock_buffer $cts_root_buffer clock_${strip}_strip \
+    [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $south_net]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+}
+puts [format "clock bands: logic band %d, south band %d, west strip %d, east strip %d sinks" \
+  {*}[lmap band {north south west east} {llength [dict get $band_sinks $band]}]]
+
+# The tool's latency balancer aims every sink at the latest one. On one tree
+# for both bands it put 225 delay buffers into the tree (3.36 ns mean), so
+# it is turned off and the groups are balanced on their means below. The
+# clock gates count as macro sinks, so they are clustered by eight within
+# 100 um like registers, since the tool's default put four gates up to
+# 2.5 mm apart on one leaf.
 build_clock_tree \
-  -balance_levels \
+  -clk_nets $tree_nets \
+  -delay_buffer_derate 0 \
   -macro_clustering_size $cts_macro_cluster \
   -macro_clustering_max_diameter $cts_macro_diameter
 split_clock_fanout $cts_cluster_size
@@ -65,23 +161,6 @@ detailed_placement
 # the tile pairs, and each feeds the taps above its two tiles. The legs of
 # each level have equal length, so the four tile pins see the same delay.
 # Each tap sits beside its tile's clock pin and drives only that pin.
-proc place_clock_buffer {cell name x y input_net} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 set taps {}
 foreach iterm $tile_clock_pins {
   lassign [pin_centre $iterm] x y
@@ -108,8 +187,8 @@ detailed_placement
 # A top register that talks to a tile must be clocked when the tile's own
 # registers are, at the tile pin's arrival plus the insertion delay that
 # the tile's Liberty gives (the mean of its early and late clock tree path
-# at slow). The register tree is delayed by a chain of buffers between the
-# clock port and its root until its mean arrival at slow reaches that time.
+# at slow). The earlier of the register trees and the tile taps is delayed
+# by a chain of buffers after the clock port until the two meet at slow.
 proc liberty_insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -124,13 +203,26 @@ proc liberty_insertion {file} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-proc mean_register_arrival {} {
-  set sum 0.0
-  set count 0
+# Top register clock pins of one band, above or below the tile row's middle.
+proc band_register_pins {band} {
+  global middle_y
+  set pins {}
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[string match u_tile* [get_full_name $pin]]} {
       continue
     }
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    if {($y < $middle_y) == ($band eq "south")} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
       set sum [expr {$sum + $arrival}]
@@ -148,6 +240,102 @@ proc mean_tile_arrival {} {
   return [expr {$sum / [llength [get_pins u_tile*/clk]]}]
 }
 
+set north_pins [band_register_pins north]
+set south_pins [band_register_pins south]
+
+# The tool builds the free registers' tree and the tree of the clock gates
+# and SRAMs side by side under the logic band's root, and a gated register
+# sits a gate and two buffers deeper. With the tool's balancer off, the
+# earlier of the two trees gets delay buffers in front of its top.
+proc behind_gate {iterm} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set instance [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$instance getMaster] getName]]} {
+      return 1
+    }
+    set iterm [$instance findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set gated_pins {}
+set free_pins {}
+foreach pin $north_pins {
+  if {[behind_gate [sta::sta_to_db_pin $pin]]} {
+    lappend gated_pins $pin
+  } else {
+    lappend free_pins $pin
+  }
+}
+set register_tree_net [$block findNet "[$north_net getName]_regs"]
+if {$register_tree_net eq "NULL"} {
+  error "no register tree below [$north_net getName]"
+}
+set register_tree_top [[$register_tree_net getFirstOutput] getInst]
+set group_stages 0
+while 1 {
+  estimate_parasitics -placement
+  set free [mean_arrival $free_pins]
+  set gated [mean_arrival $gated_pins]
+  puts [format "gate balance: %d stages, free registers %.3f ns, gated registers %.3f ns" $group_stages $free $gated]
+  if {abs($free - $gated) < $clock_delay_step / 2 || $group_stages >= $clock_delay_limit} {
+    break
+  }
+  set top_input [$register_tree_top findITerm A]
+  if {$free < $gated} {
+    set loads [list $top_input]
+  } else {
+    set loads {}
+    foreach iterm [[$top_input getNet] getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $top_input} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      break
+    }
+  }
+  delay_loads gate_delay_$group_stages $loads
+  incr group_stages
+}
+global_connect
+detailed_placement
+
+# The two bands are brought to the same mean arrival, so that the south
+# band's port registers stay near the mean that the port budgets are taken
+# from. The earlier band gets delay buffers in front of its root.
+set band_stages 0
+while 1 {
+  estimate_parasitics -placement
+  set north [mean_arrival $north_pins]
+  set south [mean_arrival $south_pins]
+  puts [format "band balance: %d stages, logic band %.3f ns, south band %.3f ns" $band_stages $north $south]
+  if {abs($north - $south) < $clock_delay_step / 2 || $band_stages >= $clock_delay_limit} {
+    break
+  }
+  if {$north < $south} {
+    set loads {}
+    foreach iterm [$clock_port_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {clock_south_feed tile_clock_root}} {
+        lappend loads $iterm
+      }
+    }
+  } else {
+    set loads [list [[$block findInst clock_south_root] findITerm A]]
+  }
+  delay_loads band_delay_$band_stages $loads
+  incr band_stages
+}
+global_connect
+detailed_placement
+
 set tile_insertion [liberty_insertion $::env(TILE_VIEWS)/fitter_tile_slow.lib]
 set register_roots {}
 foreach iterm [$clock_port_net getITerms] {
@@ -155,21 +343,19 @@ foreach iterm [$clock_port_net getITerms] {
     lappend register_roots $iterm
   }
 }
-lassign [pin_centre [lindex $register_roots 0]] delay_x delay_y
 set delay_stages 0
-set delay_net $clock_port_net
 while 1 {
   estimate_parasitics -placement
   set target [expr {[mean_tile_arrival] + $tile_insertion}]
-  set arrival [mean_register_arrival]
+  set arrival [mean_arrival [concat $north_pins $south_pins]]
   puts [format "tile balance: %d stages, registers %.3f ns, tile registers %.3f ns" $delay_stages $arrival $target]
-  if {$arrival >= $target - $clock_delay_step / 2 || $delay_stages >= $clock_delay_limit} {
+  if {abs($arrival - $target) < $clock_delay_step / 2 || $delay_stages >= $clock_delay_limit} {
     break
   }
-  set delay_net [place_clock_buffer $clock_delay_buffer clock_delay_$delay_stages $delay_x $delay_y $delay_net]
-  foreach iterm $register_roots {
-    $iterm disconnect
-    $iterm connect $delay_net
+  if {$arrival < $target} {
+    delay_loads clock_delay_$delay_stages $register_roots
+  } else {
+    delay_loads tile_delay_$delay_stages [list [[$block findInst tile_clock_root] findITerm A]]
   }
   incr delay_stages
 }
