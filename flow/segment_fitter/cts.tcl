@@ -189,6 +189,8 @@ detailed_placement
 # the tile's Liberty gives (the mean of its early and late clock tree path
 # at slow). The earlier of the register trees and the tile taps is delayed
 # by a chain of buffers after the clock port until the two meet at slow.
+# Each such loop stops once the earlier side has passed the other, because
+# a stage is longer than the tolerance and the two sides took turns.
 proc liberty_insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -285,7 +287,10 @@ while 1 {
   set free [mean_arrival $free_pins]
   set gated [mean_arrival $gated_pins]
   puts [format "gate balance: %d stages, free registers %.3f ns, gated registers %.3f ns" $group_stages $free $gated]
-  if {abs($free - $gated) < $clock_delay_step / 2 || $group_stages >= $clock_delay_limit} {
+  if {$group_stages == 0} {
+    set free_first [expr {$free < $gated}]
+  }
+  if {abs($free - $gated) < $clock_delay_step / 2 || ($free < $gated) != $free_first || $group_stages >= $clock_delay_limit} {
     break
   }
   set top_input [$register_tree_top findITerm A]
@@ -317,7 +322,10 @@ while 1 {
   set north [mean_arrival $north_pins]
   set south [mean_arrival $south_pins]
   puts [format "band balance: %d stages, logic band %.3f ns, south band %.3f ns" $band_stages $north $south]
-  if {abs($north - $south) < $clock_delay_step / 2 || $band_stages >= $clock_delay_limit} {
+  if {$band_stages == 0} {
+    set north_first [expr {$north < $south}]
+  }
+  if {abs($north - $south) < $clock_delay_step / 2 || ($north < $south) != $north_first || $band_stages >= $clock_delay_limit} {
     break
   }
   if {$north < $south} {
@@ -349,7 +357,10 @@ while 1 {
   set target [expr {[mean_tile_arrival] + $tile_insertion}]
   set arrival [mean_arrival [concat $north_pins $south_pins]]
   puts [format "tile balance: %d stages, registers %.3f ns, tile registers %.3f ns" $delay_stages $arrival $target]
-  if {abs($arrival - $target) < $clock_delay_step / 2 || $delay_stages >= $clock_delay_limit} {
+  if {$delay_stages == 0} {
+    set registers_first [expr {$arrival < $target}]
+  }
+  if {abs($arrival - $target) < $clock_delay_step / 2 || ($arrival < $target) != $registers_first || $delay_stages >= $clock_delay_limit} {
     break
   }
   if {$arrival < $target} {

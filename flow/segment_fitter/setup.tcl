@@ -79,7 +79,10 @@ set repair_utilization 99
 # At 150 um between buffers the trunk to the tiles took 18 buffers, and
 # every other sink was padded to a tile pin's arrival plus the tile's own
 # insertion delay, over 5 ns at slow (top-cts-3). At 800 um the macro tree
-# takes 4 to 5 levels.
+# takes 4 to 5 levels. A sink gets a buffer of its own only beyond 300 um
+# from its driver, because at 150 um it caught 153 gates and registers on
+# ordinary leaves at 150 to 200 um and clocked them 0.16 to 0.2 ns late,
+# while the long trunk nets put their sinks 380 um and more away.
 set synchroniser_first_stage {*.first_stage$_DFF*}
 set cts_buffers              {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer          sg13g2_buf_16
@@ -88,7 +91,7 @@ set cts_cluster_diameter     60
 set cts_buffer_distance      800
 set cts_macro_cluster        8
 set cts_macro_diameter       100
-set cts_trunk_sink_distance  150
+set cts_trunk_sink_distance  300
 set hold_margin              0.08
 set tile_tap_buffer          sg13g2_buf_16
 set clock_delay_buffer       sg13g2_buf_4
