@@ -146,6 +146,58 @@ split_clock_fanout $cts_cluster_size
 global_connect
 detailed_placement
 
+# ---- Buffers below the clock gates -----------------------------------------
+# The tool builds no tree below a clock gate when it is given the root nets,
+# so each gate drove its registers itself, and 4,845 register clock pins saw
+# more than 150 ps of slew at typical. Every gate that drives registers gets
+# one buffer at their centre.
+proc buffer_gated_clocks {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach instance [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set net [[$instance findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set name gated_clock_buffer_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered_net [odb::dbNet_create $block ${name}_net]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $loads]}]] [ord::microns_to_dbu [expr {$sum_y / [llength $loads]}]]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "buffer_gated_clocks: $count clock gates given a buffer"
+}
+
+buffer_gated_clocks $gated_clock_buffer
+global_connect
+detailed_placement
+
 # Clock wires that legalisation stretched get repeaters.
 estimate_parasitics -placement
 repair_clock_nets

@@ -94,6 +94,7 @@ set cts_macro_diameter       100
 set cts_trunk_sink_distance  300
 set hold_margin              0.08
 set tile_tap_buffer          sg13g2_buf_16
+set gated_clock_buffer       sg13g2_buf_8
 set clock_delay_buffer       sg13g2_buf_4
 set clock_delay_step         0.10
 set clock_delay_limit        40
