@@ -204,6 +204,44 @@ repair_clock_nets
 global_connect
 detailed_placement
 
+# Nets that the wire repair adds in the clock network are no clock nets to
+# the database, so the trunk sink buffers skipped six registers of a clock
+# gate whose loads span 2 mm, at up to 344 ps of slew at typical. Every net
+# reached from a clock port through buffers and clock gates is marked.
+proc mark_clock_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk ring_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set marked 0
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master [[$instance getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {!([string match sg13g2_buf* $master] && $pin eq "A") && !([string match sg13g2_slgcp* $master] && $pin eq "CLK")} {
+        continue
+      }
+      set output [$instance getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  puts "mark_clock_nets: $marked nets marked"
+}
+
+mark_clock_nets
 buffer_trunk_sinks sg13g2_buf_4 $cts_trunk_sink_distance
 global_connect
 detailed_placement
@@ -299,7 +337,7 @@ set south_pins [band_register_pins south]
 
 # The tool builds the free registers' tree and the tree of the clock gates
 # and SRAMs side by side under the logic band's root, and a gated register
-# sits a gate and two buffers deeper. With the tool's balancer off, the
+# sits a gate and its buffer deeper. With the tool's balancer off, the
 # earlier of the two trees gets delay buffers in front of its top.
 proc behind_gate {iterm} {
   for {set level 0} {$level < 40} {incr level} {
