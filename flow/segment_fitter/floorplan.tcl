@@ -239,16 +239,20 @@ foreach sram $srams {
 }
 
 # The crossing into clk takes the ring's transfers from the south band and
-# drives the link receivers' offsets and the dispatcher's cell time. Left to
-# the placer beside the group regions, its request synchronizer stood in the
-# south band and its divider in the logic band, and the path between them
-# missed setup by 7.0 ns across the tile row (grpB placement). It is held
-# in the lower half of the band at the middle.
+# drives the link receivers' offsets, the dispatcher's cell time and the
+# cfg_ registers in the south band. In the south band its cell time reached
+# the dispatcher's age test 3.0 ns late (cenE), and left to the placer it
+# was split across the tile row and missed by 5.1 ns (cenF). It is held in
+# the lower half of the logic band, centred between the middle channel and
+# the one west of it, because at the middle its 120 nets to the south band
+# exceeded the middle channel and global routing overflowed over tile 1
+# (2,133 edges, cenD).
 set sync_cells  [cells_of_units {u_config_sync.*}]
 set sync_width  [snap [expr {[cell_area $sync_cells] / $group_density / ($group_bottom - $band_bottom)}] $site_width]
-set band_middle [expr {($core_left + $core_right) / 2}]
+set tile_boxes  [lsort -real -index 0 [lmap tile $tiles {list [microns [[$tile getBBox] xMin]] [microns [[$tile getBBox] xMax]]}]]
+set sync_centre [expr {([lindex $tile_boxes 0 1] + [lindex $tile_boxes 1 1]) / 2}]
 create_region config_sync INCLUSIVE \
-  [list [expr {$band_middle - $sync_width / 2}] $band_bottom [expr {$band_middle + $sync_width / 2}] $group_bottom] $sync_cells
+  [list [expr {$sync_centre - $sync_width / 2}] $band_bottom [expr {$sync_centre + $sync_width / 2}] $group_bottom] $sync_cells
 
 # The south band holds the readout stages, the ring and the registers that
 # drive the tiles' cfg_ pins. Left to the placer, the cfg_ registers went
