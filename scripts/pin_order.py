@@ -54,8 +54,8 @@ TILE_GROUPS = [
 # band and the ring and test pins at the south centre. Readout pins alternate
 # between Metal3 and Metal5, because 129 of them share the south band.
 TOP_PIN = {"Metal3": (0.20, 0.72), "Metal4": (0.20, 0.72), "Metal5": (0.20, 0.72)}
-TOP_DIE_HEIGHT = 1953.0
-TOP_SOUTH_BAND = 56.7
+TOP_DIE_HEIGHT = 2200.0
+TOP_SOUTH_BAND = 98.28
 CORE_MARGIN = 10.0
 SRAM_COUNT = 8
 SRAM_WIDTH = 416.64

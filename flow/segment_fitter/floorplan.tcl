@@ -109,11 +109,8 @@ set from_bands   [expr {$south_band + $tile_height + $north_band + 2 * $m}]
 set die_height   [expr {ceil(max($from_row, $from_bands, $die_height_goal))}]
 set die_width    [expr {$aspect_ratio * $die_height}]
 if {$die_width * $die_height > $die_area_limit} {
-  set message [format "die %.1f x %.1f um exceeds the outline of %.0f um2" $die_width $die_height $die_area_limit]
-  if {![info exists ::env(TOP_DIE_HEIGHT)]} {
-    error $message
-  }
-  puts "TRIAL $message"
+  puts [format "OUTLINE MISS: die %.1f x %.1f um, %.0f um2, exceeds the outline of %.0f um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] $die_area_limit]
 }
 
 initialize_floorplan -site $site \

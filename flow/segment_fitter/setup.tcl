@@ -34,21 +34,27 @@ set sram_count        8
 # Utilization counts the top's own cells and SRAMs over the core less the
 # tile outlines. From the south core edge up: the south band, the tile row,
 # the logic band and the SRAM row under the link band (DR-18). The die is
-# the frozen 2:1 outline, whose width the tile row fills, so the logic band
-# takes the height that the tiles, the SRAM row and the south band leave.
-# The south band holds the readout stages, the ring, its crossing and the
-# cfg_ registers, about 55,000 um2 or 25 um of rows at 55%. Its height is
-# set by the 129 readout pins on each side instead, which stand two tracks
-# apart on each of Metal3 and Metal5, 54 um in all.
+# 2:1, and the logic band takes the height that the tiles, the SRAM row and
+# the south band leave. The south band holds the readout stages, the ring
+# and the cfg_ registers. The 129 readout pins on each side, two tracks
+# apart on each of Metal3 and Metal5, need 54 um of it. It is 98.28 um (26
+# rows) in the dies larger than the outline, as in every trial of them.
 set utilization       0.52
 set aspect_ratio      2.0
 set die_area_limit    7640000
-set die_height_goal   1953.0
+
+# The frozen outline (3906 x 1953 um) holds the final RTL at 64.7% of its
+# own area and does not legalize or route (top-route-13 and 21 to 25). The
+# die is 4400 x 2200 um until the top's logic fits the outline, the
+# smallest of the dies tried in which global routing ends without overflow
+# on more than 50 edges (top-route-31). It misses the outline, and the
+# floorplan reports that.
+set die_height_goal   2200.0
 set core_margin       10.0
 set tile_channel      30.0
 set channel_limit     30.0
 set tile_edge_space   10.0
-set south_band        56.7
+set south_band        98.28
 set logic_band        200.0
 set link_band         20.0
 set macro_halo        10.0
