@@ -628,6 +628,127 @@ when the run used RTL between commits.
      - \-
      - \-
      - 38.1% of own area
+   * - top-route-21
+     - top
+     - b657bc9 (dispatcher group slices)
+     - global placement; frozen outline, group regions; GPL-0301 (115.9%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 64.6% of own area
+   * - top-route-22
+     - top
+     - b657bc9 (dispatcher group slices)
+     - global route of the placement; trial die 4220 x 2110 um
+     - -3.913 (placement)
+     - \-
+     - \-
+     - 11,686
+     - \-
+     - \-
+     - 38.1% of own area
+   * - top-route-23
+     - top
+     - b49951a (feeder and dispatcher group slices)
+     - detailed placement; frozen outline, region density 0.85; DPL-0036
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 64.7% of own area
+   * - top-route-24
+     - top
+     - 48727fa (pass chains)
+     - global route; trial die 4220 x 2110 um
+     - -4.862 (tree)
+     - -1828.5
+     - +0.074
+     - 29,933
+     - \-
+     - \-
+     - \-
+   * - top-route-25
+     - top
+     - 48727fa (pass chains)
+     - global placement; trial die 4016 x 2008 um; GPL-0301 (106.4%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-route-26
+     - top
+     - 48727fa (pass chains)
+     - global route; trial die 4400 x 2200 um
+     - -3.238 (tree)
+     - \-
+     - +0.078
+     - 897
+     - \-
+     - \-
+     - \-
+   * - top-route-27
+     - top
+     - 80abdca RTL (central window state)
+     - global route; trial die 4220 x 2110 um
+     - -2.897 (tree)
+     - \-
+     - -0.482
+     - 20,623
+     - \-
+     - \-
+     - \-
+   * - top-route-28
+     - top
+     - 80abdca RTL
+     - global route; trial die 4400 x 2200 um, crossing at the band's middle
+     - -0.640 (tree)
+     - \-
+     - +0.077
+     - 2,133
+     - \-
+     - \-
+     - \-
+   * - top-route-29
+     - top
+     - 80abdca RTL
+     - detailed placement; as top-route-28, crossing in the south band
+     - -2.972 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-route-30
+     - top
+     - 80abdca RTL
+     - detailed placement; as top-route-28, crossing left to the placer
+     - -5.064 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-route-31
+     - top
+     - 1423670 (new clock tree, crossing over tile 1)
+     - global route; die 4400 x 2200 um
+     - -1.072 (tree), -1.636 (route)
+     - -264.4
+     - -0.002
+     - 50
+     - \-
+     - \-
+     - 30.3% of own area
 
 Records:
 

@@ -708,3 +708,110 @@ Setup after the tree (ns)   -3.111
 Nets across the middle      1,218
 Overflowing edges           25,573
 ==========================  ============
+
+15. Group slices, the clock tree and the die (top-route-21 to 31)
+==================================================================
+
+A count of the nets that cross the middle of the logic band, traced back
+through buffers to the unit that drives them, located the demand. On
+top-route-20, 1,212 nets crossed it after global placement: 659 from the
+dispatcher and 203 from the feeder. Of the dispatcher's, 170 came from the
+new_from registers, 102 from the pass registers they feed and 41 from the
+silent bits, all gathered from the whole row by the pass select. The
+frozen RTL in the same die had 394 from the dispatcher.
+
+Two RTL changes followed, each cycle for cycle the same (top testbench 16
+of 16, hit-path bench, four-state check):
+
+- ``ring_group``: the feeder's write select, stage registers, ring pointers
+  and hit maps of each group in a module of its own, kept through synthesis
+  so that its cells carry the group's path, and held by a region in the
+  upper half of the band under the group's SRAM.
+- ``window_group``: the dispatcher's per-window state and queue bits in the
+  same way, with the pass fields merged first by an OR over the groups and
+  then by two priority chains that end at the middle of the band.
+
+The second one cut the crossings only to 1,125 (587 from the dispatcher)
+and put the queue's pop and the pass selection on paths that cross the band
+two or three times in one cycle. At ideal clocks the pass select missed
+by 4.1 ns (``queue_head`` through group 7 to ``select_windows[9]``) and the
+pop by 12.3 ns before repair::
+
+  Startpoint: u_dispatcher.queue_head[0]$_DFFE_PN0P_
+  Endpoint: u_dispatcher.entry_expired[3]$_DFF_PN0_
+                                     -12.342   slack (VIOLATED)
+
+It was withdrawn (80abdca), and the dispatcher is central again. The
+feeder's slices stay.
+
+The runs of this section were taken to global routing on the tile views of
+tile-route-13. Figures are at slow with estimated parasitics. Runs 21 to 30
+used the earlier clock tree, run 31 the new one described below.
+
+=============  ==============  ===========  =========  ==========  ==========  =========
+Run            Window state    Die (um)     Placement  Tree (ns)   Overflow    Note
+                                            (ns)
+=============  ==============  ===========  =========  ==========  ==========  =========
+top-route-21   groups          3906x1953    \-         \-          \-          GPL-0301
+top-route-22   groups, OR      4220x2110    -3.913     \-          11,686      placement
+top-route-23   groups, OR      3906x1953    \-         \-          \-          DPL-0036
+top-route-24   groups, chains  4220x2110    -4.606     -4.862      29,933
+top-route-25   groups, chains  4016x2008    \-         \-          \-          GPL-0301
+top-route-26   groups, chains  4400x2200    -2.041     -3.238      897
+top-route-27   central         4220x2110    -1.787     -2.897      20,623
+top-route-28   central         4400x2200    -0.609     -0.640      2,133
+top-route-29   central         4400x2200    -2.972     \-          \-          sync south
+top-route-30   central         4400x2200    -5.064     \-          \-          sync free
+top-route-31   central         4400x2200    -1.011     -1.072      50          new tree
+=============  ==============  ===========  =========  ==========  ==========  =========
+
+In the frozen outline the group regions left too little room for the other
+cells (GPL-0301, utilization 115.9% outside the regions), and at a region
+density of 0.85 legalization failed on six cells (DPL-0036). 4,016 x 2,008
+um failed in the same way. No die smaller than 4,400 x 2,200 um routed.
+
+top-route-28 overflowed in one column each side of the middle channel,
+over tile 1, where the tile leaves no vertical track::
+
+  Metal2  295919   95864  32.40%  0 / 1 / 1048
+  Metal4  726238  128771  17.73%  0 / 1 / 1050
+
+About 130 nets run between the south band and the logic band, 120 of them
+between the config crossing at the middle of the band and the ring and the
+``cfg_`` registers under it, against about 70 tracks in a channel. With
+the crossing in the south band its cell time reached the dispatcher's age
+test 3.0 ns late (top-route-29), and left to the placer it split across
+the tile row (top-route-30). Its region now stands over tile 1, between two
+channels, and top-route-31 overflows on 50 edges.
+
+Placement repair no longer rebuffers. On top-route-22 it had built a chain
+of 50 ``sg13g2_buf_1`` within 60 um on one window's due path, which added
+7.4 ns.
+
+Clock tree. The tool's single tree had its sink region from the south band
+to the SRAM row, so branch points fell inside the tiles, and the east half
+of the logic band was clocked through the south band. Its latency balancer
+then delayed every sink towards the latest one with 225 delay cells. The
+dispatcher's registers were clocked from 2.67 to 4.81 ns, and the tiles'
+registers at 2.94 ns. The tree is now built per band from a root under the
+middle channel, without the tool's balancer, with one buffer below every
+clock gate, and balanced by the flow between gated and free registers,
+between the bands and against the tiles' insertion delay from their
+Liberty. On the placement of top-route-20, tree stage only:
+
+==========================================  ===============  ===============
+Figure                                      before           after
+==========================================  ===============  ===============
+Top clk sinks, mean and sd (ns)             3.362, 0.494     2.932, 0.155
+Tiles' registers, pin plus Liberty (ns)     2.94             2.92
+Dispatcher registers, range (ns)            2.67 to 4.81     2.58 to 3.41
+Dispatcher setup paths failing              495              195
+Hold buffers                                1,034            980
+Setup after the tree, WNS / TNS (ns)        -3.111 / -2059   -1.489 / -263
+Hold after the tree, fast (ns)              -0.106           +0.077
+==========================================  ===============  ===============
+
+Not checked here: the clock slew at the tile pins in sign-off (244 ps on
+top-route-10), and port skew at typical. The 4,400 x 2,200 um die
+(9,680,000 um2) misses the outline of 7,640,000 um2, and the own area is
+used at 30.3% at the floorplan against the 52% target.
