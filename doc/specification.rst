@@ -528,19 +528,26 @@ stages at its ends, and the ring, its crossing and the ``cfg_`` registers
 between them, about 55,000 um2 in all. The tile channels are 30 um wide, so
 that the halo of 15 um on each side leaves no rows in them.
 
-9.2 Open timing
----------------
+9.2 Open timing and the die
+---------------------------
 
 The flow reads sign-off's RC corners (capacitance 1.12 of nominal at slow
 and 0.88 at fast) and fits the Metal5 wire load to extraction, and with it
 the tile meets setup and hold at every corner in sign-off. The top with
-deferred windows does not route in one logic band. In a die of 4,220 x 2,110
-um, where the frozen RTL leaves 36 overflowing edges at global route, the
-final RTL leaves 19,305, because about 1,170 nets cross the middle of the
-band from west to east against about 1,080 tracks (top-route-15 and 16). A
-third of them come from the dispatcher's per-window state, which the placer
-spreads over the band. In the frozen outline the band holds the top's cells
-at about 83% of its rows, and after the clock tree no site was left for 785
-cells (top-route-13). The per-window state kept by group beside the SRAM
-pair that it reads, and a feeder write select per group, are the changes
-that the top needs before it can close.
+deferred windows does not fit the frozen outline. There the band holds the
+top's cells at about 83% of its rows, and no placement of it was legal
+(top-route-13, 21 and 23). In a die of 4,220 x 2,110 um about 1,200 nets
+crossed the middle of the logic band against about 1,080 tracks, 659 of
+them from the dispatcher's window state (top-route-20). The window state
+split by group halved the dispatcher's share of the crossings only to 587,
+and its queue and pass paths then crossed the band two or three times in
+one cycle and missed setup by more than 3 ns, so that split was withdrawn.
+The feeder's group slices stay.
+
+The top is therefore built in a die of 4,400 x 2,200 um (9,680,000 um2),
+the smallest of the dies tried in which global routing ends with almost no
+overflow (50 edges, top-route-31). It misses the outline of 7,640,000 um2
+by 27%, and its own area is used at 30.3% against the 52% target. Both
+misses stand in ``signoff/pending``. The bands of that die are, from south
+to north, a south band of 98.28 um, the tile row of 1,512 um, a logic band
+of 427 um, the SRAM row and the link band.
