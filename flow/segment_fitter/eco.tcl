@@ -48,8 +48,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   est::set_parasitics_src global_routing
   repair_design -max_utilization $repair_utilization
+  # No rebuffering, which strings single-load buffers in series (top-route-31).
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
-    -sequence "sizeup,buffer,clone,split"
+    -sequence "sizeup,clone,split"
   repair_timing -hold -hold_margin 0.03 -max_utilization $repair_utilization -skip_pin_swap
 
   set changed {}

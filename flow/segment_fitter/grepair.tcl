@@ -23,9 +23,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 # Buffer removal is left out, since its slew estimate crashed the tool
-# (signal 11 in Resizer::stitchTrees) on the routes of top-route-9.
+# (signal 11 in Resizer::stitchTrees) on the routes of top-route-9. The
+# rebuffering move is left out too, since it strung 24 sg13g2_buf_1 in
+# series on the dispatcher's tile-assignment path (top-route-31, -1.816 ns).
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization $repair_utilization \
-  -sequence "sizeup,swap,buffer,clone,split"
+  -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 global_route -end_incremental -allow_congestion
