@@ -30,13 +30,15 @@ report_top_stage 5_3_eco_start none
 # routed again. Without a parasitics source the electrical repair had no
 # wires for the buffers it added and sized them for none, so the first
 # round on top-route-8 went from -0.801 to -1.282 ns and the second, on the
-# first round's wires, to -0.080 ns. Each round therefore names global
-# routing as the source, so that a net that a repair changes is estimated
-# on its incremental route with the fitted layer RC, and every other net
-# keeps its extracted parasitics. A third round on top-route-9 stopped in setup repair, with
-# buffer removal on a crash of the tool (signal 11) and without it on
-# RSZ-0074 (no global route to a pin), so the stage runs two, and buffer
-# removal is left out as at global route.
+# first round's wires, to -0.080 ns. A net that a repair changes is
+# therefore estimated with the fitted layer RC, and every other net keeps
+# its extracted parasitics. The estimate was first taken on the incremental
+# global route, but on top-route-31 the first round stopped on RSZ-0074 at
+# a four-pin net within 8 um, whose route from the detailed wires reached
+# one of its pins, so the changed nets are estimated on their placement. A
+# third round on top-route-9 stopped in setup repair, with buffer removal
+# on a crash of the tool (signal 11) and without it on RSZ-0074, so the
+# stage runs two, and buffer removal is left out as at global route.
 set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [dict create]
@@ -46,7 +48,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set connections [net_connections]
 
   global_route -start_incremental
-  est::set_parasitics_src global_routing
+  est::set_parasitics_src placement
   repair_design -max_utilization $repair_utilization
   # No rebuffering, which strings single-load buffers in series (top-route-31).
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
