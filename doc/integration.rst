@@ -8,18 +8,21 @@ Segment Fitter Integration Notes
 ==================================
 
 The segment fitter is delivered as one hard macro, ``segment_fitter``, of
-4,010 x 2,005 um. It holds four copies of the hardened tile ``fitter_tile``
-(969.6 x 1,474.2 um each) and eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+4,400 x 2,200 um. It holds four copies of the hardened tile ``fitter_tile``
+(943.7 x 1,512.0 um each) and eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 SRAMs, and runs from one supply pair. Ports, formats and behaviour are given
 in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. The top's figures are from the
-sign-off run top-signoff-5 on the layout top-route-10, and the tile's from
-tile-signoff-7 on tile-route-11, all on RTL commit 3044aa7. The top is not
-signed off (SIGNOFF OPEN in top-signoff-4), and its open items stand in the
-README.
+Every figure names the run that made it. The clock, port and power
+figures below were measured on the sign-off run top-signoff-5 of the older
+layout top-route-10 (4,010 x 2,005 um, RTL 3044aa7) and on tile-signoff-7
+of tile-route-11. They have not been measured again on the current layout,
+top-route-31 of the final RTL with the tiles of tile-route-13, so they
+describe the block's structure and are not its hand-off figures. The pin
+table of section 7 is that of the current die. The top is not signed off,
+and its open items stand in the README.
 
 1. Deliverables
 ===============
