@@ -740,14 +740,14 @@ when the run used RTL between commits.
      - \-
    * - top-route-31
      - top
-     - 1423670 (new clock tree, crossing over tile 1)
-     - global route; die 4400 x 2200 um
-     - -1.072 (tree), -1.636 (route)
-     - -264.4
-     - -0.002
+     - 1423670 RTL, flow of 7cab532
+     - ECO and GDS; die 4400 x 2200 um
+     - -1.062 (ECO; -1.072 after the tree)
+     - -11.95
+     - +0.030
      - 50
-     - \-
-     - \-
+     - 0
+     - 38,611 (synthesis)
      - 30.3% of own area
 
 Records:

@@ -815,3 +815,53 @@ Not checked here: the clock slew at the tile pins in sign-off (244 ps on
 top-route-10), and port skew at typical. The 4,400 x 2,200 um die
 (9,680,000 um2) misses the outline of 7,640,000 um2, and the own area is
 used at 30.3% at the floorplan against the 52% target.
+
+16. The routed top of the final RTL (top-route-31)
+===================================================
+
+top-route-31 was built by make from the flow of commit 7cab532 on the tile views
+of tile-route-13, with four threads to global routing and eight after it.
+Its global routing repeats the trial of section 15 exactly (50 overflowing
+edges). The detailed router ended without a violation after four
+iterations and the antenna rounds (1,719 s)::
+
+  [INFO DRT-0199]   Number of violations = 19759.
+  [INFO DRT-0199]   Number of violations = 3993.
+  [INFO DRT-0199]   Number of violations = 3611.
+  [INFO DRT-0199]   Number of violations = 91.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Repair after global routing and the ECO no longer rebuffer, since that
+move strung 24 ``sg13g2_buf_1`` in series on the dispatcher's tile
+assignment path at global routing (-1.816 ns). The ECO's first round
+stopped at once on a local net whose route, rebuilt from the detailed
+wires, reached one of its four pins::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'place14329/X' and net 'net14329' at grid (2293200, 1688400): found route
+  to 1 pins, expected 3
+
+The changed nets are now estimated on their placement, and the other nets
+keep the extracted parasitics. The flow's figures on the extracted routes
+at slow, with hold at fast:
+
+============================  ===========  ===========  ===========
+Figure                        routed       ECO round 1  ECO round 2
+============================  ===========  ===========  ===========
+Setup WNS (ns)                -1.064       -1.060       -1.062
+Setup TNS (ns)                -18.617      -12.486      -11.953
+Hold WNS, fast (ns)           -0.165       +0.030       +0.030
+Hold buffers added            \-           181          0
+DRC after routing             0            0            0
+============================  ===========  ===========  ===========
+
+Hold closed in the first round. Setup did not move: the worst paths run
+from ``select_windows`` through the tile assignment of a pass (the rank of
+each waiting window, the window of each free tile and its new_from) to the
+``load_data`` registers, about 6 ns of gates, and end in an
+``sg13g2_o21ai_1`` that drives 93 fF of wire to the register in 1.11 ns.
+The capture register is clocked 0.21 ns before the launch register. Sizing
+alone could not repair it without the rebuffering move. The next steps
+are a buffer at that driver by a targeted ECO, and in the RTL the rank and
+the new_from of each pass position taken into the pass registers, so that
+the start cycle selects only by the free tiles.
