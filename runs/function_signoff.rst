@@ -238,3 +238,29 @@ and 63 and is checked against the model's register file with that threshold.
 It failed on the RTL of commit 5b29e30, which took tile times of 1008 or more
 as new, and passes on the RTL that reads new_from, so it joined the extra
 bench's runs with that RTL. The mutant check on commit cea1140 above includes it.
+
+8. Mutants of the top with the feeder's group slices
+=====================================================
+
+The top's sign-off run top-signoff-6, on the RTL with ``ring_group``, drew
+its mutants from the new file too. Five survived::
+
+  survivor 3 (all): rtl/ring_group.sv:175: u_feeder.g_ring[6].u_ring.update_pointer[8] stuck at 1
+  survivor 4 (all): rtl/hit_register_file.sv:129: u_tile1.register_file.entry_new[58] stuck at 0
+  survivor 13 (all): rtl/fit_coefficient_table.sv:117: u_tile3.g_fit[1].fit.reduced_mask[0] stuck at 1
+  survivor 102 (control): rtl/ring_group.sv:204: u_feeder.g_ring[2].u_ring.stage_valid stuck at 0
+  survivor 103 (control): rtl/hit_register_file.sv:89: u_tile2.generator.fitting_bank stuck at 1
+
+Survivor 102 leaves out the hit-map bit of a layer-3 hit of group 2 in
+every fourth slice. The window then waits for its age limit instead of
+being due, and its segments come out late but equal, which the bench did
+not check: it printed the latency of the latency case but held no track to
+the bound. The bench now fails a track of the latency or maps case whose
+last segment leaves more than 64 cycles after its last hit, and a new case,
+``maps``, has 128 clean tracks whose last hit covers every group, layer and
+map slice (9,153 cycles, 768 segments). It runs after the latency case in
+the same run, since the configuration allows 12 runs. On a copy of the RTL
+with survivor 102 made by hand the run failed, with tracks up to 111 cycles
+late and 10 segments missing, and it passes on the RTL (largest latency 61
+cycles). The other four survivors have no test that catches them yet, and
+no mutant run was made after the change.
