@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=maps",
       "+test=busy",
       "+test=sparse",
       "+test=edges",

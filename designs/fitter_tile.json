@@ -53,7 +53,7 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=maps",
       "+test=busy",
       "+test=sparse",
       "+test=edges",

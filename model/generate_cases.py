@@ -465,6 +465,71 @@ def check_four_slice(case, result, cell, times, four_hit):
                    f"window {window}: segments of layers {layer_masks(dispatch)}")
 
 
+# ---- maps ---------------------------------------------------------------------
+
+MAP_SPACING   = 64
+MAP_LAST_GAP  = 8
+MAP_SPREAD    = 40
+LATENCY_BOUND = 64
+
+
+def last_layer_times(rng, cell, last):
+    """Drift times of a track in one cell whose hit on layer last comes clearly after the others."""
+    while True:
+        times = relative_times(cell, rng.uniform(-1.5, 1.5), rng.uniform(-0.06, 0.06))
+        if times is None:
+            continue
+        ordered = sorted(times, key=lambda item: item[1])
+        if ordered[-1][0] != last or ordered[-1][1] - ordered[-2][1] < MAP_LAST_GAP:
+            continue
+        if ordered[-1][1] - ordered[0][1] <= MAP_SPREAD:
+            return times
+
+
+def maps_case():
+    """Isolated clean tracks, the last hit on every layer of every group in all four map slices."""
+    rng = random.Random(9009)
+    start = 20000
+    case = Case("maps", start, [model.Configuration()], tracks=[])
+    cycle = 100
+    for index in range(model.GROUPS * model.LAYERS * model.AHEAD_SLICES):
+        group = index % model.GROUPS
+        last = index // model.GROUPS % model.LAYERS
+        map_slice = index // (model.GROUPS * model.LAYERS)
+        cell = 8 * group + 2 + index % 4
+        times = last_layer_times(rng, cell, last)
+        due_slice = slice_of(stimulus.tdc(cycle, start)) + 1
+        due_slice += (map_slice - due_slice) % model.AHEAD_SLICES
+        crossing = 16 * due_slice + rng.randint(0, 15) - dict(times)[last]
+        first = len(case.hits)
+        case.hits.extend((layer, cell, crossing + time) for layer, time in times)
+        case.clean_slices.add(due_slice)
+        case.tracks.append((range(first, first + 4), due_slice))
+        cycle = stimulus.first_cycle_at(16 * due_slice, start) + MAP_SPACING
+    case.checks.append(check_maps)
+    case.tail = 100
+    return case
+
+
+def check_maps(case, result, queue):
+    """Each track is due at the close of its last hit's slice and is out within the bound."""
+    _, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations, case.silences,
+                                      case.tail)
+    covered = set()
+    for indices, due_slice in case.tracks:
+        hits = [case.hits[index] for index in indices]
+        layer, cell, time = max(hits, key=lambda hit: hit[2])
+        expect(slice_of(time) == due_slice, case, f"track in cell {cell} ends in slice "
+               f"{slice_of(time)}, planned {due_slice}")
+        dispatches = [one_dispatch(case, result, window, due_slice)
+                      for window in range(cell - 2, cell + 1)]
+        latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
+        expect(latency <= LATENCY_BOUND, case, f"track in cell {cell}: latency {latency} cycles")
+        covered.add((cell // 8, layer, due_slice % model.AHEAD_SLICES))
+    expect(len(covered) == model.GROUPS * model.LAYERS * model.AHEAD_SLICES, case,
+           f"last hits cover {len(covered)} map bytes")
+
+
 # ---- busy -------------------------------------------------------------------
 
 def busy_case():
@@ -1022,6 +1087,7 @@ CASES = {
     "update": update_case,
     "reset": reset_case,
     "reload": reload_case,
+    "maps": maps_case,
 }
 
 

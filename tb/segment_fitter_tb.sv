@@ -22,6 +22,7 @@ module segment_fitter_tb;
   localparam int  TRANSFER_OFFSETS = 14;
   localparam int  CORE_OFFSETS     = 46;
   localparam int  READOUT_RESETS   = 12;
+  localparam int  LATENCY_BOUND    = 64;
 
   // ---- Ports ----------------------------------------------------------------
   logic         clk;
@@ -115,6 +116,7 @@ module segment_fitter_tb;
   string       test_name;
   string       case_name;
   string       case_directory;
+  string       next_case;
   real         period_ns;
   longint      cycle;
   longint      watchdog_cycles;
@@ -946,6 +948,9 @@ module segment_fitter_tb;
       if (last_out < 0 || track_segments[t] == 0)
         unseen++;
       else begin
+        if (last_out - (stimulus_base + track_last_line[t]) > LATENCY_BOUND)
+          fail($sformatf("latency: track %0d out %0d cycles after its last hit, bound %0d",
+                         t, last_out - (stimulus_base + track_last_line[t]), LATENCY_BOUND));
         if (last_out - (stimulus_base + track_last_line[t]) > worst)
           worst = int'(last_out - (stimulus_base + track_last_line[t]));
         if (last_out - (stimulus_base + track_last_line[t]) > worst_by_slices[slices])
@@ -959,7 +964,8 @@ module segment_fitter_tb;
       return;
     end
     $display("latency: %0d tracks, largest %0d cycles", track_line.size(), worst);
-    $display("FIGURE latency_cycles %0d", worst);
+    if (test_name == "latency")
+      $display("FIGURE latency_cycles %0d", worst);
   endtask
 
   // ---- Runs -----------------------------------------------------------------
@@ -1461,7 +1467,6 @@ module segment_fitter_tb;
   // ---- Main -----------------------------------------------------------------
   initial begin
     real  ring_phase;
-    int   hits_expected;
     logic [63:0] seed_value;
 
     cycle           = 0;
@@ -1529,6 +1534,25 @@ module segment_fitter_tb;
       "reset_transfer": run_reset_transfer();
       default:          run_case();
     endcase
+    end_case();
+
+    // A further case in the same run, after both resets
+    if ($value$plusargs("then=%s", next_case)) begin
+      test_name = next_case;
+      case_name = next_case;
+      $display("run %s, case %s", test_name, case_name);
+      clear_case();
+      load_case(case_name);
+      index_tracks();
+      watchdog_cycles = cycle + stim_line.size() + 20_000;
+      run_case();
+      end_case();
+    end
+    finish_run();
+  end
+
+  task automatic end_case();
+    int hits_expected;
     drain(DRAIN_CYCLES);
     report_missing();
 
@@ -1544,10 +1568,31 @@ module segment_fitter_tb;
       $display("FIGURE traffic_start_ns %0d", longint'(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_ns));
     end
-    if (test_name == "latency")
+    if (test_name == "latency" || test_name == "maps")
       report_latency();
-    finish_run();
-  end
+  endtask
+
+  // Expected segments, tracks and link state of the case before
+  function automatic void clear_case();
+    expect_word.delete();
+    expect_cands.delete();
+    expect_dispatch.delete();
+    expect_group.delete();
+    expect_cycle.delete();
+    expect_live.delete();
+    waiting.delete();
+    track_first_line.delete();
+    track_last_line.delete();
+    track_first_expect.delete();
+    track_segments.delete();
+    for (int l = 0; l < 4; l++) begin
+      pending[l].delete();
+      link_alive[l] = 0;
+    end
+    stimulus_cycle  = 0;
+    next_config     = 1;
+    config_in_force = 0;
+  endfunction
 
   always @(posedge clk)
     if (cycle >= watchdog_cycles) begin
