@@ -749,6 +749,17 @@ when the run used RTL between commits.
      - 0
      - 38,611 (synthesis)
      - 30.3% of own area
+   * - top-signoff-6
+     - top
+     - 8bd6006 RTL, layout top-route-31
+     - whole sign-off; no verdict yet (DRC)
+     - -1.062
+     - -11.9
+     - pass
+     - \-
+     - 0 markers in 7 of 9 decks; 2 running
+     - 51,623 placed
+     - 9,680,000
 
 Records:
 
