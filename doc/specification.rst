@@ -463,6 +463,10 @@ Feeder state in one slice per group,   Global routing of the top: 1,218 nets
 under the SRAM of the group            crossed the middle of the logic band,
                                        203 of them from the feeder
                                        (top-route-20)
+Window ranks of a dispatch pass       Setup of the top: the running count
+counted by a prefix tree of counts     of the pass's windows was a chain of
+that saturate at four                  14 adders on the worst path, -1.062 ns
+                                       (top-signoff-6)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of

@@ -536,12 +536,19 @@ module window_dispatcher (
 
   // ---- Tile assignment ------------------------------------------------------
   // The i-th lowest waiting window goes to the i-th lowest free tile.
+  // Window ranks are counted as thermometer codes that saturate at the
+  // number of tiles, since no rank above it is ever compared. Bit r is set
+  // when at least r + 1 windows are counted. A prefix tree over the pass
+  // keeps the count four levels deep, where a running sum was a chain of
+  // fourteen adders on the worst setup path (top-signoff-6).
   logic [3:0]        tile_busy;
   logic [3:0]        tile_free;
   logic [2:0]        free_count;
+  logic [3:0]        free_level;
   logic [3:0][1:0]   free_rank;
-  logic [13:0][3:0]  window_rank;
-  logic [3:0]        window_count;
+  logic [13:0][3:0]  prefix_level;
+  logic [13:0][3:0]  rank_level;
+  logic [3:0]        count_level;
   logic [13:0]       window_taken;
   logic [3:0]        tile_taken;
   logic [3:0][3:0]   rank_offset;
@@ -552,6 +559,17 @@ module window_dispatcher (
   logic              reader_active;
   logic              pass_tag;
 
+  function automatic logic [3:0] count_sum(input logic [3:0] low, input logic [3:0] high);
+    logic [3:0] sum;
+    for (int r = 0; r < 4; r++) begin
+      sum[r] = low[r] | high[r];
+      for (int i = 0; i < r; i++) begin
+        sum[r] = sum[r] | (low[i] & high[r - 1 - i]);
+      end
+    end
+    return sum;
+  endfunction
+
   assign tile_free  = ready_sample & ~tile_busy;
   assign pass_start = select_valid && (settle_count == 2'd0) && (|tile_free) && !reader_active;
 
@@ -561,22 +579,39 @@ module window_dispatcher (
       free_rank[k] = free_count[1:0];
       free_count   = free_count + 3'(tile_free[k]);
     end
-    window_count = 4'd0;
+    for (int r = 0; r < TILES; r++) begin
+      free_level[r] = free_count > 3'(r);
+    end
+
+    // Prefix counts
     for (int j = 0; j < PASS_WINDOWS; j++) begin
-      window_rank[j]  = window_count;
-      window_count    = window_count + 4'(select_windows[j]);
-      window_taken[j] = select_windows[j] && (window_rank[j] < 4'(free_count));
+      prefix_level[j] = {3'b000, select_windows[j]};
+    end
+    for (int step = 1; step < PASS_WINDOWS; step = 2 * step) begin
+      for (int j = PASS_WINDOWS - 1; j >= step; j--) begin
+        prefix_level[j] = count_sum(prefix_level[j - step], prefix_level[j]);
+      end
+    end
+    rank_level[0] = 4'd0;
+    for (int j = 1; j < PASS_WINDOWS; j++) begin
+      rank_level[j] = prefix_level[j - 1];
+    end
+    count_level = prefix_level[PASS_WINDOWS - 1];
+
+    // Windows taken and their offsets
+    for (int j = 0; j < PASS_WINDOWS; j++) begin
+      window_taken[j] = select_windows[j] && (|(free_level & ~rank_level[j]));
     end
     for (int r = 0; r < TILES; r++) begin
       rank_offset[r] = 4'd0;
       for (int j = 0; j < PASS_WINDOWS; j++) begin
-        if (select_windows[j] && (window_rank[j] == 4'(r))) begin
+        if (select_windows[j] && (rank_level[j] == 4'((1 << r) - 1))) begin
           rank_offset[r] = rank_offset[r] | 4'(j);
         end
       end
     end
     for (int k = 0; k < TILES; k++) begin
-      tile_taken[k]      = tile_free[k] && (4'(free_rank[k]) < window_count);
+      tile_taken[k]      = tile_free[k] && count_level[free_rank[k]];
       tile_offset[k]     = rank_offset[free_rank[k]];
       tile_window_new[k] = {select_group, 3'b000} + 6'(tile_offset[k]);
       tile_new_from[k]   = select_new_from[tile_offset[k]];

@@ -94,3 +94,40 @@ proc route_changed_nets {report_prefix end_iteration} {
     error "route_changed_nets: $markers markers and $faults antenna nets remain"
   }
 }
+
+# A buffer beside each gate that drives a long wire on a failing setup
+# path. Gates such as sg13g2_o21ai_1 and sg13g2_a221oi_1 come in one size
+# only, so sizing cannot help them, and rebuffering is off since it strung
+# buffers in series. A driver is taken when its stage takes longer than the
+# delay limit. Buffers and macros are left to the electrical repair.
+proc buffer_slow_drivers {buffer_cell slack_limit delay_limit} {
+  set drivers [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit]
+  foreach path_end $paths {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && $arrival - $previous > $delay_limit \
+            && [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]]} {
+          set net [get_nets -of_objects $pin]
+          dict set drivers [get_full_name $net] [list $net $cell]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    lassign $driver net cell
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name eco_drive \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    incr count
+  }
+  puts "buffer_slow_drivers: [llength $paths] paths under $slack_limit ns, $count drivers buffered"
+  return $count
+}
