@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=latency +then=maps",
       "+test=busy",
-      "+test=sparse",
+      "+test=sparse +then=corners",
       "+test=edges",
       "+test=silent",
       "+test=update",

@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=latency +then=maps",
       "+test=busy",
-      "+test=sparse",
+      "+test=sparse +then=corners",
       "+test=edges",
       "+test=silent",
       "+test=update",

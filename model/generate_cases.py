@@ -1034,6 +1034,216 @@ def lateral_track(rng, crossing, velocity, codes):
             return hits
 
 
+# ---- corners ----------------------------------------------------------------
+
+def fit_banks(result):
+    """Register-file bank of each dispatch, in the order of result.dispatches.
+
+    A tile fits its first window after a reset from bank 1, and the banks
+    then alternate.
+    """
+    fitted = [0] * model.TILES
+    banks = []
+    for dispatch in result.dispatches:
+        banks.append(1 - fitted[dispatch.tile] % 2)
+        fitted[dispatch.tile] += 1
+    return banks
+
+
+def corners_case():
+    """Rare paths of the tile and the ring pointers, each in a short scene."""
+    rng = random.Random(1212)
+    start = 40000
+    case = Case("corners", start, [model.Configuration()])
+    add_upper_patterns(case, rng, 100)
+    add_lone_new(case, rng, 450)
+    add_bank_overlap(case, rng, 1000)
+    add_ring_turn(case, 1400)
+    case.hits.sort(key=lambda hit: hit[2])
+    case.tail = 150
+    return case
+
+
+# ---- Three-layer fits on layers 1 to 3 --------------------------------------
+
+def upper_track(rng, cell, slice_number):
+    """Layers 1 to 3 of a track whose second segment has lateralities 1, 1 and 0."""
+    window = cell - 1
+    due_slice = slice_number + DEFERRAL
+    base = 16 * (due_slice - (model.SPAN_SLICES - 1))
+    while True:
+        hits = clean_track(rng, cell, slice_number, layers=(1, 2, 3), spread=0.4)
+        layers, _ = model.register_file([(layer, hit_cell, time - base)
+                                         for layer, hit_cell, time in hits], window, 0)
+        _, words, _ = model.fit_window(window, due_slice, layers, model.Configuration())
+        decoded = [model.decode_segment(word) for word in words]
+        if any(d["layer_mask"] == 0b1110 and d["lateralities"] == 0b0110 for d in decoded):
+            return hits
+
+
+def add_upper_patterns(case, rng, cycle):
+    """Two three-layer tracks per slice give six windows, so every tile fits one.
+
+    With one hit on each of layers 1 to 3, the candidate of lateralities 1, 1
+    and 0 is candidate 3, which the second fit unit takes. Two such slices
+    reach both banks of every tile.
+    """
+    for _ in range(2):
+        slice_number = slice_of(stimulus.tdc(cycle, case.start))
+        for cell in (10, 13):
+            case.hits.extend(upper_track(rng, cell, slice_number))
+        cycle += 150
+    case.checks.append(check_upper_patterns)
+
+
+def check_upper_patterns(case, result, queue):
+    """Every tile and bank gives a segment of candidate 3 on layers 1 to 3."""
+    missing = {(tile, bank) for tile in range(model.TILES) for bank in (0, 1)}
+    for dispatch, bank in zip(result.dispatches, fit_banks(result)):
+        if [len(entries) for entries in dispatch.layers] != [0, 1, 1, 1]:
+            continue
+        if any(d["layer_mask"] == 0b1110 and d["lateralities"] == 0b0110
+               for d in map(model.decode_segment, dispatch.segments)):
+            missing.discard((dispatch.tile, bank))
+    expect(not missing, case, f"no segment of lateralities 1, 1, 0 in tile, bank {sorted(missing)}")
+
+
+# ---- A lone new hit in a high slot ------------------------------------------
+
+def late_layer3_track(rng, cell, slice_number):
+    """A track whose layer 3 hit comes at least four slices after its other hits."""
+    while True:
+        times = relative_times(cell, rng.uniform(-21, 21), rng.uniform(-0.3, 0.3))
+        if times is None:
+            continue
+        drift = dict(times)
+        early = max(drift[layer] for layer in range(3))
+        if drift[3] - early < 64:
+            continue
+        crossing = 16 * slice_number - min(drift[layer] for layer in range(3)) + rng.randint(0, 3)
+        return [(layer, cell, crossing + time) for layer, time in times]
+
+
+def add_lone_new(case, rng, cycle):
+    """Windows whose only new hit is the layer 3 hit in slot 2.
+
+    Layers 0 to 2 of a track and two more layer 3 hits in the slice after
+    them are dispatched at once. The track's own layer 3 hit comes later and
+    is dispatched alone K slices after it, with the older hits in slots
+    below it. A lone hit between the two scenes moves the banks of tiles 0
+    to 2, so each of them sees the scene in both banks.
+    """
+    for scene in range(2):
+        slice_number = slice_of(stimulus.tdc(cycle, case.start))
+        track = late_layer3_track(rng, 20, slice_number)
+        extra_slice = slice_of(max(time for layer, _, time in track if layer != 3)) + 1
+        case.hits.extend(track)
+        case.hits.append((3, 20, 16 * extra_slice + 3))
+        case.hits.append((3, 20, 16 * extra_slice + 9))
+        if scene == 0:
+            case.hits.append((2, 9, stimulus.tdc(cycle + 150, case.start)))
+        cycle += 300
+    case.checks.append(check_lone_new)
+
+
+def check_lone_new(case, result, queue):
+    """Tiles 0 to 2 fit a window whose only new hit is in layer 3, slot 2, from both banks."""
+    missing = {(tile, bank) for tile in range(3) for bank in (0, 1)}
+    for dispatch, bank in zip(result.dispatches, fit_banks(result)):
+        new = [(layer, slot) for layer, entries in enumerate(dispatch.layers)
+               for slot, entry in enumerate(entries) if entry.new]
+        if new == [(3, 2)] and dispatch.segments:
+            missing.discard((dispatch.tile, bank))
+    expect(not missing, case, f"no lone new hit in layer 3, slot 2 in tile, bank {sorted(missing)}")
+
+
+# ---- A load on port b during a long fit -------------------------------------
+
+def add_bank_overlap(case, rng, cycle):
+    """A fit at the candidate limit while the next window is loaded on port b.
+
+    One layer 0 hit and seven layer 1 hits come before a clean track in the
+    same cell, so the track sits in slot 1 of layer 0 and slot 7 of layer 1,
+    and its tuple is the last of the 256 candidates. The same scene in cell
+    40 comes due ten slices later. Its pass reads groups 4 and 5, so its
+    layer 1 hits go in on port b, the eighth into slot 7, while the three
+    windows of cell 12 are still being issued from bank 0.
+    """
+    slice_number = slice_of(stimulus.tdc(cycle, case.start))
+    for cell, lead in ((12, 0), (40, 10)):
+        noise_slice = slice_number + lead - 6
+        case.hits.append((0, cell, 16 * noise_slice + 2))
+        for index in range(7):
+            case.hits.append((1, cell, 16 * noise_slice + 2 * index + 1))
+        case.hits.extend(clean_track(rng, cell, slice_number + lead))
+    case.checks.append(check_bank_overlap)
+
+
+def check_bank_overlap(case, result, queue):
+    """Tiles 0 to 2 load a port b slot 7 on layer 1 before their slot 7 fit is issued."""
+    banks = fit_banks(result)
+    covered = set()
+    for index, (dispatch, bank) in enumerate(zip(result.dispatches, banks)):
+        if bank != 0 or dispatch.candidates != model.CANDIDATE_LIMIT \
+                or (1, 7) not in segment_slots(dispatch, result.applied):
+            continue
+        # Pair k is written 5 + k cycles after the header, and the slot 7
+        # tuple fills the last eight issue cycles
+        issue_end = dispatch.done_cycle - model.Timing().fit_depth
+        later = [other for other in result.dispatches[index + 1:] if other.tile == dispatch.tile]
+        if not later or later[0].header_cycle + 5 + 2 * model.HITS_PER_LAYER > issue_end - 8:
+            continue
+        load = later[0]
+        first_window = min(other.window for other in result.dispatches
+                           if other.header_cycle == load.header_cycle)
+        upper = first_window // 8 + 1
+        layer_one = load.layers[1]
+        if len(layer_one) == model.HITS_PER_LAYER \
+                and all((load.window + entry.cell_in_window) // 8 == upper for entry in layer_one):
+            covered.add(dispatch.tile)
+    expect(covered >= {0, 1, 2}, case, f"port b load during a slot 7 fit only in tiles "
+           f"{sorted(covered)}")
+
+
+# ---- Ring pointers past one turn --------------------------------------------
+
+RING_NOISE_PERIOD = 6
+RING_NOISE_HITS   = 290
+
+
+def add_ring_turn(case, cycle):
+    """Noise in cell 52 that writes past record 256 of group 6 with the ring never full.
+
+    One hit every six cycles keeps the ring short, so each pass reads it
+    well within the 26 slices between dues, while the oldest pointer
+    follows the dispatcher's updates below record 256.
+    """
+    for index in range(RING_NOISE_HITS):
+        case.hits.append((index % 2, 52, stimulus.tdc(cycle + RING_NOISE_PERIOD * index,
+                                                       case.start)))
+    case.checks.append(check_ring_turn)
+
+
+def check_ring_turn(case, result, queue):
+    """Group 6 passes record 256 by updates alone, never emptied and never full."""
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
+    fitter = model.SegmentFitterModel(case.configurations)
+    largest = 0
+    for cycle_words in list(words) + continuation(words, case.start, DRAIN_CYCLES):
+        fitter.step(cycle_words)
+        written = fitter.write_pointer[6]
+        fill = (written - fitter.oldest_pointer[6]) % 512
+        largest = max(largest, fill)
+        if 0 < written < model.RING_RECORDS:
+            expect(fill > 0, case, f"group 6 emptied at record {written}")
+        if written == model.RING_RECORDS:
+            expect(fitter.oldest_pointer[6] > 0, case, "group 6 oldest pointer still 0")
+    expect(fitter.write_pointer[6] >= model.RING_RECORDS + 16, case,
+           f"group 6 wrote {fitter.write_pointer[6]} records")
+    expect(largest < model.RING_RECORDS // 2, case, f"group 6 held up to {largest} records")
+
+
 # ---- reset ------------------------------------------------------------------
 
 def reset_case():
@@ -1088,6 +1298,7 @@ CASES = {
     "reset": reset_case,
     "reload": reload_case,
     "maps": maps_case,
+    "corners": corners_case,
 }
 
 
