@@ -264,3 +264,65 @@ with survivor 102 made by hand the run failed, with tracks up to 111 cycles
 late and 10 segments missing, and it passes on the RTL (largest latency 61
 cycles). The other four survivors have no test that catches them yet, and
 no mutant run was made after the change.
+
+9. Directed case for survivors 3, 4, 13 and 103
+================================================
+
+Each of the four remaining survivors of top-signoff-6 changes an output only
+in a state that no run reached. The causes are given below.
+
+=========  =========================================  ==========================================
+Survivor   Effect of the mutant                       Input that shows it
+=========  =========================================  ==========================================
+3          Group 6 ignores every oldest-pointer       More than 256 records written to group 6
+           update below record 256, so its ring       before its ring is emptied by age, with
+           fills at record 256 and drops hits         passes that retire the older records
+4          Tile 1 loses the new mark of bank 1,       A window whose only new hit is in layer
+           entry 26 (layer 3, slot 2)                 3, slot 2, fitted from bank 1
+13         Tile 3, fit unit 1 reads scale row 0 for   A segment of that candidate, which is
+           layers 1 to 3 with lateralities 1, 1, 0    candidate 3 with one hit per layer
+103        Tile 2 also writes bank 0, entry 15 on     A port b load into layer 1, slot 7 while
+           port b while bank 0 is being fitted        bank 0 still has to issue its slot 7 tuple
+=========  =========================================  ==========================================
+
+Those inputs form the scenes of the corners case (3,284 cycles, 54
+segments), which runs after the sparse case in the same run
+(``+test=sparse +then=corners``) in both the top and the tile
+configuration. The generator checks each scene against the model, and each
+check was seen to fail once with its scene changed (one slice of layer 1 to
+3 tracks, no lone hit between the slot 2 scenes, the cell 40 scene six
+slices after cell 12, and noise every three cycles or only 250 hits).
+
+Each survivor was then set by hand in a scratch copy of the RTL, limited to
+its own instance, and the testbench was built with Verilator as the
+sign-off command builds it (with ``+verilator+rand+reset+1`` for the
+mutant runs). Every run of design.json was made with each copy, with the
+results below.
+
+=========  ======================================================  ==============
+RTL        Run ``test=sparse,then=corners``                        Other 11 runs
+=========  ======================================================  ==============
+as built   BENCH PASS                                              11 passed
+3          34 hits and 14 slices dropped, expected 0               11 passed
+4          rank 0 and rank 1 of window 19 missing                  11 passed
+13         rank 1 of window 11 missing twice (lateralities 0110)   11 passed
+103        window 12 rank 0 with chi-square 3 instead of 0         11 passed
+=========  ======================================================  ==============
+
+The sparse run alone passes with each of the four copies. All 12 runs of the
+top and of the tile configuration pass on the RTL as built. The run times
+below were measured on a loaded machine, so the totals vary by a few
+seconds between repeats.
+
+=======================  ====================  ====================
+Runs                     Before                After
+=======================  ====================  ====================
+sparse run               0.22 to 0.44 s        0.57 to 0.97 s
+12 runs of the top       9.8 to 11.7 s         10.1 to 14.4 s
+12 runs of the tile      15.7 to 15.9 s        13.5 to 16.5 s
+=======================  ====================  ====================
+
+The mutant check of the sign-off command was not run after this change, so
+the four survivors are caught on the hand-made copies only, and the gate
+simulations of the new run were not made. The case file test of the model
+does not list the corners case.
