@@ -84,9 +84,24 @@ proc nets_to_route_again {changed connections} {
 
 # Detailed route of an ECO. The nets that lost their wires are routed again
 # and the others kept. The stage fails unless the router ends without
-# markers and the antenna check is clean.
+# markers and the antenna check is clean. The incremental global route ends
+# with congestion allowed, and the diodes' guides must be saved the same
+# way, since the router refuses guides marked as congested (DRT-0352 after
+# the first antenna round of top-route-33).
 proc route_changed_nets {report_prefix end_iteration} {
-  route_details $report_prefix $end_iteration
+  global routing_bottom routing_top antenna_cell antenna_rounds
+  set_routing_layers -signal $routing_bottom-$routing_top
+  detailed_route -output_drc $report_prefix.drc.rpt -verbose 1 -droute_end_iter $end_iteration
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set faults [check_antennas -report_file $report_prefix.antenna_$round.rpt]
+    puts "antenna round $round: $faults nets"
+    if {$faults == 0} {
+      break
+    }
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+    connect_supplies
+    detailed_route -output_drc $report_prefix.drc.rpt -verbose 1 -droute_end_iter $end_iteration
+  }
   set markers [drt::detailed_route_num_drvs]
   set faults [check_antennas -report_file $report_prefix.antenna_final.rpt]
   puts "route_changed_nets: $markers markers, $faults antenna nets"
