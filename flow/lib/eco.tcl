@@ -114,7 +114,9 @@ proc route_changed_nets {report_prefix end_iteration} {
 # path. Gates such as sg13g2_o21ai_1 and sg13g2_a221oi_1 come in one size
 # only, so sizing cannot help them, and rebuffering is off since it strung
 # buffers in series. A driver is taken when its stage takes longer than the
-# delay limit. Buffers and macros are left to the electrical repair.
+# delay limit. Buffers and macros are left to the electrical repair, and
+# delay cells are slow on purpose (on top-route-33 the ECO buffered the hold
+# delay cells of rdo_in_data[21] and took its setup to -0.613 ns).
 proc buffer_slow_drivers {buffer_cell slack_limit delay_limit} {
   set drivers [dict create]
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit]
@@ -127,7 +129,8 @@ proc buffer_slow_drivers {buffer_cell slack_limit delay_limit} {
             && [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
         set cell [get_cells -of_objects $pin]
         set master [[sta::sta_to_db_inst $cell] getMaster]
-        if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]]} {
+        if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]] \
+              && ![string match sg13g2_dly* [$master getName]]} {
           set net [get_nets -of_objects $pin]
           dict set drivers [get_full_name $net] [list $net $cell]
         }
@@ -145,4 +148,58 @@ proc buffer_slow_drivers {buffer_cell slack_limit delay_limit} {
   }
   puts "buffer_slow_drivers: [llength $paths] paths under $slack_limit ns, $count drivers buffered"
   return $count
+}
+
+# Outputs over their capacitance limit on the extracted wires. The repair
+# rounds estimate changed nets on their placement, and on top-route-33 the
+# electrical repair then left eight buffers that drive long channel wires
+# up to 8% over the limit, so these are taken before the estimate.
+proc overloaded_drivers {report_file} {
+  report_check_types -max_capacitance -violators -digits 4 > $report_file
+  set channel [open $report_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && $name ni $drivers} {
+      lappend drivers $name
+    }
+  }
+  return $drivers
+}
+
+# A buffer on each overloaded net. A repeater's wire is split at the middle
+# of the way to its loads, and any other driver gets the buffer beside it.
+proc split_overloaded_nets {buffer_cell drivers} {
+  foreach name $drivers {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$driver getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [ord::dbu_to_microns [$box yMin]]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load_box [[$iterm getInst] getBBox]
+          set sum_x [expr {$sum_x + [ord::dbu_to_microns [$load_box xMin]]}]
+          set sum_y [expr {$sum_y + [ord::dbu_to_microns [$load_box yMin]]}]
+          incr loads
+        }
+      }
+      if {$loads} {
+        set x [expr {($x + $sum_x / $loads) / 2}]
+        set y [expr {($y + $sum_y / $loads) / 2}]
+      }
+    }
+    insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name eco_split -location [list $x $y]
+  }
+  puts "split_overloaded_nets: [llength $drivers] nets"
 }

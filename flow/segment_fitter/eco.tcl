@@ -99,10 +99,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set connections [net_connections]
 
   global_route -start_incremental
+  set overloaded [overloaded_drivers $build/reports/5_3_eco_${round}.capacitance.rpt]
   est::set_parasitics_src placement
   if {$round == 1} {
     balance_south_band
   }
+  split_overloaded_nets sg13g2_buf_8 $overloaded
   # Without a margin, eight outputs of the extracted top were left up to
   # 11% over their capacitance limit (top-signoff-6).
   repair_design -max_utilization $repair_utilization -cap_margin 15
