@@ -15,14 +15,15 @@ in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. The clock, port and power
-figures below were measured on the sign-off run top-signoff-5 of the older
-layout top-route-10 (4,010 x 2,005 um, RTL 3044aa7) and on tile-signoff-7
-of tile-route-11. They have not been measured again on the current layout,
-top-route-31 of the final RTL with the tiles of tile-route-13, so they
-describe the block's structure and are not its hand-off figures. The pin
-table of section 7 is that of the current die. The top is not signed off,
-and its open items stand in the README.
+Every figure names the run that made it. The tile's figures were
+measured on the sign-off run tile-signoff-9 of its current layout
+tile-route-13. The top's clock, port and power figures were measured on
+the sign-off run top-signoff-5 of the older layout top-route-10 (4,010 x
+2,005 um, RTL 3044aa7). They have not been measured again on the current
+layout, top-route-31 of the final RTL, so they describe the block's
+structure and are not its hand-off figures. The pin table of section 7 is
+that of the current die. The top is not signed off, and its open items
+stand in the README.
 
 1. Deliverables
 ===============
@@ -69,7 +70,7 @@ each mode are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   5,330 in the top, 5,146
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   5,330 in the top, 5,152
                                                     in each tile
 ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
 ============  ===================  ===============  =========================
@@ -127,21 +128,28 @@ delay appears to be left out of it.
 2.3 Insertion delay of the tile
 -------------------------------
 
-The tile's figures are from tile-signoff-7, with the earliest and latest
-arrivals computed with OpenSTA in the same way on its netlist and
-parasitics. The last column gives the minimum and maximum clock tree path
-(rise) of the tile's Liberty views, which the top's timing uses. At
-the slow corner they lie up to 0.19 ns below the sign-off's mid values.
+The tile's figures are from tile-signoff-9 of layout tile-route-13. The
+mean and the mid range are the sign-off's own, and the earliest and latest
+arrivals were computed with ``scripts/clock_arrival.tcl`` in the same way
+as for the top, on the netlist and parasitics of the same run. The last
+column gives the minimum and maximum clock tree path (rise) of the tile's
+Liberty views, which the top's timing uses. At the slow corner they lie
+up to 0.17 ns below the sign-off's mid values, which are timed with the
+``sg13g2_buf_8`` driver on ``clk``.
+
+The figures at each corner are given below.
 
 ==========  ========  ===============  =========  ========  ===============
 Corner      Mean      Mid range        Earliest   Latest    Liberty views
 ==========  ========  ===============  =========  ========  ===============
-slow        1.992 ns  1.752 to 2.201   1.664 ns   2.262 ns  1.611 to 2.013
-typical     1.276 ns  1.124 to 1.420   1.068 ns   1.444 ns  1.050 to 1.302
-fast        0.880 ns  0.773 to 0.966   0.735 ns   0.997 ns  0.733 to 0.909
+slow        1.940 ns  1.730 to 2.214   1.644 ns   2.301 ns  1.584 to 2.045
+typical     1.242 ns  1.109 to 1.426   1.054 ns   1.470 ns  1.031 to 1.321
+fast        0.853 ns  0.761 to 0.969   0.723 ns   1.007 ns  0.720 to 0.918
 ==========  ========  ===============  =========  ========  ===============
 
-The sinks are the tile's 5,142 flops and its four lockup latches.
+The 5,152 sinks are the tile's 5,148 flops and its four lockup latches.
+The largest mid value is at the ``GATE_N`` pin of a lockup latch, whose
+active edge is the falling one.
 
 3. Resets
 =========
@@ -210,17 +218,20 @@ Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 4        ring_clk    none          178         178
 =======  ==========  ============  ==========  ==========================
 
-Each tile chain holds the register groups below, in the order in which
-they shift.
+Each tile chain holds the register groups below, listed from the scan
+input. They were traced through the routed netlist of tile-route-13 (run
+tile-signoff-9) by ``scripts/scan_chains.py``.
 
 =======  ======  ==============================================================
 Chain    Flops   Register groups
 =======  ======  ==============================================================
-0        1,286   register file (896), then the ranker (390)
-1        1,286   fit unit 1 (848), the candidate generator (277) and the
-                 ranker (161), interleaved
-2        1,286   fit unit 1 (861), then fit unit 0 (425)
-3        1,284   fit unit 0
+0        1,287   register file (902), then the ranker (385), with the last
+                 three register-file flops behind the ranker
+1        1,287   fit unit 1 (844), the candidate generator (277) and the
+                 ranker (166), interleaved after the first 433 flops of fit
+                 unit 1
+2        1,287   fit unit 1 (865), then fit unit 0 (422)
+3        1,287   fit unit 0
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
@@ -311,7 +322,7 @@ Level    Layer       Direction   Width  Pitch     Supply pin  Use
 =======  ==========  ==========  =====  ========  ==========  ===========================
 tile     Metal1      horizontal  0.44   rows      no          cell rails
 tile     Metal4      vertical    1.60   50.40     no          join the rails
-tile     Metal5      horizontal  3.00   30.24     yes         x 4.8 to 964.8 um
+tile     Metal5      horizontal  3.00   30.24     yes         x 4.8 to 938.88 um
 top      Metal1      horizontal  0.44   rows      no          cell rails
 top      Metal5      horizontal  2.00   15.00     no          over each SRAM, to its
                                                               Metal4 supply pins
@@ -338,7 +349,7 @@ at the 68.14 mW of its own run, and draws 328.9 mW in all.
 =======  ======  =====================  =====================  ==============
 Level    Share   ``VDD``                ``VSS``                Run
 =======  ======  =====================  =====================  ==============
-tile     1.0%    0.113% (1.35 mV)       0.084% (1.01 mV)       tile-signoff-7
+tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-9
 top      2.0%    0.099% (1.18 mV)       0.106% (1.27 mV)       top-signoff-5
 =======  ======  =====================  =====================  ==============
 
