@@ -359,9 +359,10 @@ was not part of these runs.
 6.3 Routing over the block and keep-outs
 ----------------------------------------
 
-The tile's abstract obstructs Metal1 to Metal5 over its whole area, so the
-top routes over a tile only on TopMetal1 and TopMetal2, which carry its
-grid. The top's abstract (top-route-10) obstructs every layer from Metal1
+The tile's abstract (tile-route-13) obstructs Metal1 to Metal4 over its
+whole area, and Metal5 only under its 99 supply straps. The top can
+therefore route over a tile on Metal5 between the straps, and on TopMetal1
+and TopMetal2, which carry its grid. The top's abstract (top-route-10) obstructs every layer from Metal1
 to TopMetal2 over the whole die, so the chip may route nothing over the
 block and reaches it only at its pins. Inside the top, every SRAM and tile
 has a halo of 10 um in which no cell is placed, and the 20 um channels
