@@ -362,9 +362,11 @@ was not part of these runs.
 The tile's abstract (tile-route-13) obstructs Metal1 to Metal4 over its
 whole area, and Metal5 only under its 99 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
-and TopMetal2, which carry its grid. The top's abstract (top-route-10) obstructs every layer from Metal1
-to TopMetal2 over the whole die, so the chip may route nothing over the
-block and reaches it only at its pins. Inside the top, every SRAM and tile
+and TopMetal2, which carry its grid.
+
+The top's abstract (top-route-10) obstructs every layer from Metal1 to
+TopMetal2 over the whole die, so the chip may route nothing over the block
+and reaches it only at its pins. Inside the top, every SRAM and tile
 has a halo of 10 um in which no cell is placed, and the 20 um channels
 between the tiles hold no cells.
 
