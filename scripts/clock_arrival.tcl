@@ -60,15 +60,15 @@ if {![link_design $level]} {
 # Every loaded net must carry extracted parasitics, or its delay would be
 # taken from the pin loads alone and the arrivals would read early. The
 # timer also lists drivers without a load (clkload cells, unread inputs),
-# which are passed over.
+# which are passed over. Lines indented twice are the loads of a partly
+# annotated driver.
 read_spef $spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set partial 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set driver [string trim $line]
-  if {$driver eq "" || [string match Found* $driver]} {
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S.*)$} $line -> driver]} {
     continue
   }
   set pin [get_pins -quiet $driver]
