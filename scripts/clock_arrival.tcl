@@ -22,8 +22,8 @@ proc setting {name {default ""}} {
 }
 
 # ---- Inputs ----------------------------------------------------------------
-# Run with sta from the repository's root, once for each corner, because the
-# paths of the kit files and the SDC are relative to it.
+# Run with sta in one session for each corner, from the repository's root,
+# since the paths of the kit files and the SDC start there.
 set level    [setting ARRIVAL_LEVEL]
 set corner   [setting ARRIVAL_CORNER]
 set netlist  [setting ARRIVAL_NETLIST]
