@@ -15,15 +15,14 @@ in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. The tile's figures were
-measured on the sign-off run tile-signoff-9 of its current layout
-tile-route-13. The top's clock, port and power figures were measured on
-the sign-off run top-signoff-5 of the older layout top-route-10 (4,010 x
-2,005 um, RTL 3044aa7). They have not been measured again on the current
-layout, top-route-31 of the final RTL, so they describe the block's
-structure and are not its hand-off figures. The pin table of section 7 is
-that of the current die. The top is not signed off, and its open items
-stand in the README.
+Every figure names the run that made it. The tile's figures were measured
+on the sign-off run tile-signoff-9 of its current layout tile-route-13. The
+top's clock, scan, port, power and abstract figures were measured on the
+sign-off run top-signoff-5 of the older layout top-route-10 (4,010 x 2,005
+um, RTL 3044aa7). They have not been measured again on the top's layouts of
+the final RTL, so they describe the block's structure and are not its
+hand-off figures. The pin table of section 7 is that of the current die.
+The top is not signed off, and its open items stand in the README.
 
 1. Deliverables
 ===============
@@ -129,13 +128,13 @@ delay appears to be left out of it.
 -------------------------------
 
 The tile's figures are from tile-signoff-9 of layout tile-route-13. The
-mean and the mid range are the sign-off's own, and the earliest and latest
-arrivals were computed with ``scripts/clock_arrival.tcl`` in the same way
-as for the top, on the netlist and parasitics of the same run. The last
-column gives the minimum and maximum clock tree path (rise) of the tile's
-Liberty views, which the top's timing uses. At the slow corner they lie
-up to 0.17 ns below the sign-off's mid values, which are timed with the
-``sg13g2_buf_8`` driver on ``clk``.
+mean and the mid range are the sign-off's own. The earliest and latest
+arrivals were computed by ``scripts/clock_arrival.tcl`` with OpenSTA, one
+corner per session, on the netlist and parasitics of the same run with the
+functional SDC and propagated clocks. The last column gives the minimum and
+maximum clock tree path (rise) of the tile's Liberty views, which the top's
+timing uses. At the slow corner they lie up to 0.17 ns below the sign-off's
+mid values, which are timed with the ``sg13g2_buf_8`` driver on ``clk``.
 
 The figures at each corner are given below.
 
@@ -353,7 +352,7 @@ tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-9
 top      2.0%    0.099% (1.18 mV)       0.106% (1.27 mV)       top-signoff-5
 =======  ======  =====================  =====================  ==============
 
-Added, the two levels drop at most 0.212% on ``VDD``. The chip's own grid
+Added, the two levels drop at most 0.185% on ``VSS``. The chip's own grid
 was not part of these runs.
 
 6.3 Routing over the block and keep-outs
