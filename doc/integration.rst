@@ -15,14 +15,15 @@ in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. The tile's figures were measured
-on the sign-off run tile-signoff-9 of its current layout tile-route-13. The
-top's clock, scan, port, power and abstract figures were measured on the
-sign-off run top-signoff-5 of the older layout top-route-10 (4,010 x 2,005
-um, RTL 3044aa7). They have not been measured again on the top's layouts of
-the final RTL, so they describe the block's structure and are not its
-hand-off figures. The pin table of section 7 is that of the current die.
-The top is not signed off, and its open items stand in the README.
+Every figure names the run that made it. The top's figures were measured on
+the sign-off run top-signoff-7 of its final layout top-route-34 and on the
+hand-off views written from that layout, and the tile's on tile-signoff-9
+of its layout tile-route-13. The reset and port notes of sections 3 and 5.1
+and the top's power and drop in section 6.2 are still those of
+top-signoff-5 on the older layout top-route-10 (4,010 x 2,005 um, RTL
+3044aa7), because the report of top-signoff-7 was not complete when this
+datasheet was written. The top is not signed off, and its open items stand
+in the README. The pin table of section 7 is that of the current die.
 
 1. Deliverables
 ===============
@@ -69,7 +70,7 @@ each mode are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   5,330 in the top, 5,152
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   7,258 in the top, 5,152
                                                     in each tile
 ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
 ============  ===================  ===============  =========================
@@ -86,43 +87,46 @@ driven by the top's tree.
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-5. The earliest and
-latest arrivals, with the 5% derates, were computed with OpenSTA on the same
-netlist and parasitics, with the functional SDC and propagated clocks, by
-``report_clock_latency`` and by the early and late arrival at every
-register clock pin. The figures below cover the top's own registers, and
-sign-off gives the same in both modes.
+arrival) are the sign-off's own figures from top-signoff-7. The earliest
+and latest arrivals, with the 5% derates, were computed by
+``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
+parasitics, one corner per session, with the functional SDC, the tile's
+Liberty views of tile-route-13 and propagated clocks. The figures below
+cover the top's own registers, and sign-off gives the same in both modes.
 
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          3.407 ns  2.877 to 4.237   2.733 ns   4.449 ns
-clk         typical       2.196 ns  1.899 to 2.793   1.804 ns   2.933 ns
-clk         fast          1.532 ns  1.316 to 1.995   1.250 ns   2.095 ns
-ring_clk    slow          0.889 ns  0.854 to 1.034   0.811 ns   1.086 ns
-ring_clk    typical       0.567 ns  0.541 to 0.657   0.514 ns   0.690 ns
-ring_clk    fast          0.384 ns  0.372 to 0.443   0.354 ns   0.465 ns
+clk         slow          2.826 ns  2.425 to 3.372   2.304 ns   3.541 ns
+clk         typical       1.800 ns  1.562 to 2.202   1.484 ns   2.312 ns
+clk         fast          1.234 ns  1.089 to 1.548   1.035 ns   1.625 ns
+ring_clk    slow          0.820 ns  0.746 to 0.876   0.708 ns   0.920 ns
+ring_clk    typical       0.516 ns  0.466 to 0.550   0.442 ns   0.577 ns
+ring_clk    fast          0.342 ns  0.313 to 0.361   0.298 ns   0.379 ns
 ==========  ============  ========  ===============  =========  ========
 
 The top's tree also drives the macros' clock pins. Their early and late
-arrivals were computed with OpenSTA in the same runs and are given below.
-A tile's registers see the arrival at its clock pin plus the tile's own
-insertion delay (section 2.3), so the earliest register of the block at the
-slow corner is in tile 0, at 0.951 + 1.611 = 2.562 ns.
+arrivals come from the same sessions and are given below. A tile's
+registers see the arrival at its clock pin plus the tile's own insertion
+delay (section 2.3). By the tile's Liberty view, the earliest tile register
+at the slow corner is clocked at 1.128 + 1.584 = 2.712 ns, later than the
+top's earliest register (``tile_reset_stage[0]``, 2.304 ns).
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        0.951 to 1.443 ns    3.257 to 3.870 ns
-typical     0.624 to 0.916 ns    2.075 to 2.474 ns
-fast        0.435 to 0.632 ns    1.443 to 1.732 ns
+slow        1.128 to 1.318 ns    2.266 to 2.591 ns
+typical     0.731 to 0.872 ns    1.432 to 1.644 ns
+fast        0.501 to 0.613 ns    0.978 to 1.130 ns
 ==========  ===================  ===================
 
-The top's Liberty models written from top-route-10 by the ``top-handoff``
-target give a ``clk`` clock tree path of 0.891 to 4.120 ns (rise, slow).
-That minimum lies 1.67 ns below the earliest register of the block and
-close to the arrival at the tile clock pins, so the tiles' own insertion
-delay appears to be left out of it.
+The top's Liberty models in the hand-off folder of top-route-34 give a
+``clk`` clock tree path of 2.223 to 3.210 ns and a ``ring_clk`` path of
+0.610 to 0.746 ns (rise, slow), read from their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. Both lie below the sign-off's mid range of
+the top's own registers, by 0.16 to 0.20 ns on ``clk`` and by 0.13 to 0.14
+ns on ``ring_clk``. The models are written without a driving cell on the
+clock pins (section 1).
 
 2.3 Insertion delay of the tile
 -------------------------------
@@ -202,18 +206,18 @@ order to ``scan_out[k]``. Chain 4 runs on ``ring_clk`` through the ring's
 registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
-The lengths below were traced through the routed netlists of top-route-10
-and tile-route-11 from each scan input to its scan output. The scan shift
-simulation of the own checks shifted the same lengths through the netlist
-of top-route-9, whose cells and wires top-route-10 keeps.
+The lengths below were traced by ``scripts/scan_chains.py`` through the
+routed netlists of top-route-34 (run top-signoff-7) and tile-route-13, from
+each scan input to its scan output. The scan shift simulation of the own
+checks shifted the same lengths through the same netlist without an error.
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
-0        clk         4 x 1,286     1,332       6,476
-1        clk         4 x 1,286     1,333       6,477
-2        clk         4 x 1,286     1,332       6,476
-3        clk         4 x 1,284     1,333       6,469
+0        clk         4 x 1,287     1,814       6,962
+1        clk         4 x 1,287     1,815       6,963
+2        clk         4 x 1,287     1,814       6,962
+3        clk         4 x 1,287     1,815       6,963
 4        ring_clk    none          178         178
 =======  ==========  ============  ==========  ==========================
 
@@ -234,11 +238,12 @@ Chain    Flops   Register groups
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
-Chain 0 holds the readout pipe (258), the configuration transfer (211), the
-tiles' configuration registers (192) and parts of the links, the feeder,
-the merger and the dispatcher.
-Chains 1 and 2 hold mostly the merger, the dispatcher, the feeder and the
-links, and chain 3 the links, the feeder and the SRAM output registers.
+Chain 0 holds the merger (549), the dispatcher (456), the readout pipe
+(258), the links (269), the tiles' configuration registers (192), the
+configuration transfer (87) and three reset registers. Chain 1 holds mostly
+the dispatcher (684) and the links (836), chain 2 the feeder (628), the
+dispatcher (623) and the links (416), and chain 3 the feeder (749), the
+dispatcher (599), the links (291) and the SRAM output registers (176).
 Chain 4 holds the ring (176) and its reset synchronizer (2).
 
 4.3 Lockup latches
@@ -327,14 +332,16 @@ top      Metal5      horizontal  2.00   15.00     no          over each SRAM, to
                                                               Metal4 supply pins
 top      TopMetal1   vertical    4.00   60.00     no          join rails, SRAM and tile
                                                               straps
-top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 3,999.84 um
+top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 4,389.60 um
 =======  ==========  ==========  =====  ========  ==========  ===========================
 
-Widths and pitches are in um. The top's supply pins lie at y = 54.34 +
-60 n um (``VDD``) and y = 24.34 + 60 n um (``VSS``), 33 shapes each, and
-stop about 10 um inside the east and west edges. The chip's TopMetal2
-straps must meet them at the same height. The top connects each tile
-through TopMetal1 vias onto the tile's Metal5 pins.
+Widths and pitches are in um. The top's supply pins are 4 um wide and
+centred at y = 56.34 + 60 n um (``VDD``, 36 shapes) and y = 26.34 + 60 n um
+(``VSS``, 37 shapes), with n counted from 0. They run from x = 10.08 to
+4,389.60 um, about 10 um inside the west and east edges. These positions
+were read from the abstract in the hand-off folder of top-route-34. The
+chip's TopMetal2 straps must meet them at the same height. The top connects
+each tile through TopMetal1 vias onto the tile's Metal5 pins.
 
 6.2 IR drop
 -----------
@@ -363,11 +370,12 @@ whole area, and Metal5 only under its 99 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-10) obstructs every layer from Metal1 to
+The top's abstract (top-route-34) obstructs every layer from Metal1 to
 TopMetal2 over the whole die, so the chip may route nothing over the block
-and reaches it only at its pins. Inside the top, every SRAM and tile
-has a halo of 10 um in which no cell is placed, and the 20 um channels
-between the tiles hold no cells.
+and reaches it only at its pins. The floorplan cuts the rows 15 um to
+either side of every SRAM and tile and 10 um above and below it, so no cell
+is placed there. The channels between the tiles are 29.76 um wide in
+top-route-34 and hold no cells.
 
 7. Pin order
 ============
