@@ -18,12 +18,8 @@ what the chip needs from the layouts.
 Every figure names the run that made it. The top's figures were measured on
 the sign-off run top-signoff-7 of its final layout top-route-34 and on the
 hand-off views written from that layout, and the tile's on tile-signoff-9
-of its layout tile-route-13. The reset and port notes of sections 3 and 5.1
-and the top's power and drop in section 6.2 are still those of
-top-signoff-5 on the older layout top-route-10 (4,010 x 2,005 um, RTL
-3044aa7), because the report of top-signoff-7 was not complete when this
-datasheet was written. The top is not signed off, and its open items stand
-in the README. The pin table of section 7 is that of the current die.
+of its layout tile-route-13. The top is not signed off, and its open items
+stand in the README. The pin table of section 7 is that of the current die.
 
 1. Deliverables
 ===============
@@ -174,8 +170,8 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-5 the removal of ``rst_n`` in ``shift`` misses by 0.123 ns at
-the fast corner (at ``u_dispatcher.queue_drop``), which stands open.
+top-signoff-7 the removal of ``rst_n`` in ``shift`` is met by 0.640 ns at
+the fast corner, at the reset synchronizer ``u_core_reset``.
 
 4. Scan
 =======
@@ -288,9 +284,10 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 and have no budget.
 
 Note that the block's port registers are not all clocked at the mean. At
-the slow corner ``u_readout.first_valid`` is clocked 0.828 ns after the
-mean, against the limit of 0.5 ns, and 20 of 443 port registers of ``clk``
-exceed that limit (top-signoff-5, open).
+the slow corner the late arrival of ``u_readout.first_data[12]`` is 3.345
+ns, 0.519 ns after the mean of 2.826 ns, against the limit of 0.5 ns, and
+16 of 441 port registers of ``clk`` exceed that limit (top-signoff-7,
+open).
 
 5.2 Tile
 --------
@@ -350,16 +347,16 @@ The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
 power of the workload test at the typical corner. The top counts each tile
-at the 68.14 mW of its own run, and draws 328.9 mW in all.
+at the 67.89 mW of its own run, and draws 326 mW in all.
 
 =======  ======  =====================  =====================  ==============
 Level    Share   ``VDD``                ``VSS``                Run
 =======  ======  =====================  =====================  ==============
 tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-9
-top      2.0%    0.099% (1.18 mV)       0.106% (1.27 mV)       top-signoff-5
+top      2.0%    0.095% (1.14 mV)       0.116% (1.39 mV)       top-signoff-7
 =======  ======  =====================  =====================  ==============
 
-Added, the two levels drop at most 0.185% on ``VSS``. The chip's own grid
+Added, the two levels drop at most 0.195% on ``VSS``. The chip's own grid
 was not part of these runs.
 
 6.3 Routing over the block and keep-outs

@@ -463,7 +463,7 @@ Feeder state in one slice per group,   Global routing of the top: 1,218 nets
 under the SRAM of the group            crossed the middle of the logic band,
                                        203 of them from the feeder
                                        (top-route-20)
-Window ranks of a dispatch pass       Setup of the top: the running count
+Window ranks of a dispatch pass        Setup of the top: the running count
 counted by a prefix tree of counts     of the pass's windows was a chain of
 that saturate at four                  14 adders on the worst path, -1.062 ns
                                        (top-signoff-6)
@@ -550,8 +550,16 @@ The feeder's group slices stay.
 
 The top is therefore built in a die of 4,400 x 2,200 um (9,680,000 um2),
 the smallest of the dies tried in which global routing ends with almost no
-overflow (50 edges, top-route-31). It misses the outline of 7,640,000 um2
-by 27%, and its own area is used at 30.3% against the 52% target. Both
+overflow (8 edges on top-route-34). It misses the outline of 7,640,000 um2
+by 27%, and its own area is used at 30.6% against the 52% target. Both
 misses stand in ``signoff/pending``. The bands of that die are, from south
 to north, a south band of 98.28 um, the tile row of 1,512 um, a logic band
 of 427 um, the SRAM row and the link band.
+
+With the window ranks counted by a prefix tree, setup on the routed top is
+-0.105 ns on one endpoint (top-signoff-7): the queue's drop decision, from
+a feeder slice under its SRAM to the dispatcher in the middle of the band.
+The ECO stage balances the south band's clock on the extracted wires. One
+delay for the whole band left the first readout stage, at the west edge,
+0.519 ns after the mean of the top's registers, against 0.5 ns, because the
+two readout stages are clocked about 0.7 ns apart within the band.

@@ -752,13 +752,68 @@ when the run used RTL between commits.
    * - top-signoff-6
      - top
      - 8bd6006 RTL, layout top-route-31
-     - whole sign-off; no verdict yet (DRC)
+     - whole sign-off; no verdict: two DRC decks never ended
      - -1.062
      - -11.9
      - pass
      - \-
-     - 0 markers in 7 of 9 decks; 2 running
+     - 0 markers in 7 of 9 decks
      - 51,623 placed
+     - 9,680,000
+   * - tile-signoff-10
+     - tile
+     - 76ac9f5 RTL and bench, layout tile-route-13
+     - whole sign-off with the corners case: SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 60,409
+     - 897,402
+   * - top-route-32
+     - top
+     - c383551 flow, on top-route-31's detailed route
+     - ECO trial; stopped at its end, no database
+     - -0.394 (ECO)
+     - -3.97
+     - +0.037
+     - 50
+     - \-
+     - \-
+     - \-
+   * - top-route-33
+     - top
+     - c383551 RTL (prefix tree)
+     - ECO; stopped by DRT-0352, then -0.613 ns with delay cells buffered
+     - -0.613 (ECO)
+     - -1.30
+     - +0.054
+     - 8
+     - 0
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - top-route-34
+     - top
+     - c383551 RTL, flow of 8814be9
+     - ECO and GDS; die 4400 x 2200 um
+     - -0.105 (ECO)
+     - -0.105
+     - +0.054
+     - 8
+     - 0
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - top-signoff-7
+     - top
+     - 8814be9, layout top-route-34
+     - whole sign-off: TOPVERDICT
+     - -0.105
+     - -0.105
+     - pass
+     - \-
+     - TOPDRC
+     - 52,200 placed
      - 9,680,000
 
 Records:
