@@ -245,7 +245,7 @@ when the run used RTL between commits.
    * - top-route-6
      - top
      - 81814cc, tile views of tile-route-8
-     - detailed route, stopped by the session's end
+     - detailed route, stopped before it ended
      - -3.487 (global route)
      - -1191
      - -1.284
