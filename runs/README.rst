@@ -807,12 +807,12 @@ when the run used RTL between commits.
    * - top-signoff-7
      - top
      - 8814be9, layout top-route-34
-     - whole sign-off: TOPVERDICT
+     - whole sign-off; no verdict: two DRC decks had not ended
      - -0.105
      - -0.105
      - pass
      - \-
-     - TOPDRC
+     - 0 markers in 7 of 9 decks
      - 52,200 placed
      - 9,680,000
 
