@@ -64,15 +64,24 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # ---- Sign-off --------------------------------------------------------------
-# Every level is built to its layout and judged whole, the tile first, since
-# the top reads the tile's views and its sign-off verdict. The project's own
-# checks follow. Each run writes to its default folder under build/signoff.
-.PHONY: signoff tile-signoff top-signoff
+# Every level is built to its layout and judged whole. The top's flow reads
+# only the tile's views, so it runs beside the tile's sign-off, and the
+# top's sign-off follows the tile's, since it reads that run's verdict on
+# the tile's layout. The project's own checks follow whatever the verdicts
+# were, and the target fails if a sign-off run or an own check fails. Each
+# run writes to its default folder under build/signoff.
+.PHONY: signoff signoff-levels tile-signoff top-signoff
 
-signoff: tile-signoff top-signoff own-checks
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory -j2 signoff-levels || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+signoff-levels: tile-signoff top-signoff
 
 tile-signoff: tile-handoff
 	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) 2>&1 | tee build/signoff-fitter_tile.log
 
-top-signoff: top-handoff
+top-signoff: top-handoff tile-signoff
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) 2>&1 | tee build/signoff-segment_fitter.log

@@ -5,8 +5,8 @@
 
 include = "signoff/segment_fitter.limits.toml"
 design = "design.json"
-# The 8 mm2 die takes DRC over an hour with the deck's extra rules, so
-# every tool's time-out is tripled.
+# The 9.7 mm2 die takes DRC over an hour, so every tool's time-out is
+# tripled.
 patience = 3
 
 [vars]
@@ -82,3 +82,14 @@ reason = "flops become scan flops at the floorplan and five chains are stitched 
 what   = "unread_input"
 names  = ["hit_l0_data[17]", "hit_l0_data[18]", "hit_l0_data[19]", "hit_l0_data[20]", "hit_l0_data[21]", "hit_l0_data[22]", "hit_l0_data[29]", "hit_l0_data[30]", "hit_l1_data[17]", "hit_l1_data[18]", "hit_l1_data[19]", "hit_l1_data[20]", "hit_l1_data[21]", "hit_l1_data[22]", "hit_l1_data[29]", "hit_l1_data[30]", "hit_l2_data[17]", "hit_l2_data[18]", "hit_l2_data[19]", "hit_l2_data[20]", "hit_l2_data[21]", "hit_l2_data[22]", "hit_l2_data[29]", "hit_l2_data[30]", "hit_l3_data[17]", "hit_l3_data[18]", "hit_l3_data[19]", "hit_l3_data[20]", "hit_l3_data[21]", "hit_l3_data[22]", "hit_l3_data[29]", "hit_l3_data[30]"]
 reason = "bits 22 to 17 of a link word are zero and bits 30 and 29 hold the layer, which the link number already gives (interface specification, section 3.1)"
+
+# ---- Layout decks ----------------------------------------------------------
+# The deck's extra rules are left out, as a release of over 10,000 cells
+# leaves them out. On top-signoff-6 and top-signoff-7 two of the extra
+# decks (the 179 front-end rules, and latch-up) run single-threaded over the
+# flat die and had not ended after 2 h 53 min, while the other seven decks
+# ended in under an hour with no marker. The extra rules are run on the
+# top's layout in a DRC run of their own, recorded in the run table; the
+# tile's sign-off runs them on every run.
+[decks]
+extra_rules = false

@@ -24,8 +24,8 @@ STAND_IN_FILES   := $(STAND_IN_VIEWS)/fitter_tile.lef $(foreach corner,slow fast
 TOP_ENV          := BLOCK=segment_fitter BLOCK_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
                     FLOW_SDC="$(TOP_SDC)"
 
-# OpenROAD runs of the top are pinned to four threads.
-$(TOP_BUILD)/%.odb: THREADS := 4
+# OpenROAD runs of the top use the project's eight threads, as the tile's
+# do; top-route-34 was routed at that count.
 
 .PHONY: top-synth top-stand-in-views top-floorplan top-gplace top-place top-check top-early top-early-synth top-design top-picture ci
 
