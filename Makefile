@@ -64,16 +64,18 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # ---- Sign-off --------------------------------------------------------------
-# Every level is built to its layout and judged whole. The top's flow reads
-# only the tile's views, so it runs beside the tile's sign-off, and the
-# top's sign-off follows the tile's, since it reads that run's verdict on
-# the tile's layout. The project's own checks follow whatever the verdicts
-# were, and the target fails if a sign-off run or an own check fails. Each
-# run writes to its default folder under build/signoff.
+# Every level is built to its layout and judged whole. The tile is built to
+# its routed views first. The top's flow reads only those views, so it then
+# runs beside the tile's sign-off, and the top's sign-off follows the
+# tile's, since it reads that run's verdict on the tile's layout. The
+# project's own checks follow whatever the verdicts were, and the target
+# fails if a sign-off run or an own check fails. Each run writes to its
+# default folder under build/signoff.
 .PHONY: signoff signoff-levels tile-signoff top-signoff
 
 signoff:
 	@status=0; \
+	  $(MAKE) --no-print-directory tile-handoff && \
 	  $(MAKE) --no-print-directory -j2 signoff-levels || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
