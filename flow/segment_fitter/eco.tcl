@@ -26,9 +26,17 @@ report_top_stage 5_3_eco_start none
 # The tree step balanced the south band with the logic band on placement
 # estimates. Once routed, the south band's readout registers were clocked
 # 0.5 to 0.9 ns before the mean of the top's registers (top-signoff-6), and
-# the port registers must stay within 0.5 ns of it. Delay buffers go in
-# front of the south band's root until its mean is within half a step of
-# the mean of every top register, each measured on the extracted wires.
+# the port registers must stay within 0.5 ns of it. One delay for the whole
+# band (top-route-34) left the first readout stage at the west edge 0.519 ns
+# late, since the band's two readout stages were clocked 0.7 ns apart
+# (top-signoff-7). Delays for the port registers' drivers alone
+# (top-route-35) left tile_reset_stage, a port register only in shift,
+# 0.92 ns early. So every clock driver of the band's registers is balanced
+# on its own: the band's root first gets the delay that brings the latest
+# driver's registers to the mean of every top register, and then each
+# driver, upstream ones first, gets delay buffers in front of it until the
+# mean late arrival of its registers is within half a step of that mean,
+# each measured on the extracted wires.
 proc balance_south_band {} {
   global block tile_master clock_delay_buffer clock_delay_step clock_delay_limit
   set tile_bottom Inf
@@ -36,41 +44,301 @@ proc balance_south_band {} {
     set tile_bottom [expr {min($tile_bottom, [ord::dbu_to_microns [[$tile getBBox] yMin]])}]
   }
   set all_pins {}
-  set south_pins {}
+  set groups [dict create]
+  set drivers [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
-    if {[string match u_tile* [get_full_name $pin]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_tile* [get_full_name $cell]]} {
       continue
     }
     lappend all_pins $pin
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    if {[ord::dbu_to_microns [$box yMax]] < $tile_bottom} {
-      lappend south_pins $pin
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] >= $tile_bottom} {
+      continue
     }
+    set driver ""
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set driver [get_cells -of_objects $net_pin]
+      }
+    }
+    if {$driver eq ""} {
+      error "balance_south_band: no driver on the clock net of [get_full_name $pin]"
+    }
+    dict set drivers [get_full_name $driver] $driver
+    dict lappend groups [get_full_name $driver] $pin
   }
+  set target [late_arrival $all_pins]
+
+  # The band's root
+  set latest -Inf
+  dict for {name pins} $groups {
+    set latest [expr {max($latest, [late_arrival $pins])}]
+  }
+  set root_stages [expr {max(0, min($clock_delay_limit, int(floor(($target - $latest) / $clock_delay_step + 0.5))))}]
   set root [$block findInst clock_south_root]
-  set box [$root getBBox]
-  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set stages 0
-  while 1 {
-    set target [mean_arrival $all_pins]
-    set south [mean_arrival $south_pins]
-    puts [format "south band balance: %d stages, south band %.3f ns, top registers %.3f ns" $stages $south $target]
-    if {$target - $south < $clock_delay_step / 2 || $stages >= $clock_delay_limit} {
-      break
-    }
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins clock_south_root/A] \
-      -location $location -buffer_name south_delay
-    incr stages
+  insert_clock_delay [get_pins clock_south_root/A] [$root getBBox] $root_stages
+  puts [format "south band balance: %d stages at the root, latest driver %.3f ns, top registers %.3f ns" \
+    $root_stages $latest $target]
+
+  # Each driver, in the order of its clock input's arrival
+  set order {}
+  dict for {name pins} $groups {
+    set pin [clock_input [dict get $drivers $name] {CLK A}]
+    lappend order [list [get_property $pin arrival_max_rise] $name $pin]
   }
-  return $stages
+  set added 0
+  foreach entry [lsort -real -index 0 $order] {
+    lassign $entry arrival name pin
+    set pins [dict get $groups $name]
+    set box [[sta::sta_to_db_inst [dict get $drivers $name]] getBBox]
+    set stages 0
+    while {$target - [late_arrival $pins] >= $clock_delay_step / 2 && $stages < $clock_delay_limit} {
+      insert_clock_delay $pin $box 1
+      incr stages
+    }
+    incr added $stages
+    puts [format "south band balance: %s, %d registers at %.3f ns after %d stages" \
+      $name [llength $pins] [late_arrival $pins] $stages]
+  }
+  puts [format "south band balance: %d stages at the root and %d on %d drivers, top registers at %.3f ns" \
+    $root_stages $added [dict size $groups] [late_arrival $all_pins]]
 }
 
-proc mean_arrival {pins} {
+# The clock input of a register, clock buffer, inverter or gate: the first
+# of the given Liberty pin names that the cell has.
+proc clock_input {cell names} {
+  foreach name $names {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq $name} {
+        return $pin
+      }
+    }
+  }
+  error "clock_input: [get_full_name $cell] has none of $names"
+}
+
+# Delay buffers in front of a clock pin, placed at the given box.
+proc insert_clock_delay {pin box stages} {
+  global clock_delay_buffer
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location $location -buffer_name clock_delay
+  }
+}
+
+proc late_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# ---- Capture clock delay ---------------------------------------------------
+# On top-route-34, u_dispatcher.queue_drop missed setup by 0.105 ns after
+# repair, its clock arriving 0.28 ns before that of its launch register
+# u_feeder.open_previous[0] under an SRAM across the logic band, while the
+# paths that start at queue_drop had 6.2 ns to spare. A register that
+# still misses setup after repair therefore gets delay buffers in front of
+# its clock pin, as many as cover the miss and a margin, when the paths
+# from it keep that delay and a margin, and its hold slack at the input
+# covers the delay. Every figure is the worst of the loaded corners.
+proc delay_failing_captures {margin max_stages} {
+  global clock_delay_step
+  # The paths are read in full before any change, since a change to the
+  # netlist ends the paths that the timer returned.
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  set chosen {}
+  foreach entry $failing {
+    lassign $entry name slack
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq "" || [string match u_tile* $name]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    set instance [sta::sta_to_db_inst $cell]
+    if {[$instance findITerm CLK] eq "NULL" || [[$instance getMaster] isBlock]} {
+      continue
+    }
+    set stages [expr {int(ceil((-$slack + $margin) / $clock_delay_step))}]
+    set needed [expr {$stages * $clock_delay_step + $margin}]
+    set launch Inf
+    foreach from [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
+      set launch [expr {min($launch, [get_property $from slack])}]
+    }
+    set hold Inf
+    foreach to [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $to slack])}]
+    }
+    set verdict skipped
+    if {$stages <= $max_stages && $launch > $needed && $hold > $needed} {
+      lappend chosen [list [clock_input $cell CLK] [$instance getBBox] $stages]
+      set verdict delayed
+    }
+    puts [format "delay_failing_captures: %s slack %.3f ns, %d stages, launch side %.3f ns, hold %.3f ns: %s" \
+      $name $slack $stages $launch $hold $verdict]
+  }
+  foreach entry $chosen {
+    lassign $entry pin box stages
+    insert_clock_delay $pin $box $stages
+  }
+  puts "delay_failing_captures: [llength $chosen] registers delayed"
+}
+
+# ---- Hold delays on failing setup paths ------------------------------------
+# The hold repair at global route can leave more delay on a path than its
+# routed hold needs. On the first trial of the per-driver balance
+# (top-route-36), rdo_in_data[11] reached u_readout.first_data[11] through
+# three sg13g2_dlygate4sd3_1 (2.0 ns at slow) with 0.87 ns of hold slack,
+# and missed setup by 0.138 ns once its clock was balanced to the mean. A
+# delay cell on a path that still misses setup after repair becomes a
+# buffer, the same function, when the worst hold slack through it exceeds
+# its whole delay at slow, which bounds its delay at every corner, and a
+# margin. The path's cells are read in full before any change, and each
+# hold slack is read again after the change before it.
+proc trim_hold_delays {buffer_cell margin} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set cells {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_dly* [get_property $cell ref_name]]} {
+          lappend cells [list [get_full_name $cell] [get_full_name $pin] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    if {[llength $cells]} {
+      lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+    }
+  }
+  set swapped 0
+  foreach entry $failing {
+    lassign $entry endpoint slack cells
+    foreach item $cells {
+      lassign $item name output delay
+      if {$slack >= 0} {
+        break
+      }
+      set hold Inf
+      foreach path_end [find_timing_paths -through [get_pins $output] -path_delay min -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path_end slack])}]
+      }
+      set verdict kept
+      if {$hold > $delay + $margin} {
+        replace_cell [get_cells $name] $buffer_cell
+        set slack [expr {$slack + $delay}]
+        set verdict "replaced by $buffer_cell"
+        incr swapped
+      }
+      puts [format "trim_hold_delays: %s on the path to %s, %.3f ns at slow, hold slack %.3f ns: %s" \
+        $name $endpoint $delay $hold $verdict]
+    }
+  }
+  puts "trim_hold_delays: $swapped delay cells replaced"
+}
+
+# ---- Macro outputs ---------------------------------------------------------
+# SRAM outputs allow 64 fF, and the ECO's last routing took one from under
+# it to 64.2 fF (top-signoff-7). The tile was signed off with 15 fF on each
+# output (its port budgets), while the top loaded its sg13g2_buf_2 port
+# buffers with up to 0.52 pF, which flat timing read as a setup miss of
+# 0.222 ns on a scan connection between two tiles (top-signoff-7). Every
+# macro output over its bound gets a buffer at the pin, measured on the
+# extracted wires before any change. The bound for an SRAM keeps a margin
+# for the routing after the ECO.
+set sram_output_load 0.050e-12
+set tile_output_load 0.015e-12
+
+proc loaded_macro_outputs {} {
+  global sram_master tile_master sram_output_load tile_output_load
+  set outputs {}
+  foreach {master bound} [list $sram_master $sram_output_load $tile_master $tile_output_load] {
+    foreach macro [instances_of $master] {
+      foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set name [$macro getName]/[[$iterm getMTerm] getName]
+        if {[buffered_at_pin [$iterm getNet]]} {
+          continue
+        }
+        set net [get_nets -of_objects [get_pins $name]]
+        if {[$net capacitance [sta::cmd_scene] max] > $bound} {
+          lappend outputs $name
+        }
+      }
+    }
+  }
+  return $outputs
+}
+
+# A net whose only load is a buffer that this step put at its pin. The
+# measured capacitance counts the macro's own pin and the buffer's input, and
+# in the second round of top-route-36 this step buffered 332 such nets
+# again.
+proc buffered_at_pin {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  return [expr {[llength $loads] == 1 && [string match eco_port* [lindex $loads 0]]}]
+}
+
+proc buffer_macro_outputs {buffer_cell outputs} {
+  set block [ord::get_db_block]
+  foreach name $outputs {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -buffer_name eco_port \
+      -location [list $x $y]
+  }
+  puts "buffer_macro_outputs: [llength $outputs] macro outputs buffered"
+}
+
+# ---- Clock fanout ----------------------------------------------------------
+# Clock nets drive 8 loads at most, the Liberty's fanout limit. The leaf
+# clknet_leaf_24_clock_north_root_net of top-route-34 had 8 and then got an
+# antenna diode in the detailed route. The tree's dummy loads
+# (clkload*) only add capacitance for balance, so one is removed from
+# each clock net that is over the limit.
+proc trim_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach instance [$block getInsts] {
+    if {![string match clkload* [$instance getName]]} {
+      continue
+    }
+    set net [[$instance findITerm A] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      puts "trim_clock_fanout: [$net getName] has $loads loads, [$instance getName] removed"
+      odb::dbInst_destroy $instance
+      incr removed
+    }
+  }
+  puts "trim_clock_fanout: $removed dummy loads removed"
 }
 
 # ---- Repair rounds ---------------------------------------------------------
@@ -99,11 +367,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set connections [net_connections]
 
   global_route -start_incremental
-  set overloaded [overloaded_drivers $build/reports/5_3_eco_${round}.capacitance.rpt]
+  set macro_outputs [loaded_macro_outputs]
+  set overloaded {}
+  foreach name [overloaded_drivers $build/reports/5_3_eco_${round}.capacitance.rpt] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock]} {
+      lappend overloaded $name
+    }
+  }
   est::set_parasitics_src placement
   if {$round == 1} {
+    trim_clock_fanout 8
     balance_south_band
   }
+  buffer_macro_outputs sg13g2_buf_8 $macro_outputs
   split_overloaded_nets sg13g2_buf_8 $overloaded
   # Without a margin, eight outputs of the extracted top were left up to
   # 11% over their capacitance limit (top-signoff-6).
@@ -112,6 +388,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # No rebuffering, which strings single-load buffers in series (top-route-31).
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
     -sequence "sizeup,clone,split"
+  trim_hold_delays sg13g2_buf_2 0.1
+  delay_failing_captures 0.03 3
   # Flat timing through the tiles' netlists read the hold of tile inputs
   # 35 ps under the tiles' timing models at fast (top-signoff-6), so the
   # margin covers that.
