@@ -112,9 +112,15 @@ $(eval $(call openroad_stage,$(TOP_BUILD),5_3_eco,flow/segment_fitter/eco.tcl,$(
 TOP_ROUTED_STAGE ?= 5_3_eco
 $(eval $(call openroad_stage,$(TOP_BUILD),6_final,flow/segment_fitter/final.tcl,$(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV) ROUTED_STAGE=$(TOP_ROUTED_STAGE)))
 
+# KLayout reads the LEF paths of a DEF from the DEF's folder, so the tile's
+# abstract is named by its absolute path. With the relative build/fitter_tile
+# of a clean checkout, the closing run's stream (top-route-37) warned
+# "Macro not found in LEF file: fitter_tile - creating dummy macro". Its
+# GDS and one streamed with the absolute path had no difference in strmcmp,
+# since every tile stands in orientation N.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_GDS_INPUTS)
 	$(call timed,$(TOP_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \
-	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(TILE_VIEWS)/fitter_tile.lef" \
+	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(abspath $(TILE_VIEWS))/fitter_tile.lef" \
 	  -rd def_file=$(TOP_BUILD)/6_final.def \
 	  -rd gds_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(TILE_VIEWS)/fitter_tile.gds" \
 	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
