@@ -19,16 +19,16 @@ segment_fitter,bench_fits_per_tile_cycle,2
 segment_fitter,bench_latency_cycles,62
 segment_fitter,bench_traffic_end_ns,37172
 segment_fitter,bench_traffic_start_ns,2406
-segment_fitter,cell_area_um2,749099
-segment_fitter,core_area_um2,7.9026e+06
-segment_fitter,die_area_um2,8.04005e+06
+segment_fitter,cell_area_um2,941113
+segment_fitter,core_area_um2,9.53544e+06
+segment_fitter,die_area_um2,9.68e+06
 segment_fitter,excepted_endpoints,682
 segment_fitter,exceptions,18
-segment_fitter,hold_slack_ns,-0.123172
+segment_fitter,hold_slack_ns,0.052375
 segment_fitter,max_delays_ns,7.27
 segment_fitter,period_ns,7.27
-segment_fitter,power_mw,328.922
-segment_fitter,setup_slack_ns,-0.134696
-segment_fitter,synth_cells,25371
-segment_fitter,timed_endpoints,26130
-segment_fitter,wire_length_um,3.69401e+06
+segment_fitter,power_mw,326.917
+segment_fitter,setup_slack_ns,0.01596
+segment_fitter,synth_cells,39802
+segment_fitter,timed_endpoints,36928
+segment_fitter,wire_length_um,5.77991e+06
