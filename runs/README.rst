@@ -815,6 +815,96 @@ when the run used RTL between commits.
      - 0 markers in 7 of 9 decks
      - 52,200 placed
      - 9,680,000
+   * - top-route-36
+     - top
+     - trial ECO steps on top-route-34's detailed route, 4 threads
+     - ECO; partial sign-off: port skew 0.255 ns and capacitance pass
+     - -0.003 (ECO)
+     - -0.003
+     - +0.049
+     - 8
+     - 0
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - tile-route-14
+     - tile
+     - e4d2103, make signoff in a clean clone
+     - GDS and views; repeats tile-route-13
+     - +0.220 (sign-off)
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 56,015 (synthesis)
+     - 1,426,844
+   * - tile-signoff-11
+     - tile
+     - e4d2103, layout tile-route-14, by make signoff
+     - SIGNOFF PASS (lock not applicable in the clone)
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 60,409 placed
+     - 1,426,844
+   * - tile-signoff-12
+     - tile
+     - e4d2103, layout tile-route-14, --release
+     - SIGNOFF PASS; extra DRC rules left out (release)
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 60,409 placed
+     - 1,426,844
+   * - top-route-37
+     - top
+     - e4d2103, make signoff in a clean clone
+     - ECO and GDS; die 4400 x 2200 um
+     - +0.021 (ECO)
+     - 0
+     - +0.052
+     - 8
+     - 0
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - top-signoff-8
+     - top
+     - e4d2103, layout top-route-37, by make signoff
+     - setup, port skew, capacitance pass; stale pending rows; ended by
+       the out-of-memory killer before mutants, DRC and LVS
+     - +0.016
+     - 0
+     - +0.052
+     - \-
+     - not run
+     - 52,664 placed
+     - 9,680,000
+   * - top-signoff-9
+     - top
+     - e4d2103, layout top-route-37, --record with the figure checks
+     - runs/signoff.csv written
+     - +0.016
+     - 0
+     - +0.052
+     - \-
+     - \-
+     - \-
+     - 9,680,000
+   * - top-drc-1
+     - top
+     - 8814be9, layout top-route-34, DRC with the extra rules
+     - stopped at 2 h 28 min; 0 markers in 7 of 9 decks, extra decks 0
+       and 4 unfinished
+     - \-
+     - \-
+     - \-
+     - \-
+     - no verdict
+     - \-
+     - \-
 
 Records:
 
