@@ -83,52 +83,55 @@ driven by the top's tree.
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-7. The earliest
+arrival) are the sign-off's own figures from top-signoff-8. The earliest
 and latest arrivals, with the 5% derates, were computed by
 ``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
 parasitics, one corner per session, with the functional SDC, the tile's
-Liberty views of tile-route-13 and propagated clocks. The figures below
+Liberty views of tile-route-14 and propagated clocks. The figures below
 cover the top's own registers, and sign-off gives the same in both modes.
 
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          2.826 ns  2.425 to 3.372   2.304 ns   3.541 ns
-clk         typical       1.800 ns  1.562 to 2.202   1.484 ns   2.312 ns
-clk         fast          1.234 ns  1.089 to 1.548   1.035 ns   1.625 ns
-ring_clk    slow          0.820 ns  0.746 to 0.876   0.708 ns   0.920 ns
-ring_clk    typical       0.516 ns  0.466 to 0.550   0.442 ns   0.577 ns
-ring_clk    fast          0.342 ns  0.313 to 0.361   0.298 ns   0.379 ns
+clk         slow          2.822 ns  2.637 to 3.370   2.505 ns   3.539 ns
+clk         typical       1.796 ns  1.688 to 2.121   1.604 ns   2.227 ns
+clk         fast          1.231 ns  1.141 to 1.430   1.084 ns   1.501 ns
+ring_clk    slow          0.816 ns  0.745 to 0.869   0.708 ns   0.912 ns
+ring_clk    typical       0.513 ns  0.465 to 0.545   0.442 ns   0.572 ns
+ring_clk    fast          0.341 ns  0.314 to 0.358   0.298 ns   0.376 ns
 ==========  ============  ========  ===============  =========  ========
 
 The top's tree also drives the macros' clock pins. Their early and late
 arrivals come from the same sessions and are given below. A tile's
 registers see the arrival at its clock pin plus the tile's own insertion
 delay (section 2.3). By the tile's Liberty view, the earliest tile register
-at the slow corner is clocked at 1.128 + 1.584 = 2.712 ns, later than the
-top's earliest register (``tile_reset_stage[0]``, 2.304 ns).
+at the slow corner is clocked at 1.103 + 1.584 = 2.687 ns (``u_tile3``),
+later than the top's earliest register (``u_readout.out_valid``, 2.505 ns).
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        1.128 to 1.318 ns    2.266 to 2.591 ns
-typical     0.731 to 0.872 ns    1.432 to 1.644 ns
-fast        0.501 to 0.613 ns    0.978 to 1.130 ns
+slow        1.103 to 1.267 ns    2.263 to 2.589 ns
+typical     0.712 to 0.841 ns    1.430 to 1.643 ns
+fast        0.487 to 0.588 ns    0.977 to 1.129 ns
 ==========  ===================  ===================
 
-The top's Liberty models in the hand-off folder of top-route-34 give a
-``clk`` clock tree path of 2.223 to 3.210 ns and a ``ring_clk`` path of
-0.610 to 0.746 ns (rise, slow), read from their ``min_clock_tree_path`` and
+The top's Liberty models in the hand-off folder of top-route-37 give a
+``clk`` clock tree path of 2.221 to 3.209 ns and a ``ring_clk`` path of
+0.611 to 0.740 ns (rise, slow), read from their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. Both lie below the sign-off's mid range of
-the top's own registers, by 0.16 to 0.20 ns on ``clk`` and by 0.13 to 0.14
-ns on ``ring_clk``. The models are written without a driving cell on the
-clock pins (section 1).
+the top's own registers, by 0.16 to 0.42 ns on ``clk`` and by 0.13 ns on
+``ring_clk``. The models are written without a driving cell on the clock
+pins (section 1). Note that in the typical and fast models the ``clk``
+maximum arc (0.718 and 0.517 ns) lies below the minimum arc (1.420 and
+0.987 ns), and the cause was not traced.
 
 2.3 Insertion delay of the tile
 -------------------------------
 
-The tile's figures are from tile-signoff-9 of layout tile-route-13. The
-mean and the mid range are the sign-off's own. The earliest and latest
+The tile's figures are from tile-signoff-11 of layout tile-route-14, and
+equal those of tile-signoff-9 of tile-route-13. The mean and the mid range
+are the sign-off's own. The earliest and latest
 arrivals were computed by ``scripts/clock_arrival.tcl`` with OpenSTA, one
 corner per session, on the netlist and parasitics of the same run with the
 functional SDC and propagated clocks. The last column gives the minimum and
@@ -170,7 +173,7 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-7 the removal of ``rst_n`` in ``shift`` is met by 0.640 ns at
+top-signoff-8 the removal of ``rst_n`` in ``shift`` is met by 0.637 ns at
 the fast corner, at the reset synchronizer ``u_core_reset``.
 
 4. Scan
@@ -203,8 +206,8 @@ registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
 The lengths below were traced by ``scripts/scan_chains.py`` through the
-routed netlists of top-route-34 (run top-signoff-7) and tile-route-13, from
-each scan input to its scan output. The scan shift simulation of the own
+routed netlists of top-route-37 (run top-signoff-8) and tile-route-14 (run
+tile-signoff-11), from each scan input to its scan output. The scan shift simulation of the own
 checks shifted the same lengths through the same netlist without an error.
 
 =======  ==========  ============  ==========  ==========================
@@ -218,8 +221,8 @@ Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
 
 Each tile chain holds the register groups below, listed from the scan
-input. They were traced through the routed netlist of tile-route-13 (run
-tile-signoff-9) by ``scripts/scan_chains.py``.
+input. They were traced through the routed netlist of tile-route-14 (run
+tile-signoff-11) by ``scripts/scan_chains.py``.
 
 =======  ======  ==============================================================
 Chain    Flops   Register groups
@@ -336,7 +339,7 @@ Widths and pitches are in um. The top's supply pins are 4 um wide and
 centred at y = 56.34 + 60 n um (``VDD``, 36 shapes) and y = 26.34 + 60 n um
 (``VSS``, 37 shapes), with n counted from 0. They run from x = 10.08 to
 4,389.60 um, about 10 um inside the west and east edges. These positions
-were read from the abstract in the hand-off folder of top-route-34. The
+were read from the abstract in the hand-off folder of top-route-37. The
 chip's TopMetal2 straps must meet them at the same height. The top connects
 each tile through TopMetal1 vias onto the tile's Metal5 pins.
 
@@ -362,17 +365,17 @@ was not part of these runs.
 6.3 Routing over the block and keep-outs
 ----------------------------------------
 
-The tile's abstract (tile-route-13) obstructs Metal1 to Metal4 over its
+The tile's abstract (tile-route-14) obstructs Metal1 to Metal4 over its
 whole area, and Metal5 only under its 99 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-34) obstructs every layer from Metal1 to
+The top's abstract (top-route-37) obstructs every layer from Metal1 to
 TopMetal2 over the whole die, so the chip may route nothing over the block
 and reaches it only at its pins. The floorplan cuts the rows 15 um to
 either side of every SRAM and tile and 10 um above and below it, so no cell
 is placed there. The channels between the tiles are 29.76 um wide in
-top-route-34 and hold no cells.
+top-route-37 and hold no cells.
 
 7. Pin order
 ============
