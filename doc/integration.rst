@@ -16,10 +16,13 @@ clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
 Every figure names the run that made it. The top's figures were measured on
-the sign-off run top-signoff-7 of its final layout top-route-34 and on the
-hand-off views written from that layout, and the tile's on tile-signoff-9
-of its layout tile-route-13. The top is not signed off, and its open items
-stand in the README. The pin table of section 7 is that of the current die.
+the sign-off run top-signoff-8 of its final layout top-route-37 and on the
+hand-off views written from that layout, and the tile's on tile-signoff-11
+of its layout tile-route-14. The top is not signed off, and its open items
+stand in the README. Note that top-signoff-8 ended before it wrote its
+report, so the top's figures below are read from the run's own timing,
+clock and supply analyses. The pin table of section 7 is that of the
+current die.
 
 1. Deliverables
 ===============
@@ -286,11 +289,10 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 ``scan_en`` and ``test_mode`` are held constant in each mode (section 4.1)
 and have no budget.
 
-Note that the block's port registers are not all clocked at the mean. At
-the slow corner the late arrival of ``u_readout.first_data[12]`` is 3.345
-ns, 0.519 ns after the mean of 2.826 ns, against the limit of 0.5 ns, and
-16 of 441 port registers of ``clk`` exceed that limit (top-signoff-7,
-open).
+The block's port registers are clocked close to the mean. In top-signoff-8
+the sign-off's clock check finds no port register of either clock further
+from the mean than its limit (0.5 ns on ``clk`` in ``func``) at any corner
+or in either mode. The distances themselves were not recorded in that run.
 
 5.2 Tile
 --------
@@ -350,14 +352,14 @@ The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
 power of the workload test at the typical corner. The top counts each tile
-at the 67.89 mW of its own run, and draws 326 mW in all.
+at the 67.89 mW of its own run, and draws 327 mW in all.
 
-=======  ======  =====================  =====================  ==============
+=======  ======  =====================  =====================  ===============
 Level    Share   ``VDD``                ``VSS``                Run
-=======  ======  =====================  =====================  ==============
-tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-9
-top      2.0%    0.095% (1.14 mV)       0.116% (1.39 mV)       top-signoff-7
-=======  ======  =====================  =====================  ==============
+=======  ======  =====================  =====================  ===============
+tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-11
+top      2.0%    0.095% (1.14 mV)       0.116% (1.39 mV)       top-signoff-8
+=======  ======  =====================  =====================  ===============
 
 Added, the two levels drop at most 0.195% on ``VSS``. The chip's own grid
 was not part of these runs.
