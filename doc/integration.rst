@@ -293,6 +293,11 @@ The block's port registers are clocked close to the mean. In top-signoff-8
 the sign-off's clock check finds no port register of either clock further
 from the mean than its limit (0.5 ns on ``clk`` in ``func``) at any corner
 or in either mode. The distances themselves were not recorded in that run.
+In the release run of top-route-37, whose mean arrivals equal those of
+top-signoff-8, the port register furthest from the mean on ``clk`` is
+``u_readout.first_data[44]``, 0.252 ns after the mean of 2.822 ns at the
+slow corner, and none of the 441 port registers of ``clk`` in ``func``
+exceeds the limit. On ``ring_clk`` the largest distance is 0.063 ns.
 
 5.2 Tile
 --------
