@@ -134,13 +134,13 @@ maximum arc (0.718 and 0.517 ns) lies below the minimum arc (1.420 and
 
 The tile's figures are from tile-signoff-11 of layout tile-route-14, and
 equal those of tile-signoff-9 of tile-route-13. The mean and the mid range
-are the sign-off's own. The earliest and latest
-arrivals were computed by ``scripts/clock_arrival.tcl`` with OpenSTA, one
-corner per session, on the netlist and parasitics of the same run with the
-functional SDC and propagated clocks. The last column gives the minimum and
-maximum clock tree path (rise) of the tile's Liberty views, which the top's
-timing uses. At the slow corner they lie up to 0.17 ns below the sign-off's
-mid values, which are timed with the ``sg13g2_buf_8`` driver on ``clk``.
+are the sign-off's own. The earliest and latest arrivals were computed by
+``scripts/clock_arrival.tcl`` with OpenSTA, one corner per session, on the
+netlist and parasitics of the same run with the functional SDC and
+propagated clocks. The last column gives the minimum and maximum clock tree
+path (rise) of the tile's Liberty views, which the top's timing uses. At
+the slow corner they lie up to 0.17 ns below the sign-off's mid values,
+which are timed with the ``sg13g2_buf_8`` driver on ``clk``.
 
 The figures at each corner are given below.
 
@@ -210,8 +210,9 @@ no chain crosses between the clocks.
 
 The lengths below were traced by ``scripts/scan_chains.py`` through the
 routed netlists of top-route-37 (run top-signoff-8) and tile-route-14 (run
-tile-signoff-11), from each scan input to its scan output. The scan shift simulation of the own
-checks shifted the same lengths through the same netlist without an error.
+tile-signoff-11), from each scan input to its scan output. The scan shift
+simulation of the own checks shifted the same lengths through the same
+netlist without an error.
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
