@@ -127,7 +127,10 @@ the top's own registers, by 0.16 to 0.42 ns on ``clk`` and by 0.13 ns on
 ``ring_clk``. The models are written without a driving cell on the clock
 pins (section 1). Note that in the typical and fast models the ``clk``
 maximum arc (0.718 and 0.517 ns) lies below the minimum arc (1.420 and
-0.987 ns), and the cause was not traced.
+0.987 ns). It falls within the arrivals at the tiles' clock pins in the
+table above, and the models of top-route-34 gave 2.123 and 1.507 ns there.
+The cause was not traced, so the table's figures should be used in place of
+those arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
@@ -294,8 +297,8 @@ The block's port registers are clocked close to the mean. In top-signoff-8
 the sign-off's clock check finds no port register of either clock further
 from the mean than its limit (0.5 ns on ``clk`` in ``func``) at any corner
 or in either mode. The distances themselves were not recorded in that run.
-In the release run of top-route-37, whose mean arrivals equal those of
-top-signoff-8, the port register furthest from the mean on ``clk`` is
+In the release run top-signoff-10 of top-route-37, whose mean arrivals
+equal those of top-signoff-8, the port register furthest from the mean on ``clk`` is
 ``u_readout.first_data[44]``, 0.252 ns after the mean of 2.822 ns at the
 slow corner, and none of the 441 port registers of ``clk`` in ``func``
 exceeds the limit. On ``ring_clk`` the largest distance is 0.063 ns.
