@@ -905,6 +905,30 @@ when the run used RTL between commits.
      - no verdict
      - \-
      - \-
+   * - top-signoff-10
+     - top
+     - f210c90, layout top-route-37, --release
+     - SIGNOFF FAIL on the die area alone (goals); 30 checks pass, extra
+       DRC rules left out (release)
+     - +0.016
+     - 0
+     - +0.052
+     - \-
+     - 0
+     - 52,664 placed
+     - 9,680,000
+   * - top-route-38
+     - top
+     - trial: trim step on paths within 0.2 ns, on top-route-37's detailed
+       route, 4 threads
+     - ECO and partial sign-off; flat timing -0.016 ns (was -0.132)
+     - +0.027
+     - 0
+     - +0.053
+     - 8
+     - \-
+     - 39,802 (synthesis)
+     - 30.6% of own area
 
 Records:
 
