@@ -81,7 +81,7 @@ handoff-tile: $($(TILE_TOP)_VIEWS)
 
 # ---- Top -------------------------------------------------------------------
 $(eval $(call handoff_level,$(TOP_NAME),$(TOP_BUILD),$(TOP_ENV) THREADS=4,\
-  flow/segment_fitter/handoff.tcl,files,constraints/segment_fitter.views.sdc $(TOP_SDC) \
+  flow/segment_fitter/handoff.tcl,files,constraints/segment_fitter.views.sdc $(TOP_SDC) flow/lib/model_tables.tcl \
   constraints/segment_fitter.shift.sdc $(TOP_SETUP) $(TILE_VIEW_FILES),top-gds))
 
 handoff-top: $($(TOP_NAME)_VIEWS)

@@ -72,3 +72,11 @@ proc read_extracted_parasitics {spef} {
     read_spef -corner $name $scaled
   }
 }
+
+# Reads the scaled files of read_extracted_parasitics again, as a load set
+# on a port after them needs.
+proc reread_extracted_parasitics {spef} {
+  foreach name [sta::scenes] {
+    read_spef -corner $name [file rootname $spef]_$name.spef
+  }
+}

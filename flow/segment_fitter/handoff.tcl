@@ -81,3 +81,10 @@ read_sdc constraints/segment_fitter.views.sdc
 read_extracted_parasitics $build/views_$view.spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_top}_$view_name -cell_name $design_top $output/${design_top}_$view_name.lib
+
+# The writer leaves out the wire between each output's driver and its pin,
+# and the tiles' clock tree paths on the max side, so those tables are
+# measured again (flow/lib/model_tables.tcl gives the figures).
+source flow/lib/model_tables.tcl
+measure_model_tables $output/${design_top}_$view_name.lib $tile_liberty($view) $tile_master clk \
+  [list reread_extracted_parasitics $build/views_$view.spef]
