@@ -50,7 +50,19 @@ File                        Content
 
 Each Liberty model is written in a session of its own corner, with
 propagated clocks and without a driving cell on the clock pins. The top's
-models use the tile's Liberty views as the timing of its macros.
+models use the tile's Liberty views as the timing of its macros. OpenSTA's
+model writer builds each clock-to-output table from the output's driving
+cell alone, without the wire between that cell and the pin, and it left
+the tiles' own clock tree paths out of the top's maximum clock tree arc.
+So the hand-off measures those tables of the top's models again with
+OpenSTA: at each load of a table's axis, set on every output with the
+extracted parasitics read again, the latest arrival at the pin and its
+slew replace the written values. The minimum and maximum clock tree arcs
+become the earliest and latest clock arrival at any register, SRAM or tile
+clock pin, with each tile's own clock tree path added at its pin. The
+tile's models are written by OpenSTA alone, so their clock-to-output
+tables leave out the same wire; the top puts a buffer at the pin of each
+tile output that it loads with over 15 fF.
 ``make check-timing-model`` times the routed top's netlist and parasitics
 with OpenSTA at each corner and holds every port of the top's Liberty model
 against it.

@@ -237,6 +237,16 @@ proc path_report {from to side} {
 
 set crossing_rows {}
 set crossing_reports {}
+
+# The worst paths of the whole design on each side, so that a miss inside
+# the top or a tile can be read from the report as well.
+foreach side {max min} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count $path_count -format end
+  report_checks -path_delay $side -group_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {fanout capacitance slew}
+  lappend crossing_reports "==== whole design, [expr {$side eq "max" ? "setup" : "hold"}]" [sta::redirect_string_end]
+}
 foreach tile $tiles {
   foreach direction {in out} {
     if {$direction eq "in"} {

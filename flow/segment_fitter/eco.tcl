@@ -118,13 +118,124 @@ proc clock_input {cell names} {
   error "clock_input: [get_full_name $cell] has none of $names"
 }
 
-# Delay buffers in front of a clock pin, placed at the given box.
+# Delay buffers in front of a clock pin, each in the free row gap nearest
+# to the given box. Placed at the box itself, the buffers were spread by
+# the legalizer over the crowded south band: on top-route-37 the four in
+# front of gated_clock_buffer_718 stood up to 80 um from it and from each
+# other, and in the trial top-route-39 the legalizer chose other places, so
+# that the chain's wires carried 70 fF each and u_readout.first_data[44]
+# was clocked 0.49 ns later at sign-off than the balance had measured
+# (port skew 0.643 ns against 0.5). A buffer put on a free legal place is
+# not moved, and the balance measures its wires as they will be.
 proc insert_clock_delay {pin box stages} {
   global clock_delay_buffer
-  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  row_spans
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -location $location -buffer_name clock_delay
+    set buffer ""
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects $net_pin]]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $clock_delay_buffer} {
+      error "insert_clock_delay: no new $clock_delay_buffer drives [get_full_name $pin]"
+    }
+    place_in_free_gap $buffer $x $y
   }
+}
+
+# ---- Free row gaps ---------------------------------------------------------
+# Occupied spans of each row, built once a round from every instance and
+# hard placement blockage, and updated as cells are put into gaps.
+set ::row_spans ""
+
+proc row_spans {} {
+  if {$::row_spans ne ""} {
+    return $::row_spans
+  }
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set first Inf
+  set height 0
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    set first [expr {min($first, [$bbox yMin])}]
+    set height [expr {[$bbox yMax] - [$bbox yMin]}]
+    dict set rows [$bbox yMin] [list $row [$bbox xMin] [$bbox xMax] {}]
+  }
+  set boxes {}
+  foreach instance [$block getInsts] {
+    lappend boxes [$instance getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach bbox $boxes {
+    set low [expr {int(floor(double([$bbox yMin] - $first) / $height))}]
+    set high [expr {int(ceil(double([$bbox yMax] - $first) / $height)) - 1}]
+    for {set index [expr {max($low, 0)}]} {$index <= $high} {incr index} {
+      set key [expr {$first + $index * $height}]
+      if {[dict exists $rows $key]} {
+        set entry [dict get $rows $key]
+        lset entry 3 [concat [lindex $entry 3] [list [list [$bbox xMin] [$bbox xMax]]]]
+        dict set rows $key $entry
+      }
+    }
+  }
+  set ::row_spans $rows
+  return $rows
+}
+
+# Puts an instance at the legal place nearest to (x, y), in dbu, where its
+# width fits between the occupied spans of a row within 150 um. The south
+# band has no free place within 40 um of some drivers (top-route-40).
+proc place_in_free_gap {instance x y} {
+  set rows [row_spans]
+  set width [[$instance getMaster] getWidth]
+  set reach [ord::microns_to_dbu 150]
+  set best ""
+  dict for {key entry} $rows {
+    if {abs($key - $y) > $reach} {
+      continue
+    }
+    lassign $entry row xmin xmax spans
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set edge $xmin
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $xmax $xmax]]] {
+      lassign $span start end
+      if {$start > $edge} {
+        set low [expr {$origin + int(ceil(double($edge - $origin) / $site)) * $site}]
+        set high [expr {$origin + int(floor(double($start - $width - $origin) / $site)) * $site}]
+        if {$high >= $low} {
+          set place [expr {$x - $width / 2}]
+          set place [expr {$origin + int(round(double($place - $origin) / $site)) * $site}]
+          set place [expr {min(max($place, $low), $high)}]
+          set cost [expr {abs($place + $width / 2 - $x) + abs($key - $y)}]
+          if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
+            set best [list $cost $key $place $row]
+          }
+        }
+      }
+      set edge [expr {max($edge, $end)}]
+    }
+  }
+  if {$best eq ""} {
+    error "place_in_free_gap: no free place within 150 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [$instance getName]"
+  }
+  lassign $best cost key place row
+  $instance setOrient [$row getOrient]
+  $instance setLocation $place $key
+  $instance setPlacementStatus PLACED
+  set entry [dict get $rows $key]
+  lset entry 3 [concat [lindex $entry 3] [list [list $place [expr {$place + $width}]]]]
+  dict set ::row_spans $key $entry
 }
 
 proc late_arrival {pins} {
@@ -145,6 +256,8 @@ proc late_arrival {pins} {
 # from it keep that delay and a margin, and its hold slack at the input
 # covers the delay. Every figure is the worst of the loaded corners.
 proc delay_failing_captures {margin max_stages} {
+  # Repair has added cells since the row spans were read.
+  set ::row_spans ""
   global clock_delay_step
   # The paths are read in full before any change, since a change to the
   # netlist ends the paths that the timer returned.
@@ -189,20 +302,52 @@ proc delay_failing_captures {margin max_stages} {
   puts "delay_failing_captures: [llength $chosen] registers delayed"
 }
 
-# ---- Hold delays on failing setup paths ------------------------------------
+# ---- Hold delays on paths near a setup miss --------------------------------
 # The hold repair at global route can leave more delay on a path than its
 # routed hold needs. On the first trial of the per-driver balance
 # (top-route-36), rdo_in_data[11] reached u_readout.first_data[11] through
 # three sg13g2_dlygate4sd3_1 (2.0 ns at slow) with 0.87 ns of hold slack,
-# and missed setup by 0.138 ns once its clock was balanced to the mean. A
-# delay cell on a path that still misses setup after repair becomes a
-# buffer, the same function, when the worst hold slack through it exceeds
-# its whole delay at slow, which bounds its delay at every corner, and a
-# margin. The path's cells are read in full before any change, and each
-# hold slack is read again after the change before it.
-proc trim_hold_delays {buffer_cell margin} {
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+# and missed setup by 0.138 ns once its clock was balanced to the mean.
+# Flat timing (top-route-37) then missed setup by 0.132 ns on three such
+# readout inputs that sign-off passed, because flat, the input budget counts
+# from the mean clock arrival of the tiles' registers and the top's
+# together, later than the top's own mean. So the step takes every path
+# whose setup slack is under a limit, not only failing ones. With a limit
+# of 0.2 ns, trial top-route-39 still missed by 0.047 ns flat on
+# rdo_in_data[15], whose sign-off slack was over the limit: flat, the
+# budget's reference register is a tile register clocked at 3.11 ns, 0.29 ns
+# after the top's mean of 2.825 ns at sign-off. The limit is 0.4 ns.
+# The step first replaced a delay cell by a buffer only when the cell's whole delay at slow plus a margin
+# fitted within the worst hold slack through it; trial top-route-38 (limit
+# 0.2 ns) kept both delay cells on the path to first_data[18] that way
+# (0.656 ns at slow against 0.755 ns of hold slack, read at fast, where the
+# cell is about half as slow), and flat timing missed there by 0.016 ns.
+# Each delay cell is now tried with the cells in replacements that come
+# before its own master, from the shortest delay up (a buffer of the same
+# function, then shorter delay cells), and the first one under which the
+# worst hold slack through the cell, timed again at both corners, stays at
+# the margin or above is kept. Otherwise the cell keeps its master. A path
+# leaves the step once its setup slack reaches the limit.
+proc path_slack {endpoint} {
+  set slack Inf
+  foreach path_end [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path_end slack])}]
+  }
+  return $slack
+}
+
+proc hold_slack_through {pin_name} {
+  set slack Inf
+  foreach path_end [find_timing_paths -through [get_pins $pin_name] -path_delay min -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path_end slack])}]
+  }
+  return $slack
+}
+
+proc trim_hold_delays {replacements slack_limit margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $slack_limit] {
     set cells {}
     set previous ""
     foreach point [get_property $path_end points] {
@@ -217,30 +362,44 @@ proc trim_hold_delays {buffer_cell margin} {
       set previous $arrival
     }
     if {[llength $cells]} {
-      lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+      lappend paths [list [get_full_name [get_property $path_end endpoint]] $cells]
     }
   }
+  set tried [dict create]
   set swapped 0
-  foreach entry $failing {
-    lassign $entry endpoint slack cells
+  foreach entry $paths {
+    lassign $entry endpoint cells
     foreach item $cells {
       lassign $item name output delay
-      if {$slack >= 0} {
+      set slack [path_slack $endpoint]
+      if {$slack >= $slack_limit} {
         break
       }
-      set hold Inf
-      foreach path_end [find_timing_paths -through [get_pins $output] -path_delay min -group_path_count 1] {
-        set hold [expr {min($hold, [get_property $path_end slack])}]
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set index [lsearch -exact $replacements $master]
+      if {$index < 0} {
+        puts "trim_hold_delays: $name ($master) is not in the replacement list: kept"
+        continue
       }
       set verdict kept
-      if {$hold > $delay + $margin} {
-        replace_cell [get_cells $name] $buffer_cell
-        set slack [expr {$slack + $delay}]
-        set verdict "replaced by $buffer_cell"
-        incr swapped
+      foreach candidate [lrange $replacements 0 [expr {$index - 1}]] {
+        replace_cell $cell $candidate
+        set hold [hold_slack_through $output]
+        if {$hold >= $margin} {
+          set verdict [format "%s, hold slack %.3f ns, setup slack %.3f to %.3f ns" \
+            $candidate $hold $slack [path_slack $endpoint]]
+          incr swapped
+          break
+        }
+        replace_cell $cell $master
       }
-      puts [format "trim_hold_delays: %s on the path to %s, %.3f ns at slow, hold slack %.3f ns: %s" \
-        $name $endpoint $delay $hold $verdict]
+      puts [format "trim_hold_delays: %s (%s, %.3f ns at slow) on the path to %s: %s" \
+        $name $master $delay $endpoint $verdict]
     }
   }
   puts "trim_hold_delays: $swapped delay cells replaced"
@@ -375,6 +534,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   est::set_parasitics_src placement
+  set ::row_spans ""
   if {$round == 1} {
     trim_clock_fanout 8
     balance_south_band
@@ -388,7 +548,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # No rebuffering, which strings single-load buffers in series (top-route-31).
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
     -sequence "sizeup,clone,split"
-  trim_hold_delays sg13g2_buf_2 0.1
+  trim_hold_delays {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 0.4 0.1
   delay_failing_captures 0.03 3
   # Flat timing through the tiles' netlists read the hold of tile inputs
   # 35 ps under the tiles' timing models at fast (top-signoff-6), so the
