@@ -929,6 +929,135 @@ when the run used RTL between commits.
      - \-
      - 39,802 (synthesis)
      - 30.6% of own area
+   * - top-route-39
+     - top
+     - trial: measured trim of delay cells within 0.2 ns, on top-route-37's
+       detailed route, 8 threads
+     - ECO and partial sign-off: port skew 0.643 ns (fail), flat timing
+       -0.047 ns on rdo_in_data[15]
+     - +0.021
+     - 0
+     - +0.054
+     - 8
+     - \-
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - top-route-40
+     - top
+     - trial: clock delay buffers on free row gaps within 40 um
+     - stopped in the ECO's first step: no free place within 40 um of a
+       south band driver
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-route-41
+     - top
+     - trial: trim within 0.4 ns, delay buffers on free row gaps within
+       150 um (18957cc), on top-route-37's detailed route
+     - ECO and partial sign-off: port skew 0.168 ns; flat timing passes
+       (+0.024 ns setup, +0.041 ns hold)
+     - +0.024
+     - 0
+     - +0.054
+     - 8
+     - \-
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - tile-route-15
+     - tile
+     - 18957cc, make signoff in a clean clone
+     - GDS and views; same GDS as tile-route-14
+     - +0.220 (sign-off)
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 56,015 (synthesis)
+     - 1,426,844
+   * - tile-signoff-13
+     - tile
+     - 18957cc, layout tile-route-15, by make signoff
+     - SIGNOFF PASS (lock not applicable in the clone); mutants 30 of 30,
+       19 of 20 with the extra bench
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 60,409 placed
+     - 1,426,844
+   * - top-route-42
+     - top
+     - 18957cc, make signoff in a clean clone
+     - ECO and GDS; repeats top-route-41
+     - +0.024 (ECO)
+     - 0
+     - +0.054
+     - 8
+     - 0
+     - 39,802 (synthesis)
+     - 30.6% of own area
+   * - top-signoff-11
+     - top
+     - 18957cc, layout top-route-42, by make signoff, alone on the
+       machine
+     - SIGNOFF OPEN on the die area alone; every own check passes
+     - +0.024
+     - 0
+     - +0.054
+     - \-
+     - 0
+     - 52,718 placed
+     - 9,680,000
+   * - tile-signoff-14
+     - tile
+     - 18957cc, layout tile-route-15, --release
+     - SIGNOFF PASS; mutants 29 of 30, 18 of 20 (extra bench not counted)
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - 0
+     - 60,409 placed
+     - 1,426,844
+   * - top-signoff-12
+     - top
+     - 18957cc, layout top-route-42, --release
+     - SIGNOFF FAIL on the die area alone (goals); 30 checks pass, extra
+       DRC rules left out (release)
+     - +0.024
+     - 0
+     - +0.054
+     - \-
+     - 0
+     - 52,718 placed
+     - 9,680,000
+   * - tile-signoff-15
+     - tile
+     - 18957cc, layout tile-route-15, --record with the figure checks
+     - runs/signoff.csv written
+     - +0.220
+     - 0
+     - +0.033
+     - \-
+     - \-
+     - \-
+     - 1,426,844
+   * - top-signoff-13
+     - top
+     - 18957cc, layout top-route-42, --record with the figure checks
+     - runs/signoff.csv written
+     - +0.024
+     - 0
+     - +0.054
+     - \-
+     - \-
+     - \-
+     - 9,680,000
 
 Records:
 

@@ -1,6 +1,6 @@
 name,figure,value
 fitter_tile,bench_fits_per_tile_cycle,2
-fitter_tile,bench_latency_cycles,63
+fitter_tile,bench_latency_cycles,62
 fitter_tile,bench_traffic_end_ns,37172
 fitter_tile,bench_traffic_start_ns,2406
 fitter_tile,cell_area_um2,897402
@@ -10,7 +10,7 @@ fitter_tile,excepted_endpoints,0
 fitter_tile,exceptions,4
 fitter_tile,hold_slack_ns,0.033163
 fitter_tile,period_ns,7.27
-fitter_tile,power_mw,67.8867
+fitter_tile,power_mw,67.887
 fitter_tile,setup_slack_ns,0.219629
 fitter_tile,synth_cells,56015
 fitter_tile,timed_endpoints,21408
@@ -19,16 +19,16 @@ segment_fitter,bench_fits_per_tile_cycle,2
 segment_fitter,bench_latency_cycles,62
 segment_fitter,bench_traffic_end_ns,37172
 segment_fitter,bench_traffic_start_ns,2406
-segment_fitter,cell_area_um2,941113
+segment_fitter,cell_area_um2,941293
 segment_fitter,core_area_um2,9.53544e+06
 segment_fitter,die_area_um2,9.68e+06
 segment_fitter,excepted_endpoints,682
 segment_fitter,exceptions,18
-segment_fitter,hold_slack_ns,0.052375
+segment_fitter,hold_slack_ns,0.054311
 segment_fitter,max_delays_ns,7.27
 segment_fitter,period_ns,7.27
-segment_fitter,power_mw,326.917
-segment_fitter,setup_slack_ns,0.01596
+segment_fitter,power_mw,326.873
+segment_fitter,setup_slack_ns,0.024347
 segment_fitter,synth_cells,39802
 segment_fitter,timed_endpoints,36928
-segment_fitter,wire_length_um,5.77991e+06
+segment_fitter,wire_length_um,5.78213e+06
