@@ -16,13 +16,13 @@ clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
 Every figure names the run that made it. The top's figures were measured on
-the sign-off run top-signoff-8 of its final layout top-route-37 and on the
-hand-off views written from that layout, and the tile's on tile-signoff-11
-of its layout tile-route-14. The top is not signed off, and its open items
-stand in the README. Note that top-signoff-8 ended before it wrote its
-report, so the top's figures below are read from the run's own timing,
-clock and supply analyses. The pin table of section 7 is that of the
-current die.
+the sign-off run top-signoff-11 of its final layout top-route-42 and on the
+hand-off views written from that layout. The tile's final layout
+tile-route-15 streams out the same as tile-route-14, so the tile's figures
+come from tile-signoff-13 of tile-route-15 where they were measured again
+and from tile-signoff-11 of tile-route-14 otherwise. The top is not signed
+off, and its open items stand in the README. The pin table of section 7 is
+that of the current die.
 
 1. Deliverables
 ===============
@@ -98,37 +98,37 @@ driven by the top's tree.
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-8. The earliest
+arrival) are the sign-off's own figures from top-signoff-11. The earliest
 and latest arrivals, with the 5% derates, were computed by
 ``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
 parasitics, one corner per session, with the functional SDC, the tile's
-Liberty views of tile-route-14 and propagated clocks. The figures below
+Liberty views of tile-route-15 and propagated clocks. The figures below
 cover the top's own registers, and sign-off gives the same in both modes.
 
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          2.822 ns  2.637 to 3.370   2.505 ns   3.539 ns
-clk         typical       1.796 ns  1.688 to 2.121   1.604 ns   2.227 ns
+clk         slow          2.821 ns  2.653 to 3.371   2.521 ns   3.539 ns
+clk         typical       1.795 ns  1.688 to 2.121   1.604 ns   2.227 ns
 clk         fast          1.231 ns  1.141 to 1.430   1.084 ns   1.501 ns
-ring_clk    slow          0.816 ns  0.745 to 0.869   0.708 ns   0.912 ns
-ring_clk    typical       0.513 ns  0.465 to 0.545   0.442 ns   0.572 ns
-ring_clk    fast          0.341 ns  0.314 to 0.358   0.298 ns   0.376 ns
+ring_clk    slow          0.816 ns  0.742 to 0.872   0.705 ns   0.916 ns
+ring_clk    typical       0.514 ns  0.464 to 0.548   0.440 ns   0.575 ns
+ring_clk    fast          0.341 ns  0.312 to 0.360   0.297 ns   0.378 ns
 ==========  ============  ========  ===============  =========  ========
 
 The top's tree also drives the macros' clock pins. Their early and late
 arrivals come from the same sessions and are given below. A tile's
 registers see the arrival at its clock pin plus the tile's own insertion
 delay (section 2.3). By the tile's Liberty view, the earliest tile register
-at the slow corner is clocked at 1.103 + 1.584 = 2.687 ns (``u_tile3``),
-later than the top's earliest register (``u_readout.out_valid``, 2.505 ns).
+at the slow corner is clocked at 1.102 + 1.584 = 2.686 ns (``u_tile3``),
+later than the top's earliest register (``u_readout.out_valid``, 2.521 ns).
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        1.103 to 1.267 ns    2.263 to 2.589 ns
-typical     0.712 to 0.841 ns    1.430 to 1.643 ns
-fast        0.487 to 0.588 ns    0.977 to 1.129 ns
+slow        1.102 to 1.266 ns    2.264 to 2.589 ns
+typical     0.711 to 0.840 ns    1.430 to 1.643 ns
+fast        0.487 to 0.587 ns    0.978 to 1.130 ns
 ==========  ===================  ===================
 
 The top's Liberty models in the hand-off folder of top-route-37 give a
