@@ -131,18 +131,36 @@ typical     0.711 to 0.840 ns    1.430 to 1.643 ns
 fast        0.487 to 0.587 ns    0.978 to 1.130 ns
 ==========  ===================  ===================
 
-The top's Liberty models in the hand-off folder of top-route-37 give a
-``clk`` clock tree path of 2.221 to 3.209 ns and a ``ring_clk`` path of
-0.611 to 0.740 ns (rise, slow), read from their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. Both lie below the sign-off's mid range of
-the top's own registers, by 0.16 to 0.42 ns on ``clk`` and by 0.13 ns on
-``ring_clk``. The models are written without a driving cell on the clock
-pins (section 1). Note that in the typical and fast models the ``clk``
-maximum arc (0.718 and 0.517 ns) lies below the minimum arc (1.420 and
-0.987 ns). It falls within the arrivals at the tiles' clock pins in the
-table above, and the models of top-route-34 gave 2.123 and 1.507 ns there.
-The cause was not traced, so the table's figures should be used in place of
-those arcs.
+The top's Liberty models of top-route-42 give the clock tree paths below
+(rise), read from their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The maximum lies above the minimum at every
+corner.
+
+==========  ===================  ===================
+Corner      ``clk`` path         ``ring_clk`` path
+==========  ===================  ===================
+slow        2.221 to 3.209 ns    0.608 to 0.744 ns
+typical     1.420 to 2.038 ns    0.390 to 0.477 ns
+fast        0.987 to 1.434 ns    0.275 to 0.324 ns
+==========  ===================  ===================
+
+The ``clk`` minimum follows the earliest SRAM clock pin (``u_memory5``),
+whose mid value in the sessions above is 2.383, 1.506 and 1.029 ns at slow,
+typical and fast. The maximum follows the latest register. That is a top
+register at slow (3.371 ns), a top register and a tile register alike at
+typical (2.121 ns), and a tile register at fast, where the clock pin of
+``u_tile0`` has a mid value of 0.559 ns and the tile's Liberty view adds
+0.918 ns. Both ``clk`` arcs
+lie below these mid values by 0.16 ns at slow, 0.08 ns at typical and
+0.04 ns at fast. The ``ring_clk`` arcs lie below the sign-off's mid range
+by 0.13, 0.07 and 0.04 ns. The models are timed without a driving cell on
+the clock pins (section 1), whereas sign-off drives them as by
+``sg13g2_buf_8``. The offset was not traced further. Against the derated
+arrivals in the tables above, the minimum arc lies 0.043 ns below the
+earliest SRAM arrival at slow and 0.010 ns below it at typical, but
+0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and 0.07 ns
+below the latest arrival. A chip that needs those margins should take the
+earliest and latest arrivals from the tables above.
 
 2.3 Insertion delay of the tile
 -------------------------------
