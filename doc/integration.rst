@@ -209,7 +209,7 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-8 the removal of ``rst_n`` in ``shift`` is met by 0.637 ns at
+top-signoff-11 the removal of ``rst_n`` in ``shift`` is met by 0.637 ns at
 the fast corner, at the reset synchronizer ``u_core_reset``.
 
 4. Scan
@@ -242,8 +242,8 @@ registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
 The lengths below were traced by ``scripts/scan_chains.py`` through the
-routed netlists of top-route-37 (run top-signoff-8) and tile-route-14 (run
-tile-signoff-11), from each scan input to its scan output. The scan shift
+routed netlists of top-route-42 (run top-signoff-11) and tile-route-15 (run
+tile-signoff-13), from each scan input to its scan output. The scan shift
 simulation of the own checks shifted the same lengths through the same
 netlist without an error.
 
@@ -258,8 +258,8 @@ Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
 
 Each tile chain holds the register groups below, listed from the scan
-input. They were traced through the routed netlist of tile-route-14 (run
-tile-signoff-11) by ``scripts/scan_chains.py``.
+input. They were traced through the routed netlist of tile-route-15 (run
+tile-signoff-13) by ``scripts/scan_chains.py``.
 
 =======  ======  ==============================================================
 Chain    Flops   Register groups
@@ -323,15 +323,27 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 ``scan_en`` and ``test_mode`` are held constant in each mode (section 4.1)
 and have no budget.
 
-The block's port registers are clocked close to the mean. In top-signoff-8
-the sign-off's clock check finds no port register of either clock further
-from the mean than its limit (0.5 ns on ``clk`` in ``func``) at any corner
-or in either mode. The distances themselves were not recorded in that run.
-In the release run top-signoff-10 of top-route-37, whose mean arrivals
-equal those of top-signoff-8, the port register furthest from the mean on ``clk`` is
-``u_readout.first_data[44]``, 0.252 ns after the mean of 2.822 ns at the
-slow corner, and none of the 441 port registers of ``clk`` in ``func``
-exceeds the limit. On ``ring_clk`` the largest distance is 0.063 ns.
+The block's port registers are clocked close to the mean. The clock check
+of top-signoff-11 measures the distance of each port register from the mean
+of its clock, and none exceeds its limit at any corner in either mode. It
+counts 441 port registers on ``clk`` in ``func``, 2,280 in ``shift`` and
+75 on ``ring_clk`` in both modes. The largest distances are given below.
+
+==========  ==========  =======  ========  ========  ========
+Clock       Mode        Limit    Slow      Typical   Fast
+==========  ==========  =======  ========  ========  ========
+clk         ``func``    0.5 ns   0.168 ns  0.108 ns  0.101 ns
+clk         ``shift``   1.2 ns   0.237 ns  0.174 ns  0.134 ns
+ring_clk    ``func``    0.75 ns  0.058 ns  0.040 ns  0.023 ns
+ring_clk    ``shift``   1.2 ns   0.058 ns  0.040 ns  0.023 ns
+==========  ==========  =======  ========  ========  ========
+
+At the slow corner in ``func`` the furthest ``clk`` port register is
+``u_readout.out_valid``, clocked 0.168 ns before the mean of 2.821 ns, and
+on ``ring_clk`` it is ``u_config_ring.ring_out_update``, 0.058 ns before
+the mean. In ``shift`` the furthest ``clk`` port register is
+``u_feeder.g_ring[1].u_ring.g_map[0].g_layer[3].byte_bits[7]``, 0.237 ns
+after the mean.
 
 5.2 Tile
 --------
