@@ -17,12 +17,11 @@ what the chip needs from the layouts.
 
 Every figure names the run that made it. The top's figures were measured on
 the sign-off run top-signoff-11 of its final layout top-route-42 and on the
-hand-off views written from that layout. The tile's final layout
-tile-route-15 streams out the same as tile-route-14, so the tile's figures
-come from tile-signoff-13 of tile-route-15 where they were measured again
-and from tile-signoff-11 of tile-route-14 otherwise. The top is not signed
-off, and its open items stand in the README. The pin table of section 7 is
-that of the current die.
+hand-off views written from that layout, and the tile's on tile-signoff-13
+of its layout tile-route-15. The stream of tile-route-15 equals that of
+tile-route-14, and every tile figure measured on both layouts is the same.
+The top is not signed off, and its open items stand in the README. The pin
+table of section 7 is that of the current die.
 
 1. Deliverables
 ===============
@@ -165,8 +164,8 @@ earliest and latest arrivals from the tables above.
 2.3 Insertion delay of the tile
 -------------------------------
 
-The tile's figures are from tile-signoff-11 of layout tile-route-14, and
-equal those of tile-signoff-9 of tile-route-13. The mean and the mid range
+The tile's figures are from tile-signoff-13 of layout tile-route-15, and
+equal those of tile-signoff-11 of tile-route-14. The mean and the mid range
 are the sign-off's own. The earliest and latest arrivals were computed by
 ``scripts/clock_arrival.tcl`` with OpenSTA, one corner per session, on the
 netlist and parasitics of the same run with the functional SDC and
@@ -392,7 +391,7 @@ Widths and pitches are in um. The top's supply pins are 4 um wide and
 centred at y = 56.34 + 60 n um (``VDD``, 36 shapes) and y = 26.34 + 60 n um
 (``VSS``, 37 shapes), with n counted from 0. They run from x = 10.08 to
 4,389.60 um, about 10 um inside the west and east edges. These positions
-were read from the abstract in the hand-off folder of top-route-37. The
+were read from the abstract in the hand-off folder of top-route-42. The
 chip's TopMetal2 straps must meet them at the same height. The top connects
 each tile through TopMetal1 vias onto the tile's Metal5 pins.
 
@@ -403,32 +402,32 @@ The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
 power of the workload test at the typical corner. The top counts each tile
-at the 67.89 mW of its own run, and draws 327 mW in all.
+at the 67.89 mW of tile-signoff-13, and draws 327 mW in all.
 
 =======  ======  =====================  =====================  ===============
 Level    Share   ``VDD``                ``VSS``                Run
 =======  ======  =====================  =====================  ===============
-tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-11
-top      2.0%    0.095% (1.14 mV)       0.116% (1.39 mV)       top-signoff-8
+tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-13
+top      2.0%    0.095% (1.14 mV)       0.117% (1.40 mV)       top-signoff-11
 =======  ======  =====================  =====================  ===============
 
-Added, the two levels drop at most 0.195% on ``VSS``. The chip's own grid
+Added, the two levels drop at most 0.196% on ``VSS``. The chip's own grid
 was not part of these runs.
 
 6.3 Routing over the block and keep-outs
 ----------------------------------------
 
-The tile's abstract (tile-route-14) obstructs Metal1 to Metal4 over its
+The tile's abstract (tile-route-15) obstructs Metal1 to Metal4 over its
 whole area, and Metal5 only under its 99 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-37) obstructs every layer from Metal1 to
+The top's abstract (top-route-42) obstructs every layer from Metal1 to
 TopMetal2 over the whole die, so the chip may route nothing over the block
 and reaches it only at its pins. The floorplan cuts the rows 15 um to
 either side of every SRAM and tile and 10 um above and below it, so no cell
 is placed there. The channels between the tiles are 29.76 um wide in
-top-route-37 and hold no cells.
+top-route-42 and hold no cells.
 
 7. Pin order
 ============
