@@ -149,17 +149,16 @@ typical and fast. The maximum follows the latest register. That is a top
 register at slow (3.371 ns), a top register and a tile register alike at
 typical (2.121 ns), and a tile register at fast, where the clock pin of
 ``u_tile0`` has a mid value of 0.559 ns and the tile's Liberty view adds
-0.918 ns. Both ``clk`` arcs
-lie below these mid values by 0.16 ns at slow, 0.08 ns at typical and
-0.04 ns at fast. The ``ring_clk`` arcs lie below the sign-off's mid range
-by 0.13, 0.07 and 0.04 ns. The models are timed without a driving cell on
-the clock pins (section 1), whereas sign-off drives them as by
-``sg13g2_buf_8``. The offset was not traced further. Against the derated
-arrivals in the tables above, the minimum arc lies 0.043 ns below the
-earliest SRAM arrival at slow and 0.010 ns below it at typical, but
-0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and 0.07 ns
-below the latest arrival. A chip that needs those margins should take the
-earliest and latest arrivals from the tables above.
+0.918 ns. Both ``clk`` arcs lie below these mid values by 0.16 ns at slow,
+0.08 ns at typical and 0.04 ns at fast. The ``ring_clk`` arcs lie below the
+sign-off's mid range by 0.13, 0.07 and 0.04 ns. The models are timed
+without a driving cell on the clock pins (section 1), whereas sign-off
+drives them as by ``sg13g2_buf_8``. The offset was not traced further.
+Against the derated arrivals in the tables above, the minimum arc lies
+0.043 ns below the earliest SRAM arrival at slow and 0.010 ns below it at
+typical, but 0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and
+0.07 ns below the latest arrival. A chip that needs those margins should
+take the earliest and latest arrivals from the tables above.
 
 2.3 Insertion delay of the tile
 -------------------------------
