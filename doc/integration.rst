@@ -158,7 +158,9 @@ Against the derated arrivals in the tables above, the minimum arc lies
 0.043 ns below the earliest SRAM arrival at slow and 0.010 ns below it at
 typical, but 0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and
 0.07 ns below the latest arrival. A chip that needs those margins should
-take the earliest and latest arrivals from the tables above.
+take the earliest and latest arrivals from the tables above. The models of
+top-route-42 have not been held against the routed top by
+``make check-timing-model``.
 
 2.3 Insertion delay of the tile
 -------------------------------
