@@ -130,8 +130,8 @@ typical     0.711 to 0.840 ns    1.430 to 1.643 ns
 fast        0.487 to 0.587 ns    0.978 to 1.130 ns
 ==========  ===================  ===================
 
-The top's Liberty models of top-route-42 give the clock tree paths below
-(rise), read from their ``min_clock_tree_path`` and
+The top's Liberty models in the hand-off folder of top-route-42 give the
+clock tree paths below (rise), read from their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The maximum lies above the minimum at every
 corner.
 
@@ -158,9 +158,10 @@ Against the derated arrivals in the tables above, the minimum arc lies
 0.043 ns below the earliest SRAM arrival at slow and 0.010 ns below it at
 typical, but 0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and
 0.07 ns below the latest arrival. A chip that needs those margins should
-take the earliest and latest arrivals from the tables above. The models of
-top-route-42 have not been held against the routed top by
-``make check-timing-model``.
+take the earliest and latest arrivals from the tables above.
+``make check-timing-model`` finds every setup, hold and clock-to-output arc
+of these models within its tolerance of OpenSTA on the routed top (1,898
+arcs at each corner). It does not compare the clock tree arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
