@@ -22,11 +22,25 @@ set reset_pins [get_pins {u_core_reset.*/RESET_B}]
 if {[llength $reset_pins] != 2} {
   error "expected the two core reset synchronizer stages, found [llength $reset_pins]"
 }
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_pins \
-  -buffer_name rst_n_sync_delay -net_name rst_n_sync_delayed
-set delay_cell [[[[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet] getFirstOutput] getInst]
-if {[[$delay_cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
-  error "the core reset synchronizer is not behind its delay cell"
+
+# The long-wire repair in global placement can put the two stages on
+# different branches of a buffered rst_n net (top-route-56), so each net
+# gets its own delay cell.
+set reset_nets [dict create]
+foreach pin $reset_pins {
+  dict lappend reset_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $reset_nets {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+    -buffer_name rst_n_sync_delay -net_name rst_n_sync_delayed_$index
+  incr index
+}
+foreach pin $reset_pins {
+  set delay_cell [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$delay_cell eq "NULL" || [[[$delay_cell getInst] getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+    error "[get_full_name $pin] is not behind its delay cell"
+  }
 }
 
 # ---- Legalisation ----------------------------------------------------------
