@@ -1,20 +1,20 @@
 name,figure,value
 fitter_tile,bench_fits_per_tile_cycle,2
-fitter_tile,bench_latency_cycles,62
+fitter_tile,bench_latency_cycles,61
 fitter_tile,bench_traffic_end_ns,37172
 fitter_tile,bench_traffic_start_ns,2406
-fitter_tile,cell_area_um2,897402
-fitter_tile,core_area_um2,1.40527e+06
-fitter_tile,die_area_um2,1.42684e+06
+fitter_tile,cell_area_um2,810474
+fitter_tile,core_area_um2,1.26017e+06
+fitter_tile,die_area_um2,1.27944e+06
 fitter_tile,excepted_endpoints,0
 fitter_tile,exceptions,4
-fitter_tile,hold_slack_ns,0.033163
+fitter_tile,hold_slack_ns,0.024347
 fitter_tile,period_ns,7.27
-fitter_tile,power_mw,67.887
-fitter_tile,setup_slack_ns,0.219629
-fitter_tile,synth_cells,56015
-fitter_tile,timed_endpoints,21408
-fitter_tile,wire_length_um,2.60672e+06
+fitter_tile,power_mw,57.682
+fitter_tile,setup_slack_ns,0.096281
+fitter_tile,synth_cells,50054
+fitter_tile,timed_endpoints,19006
+fitter_tile,wire_length_um,2.34174e+06
 segment_fitter,bench_fits_per_tile_cycle,2
 segment_fitter,bench_latency_cycles,62
 segment_fitter,bench_traffic_end_ns,37172

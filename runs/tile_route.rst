@@ -443,3 +443,30 @@ Mutants by the tile's own bench             29/30, 18/20    29/30, 18/20
 
 The figures are recorded again (``signoff run --record``) before the
 release, so that the record check compares with this tile.
+
+12. The tile at the project's thread count (tile-signoff-18)
+============================================================
+
+``make signoff`` builds the tile at eight threads, and tile-route-18 was
+built at four. The tile flow of main was run again from the floorplan at
+eight threads in a worktree of its own. Global placement, legal placement,
+the tree, detailed routing and the ECO stage wrote databases with the same
+SHA-256 as tile-route-18's, and ``strmcmp`` found no difference between the
+two streams, whose files differ only in the stream's date. The floorplan's
+database is also the same, although the pin order table changed after
+tile-route-18 (the top's ``seg_`` rows alone). tile-route-18 is therefore
+the tile that ``make signoff`` builds at main.
+
+Its figures were recorded by ``signoff run --record`` on main's build
+(tile-signoff-18), which passed every check::
+
+  PASS  mutants      2 of 2 items passed, 949 s
+        note: all: 96.7% by the design's own bench alone, which is what binds at a release
+        note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fitter_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The recorded figures are setup +0.096 ns, hold +0.024 ns, 57.682 mW,
+810,474 um2 of cells in 1,279,442 um2, 50,054 cells at synthesis and a
+latency of 61 cycles. The run was made beside the top's flow, on seven of
+the machine's cores.
