@@ -35,27 +35,48 @@ foreach name $::env(GEOMETRY_NETS) {
     puts $channel "missing $name"
     continue
   }
-  # Supply pins of macros carry grid current too. Every macro stands in
-  # R0, so their shapes only move by the instance origin.
+  # Supply pins of macros carry grid current too. Their shapes are taken
+  # through the instance's orientation and origin, for the orientations in
+  # which the macros stand.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    if {[$inst getOrient] ne "R0"} {
-      puts $channel "badmacro $name [$inst getName] [$inst getOrient]"
-      continue
+    set orient [$inst getOrient]
+    switch $orient {
+      R0   { set sx 1;  set sy 1 }
+      MX   { set sx 1;  set sy -1 }
+      MY   { set sx -1; set sy 1 }
+      R180 { set sx -1; set sy -1 }
+      default {
+        puts $channel "badmacro $name [$inst getName] $orient"
+        continue
+      }
     }
     lassign [$inst getOrigin] origin_x origin_y
+    set extent {Inf Inf -Inf -Inf}
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
+        set x1 [expr {$origin_x + $sx * [$box xMin]}]
+        set x2 [expr {$origin_x + $sx * [$box xMax]}]
+        set y1 [expr {$origin_y + $sy * [$box yMin]}]
+        set y2 [expr {$origin_y + $sy * [$box yMax]}]
+        lassign [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]] x1 y1 x2 y2
+        lassign $extent ex1 ey1 ex2 ey2
+        set extent [list [expr {min($ex1, $x1)}] [expr {min($ey1, $y1)}] [expr {max($ex2, $x2)}] [expr {max($ey2, $y2)}]]
         set layer [$box getTechLayer]
         if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
           continue
         }
-        set corners "[um [expr {[$box xMin] + $origin_x}]] [um [expr {[$box yMin] + $origin_y}]] [um [expr {[$box xMax] + $origin_x}]] [um [expr {[$box yMax] + $origin_y}]]"
-        puts $channel "wire $name [$layer getName] $corners"
+        puts $channel "wire $name [$layer getName] [um $x1] [um $y1] [um $x2] [um $y2]"
       }
+    }
+
+    # The mapped shapes must span the pin's own box in the design.
+    set pin_box [$iterm getBBox]
+    if {$extent ne [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]} {
+      puts $channel "badmacro $name [$inst getName] $orient"
     }
   }
   foreach swire [$net getSWires] {
@@ -220,7 +241,7 @@ def read_geometry(odb_path, nets, work_dir, openroad):
             if fields[0] == "badvia":
                 raise CheckError(f"via {fields[2]} of {fields[1]} has no single cut layer")
             if fields[0] == "badmacro":
-                raise CheckError(f"macro {fields[2]} on {fields[1]} stands in {fields[3]}, not R0")
+                raise CheckError(f"the supply pins of macro {fields[2]} on {fields[1]} in {fields[3]} do not map onto the design")
             if fields[0] == "wire" and len(fields) == 7:
                 geometry.add_wire(fields[1], fields[2], tuple(map(float, fields[3:7])))
                 counts[(fields[1], fields[2])] += 1
