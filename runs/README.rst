@@ -1195,6 +1195,18 @@ when the run used RTL between commits.
      - 0
      - 50,054 (synthesis)
      - 1,279,442
+   * - tile-signoff-18
+     - tile
+     - layout tile-route-18, which the tile flow of main rebuilds at eight
+       threads stage by stage the same
+     - SIGNOFF PASS with the figures recorded (``--record``)
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
    * - top-route-43
      - top
      - d0103eb RTL, cluster floorplan, trial tile abstract, released tile Liberty (estimate)
@@ -1337,6 +1349,40 @@ when the run used RTL between commits.
      - 0
      - \-
      - 46,308
+     - 7,628,418
+   * - top-route-56
+     - top
+     - 4a99c5f, views of tile-route-18, eight threads
+     - legal placement: ODB-1200 at the core reset synchronizer's delay cell
+     - -0.642 (after global placement)
+     - -10.86
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,628,418
+   * - top-route-57
+     - top
+     - 9096493, a delay cell on each rst_n branch
+     - GDS (-0.365 at global routing; +0.039 after the tree)
+     - +0.046 (flow, after the ECO)
+     - 0
+     - +0.054
+     - 0
+     - \-
+     - 47,253
+     - 7,628,418
+   * - top-signoff-13
+     - top
+     - layout top-route-57, figures recorded (``--record``)
+     - SIGNOFF FAIL on drc (132 NW.b1 markers over the SRAMs) and goals
+       (the die-area row in the pending list, whose goal is met)
+     - +0.046
+     - 0
+     - +0.054
+     - \-
+     - 132
+     - 35,510 (synthesis), 47,253 placed
      - 7,628,418
 
 Records:
