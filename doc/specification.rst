@@ -350,11 +350,15 @@ SRAM stack B                       groups 4 to 7, MX, pins facing north,
                                    75.60 to 665.28 um, on the south band
 =================================  ==========================================
 
-Each SRAM stands on a slot of 32 rows with 7 rows at its pin edge, which
-hold its ``A_DOUT`` registers, pin buffers and ties, because all of its
-nets leave the gap on its west side. A stack is 4 x 39 rows (589.68 um),
-and the stacks leave 669.06 um between them. The SRAMs keep a halo of
-10 um at their sides and 1 um at their ends. Wires longer than 500 um get
+Each SRAM stands on a slot of 32 rows with 7 rows at its pin edge, and all
+of its nets leave that gap on its west side. A stack is 4 x 39 rows
+(589.68 um), and the stacks leave 669.06 um between them. The SRAMs keep a
+halo of 10 um at their sides and 4 um at their ends, which removes the row
+next to each SRAM, so five of the seven rows between two SRAMs hold the
+``A_DOUT`` registers, pin buffers and ties, and no standard cell's n-well
+comes within 4.2 um of an SRAM. The sign-off deck reads each SRAM as a
+black box, and with cells 0.7 um from it, it read the SRAMs' n-wells
+without their taps as wells of other nets. Wires longer than 500 um get
 repeaters, except the ``seg_`` port nets, whose channel has no rows.
 
 6.4 South band
@@ -426,7 +430,9 @@ column to the root of the tree at the dispatcher, between the tile rows,
 and taps drive the four tile clock pins next to the channel. The tree drives the
 four tile clock pins, the eight SRAMs and the top registers, and delays the
 top registers to match the tiles' insertion delay, which each tile's Liberty
-gives. The tile clock pins stand 569 to 594 um from the root. The south
+gives. Each SRAM clock pin has a buffer of its own beside the pin, which
+keeps its edge within the 150 ps of the registers at the typical corner.
+The tile clock pins stand 569 to 594 um from the root. The south
 band's registers, the readout stages among them, hang on two legs of equal
 length (1,767.5 um, four ``sg13g2_buf_16`` stages each) from the column's
 foot to the band's ends. The ``ring_clk`` tree is local to the south band.
