@@ -73,12 +73,15 @@ set channel_limit     30.0
 
 # Keep-outs are halos of each macro's own, in the macro's coordinates. The
 # rows are cut 10 um beside the tile pins, and in the channel between the
-# tile rows outside the column. SRAMs keep 10 um at their sides and 1 um at
-# their ends, so that the rows between stacked SRAMs hold the A_DOUT
-# registers, the pin buffers and the ties beside their pins.
+# tile rows outside the column. SRAMs keep 10 um at their sides and 4.0 um
+# at their ends, which cuts the row next to each end and leaves the other rows
+# between stacked SRAMs to the A_DOUT registers, the pin buffers and the
+# ties beside their pins. With 1 um, cells stood 0.7 um from the SRAMs'
+# n-wells, which the sign-off deck reads without the macro's well taps, and
+# it reported 132 NW.b1 markers (top-signoff-13).
 set tile_pin_halo     10.0
 set macro_halo        10.0
-set sram_end_halo     1.0
+set sram_end_halo     4.0
 
 # The column from the north: the link band under the hit_ pins, SRAM stack A
 # (groups 0 to 3 in R0, pins facing south), the configuration crossing, the
