@@ -5,6 +5,7 @@
 
 source flow/segment_fitter/views.tcl
 source flow/segment_fitter/report.tcl
+source flow/lib/eco.tcl
 read_timing_views {slow fast}
 read_db $build/5_1_route.odb
 set ::clock_tree_built 1
@@ -28,6 +29,16 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilizati
 # series on the dispatcher's tile-assignment path (top-route-31, -1.816 ns).
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization $repair_utilization \
   -sequence "sizeup,swap,clone,split"
+
+# Single-size gates on long wires
+# The feeder-to-dispatcher loop crossed the column through a
+# sg13g2_a22oi_1 and a sg13g2_nand4_1 that drove 0.17 and 0.07 pF in 1.3
+# and 1.0 ns, and left -1.001 ns here (top-route-58). Neither comes in a
+# larger size, so each such driver gets a buffer beside it, as in the ECO.
+if {[buffer_slow_drivers sg13g2_buf_8 0.1 0.4]} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization $repair_utilization \
+    -sequence "sizeup,swap,clone,split"
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 global_route -end_incremental -allow_congestion
