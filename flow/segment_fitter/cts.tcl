@@ -216,6 +216,17 @@ proc buffer_gated_clocks {buffer_cell} {
 }
 
 buffer_gated_clocks $gated_clock_buffer
+
+# ---- Buffers at the SRAM clock pins ----------------------------------------
+# The tool clusters the SRAM clock pins with the clock gates, and on
+# top-route-57 a leaf buffer 309 um away drove the A_CLK of u_memory2 with
+# 225 ps of slew at typical, against the 150 ps of the clock tree check.
+# Each SRAM clock pin gets a buffer of its own at the pin.
+set index 0
+foreach sram [instances_of $sram_master] {
+  delay_loads sram_clock_$index [list [$sram findITerm A_CLK]]
+  incr index
+}
 global_connect
 detailed_placement
 
