@@ -249,20 +249,22 @@ proc late_arrival {pins} {
 # ---- Capture clock delay ---------------------------------------------------
 # On top-route-34, u_dispatcher.queue_drop missed setup by 0.105 ns after
 # repair, its clock arriving 0.28 ns before that of its launch register
-# u_feeder.open_previous[0] under an SRAM across the logic band, while the
-# paths that start at queue_drop had 6.2 ns to spare. A register that
-# still misses setup after repair therefore gets delay buffers in front of
-# its clock pin, as many as cover the miss and a margin, when the paths
-# from it keep that delay and a margin, and its hold slack at the input
-# covers the delay. Every figure is the worst of the loaded corners.
-proc delay_failing_captures {margin max_stages} {
+# u_feeder.open_previous[0], while the paths that start at queue_drop had
+# 6.2 ns to spare. A register under the target slack after repair
+# therefore gets delay buffers in front of its clock pin, as many as bring
+# it to the target, when the paths from it keep that delay and a margin,
+# and its hold slack at the input covers the delay. Every figure is the
+# worst of the loaded corners. The target is over zero, since the repair
+# times changed nets on their placement: on top-route-58, queue_count[0]
+# met there and missed by 0.014 ns once routed and extracted.
+proc delay_failing_captures {target margin max_stages} {
   # Repair has added cells since the row spans were read.
   set ::row_spans ""
   global clock_delay_step
   # The paths are read in full before any change, since a change to the
   # netlist ends the paths that the timer returned.
   set failing {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $target] {
     lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
   }
   set chosen {}
@@ -277,7 +279,7 @@ proc delay_failing_captures {margin max_stages} {
     if {[$instance findITerm CLK] eq "NULL" || [[$instance getMaster] isBlock]} {
       continue
     }
-    set stages [expr {int(ceil((-$slack + $margin) / $clock_delay_step))}]
+    set stages [expr {int(ceil(($target - $slack) / $clock_delay_step))}]
     set needed [expr {$stages * $clock_delay_step + $margin}]
     set launch Inf
     foreach from [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
@@ -549,7 +551,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
     -sequence "sizeup,clone,split"
   trim_hold_delays {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 0.4 0.1
-  delay_failing_captures 0.03 3
+  delay_failing_captures 0.1 0.03 3
   # Flat timing through the tiles' netlists read the hold of tile inputs
   # 35 ps under the tiles' timing models at fast (top-signoff-6), so the
   # margin covers that.
