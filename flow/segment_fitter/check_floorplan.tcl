@@ -170,8 +170,8 @@ puts [format "%-32s %8.2f um" "column width" [expr {$column_right - $column_left
 # Groups 0 to 3 form stack A north of the channel in R0, pins facing south,
 # and groups 4 to 7 stack B south of it in MX, pins facing north, each stack
 # ordered from north to south and inside the column, with the lane for the
-# east tiles' pins between them and the tiles. The rows at each SRAM's pins
-# must hold cells.
+# east tiles' pins between them and the tiles. The rows at each SRAM's pins,
+# past its end halo, must hold cells.
 set stack_a_west Inf
 set stack_a_east -Inf
 if {[llength $srams] == $sram_count} {
@@ -211,7 +211,7 @@ if {[llength $srams] == $sram_count} {
     foreach row [$block getRows] {
       set box [$row getBBox]
       set row_y [expr {$stack_a ? [microns [$box yMax]] : [microns [$box yMin]]}]
-      if {abs($row_y - $pin_edge) < $row_height && [microns [$box xMin]] <= $x1 && [microns [$box xMax]] >= $x2} {
+      if {abs($row_y - $pin_edge) < $sram_end_halo + $row_height && [microns [$box xMin]] <= $x1 && [microns [$box xMax]] >= $x2} {
         incr pin_rows
       }
     }
@@ -221,6 +221,38 @@ if {[llength $srams] == $sram_count} {
     incr index
   }
 }
+
+# ---- SRAM end halos --------------------------------------------------------
+# No standard cell stands within the end halo above or below an SRAM. The
+# sign-off deck reads the SRAMs without their well taps, and cells 0.7 um
+# from them gave NW.b1 markers (top-signoff-13).
+set sram_boxes {}
+foreach inst $srams {
+  lassign [box_of $inst] x1 y1 x2 y2
+  lappend sram_boxes [list [$inst getName] $x1 $y1 $x2 $y2]
+}
+set near_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [box_of $inst] cx1 cy1 cx2 cy2
+  foreach entry $sram_boxes {
+    lassign $entry name x1 y1 x2 y2
+    if {$cx2 <= $x1 || $cx1 >= $x2} {
+      continue
+    }
+    set gap [expr {max($y1 - $cy2, $cy1 - $y2)}]
+    if {$gap < $sram_end_halo - 0.005} {
+      if {$near_cells < 5} {
+        fail [format "%s stands %.2f um from the end of %s, inside its halo of %.1f um" [$inst getName] $gap $name $sram_end_halo]
+      }
+      incr near_cells
+    }
+  }
+}
+puts [format "%-32s %8d" "cells inside SRAM end halos" $near_cells]
 
 # ---- Pins ------------------------------------------------------------------
 # The edge of each port follows from where its pin sits on the die outline.
