@@ -114,10 +114,10 @@ $(eval $(call openroad_stage,$(TOP_BUILD),6_final,flow/segment_fitter/final.tcl,
 
 # KLayout reads the LEF paths of a DEF from the DEF's folder, so the tile's
 # abstract is named by its absolute path. With the relative build/fitter_tile
-# of a clean checkout, the closing run's stream (top-route-37) warned
-# "Macro not found in LEF file: fitter_tile - creating dummy macro". Its
-# GDS and one streamed with the absolute path had no difference in strmcmp,
-# since every tile stands in orientation N.
+# of a clean checkout, the stream of top-route-37 warned "Macro not found in
+# LEF file: fitter_tile - creating dummy macro", which was harmless only
+# while every tile stood in R0. The cluster's tiles stand mirrored, and the
+# streams of top-route-57 and 62 passed DRC and LVS with them.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_GDS_INPUTS)
 	$(call timed,$(TOP_BUILD),6_gds,klayout -zz -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \
 	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(abspath $(TILE_VIEWS))/fitter_tile.lef" \
