@@ -8,23 +8,24 @@ Segment Fitter Integration Notes
 ==================================
 
 The segment fitter is delivered as one hard macro, ``segment_fitter``, of
-4,400 x 2,200 um. It holds four copies of the hardened tile ``fitter_tile``
-(943.7 x 1,512.0 um each) and eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-SRAMs, and runs from one supply pair. Ports, formats and behaviour are given
-in the Segment Fitter Interface Specification, and the structure and
+3,906 x 1,953 um. It holds four copies of the hardened tile ``fitter_tile``
+(1,387.2 x 922.32 um each), which stand as a 2 x 2 cluster around a central
+column, and eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs in two stacks in
+that column, and runs from one supply pair. Ports, formats and behaviour are
+given in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. The top's figures were measured on
-the sign-off run top-signoff-11 of its final layout top-route-42 and on the
-hand-off views written from that layout, and the tile's on tile-signoff-13
-of its layout tile-route-15. The stream of tile-route-15 equals that of
-tile-route-14, and every tile figure measured on both layouts is the same.
-The top is not signed off, and its open items stand in the README. These
-notes describe release 1.1 (commit 86ccbab) and its pin table. The
-repository has since moved to the cluster floorplan in the frozen outline
-of 3,906 x 1,953 um, with a new pin table in ``flow/pin_order.csv``, and
-the notes are measured again on the layouts of the next release.
+Every figure names the run that made it. These notes describe release 1.2,
+the cluster floorplan in the frozen outline, and its pin table. The tile's
+figures were measured on the sign-off run tile-signoff-18 of its layout
+tile-route-18 and on the hand-off views written from that layout. The final
+top layout of release 1.2 was not available when the notes were measured
+again, so the top's figures are still those of release 1.1 (top-signoff-11
+of layout top-route-42, a 4,400 x 2,200 um die with portrait tiles). Each
+of them is marked as not measured on the cluster floorplan, and none of
+them holds for it. The top is not signed off, and its open items stand in
+the README.
 
 1. Deliverables
 ===============
@@ -83,10 +84,13 @@ each mode are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   7,258 in the top, 5,152
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   7,258 in the top, 4,550
                                                     in each tile
 ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
 ============  ===================  ===============  =========================
+
+The tile's count is from tile-signoff-18. The top's counts are those of
+top-route-42 of release 1.1 and were not counted on the cluster floorplan.
 
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks
 in both modes, with 5% on-chip variation. In ``shift`` the two clocks come
@@ -96,6 +100,10 @@ driven by the top's tree.
 
 2.2 Insertion delay of the top
 ------------------------------
+
+The figures of this section are those of release 1.1 (top-signoff-11 of
+top-route-42, with the tile of tile-route-15) and were not measured on the
+cluster floorplan.
 
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
@@ -169,29 +177,34 @@ arcs at each corner). It does not compare the clock tree arcs.
 2.3 Insertion delay of the tile
 -------------------------------
 
-The tile's figures are from tile-signoff-13 of layout tile-route-15, and
-equal those of tile-signoff-11 of tile-route-14. The mean and the mid range
-are the sign-off's own. The earliest and latest arrivals were computed by
-``scripts/clock_arrival.tcl`` with OpenSTA, one corner per session, on the
-netlist and parasitics of the same run with the functional SDC and
-propagated clocks. The last column gives the minimum and maximum clock tree
-path (rise) of the tile's Liberty views, which the top's timing uses. At
-the slow corner they lie up to 0.17 ns below the sign-off's mid values,
-which are timed with the ``sg13g2_buf_8`` driver on ``clk``.
+The tile's figures are from tile-signoff-18 of layout tile-route-18. The
+mean and the mid range are the sign-off's own, taken over the clock pins of
+its functional timing report at each corner. The earliest and latest
+arrivals were computed by ``scripts/clock_arrival.tcl`` with OpenSTA, one
+corner per session, on the netlist and parasitics of the same run with the
+functional SDC and propagated clocks. The last column gives the minimum and
+maximum clock tree path (rise) of the tile's Liberty views of tile-route-18,
+which the top's timing uses. They lie below the sign-off's mid range by
+0.164 ns at slow, 0.085 ns at typical and 0.047 ns at fast, at both ends of
+the range. The Liberty views are written without a driving cell on
+``clk``, whereas sign-off drives it as by ``sg13g2_buf_8``.
 
 The figures at each corner are given below.
 
 ==========  ========  ===============  =========  ========  ===============
 Corner      Mean      Mid range        Earliest   Latest    Liberty views
 ==========  ========  ===============  =========  ========  ===============
-slow        1.940 ns  1.730 to 2.214   1.644 ns   2.301 ns  1.584 to 2.045
-typical     1.242 ns  1.109 to 1.426   1.054 ns   1.470 ns  1.031 to 1.321
-fast        0.853 ns  0.761 to 0.969   0.723 ns   1.007 ns  0.720 to 0.918
+slow        2.073 ns  1.848 to 2.285   1.755 ns   2.400 ns  1.683 to 2.121
+typical     1.327 ns  1.189 to 1.460   1.129 ns   1.533 ns  1.104 to 1.375
+fast        0.915 ns  0.821 to 1.007   0.780 ns   1.058 ns  0.775 to 0.960
 ==========  ========  ===============  =========  ========  ===============
 
-The 5,152 sinks are the tile's 5,148 flops and its four lockup latches.
-The largest mid value is at the ``GATE_N`` pin of a lockup latch, whose
-active edge is the falling one.
+The 4,550 sinks are the tile's 4,546 flops and its four lockup latches.
+At every corner the earliest sink is a register of fit unit 1
+(``g_fit[1].fit.projection[21]``) and the latest a register-file flop
+(``register_file.g_bank[1].g_entry[19].high_byte[0]``). The ``GATE_N`` pins
+of the lockup latches, whose active edge is the falling one, lie 0.007 to
+0.008 ns below that largest mid value at slow.
 
 3. Resets
 =========
@@ -213,8 +226,9 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-11 the removal of ``rst_n`` in ``shift`` is met by 0.637 ns at
-the fast corner, at the reset synchronizer ``u_core_reset``.
+top-signoff-11 of release 1.1 the removal of ``rst_n`` in ``shift`` is met
+by 0.637 ns at the fast corner, at the reset synchronizer ``u_core_reset``.
+This figure was not measured on the cluster floorplan.
 
 4. Scan
 =======
@@ -245,11 +259,13 @@ order to ``scan_out[k]``. Chain 4 runs on ``ring_clk`` through the ring's
 registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
-The lengths below were traced by ``scripts/scan_chains.py`` through the
-routed netlists of top-route-42 (run top-signoff-11) and tile-route-15 (run
-tile-signoff-13), from each scan input to its scan output. The scan shift
-simulation of the own checks shifted the same lengths through the same
-netlist without an error.
+The lengths below are those of release 1.1, traced by
+``scripts/scan_chains.py`` through the routed netlists of top-route-42 (run
+top-signoff-11) and tile-route-15 (run tile-signoff-13), from each scan
+input to its scan output. The scan shift simulation of the own checks
+shifted the same lengths through the same netlist without an error. They
+were not traced on the cluster floorplan, and its tile chains are shorter
+(see below).
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
@@ -262,22 +278,26 @@ Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
 
 Each tile chain holds the register groups below, listed from the scan
-input. They were traced through the routed netlist of tile-route-15 (run
-tile-signoff-13) by ``scripts/scan_chains.py``.
+input. They were traced through the routed netlist of tile-route-18 (run
+tile-signoff-18) by ``scripts/scan_chains.py``, and the four chains hold
+all 4,546 flops of the tile.
 
 =======  ======  ==============================================================
 Chain    Flops   Register groups
 =======  ======  ==============================================================
-0        1,287   register file (902), then the ranker (385), with the last
-                 three register-file flops behind the ranker
-1        1,287   fit unit 1 (844), the candidate generator (277) and the
-                 ranker (166), interleaved after the first 433 flops of fit
-                 unit 1
-2        1,287   fit unit 1 (865), then fit unit 0 (422)
-3        1,287   fit unit 0
+0        1,137   register file (902), then the ranker (235)
+1        1,137   fit unit 1 (544), the ranker (316) and the candidate
+                 generator (277), interleaved after the first 212 flops of
+                 fit unit 1
+2        1,137   fit unit 1 (797), then fit unit 0 (340), with the last 13
+                 flops of fit unit 1 behind fit unit 0
+3        1,135   fit unit 0 (1,001) and the fit control (134), interleaved
+                 after the first 565 flops of fit unit 0
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
+The groups below are those of top-route-42 of release 1.1 and were not
+traced on the cluster floorplan.
 Chain 0 holds the merger (549), the dispatcher (456), the readout pipe
 (258), the links (269), the tiles' configuration registers (192), the
 configuration transfer (87) and three reset registers. Chain 1 holds mostly
@@ -293,8 +313,9 @@ Each tile chain ends in a lockup latch (``lockup_scan_out_0`` to
 ``lockup_scan_out_3``, ``sg13g2_dllrq_1``) in front of the tile's scan
 output. It is open while ``clk`` is low, so the next part of the chain,
 behind another tile's tree or the top's, gets half a period of hold margin.
-The latches add no shift cycle. The top adds no latch of its own, and
-chain 4 has none.
+The latches add no shift cycle. In top-route-42 of release 1.1 the top
+adds no latch of its own, and chain 4 has none. The top's netlist of the
+cluster floorplan was not traced.
 
 5. Port budgets
 ===============
@@ -327,11 +348,13 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 ``scan_en`` and ``test_mode`` are held constant in each mode (section 4.1)
 and have no budget.
 
-The block's port registers are clocked close to the mean. The clock check
-of top-signoff-11 measures the distance of each port register from the mean
-of its clock, and none exceeds its limit at any corner in either mode. It
-counts 441 port registers on ``clk`` in ``func``, 2,280 in ``shift`` and
-75 on ``ring_clk`` in both modes. The largest distances are given below.
+The block's port registers are clocked close to the mean. The figures below
+are those of release 1.1 and were not measured on the cluster floorplan. The
+clock check of top-signoff-11 measures the distance of each port register
+from the mean of its clock, and none exceeds its limit at any corner in
+either mode. It counts 441 port registers on ``clk`` in ``func``, 2,280 in
+``shift`` and 75 on ``ring_clk`` in both modes. The largest distances are
+given below.
 
 ==========  ==========  =======  ========  ========  ========
 Clock       Mode        Limit    Slow      Typical   Fast
@@ -383,7 +406,7 @@ Level    Layer       Direction   Width  Pitch     Supply pin  Use
 =======  ==========  ==========  =====  ========  ==========  ===========================
 tile     Metal1      horizontal  0.44   rows      no          cell rails
 tile     Metal4      vertical    1.60   50.40     no          join the rails
-tile     Metal5      horizontal  3.00   30.24     yes         x 4.8 to 938.88 um
+tile     Metal5      horizontal  3.00   30.24     yes         x 4.8 to 1,382.40 um
 top      Metal1      horizontal  0.44   rows      no          cell rails
 top      Metal5      horizontal  2.00   15.00     no          over each SRAM, to its
                                                               Metal4 supply pins
@@ -392,7 +415,11 @@ top      TopMetal1   vertical    4.00   60.00     no          join rails, SRAM a
 top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 4,389.60 um
 =======  ==========  ==========  =====  ========  ==========  ===========================
 
-Widths and pitches are in um. The top's supply pins are 4 um wide and
+Widths and pitches are in um. The tile's rows were read from the
+layout and the abstract of tile-route-18. The tile has 30 ``VDD`` and 30
+``VSS`` pin shapes on Metal5. The top's rows and pin positions below are
+those of top-route-42 of release 1.1 and were not measured on the cluster
+floorplan. The top's supply pins are 4 um wide and
 centred at y = 56.34 + 60 n um (``VDD``, 36 shapes) and y = 26.34 + 60 n um
 (``VSS``, 37 shapes), with n counted from 0. They run from x = 10.08 to
 4,389.60 um, about 10 um inside the west and east edges. These positions
@@ -406,33 +433,37 @@ each tile through TopMetal1 vias onto the tile's Metal5 pins.
 The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
-power of the workload test at the typical corner. The top counts each tile
-at the 67.89 mW of tile-signoff-13, and draws 327 mW in all.
+power of the workload test at the typical corner. The tile draws
+57.68 mW in tile-signoff-18. The top's row is that of release 1.1, which
+counted each tile at the 67.89 mW of tile-signoff-13 and drew 327 mW in
+all, and was not measured on the cluster floorplan.
 
 =======  ======  =====================  =====================  ===============
 Level    Share   ``VDD``                ``VSS``                Run
 =======  ======  =====================  =====================  ===============
-tile     1.0%    0.080% (0.957 mV)      0.079% (0.950 mV)      tile-signoff-13
+tile     1.0%    0.082% (0.980 mV)      0.081% (0.972 mV)      tile-signoff-18
 top      2.0%    0.095% (1.14 mV)       0.117% (1.40 mV)       top-signoff-11
 =======  ======  =====================  =====================  ===============
 
-Added, the two levels drop at most 0.196% on ``VSS``. The chip's own grid
-was not part of these runs.
+The sum of the two levels was not formed, because the top's row is not
+measured on the cluster floorplan. The chip's own grid was not part of
+these runs.
 
 6.3 Routing over the block and keep-outs
 ----------------------------------------
 
-The tile's abstract (tile-route-15) obstructs Metal1 to Metal4 over its
-whole area, and Metal5 only under its 99 supply straps. The top can
+The tile's abstract (tile-route-18) obstructs Metal1 to Metal4 over its
+whole area, and Metal5 only under its 60 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-42) obstructs every layer from Metal1 to
-TopMetal2 over the whole die, so the chip may route nothing over the block
-and reaches it only at its pins. The floorplan cuts the rows 15 um to
-either side of every SRAM and tile and 10 um above and below it, so no cell
-is placed there. The channels between the tiles are 29.76 um wide in
-top-route-42 and hold no cells.
+The rest of this section is that of top-route-42 of release 1.1 and was not
+measured on the cluster floorplan. The top's abstract (top-route-42)
+obstructs every layer from Metal1 to TopMetal2 over the whole die, so the
+chip may route nothing over the block and reaches it only at its pins. The
+floorplan cuts the rows 15 um to either side of every SRAM and tile and 10
+um above and below it, so no cell is placed there. The channels between the
+tiles are 29.76 um wide in top-route-42 and hold no cells.
 
 7. Pin order
 ============
@@ -445,6 +476,41 @@ and west edges). The width is taken along the edge and the depth into the
 die. Pins are counted along each edge from its west or south end. The
 floorplan check fails when a pin's edge or layer differs from its row or its
 offset differs by more than 0.005 um.
+
+Every signal pin of the tile stands on its east edge on Metal3, 1.26 um
+apart, 20.16 to 330.12 um from its south-east corner. From that corner come
+the ``result_`` pins, then ``clk`` and ``rst_n``, then the load, test and
+``cfg_`` pins. The top places the tiles as below, so the pins of every tile
+face the central column next to the channel between the tile rows.
+
+=========  ===========  ===========
+Tile       Corner       Orientation
+=========  ===========  ===========
+u_tile0    north-west   R0
+u_tile1    north-east   MY
+u_tile2    south-west   MX
+u_tile3    south-east   R180
+=========  ===========  ===========
+
+The top's pins stand on the edges below, as the table gives them.
+
+======================================  ========  ==============  =======================
+Pins                                    Edge      Layer           Offset
+======================================  ========  ==============  =======================
+``clk``, ``rst_n``                      north     Metal4          1,952.16 and 1,954.08 um
+``hit_l0_`` to ``hit_l3_`` (132)        north     Metal4          1,630.56 to 1,915.20 um
+``seg_`` (81)                           east      Metal3, Metal5  1,000.86 to 1,017.66 um
+``rdo_out_`` (129)                      east      Metal3, Metal5  16.38 to 70.14 um
+``rdo_in_`` (129)                       west      Metal3, Metal5  16.38 to 70.14 um
+``ring_``, ``ring_clk``, test and       south     Metal4          1,920.96 to 1,984.32 um
+``scan_`` (34)
+======================================  ========  ==============  =======================
+
+The ``seg_`` pins stand in pairs on the same track of Metal3 and Metal5,
+and the readout pins alternate between the two layers. The 190 signal pins
+of the tile's abstract in the hand-off folder of tile-route-18 were
+compared with the table, and every pin agrees in edge, layer, offset and
+size. The top's abstract of the cluster floorplan was not compared.
 
 The table below lists every signal pin of both levels.
 
