@@ -17,15 +17,12 @@ clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
 Every figure names the run that made it. These notes describe release 1.2,
-the cluster floorplan in the frozen outline, and its pin table. The tile's
-figures were measured on the sign-off run tile-signoff-18 of its layout
-tile-route-18 and on the hand-off views written from that layout. The final
-top layout of release 1.2 was not available when the notes were measured
-again, so the top's figures are still those of release 1.1 (top-signoff-11
-of layout top-route-42, a 4,400 x 2,200 um die with portrait tiles). Each
-of them is marked as not measured on the cluster floorplan, and none of
-them holds for it. The top is not signed off, and its open items stand in
-the README.
+the cluster floorplan in the frozen outline, and its pin table. The top's
+figures were measured on the sign-off run top-signoff-14 of its final
+layout top-route-62 and on the hand-off views written from that layout,
+and the tile's on the sign-off run tile-signoff-18 of its layout
+tile-route-18 and on the hand-off views written from it. Both sign-off runs
+passed, and the open items of the block stand in the README.
 
 1. Deliverables
 ===============
@@ -84,13 +81,13 @@ each mode are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   7,258 in the top, 4,550
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   6,722 in the top, 4,550
                                                     in each tile
 ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
 ============  ===================  ===============  =========================
 
-The tile's count is from tile-signoff-18. The top's counts are those of
-top-route-42 of release 1.1 and were not counted on the cluster floorplan.
+The counts are the clock pins of the functional timing of top-signoff-14
+and tile-signoff-18, less the macros' pins.
 
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks
 in both modes, with 5% on-chip variation. In ``shift`` the two clocks come
@@ -101,47 +98,46 @@ driven by the top's tree.
 2.2 Insertion delay of the top
 ------------------------------
 
-The figures of this section are those of release 1.1 (top-signoff-11 of
-top-route-42, with the tile of tile-route-15) and were not measured on the
-cluster floorplan.
-
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-11. The earliest
+arrival) are the sign-off's own figures from top-signoff-14. The earliest
 and latest arrivals, with the 5% derates, were computed by
 ``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
 parasitics, one corner per session, with the functional SDC, the tile's
-Liberty views of tile-route-15 and propagated clocks. The figures below
+Liberty views of tile-route-18 and propagated clocks. The figures below
 cover the top's own registers, and sign-off gives the same in both modes.
 
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          2.821 ns  2.653 to 3.371   2.521 ns   3.539 ns
-clk         typical       1.795 ns  1.688 to 2.121   1.604 ns   2.227 ns
-clk         fast          1.231 ns  1.141 to 1.430   1.084 ns   1.501 ns
-ring_clk    slow          0.816 ns  0.742 to 0.872   0.705 ns   0.916 ns
-ring_clk    typical       0.514 ns  0.464 to 0.548   0.440 ns   0.575 ns
-ring_clk    fast          0.341 ns  0.312 to 0.360   0.297 ns   0.378 ns
+clk         slow          2.865 ns  2.568 to 3.703   2.439 ns   3.888 ns
+clk         typical       1.898 ns  1.663 to 2.439   1.580 ns   2.561 ns
+clk         fast          1.349 ns  1.164 to 1.713   1.106 ns   1.798 ns
+ring_clk    slow          0.737 ns  0.652 to 0.813   0.620 ns   0.854 ns
+ring_clk    typical       0.466 ns  0.414 to 0.513   0.394 ns   0.538 ns
+ring_clk    fast          0.314 ns  0.288 to 0.341   0.273 ns   0.358 ns
 ==========  ============  ========  ===============  =========  ========
 
 The top's tree also drives the macros' clock pins. Their early and late
-arrivals come from the same sessions and are given below. A tile's
-registers see the arrival at its clock pin plus the tile's own insertion
-delay (section 2.3). By the tile's Liberty view, the earliest tile register
-at the slow corner is clocked at 1.102 + 1.584 = 2.686 ns (``u_tile3``),
-later than the top's earliest register (``u_readout.out_valid``, 2.521 ns).
+arrivals come from the same sessions and are given below. A tile's registers
+see the arrival at its clock pin plus the tile's own insertion delay
+(section 2.3). By the tile's Liberty view, the earliest tile register at the
+slow corner is clocked at 0.840 + 1.683 = 2.523 ns (``u_tile0``), later than
+the top's earliest register (``u_dispatcher.reader_base[2]``, 2.439 ns). At
+every corner the top's earliest ``clk`` register is
+``u_dispatcher.reader_base[2]`` and its latest
+``u_dispatcher.clear_slot[0]``.
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        1.102 to 1.266 ns    2.264 to 2.589 ns
-typical     0.711 to 0.840 ns    1.430 to 1.643 ns
-fast        0.487 to 0.587 ns    0.978 to 1.130 ns
+slow        0.840 to 0.971 ns    2.392 to 2.944 ns
+typical     0.554 to 0.642 ns    1.601 to 2.002 ns
+fast        0.389 to 0.451 ns    1.149 to 1.459 ns
 ==========  ===================  ===================
 
-The top's Liberty models in the hand-off folder of top-route-42 give the
+The top's Liberty models in the hand-off folder of top-route-62 give the
 clock tree paths below (rise), read from their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The maximum lies above the minimum at every
 corner.
@@ -149,30 +145,31 @@ corner.
 ==========  ===================  ===================
 Corner      ``clk`` path         ``ring_clk`` path
 ==========  ===================  ===================
-slow        2.221 to 3.209 ns    0.608 to 0.744 ns
-typical     1.420 to 2.038 ns    0.390 to 0.477 ns
-fast        0.987 to 1.434 ns    0.275 to 0.324 ns
+slow        2.344 to 3.530 ns    0.586 to 0.747 ns
+typical     1.577 to 2.353 ns    0.376 to 0.475 ns
+fast        1.120 to 1.669 ns    0.266 to 0.319 ns
 ==========  ===================  ===================
 
-The ``clk`` minimum follows the earliest SRAM clock pin (``u_memory5``),
-whose mid value in the sessions above is 2.383, 1.506 and 1.029 ns at slow,
-typical and fast. The maximum follows the latest register. That is a top
-register at slow (3.371 ns), a top register and a tile register alike at
-typical (2.121 ns), and a tile register at fast, where the clock pin of
-``u_tile0`` has a mid value of 0.559 ns and the tile's Liberty view adds
-0.918 ns. Both ``clk`` arcs lie below these mid values by 0.16 ns at slow,
-0.08 ns at typical and 0.04 ns at fast. The ``ring_clk`` arcs lie below the
-sign-off's mid range by 0.13, 0.07 and 0.04 ns. The models are timed
-without a driving cell on the clock pins (section 1), whereas sign-off
-drives them as by ``sg13g2_buf_8``. The offset was not traced further.
-Against the derated arrivals in the tables above, the minimum arc lies
-0.043 ns below the earliest SRAM arrival at slow and 0.010 ns below it at
-typical, but 0.009 ns above it at fast. The maximum arc lies 0.33, 0.19 and
-0.07 ns below the latest arrival. A chip that needs those margins should
-take the earliest and latest arrivals from the tables above.
-``make check-timing-model`` finds every setup, hold and clock-to-output arc
-of these models within its tolerance of OpenSTA on the routed top (1,898
-arcs at each corner). It does not compare the clock tree arcs.
+The ``clk`` minimum follows the earliest clock pin. That is the SRAM clock
+pin of ``u_memory2`` at slow, whose mid value in the sessions above is 2.518
+ns, and the top's earliest register at typical and fast (1.663 and 1.164
+ns). The maximum follows the top's latest register
+(``u_dispatcher.clear_slot[0]``, 3.703, 2.439 and 1.713 ns), which lies
+above every tile register at every corner. Both ``clk`` arcs lie below these
+mid values by 0.173 to 0.174 ns at slow, 0.086 ns at typical and 0.044 ns at
+fast. The ``ring_clk`` arcs lie below the sign-off's mid range by 0.066,
+0.038 and 0.022 ns. The models are timed without a driving cell on the clock
+pins (section 1), whereas sign-off drives them as by ``sg13g2_buf_8``. The
+offset was not traced further. Against the derated arrivals in the tables
+above, the minimum arc lies 0.048 ns below the earliest arrival at slow
+(``u_memory2``) and 0.003 ns below it at typical (the top's earliest
+register), but 0.014 ns above it at fast (the same register). The maximum
+arc lies 0.358, 0.208 and 0.129 ns below the latest arrival. A chip that
+needs those margins should take the earliest and latest arrivals from the
+tables above. ``make check-timing-model`` finds every setup, hold and
+clock-to-output arc of these models within its tolerance of OpenSTA on the
+routed top (1,898 arcs at each corner). It does not compare the clock tree
+arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
@@ -186,8 +183,8 @@ functional SDC and propagated clocks. The last column gives the minimum and
 maximum clock tree path (rise) of the tile's Liberty views of tile-route-18,
 which the top's timing uses. They lie below the sign-off's mid range by
 0.164 ns at slow, 0.085 ns at typical and 0.047 ns at fast, at both ends of
-the range. The Liberty views are written without a driving cell on
-``clk``, whereas sign-off drives it as by ``sg13g2_buf_8``.
+the range. The Liberty views are written without a driving cell on ``clk``,
+whereas sign-off drives it as by ``sg13g2_buf_8``.
 
 The figures at each corner are given below.
 
@@ -226,9 +223,9 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-11 of release 1.1 the removal of ``rst_n`` in ``shift`` is met
-by 0.637 ns at the fast corner, at the reset synchronizer ``u_core_reset``.
-This figure was not measured on the cluster floorplan.
+top-signoff-14 the removal of ``rst_n`` in ``shift`` is met by 0.435 ns at
+the fast corner, at ``u_dispatcher.ready_sample[2]``, and by 0.487 ns at
+the reset synchronizer ``u_core_reset``.
 
 4. Scan
 =======
@@ -259,21 +256,19 @@ order to ``scan_out[k]``. Chain 4 runs on ``ring_clk`` through the ring's
 registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
-The lengths below are those of release 1.1, traced by
-``scripts/scan_chains.py`` through the routed netlists of top-route-42 (run
-top-signoff-11) and tile-route-15 (run tile-signoff-13), from each scan
-input to its scan output. The scan shift simulation of the own checks
-shifted the same lengths through the same netlist without an error. They
-were not traced on the cluster floorplan, and its tile chains are shorter
-(see below).
+The lengths below were traced by ``scripts/scan_chains.py`` through the
+routed netlists of top-route-62 (run top-signoff-14) and tile-route-18 (run
+tile-signoff-18), from each scan input to its scan output. The scan shift
+simulation of the own checks on top-route-62 shifted the same lengths
+through the same netlist without an error.
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
-0        clk         4 x 1,287     1,814       6,962
-1        clk         4 x 1,287     1,815       6,963
-2        clk         4 x 1,287     1,814       6,962
-3        clk         4 x 1,287     1,815       6,963
+0        clk         4 x 1,137     1,680       6,228
+1        clk         4 x 1,137     1,681       6,229
+2        clk         4 x 1,137     1,680       6,228
+3        clk         4 x 1,135     1,681       6,221
 4        ring_clk    none          178         178
 =======  ==========  ============  ==========  ==========================
 
@@ -296,15 +291,15 @@ Chain    Flops   Register groups
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
-The groups below are those of top-route-42 of release 1.1 and were not
-traced on the cluster floorplan.
-Chain 0 holds the merger (549), the dispatcher (456), the readout pipe
-(258), the links (269), the tiles' configuration registers (192), the
-configuration transfer (87) and three reset registers. Chain 1 holds mostly
-the dispatcher (684) and the links (836), chain 2 the feeder (628), the
-dispatcher (623) and the links (416), and chain 3 the feeder (749), the
-dispatcher (599), the links (291) and the SRAM output registers (176).
-Chain 4 holds the ring (176) and its reset synchronizer (2).
+Chain 0 holds the feeder (742), the dispatcher (592), the readout pipe (258)
+and the SRAM output registers of ``u_memory4`` to ``u_memory7`` (88). Chain
+1 holds the dispatcher (1,030) and the merger (651). Chain 2 holds the
+dispatcher (456), the links (602), the feeder (216), the configuration
+crossing (211), the merger (100), the tiles' configuration registers (48),
+the SRAM output registers of ``u_memory2`` and ``u_memory3`` (44) and three
+reset registers. Chain 3 holds the feeder (535), the links (1,102) and the
+SRAM output registers of ``u_memory0`` and ``u_memory1`` (44). Chain 4 holds
+the ring (176) and its reset synchronizer (2).
 
 4.3 Lockup latches
 ------------------
@@ -313,9 +308,8 @@ Each tile chain ends in a lockup latch (``lockup_scan_out_0`` to
 ``lockup_scan_out_3``, ``sg13g2_dllrq_1``) in front of the tile's scan
 output. It is open while ``clk`` is low, so the next part of the chain,
 behind another tile's tree or the top's, gets half a period of hold margin.
-The latches add no shift cycle. In top-route-42 of release 1.1 the top
-adds no latch of its own, and chain 4 has none. The top's netlist of the
-cluster floorplan was not traced.
+The latches add no shift cycle. The top adds no latch of its own, and
+chain 4 has none (top-route-62).
 
 5. Port budgets
 ===============
@@ -348,29 +342,27 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 ``scan_en`` and ``test_mode`` are held constant in each mode (section 4.1)
 and have no budget.
 
-The block's port registers are clocked close to the mean. The figures below
-are those of release 1.1 and were not measured on the cluster floorplan. The
-clock check of top-signoff-11 measures the distance of each port register
-from the mean of its clock, and none exceeds its limit at any corner in
-either mode. It counts 441 port registers on ``clk`` in ``func``, 2,280 in
-``shift`` and 75 on ``ring_clk`` in both modes. The largest distances are
-given below.
+The block's port registers are clocked close to the mean. The clock check
+of top-signoff-14 measures the distance of each port register from the mean
+of its clock, and none exceeds its limit at any corner in either mode. It
+counts 442 port registers on ``clk`` in ``func``, 2,265 in ``shift`` and
+76 on ``ring_clk`` in both modes. The largest distances are given below.
 
 ==========  ==========  =======  ========  ========  ========
 Clock       Mode        Limit    Slow      Typical   Fast
 ==========  ==========  =======  ========  ========  ========
-clk         ``func``    0.5 ns   0.168 ns  0.108 ns  0.101 ns
-clk         ``shift``   1.2 ns   0.237 ns  0.174 ns  0.134 ns
-ring_clk    ``func``    0.75 ns  0.058 ns  0.040 ns  0.023 ns
-ring_clk    ``shift``   1.2 ns   0.058 ns  0.040 ns  0.023 ns
+clk         ``func``    0.5 ns   0.236 ns  0.206 ns  0.179 ns
+clk         ``shift``   1.2 ns   0.298 ns  0.239 ns  0.196 ns
+ring_clk    ``func``    0.75 ns  0.084 ns  0.051 ns  0.026 ns
+ring_clk    ``shift``   1.2 ns   0.084 ns  0.051 ns  0.026 ns
 ==========  ==========  =======  ========  ========  ========
 
 At the slow corner in ``func`` the furthest ``clk`` port register is
-``u_readout.out_valid``, clocked 0.168 ns before the mean of 2.821 ns, and
-on ``ring_clk`` it is ``u_config_ring.ring_out_update``, 0.058 ns before
-the mean. In ``shift`` the furthest ``clk`` port register is
-``u_feeder.g_ring[1].u_ring.g_map[0].g_layer[3].byte_bits[7]``, 0.237 ns
-after the mean.
+``u_merger.seg_data[32]``, clocked 0.236 ns after the mean of 2.865 ns, and
+on ``ring_clk`` it is ``u_ring_reset.second_stage``, 0.084 ns before the
+mean. In ``shift`` the furthest ``clk`` port register is
+``u_feeder.g_ring[4].u_ring.g_map[0].g_layer[3].byte_bits[5]``, 0.298 ns
+after the mean. The same registers are the furthest at every corner.
 
 5.2 Tile
 --------
@@ -412,19 +404,19 @@ top      Metal5      horizontal  2.00   15.00     no          over each SRAM, to
                                                               Metal4 supply pins
 top      TopMetal1   vertical    4.00   60.00     no          join rails, SRAM and tile
                                                               straps
-top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 4,389.60 um
+top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 3,897.08 um
 =======  ==========  ==========  =====  ========  ==========  ===========================
 
-Widths and pitches are in um. The tile's rows were read from the
-layout and the abstract of tile-route-18. The tile has 30 ``VDD`` and 30
-``VSS`` pin shapes on Metal5. The top's rows and pin positions below are
-those of top-route-42 of release 1.1 and were not measured on the cluster
-floorplan. The top's supply pins are 4 um wide and
-centred at y = 56.34 + 60 n um (``VDD``, 36 shapes) and y = 26.34 + 60 n um
-(``VSS``, 37 shapes), with n counted from 0. They run from x = 10.08 to
-4,389.60 um, about 10 um inside the west and east edges. These positions
-were read from the abstract in the hand-off folder of top-route-42. The
-chip's TopMetal2 straps must meet them at the same height. The top connects
+Widths and pitches are in um. The rows were read from the layouts of
+tile-route-18 and top-route-62 and from their abstracts. The tile has 30
+``VDD`` and 30 ``VSS`` pin shapes on Metal5. The top's supply pins are 4 um
+wide and centred at y = 56.34 + 60 n um (``VDD``, 32 shapes) and
+y = 26.34 + 60 n um (``VSS``, 32 shapes), with n counted from 0. They start
+at x = 10.08 um, 10.08 um inside the west edge, and end at x = 3,897.08 um
+(``VDD``) and 3,895.68 um (``VSS``), 8.92 and 10.32 um inside the east
+edge. These positions were read from the abstract in the hand-off folder of
+top-route-62. The chip's TopMetal2 straps must meet them at the same
+height. The top connects
 each tile through TopMetal1 vias onto the tile's Metal5 pins.
 
 6.2 IR drop
@@ -433,21 +425,19 @@ each tile through TopMetal1 vias onto the tile's Metal5 pins.
 The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
-power of the workload test at the typical corner. The tile draws
-57.68 mW in tile-signoff-18. The top's row is that of release 1.1, which
-counted each tile at the 67.89 mW of tile-signoff-13 and drew 327 mW in
-all, and was not measured on the cluster floorplan.
+power of the workload test at the typical corner. The top counts each tile
+at the 57.68 mW of tile-signoff-18, and draws 283.1 mW in all.
 
 =======  ======  =====================  =====================  ===============
 Level    Share   ``VDD``                ``VSS``                Run
 =======  ======  =====================  =====================  ===============
 tile     1.0%    0.082% (0.980 mV)      0.081% (0.972 mV)      tile-signoff-18
-top      2.0%    0.095% (1.14 mV)       0.117% (1.40 mV)       top-signoff-11
+top      2.0%    0.135% (1.62 mV)       0.130% (1.56 mV)       top-signoff-14
 =======  ======  =====================  =====================  ===============
 
-The sum of the two levels was not formed, because the top's row is not
-measured on the cluster floorplan. The chip's own grid was not part of
-these runs.
+Added, the two levels drop at most 0.217% on ``VDD``. The top's largest
+drops lie over ``u_tile1`` (``VDD``) and ``u_tile0`` (``VSS``). The chip's
+own grid was not part of these runs.
 
 6.3 Routing over the block and keep-outs
 ----------------------------------------
@@ -457,13 +447,17 @@ whole area, and Metal5 only under its 60 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The rest of this section is that of top-route-42 of release 1.1 and was not
-measured on the cluster floorplan. The top's abstract (top-route-42)
-obstructs every layer from Metal1 to TopMetal2 over the whole die, so the
-chip may route nothing over the block and reaches it only at its pins. The
-floorplan cuts the rows 15 um to either side of every SRAM and tile and 10
-um above and below it, so no cell is placed there. The channels between the
-tiles are 29.76 um wide in top-route-42 and hold no cells.
+The top's abstract (top-route-62) obstructs every layer from Metal1 to
+TopMetal2 over the whole die, so the chip may route nothing over the block
+and reaches it only at its pins.
+
+Inside the top, each SRAM keeps a halo of 10 um at its sides and 4 um at its
+ends, and each tile a halo of 10 um on the side that faces the column, where
+its pins stand, and none elsewhere. The rows of top-route-62 stop 10.08 um
+beside every SRAM and tile and 4.87 um beyond each SRAM end, so no cell is
+placed there. The channel between the tile rows lies at 997.92 to 1,020.60
+um (22.68 um) and has rows only inside the column, so it holds no cells
+beside a tile.
 
 7. Pin order
 ============
@@ -502,15 +496,18 @@ Pins                                    Edge      Layer           Offset
 ``seg_`` (81)                           east      Metal3, Metal5  1,000.86 to 1,017.66 um
 ``rdo_out_`` (129)                      east      Metal3, Metal5  16.38 to 70.14 um
 ``rdo_in_`` (129)                       west      Metal3, Metal5  16.38 to 70.14 um
-``ring_``, ``ring_clk``, test and       south     Metal4          1,920.96 to 1,984.32 um
-``scan_`` (34)
+``ring_``, ``scan_``, ``test_mode``      south     Metal4          1,920.96 to 1,984.32 um
+(34)
 ======================================  ========  ==============  =======================
 
 The ``seg_`` pins stand in pairs on the same track of Metal3 and Metal5,
-and the readout pins alternate between the two layers. The 190 signal pins
-of the tile's abstract in the hand-off folder of tile-route-18 were
-compared with the table, and every pin agrees in edge, layer, offset and
-size. The top's abstract of the cluster floorplan was not compared.
+and the readout pins alternate between the two layers. The signal pins of
+the abstracts in the hand-off folders of tile-route-18 (190 pins) and
+top-route-62 (507 pins) were compared with the table, and every pin agrees
+in edge, layer, offset and size. In top-route-62 the tiles stand as in the
+table above, ``u_tile0`` and ``u_tile2`` against the west core edge
+(x = 10.08 um) and ``u_tile1`` and ``u_tile3`` against the east core edge,
+so the column between them is 1,111.2 um wide.
 
 The table below lists every signal pin of both levels.
 
