@@ -166,10 +166,10 @@ above, the minimum arc lies 0.048 ns below the earliest arrival at slow
 register), but 0.014 ns above it at fast (the same register). The maximum
 arc lies 0.358, 0.208 and 0.129 ns below the latest arrival. A chip that
 needs those margins should take the earliest and latest arrivals from the
-tables above. ``make check-timing-model`` finds every setup, hold and
-clock-to-output arc of these models within its tolerance of OpenSTA on the
-routed top (1,898 arcs at each corner). It does not compare the clock tree
-arcs.
+tables above. ``make check-timing-model``, run on the hand-off views of
+top-route-62, finds every setup, hold and clock-to-output arc of these
+models within its tolerance (10 ps or 1%) of OpenSTA on the routed top,
+1,898 arcs at each corner. It does not compare the clock tree arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
