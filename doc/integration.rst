@@ -16,10 +16,11 @@ given in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. These notes describe release 1.2,
-the cluster floorplan in the frozen outline, and its pin table. The top's
-figures were measured on the sign-off run top-signoff-14 of its final
-layout top-route-62 and on the hand-off views written from that layout,
+Every figure names the run that made it. These notes describe the layouts
+of release 1.2, which is not made yet, with the cluster floorplan in the
+frozen outline and its pin table. The top's figures were measured on the
+sign-off run top-signoff-14 of its final layout top-route-62 and on the
+hand-off views written from that layout,
 and the tile's on the sign-off run tile-signoff-18 of its layout
 tile-route-18 and on the hand-off views written from it. Both sign-off runs
 passed, and the open items of the block stand in the README.

@@ -592,8 +592,8 @@ frozen outline, so the difference is room in the column.
 
 In the column, stack B spans 75.60 to 665.28 um and stack A 1,334.34 to
 1,924.02 um above the die's south edge, and the 669.06 um between them hold
-the crossing, the dispatcher and the merger. The channel lies at 996.6 to
-1,019.3 um. No signal track crosses an SRAM, so the nets between the two
+the crossing, the dispatcher and the merger. The channel lies at 997.92 to
+1,020.60 um. No signal track crosses an SRAM, so the nets between the two
 halves of the column run west of the stacks, where 1,736 vertical tracks
 carried at most 881 nets in top-route-53.
 

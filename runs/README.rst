@@ -1384,6 +1384,72 @@ when the run used RTL between commits.
      - 132
      - 35,510 (synthesis), 47,253 placed
      - 7,628,418
+   * - top-route-58
+     - top
+     - 7685132, SRAM end halos of 4 um
+     - GDS (-1.001 at global routing; +0.025 after the tree)
+     - -0.014 (sign-off timing, --only)
+     - -0.014
+     - +0.060
+     - 1
+     - 0
+     - \-
+     - 7,628,418
+   * - top-route-59
+     - top
+     - as top-route-58, halos of 8.5 um, four threads
+     - stopped in detailed routing (-0.734 at global routing)
+     - \-
+     - \-
+     - \-
+     - 2
+     - \-
+     - \-
+     - 7,628,418
+   * - top-route-60
+     - top
+     - f155f22, buffers beside single-size gates at global routing
+     - stopped in detailed routing (-0.338 at global routing)
+     - \-
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+     - 7,628,418
+   * - top-route-61
+     - top
+     - 4ce049c, a buffer at each SRAM clock pin
+     - GDS (-0.242 at global routing)
+     - +0.077 (flow, after the ECO)
+     - 0
+     - +0.070
+     - 1
+     - \-
+     - \-
+     - 7,628,418
+   * - top-route-62
+     - top
+     - a89b4d1 (main 2c66290), capture clock delay below 0.1 ns in the ECO
+     - GDS (the detailed route of top-route-61)
+     - +0.119 (flow, after the ECO)
+     - 0
+     - +0.070
+     - 1
+     - \-
+     - \-
+     - 7,628,418
+   * - top-signoff-14
+     - top
+     - layout top-route-62, figures recorded (``--record``)
+     - SIGNOFF PASS
+     - +0.119
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 35,510 (synthesis), 47,034 placed
+     - 7,628,418
 
 Records:
 

@@ -30,8 +30,8 @@ sdc  = ["constraints/fitter_tile.shift.sdc"]
 # The top's registers at the result, configuration and reset pins and at
 # load_ready take 40% of the core period outside the tile. The load inputs
 # fan out to every register-file entry and take 30%, since the top's load
-# registers sit next to the tile's north edge. Scan pins take 30% in both
-# modes.
+# registers stand in the column beside the tile's pin edge. Scan pins take
+# 30% in both modes.
 [[timing.port]]
 name   = ["clk"]
 driver = "sg13g2_buf_8"

@@ -5,8 +5,9 @@
 
 include = "signoff/segment_fitter.limits.toml"
 design = "design.json"
-# The 9.7 mm2 die takes DRC over an hour, so every tool's time-out is
-# tripled.
+# DRC of the 7.6 mm2 die took 15 to 29 minutes beside other runs
+# (top-signoff-13 and 14), and every tool's time-out is tripled to leave
+# room for slower machines.
 patience = 3
 
 [vars]
@@ -85,11 +86,10 @@ reason = "bits 22 to 17 of a link word are zero and bits 30 and 29 hold the laye
 
 # ---- Layout decks ----------------------------------------------------------
 # The deck's extra rules are left out, as a release of over 10,000 cells
-# leaves them out. On top-signoff-6 and top-signoff-7 two of the extra
-# decks (the 179 front-end rules, and latch-up) run single-threaded over the
-# flat die and had not ended after 2 h 53 min, while the other seven decks
-# ended in under an hour with no marker. No run of the extra rules on the
-# top's layout has ended, so they have no verdict on the top. The tile's
-# sign-off runs them on every run.
+# leaves them out. They were run once on the closing layout top-route-62,
+# in a DRC run of their own from a copy of this file without the line
+# below, and passed with no marker in 68 minutes, the front-end and
+# latch-up decks taking 54 and 64 minutes of it (runs/top_route.rst,
+# section 22.6). The tile's sign-off runs them on every run.
 [decks]
 extra_rules = false
