@@ -1207,6 +1207,17 @@ when the run used RTL between commits.
      - 0
      - 50,054 (synthesis)
      - 1,279,442
+   * - tile-signoff-19
+     - tile
+     - layout of a clean ``make signoff`` of 6d0a1b3, equal to tile-route-18
+     - SIGNOFF PASS, the record check included
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
    * - top-route-43
      - top
      - d0103eb RTL, cluster floorplan, trial tile abstract, released tile Liberty (estimate)
