@@ -1218,6 +1218,29 @@ when the run used RTL between commits.
      - 0
      - 50,054 (synthesis)
      - 1,279,442
+   * - tile-signoff-20
+     - tile
+     - 0531b43 (release 1.2), layout of its clean ``make signoff``, equal to
+       tile-route-18
+     - SIGNOFF PASS, the record check included; mutants 30 of 30, 19 of 20
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis), 54,197 placed
+     - 1,279,442
+   * - tile-signoff-21
+     - tile
+     - 0531b43 (release 1.2), layout of tile-signoff-20, ``--release``
+     - SIGNOFF PASS; mutants 29 of 30, 18 of 20 (extra bench not counted)
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis), 54,197 placed
+     - 1,279,442
    * - top-route-43
      - top
      - d0103eb RTL, cluster floorplan, trial tile abstract, released tile Liberty (estimate)
@@ -1461,6 +1484,29 @@ when the run used RTL between commits.
      - 0
      - 35,510 (synthesis), 47,034 placed
      - 7,628,418
+   * - top-signoff-15
+     - top
+     - 0531b43 (release 1.2), layout of its clean ``make signoff``, equal to
+       top-route-62
+     - SIGNOFF PASS, the record check included; every own check passes
+     - +0.119
+     - 0
+     - +0.070
+     - 1 (flow)
+     - 0
+     - 35,510 (synthesis), 47,034 placed
+     - 7,628,418
+   * - top-signoff-16
+     - top
+     - 0531b43 (release 1.2), layout of top-signoff-15, ``--release``
+     - SIGNOFF PASS; extra DRC rules left out (release)
+     - +0.119
+     - 0
+     - +0.070
+     - \-
+     - 0
+     - 35,510 (synthesis), 47,034 placed
+     - 7,628,418
 
 Records:
 
@@ -1473,6 +1519,7 @@ Records:
 - ``function_signoff.rst``: testbench and mutant runs of the sign-off
   command
 - ``tile_route.rst``: clock tree, routing and sign-off of the tile
-- ``top_route.rst``: scan chains, clock trees, routing and sign-off of the top
+- ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
+  top, and the release runs of release 1.2 (section 23)
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
   level, written by ``signoff run --record``
