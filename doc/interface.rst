@@ -274,13 +274,30 @@ slice closes:
 
 This is floor(T_cell / 16) + 1 for the cell drift time T_cell = ct / 16 in
 ns, and 25 at the default drift velocity (ct = 6165). A configuration applied
-at the close of S counts from the next close. Window w is due at the
-close of slice S when, after the hits of S have been added, all of the
-following hold:
+at the close of S counts from the next close.
+
+Each window also keeps a record of its newest hits. A hit keeps its layer
+recent for K slices after its own slice, with the K of the close of that
+slice. For each layer l the window holds a count R_w,l (6 bits for each
+layer, 24 for each window). At the close of slice S, R_w,l is set to the K
+of that close when a hit of slice S is added on layer l, and otherwise
+counts down by one to at least 0. After a core reset every count is 0. The
+record holds every hit that set a map bit, whether its pending state is
+still pending, was dispatched or was dropped. Layer l of window w is recent
+at the close of S when a hit of S is added on it or R_w,l is not 0 before
+the close. So with the newest hit of layer l in slice T, the layer is
+recent while S - T is at most the K of the close of T. K is at most 62, so
+a recent hit lies in the span of S. While the cell drift time stays
+unchanged, a layer is recent exactly when it holds a hit of slice S - K or
+later.
+
+Window w is due at the close of slice S when, after the hits of S have been
+added, all of the following hold:
 
 - P_w is not empty,
 - w is not waiting in the window queue, and
-- P_w holds all four layers, or S - F_w is K or more.
+- P_w holds all four layers, or S - F_w is K or more, or every layer of w
+  is in P_w or recent.
 
 A window that is not waiting in the queue is therefore due at the close of
 slice F_w + K at the latest. The hits of slice F_w + K are the last that join
@@ -289,6 +306,44 @@ state. For T_cell below 992 ns, where K is not limited, the end of slice
 F_w + K lies more than T_cell after the first pending hit, so every hit up to
 T_cell after it joins the same dispatch. A track with a hit on every layer is
 due at the close of the slice that completes its four layers.
+
+The third test, on recent layers, changes a decision only when a layer that
+is not in P_w holds a recent hit, that is a hit that an earlier dispatch of
+the window took or a dropped entry cleared. A window whose recent hits are
+all pending is therefore due exactly as without the record, and so are
+isolated tracks. The test serves a track whose window a noise hit completed
+early. When a noise hit and the first hits of a track give P_w all four
+layers before the track's last hit, the window is dispatched early with the
+combinations that it holds. Its two segments are the best of them, which
+usually contain the noise hit, since the four-hit fits with the noise hit
+rank ahead of the track's three-hit fit. The last hit then starts a new
+pending state, and every layer is pending or recent, so the window is due
+again at the close of the slice of that last hit. A window that is still
+waiting then is due at the first close after it stops waiting at which every
+layer is still pending or recent, and at the close of F_w + K at the latest.
+The new_from of that dispatch marks only the hits of the new pending state
+as new, so it ranks the combinations that hold one of them, among them the
+track's four-hit candidate, and no combination of the early dispatch. The
+segments of the early dispatch stay sent, and each dispatch is ranked on its
+own (section 8).
+
+A combination of hits of a window is thus fitted at most once, in the
+dispatch that holds its newest hit, as without the record. It is not fitted
+when that dispatch is dropped or when one of its hits is not loaded (section
+5.3). Every dispatch takes the hits of at least one close, so a window is
+dispatched at most once for each slice that holds a hit of its cells. A
+dispatch that the first two tests would not make (an extra dispatch) needs a
+layer whose recent hit an earlier dispatch of the window took, or a dropped
+entry cleared, and a hit of the window after it. Extra dispatches therefore
+come only within K slices of another dispatch or drop of the same window, at
+most one for each later slice that holds a hit of its cells. Each takes a
+pass and a tile load and can send two segments, usually three-hit fits that
+combine its new hit with hits that an earlier dispatch took. Noise in a
+window that a track has just left, or a second track within K slices,
+therefore gives more dispatches and segments than without the record, with
+no more candidates. After due windows are dropped on a full queue, their
+hits stay recent, so further hits in them make extra entries while the queue
+is full.
 
 At the close of slice S, the due windows of S form one entry of the window
 queue, which holds four entries. For each due window w the dispatcher
@@ -600,6 +655,27 @@ of 0 to 15 ns on the four layers. The figure ``latency_cycles`` is the
 largest latency measured for an isolated clean track whose last hit falls in
 each position of a slice and that is clean in three overlapping windows.
 
+9.3 Tracks after an early dispatch
+----------------------------------
+
+A track whose window one noise hit completed before the track's last hit
+(section 5.2) gives its four-hit segment in the dispatch of the first close
+after that last hit at which the window is not waiting. Its latency is
+counted like that of a clean track, from the cycle in which its last hit is
+on the link ports to the cycle in which the last segment of that dispatch is
+on ``seg_data``. With exactly one noise hit, on the layer of the track's
+last hit, and no other hit in the span, it is at most 88 cycles: the clean
+bound of 64 cycles and one clean window of 24 issue cycles, since the tiles
+that took the early dispatch may still be issuing it, and the second
+dispatch holds fewer candidates (40) than the early one (48). Each further
+noise hit that makes a dispatch ahead of the track's own adds that
+dispatch's issue cycles.
+
+Extra dispatches (section 5.2) are bounded by the hits of a window, not by a
+fixed count. The reference model gives the dispatches and candidates of a
+workload with and without the record of newest hits, and the testbench
+checks the figures with the record against the segments on ``seg_data``.
+
 10. Configuration ring
 ======================
 
@@ -678,10 +754,11 @@ alone and its minimum length.
 ===========  ===================  ========================================================
 Reset        Minimum length       Effect
 ===========  ===================  ========================================================
-rst_n        8 clk cycles         clears link buffers, slices, group rings, the window
-                                  queue, the tiles and the merger; segments in flight are
-                                  lost; ``seg_valid`` and ``rdo_out_valid`` are low; the
-                                  ring keeps its registers
+rst_n        8 clk cycles         clears link buffers, slices, group rings, the pending
+                                  state of every window, the record of newest hits (every
+                                  count 0), the window queue, the tiles and the merger;
+                                  segments in flight are lost; ``seg_valid`` and
+                                  ``rdo_out_valid`` are low; the ring keeps its registers
 ring_rst_n   4 ring_clk cycles    returns the ring registers to the values of section
                                   10.2; ``ring_out_valid`` and ``ring_out_update`` are low;
                                   the core keeps running with its configuration
@@ -720,8 +797,17 @@ window due while waiting in the queue  it stays pending and gathers further hits
                                        which the due rule holds
 cell drift time changed while pending  each close uses the K of the ct in force when it
                                        closes, and a window with S - F_w of the new K or
-                                       more is due at that close
-core reset with windows pending        every pending state and the queue are cleared
+                                       more is due at that close, and a recent layer keeps
+                                       the K of the close of its newest hit
+noise hit completes a window before    the window is dispatched early, and is due again at
+the last hit of a track                the close of the slice of the last hit, since every
+                                       layer is pending or recent, and that dispatch ranks
+                                       the combinations with a hit of its own pending state
+hit of a window while every other      the window is due at that close unless it is
+layer holds a hit of the last K        waiting, which gives one extra dispatch for each
+slices                                 such slice
+core reset with windows pending        every pending state and the queue are cleared, and
+                                       every count of the record of newest hits is 0
 due windows meet a full queue          they are dropped and counted as one slice, and
                                        their pending state is cleared
 queue entry reaches an age of 64       it is dropped and counted, and its windows keep

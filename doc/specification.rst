@@ -497,8 +497,10 @@ x 64 cells = 1,024 map bits, and a hit four or more slices ahead waits in its
 link buffer. The dispatcher holds 4 bits of layers, a 6-bit age, 6 bits of
 new_from, the held age test and two silent bits for each of the 62 windows
 (19 flops), and the slot of the queue entry that a waiting window is in and
-its waiting bit (3 flops per window), 1,364 flops in all. The four queue
-entries hold only their slices.
+its waiting bit (3 flops per window), 1,364 flops in all. The record of
+newest hits adds a 6-bit count and a held recent test for each window and
+layer (28 flops per window), 1,736 flops, and the K of the closing slice
+(6 flops). The four queue entries hold only their slices.
 
 8.3 Throughput
 --------------
@@ -509,8 +511,10 @@ cycles from the dispatcher. A dispatch pass reads the two SRAMs of its group
 pair side by side, each word once, and loads up to four of the 14 windows
 that the pair covers, one into each free tile, so it serves that rate as
 long as fewer than 24 pairs are read per pass.
-A track is dispatched once per window, and not once for each slice that
-holds one of its hits.
+An isolated track is dispatched once per window, and not once for each
+slice that holds one of its hits. A noise hit that completes a window early
+adds one dispatch, and so does a further hit in a window while all of its
+layers hold a recent hit.
 
 8.4 Timing margins
 ------------------

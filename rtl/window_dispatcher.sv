@@ -161,6 +161,9 @@ module window_dispatcher (
   logic [61:0]       window_waiting;
   logic [61:0]       waiting_held;
   logic [61:0]       window_due;
+  logic [61:0][3:0][5:0] newest_left;
+  logic [61:0][3:0]  layer_recent;
+  logic [5:0]        recent_limit;
 
   // ---- Deferral limit -------------------------------------------------------
   // K = min(62, ct[15:8] + 1), so S - F_w >= K is the same as an age above
@@ -236,7 +239,50 @@ module window_dispatcher (
     end
   end
 
+  // ---- Newest hits ----------------------------------------------------------
+  // A hit keeps its layer recent for the K of its own close. Each window and
+  // layer loads that K at a hit and counts it down at every decision, and the
+  // layer is recent at a decision while the count before it is not zero. The
+  // test is made ahead, at the decision before, and held in layer_recent.
+  // K is taken in the close cycle, so that a configuration applied in the
+  // decision cycle counts from the next close.
+  always_ff @(posedge clk) begin
+    if (close_now) begin
+      recent_limit <= limit_close + 6'd1;
+    end
+  end
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_newest
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      logic newest_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slice_close),
+        .test_enable (test_enable),
+        .gated_clk   (newest_clk)
+      );
+
+      always_ff @(posedge newest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          newest_left[w][l]  <= 6'd0;
+          layer_recent[w][l] <= 1'b0;
+        end else begin
+          layer_recent[w][l] <= close_layers[w][l] || (newest_left[w][l][5:1] != 5'd0);
+          if (close_layers[w][l]) begin
+            newest_left[w][l] <= recent_limit;
+          end else if (newest_left[w][l] != 6'd0) begin
+            newest_left[w][l] <= newest_left[w][l] - 6'd1;
+          end
+        end
+      end
+    end
+  end
+
   // ---- Due decision ---------------------------------------------------------
+  // A window is also due when every layer holds a hit of the last K slices,
+  // pending or already dispatched. With all four layers pending that holds
+  // as well, so one AND covers both.
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       for (int l = 0; l < 4; l++) begin
@@ -244,7 +290,7 @@ module window_dispatcher (
       end
       layers_next[w] = pending_layers[w] | close_layers[w];
       age_reached[w] = (pending_layers[w] != 4'd0) && age_over[w];
-      window_due[w]  = !window_waiting[w] && ((layers_next[w] == 4'hF) || age_reached[w]);
+      window_due[w]  = !window_waiting[w] && (((layers_next[w] != 4'd0) && ((layers_next[w] | layer_recent[w]) == 4'hF)) || age_reached[w]);
       silent_next[w] = (layers_next[w] != 4'd0) && (decision_silent || ((pending_layers[w] != 4'd0) && pending_silent[w]));
     end
   end
