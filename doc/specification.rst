@@ -358,8 +358,16 @@ next to each SRAM, so five of the seven rows between two SRAMs hold the
 ``A_DOUT`` registers, pin buffers and ties, and no standard cell's n-well
 comes within 4.2 um of an SRAM. The sign-off deck reads each SRAM as a
 black box, and with cells 0.7 um from it, it read the SRAMs' n-wells
-without their taps as wells of other nets. Wires longer than 500 um get
-repeaters, except the ``seg_`` port nets, whose channel has no rows.
+without their taps as wells of other nets. The end halo rests on rule NW.b1
+of the SG13G2 Layout Rules (Rev. 0.4, section 5.1), which requires 1.80 um
+of p-well between n-wells of different nets. The SRAM's n-well reaches
+0.225 um past its pin edge and up to its other edge, and a standard cell's
+n-well reaches 0.39 um past its row, so the rule is met from 2.415 um at
+the pin edge and 2.19 um at the other end, and the 4 um halo leaves
+1.585 um beyond that. On top-route-62's layout, measured with KLayout, the
+nearest standard cell n-well stands 4.26 um from an SRAM's n-well. Wires
+longer than 500 um get repeaters, except the ``seg_`` port nets, whose
+channel has no rows.
 
 6.4 South band
 --------------

@@ -6,6 +6,7 @@
 source flow/segment_fitter/views.tcl
 source flow/lib/place.tcl
 source flow/lib/cts.tcl
+source flow/segment_fitter/capture_delay.tcl
 read_timing_views {slow fast}
 read_db $build/3_2_place.odb
 foreach sdc $::env(FLOW_SDC) {
@@ -539,51 +540,10 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair
 # margin, and the hold slack at each of its inputs covers the delay too.
 # Every figure is the worst of the loaded corners.
 proc delay_capture_clocks {margin max_stages} {
-  global clock_delay_step
-  # The paths are read in full before any change, since a change to the
-  # netlist ends the paths that the timer returned.
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
-  }
-  set chosen {}
-  foreach entry $failing {
-    lassign $entry name slack
-    set endpoint [get_pins -quiet $name]
-    if {$endpoint eq "" || [string match u_tile* $name]} {
-      continue
-    }
-    set cell [get_cells -of_objects $endpoint]
-    set instance [sta::sta_to_db_inst $cell]
-    if {[[$instance getMaster] isBlock] || [$instance findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set stages [expr {int(ceil((-$slack + $margin) / $clock_delay_step))}]
-    set needed [expr {$stages * $clock_delay_step + $margin}]
-    set launch Inf
-    foreach from [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
-      set launch [expr {min($launch, [get_property $from slack])}]
-    }
-    set hold Inf
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        continue
-      }
-      foreach to [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
-        set hold [expr {min($hold, [get_property $to slack])}]
-      }
-    }
-    set verdict skipped
-    if {$stages <= $max_stages && $launch > $needed && $hold > $needed} {
-      lappend chosen [list $instance $stages]
-      set verdict delayed
-    }
-    puts [format "delay_capture_clocks: %s slack %.3f ns, %d stages, launch side %.3f ns, hold %.3f ns: %s" \
-      $name $slack $stages $launch $hold $verdict]
-  }
+  set chosen [choose_capture_delays delay_capture_clocks 0 $margin $margin $max_stages 200 inputs]
   set index 0
   foreach entry $chosen {
-    lassign $entry instance stages
+    lassign $entry cell instance stages
     for {set stage 0} {$stage < $stages} {incr stage} {
       delay_loads capture_delay_${index}_$stage [list [$instance findITerm CLK]]
     }

@@ -8,6 +8,7 @@ source flow/segment_fitter/report.tcl
 source flow/lib/pdn.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
+source flow/segment_fitter/capture_delay.tcl
 read_timing_views {slow fast}
 read_db $build/5_2_droute.odb
 set ::clock_tree_built 1
@@ -260,48 +261,16 @@ proc late_arrival {pins} {
 proc delay_failing_captures {target margin max_stages} {
   # Repair has added cells since the row spans were read.
   set ::row_spans ""
-  global clock_delay_step
-  # The paths are read in full before any change, since a change to the
-  # netlist ends the paths that the timer returned.
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $target] {
-    lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  set delays {}
+  foreach entry [choose_capture_delays delay_failing_captures $target $target $margin $max_stages 100 endpoint] {
+    lassign $entry cell instance stages
+    lappend delays [list [clock_input $cell CLK] [$instance getBBox] $stages]
   }
-  set chosen {}
-  foreach entry $failing {
-    lassign $entry name slack
-    set endpoint [get_pins -quiet $name]
-    if {$endpoint eq "" || [string match u_tile* $name]} {
-      continue
-    }
-    set cell [get_cells -of_objects $endpoint]
-    set instance [sta::sta_to_db_inst $cell]
-    if {[$instance findITerm CLK] eq "NULL" || [[$instance getMaster] isBlock]} {
-      continue
-    }
-    set stages [expr {int(ceil(($target - $slack) / $clock_delay_step))}]
-    set needed [expr {$stages * $clock_delay_step + $margin}]
-    set launch Inf
-    foreach from [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
-      set launch [expr {min($launch, [get_property $from slack])}]
-    }
-    set hold Inf
-    foreach to [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] {
-      set hold [expr {min($hold, [get_property $to slack])}]
-    }
-    set verdict skipped
-    if {$stages <= $max_stages && $launch > $needed && $hold > $needed} {
-      lappend chosen [list [clock_input $cell CLK] [$instance getBBox] $stages]
-      set verdict delayed
-    }
-    puts [format "delay_failing_captures: %s slack %.3f ns, %d stages, launch side %.3f ns, hold %.3f ns: %s" \
-      $name $slack $stages $launch $hold $verdict]
-  }
-  foreach entry $chosen {
+  foreach entry $delays {
     lassign $entry pin box stages
     insert_clock_delay $pin $box $stages
   }
-  puts "delay_failing_captures: [llength $chosen] registers delayed"
+  puts "delay_failing_captures: [llength $delays] registers delayed"
 }
 
 # ---- Hold delays on paths near a setup miss --------------------------------
