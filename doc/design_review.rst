@@ -21,9 +21,14 @@ state split by group added R4-1 to R4-6. The dispatcher's part of that
 split was withdrawn after its placement runs, so R4-1 to R4-4 no longer
 apply to the design. The cluster floorplan of release 1.2 was reviewed
 twice: findings R5-1 to R5-7 on its plan, and R6-1 to R6-6 on the
-specification's floorplan. The second review was reported three minutes
-after the first trial, top-route-43, had started, so its fixes went into
-the trials that followed. Test names refer to the
+specification's floorplan. The second of those reviews was reported three
+minutes after the first trial, top-route-43, had started, so its fixes went
+into the trials that followed. A smaller outline for release 1.3 gave R7-1
+to R7-3 and was withdrawn. The plan of the dispatch rule for a track whose
+window a noise hit completed early gave R8-1 to R8-5. The rule as written
+in the Interface Specification, section 5.2, was then read by a reviewer
+with no part in it, before the RTL change was committed, and gave R9-1 to
+R9-10. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -243,18 +248,18 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        201 the four layers are pending, so the windows are dispatched with
        the track's three-hit fit. The layer-0 hit of 203 opens a new state
        that is due only at the close of 228 (K = 25), so the four-hit
-       segment is ranked apart and leaves about 95 cycles after the last
-       hit.
+       segment is ranked apart, and the 25 slices alone take 55 cycles.
      - medium
-     - open. The design keeps this behaviour. A noise hit that completes
-       the four layers of a window ahead of the fourth hit of a track
-       dispatches the window early. Keeping the layers of each dispatch for
-       K slices would cost 62 x 10 more flops in a top that is already over
-       its area target. The first dispatch therefore carries the three-hit
-       segments of the track, and its fourth hit starts a new pending state
-       that is due at the close of F_w + K, so the four-hit segments are
-       ranked apart and leave up to about 95 cycles after the last hit.
-     - none
+     - fixed in release 1.3. Each window keeps a record of its newest hits,
+       a count for each layer that is set to K at a hit and counts down at
+       every close, and a window is also due when every layer is pending or
+       holds a recent hit. Windows 8 to 10 are due again at the close of
+       203, and that dispatch ranks the four-hit candidate with every other
+       combination that holds the hit of 203 (Interface Specification,
+       section 5.2). The record takes 1,736 flops.
+     - model tests of class ``EarlyDispatchTest``; bench case ``noise``
+       (repaired track latency) and ``noisy`` (dispatch and candidate
+       counts)
    * - R3-2
      - Window 7, layer 0. Group 1 holds eight records of cell 8 (tile times
        950 to 1020) as words 0 to 7, and group 0 holds one record of cell 7
@@ -495,3 +500,139 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        ``rdo_`` pins from 16.38 to 70.14 um, inside the band (Specification,
        section 6.5).
      - floorplan check of the pin edges and spans
+   * - R7-1
+     - A smaller 2:1 die moves the outline after RTL freeze: every ``seg_``
+       pin moves 18.9 um and every ``hit_``, ``clk`` and ``rst_n`` pin
+       37.8 um, and the integration notes' macro size no longer holds,
+       while the die-area goal passes both dies.
+     - high
+     - withdrawn with the smaller die. The outline stays as it was frozen.
+     - floorplan check of the outline and pins
+   * - R7-2
+     - In the smaller die the rows beside SRAM stack A reach about 66% at
+       legal placement and 73% routed, and both of release 1.2's worst
+       paths start there.
+     - medium
+     - none needed, since the outline stays. A later outline change gives
+       the use of each zone of the column.
+     - column cut report of each trial
+   * - R7-3
+     - The gap between the stacks was misstated for the smaller die: it
+       falls by 37.8 um, not 19 um.
+     - low
+     - withdrawn with the plan.
+     - none
+   * - R8-1
+     - A record of the last dispatch keeps an old noise hit live: a lone
+       layer-3 hit of slice 170, due by age at 195, then completes a
+       track's layers 0 to 2 at 201 and splits it again.
+     - high
+     - fixed. A layer counts only while its newest hit is recent.
+     - model test of the sequence; bench case ``noise``, dispatched once at
+       203
+   * - R8-2
+     - A record of the last dispatch forgets earlier layers: noise on
+       layers 0 and 1 in slice 200 beside a track's layers 2 and 3, then
+       the track's layers 0 and 1 in 202 and 203, leaves the four-hit
+       candidate to 228.
+     - high
+     - fixed. The record keeps every layer's newest hit.
+     - model test of the sequence; bench case ``noise``, ranked after the
+       close of 203
+   * - R8-3
+     - No dispatch count can stay as in release 1.2: a clean track at 200
+       and noise in its cell on layer 0 in 205 and layer 2 in 210 give one
+       dispatch at 230 without the record and two with it.
+     - medium
+     - fixed in the requirement. Each combination is fitted at most once,
+       in the dispatch that holds its newest hit, and extra dispatches are
+       bounded (Interface Specification, section 5.2).
+     - model test of the sequence; bench case ``noisy``, counts against the
+       rule without the record
+   * - R8-4
+     - The per-layer record does not fit under 52%: it rises to about
+       53.6% at the floorplan.
+     - medium
+     - fixed. The floorplan check reports the figure against 52%
+       (Specification, section 9).
+     - floorplan check
+   * - R8-5
+     - The repaired track still leaves late, since the tiles that took the
+       early dispatch may still be busy.
+     - low
+     - fixed. The bound after an early dispatch is 88 cycles (Interface
+       Specification, section 9.3).
+     - bench case ``noise``, repaired track latency
+   * - R9-1
+     - The new row of the conflicts table started one column early, so
+       the whole table failed to build.
+     - medium
+     - fixed. The table was rewritten and the document builds.
+     - document build
+   * - R9-2
+     - Extra dispatches cost more than a count of dispatches: each takes
+       a pass, a tile load and up to two segments. Noise after a clean
+       track gives three dispatches of its window instead of two, a second
+       track within K slices in a shared window four instead of one, and
+       windows dropped on a full queue make extra entries while it is full.
+     - medium
+     - stated in the Interface Specification, section 5.2, and in the
+       Specification, section 8.3. Dropped states stay in the record, so
+       that the four-hit candidate of a track whose early state was
+       dropped is still ranked after its last hit.
+     - bench case ``noisy``, dispatches and candidates with and without
+       the record
+   * - R9-3
+     - The record's cost was written nowhere, and R3-1 still read open.
+     - medium
+     - fixed. R3-1 gives the fix, and the Specification, section 8.2,
+       counts the record's flops.
+     - first synthesis of release 1.3
+   * - R9-4
+     - A window that is still waiting when the last hit closes misses the
+       recent test when it waits past the K slices of the early hits, and
+       is then due only at F_w + K.
+     - low
+     - stated in the Interface Specification, sections 5.2 and 9.3.
+     - model tests of class ``EarlyDispatchTest``
+   * - R9-5
+     - The early dispatch rarely sends the track's three-hit fit, since
+       the four-hit fits with the noise hit rank ahead of it.
+     - low
+     - stated in the Interface Specification, section 5.2.
+     - bench case ``noise``
+   * - R9-6
+     - "Each combination is fitted once" fails for dropped states and for
+       hits that are not loaded.
+     - low
+     - fixed. The text says at most once, in the dispatch that holds the
+       newest hit.
+     - none
+   * - R9-7
+     - The conflicts row on a hit after a dispatch gave the time since the
+       dispatch as the condition, where the age of each layer's newest hit
+       counts.
+     - low
+     - fixed in the conflicts table.
+     - none
+   * - R9-8
+     - The latency figures after an early dispatch and the case ``noisy``
+       were referred to before they existed, and the counts were described
+       twice.
+     - low
+     - fixed. The counts are described once (Interface Specification,
+       section 9.3), and the figures are given with their runs.
+     - bench cases ``noise`` and ``noisy``
+   * - R9-9
+     - The 88-cycle bound holds for one noise hit, but its scope was not
+       stated. With two noise hits the four-hit candidate is in a third
+       dispatch of 72 candidates, about 110 cycles after the last hit.
+     - low
+     - fixed. The bound is stated for exactly one noise hit on the layer of
+       the last hit, with the growth for further noise hits.
+     - reference model sweep; bench case ``noise``
+   * - R9-10
+     - The core reset row did not name the window state and the record.
+     - low
+     - fixed in the reset table.
+     - none

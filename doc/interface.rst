@@ -667,9 +667,11 @@ on ``seg_data``. With exactly one noise hit, on the layer of the track's
 last hit, and no other hit in the span, it is at most 88 cycles: the clean
 bound of 64 cycles and one clean window of 24 issue cycles, since the tiles
 that took the early dispatch may still be issuing it, and the second
-dispatch holds fewer candidates (40) than the early one (48). Each further
-noise hit that makes a dispatch ahead of the track's own adds that
-dispatch's issue cycles.
+dispatch holds fewer candidates (40) than the early one (48). In general the
+bound is 64 cycles, plus the issue cycles of the window's earlier dispatches
+that may still be issuing, plus the issue cycles of the track's own dispatch
+beyond 24. Two noise hits that each make a dispatch ahead of the track's own
+give 120 cycles in the sequence of design review item R8-2.
 
 Extra dispatches (section 5.2) are bounded by the hits of a window, not by a
 fixed count. The reference model gives the dispatches and candidates of a

@@ -7,7 +7,8 @@
 # delay steps that bring its slack to stage_target. It is chosen when the
 # paths it launches and its hold slack both cover those steps and the
 # margin. The hold slack is read at every data input (hold_at inputs) or at
-# the failing endpoint alone (hold_at endpoint). Nothing is changed here,
+# the failing endpoint alone (hold_at endpoint), or not at all (hold_at
+# none) where a hold repair follows. Nothing is changed here,
 # and the caller inserts the delays. Each entry is the STA cell, its
 # database instance and the stage count.
 proc choose_capture_delays {prefix slack_limit stage_target margin max_stages path_count hold_at} {
@@ -52,8 +53,10 @@ proc choose_capture_delays {prefix slack_limit stage_target margin max_stages pa
           lappend hold_pins $pin
         }
       }
-    } else {
+    } elseif {$hold_at eq "endpoint"} {
       set hold_pins [list $endpoint]
+    } else {
+      set hold_pins {}
     }
     set hold Inf
     foreach pin $hold_pins {

@@ -7,6 +7,7 @@ source flow/segment_fitter/views.tcl
 source flow/lib/place.tcl
 source flow/lib/cts.tcl
 source flow/segment_fitter/capture_delay.tcl
+source flow/lib/eco.tcl
 read_timing_views {slow fast}
 read_db $build/3_2_place.odb
 foreach sdc $::env(FLOW_SDC) {
@@ -537,10 +538,13 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair
 # queue_drop's clock for the same loop. A register that still misses setup
 # here gets delay buffers in front of its clock pin, as many as cover the
 # miss and a margin, when every path from it keeps that delay and the
-# margin, and the hold slack at each of its inputs covers the delay too.
-# Every figure is the worst of the loaded corners.
+# margin. Its hold is repaired after the delay, so the hold slack does not
+# limit the choice here: with the record of newest hits the loop missed by
+# 0.344 ns at queue_drop after the tree, and a hold slack of 0.185 ns at its
+# inputs left it undelayed (top-route-65). Every figure is the worst of the
+# loaded corners.
 proc delay_capture_clocks {margin max_stages} {
-  set chosen [choose_capture_delays delay_capture_clocks 0 $margin $margin $max_stages 200 inputs]
+  set chosen [choose_capture_delays delay_capture_clocks 0 $margin $margin $max_stages 200 none]
   set index 0
   foreach entry $chosen {
     lassign $entry cell instance stages
@@ -550,6 +554,18 @@ proc delay_capture_clocks {margin max_stages} {
     incr index
   }
   puts "delay_capture_clocks: [llength $chosen] registers delayed"
+}
+
+# Single-size gates on long wires
+# The loop also crossed the dispatcher through an sg13g2_nand4_1 of the
+# any-due tree that drove 0.105 pF in 1.54 ns at global routing
+# (top-route-65), so each such driver gets a buffer beside it before the
+# capture delay is chosen, as at global routing.
+if {[buffer_slow_drivers sg13g2_buf_8 0.1 0.4]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $repair_utilization -skip_buffering
 }
 
 delay_capture_clocks $capture_delay_margin $capture_delay_limit

@@ -282,6 +282,7 @@ foreach sram $srams {
   set x1 [expr {$sram_left - $width}]
   set x2 $sram_left
   create_region group_$index INCLUSIVE [list $x1 $bottom $x2 $top] $cells
+  set group_left($index) $x1
   puts [format "group region %d: %d cells, %.1f x %.1f um, %.0f%% of its rows" $index [llength $cells] \
     $width [expr {$top - $bottom}] [expr {100 * $area / $width / ($top - $bottom)}]]
   incr index
@@ -341,6 +342,22 @@ set sync_width  [snap [expr {[cell_area $sync_cells] / $sync_density / $sync_hei
 create_region config_sync INCLUSIVE \
   [list [expr {$core_centre - $sync_width / 2}] [expr {$middle_top - $sync_height}] \
         [expr {$core_centre + $sync_width / 2}] $middle_top] $sync_cells
+
+# The link receivers take the rows west of the feeder's slices beside stack
+# A, under the hit pins. With the record of newest hits the dispatcher grew
+# by about 187,000 um2 and pushed a quarter of them under stack A, whose
+# wires to the pins and the feeder then crossed the SRAMs: global routing
+# overflowed on 1,159 edges there (top-route-63).
+set link_cells  [cells_of_units {g_link*}]
+set link_right  [expr {min($group_left(0), $group_left(1), $group_left(2), $group_left(3))}]
+set link_width  [expr {$link_right - $side_left}]
+set link_bottom [on_rows [expr {$core_top - [cell_area $link_cells] / $link_density / $link_width}] down]
+if {$link_bottom < $middle_top} {
+  set link_right [expr {min($link_right, $core_centre - $sync_width / 2)}]
+}
+create_region links INCLUSIVE [list $side_left $link_bottom $link_right $core_top] $link_cells
+puts [format "link region: %d cells, %.1f x %.1f um" [llength $link_cells] [expr {$link_right - $side_left}] \
+  [expr {$core_top - $link_bottom}]]
 
 # The south band holds the readout stages at its two ends, the first beside
 # the rdo_in_ pins and the second beside the rdo_out_ pins, so the bus

@@ -113,6 +113,7 @@ set group_density     0.60
 set memory_density    0.40
 set merger_density    0.60
 set sync_density      0.60
+set link_density      0.70
 set south_density     0.50
 set tie_fanout        8
 
@@ -129,8 +130,13 @@ set sram_strap_pitch  15.0
 # ---- Placement -------------------------------------------------------------
 # The resizer counts the tiles and SRAMs in its utilization, 89% of the core
 # after placement, so its limit stands near full. The floorplan holds the
-# own area to its target instead.
-set place_density      0.60
+# own area to its target instead. With the record of newest hits the
+# column's rows are used at 59% at placement, so a target of 60% spread
+# every unit over the whole column and pushed the dispatcher under stack A
+# and into the lane east of it, and the SRAM nets crossed the stack
+# (top-route-63 and 64). At 70% the units keep about the room that 60%
+# left them at 46% in release 1.2.
+set place_density      0.70
 set repair_utilization 99
 
 # ---- Scan and clock tree ---------------------------------------------------
