@@ -65,8 +65,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=maps",
-      "+test=busy",
+      "+test=latency +then=maps,noise",
+      "+test=busy +then=noisy",
       "+test=sparse +then=corners",
       "+test=edges",
       "+test=silent",

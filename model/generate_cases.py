@@ -19,6 +19,8 @@ CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 VELOCITY       = model.DEFAULT_DRIFT_VELOCITY
 TRACK_SPACING  = 3
 DRAIN_CYCLES   = 1500
+RTL_TIMING     = model.Timing(fit_depth=10)
+CLEAN_ISSUE    = 24
 
 # Delays of the tile and the ring path, and a late pass start, that a case
 # must not depend on
@@ -47,6 +49,7 @@ class Case:
     status: tuple = (0, 0, 0)
     every_slot: bool = False
     near_tie: bool = False
+    counts: bool = False
     checks: list = field(default_factory=list)
 
 
@@ -111,9 +114,10 @@ def continuation(words, start, length):
     return extra
 
 
-def simulate(case, words, timing=model.Timing(), slot_order="read"):
+def simulate(case, words, timing=model.Timing(), slot_order="read", newest_record=True):
     extended = list(words) + continuation(words, case.start, DRAIN_CYCLES)
-    return model.run(extended, case.configurations, timing, slot_order)
+    return model.run(extended, case.configurations, timing, slot_order,
+                     newest_record=newest_record)
 
 
 def expected_of(result):
@@ -252,17 +256,44 @@ def produce(case, directory):
         other = expected_of(simulate(case, words, slot_order=slot_order))
         order_sensitive.append(len(set(other) ^ set(expected)))
 
+    # A track entry may give a latency bound, which the model must meet at
+    # the RTL's fit depth. None is the clean bound of 64 cycles, written as 0.
     tracks = None
     if case.tracks is not None:
         tracks = []
-        for indices, slice_number in case.tracks:
-            count = sum(len(d.segments) for d in result.dispatches
-                        if d.slice_number == slice_number & model.SLICE_MASK)
-            tracks.append((max(sent[index] for index in indices), count))
-        if sum(count for _, count in tracks) != len(expected):
+        rtl = None
+        for indices, slice_number, *bound in case.tracks:
+            dispatches = [d for d in result.dispatches
+                          if d.slice_number == slice_number & model.SLICE_MASK]
+            count = sum(len(d.segments) for d in dispatches)
+            last = max(sent[index] for index in indices)
+            if bound:
+                bound = bound[0]
+                if rtl is None:
+                    rtl = simulate(case, words, RTL_TIMING)
+                timed = [d for d in rtl.dispatches
+                         if d.slice_number == slice_number & model.SLICE_MASK]
+                latency = max(c for d in timed for c in d.out_cycles) - last
+                if bound == "issue":
+                    bound = issue_bound(rtl, timed)
+                if latency > (bound or LATENCY_BOUND):
+                    raise AssertionError(f"{case.name}: latency {latency} cycles in slice "
+                                         f"{slice_number}, bound {bound or LATENCY_BOUND}")
+                if bound == LATENCY_BOUND:
+                    bound = 0
+            tracks.append((last, count, bound or 0))
+        if sum(count for _, count, _ in tracks) != len(expected):
             raise AssertionError(f"{case.name}: segments outside the tracks")
-        if [cycle for cycle, _ in tracks] != sorted(cycle for cycle, _ in tracks):
+        if [cycle for cycle, _, _ in tracks] != sorted(cycle for cycle, _, _ in tracks):
             raise AssertionError(f"{case.name}: tracks end out of their segment order")
+
+    counts = None
+    if case.counts:
+        counts = dispatch_counts(result) + dispatch_counts(simulate(case, words,
+                                                                    newest_record=False))
+        rank_zero = [count for count, word in expected if not (word >> 3) & 1]
+        if counts[:2] != [len(rank_zero), sum(rank_zero)]:
+            raise AssertionError(f"{case.name}: counts {counts[:2]} differ from the expect file")
 
     status = None
     if case.status is not None:
@@ -273,13 +304,37 @@ def produce(case, directory):
             raise AssertionError(f"{case.name}: status {status}, planned {case.status}")
 
     stimulus.write_case(directory, case.name, words, case.configurations, expected, tracks,
-                        status)
+                        status, counts)
     replay_words, replay_configurations, replay_expected = stimulus.read_case(directory, case.name)
     replay = model.run(list(replay_words) + continuation(replay_words, case.start, DRAIN_CYCLES),
                        replay_configurations)
     if expected_of(replay) != expected or replay_expected != expected:
         raise AssertionError(f"{case.name}: round trip through the files differs")
     return words, expected, result, order_sensitive
+
+
+def issue_bound(result, dispatches):
+    """Latency bound of dispatches that may wait for the window's previous one.
+
+    The clean bound, plus the issue cycles of a previous dispatch of the
+    window up to K slices before, which its tile may still be issuing, plus
+    those of the dispatch beyond the 24 of a clean window.
+    """
+    bound = 0
+    for dispatch in dispatches:
+        earlier = [d for d in result.dispatches if d.window == dispatch.window
+                   and 0 < model.slice_difference(dispatch.slice_number, d.slice_number)
+                   <= DEFERRAL]
+        previous = (earlier[-1].candidates + 1) // 2 if earlier else 0
+        extra = max(0, (dispatch.candidates + 1) // 2 - CLEAN_ISSUE)
+        bound = max(bound, LATENCY_BOUND + previous + extra)
+    return bound
+
+
+def dispatch_counts(result):
+    """Dispatches with a segment, their candidates, and all dispatches."""
+    fitted = [d for d in result.dispatches if d.segments]
+    return [len(fitted), sum(d.candidates for d in fitted), len(result.dispatches)]
 
 
 # ---- Deferred windows -------------------------------------------------------
@@ -1110,15 +1165,15 @@ def check_upper_patterns(case, result, queue):
 
 # ---- A lone new hit in a high slot ------------------------------------------
 
-def late_layer3_track(rng, cell, slice_number):
-    """A track whose layer 3 hit comes at least four slices after its other hits."""
+def late_layer3_track(rng, cell, slice_number, gap=64):
+    """A track whose layer 3 hit comes at least gap ns after its other hits."""
     while True:
         times = relative_times(cell, rng.uniform(-21, 21), rng.uniform(-0.3, 0.3))
         if times is None:
             continue
         drift = dict(times)
         early = max(drift[layer] for layer in range(3))
-        if drift[3] - early < 64:
+        if drift[3] - early < gap:
             continue
         crossing = 16 * slice_number - min(drift[layer] for layer in range(3)) + rng.randint(0, 3)
         return [(layer, cell, crossing + time) for layer, time in times]
@@ -1128,10 +1183,12 @@ def add_lone_new(case, rng, cycle):
     """Windows whose only new hit is the layer 3 hit in slot 2.
 
     Layers 0 to 2 of a track and two more layer 3 hits in the slice after
-    them are dispatched at once. The track's own layer 3 hit comes later and
-    is dispatched alone K slices after it, with the older hits in slots
-    below it. A lone hit between the two scenes moves the banks of tiles 0
-    to 2, so each of them sees the scene in both banks.
+    them are dispatched at once. The track's own layer 3 hit comes later.
+    Every layer of its windows is then recent, so they are dispatched again
+    at the close of its slice, with the older hits in slots below it. Tiles
+    0 to 2 still issue the first dispatch then, so the three windows go to
+    tiles 3, 0 and 1. A lone hit between the two scenes moves their banks,
+    so each of them sees the scene in both banks.
     """
     for scene in range(2):
         slice_number = slice_of(stimulus.tdc(cycle, case.start))
@@ -1143,18 +1200,21 @@ def add_lone_new(case, rng, cycle):
         if scene == 0:
             case.hits.append((2, 9, stimulus.tdc(cycle + 150, case.start)))
         cycle += 300
-    case.checks.append(check_lone_new)
+    case.checks.append(lone_new_check((0, 1, 3)))
 
 
-def check_lone_new(case, result, queue):
-    """Tiles 0 to 2 fit a window whose only new hit is in layer 3, slot 2, from both banks."""
-    missing = {(tile, bank) for tile in range(3) for bank in (0, 1)}
-    for dispatch, bank in zip(result.dispatches, fit_banks(result)):
-        new = [(layer, slot) for layer, entries in enumerate(dispatch.layers)
-               for slot, entry in enumerate(entries) if entry.new]
-        if new == [(3, 2)] and dispatch.segments:
-            missing.discard((dispatch.tile, bank))
-    expect(not missing, case, f"no lone new hit in layer 3, slot 2 in tile, bank {sorted(missing)}")
+def lone_new_check(tiles):
+    def check(case, result, queue):
+        """The tiles fit a window whose only new hit is in layer 3, slot 2, from both banks."""
+        missing = {(tile, bank) for tile in tiles for bank in (0, 1)}
+        for dispatch, bank in zip(result.dispatches, fit_banks(result)):
+            new = [(layer, slot) for layer, entries in enumerate(dispatch.layers)
+                   for slot, entry in enumerate(entries) if entry.new]
+            if new == [(3, 2)] and dispatch.segments:
+                missing.discard((dispatch.tile, bank))
+        expect(not missing, case,
+               f"no lone new hit in layer 3, slot 2 in tile, bank {sorted(missing)}")
+    return check
 
 
 # ---- A load on port b during a long fit -------------------------------------
@@ -1285,6 +1345,242 @@ def reload_case():
     return case
 
 
+# ---- noise ------------------------------------------------------------------
+
+def track_in_slices(rng, cell, slices):
+    """Hits of a track in one cell with its layer l hit in slice slices[l].
+
+    The track's own window must rank a four-hit fit first.
+    """
+    last = max(slices)
+    base = model.SLICE_NS * (last - (model.SPAN_SLICES - 1))
+    while True:
+        times = relative_times(cell, rng.uniform(-18.0, 18.0), rng.uniform(-0.4, 0.4))
+        if times is None:
+            continue
+        low = max(model.SLICE_NS * slices[layer] - time for layer, time in times)
+        high = min(model.SLICE_NS * slices[layer] + 15 - time for layer, time in times)
+        if low > high:
+            continue
+        crossing = rng.randint(low, high)
+        hits = [(layer, cell, crossing + time) for layer, time in times]
+        layers, _ = model.register_file([(layer, cell, time - base) for layer, cell, time in hits],
+                                        cell - 1, 0)
+        _, words, _ = model.fit_window(cell - 1, last, layers, model.Configuration())
+        if words and model.decode_segment(words[0])["layer_mask"] == 15:
+            return hits
+
+
+NOISE_SPACING = 260
+
+
+def add_sequence(case, hits, entries, plan, cell, check=None):
+    """Hits of one sequence, its track entries and the dispatches planned for its windows.
+
+    entries holds, for each dispatch slice with segments, the hits whose
+    last one starts the latency count and the bound. plan holds the
+    (slice, new_from) of every dispatch of each window of cell.
+    """
+    first = len(case.hits)
+    case.hits.extend(hits)
+    for members, slice_number, bound in entries:
+        case.tracks.append(([first + hits.index(hit) for hit in members], slice_number, bound))
+    case.checks.append(lambda case, result, queue: check_plan(case, result, hits, plan, cell,
+                                                               check))
+
+
+def check_plan(case, result, hits, plan, cell, check):
+    """The windows of cell are dispatched as planned and every combination is fitted once."""
+    low = min(slice_of(time) for _, _, time in hits) - 2
+    high = max(slice_number for slice_number, _ in plan) + DEFERRAL + 10
+    for window in range(cell - 2, cell + 1):
+        found = window_dispatches(result, window, low, high)
+        expect([(d.slice_number, d.new_from) for d in found]
+               == [(s & model.SLICE_MASK, n) for s, n in plan], case,
+               f"window {window}: dispatches {[(d.slice_number, d.new_from) for d in found]}, "
+               f"planned {plan}")
+        issued = []
+        for dispatch in found:
+            base = model.SLICE_NS * (dispatch.slice_number - (model.SPAN_SLICES - 1))
+            issued += [(tuple((e.layer, e.cell_in_window, (base + e.tile_time) % (1 << 17))
+                              for e in entries), code)
+                       for entries, code in model.candidates(dispatch.layers)]
+        layers = [[] for _ in range(model.LAYERS)]
+        for layer, hit_cell, time in sorted(hits, key=lambda hit: hit[2]):
+            if window <= hit_cell < window + 3:
+                layers[layer].append(model.Entry(layer, hit_cell - window, time % (1 << 17), True))
+        every = [(tuple((e.layer, e.cell_in_window, e.tile_time) for e in entries), code)
+                 for entries, code in model.candidates(layers)]
+        expect(sorted(issued) == sorted(every), case,
+               f"window {window}: {len(issued)} candidates issued, {len(every)} combinations")
+        if check is not None:
+            check(case, window, found)
+
+
+def four_hit_in(position):
+    def check(case, window, found):
+        expect(layer_masks(found[position])[:1] == [15], case,
+               f"window {window}: slice {found[position].slice_number} gives layers "
+               f"{layer_masks(found[position])}")
+    return check
+
+
+def noise_case():
+    """Noise hits before, beside and after tracks, each sequence alone, and clean tracks."""
+    rng = random.Random(1313)
+    start = 50000
+    case = Case("noise", start, [model.Configuration()], tracks=[])
+    cycle = 100
+
+    def slice_at(cycle):
+        return slice_of(stimulus.tdc(cycle, start))
+
+    for round_number, cells in enumerate(((10, 45), (29, 58))):
+        # A noise hit completes the window before the track's last hit. The
+        # last hit comes four slices after the early dispatch, because with
+        # two slices the window may still wait in the queue, depending on
+        # the cycle of the pass start.
+        cell = cells[0]
+        s = slice_at(cycle)
+        noise = (0, cell, 16 * s + rng.randint(0, 15))
+        track = track_in_slices(rng, cell, (s + 8, s, s + 4, s + 4))
+        last = max(track, key=lambda hit: hit[2])
+        early = [noise] + [hit for hit in track if hit is not last]
+        add_sequence(case, [noise] + track, [(early, s + 4, None), ([last], s + 8, "issue")],
+                     [(s + 4, 59), (s + 8, 63)], cell, four_hit_in(1))
+        cycle += NOISE_SPACING
+
+        # A noise hit older than K does not make the track's window recent
+        cell = cells[1]
+        s = slice_at(cycle + 80)
+        noise = (3, cell, 16 * (s - 30) + rng.randint(0, 15))
+        track = track_in_slices(rng, cell, (s + 1, s + 1, s, s + 3))
+        add_sequence(case, [noise] + track, [(track, s + 3, "issue")],
+                     [(s - 5, 38), (s + 3, 60)], cell, four_hit_in(1))
+        cycle += NOISE_SPACING + 80
+
+        # Two noise hits beside the first hits of a track. The track's last
+        # two hits lie in one slice, because two slices in a row make the
+        # second dispatch depend on the cycle of the pass start.
+        cell = cells[0] + 3
+        s = slice_at(cycle)
+        noises = [(0, cell, 16 * s + rng.randint(0, 15)), (3, cell, 16 * s + rng.randint(0, 15))]
+        track = track_in_slices(rng, cell, (s + 3, s, s, s + 3))
+        first_hits = noises + [hit for hit in track if hit[0] in (1, 2)]
+        late_hits = [hit for hit in track if hit[0] in (0, 3)]
+        add_sequence(case, noises + track, [(first_hits, s, None), (late_hits, s + 3, "issue")],
+                     [(s, 63), (s + 3, 63)], cell, four_hit_in(1))
+        cycle += NOISE_SPACING
+
+        # Two noise hits after a clean track, five and twelve slices later.
+        # Seven slices between them keep the windows of the first out of
+        # the queue when the second comes, whatever the cycle of the pass start.
+        cell = cells[1] - 3
+        s = slice_at(cycle)
+        track = clean_track(rng, cell, s)
+        noises = [(0, cell, 16 * (s + 5) + rng.randint(0, 15)),
+                  (2, cell, 16 * (s + 12) + rng.randint(0, 15))]
+        add_sequence(case, track + noises, [(track, s, None), (noises[:1], s + 5, "issue"),
+                                            (noises[1:], s + 12, "issue")],
+                     [(s, 63), (s + 5, 63), (s + 12, 63)], cell)
+        cycle += NOISE_SPACING
+
+        # One noise hit after a clean track
+        cell = cells[0] + 6
+        s = slice_at(cycle)
+        track = clean_track(rng, cell, s)
+        noise = (1, cell, 16 * (s + 5) + rng.randint(0, 15))
+        add_sequence(case, track + [noise], [(track, s, None), ([noise], s + 5, "issue")],
+                     [(s, 63), (s + 5, 63)], cell)
+        cycle += NOISE_SPACING
+
+        # An isolated clean track
+        cell = cells[1] - 6
+        s = slice_at(cycle)
+        track = clean_track(rng, cell, s)
+        add_sequence(case, track, [(track, s, None)], [(s, 63)], cell)
+        case.clean_slices.add(s)
+        cycle += NOISE_SPACING
+
+    add_late_layer3(case, rng, cycle)
+    case.tail = 200
+    return case
+
+
+LATE_LAYER3_SPACING = 400
+
+
+def add_late_layer3(case, rng, cycle):
+    """Windows whose only new hit is a track's layer 3 hit in slot 2, fitted by tile 2.
+
+    Two layer 3 noise hits in the slice of the track's last early hit
+    complete the windows of cell 20, which go to tiles 0 to 2. The track's
+    own layer 3 hit comes eight or more slices later, so its windows are
+    dispatched again at its close with that hit alone new, after the first
+    dispatch has left the tiles, and tile 2 takes window 20 again. A lone
+    hit between the two scenes moves the bank of tile 2.
+    """
+    cell = 20
+    for scene in range(2):
+        s = slice_of(stimulus.tdc(cycle, case.start))
+        track = late_layer3_track(rng, cell, s, gap=128)
+        late = [hit for hit in track if hit[0] == 3]
+        early = [hit for hit in track if hit[0] != 3]
+        early_slice = slice_of(max(time for _, _, time in early))
+        late_slice = slice_of(late[0][2])
+        noises = [(3, cell, 16 * early_slice + 3), (3, cell, 16 * early_slice + 9)]
+        first = min(slice_of(time) for _, _, time in early)
+        plan = [(early_slice, model.NEW_FROM_MAX - (early_slice - first)),
+                (late_slice, model.NEW_FROM_MAX)]
+        add_sequence(case, early + noises + late,
+                     [(early + noises, early_slice, "issue"), (late, late_slice, "issue")],
+                     plan, cell)
+        if scene == 0:
+            case.hits.append((2, 9, stimulus.tdc(cycle + 150, case.start)))
+        cycle += LATE_LAYER3_SPACING
+    case.checks.append(lone_new_check((2,)))
+
+
+def noisy_case():
+    """Clean tracks among noise hits, counted with and without the record.
+
+    Half of the tracks get a noise hit in one of their cells, from 20
+    slices before the track's first hit to its last hit, and sparse noise
+    covers the whole chamber.
+    """
+    rng = random.Random(NOISY_SEED)
+    start = 60000
+    case = Case("noisy", start, [model.Configuration()], counts=True)
+    first = slice_of(stimulus.tdc(100, start))
+    last = slice_of(stimulus.tdc(NOISY_CYCLES, start))
+    for slice_number in range(first, last):
+        if rng.random() < NOISY_CHAMBER_RATE:
+            case.hits.append((rng.randrange(model.LAYERS), rng.randrange(model.CELLS),
+                              16 * slice_number + rng.randrange(16)))
+    for cycle in range(150, NOISY_CYCLES - 100, NOISY_TRACK_SPACING):
+        crossing = stimulus.tdc(cycle, start) + rng.randrange(16)
+        hits = None
+        while hits is None:
+            hits = stimulus.track_hits(rng.uniform(84.0, 42.0 * 61), rng.uniform(-0.3, 0.3),
+                                       crossing, VELOCITY)
+        case.hits.extend(hits)
+        if rng.random() < NOISY_TRACK_SHARE:
+            times = [time for _, _, time in hits]
+            cell = rng.choice([cell for _, cell, _ in hits]) + rng.randint(-1, 1)
+            case.hits.append((rng.randrange(model.LAYERS), cell,
+                              rng.randint(min(times) - 16 * 20, max(times))))
+    case.hits.sort(key=lambda hit: hit[2])
+    case.tail = 200
+    return case
+
+
+NOISY_SEED          = 1424
+NOISY_CYCLES        = 5000
+NOISY_CHAMBER_RATE  = 0.02
+NOISY_TRACK_SHARE   = 0.5
+NOISY_TRACK_SPACING = 100
+
+
 # ---- Main -------------------------------------------------------------------
 
 CASES = {
@@ -1299,6 +1595,8 @@ CASES = {
     "reload": reload_case,
     "maps": maps_case,
     "corners": corners_case,
+    "noise": noise_case,
+    "noisy": noisy_case,
 }
 
 

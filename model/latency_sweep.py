@@ -101,6 +101,89 @@ def measure(point):
     return latency, slices, kind, (offsets, times, cell, crossing)
 
 
+# ---- Tracks after an early dispatch -----------------------------------------
+
+EARLY_SHAPES  = 8
+EARLY_OFFSETS = ((0, 0, 0, 0), (15, 0, 0, 0), (0, 15, 7, 3), (0, 15, 15, 15))
+EARLY_LEADS   = (0, 1, 3)
+
+
+def early_shapes(cell, count):
+    """Drift times of tracks whose last hit comes two to six slices after the others."""
+    rng = random.Random(100 + cell)
+    shapes = []
+    while len(shapes) < count:
+        times = generate_cases.relative_times(cell, rng.uniform(-18.0, 18.0),
+                                              rng.uniform(-0.4, 0.4))
+        if times is None:
+            continue
+        ordered = sorted(time for _, time in times)
+        if 32 <= ordered[3] - ordered[2] <= 96:
+            shapes.append(tuple(times))
+    return shapes
+
+
+def early_points(timing):
+    """A noise hit on the last layer of a track, in one of its cells, before its other hits."""
+    base = 16 * (stimulus.tdc(60, START) // 16)
+    for kind, cell in CELLS.items():
+        for times in early_shapes(cell, EARLY_SHAPES):
+            last_layer = max(times, key=lambda item: item[1])[0]
+            for offsets in EARLY_OFFSETS:
+                for shift in range(0, CROSSING_NS, 8):
+                    for lead in EARLY_LEADS:
+                        for noise_cell in (cell - 1, cell):
+                            yield kind, cell, times, offsets, base + shift, timing, \
+                                (last_layer, noise_cell, lead)
+
+
+def measure_early(point):
+    """Cycles from the track's last hit word to the last segment of the dispatch after it."""
+    kind, cell, times, offsets, crossing, timing, noise = point
+    last_layer, noise_cell, lead = noise
+    hits = [(layer, cell, crossing + time) for layer, time in times]
+    others = [crossing + time for layer, time in times if layer != last_layer]
+    noise_time = 16 * ((min(others) // 16) - lead) + 5
+    hits.append((last_layer, noise_cell, noise_time))
+    configurations = [model.Configuration(offsets=offsets)]
+    words, sent = stimulus.build_stimulus(hits, START, configurations, (), TAIL_CYCLES)
+    result = model.run(words, configurations, timing)
+    last_time = max(crossing + time for _, time in times)
+    last_slice = last_time // model.SLICE_NS
+    early = [d for d in result.dispatches if d.slice_number < last_slice]
+    after = [d for d in result.dispatches if d.slice_number >= last_slice]
+    if not early or not after or any(not d.segments for d in after):
+        return None
+    first_after = min(d.slice_number for d in after)
+    repaired = [d for d in after if d.slice_number == first_after]
+    if not any(model.decode_segment(d.segments[0])["layer_mask"] == 15 for d in repaired):
+        return None
+    latency = max(c for d in repaired for c in d.out_cycles) - sent[times.index(
+        max(times, key=lambda item: item[1]))]
+    return latency, first_after - last_slice, kind, (offsets, times, cell, crossing, noise)
+
+
+def early_sweep(timing, jobs):
+    worst = None
+    runs = 0
+    skipped = 0
+    with Pool(jobs) as pool:
+        for found in pool.imap_unordered(measure_early, early_points(timing), chunksize=16):
+            if found is None:
+                skipped += 1
+                continue
+            runs += 1
+            if worst is None or found[0] > worst[0]:
+                worst = found
+    print(f"timing {timing}")
+    print(f"{runs} runs with an early dispatch, {skipped} without one or without a four-hit "
+          f"segment after the last hit")
+    latency, delay, kind, track = worst
+    print(f"worst case {latency} cycles, dispatch {delay} slices after the last hit's slice, "
+          f"{kind}, {track}")
+    return 0
+
+
 # ---- Main -------------------------------------------------------------------
 
 def main():
@@ -112,11 +195,15 @@ def main():
                         help="cycles of the register-file read and the fit pipeline, "
                              "in place of the corner's own")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--early", action="store_true",
+                        help="tracks whose window a noise hit dispatched before the last hit")
     args = parser.parse_args()
 
     timing = generate_cases.TIMING_CORNERS[args.corner]
     if args.fit_depth is not None:
         timing = dataclasses.replace(timing, fit_depth=args.fit_depth)
+    if args.early:
+        return early_sweep(timing, args.jobs)
     worst = {}
     skipped = 0
     with Pool(args.jobs) as pool:

@@ -509,13 +509,16 @@ class SegmentFitterModel:
     The records of a layer fill the register-file slots in pair order, the
     k-th words of groups g and g+1 read together and group g first within a
     pair. For comparison slot_order can also be "arrival" (arrival order at
-    the block).
+    the block). With newest_record False the due test is that of release
+    1.2, without the record of newest hits.
     """
 
-    def __init__(self, configurations=None, timing=Timing(), slot_order="read"):
+    def __init__(self, configurations=None, timing=Timing(), slot_order="read",
+                 newest_record=True):
         self.configurations = list(configurations or [Configuration()])
         self.timing = timing
         self.slot_order = slot_order
+        self.newest_record = newest_record
         self.applied = self.configurations[0]
         self.pending = deque(replace(c, cycle=c.cycle + timing.transfer_delay)
                              for c in self.configurations[1:])
@@ -552,6 +555,7 @@ class SegmentFitterModel:
         self.pending_silent = [False] * WINDOWS
         self.new_from = [NEW_FROM_MAX] * WINDOWS
         self.dispatch_silent = [False] * WINDOWS
+        self.newest_count = [[0] * LAYERS for _ in range(WINDOWS)]
 
         self.queue = []
         self.clear = None
@@ -655,23 +659,32 @@ class SegmentFitterModel:
             waiting_windows |= entry.windows
 
         # Pending windows and due set
+        # A hit keeps its layer recent for the K of its own close, so a later
+        # change of K does not move the end of that hold.
         pending_next = None
+        counts_next = None
         close_windows = 0
         if decide:
             limit = self.close_limit
             pending_next = []
+            counts_next = []
             for window in range(WINDOWS):
                 layers = 0
                 for layer in range(LAYERS):
                     if (slice_maps[layer] >> window) & 7:
                         layers |= 1 << layer
+                counts = self.newest_count[window]
+                counts_next.append([limit if (layers >> layer) & 1 else max(0, counts[layer] - 1)
+                                    for layer in range(LAYERS)])
                 pending = self.pending_layers[window] | layers
                 first = self.first_pending[window] if self.pending_layers[window] \
                     else decide_slice
                 age = slice_difference(decide_slice, first)
+                covered = all((pending >> layer) & 1 or counts[layer] != 0
+                              for layer in range(LAYERS))
                 pending_silent = bool(pending) and (self.pending_silent[window] or self.close_silent)
                 due = pending and not (waiting_windows >> window) & 1 \
-                    and (pending == 0xF or age >= limit)
+                    and (pending == 0xF or age >= limit or (self.newest_record and covered))
                 if due:
                     close_windows |= 1 << window
                     pending_next.append((0, first, False,
@@ -937,6 +950,7 @@ class SegmentFitterModel:
                 self.pending_silent[window] = pending_silent
                 if dispatch is not None:
                     self.new_from[window], self.dispatch_silent[window] = dispatch
+            self.newest_count = counts_next
         if self.queue and not queue_pop:
             self.queue[0].windows = head_windows
         if queue_pop:
@@ -1103,13 +1117,14 @@ class SegmentFitterModel:
                         flags, tile=k, layers=layers, new_from=loaded.new_from)
 
 
-def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0):
+def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0,
+        newest_record=True):
     """Model a whole stimulus: one (valid, data) pair per link for each cycle.
 
     drain cycles of idle links follow the stimulus, so that every window
     already closed is fitted; the links then fall silent.
     """
-    model = SegmentFitterModel(configurations, timing, slot_order)
+    model = SegmentFitterModel(configurations, timing, slot_order, newest_record)
     for words in stimulus:
         model.step(words)
     idle = ((0, 0),) * LAYERS

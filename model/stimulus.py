@@ -119,6 +119,7 @@ STIMULUS_DIGITS = 33
 CONFIG_DIGITS   = 20
 EXPECT_DIGITS   = 24
 TRACK_DIGITS    = 24
+COUNT_DIGITS    = 8
 
 
 def encode_cycle(words):
@@ -152,7 +153,8 @@ def read_lines(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
 
-def write_case(directory, name, words, configurations, expected, tracks=None, status=None):
+def write_case(directory, name, words, configurations, expected, tracks=None, status=None,
+               counts=None):
     base = Path(directory) / name
     write_lines(f"{base}.stim.hex", [encode_cycle(cycle) for cycle in words], STIMULUS_DIGITS)
     write_lines(f"{base}.config.hex", [encode_configuration(c) for c in configurations],
@@ -160,11 +162,13 @@ def write_case(directory, name, words, configurations, expected, tracks=None, st
     lines = [len(expected)] + [(count << 80) | word for count, word in expected]
     write_lines(f"{base}.expect.hex", lines, EXPECT_DIGITS)
     if tracks is not None:
-        write_lines(f"{base}.track.hex", [(cycle << 64) | (count << 32) for cycle, count in tracks],
-                    TRACK_DIGITS)
+        write_lines(f"{base}.track.hex", [(cycle << 64) | (count << 32) | bound
+                                          for cycle, count, bound in tracks], TRACK_DIGITS)
     if status is not None:
         hits, slices, silent = status
         write_lines(f"{base}.status.hex", [(hits << 8) | (slices << 4) | silent], 4)
+    if counts is not None:
+        write_lines(f"{base}.count.hex", counts, COUNT_DIGITS)
 
 
 def start_of(words):

@@ -43,12 +43,12 @@ def track_entries(position, slope, crossing, layers=range(4), velocity=model.DEF
     return entries, code
 
 
-def run_hits(hits, start=20000, configurations=None, tail=400, silences=()):
+def run_hits(hits, start=20000, configurations=None, tail=400, silences=(), newest_record=True):
     configurations = configurations or [model.Configuration()]
     words, sent = stimulus.build_stimulus(hits, start, configurations, silences, tail)
     idle = [tuple((1, model.marker_word(stimulus.tdc(k, start))) for _ in range(4))
             for k in range(len(words), len(words) + 600)]
-    return model.run(list(words) + idle, configurations), words
+    return model.run(list(words) + idle, configurations, newest_record=newest_record), words
 
 
 # ---- Arithmetic ---------------------------------------------------------------
@@ -674,16 +674,19 @@ class DeferralTest(unittest.TestCase):
         hits = stimulus_track(rng, 30, None, start, slice_number=first_slice)
         hits += stimulus_track(rng, 30, None, start, slice_number=first_slice + 10,
                                layers=(0, 1, 2))
-        result, _ = run_hits(hits, start)
-        for window in (28, 29, 30):
-            dispatches = [(d.slice_number, d.new_from, d.candidates)
-                          for d in window_dispatches(result, {window})]
-            # The second dispatch counts the first track as old: 7 of 8 tuples
-            # of layers 0 to 2 and 3 of 4 of each pattern with layer 3
-            self.assertEqual(dispatches, [
-                (first_slice, 63, 48),
-                (first_slice + 10 + DEFAULT_LIMIT, 63 - DEFAULT_LIMIT, 7 * 16 + 7 * 8 + 3 * 3 * 8),
-            ])
+        # The second dispatch counts the first track as old: 7 of 8 tuples
+        # of layers 0 to 2 and 3 of 4 of each pattern with layer 3. Layer 3
+        # of the first track is still recent, so the second track is due in
+        # its own slice, and without the record K slices later.
+        candidates = 7 * 16 + 7 * 8 + 3 * 3 * 8
+        for newest_record, second in ((True, (first_slice + 10, 63, candidates)),
+                                      (False, (first_slice + 10 + DEFAULT_LIMIT,
+                                               63 - DEFAULT_LIMIT, candidates))):
+            result, _ = run_hits(hits, start, newest_record=newest_record)
+            for window in (28, 29, 30):
+                dispatches = [(d.slice_number, d.new_from, d.candidates)
+                              for d in window_dispatches(result, {window})]
+                self.assertEqual(dispatches, [(first_slice, 63, 48), second])
 
     def shower_hits(self, shower, extra_layers):
         """One hit per layer, and more on extra_layers, in cells 20 to 32 spaced by 3."""
@@ -1018,12 +1021,214 @@ class PairReadTest(unittest.TestCase):
         self.assertEqual(headers[1], [cycle + 1 for cycle in headers[0]])
 
 
+# ---- Block: dispatch after an early dispatch -----------------------------------
+
+EARLY_START   = 1000
+EARLY_CELL    = 10
+EARLY_WINDOWS = (8, 9, 10)
+
+
+def hit_keys(dispatch):
+    """Every candidate of a dispatch as its hits (layer, cell, time) and laterality code."""
+    base = model.SLICE_NS * (dispatch.slice_number - (model.SPAN_SLICES - 1))
+    return [(tuple((e.layer, dispatch.window + e.cell_in_window, base + e.tile_time)
+                   for e in entries), code)
+            for entries, code in model.candidates(dispatch.layers)]
+
+
+class EarlyDispatchTest(unittest.TestCase):
+    """Windows 8 to 10 of cell 10 with noise hits near a track, K = 25 unless changed.
+
+    A track's slices must keep t0 + t1 close to t2 + t3 (the mean time of
+    staggered layers), so the layer order of some sequences is chosen to
+    meet that.
+    """
+
+    NEWEST_RECORD = True
+
+    def run_early(self, hits, newest_record=None):
+        if newest_record is None:
+            newest_record = self.NEWEST_RECORD
+        result, _ = run_hits(hits, EARLY_START, newest_record=newest_record)
+        return result
+
+    def summary(self, result):
+        return [(d.slice_number, d.window, d.new_from)
+                for d in window_dispatches(result, set(EARLY_WINDOWS))]
+
+    def track(self, seed, slices):
+        import generate_cases
+        return generate_cases.track_in_slices(random.Random(seed), EARLY_CELL, slices)
+
+    def clean_track(self, seed, slice_number):
+        import generate_cases
+        return generate_cases.clean_track(random.Random(seed), EARLY_CELL, slice_number)
+
+    def assert_each_combination_once(self, result, hits):
+        """Every candidate of the hits is issued in exactly one dispatch of each window."""
+        for window in EARLY_WINDOWS:
+            issued = [key for d in window_dispatches(result, {window}) for key in hit_keys(d)]
+            self.assertEqual(len(issued), len(set(issued)), window)
+            layers = [[] for _ in range(model.LAYERS)]
+            for layer, cell, time in sorted(hits, key=lambda hit: hit[2]):
+                if window <= cell < window + 3:
+                    layers[layer].append(model.Entry(layer, cell - window, time, True))
+            every = {(tuple((e.layer, window + e.cell_in_window, e.tile_time) for e in entries),
+                      code) for entries, code in model.candidates(layers)}
+            self.assertEqual(set(issued), every, window)
+
+    def test_noise_completes_window_before_last_hit(self):
+        noise = (0, EARLY_CELL, 16 * 200 + 5)
+        track = self.track(31, (203, 200, 201, 201))
+        last = max(track, key=lambda hit: hit[2])
+        result = self.run_early([noise] + track)
+        self.assertEqual(self.summary(result), [(201, w, 62) for w in EARLY_WINDOWS]
+                         + [(203, w, 63) for w in EARLY_WINDOWS])
+        clean = self.run_early(track)
+        for window in EARLY_WINDOWS:
+            early, repaired = window_dispatches(result, {window})
+            keys = hit_keys(early)
+            self.assertEqual(early.candidates, 48)
+            self.assertIn(tuple(sorted(track[1:])), {tuple(sorted(hits)) for hits, _ in keys})
+            self.assertTrue(all(last not in hits for hits, _ in keys))
+            self.assertEqual(repaired.candidates, 40)
+            self.assertTrue(all(last in hits for hits, _ in hit_keys(repaired)))
+            alone = window_dispatches(clean, {window})[0]
+            self.assertEqual(model.decode_segment(repaired.segments[0])["layer_mask"], 15)
+            self.assertEqual(repaired.segments[0], alone.segments[0])
+        self.assert_each_combination_once(result, [noise] + track)
+
+        old = self.run_early([noise] + track, newest_record=False)
+        self.assertEqual(self.summary(old), [(201, w, 62) for w in EARLY_WINDOWS]
+                         + [(228, w, 38) for w in EARLY_WINDOWS])
+
+    def test_noise_hit_older_than_limit(self):
+        # The noise hit of slice 170 is dispatched by age at 195, and at 201
+        # its layer is no longer recent, so the track is due when complete
+        noise = (3, EARLY_CELL, 16 * 170 + 6)
+        track = self.track(32, (201, 201, 200, 203))
+        for newest_record in (self.NEWEST_RECORD, False):
+            result = self.run_early([noise] + track, newest_record)
+            self.assertEqual(self.summary(result), [(195, w, 38) for w in EARLY_WINDOWS]
+                             + [(203, w, 60) for w in EARLY_WINDOWS])
+            for window in EARLY_WINDOWS:
+                lone, full = window_dispatches(result, {window})
+                self.assertEqual((lone.candidates, lone.segments), (0, []))
+                self.assertEqual(full.candidates, 88)
+                self.assertEqual(model.decode_segment(full.segments[0])["layer_mask"], 15)
+
+    def test_two_noise_hits_beside_track(self):
+        # The window is still waiting in the queue at the close of 202, so
+        # the dispatch after 203 takes both late hits of the track
+        noises = [(0, EARLY_CELL, 16 * 200 + 4), (3, EARLY_CELL, 16 * 200 + 11)]
+        track = self.track(33, (202, 200, 200, 203))
+        result = self.run_early(noises + track)
+        self.assertEqual(self.summary(result), [(200, w, 63) for w in EARLY_WINDOWS]
+                         + [(203, w, 62) for w in EARLY_WINDOWS])
+        for window in EARLY_WINDOWS:
+            repaired = window_dispatches(result, {window})[1]
+            self.assertIn(tuple(sorted(track)), {tuple(sorted(h)) for h, _ in hit_keys(repaired)})
+            self.assertEqual(model.decode_segment(repaired.segments[0])["layer_mask"], 15)
+        self.assert_each_combination_once(result, noises + track)
+        old = self.run_early(noises + track, newest_record=False)
+        self.assertEqual(self.summary(old), [(200, w, 63) for w in EARLY_WINDOWS]
+                         + [(227, w, 38) for w in EARLY_WINDOWS])
+
+    def test_noise_after_clean_track(self):
+        track = self.clean_track(34, 200)
+        noises = [(0, EARLY_CELL, 16 * 205 + 7), (2, EARLY_CELL, 16 * 210 + 3)]
+        result = self.run_early(track + noises)
+        self.assertEqual(self.summary(result), [(s, w, 63) for s in (200, 205, 210)
+                                                for w in EARLY_WINDOWS])
+        self.assertEqual([d.candidates for d in window_dispatches(result, {9})], [48, 40, 72])
+        self.assert_each_combination_once(result, track + noises)
+        old = self.run_early(track + noises, newest_record=False)
+        self.assertEqual(self.summary(old), [(200, w, 63) for w in EARLY_WINDOWS]
+                         + [(230, w, 38) for w in EARLY_WINDOWS])
+        self.assertEqual([d.candidates for d in window_dispatches(old, {9})], [48, 112])
+        self.assert_each_combination_once(old, track + noises)
+
+    def test_noise_hit_after_dispatched_track(self):
+        track = self.clean_track(35, 200)
+        noise = (1, EARLY_CELL, 16 * 205 + 7)
+        result = self.run_early(track + [noise])
+        self.assertEqual(self.summary(result), [(s, w, 63) for s in (200, 205)
+                                                for w in EARLY_WINDOWS])
+        for window in EARLY_WINDOWS:
+            late = window_dispatches(result, {window})[1]
+            self.assertEqual(late.candidates, 40)
+            self.assertTrue(all(noise in hits for hits, _ in hit_keys(late)))
+            self.assertEqual(model.decode_segment(late.segments[0])["layer_mask"], 0b0111)
+
+    def test_isolated_tracks_alike_under_both_rules(self):
+        import generate_cases
+        one_slice = self.clean_track(36, 200)
+        times = generate_cases.spread_track(random.Random(37), EARLY_CELL, 5)
+        four_slices = [(layer, EARLY_CELL, 16 * 300 - 1024 + time) for layer, time in times]
+        self.assertEqual(len({time // 16 for _, _, time in four_slices}), 4)
+        for hits in (one_slice, four_slices):
+            runs = [self.run_early(hits, rule) for rule in (self.NEWEST_RECORD, False)]
+            dispatches = [[(d.slice_number, d.window, d.new_from, d.candidates, d.segments,
+                            d.header_cycle, d.out_cycles) for d in result.dispatches]
+                          for result in runs]
+            self.assertEqual(len(dispatches[0]), 3)
+            self.assertEqual(dispatches[0], dispatches[1])
+            self.assertEqual({d[0] for d in dispatches[0]}, {max(t for _, _, t in hits) // 16})
+
+    def run_with_updates(self, hits, velocities):
+        """Hits under drift velocities given as (configuration cycle, velocity)."""
+        configurations = [model.Configuration(cycle=cycle, drift_velocity=velocity)
+                          for cycle, velocity in velocities]
+        result, _ = run_hits(hits, EARLY_START, configurations)
+        return result
+
+    def assert_applied_between(self, result, first_slice, last_slice):
+        applied = [cycle for cycle, _ in result.applied[1:]]
+        self.assertTrue(all(result.closes[first_slice] < cycle < result.closes[last_slice]
+                            for cycle in applied), (applied, first_slice, last_slice))
+
+    def test_recent_layer_keeps_limit_of_its_close(self):
+        # A noise hit on layer 0 completes the windows with the track's other
+        # hits at the close of 200 (K = 25). The drift velocity then changes,
+        # and the track's layer 0 hit comes later.
+        early = [(0, EARLY_CELL, 16 * 200 + 4), (1, EARLY_CELL, 16 * 200 + 6),
+                 (2, EARLY_CELL, 16 * 200 + 9), (3, EARLY_CELL, 16 * 200 + 11)]
+        velocities = {15: 0xC000, 40: 0x4400}
+        for limit, late_slice, planned in ((15, 220, (220, 63)), (40, 230, (270, 23))):
+            with self.subTest(limit=limit):
+                self.assertEqual(model.deferral_limit(model.cell_time(velocities[limit])), limit)
+                hits = early + [(0, EARLY_CELL, 16 * late_slice + 3)]
+                result = self.run_with_updates(hits, [(0, model.DEFAULT_DRIFT_VELOCITY),
+                                                      (280, velocities[limit])])
+                self.assert_applied_between(result, 201, 215)
+                self.assertEqual(self.summary(result), [(200, w, 63) for w in EARLY_WINDOWS]
+                                 + [planned[:1] + (w,) + planned[1:] for w in EARLY_WINDOWS])
+
+    def test_pending_layer_needs_no_recent_hit(self):
+        # Layers 1 and 2 are recent from the dispatch of 190 (K = 40), layer 3
+        # from that of 160 only up to 200. The layer 0 hit of 205 (K = 15) is
+        # still pending but no longer recent at 225, when layer 3 completes
+        # the set. K is 40 again by then, so the window is not due by age.
+        hits = [(0, EARLY_CELL, 16 * 160 + 4), (1, EARLY_CELL, 16 * 160 + 6),
+                (2, EARLY_CELL, 16 * 160 + 9), (3, EARLY_CELL, 16 * 160 + 11),
+                (1, EARLY_CELL, 16 * 190 + 5), (2, EARLY_CELL, 16 * 190 + 8),
+                (0, EARLY_CELL, 16 * 205 + 3), (3, EARLY_CELL, 16 * 225 + 7)]
+        result = self.run_with_updates(hits, [(0, 0x4400), (250, 0xC000), (288, 0x4400)])
+        self.assert_applied_between(result, 191, 219)
+        self.assertLess(result.applied[1][0], result.closes[205])
+        self.assertGreater(result.applied[2][0], result.closes[205])
+        self.assertEqual(self.summary(result), [(s, w, n) for s, n in ((160, 63), (190, 63),
+                                                                        (225, 43))
+                                                for w in EARLY_WINDOWS])
+
+
 # ---- Generated cases ------------------------------------------------------------
 
 class CaseFileTest(unittest.TestCase):
     """The files in tests/cases must be those that the model gives today."""
 
-    CASES = ("workload", "latency", "busy", "sparse", "edges", "silent", "update", "reset")
+    CASES = ("workload", "latency", "busy", "sparse", "edges", "silent", "update", "reset",
+             "noise", "noisy")
 
     def test_case_files_match_the_model(self):
         import generate_cases

@@ -117,6 +117,7 @@ module segment_fitter_tb;
   string       case_name;
   string       case_directory;
   string       next_case;
+  string       later_cases;
   real         period_ns;
   longint      cycle;
   longint      watchdog_cycles;
@@ -188,6 +189,7 @@ module segment_fitter_tb;
   logic [131:0] expect_line [$];
   logic [131:0] track_line  [$];
   logic [131:0] status_line [$];
+  logic [131:0] count_line  [$];
   int           tdc_zero;
 
   function automatic bit read_hex(string path, bit required, ref logic [131:0] lines [$]);
@@ -239,6 +241,7 @@ module segment_fitter_tb;
     void'(read_hex({case_directory, "/", name, ".expect.hex"}, 1, expect_line));
     void'(read_hex({case_directory, "/", name, ".track.hex"}, 0, track_line));
     void'(read_hex({case_directory, "/", name, ".status.hex"}, 0, status_line));
+    void'(read_hex({case_directory, "/", name, ".count.hex"}, name == "noisy", count_line));
     if (stim_line.size() == 0)
       fail($sformatf("case %s has no stimulus", name));
     if (config_line.size() == 0)
@@ -263,6 +266,7 @@ module segment_fitter_tb;
   int          waiting [logic [79:0]][$];
   int          dispatch_count;
   int          matched_count;
+  int          rank_zero_count;
   int          flood_count;
   bit          flood_allowed;
   logic [15:0] flood_chi2_cut;
@@ -309,6 +313,9 @@ module segment_fitter_tb;
     int    best     = -1;
     int    best_score;
     string problem;
+
+    if (word[3] == 1'b0)
+      rank_zero_count++;
 
     if (waiting.exists(word)) begin
       int position = -1;
@@ -755,6 +762,7 @@ module segment_fitter_tb;
   int track_last_line  [$];
   int track_first_expect [$];
   int track_segments   [$];
+  int track_bound      [$];
   int probe_count;
 
   // Without a track file, a case of isolated tracks is split by itself: a
@@ -798,6 +806,7 @@ module segment_fitter_tb;
       track_last_line.push_back(int'(track_line[t][95:64]));
       track_first_expect.push_back(entry);
       track_segments.push_back(int'(track_line[t][63:32]));
+      track_bound.push_back(track_line[t][31:0] == 0 ? LATENCY_BOUND : int'(track_line[t][31:0]));
       line   = int'(track_line[t][95:64]) + 1;
       entry += int'(track_line[t][63:32]);
     end
@@ -934,27 +943,36 @@ module segment_fitter_tb;
   endfunction
 
   task automatic report_latency();
-    int worst    = 0;
-    int unseen   = 0;
+    int worst          = 0;
+    int unseen         = 0;
+    int repaired       = -1;
+    int repaired_bound = 0;
     int worst_by_slices [int];
     foreach (track_line[t]) begin
       longint last_out = -1;
       int     slices   = track_slices(t);
+      int     latency;
       for (int i = track_first_expect[t] - 1; i < track_first_expect[t] - 1 + track_segments[t]; i++)
         if (expect_cycle[i] > last_out)
           last_out = expect_cycle[i];
       if (!worst_by_slices.exists(slices))
         worst_by_slices[slices] = 0;
-      if (last_out < 0 || track_segments[t] == 0)
+      if (last_out < 0 || track_segments[t] == 0) begin
         unseen++;
-      else begin
-        if (last_out - (stimulus_base + track_last_line[t]) > LATENCY_BOUND)
-          fail($sformatf("latency: track %0d out %0d cycles after its last hit, bound %0d",
-                         t, last_out - (stimulus_base + track_last_line[t]), LATENCY_BOUND));
-        if (last_out - (stimulus_base + track_last_line[t]) > worst)
-          worst = int'(last_out - (stimulus_base + track_last_line[t]));
-        if (last_out - (stimulus_base + track_last_line[t]) > worst_by_slices[slices])
-          worst_by_slices[slices] = int'(last_out - (stimulus_base + track_last_line[t]));
+        continue;
+      end
+
+      latency = int'(last_out - (stimulus_base + track_last_line[t]));
+      $display("latency: track %0d out %0d cycles after its last hit, bound %0d", t, latency, track_bound[t]);
+      if (latency > track_bound[t])
+        fail($sformatf("latency: track %0d above its bound of %0d cycles", t, track_bound[t]));
+      if (latency > worst)
+        worst = latency;
+      if (latency > worst_by_slices[slices])
+        worst_by_slices[slices] = latency;
+      if (track_bound[t] > LATENCY_BOUND && latency > repaired) begin
+        repaired       = latency;
+        repaired_bound = track_bound[t];
       end
     end
     foreach (worst_by_slices[slices])
@@ -966,6 +984,33 @@ module segment_fitter_tb;
     $display("latency: %0d tracks, largest %0d cycles", track_line.size(), worst);
     if (test_name == "latency")
       $display("FIGURE latency_cycles %0d", worst);
+    if (test_name == "noise") begin
+      if (repaired < 0)
+        fail($sformatf("noise: no track with a bound above %0d cycles", LATENCY_BOUND));
+      else
+        $display("noise: repaired track latency %0d cycles, bound %0d", repaired, repaired_bound);
+    end
+  endtask
+
+  // Dispatches and candidates of the segments seen against the count file.
+  // A dispatch gives at most one rank 0 segment, so its rank 0 segments on
+  // seg_data count the dispatches with segments, and the matched ones carry
+  // the candidate count of their dispatch.
+  task automatic report_dispatches();
+    longint candidates = 0;
+    if (count_line.size() < 6) begin
+      fail($sformatf("%s: %0d lines in the count file, expected 6", test_name, count_line.size()));
+      return;
+    end
+    foreach (expect_word[i])
+      if (expect_cycle[i] >= 0 && expect_word[i][3] == 1'b0)
+        candidates += expect_cands[i];
+    $display("%s: %0d dispatches with segments and %0d candidates; release 1.2 rule %0d and %0d; all dispatches %0d (release 1.2 rule %0d)",
+             test_name, rank_zero_count, candidates, count_line[3], count_line[4], count_line[2], count_line[5]);
+    if (rank_zero_count != count_line[0])
+      fail($sformatf("%s: %0d dispatches with segments, count file %0d", test_name, rank_zero_count, count_line[0]));
+    if (candidates != count_line[1])
+      fail($sformatf("%s: %0d candidates in dispatches with segments, count file %0d", test_name, candidates, count_line[1]));
   endtask
 
   // ---- Runs -----------------------------------------------------------------
@@ -1478,6 +1523,7 @@ module segment_fitter_tb;
     ring_busy       = 0;
     dispatch_count  = 0;
     matched_count   = 0;
+    rank_zero_count = 0;
     flood_count     = 0;
     flood_allowed   = 0;
     flood_chi2_cut  = 16'hffff;
@@ -1536,18 +1582,24 @@ module segment_fitter_tb;
     endcase
     end_case();
 
-    // A further case in the same run, after both resets
-    if ($value$plusargs("then=%s", next_case)) begin
-      test_name = next_case;
-      case_name = next_case;
-      $display("run %s, case %s", test_name, case_name);
-      clear_case();
-      load_case(case_name);
-      index_tracks();
-      watchdog_cycles = cycle + stim_line.size() + 20_000;
-      run_case();
-      end_case();
-    end
+    // Further cases in the same run, after both resets
+    if ($value$plusargs("then=%s", later_cases))
+      while (later_cases.len() > 0) begin
+        int comma = 0;
+        while (comma < later_cases.len() && later_cases[comma] != ",")
+          comma++;
+        next_case   = later_cases.substr(0, comma - 1);
+        later_cases = comma < later_cases.len() ? later_cases.substr(comma + 1, later_cases.len() - 1) : "";
+        test_name   = next_case;
+        case_name   = next_case;
+        $display("run %s, case %s", test_name, case_name);
+        clear_case();
+        load_case(case_name);
+        index_tracks();
+        watchdog_cycles = cycle + stim_line.size() + 20_000;
+        run_case();
+        end_case();
+      end
     finish_run();
   end
 
@@ -1568,8 +1620,10 @@ module segment_fitter_tb;
       $display("FIGURE traffic_start_ns %0d", longint'(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_ns));
     end
-    if (test_name == "latency" || test_name == "maps")
+    if (test_name == "latency" || test_name == "maps" || test_name == "noise")
       report_latency();
+    if (test_name == "noisy")
+      report_dispatches();
   endtask
 
   // Expected segments, tracks and link state of the case before
@@ -1585,6 +1639,7 @@ module segment_fitter_tb;
     track_last_line.delete();
     track_first_expect.delete();
     track_segments.delete();
+    track_bound.delete();
     for (int l = 0; l < 4; l++) begin
       pending[l].delete();
       link_alive[l] = 0;
@@ -1592,6 +1647,7 @@ module segment_fitter_tb;
     stimulus_cycle  = 0;
     next_config     = 1;
     config_in_force = 0;
+    rank_zero_count = 0;
   endfunction
 
   always @(posedge clk)
