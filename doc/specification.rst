@@ -209,6 +209,25 @@ Fit depth    Ranker      Merger    Pass delay  Worst case  Margin
 The latency run of the testbench measures 61 cycles, because its tracks do
 not meet the worst arrival pattern.
 
+A track whose window one noise hit completed early gives its four-hit
+segment in the dispatch after its last hit (Interface Specification,
+section 9.3), within 88 cycles. The sweep of the reference model
+(``latency_sweep.py --early`` at the RTL's fit depth of 10) placed the noise
+hit on the layer of the track's last hit, in the track's cell or the one
+before it, up to three slices ahead of the other hits, for eight track
+shapes per cell whose last hit comes two to six slices after the others,
+four sets of offsets and crossing times stepped by 8 ns over 128 ns. Of
+its runs, 3,104 made an early dispatch, and the largest latency was 75
+cycles. In the
+sequence of review item R3-1 (the first sequence of the ``noise`` case) the
+model and the testbench both give 70 cycles, where the rule without the
+record ranked the four-hit segment 25 slices later, 110 cycles after the
+last hit in the model. With two noise hits, as in review item R8-2, the
+``noise`` case gives 110 cycles against its bound of 120. Its largest
+latency is 215 cycles against 224, for a second track K slices after a
+first one in the same cells, whose dispatch also issues every combination
+with the first track's hits.
+
 A pass that reads N_g words of group g and N_g+1 words of group g+1 loads its
 tiles in max(N_g, N_g+1) + 5 cycles from the header to the last cycle, when no
 write meets its reads. The five cycles are the header, the SRAM access, the
@@ -289,7 +308,7 @@ Tile outline                                   1,387.2 x 922.32 um (244 rows),
 Channel between the tile rows                  22.68 um, plain
 Central column                                 1,111.2 um wide
 Top's own area (core less four tiles)          2,387,579 um2
-Top utilization of own area                    46.3% at the floorplan, 52.5%
+Top utilization of own area                    54.4% at the floorplan, 61.6%
                                                after the clock tree
 =============================================  ==================================
 
@@ -597,10 +616,12 @@ area saved gives the top about 7.4 um2 of own area, room for 3.8 um2 of
 cells at 52%, so the tile was reduced
 first (Tile Area Recovery record) and the top's own logic with it (Top Area
 Recovery record). With both, the top's own cells are 709,790 um2 at the
-floorplan, and its own area is used at 46.3% there, below the 52% at which
-the outline was frozen, and at 52.5% after the clock tree, once repair and
-the tree have added their cells (top-route-53). The die is kept at the
-frozen outline, so the difference is room in the column.
+floorplan, and its own area was used at 46.3% there in release 1.2, below
+the 52% at which the outline was frozen (52.1% on the frozen RTL,
+top-place-12). The record of newest hits of release 1.3 (Interface
+Specification, section 5.2) adds 168,847 um2 at synthesis, so the own area
+is used at 54.4% at the floorplan and 61.6% after the clock tree
+(top-route-67), above the 52%. The die is kept at the frozen outline.
 
 In the column, stack B spans 75.60 to 665.28 um and stack A 1,334.34 to
 1,924.02 um above the die's south edge, and the 669.06 um between them hold
@@ -650,6 +671,11 @@ both fit units                         width. The tile went from 736,085 to
                                        666,293 um2 at synthesis, and its
                                        scan netlist from 759,049 to 680,543
                                        um2 (tile-area-place-4)
+Record of newest hits in the           Review item R3-1: a noise hit that
+dispatcher, a window also due when     completed a window early left a
+every layer is pending or recent       track's four-hit segment to a
+                                       dispatch K slices after its last hit
+                                       (release 1.3)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of

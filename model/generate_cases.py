@@ -1409,8 +1409,11 @@ def check_plan(case, result, hits, plan, cell, check):
         for layer, hit_cell, time in sorted(hits, key=lambda hit: hit[2]):
             if window <= hit_cell < window + 3:
                 layers[layer].append(model.Entry(layer, hit_cell - window, time % (1 << 17), True))
+        # A combination wider than the span of a slice is in no dispatch
         every = [(tuple((e.layer, e.cell_in_window, e.tile_time) for e in entries), code)
-                 for entries, code in model.candidates(layers)]
+                 for entries, code in model.candidates(layers)
+                 if max(e.tile_time >> 4 for e in entries) - min(e.tile_time >> 4 for e in entries)
+                 < model.SPAN_SLICES]
         expect(sorted(issued) == sorted(every), case,
                f"window {window}: {len(issued)} candidates issued, {len(every)} combinations")
         if check is not None:
@@ -1502,7 +1505,9 @@ def noise_case():
         case.clean_slices.add(s)
         cycle += NOISE_SPACING
 
-    add_late_layer3(case, rng, cycle)
+    cycle = add_late_layer3(case, rng, cycle)
+    cycle = add_recent_edge(case, rng, cycle)
+    add_limit_change(case, rng, cycle)
     case.tail = 200
     return case
 
@@ -1539,6 +1544,131 @@ def add_late_layer3(case, rng, cycle):
             case.hits.append((2, 9, stimulus.tdc(cycle + 150, case.start)))
         cycle += LATE_LAYER3_SPACING
     case.checks.append(lone_new_check((2,)))
+    return cycle
+
+
+def add_recent_edge(case, rng, cycle):
+    """Hits K and K + 1 slices after the dispatch that took a layer's newest hit.
+
+    A clean track is dispatched at the close of s. A second track in the
+    same cell has layers 1 and 2 in slice s + gap and layers 0 and 3 four
+    slices later. With a gap of K, layers 0 and 3 are still recent, so the
+    second track is dispatched at both closes, the first time without a
+    segment. With K + 1 they are not, and it is dispatched once, when its
+    four layers are complete.
+    """
+    for cell, gap in ((34, DEFERRAL), (50, DEFERRAL + 1)):
+        s = slice_of(stimulus.tdc(cycle, case.start))
+        first = clean_track(rng, cell, s)
+        late = s + gap
+        track = track_in_slices(rng, cell, (late + 4, late, late, late + 4))
+        if gap == DEFERRAL:
+            plan = [(s, 63), (late, 63), (late + 4, 63)]
+        else:
+            plan = [(s, 63), (late + 4, 59)]
+        add_sequence(case, first + track, [(first, s, None), (track, late + 4, "issue")], plan,
+                     cell)
+        cycle += NOISE_SPACING
+    return cycle
+
+
+# ---- A change of K between a dispatch and a later hit -----------------------
+
+SLOW_VELOCITY = 0x2C00
+LIMIT_GAP     = 62
+
+
+class CurrentLimitModel(model.SegmentFitterModel):
+    """The model with each recent layer held for the K of the current close.
+
+    Used only to show that a case tells this rule from the specified one.
+    """
+
+    def __init__(self, configurations):
+        super().__init__(configurations)
+        self.newest_slice = [[None] * model.LAYERS for _ in range(model.WINDOWS)]
+
+    def step(self, words):
+        if self.slice_close:
+            maps = self.hit_map[self.close_slice % model.AHEAD_SLICES]
+            for window in range(model.WINDOWS):
+                for layer in range(model.LAYERS):
+                    newest = self.newest_slice[window][layer]
+                    count = 0
+                    if newest is not None:
+                        age = model.slice_difference(self.close_slice, newest)
+                        count = max(0, self.close_limit + 1 - age)
+                    self.newest_count[window][layer] = count
+                    if (maps[layer] >> window) & 7:
+                        self.newest_slice[window][layer] = self.close_slice
+        super().step(words)
+
+
+def current_limit_result(case, words):
+    fitter = CurrentLimitModel(case.configurations)
+    for cycle_words in list(words) + continuation(words, case.start, DRAIN_CYCLES):
+        fitter.step(cycle_words)
+    return fitter.result
+
+
+def add_limit_change(case, rng, cycle):
+    """A layer that keeps K = 62 of its close after K falls to 25.
+
+    The drift velocity is lowered to give K = 62, and a clean track in cell
+    40 is dispatched at the close of s. The default velocity (K = 25) is
+    applied before the close of s + 62, where layers 1 to 3 of a second
+    track lie. Its layer 0 is recent only by the K of the first track's
+    close, so it is dispatched at its own close, and a layer 0 noise hit
+    eight slices later is dispatched on its own. With the K of the current
+    close both would wait for the noise hit, and its fits would rank ahead
+    of the track's.
+    """
+    cell = 40
+    slow = model.Configuration(cycle=cycle, drift_velocity=SLOW_VELOCITY)
+    s = slice_of(stimulus.tdc(cycle + LIMIT_LEAD, case.start))
+    restore = model.Configuration(cycle=stimulus.first_cycle_at(16 * s, case.start)
+                                  + LIMIT_RESTORE)
+    case.configurations += [slow, restore]
+    first = clean_track(rng, cell, s, velocity=SLOW_VELOCITY)
+    late = s + LIMIT_GAP
+    track = clean_track(rng, cell, late, layers=(1, 2, 3))
+    noise = (0, cell, 16 * (late + LIMIT_NOISE) + rng.randint(0, 15))
+    add_sequence(case, first + track + [noise],
+                 [(first, s, None), (track, late, "issue"), ([noise], late + LIMIT_NOISE, "issue")],
+                 [(s, 63), (late, 63), (late + LIMIT_NOISE, 63)], cell)
+    case.checks.append(lambda case, result, queue: check_limit_change(case, result, s, late,
+                                                                      cell))
+
+
+LIMIT_LEAD    = 200
+LIMIT_NOISE   = 8
+LIMIT_RESTORE = 10
+
+
+def check_limit_change(case, result, s, late, cell):
+    """K changes between the two closes at every transfer delay, and the rule matters."""
+    expect(model.deferral_limit(model.cell_time(SLOW_VELOCITY)) == LIMIT_GAP, case,
+           "slow velocity does not give K = 62")
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
+    for delay in sorted({timing.transfer_delay for timing in TIMING_CORNERS}):
+        timed = simulate(case, words, model.Timing(transfer_delay=delay))
+        slow_cycle, restore_cycle = [cycle for cycle, _ in timed.applied[-2:]]
+        headers = [d.header_cycle for window in range(cell - 2, cell + 1)
+                   for d in window_dispatches(timed, window, s, s)]
+        expect(slow_cycle < timed.closes[s & model.SLICE_MASK], case,
+               f"transfer delay {delay}: K = 62 applied after the close of {s}")
+        expect(len(headers) == 3 and max(headers) < restore_cycle, case,
+               f"transfer delay {delay}: K = 25 applied before the dispatch of {s}")
+        expect(restore_cycle < timed.closes[late & model.SLICE_MASK], case,
+               f"transfer delay {delay}: K = 25 applied after the close of {late}")
+    other = current_limit_result(case, words)
+    found = [(d.slice_number, d.new_from) for d in window_dispatches(other, cell, s, late + 40)]
+    expect(found == [(s & model.SLICE_MASK, 63),
+                     ((late + LIMIT_NOISE) & model.SLICE_MASK, 63 - LIMIT_NOISE)], case,
+           f"with the K of the current close, window {cell} gives {found}")
+    expect({word for _, word in expected_of(other)} != {word for _, word in expected_of(result)},
+           case, "the K of the current close gives the same segment words")
 
 
 def noisy_case():
