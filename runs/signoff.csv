@@ -19,16 +19,16 @@ segment_fitter,bench_fits_per_tile_cycle,2
 segment_fitter,bench_latency_cycles,61
 segment_fitter,bench_traffic_end_ns,37172
 segment_fitter,bench_traffic_start_ns,2406
-segment_fitter,cell_area_um2,875457
+segment_fitter,cell_area_um2,1.09641e+06
 segment_fitter,core_area_um2,7.50535e+06
 segment_fitter,die_area_um2,7.62842e+06
 segment_fitter,excepted_endpoints,682
 segment_fitter,exceptions,18
-segment_fitter,hold_slack_ns,0.070401
+segment_fitter,hold_slack_ns,0.062322
 segment_fitter,max_delays_ns,7.27
 segment_fitter,period_ns,7.27
-segment_fitter,power_mw,283.149
-segment_fitter,setup_slack_ns,0.119303
-segment_fitter,synth_cells,35510
-segment_fitter,timed_endpoints,34752
-segment_fitter,wire_length_um,4.31052e+06
+segment_fitter,power_mw,294.03
+segment_fitter,setup_slack_ns,0.102967
+segment_fitter,synth_cells,46434
+segment_fitter,timed_endpoints,45688
+segment_fitter,wire_length_um,4.8748e+06
