@@ -1507,6 +1507,31 @@ when the run used RTL between commits.
      - 0
      - 35,510 (synthesis), 47,034 placed
      - 7,628,418
+   * - top-route-67
+     - top
+     - 3d786eb (release 1.3 RTL), flow of 780269c
+     - final layout, after the ECO (trials 63 to 66 in top_route.rst,
+       section 24)
+     - +0.103
+     - 0
+     - +0.062
+     - 193
+     - 0 (router)
+     - 46,434 (synthesis)
+     - 7,628,418
+   * - top-signoff-17
+     - top
+     - 3d786eb, layout top-route-67
+     - SIGNOFF FAIL: lvs and levels (the tile stream had been streamed
+       again after its run), record (before runs/signoff.csv held the new
+       top); LVS passed on the released tile's stream
+     - +0.103
+     - 0
+     - +0.062
+     - \-
+     - 0
+     - 46,434 (synthesis), 59,644 placed
+     - 7,628,418
 
 Records:
 
@@ -1520,6 +1545,9 @@ Records:
   command
 - ``tile_route.rst``: clock tree, routing and sign-off of the tile
 - ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
-  top, and the release runs of release 1.2 (section 23)
+  top, the release runs of release 1.2 (section 23) and the trials of
+  release 1.3 (section 24)
+- ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
+  hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
   level, written by ``signoff run --record``
