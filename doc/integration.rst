@@ -16,14 +16,19 @@ given in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. These notes describe the layouts
-of release 1.2, which is not made yet, with the cluster floorplan in the
-frozen outline and its pin table. The top's figures were measured on the
-sign-off run top-signoff-14 of its final layout top-route-62 and on the
-hand-off views written from that layout,
-and the tile's on the sign-off run tile-signoff-18 of its layout
-tile-route-18 and on the hand-off views written from it. Both sign-off runs
-passed, and the open items of the block stand in the README.
+Every figure names the run that made it. Release 1.2 is commit 0531b43,
+with the cluster floorplan in the frozen outline and its pin table. Release
+1.3 changes only the top's dispatcher, and its layout is top-route-67, whose
+clean sign-off run is in progress. The top's figures that the new layout can
+change were measured again on the sign-off run top-signoff-17 of
+top-route-67 and on the views written from that layout, except the IR drop
+with the tiles counted (section 6.2). A figure that names only top-route-62
+or top-signoff-14 is release 1.2's. The tile is unchanged, and its figures
+come from the sign-off run tile-signoff-18 of its layout tile-route-18 and
+from the hand-off views written from it. The runs tile-signoff-18 and
+top-signoff-14 passed, and top-signoff-17 passed every check but the
+record, LVS and the levels check. The open items of the block stand in the
+README.
 
 1. Deliverables
 ===============
@@ -82,12 +87,12 @@ each mode are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   6,722 in the top, 4,550
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   8,464 in the top, 4,550
                                                     in each tile
 ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
 ============  ===================  ===============  =========================
 
-The counts are the clock pins of the functional timing of top-signoff-14
+The counts are the clock pins of the functional timing of top-signoff-17
 and tile-signoff-18, less the macros' pins.
 
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks
@@ -102,7 +107,7 @@ driven by the top's tree.
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-14. The earliest
+arrival) are the sign-off's own figures from top-signoff-17. The earliest
 and latest arrivals, with the 5% derates, were computed by
 ``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
 parasitics, one corner per session, with the functional SDC, the tile's
@@ -112,65 +117,69 @@ cover the top's own registers, and sign-off gives the same in both modes.
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          2.865 ns  2.568 to 3.703   2.439 ns   3.888 ns
-clk         typical       1.898 ns  1.663 to 2.439   1.580 ns   2.561 ns
-clk         fast          1.349 ns  1.164 to 1.713   1.106 ns   1.798 ns
-ring_clk    slow          0.737 ns  0.652 to 0.813   0.620 ns   0.854 ns
-ring_clk    typical       0.466 ns  0.414 to 0.513   0.394 ns   0.538 ns
-ring_clk    fast          0.314 ns  0.288 to 0.341   0.273 ns   0.358 ns
+clk         slow          3.185 ns  2.856 to 4.177   2.713 ns   4.386 ns
+clk         typical       2.151 ns  1.899 to 2.765   1.804 ns   2.904 ns
+clk         fast          1.551 ns  1.358 to 1.968   1.290 ns   2.067 ns
+ring_clk    slow          0.725 ns  0.642 to 0.782   0.610 ns   0.821 ns
+ring_clk    typical       0.458 ns  0.409 to 0.493   0.388 ns   0.518 ns
+ring_clk    fast          0.309 ns  0.285 to 0.328   0.270 ns   0.344 ns
 ==========  ============  ========  ===============  =========  ========
 
 The top's tree also drives the macros' clock pins. Their early and late
 arrivals come from the same sessions and are given below. A tile's registers
 see the arrival at its clock pin plus the tile's own insertion delay
 (section 2.3). By the tile's Liberty view, the earliest tile register at the
-slow corner is clocked at 0.840 + 1.683 = 2.523 ns (``u_tile0``), later than
-the top's earliest register (``u_dispatcher.reader_base[2]``, 2.439 ns). At
-every corner the top's earliest ``clk`` register is
-``u_dispatcher.reader_base[2]`` and its latest
-``u_dispatcher.clear_slot[0]``.
+slow corner is clocked at 1.075 + 1.683 = 2.758 ns (``u_tile0`` and
+``u_tile2``), later than the top's earliest register
+(``u_dispatcher.stage_first[2]``, 2.713 ns). At every corner the top's
+earliest ``clk`` register is ``u_dispatcher.stage_first[2]``. Its latest is
+``g_link[3].u_receiver.g_entry[12].low_byte[7]`` at slow and typical and
+``u_dispatcher.queue_drop`` at fast.
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        0.840 to 0.971 ns    2.392 to 2.944 ns
-typical     0.554 to 0.642 ns    1.601 to 2.002 ns
-fast        0.389 to 0.451 ns    1.149 to 1.459 ns
+slow        1.075 to 1.258 ns    2.635 to 3.178 ns
+typical     0.744 to 0.874 ns    1.779 to 2.171 ns
+fast        0.543 to 0.640 ns    1.283 to 1.588 ns
 ==========  ===================  ===================
 
-The top's Liberty models in the hand-off folder of top-route-62 give the
-clock tree paths below (rise), read from their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. The maximum lies above the minimum at every
-corner.
+The top's Liberty models written from top-route-67 give the clock tree
+paths below (rise), read from their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. They were written by ``make top-handoff``,
+which runs the same script as ``make handoff`` into the layout's own build
+folder. ``make handoff`` has not been run on top-route-67. The maximum lies
+above the minimum at every corner.
 
 ==========  ===================  ===================
 Corner      ``clk`` path         ``ring_clk`` path
 ==========  ===================  ===================
-slow        2.344 to 3.530 ns    0.586 to 0.747 ns
-typical     1.577 to 2.353 ns    0.376 to 0.475 ns
-fast        1.120 to 1.669 ns    0.266 to 0.319 ns
+slow        2.588 to 3.992 ns    0.581 to 0.721 ns
+typical     1.776 to 2.669 ns    0.373 to 0.458 ns
+fast        1.297 to 1.917 ns    0.265 to 0.308 ns
 ==========  ===================  ===================
 
-The ``clk`` minimum follows the earliest clock pin. That is the SRAM clock
-pin of ``u_memory2`` at slow, whose mid value in the sessions above is 2.518
-ns, and the top's earliest register at typical and fast (1.663 and 1.164
-ns). The maximum follows the top's latest register
-(``u_dispatcher.clear_slot[0]``, 3.703, 2.439 and 1.713 ns), which lies
-above every tile register at every corner. Both ``clk`` arcs lie below these
-mid values by 0.173 to 0.174 ns at slow, 0.086 ns at typical and 0.044 ns at
-fast. The ``ring_clk`` arcs lie below the sign-off's mid range by 0.066,
-0.038 and 0.022 ns. The models are timed without a driving cell on the clock
-pins (section 1), whereas sign-off drives them as by ``sg13g2_buf_8``. The
-offset was not traced further. Against the derated arrivals in the tables
-above, the minimum arc lies 0.048 ns below the earliest arrival at slow
-(``u_memory2``) and 0.003 ns below it at typical (the top's earliest
-register), but 0.014 ns above it at fast (the same register). The maximum
-arc lies 0.358, 0.208 and 0.129 ns below the latest arrival. A chip that
-needs those margins should take the earliest and latest arrivals from the
-tables above. ``make check-timing-model``, run on the hand-off views of
-top-route-62, finds every setup, hold and clock-to-output arc of these
-models within its tolerance (10 ps or 1%) of OpenSTA on the routed top,
-1,898 arcs at each corner. It does not compare the clock tree arcs.
+The ``clk`` minimum follows the earliest clock pin, which is the SRAM clock
+pin of ``u_memory3`` at every corner. Its mid values in the sessions above
+are 2.774, 1.873 and 1.351 ns. The maximum follows the top's latest register
+(4.177 and 2.765 ns at slow and typical, 1.968 ns at fast), which lies above
+every tile register at every corner. Both ``clk`` arcs lie below these mid
+values by 0.185 to 0.186 ns at slow, 0.096 to 0.097 ns at typical and 0.051
+to 0.053 ns at fast. The ``ring_clk`` arcs lie below the sign-off's mid
+range by 0.061, 0.035 and 0.020 ns. The models are timed without a driving
+cell on the clock pins (section 1), whereas sign-off drives them as by
+``sg13g2_buf_8``. The offset was not traced further. Against the derated
+arrivals in the tables above, whose earliest is at ``u_memory3`` at every
+corner, the minimum arc lies 0.047 ns below the earliest arrival at slow
+and 0.003 ns below it at typical, but 0.014 ns above it at fast. The
+maximum arc lies 0.394, 0.235 and 0.150 ns below the latest arrival. A chip
+that needs those margins should take the earliest and latest arrivals from
+the tables above. The script of ``make check-timing-model``
+(``scripts/check_timing_model.tcl``) was run with OpenSTA, one session per
+corner, on the models, netlist and extraction written from top-route-67. It
+finds every setup, hold and clock-to-output arc of these models within its
+tolerance (10 ps or 1%) of OpenSTA on the routed top, 1,898 arcs at each
+corner. It does not compare the clock tree arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
@@ -224,8 +233,8 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns t
 
 With ``test_mode`` high the reset pins bypass the synchronizers and the
 tiles' reset registers, so the pins control every register directly. In
-top-signoff-14 the removal of ``rst_n`` in ``shift`` is met by 0.435 ns at
-the fast corner, at ``u_dispatcher.ready_sample[2]``, and by 0.487 ns at
+top-signoff-17 the removal of ``rst_n`` in ``shift`` is met by 0.501 ns at
+the fast corner, at ``u_dispatcher.pending_layers[28]``, and by 0.608 ns at
 the reset synchronizer ``u_core_reset``.
 
 4. Scan
@@ -258,18 +267,20 @@ registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
 The lengths below were traced by ``scripts/scan_chains.py`` through the
-routed netlists of top-route-62 (run top-signoff-14) and tile-route-18 (run
-tile-signoff-18), from each scan input to its scan output. The scan shift
-simulation of the own checks on top-route-62 shifted the same lengths
-through the same netlist without an error.
+routed netlists of top-route-67 (run top-signoff-17) and tile-route-18 (run
+tile-signoff-18), from each scan input to its scan output. The global
+placement of top-route-67 reports the same 2,116 top flops in each ``clk``
+chain. The scan shift simulation of the own checks, run on the netlists of
+top-signoff-17 and tile-signoff-18, shifted the same lengths without an
+error.
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
-0        clk         4 x 1,137     1,680       6,228
-1        clk         4 x 1,137     1,681       6,229
-2        clk         4 x 1,137     1,680       6,228
-3        clk         4 x 1,135     1,681       6,221
+0        clk         4 x 1,137     2,116       6,664
+1        clk         4 x 1,137     2,116       6,664
+2        clk         4 x 1,137     2,116       6,664
+3        clk         4 x 1,135     2,116       6,656
 4        ring_clk    none          178         178
 =======  ==========  ============  ==========  ==========================
 
@@ -292,14 +303,15 @@ Chain    Flops   Register groups
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
-Chain 0 holds the feeder (742), the dispatcher (592), the readout pipe (258)
-and the SRAM output registers of ``u_memory4`` to ``u_memory7`` (88). Chain
-1 holds the dispatcher (1,030) and the merger (651). Chain 2 holds the
-dispatcher (456), the links (602), the feeder (216), the configuration
-crossing (211), the merger (100), the tiles' configuration registers (48),
-the SRAM output registers of ``u_memory2`` and ``u_memory3`` (44) and three
-reset registers. Chain 3 holds the feeder (535), the links (1,102) and the
-SRAM output registers of ``u_memory0`` and ``u_memory1`` (44). Chain 4 holds
+In top-route-67 chain 0 holds the dispatcher (1,080), the feeder (712), the
+readout pipe (258) and the SRAM output registers of ``u_memory5`` to
+``u_memory7`` (66). Chain 1 holds the dispatcher (1,718), the merger (346),
+the feeder (30) and the SRAM output registers of ``u_memory4`` (22). Chain 2
+holds the dispatcher (1,022), the merger (405), the links (302), the
+configuration crossing (211), the feeder (103), the tiles' configuration
+registers (48), the SRAM output registers of ``u_memory3`` (22) and three
+reset registers. Chain 3 holds the feeder (648), the links (1,402) and the
+SRAM output registers of ``u_memory0`` to ``u_memory2`` (66). Chain 4 holds
 the ring (176) and its reset synchronizer (2).
 
 4.3 Lockup latches
@@ -310,7 +322,7 @@ Each tile chain ends in a lockup latch (``lockup_scan_out_0`` to
 output. It is open while ``clk`` is low, so the next part of the chain,
 behind another tile's tree or the top's, gets half a period of hold margin.
 The latches add no shift cycle. The top adds no latch of its own, and
-chain 4 has none (top-route-62).
+chain 4 has none (top-route-67).
 
 5. Port budgets
 ===============
@@ -344,26 +356,26 @@ input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
 and have no budget.
 
 The block's port registers are clocked close to the mean. The clock check
-of top-signoff-14 measures the distance of each port register from the mean
+of top-signoff-17 measures the distance of each port register from the mean
 of its clock, and none exceeds its limit at any corner in either mode. It
-counts 442 port registers on ``clk`` in ``func``, 2,265 in ``shift`` and
+counts 442 port registers on ``clk`` in ``func``, 4,000 in ``shift`` and
 76 on ``ring_clk`` in both modes. The largest distances are given below.
 
 ==========  ==========  =======  ========  ========  ========
 Clock       Mode        Limit    Slow      Typical   Fast
 ==========  ==========  =======  ========  ========  ========
-clk         ``func``    0.5 ns   0.236 ns  0.206 ns  0.179 ns
-clk         ``shift``   1.2 ns   0.298 ns  0.239 ns  0.196 ns
-ring_clk    ``func``    0.75 ns  0.084 ns  0.051 ns  0.026 ns
-ring_clk    ``shift``   1.2 ns   0.084 ns  0.051 ns  0.026 ns
+clk         ``func``    0.5 ns   0.174 ns  0.150 ns  0.127 ns
+clk         ``shift``   1.2 ns   0.878 ns  0.578 ns  0.417 ns
+ring_clk    ``func``    0.75 ns  0.082 ns  0.049 ns  0.024 ns
+ring_clk    ``shift``   1.2 ns   0.082 ns  0.049 ns  0.024 ns
 ==========  ==========  =======  ========  ========  ========
 
 At the slow corner in ``func`` the furthest ``clk`` port register is
-``u_merger.seg_data[32]``, clocked 0.236 ns after the mean of 2.865 ns, and
-on ``ring_clk`` it is ``u_ring_reset.second_stage``, 0.084 ns before the
+``u_merger.seg_valid``, clocked 0.174 ns before the mean of 3.185 ns, and on
+``ring_clk`` it is ``u_config_ring.update_pending``, 0.082 ns before the
 mean. In ``shift`` the furthest ``clk`` port register is
-``u_feeder.g_ring[4].u_ring.g_map[0].g_layer[3].byte_bits[5]``, 0.298 ns
-after the mean. The same registers are the furthest at every corner.
+``u_dispatcher.queue_drop``, 0.878 ns after the mean. The same registers are
+the furthest at every corner.
 
 5.2 Tile
 --------
@@ -409,16 +421,17 @@ top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 3,897.0
 =======  ==========  ==========  =====  ========  ==========  ===========================
 
 Widths and pitches are in um. The rows were read from the layouts of
-tile-route-18 and top-route-62 and from their abstracts. The tile has 30
-``VDD`` and 30 ``VSS`` pin shapes on Metal5. The top's supply pins are 4 um
+tile-route-18 and top-route-62 and from their abstracts. The supply nets and
+the abstract of top-route-67 are the same as those of top-route-62. The tile
+has 30 ``VDD`` and 30 ``VSS`` pin shapes on Metal5. The top's supply pins are 4 um
 wide and centred at y = 56.34 + 60 n um (``VDD``, 32 shapes) and
 y = 26.34 + 60 n um (``VSS``, 32 shapes), with n counted from 0. They start
 at x = 10.08 um, 10.08 um inside the west edge, and end at x = 3,897.08 um
 (``VDD``) and 3,895.68 um (``VSS``), 8.92 and 10.32 um inside the east
 edge. These positions were read from the abstract in the hand-off folder of
-top-route-62. The chip's TopMetal2 straps must meet them at the same
-height. The top connects
-each tile through TopMetal1 vias onto the tile's Metal5 pins.
+top-route-62, and the abstract written from top-route-67 is the same file.
+The chip's TopMetal2 straps must meet them at the same height. The top
+connects each tile through TopMetal1 vias onto the tile's Metal5 pins.
 
 6.2 IR drop
 -----------
@@ -426,19 +439,28 @@ each tile through TopMetal1 vias onto the tile's Metal5 pins.
 The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
-power of the workload test at the typical corner. The top counts each tile
-at the 57.68 mW of tile-signoff-18, and draws 283.1 mW in all.
+power of the workload test at the typical corner. In top-signoff-14
+(release 1.2) the top counts each tile at the 57.68 mW of tile-signoff-18,
+and draws 283.1 mW in all. The run top-signoff-17 left the tiles out of its
+power, so its drops are those of the top's own 63.3 mW.
 
-=======  ======  =====================  =====================  ===============
-Level    Share   ``VDD``                ``VSS``                Run
-=======  ======  =====================  =====================  ===============
-tile     1.0%    0.082% (0.980 mV)      0.081% (0.972 mV)      tile-signoff-18
-top      2.0%    0.135% (1.62 mV)       0.130% (1.56 mV)       top-signoff-14
-=======  ======  =====================  =====================  ===============
+==============  ======  ==================  ==================  ===============
+Level           Share   ``VDD``             ``VSS``             Run
+==============  ======  ==================  ==================  ===============
+tile            1.0%    0.082% (0.980 mV)   0.081% (0.972 mV)   tile-signoff-18
+top, 283.1 mW   2.0%    0.135% (1.62 mV)    0.130% (1.56 mV)    top-signoff-14
+top, 63.3 mW    2.0%    0.130% (1.55 mV)    0.111% (1.33 mV)    top-signoff-17
+==============  ======  ==================  ==================  ===============
 
-Added, the two levels drop at most 0.217% on ``VDD``. The top's largest
-drops lie over ``u_tile1`` (``VDD``) and ``u_tile0`` (``VSS``). The chip's
-own grid was not part of these runs.
+The power of top-route-67 with the tiles counted is 294.03 mW (4 x 57.68
+mW for the tiles), from the power check of top-signoff-17 run again on the
+released tile's stream. No drop was computed at that power, so the drop of
+release 1.3's top with its tiles is not known yet. In release 1.2 the two
+levels added drop at most 0.217% on ``VDD``, and the top's largest drops lie
+over ``u_tile1`` (``VDD``) and ``u_tile0`` (``VSS``). In top-signoff-17 they
+lie near the south-west corner of the core (``VDD``) and in the channel
+between the tile rows (``VSS``). The chip's own grid was not part of these
+runs.
 
 6.3 Routing over the block and keep-outs
 ----------------------------------------
@@ -448,17 +470,18 @@ whole area, and Metal5 only under its 60 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-62) obstructs every layer from Metal1 to
-TopMetal2 over the whole die, so the chip may route nothing over the block
-and reaches it only at its pins.
+The top's abstract (top-route-62, and the same file from top-route-67)
+obstructs every layer from Metal1 to TopMetal2 over the whole die, so the
+chip may route nothing over the block and reaches it only at its pins.
 
 Inside the top, each SRAM keeps a halo of 10 um at its sides and 4 um at its
 ends, and each tile a halo of 10 um on the side that faces the column, where
 its pins stand, and none elsewhere. The rows of top-route-62 stop 10.08 um
 beside every SRAM and tile and 4.87 um beyond each SRAM end, so no cell is
-placed there. The channel between the tile rows lies at 997.92 to 1,020.60
-um (22.68 um) and has rows only inside the column, so it holds no cells
-beside a tile.
+placed there. The layout top-route-67 has the same rows and macro
+placements. The channel between the tile rows lies at 997.92 to 1,020.60 um
+(22.68 um) and has rows only inside the column, so it holds no cells beside
+a tile.
 
 7. Pin order
 ============
@@ -505,10 +528,13 @@ The ``seg_`` pins stand in pairs on the same track of Metal3 and Metal5,
 and the readout pins alternate between the two layers. The signal pins of
 the abstracts in the hand-off folders of tile-route-18 (190 pins) and
 top-route-62 (507 pins) were compared with the table, and every pin agrees
-in edge, layer, offset and size. In top-route-62 the tiles stand as in the
-table above, ``u_tile0`` and ``u_tile2`` against the west core edge
-(x = 10.08 um) and ``u_tile1`` and ``u_tile3`` against the east core edge,
-so the column between them is 1,111.2 um wide.
+in edge, layer, offset and size. The abstract and the pins of top-route-67
+are the same as those of top-route-62, and ``scripts/check_abstract.py``
+finds no difference between that abstract and the stream of top-route-67.
+In both layouts the tiles stand as in the table above, ``u_tile0`` and
+``u_tile2`` against the west core edge (x = 10.08 um) and ``u_tile1`` and
+``u_tile3`` against the east core edge, so the column between them is
+1,111.2 um wide.
 
 The table below lists every signal pin of both levels.
 
