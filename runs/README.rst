@@ -1519,6 +1519,50 @@ when the run used RTL between commits.
      - 0 (router)
      - 46,434 (synthesis)
      - 7,628,418
+   * - tile-signoff-22
+     - tile
+     - 84718f8 (release 1.3), clean clone
+     - SIGNOFF PASS, record included
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis), 54,197 placed
+     - 1,279,442
+   * - tile-signoff-23
+     - tile
+     - 84718f8 (release 1.3), layout of tile-signoff-22, ``--release``
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis), 54,197 placed
+     - 1,279,442
+   * - top-signoff-18
+     - top
+     - 84718f8 (release 1.3), clean clone, layout equal to top-route-67
+     - SIGNOFF PASS, record and levels included
+     - +0.103
+     - 0
+     - +0.062
+     - \-
+     - 0
+     - 46,434 (synthesis), 59,644 placed
+     - 7,628,418
+   * - top-signoff-19
+     - top
+     - 84718f8 (release 1.3), layout of top-signoff-18, ``--release``
+     - SIGNOFF PASS; extra DRC rules left out (release)
+     - +0.103
+     - 0
+     - +0.062
+     - \-
+     - 0
+     - 46,434 (synthesis), 59,644 placed
+     - 7,628,418
    * - top-signoff-17
      - top
      - 3d786eb, layout top-route-67
