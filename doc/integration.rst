@@ -253,8 +253,9 @@ scan_en       0             1
 test_mode     0             1
 ============  ============  ============
 
-``test_mode`` holds every clock gate open. Every flop is a scan flop, and
-every scan enable pin is driven from ``scan_en``.
+``scan_en`` opens every clock gate, and in the tiles ``test_mode`` does
+too, so in the top's capture the gates follow their enables. Every flop is a
+scan flop, and every scan enable pin is driven from ``scan_en``.
 
 4.2 Chains
 ----------

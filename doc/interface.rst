@@ -268,7 +268,7 @@ close while the hits of the dispatch were gathered.
 
 The deferral limit K, in slices, is derived at each slice close from the cell
 drift time ct (section 10.2, in 1/16 ns) in force in the cycle in which the
-slice closes:
+slice closes, or applied in that cycle (section 10.4):
 
   K = min(62, floor(ct / 256) + 1)
 
@@ -365,8 +365,8 @@ happens in that cycle: the hits of S are added, the due windows are found,
 the pending state is updated and the queue entry of S is written, dropped on
 a full queue or aged out. The waiting test reads the queue as it stands at
 the start of the decision cycle, so a window that a pass takes in that cycle
-still counts as waiting. K is taken from the cell drift time in force in the
-close cycle. The map of S is read in the decision cycle and cleared at its
+still counts as waiting. K is taken from the cell drift time of the close
+cycle. The map of S is read in the decision cycle and cleared at its
 end. Closes in consecutive cycles are decided in consecutive cycles, in
 order.
 
@@ -374,7 +374,9 @@ The due windows of a close that finds the queue full are dropped and counted
 as one slice, and their pending state is cleared all the same. An entry whose
 windows are still waiting 64 slices after its slice closed is dropped and
 counted in the same way. Its windows stop waiting and keep the pending state
-that they collected meanwhile.
+that they collected meanwhile. An entry that ages out in the decision cycle
+frees its place for the due windows of that close, while an entry whose last
+windows a pass takes in that cycle still counts.
 
 5.3 Dispatch
 ------------
@@ -387,14 +389,18 @@ lowest window to lowest free tile. Each tile receives the new_from and the
 recorded silent bit of its own window in its header.
 
 The two groups of a pass are read side by side, each from its oldest pointer
-to its write pointer, and each SRAM word is read once per pass. The k-th
-word of group g and the k-th word of group g+1 form pair k and are read in
-the same cycle. Pair k counts from the oldest pointers as they stand at the
-header of the pass. A word that the pass removes from the head of its ring
-(section 4.3) still takes its pair. A write to an SRAM goes before a read, and a pair advances
-only in a cycle in which both of its reads are granted, so a read whose
-partner waits for a write is repeated with it. When one group has no more
-words, the other continues alone.
+to its write pointer as registered with the selection, so a record written to
+the SRAM in the pass-start cycle or later is left for later passes. Each SRAM
+word is read once per pass. The k-th word of group g and the k-th word of
+group g+1 form pair k and are read in the same cycle. Pair k counts from the
+oldest pointers as registered with the selection. A word that the pass
+removes from the head of its ring (section 4.3) still takes its pair. The
+removal moves the oldest pointer at the end of the third cycle after the read
+of the word, so a pass that starts up to four cycles after that read reads
+the word again, and there it takes its pair as well. A write to an SRAM goes
+before a read, and a pair advances only in a cycle in which both of its reads
+are granted, so a read whose partner waits for a write is repeated with it.
+When one group has no more words, the other continues alone.
 
 Each record goes into every tile of the pass whose window holds its cell,
 when its time lies in the span of slice S. The record of group g is written
@@ -418,15 +424,16 @@ A decision cycle that meets a pass start drops no entry for its age. The head
 entry is then dropped in the next decision cycle if it still holds a waiting
 window. The link silence of a close is that of the close cycle.
 
-Each layer of a window holds at most 8 hits. Only the records loaded into
-the window are counted for slots. The records of a layer are counted from 0
-in pair order, within a pair the record of group g before that
-of group g+1, and the i-th record goes into register-file slot i mod 8 of
-that layer. When more than 8 records of one layer arrive, the last 8 records
-in pair order are kept, and the segments of the window carry flag 0. The order of the slots is
-therefore fixed by the stored records alone and does not depend on when the
-reads are made. Two records of one pair in the same layer take consecutive
-slots, so the two ports of one cycle never write the same address.
+Each layer of a window holds at most 8 hits. Only the records loaded into the
+window are counted for slots. The records of a layer are counted from 0 in
+pair order, within a pair the record of group g before that of group g+1, and
+the i-th record goes into register-file slot i mod 8 of that layer. When more
+than 8 records of one layer arrive, the last 8 records in pair order are
+kept, and the segments of the window carry flag 0. For a given set of words
+read by the pass, the order of the slots is therefore fixed by those words
+alone and does not depend on when the reads are made. Two records of one pair
+in the same layer take consecutive slots, so the two ports of one cycle never
+write the same address.
 
 5.4 Tile load sequence
 ----------------------
@@ -485,9 +492,10 @@ cycle, and raises ``load_ready`` in the cycle after the swap.
 6.1 Issue order
 ---------------
 
-When a load has ended and the previous window of the tile has issued its last
-candidate, the tile swaps banks and issues the candidates of the new window.
-A window with hits on fewer than three layers ends at once with no candidate.
+When a load has ended, the previous window of the tile has issued its last
+candidate and the result buffer has room (section 8.1), the tile swaps banks
+and issues the candidates of the new window. A window with hits on fewer than
+three layers issues no candidate and takes one issue cycle.
 
 Let the hits of layer l be the valid entries of that layer in slot order. The
 candidates are issued in this order:
@@ -604,6 +612,21 @@ first, to its result buffer of four segments. A tile starts a window only
 when the buffer has room for two more segments beyond those that windows
 already in flight may write.
 
+The cycles of the result buffer are given below, for a window whose last
+issue cycle (section 6.1) is L and a segment that the merger takes from the
+buffer in cycle X (section 8.3). The buffer offers its oldest segment on
+``result_valid`` and ``result_data``.
+
+=========  ====================================================================
+Cycle      Event
+=========  ====================================================================
+L + 10     the window's segments are written at the end of the cycle
+L + 11     the segments are in the buffer, and the room that the window leaves
+           unused is free for a start
+X          the segment is taken, ``result_valid`` and ``result_ready`` high
+X + 1      its place in the buffer is free for a start
+=========  ====================================================================
+
 8.2 Segment word
 ----------------
 
@@ -632,6 +655,19 @@ A round-robin arbiter moves one segment per cycle from the four tiles to
 ``seg_data``, starting after the tile served last. The order between tiles is
 free. The order within a tile is window order, then rank. Overlapping windows
 that hold the same hits each report their own segments.
+
+The merger holds two places for each tile. It takes a segment from a tile in
+every cycle in which that tile's ``result_valid`` and ``result_ready`` are
+both high, so it can take segments from several tiles in one cycle. Each
+segment taken frees its room in the tile's result buffer (section 8.1).
+``result_ready`` is a register. It is high in cycle Y + 1 when the segments
+in the tile's places in cycle Y, less one granted in cycle Y, plus one when
+``result_ready`` is high in cycle Y, are at most one. A tile that is granted
+in every cycle therefore keeps ``result_ready`` high. A segment taken in
+cycle X is in its place from cycle X + 1. In each cycle the arbiter grants
+one tile whose places hold a segment, and the granted segment is on
+``seg_data``, with ``seg_valid`` high, in the next cycle. A segment taken in
+cycle X is therefore on ``seg_data`` in cycle X + 2 at the earliest.
 
 9. Performance
 ==============
@@ -698,7 +734,8 @@ ends in position 7.
 ----------------------------
 
 The configuration registers are listed below with their values after a ring
-reset.
+reset. After a ring reset, positions 7 to 2 hold the values below and
+positions 1 and 0 hold 0.
 
 =========  =================  =======  ==========================================
 Position   Register           Reset    Content
@@ -735,16 +772,29 @@ Position    Bits        Content
 
 Each update starts a transfer of the configuration registers to the core by
 a four-phase request and acknowledge. An update during a transfer is sent when
-that transfer ends. The core takes the values, derives the cell drift time,
-and applies them at the next slice close. Offsets apply to hit words received
-after that close. A tile fits each window with the values in force when it
-takes the window's header, so a window of an earlier slice that is still
-waiting may be fitted with the new values.
+that transfer ends. The core commits a transfer in the cycle in which it sees
+the ring's request fall, about five ring cycles after the edge that samples
+the update. It then derives the cell drift time and applies the values at the
+next slice close. The offsets, the cell drift time and the tiles' values
+change at one clk edge, the end of the decision cycle of the close that
+applies them (section 5.2). Hit words on the link ports from that decision
+cycle on get the new offsets, a tile whose header comes after it fits with
+the new values, and K changes from the next close. A window of an earlier
+slice that is still waiting may therefore be fitted with the new values.
+
+A ring reset alone starts no transfer, so the core keeps the configuration it
+last applied. When a ring reset begins while the core is taking a transfer,
+before the commit, the core keeps its previous configuration, and a ring
+reset that begins later leaves the new one.
 
 After a core reset the core asks the ring side for a transfer, and applies it
-as soon as it arrives. A ring reset alone starts no transfer, so the core keeps
-the configuration it last applied. When a ring reset begins while the core is
-taking a transfer, the core keeps its previous configuration.
+as soon as it arrives. A ring reset that begins before the reload is
+committed ends it, and the core asks again and applies the values of section
+10.2, or those of an update that the ring takes at the first or second rising
+edge after its reset ends. A ring reset that begins later leaves the
+configuration from before the ring reset. Hit words stay ignored until a
+configuration is applied, so the 64 cycles of section 11 hold when no ring
+reset meets the reload.
 
 11. Resets
 ==========
@@ -768,10 +818,12 @@ ring_rst_n   4 ring_clk cycles    returns the ring registers to the values of se
 
 No port accepts a transfer while the logic behind it is in reset. Hit words
 and readout words in the core reset, and ring bytes and updates in the ring
-reset, are ignored. After the core reset ends, hit words are ignored until
-the configuration has been reloaded, which takes at most 64 clk cycles. A hit
-word 64 cycles after the end of the core reset is accepted. Readout words are
-accepted from the first cycle after the core reset ends.
+reset, are ignored. A reset ends at the second rising edge of its own clock
+that samples its pin high. Readout words, and ring bytes and updates, are
+taken from the next rising edge on. After the core reset ends, hit words are
+ignored until the configuration has been reloaded, which takes at most 64
+clk cycles when no ring reset meets the reload (section 10.4). A hit word 64
+cycles after the end of the core reset is then accepted.
 
 12. Readout bus
 ===============
@@ -818,5 +870,6 @@ more windows waiting than free tiles   the rest wait for the next pass, in windo
 two tiles offer a segment              round robin from the tile after the one served last
 ring update during a transfer          sent when the transfer ends
 ring shift and update in one cycle     the shift happens first, the update copies the result
-ring reset during a transfer           the core keeps its previous configuration
+ring reset during a transfer           the core keeps its previous configuration when the
+                                       reset begins before the commit (section 10.4)
 =====================================  =========================================================

@@ -133,8 +133,9 @@ The bound is met. The worst case of the reference model is 63 cycles, for a
 track whose four hits are in one cell and reach the link ports in the same
 cycle, with the corrected time of the last-written hit in the slice before
 the due slice. The table below gives its steps. Rows 1 to 12 follow the
-cycle-accurate part of the reference model, and the fit pipeline, ranker and
-merger delays are the model's estimates.
+cycle-accurate part of the reference model, and the rows from the fit
+pipeline on give the cycles of the result buffer and the merger (Interface
+Specification, sections 8.1 and 8.3).
 
 ======================================================  =========  =========
 Step                                                    Cycles     Ends at
@@ -192,9 +193,9 @@ Four hits in two or three slices               63
 Four hits in four slices                       63
 =============================================  =========
 
-The group position changes no maximum. The delays of the tile and the merger
-are estimates, so the same tracks were run at the timing corners of the
-model, with the worst cases below.
+The group position changes no maximum. The reference model takes the delays
+of the tile and the merger as parameters, so the same tracks were also run at
+the timing corners below. The first row holds the cycles of the RTL.
 
 ===========  ==========  ========  ==========  ==========  =========
 Fit depth    Ranker      Merger    Pass delay  Worst case  Margin
@@ -474,9 +475,10 @@ rising-edge register of the top drives every scan output, and no chain ends
 on a synchronizer's first stage.
 
 Every flop is a scan flop, and every scan enable pin is driven from
-``scan_en`` through a buffer tree. ``test_mode`` holds every clock gate open
-and passes ``rst_n`` and ``ring_rst_n`` around the reset synchronizers and
-the tile reset registers.
+``scan_en`` through a buffer tree. ``scan_en`` opens every clock gate, and in
+the tiles ``test_mode`` does too, so in the top's capture the gates follow
+their enables. ``test_mode`` passes ``rst_n`` and ``ring_rst_n`` around the
+reset synchronizers and the tile reset registers.
 
 8. Derivation of the main sizes and margins
 ===========================================
