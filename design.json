@@ -65,13 +65,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=maps,noise",
+      "+test=latency +then=maps,noise,behind",
       "+test=busy +then=noisy",
       "+test=sparse +then=corners",
       "+test=edges",
       "+test=silent",
       "+test=update",
-      "+test=readout",
+      "+test=readout +then=snapshot",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",

@@ -114,10 +114,11 @@ def continuation(words, start, length):
     return extra
 
 
-def simulate(case, words, timing=model.Timing(), slot_order="read", newest_record=True):
+def simulate(case, words, timing=model.Timing(), slot_order="read", newest_record=True,
+             head_removal=True):
     extended = list(words) + continuation(words, case.start, DRAIN_CYCLES)
     return model.run(extended, case.configurations, timing, slot_order,
-                     newest_record=newest_record)
+                     newest_record=newest_record, head_removal=head_removal)
 
 
 def expected_of(result):
@@ -1276,7 +1277,7 @@ def add_ring_turn(case, cycle):
 
     One hit every six cycles keeps the ring short, so each pass reads it
     well within the 26 slices between dues, while the oldest pointer
-    follows the dispatcher's updates below record 256.
+    follows the removals at its head below record 256.
     """
     for index in range(RING_NOISE_HITS):
         case.hits.append((index % 2, 52, stimulus.tdc(cycle + RING_NOISE_PERIOD * index,
@@ -1285,7 +1286,7 @@ def add_ring_turn(case, cycle):
 
 
 def check_ring_turn(case, result, queue):
-    """Group 6 passes record 256 by updates alone, never emptied and never full."""
+    """Group 6 passes record 256 by removals at its head, never emptied and never full."""
     words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
                                        case.silences, case.tail)
     fitter = model.SegmentFitterModel(case.configurations)
@@ -1711,6 +1712,149 @@ NOISY_TRACK_SHARE   = 0.5
 NOISY_TRACK_SPACING = 100
 
 
+# ---- behind -----------------------------------------------------------------
+
+OLD_SPACING    = 8
+OLD_CELLS      = 4
+OLD_MANY       = 120
+EMPTYING_GAP   = model.RETENTION_SLICES + 1
+BEHIND_SCENES  = (
+    # group, old records, slices from the last old record, track cell
+    (1, 8, 100, None),
+    (3, 8, 66, None),
+    (6, 16, 100, 47),
+)
+
+
+def old_hits(group, count, first_time):
+    """Hits on layers 0 and 1 in turn, 8 ns apart, in cells 8g+4 to 8g+7.
+
+    Their windows hold two layers, so they give no candidate.
+    """
+    return [(index % 2, 8 * group + 4 + index % OLD_CELLS, first_time + OLD_SPACING * index)
+            for index in range(count)]
+
+
+def write_cycles(words, configurations):
+    """The model after a stimulus, and the grant cycle of every hit by (layer, cell, time)."""
+    fitter = model.SegmentFitterModel(configurations)
+    granted = {}
+    for cycle_words in words:
+        fitter.step(cycle_words)
+        for group, stage in enumerate(fitter.stage):
+            if stage is not None:
+                layer, cell_low, time, _, _ = stage
+                granted[(layer, 8 * group + cell_low, time)] = fitter.cycle - 1
+    return fitter, granted
+
+
+def track_after_old(rng, group, count, gap, first_time, cell=None):
+    """Old records of group g and a clean track gap slices after the last of them.
+
+    The track is in cell 8g+1 unless another cell is given. Returns the old
+    hits, the track and its slice.
+    """
+    hits = old_hits(group, count, first_time)
+    last_slice = slice_of(hits[-1][2]) if hits else slice_of(first_time)
+    track_slice = last_slice + gap
+    track = clean_track(rng, 8 * group + 1 if cell is None else cell, track_slice)
+    return hits, track, track_slice
+
+
+def track_at_emptying(rng, group, start, first_time, delay, configurations=None):
+    """120 old records of group g and a clean track in cell 8g+1 at their emptying.
+
+    The track's first hit is granted delay cycles after the cycle in which
+    slice L + 129 closes, L being the slice of the last old record, so 0 is
+    the close cycle and 1 the decision cycle. The crossing is searched
+    within slice L + 130. Returns the old hits, the track and its slice.
+    """
+    configurations = configurations or [model.Configuration()]
+    hits = old_hits(group, OLD_MANY, first_time)
+    emptying = slice_of(hits[-1][2]) + EMPTYING_GAP
+    track_slice = emptying + 1
+    while True:
+        times = relative_times(8 * group + 1, rng.uniform(-0.15, 0.15),
+                               rng.uniform(-0.003, 0.003))
+        if times is not None and max(t for _, t in times) - min(t for _, t in times) <= 12:
+            break
+    low = min(time for _, time in times)
+    high = max(time for _, time in times)
+    for crossing in range(16 * track_slice - low, 16 * track_slice + 16 - high):
+        track = [(layer, 8 * group + 1, crossing + time) for layer, time in times]
+        words, _ = stimulus.build_stimulus(hits + track, start, configurations, (), 20)
+        fitter, granted = write_cycles(words, configurations)
+        close = fitter.result.closes.get(emptying & model.SLICE_MASK)
+        if close is not None and min(granted[hit] for hit in track) - close == delay:
+            return hits, track, track_slice
+    raise AssertionError(f"no track granted {delay} cycles after the close of slice {emptying}")
+
+
+def behind_case():
+    """Clean tracks behind old records of their groups, and at the emptying of a group."""
+    rng = random.Random(1515)
+    start = 30000
+    case = Case("behind", start, [model.Configuration()], tracks=[], status=None)
+    cycle = 100
+    for group, count, gap, cell in BEHIND_SCENES:
+        hits, track, track_slice = track_after_old(rng, group, count, gap,
+                                                   stimulus.tdc(cycle, start), cell)
+        add_behind_track(case, hits, track, track_slice)
+        cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
+    for group, delay in ((4, 0), (2, 1)):
+        hits, track, track_slice = track_at_emptying(rng, group, start,
+                                                     stimulus.tdc(cycle, start), delay)
+        add_behind_track(case, hits, track, track_slice)
+        case.checks.append(lambda case, result, queue, group=group, emptying=track_slice - 1:
+                           check_emptying(case, group, emptying))
+        cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
+    case.checks.append(check_behind)
+    case.tail = 150
+    return case
+
+
+BEHIND_SPACING = 150
+
+
+def add_behind_track(case, hits, track, track_slice):
+    case.hits.extend(hits)
+    first = len(case.hits)
+    case.hits.extend(track)
+    case.tracks.append((range(first, first + len(track)), track_slice, LATENCY_BOUND))
+
+
+def check_emptying(case, group, emptying):
+    """The old records are still in the ring at the close of L + 129 and leave it then.
+
+    The passes of their own windows keep the dispatcher busy up to that
+    close, so the idle head removal takes none of them, and the group holds
+    no record before them.
+    """
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
+    fitter = model.SegmentFitterModel(case.configurations)
+    oldest = {}
+    for cycle_words in words:
+        fitter.step(cycle_words)
+        oldest[fitter.cycle] = fitter.oldest_pointer[group]
+    close = fitter.result.closes[emptying & model.SLICE_MASK]
+    expect(oldest[close + 1] < OLD_MANY // 2 and oldest[close + 2] == OLD_MANY, case,
+           f"group {group} holds records {oldest[close + 1]} to {OLD_MANY} at the close of "
+           f"{emptying} and from {oldest[close + 2]} after it")
+
+
+def check_behind(case, result, queue):
+    """Every track is later than the clean bound in the model with head_removal off."""
+    words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                          case.silences, case.tail)
+    old = simulate(case, words, RTL_TIMING, head_removal=False)
+    for indices, track_slice, _ in case.tracks:
+        dispatches = [d for d in old.dispatches if d.slice_number == track_slice & model.SLICE_MASK]
+        latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
+        expect(latency > LATENCY_BOUND, case, f"slice {track_slice}: {latency} cycles with "
+               f"head_removal off")
+
+
 # ---- Main -------------------------------------------------------------------
 
 CASES = {
@@ -1727,6 +1871,7 @@ CASES = {
     "corners": corners_case,
     "noise": noise_case,
     "noisy": noisy_case,
+    "behind": behind_case,
 }
 
 

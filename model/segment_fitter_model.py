@@ -510,15 +510,19 @@ class SegmentFitterModel:
     k-th words of groups g and g+1 read together and group g first within a
     pair. For comparison slot_order can also be "arrival" (arrival order at
     the block). With newest_record False the due test is that of release
-    1.2, without the record of newest hits.
+    1.2, without the record of newest hits. With head_removal False the
+    rings are those of release 1.3: no idle head removal, and a group is
+    emptied at a close only when no write was granted in the close cycle.
     """
 
     def __init__(self, configurations=None, timing=Timing(), slot_order="read",
-                 newest_record=True):
+                 newest_record=True, head_removal=True):
         self.configurations = list(configurations or [Configuration()])
         self.timing = timing
         self.slot_order = slot_order
         self.newest_record = newest_record
+        self.idle_removal = head_removal
+        self.close_emptying = head_removal
         self.applied = self.configurations[0]
         self.pending = deque(replace(c, cycle=c.cycle + timing.transfer_delay)
                              for c in self.configurations[1:])
@@ -580,6 +584,14 @@ class SegmentFitterModel:
         self.retire_prefix = [False, False]
         self.oldest_update = []
         self.load = [None] * TILES
+
+        self.grant_history = [False] * 3
+        self.sweep_pointer = [0] * GROUPS
+        self.sweep_stop = [False] * GROUPS
+        self.sweep_stages = [[None, None] for _ in range(GROUPS)]
+        self.close_write_pointer = [0] * GROUPS
+        self.close_last_slice = [0] * GROUPS
+        self.emptied = [False] * GROUPS
 
         self.tiles = [Tile() for _ in range(TILES)]
         self.last_tile = TILES - 1
@@ -741,6 +753,16 @@ class SegmentFitterModel:
                 "tag": 1 - self.pass_tag,
             }
         current = self.reader
+
+        # A group emptied in the cycle before ends the sides of the pass
+        # that read it, because the pointers of the selection and the
+        # reader are older than the emptying.
+        if current is not None:
+            current = dict(current, pointer=list(current["pointer"]))
+        for reads in (started, current):
+            for side in range(2):
+                if reads is not None and self.emptied[(reads["group"] + side) % GROUPS]:
+                    reads["pointer"][side] = reads["end"][side]
         read_sides = []
         read_grant = False
         read_last = False
@@ -753,10 +775,36 @@ class SegmentFitterModel:
                 (current["pointer"][side] + 1) % 512 == current["end"][side]
                 for side in read_sides)
         reader_done = read_last
+        pass_read = read_grant and bool(read_sides)
         end_tag = current["tag"] if current is not None else None
         if started is not None and started["pointer"] == started["end"]:
             reader_done = True
             end_tag = started["tag"]
+
+        # Idle head removal
+        # While the dispatcher is idle, a sweeper per group reads the head of
+        # its ring and removes it when it lies before the span of the
+        # threshold slice. A result counts only while its word is still the
+        # head, and any other result is ignored, so that reads in flight never
+        # restart the sweep. A record of the span stops the sweeper until the
+        # next decision cycle.
+        idle = not self.queue and self.select is None and self.reader is None \
+            and not pass_start and not any(self.grant_history)
+        threshold = self.close_slice if self.slice_close else self.open_slice
+        sweep_issue = [None] * GROUPS
+        sweep_result = [None] * GROUPS
+        if self.idle_removal:
+            for group in range(GROUPS):
+                stage = self.sweep_stages[group][1]
+                if stage is not None and idle and not self.sweep_stop[group] \
+                        and stage[0] == self.oldest_pointer[group]:
+                    pointer, record = stage
+                    delta = ((record[2] >> 4) - (threshold - (SPAN_SLICES - 1))) & SLICE_MASK
+                    sweep_result[group] = ("remove" if delta >> 12 else "stop", pointer)
+                pointer = self.sweep_pointer[group]
+                if idle and self.stage[group] is None and not self.sweep_stop[group] \
+                        and pointer != self.write_pointer[group]:
+                    sweep_issue[group] = (pointer, self.memory[group][pointer % RING_RECORDS])
 
         # Record decode at the read register
         read_stage = self.read_stages[1]
@@ -961,17 +1009,58 @@ class SegmentFitterModel:
         # Ready sample
         self.ready_sample = ready_sample
 
-        # Oldest pointers: dispatcher updates, then emptied groups
+        # Oldest pointers
+        # An emptying wins over a dispatcher update in range, which wins over
+        # an idle removal.
+        oldest_start = list(self.oldest_pointer)
+        emptying = [False] * GROUPS
+        emptied = [False] * GROUPS
+        updated = [False] * GROUPS
         for group, pointer in update:
             span = (pointer - self.oldest_pointer[group]) % 512
             fill = (self.write_pointer[group] - self.oldest_pointer[group]) % 512
             if span <= fill:
                 self.oldest_pointer[group] = pointer
-        if self.slice_close:
+                updated[group] = True
+        for group, result in enumerate(sweep_result):
+            if result is not None and result[0] == "remove" and not updated[group]:
+                self.oldest_pointer[group] = (result[1] + 1) % 512
+        if self.slice_close and self.close_emptying:
+            # Emptying by the last write before the close cycle, so that a
+            # record granted in the close or decision cycle stays. The pulse
+            # that ends a pass side is raised only when records leave.
             for group in range(GROUPS):
-                idle = slice_difference(self.close_slice, self.last_slice[group])
-                if idle > RETENTION_SLICES:
+                quiet = slice_difference(self.close_slice, self.close_last_slice[group])
+                if quiet > RETENTION_SLICES:
+                    emptying[group] = True
+                    emptied[group] = oldest_start[group] != self.close_write_pointer[group]
+                    self.oldest_pointer[group] = self.close_write_pointer[group]
+        elif self.slice_close:
+            for group in range(GROUPS):
+                quiet = slice_difference(self.close_slice, self.last_slice[group])
+                if quiet > RETENTION_SLICES:
                     self.oldest_pointer[group] = self.write_pointer[group]
+        self.emptied = emptied
+        if close_now:
+            self.close_write_pointer = list(self.write_pointer)
+            self.close_last_slice = list(self.last_slice)
+
+        # Sweepers
+        if self.idle_removal:
+            for group in range(GROUPS):
+                halt = sweep_result[group] is not None and sweep_result[group][0] == "stop"
+                if not idle or emptying[group]:
+                    self.sweep_pointer[group] = self.oldest_pointer[group]
+                elif halt:
+                    self.sweep_pointer[group] = sweep_result[group][1]
+                elif sweep_issue[group] is not None:
+                    self.sweep_pointer[group] = (self.sweep_pointer[group] + 1) % 512
+                if self.slice_close:
+                    self.sweep_stop[group] = False
+                elif halt:
+                    self.sweep_stop[group] = True
+                self.sweep_stages[group] = [sweep_issue[group], self.sweep_stages[group][0]]
+        self.grant_history = [pass_read] + self.grant_history[:2]
 
         # Hit maps and memory writes from the write stage
         if self.slice_close:
@@ -1118,13 +1207,13 @@ class SegmentFitterModel:
 
 
 def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0,
-        newest_record=True):
+        newest_record=True, head_removal=True):
     """Model a whole stimulus: one (valid, data) pair per link for each cycle.
 
     drain cycles of idle links follow the stimulus, so that every window
     already closed is fitted; the links then fall silent.
     """
-    model = SegmentFitterModel(configurations, timing, slot_order, newest_record)
+    model = SegmentFitterModel(configurations, timing, slot_order, newest_record, head_removal)
     for words in stimulus:
         model.step(words)
     idle = ((0, 0),) * LAYERS

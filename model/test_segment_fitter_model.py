@@ -3,6 +3,7 @@
 # Unit tests of the segment fitter reference model
 # ============================================================================
 
+import itertools
 import random
 import sys
 import unittest
@@ -11,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import generate_cases  # noqa: E402
 import segment_fitter_model as model  # noqa: E402
 import stimulus  # noqa: E402
 
@@ -43,12 +45,14 @@ def track_entries(position, slope, crossing, layers=range(4), velocity=model.DEF
     return entries, code
 
 
-def run_hits(hits, start=20000, configurations=None, tail=400, silences=(), newest_record=True):
+def run_hits(hits, start=20000, configurations=None, tail=400, silences=(), newest_record=True,
+             head_removal=True):
     configurations = configurations or [model.Configuration()]
     words, sent = stimulus.build_stimulus(hits, start, configurations, silences, tail)
     idle = [tuple((1, model.marker_word(stimulus.tdc(k, start))) for _ in range(4))
             for k in range(len(words), len(words) + 600)]
-    return model.run(list(words) + idle, configurations, newest_record=newest_record), words
+    return model.run(list(words) + idle, configurations, newest_record=newest_record,
+                     head_removal=head_removal), words
 
 
 # ---- Arithmetic ---------------------------------------------------------------
@@ -931,7 +935,9 @@ class PairReadTest(unittest.TestCase):
         # Window 7 at slice S + K. Group 0 holds a record of cell 3 from before
         # the span (word 0) and a layer-2 record of cell 7 (word 1). Group 1
         # holds a layer-2 record of cell 8 (word 0), which shares pair 0 with
-        # the removed word and so takes slot 0 ahead of cell 7.
+        # the removed word and so takes slot 0 ahead of cell 7. The idle head
+        # removal is off, because it would take the word out long before the
+        # pass.
         start = 20000
         track_slice = stimulus.tdc(300, start) // 16
         hits = [(0, 3, 16 * (track_slice - 70) + 5),
@@ -939,7 +945,7 @@ class PairReadTest(unittest.TestCase):
                 (2, 7, 16 * track_slice + 4),
                 (0, 8, 16 * track_slice + 6),
                 (3, 8, 16 * track_slice + 9)]
-        result, _ = run_hits(hits, start)
+        result, _ = run_hits(hits, start, head_removal=False)
         dispatches = window_dispatches(result, {7})
         self.assertEqual([d.slice_number for d in dispatches], [track_slice + DEFAULT_LIMIT])
         dispatch = dispatches[0]
@@ -1222,13 +1228,249 @@ class EarlyDispatchTest(unittest.TestCase):
                                                 for w in EARLY_WINDOWS])
 
 
+# ---- Block: idle head removal and emptying ---------------------------------------
+
+REMOVAL_START = 30000
+LATENCY_BOUND = generate_cases.LATENCY_BOUND
+
+
+def removal_model(head_removal=True, idle_removal=None, timing=generate_cases.RTL_TIMING,
+                  configurations=None):
+    fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal)
+    if idle_removal is not None:
+        fitter.idle_removal = idle_removal
+    return fitter
+
+
+def removal_run(hits, configurations=None, tail=150, watch=None, **options):
+    """Hits from REMOVAL_START at the RTL's fit depth; watch(fitter) is called after each cycle."""
+    configurations = configurations or [model.Configuration()]
+    words, sent = stimulus.build_stimulus(hits, REMOVAL_START, configurations, (), tail)
+    words = list(words) + generate_cases.continuation(words, REMOVAL_START, 300)
+    fitter = removal_model(configurations=configurations, **options)
+    for cycle_words in words:
+        fitter.step(cycle_words)
+        if watch is not None:
+            watch(fitter)
+    return fitter, sent
+
+
+def track_latency(old, track, track_slice, **options):
+    """Cycles from the track's last hit word to its last segment, after the old hits."""
+    fitter, sent = removal_run(old + track, **options)
+    dispatches = [d for d in fitter.result.dispatches
+                  if d.slice_number == track_slice & model.SLICE_MASK]
+    last = max(sent[len(old):])
+    return max(cycle for d in dispatches for cycle in d.out_cycles) - last
+
+
+def dispatcher_busy(fitter):
+    return bool(fitter.queue) or fitter.select is not None or fitter.reader is not None
+
+
+class HeadRemovalTest(unittest.TestCase):
+    """Clean tracks behind old records of their groups and at the emptying of a group.
+
+    The latencies are those of the RTL's fit depth, each compared with the
+    same track alone.
+    """
+
+    def test_clean_track_alone_alike_under_both_rings(self):
+        rng = random.Random(1601)
+        _, track, _ = generate_cases.track_after_old(rng, 3, 0, 80, REMOVAL_START)
+        runs = [removal_run(track, head_removal=rule)[0].result for rule in (True, False)]
+        dispatches = [[(d.slice_number, d.window, d.candidates, d.segments, d.header_cycle,
+                        d.out_cycles) for d in result.dispatches] for result in runs]
+        self.assertEqual(len(dispatches[0]), 3)
+        self.assertEqual(dispatches[0], dispatches[1])
+
+    def test_clean_track_behind_old_records(self):
+        # Old records of slices up to L, the track in slice L + gap
+        rng = random.Random(1602)
+        for index, (count, gap) in enumerate(itertools.product((1, 2, 4, 8), (66, 100, 125, 128))):
+            group = 1 + index % 6
+            old, track, track_slice = generate_cases.track_after_old(
+                rng, group, count, gap, REMOVAL_START)
+            with self.subTest(count=count, gap=gap, group=group):
+                alone = track_latency([], track, track_slice)
+                self.assertEqual(track_latency(old, track, track_slice), alone)
+                self.assertGreater(track_latency(old, track, track_slice, head_removal=False),
+                                   alone)
+
+    def test_old_records_on_side_b(self):
+        # Old records of group 6 and a track in cell 47, whose pass reads
+        # groups 5 and 6
+        rng = random.Random(1603)
+        old, track, track_slice = generate_cases.track_after_old(
+            rng, 6, 16, 100, REMOVAL_START, cell=47)
+        alone = track_latency([], track, track_slice)
+        self.assertEqual(track_latency(old, track, track_slice), alone)
+        self.assertGreater(track_latency(old, track, track_slice, head_removal=False), alone)
+
+    def test_many_old_records_keep_the_dispatcher_busy(self):
+        # 120 old records are read by every pass of their own windows, one
+        # cycle each, so the dispatcher is busy from their first dispatch to
+        # the track and removes nothing while idle. The track then waits for
+        # those passes, which is contention, and both rings give the same
+        # latency.
+        rng = random.Random(1604)
+        for gap in (100, 125, 128):
+            old, track, track_slice = generate_cases.track_after_old(
+                rng, 2, generate_cases.OLD_MANY, gap, REMOVAL_START)
+            with self.subTest(gap=gap):
+                busy = []
+                fitter, _ = removal_run(old + track, watch=lambda f: busy.append(dispatcher_busy(f)))
+                first = busy.index(True)
+                close = fitter.result.closes[track_slice & model.SLICE_MASK]
+                self.assertTrue(all(busy[first:close]))
+                self.assertEqual(track_latency(old, track, track_slice),
+                                 track_latency(old, track, track_slice, head_removal=False))
+
+    def emptying_run(self, delay, configurations=None, **options):
+        """120 old records of group 4, the track's first hit granted delay cycles after the
+        close of L + 129, and the oldest pointer of group 4 in the decision cycle."""
+        rng = random.Random(1605 + delay)
+        old, track, track_slice = generate_cases.track_at_emptying(
+            rng, 4, REMOVAL_START, REMOVAL_START, delay, configurations)
+        emptying = (track_slice - 1) & model.SLICE_MASK
+        oldest = {}
+        busy = []
+
+        def watch(fitter):
+            busy.append(dispatcher_busy(fitter))
+            oldest[fitter.cycle] = fitter.oldest_pointer[4]
+
+        fitter, sent = removal_run(old + track, configurations, watch=watch, **options)
+        close = fitter.result.closes[emptying]
+        return old, track, track_slice, fitter.result, oldest, busy, close
+
+    def test_emptying_with_a_write_in_its_close_or_decision_cycle(self):
+        # The track's first record is granted in the close cycle of L + 129
+        # or in its decision cycle. Group 4 is emptied in the decision cycle
+        # (cycle close + 1) down to that record, which stays and is fitted.
+        # The old records' own passes keep the dispatcher busy from L + 60
+        # on, so nothing was removed while idle.
+        for delay in (0, 1):
+            with self.subTest(delay=delay):
+                old, track, track_slice, result, oldest, busy, close = self.emptying_run(delay)
+                last_old = slice_of_hit(old[-1])
+                self.assertTrue(all(busy[result.closes[last_old + 60]:close + 1]))
+                self.assertLess(oldest[close + 1], len(old) // 2)
+                self.assertEqual(oldest[close + 2], len(old))
+                dispatches = [d for d in result.dispatches
+                              if d.slice_number == track_slice & model.SLICE_MASK]
+                self.assertEqual([d.candidates for d in dispatches], [48] * 3)
+                self.assertLessEqual(track_latency(old, track, track_slice), LATENCY_BOUND)
+                self.assertGreater(track_latency(old, track, track_slice, head_removal=False),
+                                   LATENCY_BOUND)
+
+    def test_write_before_the_close_cycle_keeps_the_group(self):
+        # A layer 3 offset of 5 ns holds the close of L + 129 until the
+        # track's first record is granted in the cycle before it. That is
+        # the group's last write before the close cycle, so the group is not
+        # emptied and the track's pass reads the old records, under both rings.
+        configurations = [model.Configuration(offsets=(0, 0, 0, 5))]
+        old, track, track_slice, _, oldest, _, close = self.emptying_run(-1, configurations)
+        self.assertLess(oldest[close + 2], len(old) // 2)
+        latencies = [track_latency(old, track, track_slice, configurations=configurations,
+                                   head_removal=rule) for rule in (True, False)]
+        self.assertEqual(latencies[0], latencies[1])
+        self.assertGreater(latencies[0], LATENCY_BOUND)
+
+    def test_pass_started_at_an_emptying(self):
+        # Group 4 holds 30 old records and is emptied at the close of L + 129.
+        # A track in cell 31 is dispatched in one pass of groups 3 and 4,
+        # started in the decision cycle E of that close, in E + 1, or in E - 1
+        # and so still reading in E + 1. The sweeper is off, so that the old
+        # records are still in the ring. Side b then reads at most the words
+        # of cycle E, and the load holds the track's four pairs only.
+        rng = random.Random(1606)
+        old = generate_cases.old_hits(4, 30, REMOVAL_START)
+        emptying = slice_of_hit(old[-1]) + generate_cases.EMPTYING_GAP
+        found = {}
+        for track_slice, pass_delay in itertools.product(range(emptying - 3, emptying), range(3)):
+            track = generate_cases.clean_track(rng, 31, track_slice)
+            timing = model.Timing(fit_depth=10, pass_delay=pass_delay)
+            fitter, _ = removal_run(old + track, idle_removal=False, timing=timing)
+            dispatches = [d for d in fitter.result.dispatches
+                          if d.slice_number == track_slice & model.SLICE_MASK]
+            if len(dispatches) != 3 or len({d.header_cycle for d in dispatches}) != 1:
+                continue
+            start = dispatches[0].header_cycle - 1 - (fitter.result.closes[emptying] + 1)
+            found.setdefault(start, (track, track_slice, timing, dispatches))
+        self.assertTrue({-1, 0, 1} <= set(found), sorted(found))
+        for start in (-1, 0, 1):
+            track, track_slice, timing, dispatches = found[start]
+            with self.subTest(start=start):
+                self.assertEqual([d.candidates for d in dispatches], [48] * 3)
+                loads = load_lengths(old + track, timing, idle_removal=False)
+                header = dispatches[0].header_cycle
+                self.assertEqual(loads[header], 4 + 5)
+                old_loads = load_lengths(old + track, timing, head_removal=False)
+                self.assertEqual(old_loads[header], 30 + 5)
+
+    def test_record_before_the_span_behind_a_record_of_the_span(self):
+        # Record B (cell 22, slice s + 1) is written before record A (cell 23,
+        # slice s), which waits on link 1 behind three hits of cell 60. The
+        # track in cell 18, slice s + 64, reads group 2 on side a: B lies in
+        # its span and A before it. The sweeper stops at B, so A stays, and
+        # the pass reads both without loading them. Both leave the ring
+        # later, while idle.
+        s = REMOVAL_START // 16 + 20
+        record_b = (0, 22, 16 * (s + 1) + 1)
+        record_a = (1, 23, 16 * s + 15)
+        burst = [(1, 60, 16 * s + 13 + index) for index in range(3)]
+        track = generate_cases.clean_track(random.Random(1607), 18, s + 64)
+        hits = burst + [record_a, record_b] + track
+        fills = {}
+
+        def watch(fitter):
+            fills[fitter.cycle] = (fitter.oldest_pointer[2], fitter.write_pointer[2])
+
+        fitter, _ = removal_run(hits, watch=watch, timing=model.Timing())
+        written = [(layer, 16 + cell_low, time) for layer, cell_low, time, _ in fitter.memory[2][:2]]
+        self.assertEqual(written, [record_b, record_a])
+        dispatches = [d for d in fitter.result.dispatches
+                      if d.slice_number == (s + 64) & model.SLICE_MASK]
+        self.assertEqual(sorted(d.window for d in dispatches), [16, 17, 18])
+        self.assertEqual([d.candidates for d in dispatches], [48] * 3)
+        header = dispatches[0].header_cycle
+        length = load_lengths(hits, model.Timing())[header]
+        self.assertEqual(length, 6 + 5)
+        self.assertTrue(all(fills[cycle][0] == 0 for cycle in range(header, header + length)))
+        self.assertGreaterEqual(fills[header + 60][0], 2)
+
+
+def slice_of_hit(hit):
+    return hit[2] // model.SLICE_NS
+
+
+def load_lengths(hits, timing, **options):
+    """Cycles from header to last of the load of tile 0, by header cycle."""
+    configurations = [model.Configuration()]
+    words, _ = stimulus.build_stimulus(hits, REMOVAL_START, configurations, (), 150)
+    words = list(words) + generate_cases.continuation(words, REMOVAL_START, 300)
+    fitter = removal_model(timing=timing, **options)
+    lengths = {}
+    header = None
+    for cycle_words in words:
+        fitter.step(cycle_words)
+        load = fitter.load[0]
+        if load is not None and load[0] == "header":
+            header = fitter.cycle
+        elif load is not None and load[0] == "last" and header is not None:
+            lengths[header] = fitter.cycle - header + 1
+            header = None
+    return lengths
+
+
 # ---- Generated cases ------------------------------------------------------------
 
 class CaseFileTest(unittest.TestCase):
     """The files in tests/cases must be those that the model gives today."""
 
     CASES = ("workload", "latency", "busy", "sparse", "edges", "silent", "update", "reset",
-             "noise", "noisy")
+             "noise", "noisy", "behind")
 
     def test_case_files_match_the_model(self):
         import generate_cases

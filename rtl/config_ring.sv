@@ -33,6 +33,7 @@ module config_ring (
   logic            acknowledge_sync;
   logic            reload_sync;
   logic            running;
+  logic            running_previous;
   logic            status_hold;
   logic            update_pending;
   logic            start;
@@ -58,16 +59,21 @@ module config_ring (
 
   // ---- Transfer control ------------------------------------------------------
   // A transfer runs from the request until the acknowledge has fallen again.
-  // The core changes its status snapshot only inside that span or in its own
-  // reset, which raises the reload request, so the status is held for both.
+  // The core changes its status snapshot only inside that span. A core reset
+  // that meets the commit can leave the snapshot part loaded until the
+  // reload, so the status is also held while the core asks for a reload.
+  // The hold lasts one cycle past the transfer, because an acknowledge and a
+  // reload request that change at the same core edge can pass their
+  // synchronizers one cycle apart.
   assign running     = transfer_request || acknowledge_sync;
-  assign status_hold = running || reload_sync;
+  assign status_hold = running || running_previous || reload_sync;
   assign start       = !running && (update_pending || reload_sync);
   assign status_copy = ring_in_update && !status_hold;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       transfer_request <= 1'b0;
+      running_previous <= 1'b0;
       update_pending   <= 1'b0;
     end else begin
       if (start) begin
@@ -75,7 +81,8 @@ module config_ring (
       end else if (acknowledge_sync) begin
         transfer_request <= 1'b0;
       end
-      update_pending <= ring_in_update || (update_pending && !start);
+      running_previous <= running;
+      update_pending   <= ring_in_update || (update_pending && !start);
     end
   end
 

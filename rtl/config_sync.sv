@@ -34,6 +34,7 @@ module config_sync (
 );
 
   logic            request_sync;
+  logic            ring_reset_n;
   logic            ring_reset_seen;
   logic            taking;
   logic            capture;
@@ -65,6 +66,11 @@ module config_sync (
     .data_out (request_sync)
   );
 
+  // The ring reset reaches two groups of clk registers here, the flag and
+  // the status snapshot. Scan shift holds it off both, so that in shift the
+  // pin drives ring_clk registers alone and no reset path crosses the clocks.
+  assign ring_reset_n = ring_rst_n || test_enable;
+
   // The flag is set at once by the ring reset and clears two cycles after
   // the ring reset ends. A request dropped by the ring reset takes two
   // cycles to arrive, so it always finds the flag set.
@@ -72,7 +78,7 @@ module config_sync (
     .RESET_VALUE (1)
   ) u_ring_reset_flag (
     .clk      (clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (ring_reset_n),
     .data_in  (1'b0),
     .data_out (ring_reset_seen)
   );
@@ -258,10 +264,13 @@ module config_sync (
   end
 
   // ---- Status snapshot -------------------------------------------------------
-  // The ring reads the snapshot only outside a transfer, and it changes only
-  // at a commit, inside one.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The snapshot changes only at a commit, while the ring holds positions 1
+  // and 0, and in the ring reset, which holds those positions in reset too.
+  // The core reset leaves it alone, because the ring sees a core reset only
+  // through its reload synchronizer. The ring reset ends while the flag
+  // still blocks a commit, so the register holds zero through the release.
+  always_ff @(posedge clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
       status <= 16'h0000;
     end else if (commit) begin
       status <= {hits_dropped, slices_dropped, link_silent};

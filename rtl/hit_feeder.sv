@@ -26,6 +26,10 @@ module hit_feeder (
   input  logic [2:0]       read_group,
   input  logic [1:0][7:0]  read_address,
   output logic [1:0]       read_grant,
+  input  logic             dispatch_idle,
+  input  logic [12:0]      threshold_base,
+  input  logic [7:0][12:0] read_slice,
+  output logic [7:0]       group_emptied,
   output logic [7:0]       memory_enable,
   output logic [7:0]       memory_write,
   output logic [7:0][7:0]  memory_address,
@@ -150,6 +154,9 @@ module hit_feeder (
       .read_request          (read_request),
       .read_group            (read_group),
       .read_address          (read_address),
+      .dispatch_idle         (dispatch_idle),
+      .threshold_base        (threshold_base),
+      .read_slice            (read_slice[g]),
       .ring_full             (ring_full[g]),
       .stage_valid           (stage_valid[g]),
       .write_pointer         (write_pointer[g]),
@@ -158,6 +165,7 @@ module hit_feeder (
       .memory_write          (memory_write[g]),
       .memory_address        (memory_address[g]),
       .memory_data           (memory_data[g]),
+      .group_emptied         (group_emptied[g]),
       .slice_map             (group_map[g])
     );
   end

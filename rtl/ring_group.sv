@@ -22,6 +22,9 @@ module ring_group #(
   input  logic [1:0]       read_request,
   input  logic [2:0]       read_group,
   input  logic [1:0][7:0]  read_address,
+  input  logic             dispatch_idle,
+  input  logic [12:0]      threshold_base,
+  input  logic [12:0]      read_slice,
   output logic             ring_full,
   output logic             stage_valid,
   output logic [8:0]       write_pointer,
@@ -30,6 +33,7 @@ module ring_group #(
   output logic             memory_write,
   output logic [7:0]       memory_address,
   output logic [31:0]      memory_data,
+  output logic             group_emptied,
   output logic [3:0][7:0]  slice_map
 );
 
@@ -52,7 +56,11 @@ module ring_group #(
   logic [16:0]      stage_time;
   logic [2:0]       write_delta;
   logic [7:0]       ring_age;
+  logic             age_at_limit;
+  logic             age_reaching;
   logic             ring_expired;
+  logic             ring_emptying;
+  logic [8:0]       empty_pointer;
   logic [1:0][2:0]  port_group;
   logic [1:0][2:0]  update_group;
   logic [1:0]       update_addressed;
@@ -61,6 +69,16 @@ module ring_group #(
   logic             update_below;
   logic             fill_wrapped;
   logic             update_in_range;
+  logic [8:0]       oldest_next;
+  logic             removal_read;
+  logic [8:0]       sweep_pointer;
+  logic             sweep_stop;
+  logic [1:0]       sweep_valid;
+  logic [1:0][8:0]  sweep_address;
+  logic             removal_older;
+  logic             removal_counts;
+  logic             removal_retire;
+  logic             removal_halt;
   logic [MAP_SLICES-1:0][3:0][7:0] hit_map;
 
   // ---- Write decision -------------------------------------------------------
@@ -126,15 +144,18 @@ module ring_group #(
   assign stage_layer   = field_bits[5:4];
 
   // ---- Memory port ----------------------------------------------------------
-  // Read port 0 serves group read_group and port 1 the group above it.
+  // Read port 0 serves group read_group and port 1 the group above it. A
+  // write goes first, then a pass read, then a removal read. In the cycle
+  // after the ring is emptied the pass takes no word of this group, so its
+  // read is not made.
   always_comb begin
     memory_write   = stage_valid;
-    memory_enable  = stage_valid;
-    memory_address = stage_address;
+    memory_enable  = stage_valid || removal_read;
+    memory_address = removal_read ? sweep_pointer[7:0] : stage_address;
     memory_data    = {10'd0, stage_layer, stage_cell, stage_time};
     for (int p = 0; p < 2; p++) begin
       port_group[p] = read_group + 3'(p);
-      if (!stage_valid && read_request[p] && (port_group[p] == 3'(GROUP))) begin
+      if (!stage_valid && !group_emptied && read_request[p] && (port_group[p] == 3'(GROUP))) begin
         memory_enable  = 1'b1;
         memory_address = read_address[p];
       end
@@ -148,15 +169,41 @@ module ring_group #(
   // empties the ring. Later closes empty it again, which changes nothing while
   // no hit is written.
   assign write_delta  = head_time[group_link][6:4] - open_slice_low;
-  assign ring_expired = ring_age == 8'(AGE_LIMIT);
+  assign age_at_limit = ring_age == 8'(AGE_LIMIT);
+  assign age_reaching = slice_close && (ring_age == 8'(AGE_LIMIT - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_age <= 8'(AGE_LIMIT);
     end else if (group_write) begin
       ring_age <= {5'd0, ~write_delta};
-    end else if (slice_close && !ring_expired) begin
+    end else if (slice_close && !age_at_limit) begin
       ring_age <= ring_age + 8'd1;
+    end
+  end
+
+  // The expiry is taken in the close cycle from the age before that cycle's
+  // write, so a hit granted in the close cycle does not keep the old records.
+  // The ring is emptied to the write pointer before the writes granted in the
+  // close and decision cycles, and those records stay.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_expired <= 1'b1;
+    end else begin
+      ring_expired <= age_at_limit || age_reaching;
+    end
+  end
+
+  assign ring_emptying = slice_close && ring_expired;
+  assign empty_pointer = write_pointer - 9'(stage_valid);
+
+  // Emptied pulse. It is raised only when the emptying removes records, and
+  // it ends the pass side that reads this group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_emptied <= 1'b0;
+    end else begin
+      group_emptied <= ring_emptying && (oldest_pointer != empty_pointer);
     end
   end
 
@@ -180,14 +227,69 @@ module ring_group #(
   assign fill_wrapped    = write_pointer < oldest_pointer;
   assign update_in_range = (|update_addressed) && (fill_wrapped ? (update_above || update_below) : (update_above && update_below));
 
+  // A removal never meets a pass update, because removals are judged only
+  // while the dispatcher is idle, which rules out a pass read in the three
+  // cycles before.
+  always_comb begin
+    if (ring_emptying) begin
+      oldest_next = empty_pointer;
+    end else if (update_in_range) begin
+      oldest_next = update_pointer;
+    end else if (removal_retire) begin
+      oldest_next = oldest_pointer + 9'd1;
+    end else begin
+      oldest_next = oldest_pointer;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_pointer <= 9'd0;
-    end else if (slice_close && ring_expired) begin
-      oldest_pointer <= write_pointer;
-    end else if (update_in_range) begin
-      oldest_pointer <= update_pointer;
+    end else begin
+      oldest_pointer <= oldest_next;
     end
+  end
+
+  // ---- Idle head removal ----------------------------------------------------
+  // While the dispatcher is idle, the sweeper reads the ring from its head and
+  // removes each record that lies before the span of the threshold slice. A
+  // word is judged at the read data register, two cycles after its read, and
+  // counts only while it is still the head. A record of the span stops the
+  // sweep until the next decision cycle moves the threshold on. A result that
+  // is no longer the head is ignored, so reads in flight never restart the
+  // sweep. Every busy cycle and every emptying restart it from the head.
+  assign removal_read   = dispatch_idle && !stage_valid && !sweep_stop && (sweep_pointer != write_pointer);
+  assign removal_older  = (read_slice - threshold_base) >= 13'h1000;
+  assign removal_counts = sweep_valid[1] && dispatch_idle && !sweep_stop && (sweep_address[1] == oldest_pointer);
+  assign removal_retire = removal_counts && removal_older;
+  assign removal_halt   = removal_counts && !removal_older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_valid   <= 2'b00;
+      sweep_pointer <= 9'd0;
+      sweep_stop    <= 1'b0;
+    end else begin
+      sweep_valid <= {sweep_valid[0], removal_read};
+      if (!dispatch_idle || ring_emptying) begin
+        sweep_pointer <= oldest_next;
+      end else if (removal_halt) begin
+        sweep_pointer <= sweep_address[1];
+      end else if (removal_read) begin
+        sweep_pointer <= sweep_pointer + 9'd1;
+      end
+      if (slice_close) begin
+        sweep_stop <= 1'b0;
+      end else if (removal_halt) begin
+        sweep_stop <= 1'b1;
+      end
+    end
+  end
+
+  // Read addresses in flight
+  always_ff @(posedge clk) begin
+    sweep_address[0] <= sweep_pointer;
+    sweep_address[1] <= sweep_address[0];
   end
 
   // ---- Slice hit maps -------------------------------------------------------

@@ -223,6 +223,10 @@ module segment_fitter (
   logic [2:0]               read_group;
   logic [1:0][7:0]          read_address;
   logic [1:0]               read_grant;
+  logic                     dispatch_idle;
+  logic [12:0]              threshold_base;
+  logic [GROUPS-1:0][12:0]  read_slice;
+  logic [GROUPS-1:0]        group_emptied;
   logic [GROUPS-1:0]        memory_enable;
   logic [GROUPS-1:0]        memory_write;
   logic [GROUPS-1:0][7:0]   memory_address;
@@ -252,6 +256,10 @@ module segment_fitter (
     .read_group            (read_group),
     .read_address          (read_address),
     .read_grant            (read_grant),
+    .dispatch_idle         (dispatch_idle),
+    .threshold_base        (threshold_base),
+    .read_slice            (read_slice),
+    .group_emptied         (group_emptied),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
     .memory_address        (memory_address),
@@ -269,6 +277,11 @@ module segment_fitter (
   hit_memory u_memory5 (.clk(clk), .memory_enable(memory_enable[5]), .write_enable(memory_write[5]), .address(memory_address[5]), .write_data(memory_data[5]), .read_data(read_data[5]));
   hit_memory u_memory6 (.clk(clk), .memory_enable(memory_enable[6]), .write_enable(memory_write[6]), .address(memory_address[6]), .write_data(memory_data[6]), .read_data(read_data[6]));
   hit_memory u_memory7 (.clk(clk), .memory_enable(memory_enable[7]), .write_enable(memory_write[7]), .address(memory_address[7]), .write_data(memory_data[7]), .read_data(read_data[7]));
+
+  // Slice field of each read data register, for the group's sweeper
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read_slice
+    assign read_slice[g] = read_data[g][16:4];
+  end
 
   // ---- Dispatcher ------------------------------------------------------------
   logic [TILES-1:0]        load_valid;
@@ -307,6 +320,9 @@ module segment_fitter (
     .oldest_update         (oldest_update),
     .oldest_update_group   (oldest_update_group),
     .oldest_update_pointer (oldest_update_pointer),
+    .dispatch_idle         (dispatch_idle),
+    .threshold_base        (threshold_base),
+    .group_emptied         (group_emptied),
     .queue_drop            (queue_drop),
     .load_valid            (load_valid),
     .load_header           (load_header),

@@ -29,6 +29,9 @@ module window_dispatcher (
   output logic [1:0]            oldest_update,
   output logic [2:0]            oldest_update_group,
   output logic [1:0][8:0]       oldest_update_pointer,
+  output logic                  dispatch_idle,
+  output logic [12:0]           threshold_base,
+  input  logic [7:0]            group_emptied,
   output logic                  queue_drop,
   output logic [3:0]            load_valid,
   output logic [3:0]            load_header,
@@ -130,6 +133,19 @@ module window_dispatcher (
         open_slice  <= open_slice + 13'd1;
         close_slice <= open_slice;
       end
+    end
+  end
+
+  // ---- Removal threshold ----------------------------------------------------
+  // The threshold slice is the closing slice in a decision cycle and the open
+  // slice otherwise, which is the open slice of the cycle before, or the first
+  // slice as it is set. The start of its span is registered, so that the
+  // sweepers judge a record with one subtraction.
+  always_ff @(posedge clk) begin
+    if (first_stage_valid) begin
+      threshold_base <= first_slice - 13'(SPAN_SLICES + 1);
+    end else begin
+      threshold_base <= open_slice - 13'(SPAN_SLICES);
     end
   end
 
@@ -557,6 +573,7 @@ module window_dispatcher (
   logic [71:0][5:0]  new_from_padded;
   logic [71:0]       silent_padded;
   logic [1:0]        settle_count;
+  logic              select_next;
 
   // ---- Lowest waiting group -------------------------------------------------
   always_comb begin
@@ -580,11 +597,13 @@ module window_dispatcher (
   assign new_from_padded = {60'd0, new_from};
   assign silent_padded   = {10'd0, dispatch_silent};
 
+  assign select_next = head_valid && (|group_waiting);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= head_valid && (|group_waiting);
+      select_valid <= select_next;
     end
   end
 
@@ -758,7 +777,9 @@ module window_dispatcher (
   // and addresses come straight from flops because they cross the die to the
   // SRAM enables. The reader ends with its last pair, so that the next pass
   // can start in the following cycle, and the end marker takes one more stage
-  // to stay behind the last records.
+  // to stay behind the last records. A side whose group was emptied in the
+  // cycle before reads no further word, both in a running pass and in one
+  // that starts now from a selection with the old pointers.
 
   logic [1:0][8:0]   reader_pointer;
   logic [1:0][8:0]   reader_end;
@@ -769,35 +790,42 @@ module window_dispatcher (
   logic [1:0]        remaining;
   logic [1:0]        remaining_start;
   logic [1:0]        remaining_step;
+  logic [1:0]        remaining_left;
+  logic [1:0]        start_emptied;
+  logic [1:0]        reader_emptied;
   logic              read_taken;
   logic              read_last;
   logic              reader_done;
+  logic              reader_active_next;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      start_emptied[p]   = group_emptied[select_group + 3'(p)];
+      reader_emptied[p]  = group_emptied[reader_group + 3'(p)];
       read_address[p]    = reader_pointer[p][7:0];
-      remaining_start[p] = select_oldest[p] != select_write[p];
+      remaining_start[p] = (select_oldest[p] != select_write[p]) && !start_emptied[p];
+      remaining_left[p]  = remaining[p] && !reader_emptied[p];
       remaining_step[p]  = (reader_pointer[p] + 9'd1) != reader_end[p];
       read_request[p]    = reader_active && remaining[p];
     end
   end
 
-  assign read_group  = reader_group;
-  assign read_taken  = reader_active && (remaining != 2'b00) && (read_grant | ~remaining) == 2'b11;
-  assign read_last   = read_taken && ((remaining & remaining_step) == 2'b00);
-  assign reader_done = pass_start ? (remaining_start == 2'b00) : read_last;
+  assign read_group         = reader_group;
+  assign read_taken         = reader_active && (remaining_left != 2'b00) && (read_grant | ~remaining_left) == 2'b11;
+  assign read_last          = reader_active && ((remaining_left & (read_taken ? remaining_step : 2'b11)) == 2'b00);
+  assign reader_done        = pass_start ? (remaining_start == 2'b00) : read_last;
+  assign reader_active_next = pass_start ? (remaining_start != 2'b00) : (reader_active && !read_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reader_active <= 1'b0;
       remaining     <= 2'b00;
-    end else if (pass_start) begin
-      reader_active <= remaining_start != 2'b00;
-      remaining     <= remaining_start;
     end else begin
-      reader_active <= reader_active && !read_last;
-      if (read_taken) begin
-        remaining <= remaining & remaining_step;
+      reader_active <= reader_active_next;
+      if (pass_start) begin
+        remaining <= remaining_start;
+      end else begin
+        remaining <= remaining_left & (read_taken ? remaining_step : 2'b11);
       end
     end
   end
@@ -812,7 +840,7 @@ module window_dispatcher (
       reader_tag     <= !pass_tag;
     end else if (read_taken) begin
       for (int p = 0; p < 2; p++) begin
-        if (remaining[p]) begin
+        if (remaining_left[p]) begin
           reader_pointer[p] <= reader_pointer[p] + 9'd1;
           reader_first[p]   <= 1'b0;
         end
@@ -836,7 +864,7 @@ module window_dispatcher (
       stage_read <= '0;
       stage_end  <= 3'd0;
     end else begin
-      stage_read <= {stage_read[0], read_taken ? remaining : 2'b00};
+      stage_read <= {stage_read[0], read_taken ? remaining_left : 2'b00};
       stage_end  <= {stage_end[1:0], reader_done};
     end
   end
@@ -857,6 +885,21 @@ module window_dispatcher (
     stage_first[1]   <= stage_first[0];
     stage_base[1]    <= stage_base[0];
     stage_tag[1]     <= stage_tag[0];
+  end
+
+  // ---- Dispatcher idle ------------------------------------------------------
+  // Idle holds in a cycle with an empty queue, no selection, no reader and no
+  // pass read in the three cycles before, so that no pass update of an oldest
+  // pointer meets a removal. It crosses the die to the group slices, so it is
+  // registered from the next state of each. The queue stays empty when it
+  // holds nothing after the pop and no window is due at a decision, which
+  // keeps any_due at the last gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_idle <= 1'b1;
+    end else begin
+      dispatch_idle <= (count_hold == 3'd0) && !(slice_close && any_due) && !select_next && !reader_active_next && !read_taken && (stage_read == '0);
+    end
   end
 
   // ==== Record decode ========================================================

@@ -984,6 +984,8 @@ module segment_fitter_tb;
     $display("latency: %0d tracks, largest %0d cycles", track_line.size(), worst);
     if (test_name == "latency")
       $display("FIGURE latency_cycles %0d", worst);
+    if (test_name == "behind")
+      $display("behind: largest latency behind old records %0d cycles, bound %0d", worst, LATENCY_BOUND);
     if (test_name == "noise") begin
       if (repaired < 0)
         fail($sformatf("noise: no track with a bound above %0d cycles", LATENCY_BOUND));
@@ -1509,6 +1511,167 @@ module segment_fitter_tb;
     new_total = expect_word.size() - new_first;
   endtask
 
+  // ---- Status snapshot at a core reset --------------------------------------
+  // Each point takes a snapshot of 255 hits dropped and every link silent,
+  // loads marker bytes into positions 1 and 0, and lets rst_n fall at a phase
+  // to a ring_clk edge, with one update at an edge around it. The bytes read
+  // back after the reload must be one whole value: the old snapshot, the
+  // cleared one, or the markers of a held update. The snapshot register is
+  // not visible at the ports, so a copy within 1 ns of the rst_n edge is
+  // judged across points: it must not depend on the side of the ring_clk
+  // edge on which rst_n fell.
+  localparam logic [15:0] SNAPSHOT_OLD     = 16'hFF0F;
+  localparam logic [15:0] SNAPSHOT_CLEARED = 16'h0000;
+  localparam logic [15:0] SNAPSHOT_MARKERS = 16'hA55A;
+  localparam real         SNAPSHOT_WINDOW  = 1.0;
+  localparam int          SNAPSHOT_LEAD    = 3;
+  localparam int          SNAPSHOT_FIRST   = -2;
+  localparam int          SNAPSHOT_LAST    = 30;
+  localparam int          LATE_CYCLES      = 66;
+  localparam int          SILENT_WAIT      = 20;
+  localparam int          HOLD_RING_CYCLES = 5;
+  localparam int          SETTLE_RING      = 10;
+
+  int          snapshot_time;
+  bit          window_seen_valid;
+  logic [15:0] window_seen;
+  real         window_phase;
+  int          snapshot_counts [string];
+
+  // Markers, or hit words 4,096 ns behind them, on every link
+  task automatic snapshot_links(int count, bit late);
+    repeat (count) begin
+      @(negedge clk);
+      for (int l = 0; l < 4; l++) begin
+        hit_valid[l] <= 1'b1;
+        hit_data[l]  <= late ? hit_word(l, 20 + l, snapshot_time - 4096) : {15'b0, 17'(snapshot_time)};
+      end
+      snapshot_time += 7;
+    end
+  endtask
+
+  function automatic string snapshot_name(logic [15:0] seen);
+    if ($isunknown(seen))             return "unknown";
+    if (seen === SNAPSHOT_OLD)        return "old";
+    if (seen === SNAPSHOT_CLEARED)    return "cleared";
+    if (seen === SNAPSHOT_MARKERS)    return "held";
+    return "mixed";
+  endfunction
+
+  // One reset. The update is sampled at ring_clk edge update_edge, counted
+  // from a reference edge, and rst_n falls phase ns after the reference edge.
+  task automatic snapshot_point(int update_edge, real phase);
+    logic [7:0]  bytes [8];
+    logic [15:0] seen;
+    logic [15:0] stray;
+    realtime     reference;
+    realtime     release_time;
+    real         distance;
+    string       name;
+
+    // Old snapshot, then markers in positions 1 and 0
+    snapshot_links(8, 0);
+    snapshot_links(LATE_CYCLES, 1);
+    idle_links(SILENT_WAIT);
+    ring_update();
+    repeat (TRANSFER_WAIT) @(negedge ring_clk);
+    for (int i = 0; i < 8; i++)
+      bytes[i] = config_byte(current_config, i);
+    bytes[6] = SNAPSHOT_MARKERS[15:8];
+    bytes[7] = SNAPSHOT_MARKERS[7:0];
+    ring_burst(bytes, 0, 0);
+
+    // Reset and update
+    wait (!ring_busy);
+    ring_busy = 1;
+    @(posedge ring_clk);
+    reference = $realtime + SNAPSHOT_LEAD * RING_PERIOD_NS;
+    fork
+      begin
+        #(SNAPSHOT_LEAD * RING_PERIOD_NS + phase);
+        rst_n = 1'b0;
+        core_resets++;
+        repeat (CORE_RESET_MIN) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        repeat (SNAPSHOT_LEAD + update_edge - 1) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_in_update = 1'b1;
+        @(negedge ring_clk);
+        ring_in_update = 1'b0;
+      end
+    join
+    ring_busy = 0;
+
+    // Read back, then wait for the reload and the transfer of the update
+    for (int i = 0; i < 8; i++)
+      bytes[i] = config_byte(current_config, i);
+    ring_burst(bytes, 0, 0);
+    seen = {ring_captured[6], ring_captured[7]};
+    if (release_time + RELOAD_CYCLES * period_ns > $realtime)
+      #(release_time + RELOAD_CYCLES * period_ns - $realtime);
+    repeat (SETTLE_RING) @(negedge ring_clk);
+    name     = snapshot_name(seen);
+    distance = update_edge * RING_PERIOD_NS - phase;
+    $display("snapshot: update at ring edge %0d, rst_n %0.2f ns after edge 0, update %0.2f ns after rst_n: %s (%h)",
+             update_edge, phase, distance, name, seen);
+    snapshot_counts[name] = snapshot_counts.exists(name) ? snapshot_counts[name] + 1 : 1;
+
+    // Whole value
+    stray = (seen ^ SNAPSHOT_OLD) & (seen ^ SNAPSHOT_CLEARED);
+    if ($isunknown(seen))
+      fail($sformatf("snapshot: unknown status bits %h at update edge %0d, rst_n at %0.2f ns", seen, update_edge, phase));
+    else if (name == "mixed" && stray != 0)
+      fail($sformatf("snapshot: status bits %h differ from the old and the cleared value (%h) at update edge %0d, rst_n at %0.2f ns",
+                     stray, seen, update_edge, phase));
+    else if (name == "mixed")
+      fail($sformatf("snapshot: status %h mixes old and cleared bits at update edge %0d, rst_n at %0.2f ns", seen, update_edge, phase));
+
+    // No transfer runs before the reset, and none after the reload
+    if (distance < -SNAPSHOT_WINDOW && name != "old")
+      fail($sformatf("snapshot: update %0.2f ns before rst_n fell copied %s (%h), expected the old snapshot",
+                     -distance, name, seen));
+    if (reference + update_edge * RING_PERIOD_NS > release_time + RELOAD_CYCLES * period_ns + HOLD_RING_CYCLES * RING_PERIOD_NS
+        && name != "cleared")
+      fail($sformatf("snapshot: update at ring edge %0d after the reload copied %s (%h), expected the cleared snapshot",
+                     update_edge, name, seen));
+
+    // Copy at the edge of rst_n
+    if (distance >= -SNAPSHOT_WINDOW && distance <= SNAPSHOT_WINDOW) begin
+      if (!window_seen_valid) begin
+        window_seen_valid = 1;
+        window_seen       = seen;
+        window_phase      = phase;
+      end else
+        assert (seen === window_seen)
+        else fail($sformatf("snapshot: the copy at the edge of rst_n gives %s (%h) with rst_n at %0.2f ns but %s (%h) at %0.2f ns",
+                            name, seen, phase, snapshot_name(window_seen), window_seen, window_phase));
+    end
+  endtask
+
+  task automatic run_snapshot();
+    real phases [15] = '{-12.0, -9.0, -6.0, -3.0, -1.0, -0.5, -0.25, 0.0, 0.25, 0.5, 1.0, 3.0, 6.0, 9.0, 12.0};
+    real coarse [8]  = '{-12.0, -9.0, -6.0, -3.0, 3.0, 6.0, 9.0, 12.0};
+    status_line.delete();
+    start_run(0);
+    snapshot_time     = 20000;
+    window_seen_valid = 0;
+    watchdog_cycles   = cycle + 1_000 * (SNAPSHOT_LAST - SNAPSHOT_FIRST + 80);
+    for (int update_edge = SNAPSHOT_FIRST; update_edge <= SNAPSHOT_LAST; update_edge++)
+      if (update_edge >= -1 && update_edge <= 2)
+        foreach (phases[p])
+          snapshot_point(update_edge, phases[p]);
+      else
+        snapshot_point(update_edge, coarse[(update_edge - SNAPSHOT_FIRST) % 8]);
+    foreach (snapshot_counts[name])
+      $display("snapshot: %0d resets gave %s", snapshot_counts[name], name);
+    if (!window_seen_valid)
+      fail("snapshot: no update at the edge of rst_n");
+  endtask
+
   // ---- Main -----------------------------------------------------------------
   initial begin
     real  ring_phase;
@@ -1591,13 +1754,16 @@ module segment_fitter_tb;
         next_case   = later_cases.substr(0, comma - 1);
         later_cases = comma < later_cases.len() ? later_cases.substr(comma + 1, later_cases.len() - 1) : "";
         test_name   = next_case;
-        case_name   = next_case;
+        case_name   = next_case == "snapshot" ? "reset" : next_case;
         $display("run %s, case %s", test_name, case_name);
         clear_case();
         load_case(case_name);
         index_tracks();
         watchdog_cycles = cycle + stim_line.size() + 20_000;
-        run_case();
+        if (test_name == "snapshot")
+          run_snapshot();
+        else
+          run_case();
         end_case();
       end
     finish_run();
@@ -1620,7 +1786,7 @@ module segment_fitter_tb;
       $display("FIGURE traffic_start_ns %0d", longint'(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_ns));
     end
-    if (test_name == "latency" || test_name == "maps" || test_name == "noise")
+    if (test_name == "latency" || test_name == "maps" || test_name == "noise" || test_name == "behind")
       report_latency();
     if (test_name == "noisy")
       report_dispatches();

@@ -64,6 +64,10 @@ module hit_path_tb;
   logic [2:0]       read_group;
   logic [1:0][7:0]  read_address;
   logic [1:0]       read_grant;
+  logic             dispatch_idle;
+  logic [12:0]      threshold_base;
+  logic [7:0][12:0] read_slice;
+  logic [7:0]       group_emptied;
   logic [7:0]       memory_enable;
   logic [7:0]       memory_write;
   logic [7:0][7:0]  memory_address;
@@ -126,6 +130,10 @@ module hit_path_tb;
     .read_group            (read_group),
     .read_address          (read_address),
     .read_grant            (read_grant),
+    .dispatch_idle         (dispatch_idle),
+    .threshold_base        (threshold_base),
+    .read_slice            (read_slice),
+    .group_emptied         (group_emptied),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
     .memory_address        (memory_address),
@@ -143,6 +151,8 @@ module hit_path_tb;
       .write_data    (memory_data[g]),
       .read_data     (read_data[g])
     );
+
+    assign read_slice[g] = read_data[g][16:4];
   end
 
   window_dispatcher u_dispatcher (
@@ -171,6 +181,9 @@ module hit_path_tb;
     .oldest_update         (oldest_update),
     .oldest_update_group   (oldest_update_group),
     .oldest_update_pointer (oldest_update_pointer),
+    .dispatch_idle         (dispatch_idle),
+    .threshold_base        (threshold_base),
+    .group_emptied         (group_emptied),
     .queue_drop            (queue_drop),
     .load_valid            (load_valid),
     .load_header           (load_header),
