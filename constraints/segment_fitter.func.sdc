@@ -78,8 +78,10 @@ port_budget output $ring_edge [expr {$scan_share * $ring_period}] [get_ports {sc
 
 # ---- Asynchronous resets ---------------------------------------------------
 # Each reset is asserted without a clock and released through a two-stage
-# synchronizer of its own domain. Its path to the registers is bounded to one
-# core period, so that assertion reaches every register within a cycle.
+# synchronizer of its own domain. The ring reset also clears the core's
+# status snapshot directly, which holds zero through the release. Each path
+# to the registers is bounded to one core period, so that assertion reaches
+# every register within a cycle.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A reset port has no clock, so it has no hold relation to the registers.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -45,8 +45,9 @@ proc port_budget {direction reference budget ports} {
 set budget [expr {$port_share * $shift_period}]
 
 # ---- Core clock interfaces -------------------------------------------------
-# The tester drives and samples every port at 30% of the shift period. The
-# reset is held by the tester like any other input in this mode.
+# The tester drives and samples every port at 30% of the shift period. Each
+# reset pin reaches the registers of its own clock directly in this mode and
+# is timed like any other input.
 set core_edge [at_mean_arrival clk]
 
 port_budget input  $core_edge $budget [get_ports {rst_n hit_l*_data* hit_l*_valid rdo_in_data* rdo_in_valid}]
@@ -57,19 +58,13 @@ port_budget output $core_edge $budget [get_ports {scan_out[0] scan_out[1] scan_o
 # ---- Ring clock interfaces -------------------------------------------------
 set ring_edge [at_mean_arrival ring_clk]
 
-port_budget input  $ring_edge $budget [get_ports {ring_in_data* ring_in_valid ring_in_update}]
+# The ring reset's two clk register groups in the core, its flag and the
+# status snapshot, are held off by scan_en, so the pin reaches only ring_clk
+# registers here.
+port_budget input  $ring_edge $budget [get_ports {ring_rst_n ring_in_data* ring_in_valid ring_in_update}]
 port_budget output $ring_edge $budget [get_ports {ring_out_data* ring_out_valid ring_out_update}]
 port_budget input  $ring_edge $budget [get_ports {scan_in[4]}]
 port_budget output $ring_edge $budget [get_ports {scan_out[4]}]
-
-# ---- Ring reset ------------------------------------------------------------
-# The ring reset stays asynchronous as in functional mode, because it also
-# sets the core's record of a ring reset, a clk register. Timed from a
-# ring_clk edge at 30% of the period, that path could not meet the crossing
-# bound of one core period (-6.52 ns in top-signoff-1).
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
-# An asynchronous reset port has no hold relation to the registers.
-set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- Crossings between clk and ring_clk ------------------------------------
 # The tester clocks are unrelated. The group keeps its paths (-allow_paths),

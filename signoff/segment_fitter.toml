@@ -43,13 +43,13 @@ lib  = { slow = "$tile_views/fitter_tile_slow.lib", typical = "$tile_views/fitte
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted without a clock and released through a two-stage synchroniser of its own domain; the ring reset also sets a flag in clk through a synchroniser"
+reason = "each reset is asserted without a clock and released through a two-stage synchroniser of its own domain; the ring reset also sets a flag in clk, released through the flag's own two stages, and clears the status snapshot in clk, which holds zero through the release because the set flag blocks every commit"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "in test mode the reset pins bypass the synchronisers and are timed from the tester like any input"
+reason = "in test mode each reset pin bypasses its synchroniser and reaches only the registers of its own clock, against which the tester times it like any input; during shift scan_en holds the ring reset off the flag and the status snapshot in clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +69,7 @@ reason = "configuration bytes held by the ring from the request until the acknow
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_sync.status"]
-reason = "status word that clk changes only while a transfer or reload runs; copied in ring_clk only while the synchronised acknowledge and reload request are low"
+reason = "status snapshot that clk loads only at a commit, while the ring holds its request or sees the acknowledge through its synchroniser, and clears only in the ring reset; ring_clk copies it only when neither the request nor the synchronised acknowledge was high in that cycle or the one before and the synchronised reload request is low, so a core reset that meets a commit is held over until the reload commits"
 
 # ---- Scan ------------------------------------------------------------------
 [[inserted]]
