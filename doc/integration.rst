@@ -81,8 +81,11 @@ against it.
 
 Both clocks are primary inputs without a relation between them. Every
 crossing between them inside the block goes through a synchronizer, or
-carries data held stable under a synchronized handshake. The periods of
-each mode are given below.
+carries data held stable under a synchronized handshake. The status
+snapshot that the ring copies changes in ``clk`` only at a commit, while the
+ring does not copy it, and is cleared only by the ring reset, which holds the
+ring's own registers in reset at the same time. The periods of each mode are
+given below.
 
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
@@ -227,15 +230,21 @@ Reset pin     Minimum length       Timing in ``func``          Timing in ``shift
 ============  ===================  ==========================  ==========================
 rst_n         8 ``clk`` cycles     at most 7.27 ns to every    input budget (section 5.1)
                                    register
-ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    at most 7.27 ns to every
-              cycles               register                    register
+ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    input budget (section 5.1)
+              cycles               register
 ============  ===================  ==========================  ==========================
 
+The ring reset also clears two groups of ``clk`` registers in the core, the
+ring reset flag (2 flops) and the status snapshot (16 flops), and in
+``func`` it reaches those 18 registers within 7.27 ns, the crossing bound.
 With ``test_mode`` high the reset pins bypass the synchronizers and the
-tiles' reset registers, so the pins control every register directly. In
-top-signoff-17 the removal of ``rst_n`` in ``shift`` is met by 0.501 ns at
-the fast corner, at ``u_dispatcher.pending_layers[28]``, and by 0.608 ns at
-the reset synchronizer ``u_core_reset``.
+tiles' reset registers, so each pin drives the registers of its own clock
+directly. In ``shift``, ``scan_en`` holds the ring reset off the flag and
+the snapshot, so ``ring_rst_n`` reaches only ``ring_clk`` registers and no
+reset path crosses the clocks. In top-signoff-17 the removal of ``rst_n`` in
+``shift`` is met by 0.501 ns at the fast corner, at
+``u_dispatcher.pending_layers[28]``, and by 0.608 ns at the reset
+synchronizer ``u_core_reset``.
 
 4. Scan
 =======
@@ -347,14 +356,16 @@ Ports                                  Clock       ``func``     ``shift``
 ``ring_out_*`` outputs                 ring_clk    10.0 ns      12.0 ns
 ``scan_in[3:0]``, ``scan_out[3:0]``    clk         2.18 ns      12.0 ns
 ``scan_in[4]``, ``scan_out[4]``        ring_clk    7.5 ns       12.0 ns
-``rst_n``                              none        section 3    12.0 ns
-``ring_rst_n``                         none        section 3    section 3
+``rst_n``                              clk         section 3    12.0 ns
+``ring_rst_n``                         ring_clk    section 3    12.0 ns
 =====================================  ==========  ===========  ===========
 
-The scan budgets are 30% of the period of their clock in each mode. Every
-input is driven as by ``sg13g2_buf_4``, and every output drives 15 fF.
-``scan_en`` and ``test_mode`` are held constant in each mode (section 4.1)
-and have no budget.
+The scan budgets are 30% of the period of their clock in each mode, and so
+are the reset budgets in ``shift``, where each reset pin is timed against
+the clock of the registers that it drives. In ``func`` the resets have no
+clock. Every input is driven as by ``sg13g2_buf_4``, and every output
+drives 15 fF. ``scan_en`` and ``test_mode`` are held constant in each mode
+(section 4.1) and have no budget.
 
 The block's port registers are clocked close to the mean. The clock check
 of top-signoff-17 measures the distance of each port register from the mean

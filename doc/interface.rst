@@ -196,9 +196,12 @@ Bits     Record field
 =======  ======================================
 
 A write pointer and an oldest pointer per group are the only metadata. A hit
-that finds its group ring full (256 records) is dropped and counted, and sets
-no bit in the hit maps (section 5.2). Each SRAM
-takes one access per cycle, and writes have priority over reads. A hit whose
+is granted its write in the cycle in which it leaves the head of its link
+buffer, and its record is written to the SRAM in the next cycle. A hit that
+finds its group ring full (256 records) is dropped and counted, and sets no
+bit in the hit maps (section 5.2). Each SRAM takes one access per cycle, and
+writes have priority over reads. The reads of the idle head removal (section
+4.3) are made only in cycles without a write or a pass read. A hit whose
 slice is four or more slices after the oldest open slice waits in its link
 buffer.
 
@@ -225,12 +228,44 @@ word received.
 4.3 Retention
 -------------
 
-Records leave a group ring in arrival order. While the dispatcher reads a
-group for a window of slice S (section 5), the records at the head of the ring
-whose time lies before the span of slice S are removed. At each slice close,
-every group whose last write is more than 128 slices older than the closing
-slice is emptied. So no record is read when its 17-bit time could be
-ambiguous.
+Records leave a group ring in arrival order. A record lies before the span
+of slice T (section 5.1) when its slice less T - 63, a 13-bit difference,
+has bit 12 set, that is when it is negative (section 3.2). A record leaves
+its ring in one of the three ways below.
+
+While the dispatcher reads a group for a window of slice S (section 5.3),
+the records at the head of the ring whose time lies before the span of
+slice S are removed (head-of-ring removal).
+
+While the dispatcher is idle, each group removes such records from the head
+of its ring by itself (idle head removal). The dispatcher is idle in a cycle
+when the window queue is empty at the start of the cycle, no selection is
+held, no pass reads or starts, and no pass read was granted in the three
+cycles before. The threshold slice of a cycle is the closing slice in a
+decision cycle (section 5.2) and the open slice otherwise. In each idle
+cycle in which its SRAM has no write, a group whose removal is not stopped
+(below) reads the next word of its ring, from the head up to the write
+pointer. The word is judged two cycles after its read, when it is in the
+SRAM's read data register, and it counts only when that cycle is idle as
+well and the word is still at the head. A record that lies before the span
+of the threshold slice of that cycle then leaves the ring, and the oldest
+pointer moves past it at the end of the cycle. Any other record stops the
+removal in its group until the end of the next decision cycle (the same
+cycle when the record is judged in a decision cycle), and the records behind
+it stay in the ring as long as it is at the head. A result that is not at
+the head, or that comes in a cycle that is not idle, is ignored. After every
+cycle that is not idle, and after an emptying, the reads start again from
+the head. The idle head removal takes up to one record per cycle from each
+group. It never delays a write, which goes first, or a pass, since it reads
+only while the dispatcher is idle.
+
+At the decision of the close of slice S, a group whose last record granted
+before the close cycle is more than 128 slices older than S is emptied. The
+emptying removes every record granted before the close cycle, and the
+records granted in the close cycle or the decision cycle stay. The oldest
+pointer moves at the end of the decision cycle.
+
+So no record is read when its 17-bit time could be ambiguous.
 
 5. Windows and dispatch
 =======================
@@ -401,6 +436,15 @@ the word again, and there it takes its pair as well. A write to an SRAM goes
 before a read, and a pair advances only in a cycle in which both of its reads
 are granted, so a read whose partner waits for a write is repeated with it.
 When one group has no more words, the other continues alone.
+
+A group that is emptied (section 4.3) in decision cycle E also ends its
+side of a pass. A pass that started in cycle E + 1 or before reads no word
+of that group from E + 1 on, so a pass that starts in E or E + 1 takes no
+word of it. The words of that side read in E or before keep their pairs,
+and the other side continues alone with the pairs not yet read. When the
+ended side still had words to read and the other side has none left, the
+reads end in E + 1 without a read, and the last cycle of the load (section
+5.4) is E + 6.
 
 Each record goes into every tile of the pass whose window holds its cell,
 when its time lies in the span of slice S. The record of group g is written
@@ -753,10 +797,9 @@ is 0 (336 x 2^19 / v, the time to cross half a cell).
 10.3 Status
 -----------
 
-The core keeps the counters and bits below. It takes a snapshot of them each
-time it receives a configuration and then clears the counters. A ring update
-copies the last snapshot into positions 1 and 0, except while a transfer to
-the core is still running, when those positions keep their bytes.
+The core keeps the counters and bits below. It takes a snapshot of them
+only when it commits a transfer (section 10.4), the reload after a core reset
+included, and the counters restart at the clk edge that takes the snapshot.
 
 ==========  ==========  ====================================================
 Position    Bits        Content
@@ -766,6 +809,20 @@ Position    Bits        Content
 0           7:4         slices dropped by the window queue, saturating
 0           3:0         link l silent
 ==========  ==========  ====================================================
+
+A transfer runs in a ring cycle when the ring's request or the acknowledge at
+the output of its synchronizer is high. A ring update copies the last
+snapshot into positions 1 and 0 unless a transfer runs in the ring cycle that
+ends with the edge that samples the update or in the cycle before, or the
+core asks for a reload (section 11). Those positions then keep their bytes.
+An update that copies the snapshot also starts a transfer, so it returns the
+snapshot of the previous commit, and the snapshot of its own transfer is
+returned by a later update. The first update that can copy a new snapshot is
+taken at the fourth rising ``ring_clk`` edge after the clk edge that ends the
+commit cycle, or at the fifth when the acknowledge falls too close to the
+first of those edges to be sampled there. An update taken while a transfer
+runs starts the next transfer as soon as that one ends, and that transfer
+holds positions 1 and 0 again.
 
 10.4 Transfer to the core and update timing
 -------------------------------------------
@@ -808,12 +865,16 @@ Reset        Minimum length       Effect
 ===========  ===================  ========================================================
 rst_n        8 clk cycles         clears link buffers, slices, group rings, the pending
                                   state of every window, the record of newest hits (every
-                                  count 0), the window queue, the tiles and the merger;
-                                  segments in flight are lost; ``seg_valid`` and
-                                  ``rdo_out_valid`` are low; the ring keeps its registers
+                                  count 0), the window queue, the tiles, the merger and
+                                  the status counters; segments in flight are lost;
+                                  ``seg_valid`` and ``rdo_out_valid`` are low; the ring
+                                  keeps its registers, and the status snapshot is kept
 ring_rst_n   4 ring_clk cycles    returns the ring registers to the values of section
-                                  10.2; ``ring_out_valid`` and ``ring_out_update`` are low;
-                                  the core keeps running with its configuration
+                                  10.2 and clears the status snapshot to 0;
+                                  ``ring_out_valid`` and ``ring_out_update`` are low; the
+                                  core keeps running with its status counters and the
+                                  configuration it has applied since its own reset, and
+                                  a reload not yet committed starts again (section 10.4)
 ===========  ===================  ========================================================
 
 No port accepts a transfer while the logic behind it is in reset. Hit words
@@ -824,6 +885,19 @@ taken from the next rising edge on. After the core reset ends, hit words are
 ignored until the configuration has been reloaded, which takes at most 64
 clk cycles when no ring reset meets the reload (section 10.4). A hit word 64
 cycles after the end of the core reset is then accepted.
+
+The core reset clears the status counters at once, and counting restarts
+when the reset ends. The reload therefore commits a snapshot of the drops
+counted from the end of the core reset to the commit, with the silent-link
+bits of the commit cycle. While the core is in reset or reloading, an update
+taken at the first or second rising ``ring_clk`` edge after ``rst_n`` falls
+copies the last snapshot as in section 10.3, and so can an update at the
+third edge when the first edge follows the fall too closely to sample the
+core's reload request. Every later update until the reload has ended
+(section 10.3) leaves positions 1 and 0 as they were, so a read of them
+returns a whole snapshot. The ring reset clears the snapshot at once, so
+positions 1 and 0 hold 0 until an update copies the snapshot of the next
+commit.
 
 12. Readout bus
 ===============
@@ -843,6 +917,14 @@ Case                                   Outcome
 =====================================  =========================================================
 two links write one group SRAM         the lower layer writes first; the other waits a cycle
 write and dispatcher read on one SRAM  the write goes first; both reads of the pair wait
+old records before the span at a pass  removed from the head of the ring while the dispatcher
+                                       is idle, and read, at one pair each, only when still
+                                       in the ring (section 4.3)
+group emptied while a pass reads it    the pass reads no word of that group from the cycle
+                                       after the decision on, and the other group continues
+                                       alone (section 5.3)
+write granted in the close cycle or    the old records are emptied, and the new record stays
+the decision cycle of an emptying
 pending window and a hit of slice S    the hit joins the pending state, and a window that
                                        is not waiting is due at the close of F_w + K at the
                                        latest, so a hit of a later slice starts a new state

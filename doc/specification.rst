@@ -68,7 +68,14 @@ drives a reset.
 The only signals that cross between the domains are the configuration
 transfer (a four-phase request and acknowledge through ``sync_cell``, with the
 configuration and the status snapshot held stable while they are sampled),
-the core's reload request, and the ring reset seen from the core.
+the core's reload request, and the ring reset seen from the core. The ring
+reset sets a flag in ``clk`` that is released through two stages of its own,
+and it also clears the status snapshot in ``clk``. The snapshot otherwise
+changes only at a commit, while the ring holds positions 1 and 0. Its reset
+needs no synchronized release, because the set flag blocks every commit up
+to the second ``clk`` edge after ``ring_rst_n`` rises, so the register holds
+0 through the release. In ``shift``, ``scan_en`` holds the ring reset off
+the core's flag and snapshot (section 7).
 
 3. Data flow
 ============
@@ -85,7 +92,8 @@ link_receiver (x4)   input register, offset correction, link time, silent
 hit_feeder           link head classification, write grants, drop counting,
                      read grants, slice-close hold
 ring_group (x8)      write select, stage registers, ring pointers and age,
-                     SRAM port and per-slice hit maps of one group
+                     idle head removal, SRAM port and per-slice hit maps of
+                     one group
 hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
 window_dispatcher    slice close, pending windows, window queue, paired
                      group reads, tile loading
@@ -236,6 +244,30 @@ read register, the record register and the last cycle. Read one word per
 cycle, the same pass took N_g + N_g+1 + 5 cycles, so a window across a group
 boundary gains min(N_g, N_g+1) cycles. The clean track of the budget has its
 four records in one group and gains nothing.
+
+Every word that a pass reads takes a pair, whether its record lies in the
+span or not. A record before the span that is still in its ring when the
+pass is selected therefore costs the pass one read cycle, unless the other
+group of the pass has at least as many words, and so does a record of a
+later slice written before the selection. Records before the span are
+removed while the dispatcher is idle, at up to one a cycle in each group
+(Interface Specification, section 4.3), so after a quiet period they cost
+nothing. Such a record, the n-th of the run before the span at the head of
+its ring, is removed before the pass when the dispatcher stays idle from the
+first cycle in which the record lies before the span of the threshold slice
+up to the decision cycle at which the track's window is due, and that time
+holds n cycles without a write to its SRAM followed by two more cycles. It
+can still be read when it became removable later than that, when it lies
+behind a record of the span, which stops the removal, or when the
+dispatcher was not idle in that time, which is contention. Old records of a
+group that is emptied in that decision cycle or earlier cost nothing,
+because the selection is registered after the emptying.
+
+The behind case of the testbench holds five clean tracks whose groups hold
+older records. In three of them the records lie 66 or 100 slices before the
+track, and in two the group is emptied at the close in whose close or
+decision cycle the track's first hit is granted. Their latencies are
+BEHIND_FIGURES against the bound of 64 cycles.
 
 A track that never gets a fourth layer is due at the close of slice F_w + K,
 where F_w is the slice of its first hit and K the deferral limit (section
@@ -478,7 +510,11 @@ Every flop is a scan flop, and every scan enable pin is driven from
 ``scan_en`` through a buffer tree. ``scan_en`` opens every clock gate, and in
 the tiles ``test_mode`` does too, so in the top's capture the gates follow
 their enables. ``test_mode`` passes ``rst_n`` and ``ring_rst_n`` around the
-reset synchronizers and the tile reset registers.
+reset synchronizers and the tile reset registers, so that each pin drives the
+registers of its own clock directly. The ring reset also reaches the core's
+ring reset flag and status snapshot in ``clk``. ``scan_en`` holds it off both
+in ``shift``, so that no reset path crosses between the clocks while the
+chains shift.
 
 8. Derivation of the main sizes and margins
 ===========================================
