@@ -167,7 +167,7 @@ CI_BUILD := build/ci
 CI_VIEWS := $(STAND_IN_VIEWS)
 CI_TILE  := $(TILE_ENV) CHECK_STAGE=3_1_gplace
 CI_BENCH := lock,design,bench
-CI_STEPS := tile-bench top-bench top-mutants tile-coverage top-coverage model hit-path \
+CI_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model hit-path \
             tile-gplace tile-check tile-floorplan tile-early \
             top-synth top-views top-floorplan top-early
 
@@ -202,6 +202,9 @@ ci-tile-bench:
 
 ci-top-bench:
 	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_BENCH) --out $(CI_BUILD)/top-bench)
+
+ci-tile-mutants:
+	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TILE_CONFIG) --only mutants -j 4 --out build/signoff-tile-mutants)
 
 ci-top-mutants:
 	$(call ci_step,$(@:ci-%=%),$(SIGNOFF) run $(TOP_CONFIG) --only mutants -j 4 --out build/signoff-top-mutants)
