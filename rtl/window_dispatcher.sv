@@ -890,17 +890,20 @@ module window_dispatcher (
   // ---- Dispatcher idle ------------------------------------------------------
   // Idle holds in a cycle with an empty queue, no selection, no reader and no
   // pass read in the three cycles before, so that no pass update of an oldest
-  // pointer meets a removal. It crosses the die to the group slices, so it is
-  // registered from the next state of each. The queue stays empty when it
-  // holds nothing after the pop and no window is due at a decision, which
-  // keeps any_due at the last gate.
+  // pointer meets a removal. It is formed from registers alone, since taking
+  // it from the next state loaded the due decision, the slowest loop of the
+  // top, with one more gate.
+  logic read_third;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dispatch_idle <= 1'b1;
+      read_third <= 1'b0;
     end else begin
-      dispatch_idle <= (count_hold == 3'd0) && !(slice_close && any_due) && !select_next && !reader_active_next && !read_taken && (stage_read == '0);
+      read_third <= stage_read[1] != 2'b00;
     end
   end
+
+  assign dispatch_idle = (queue_count == 3'd0) && !select_valid && !reader_active && (stage_read == '0) && !read_third;
 
   // ==== Record decode ========================================================
   // Side 0 holds the record of group g and side 1 that of group g+1.
