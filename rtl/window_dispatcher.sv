@@ -137,16 +137,22 @@ module window_dispatcher (
   end
 
   // ---- Removal threshold ----------------------------------------------------
-  // The threshold slice is the closing slice in a decision cycle and the open
-  // slice otherwise, which is the open slice of the cycle before, or the first
-  // slice as it is set. The start of its span is registered, so that the
-  // sweepers judge a record with one subtraction.
+  // The threshold slice of a cycle is the closing slice of the cycle before
+  // in a decision cycle and the open slice of the cycle before otherwise,
+  // which is the open slice two cycles back, or the first slice as it is set.
+  // It lags a cycle behind the queue, like the idle signal below, so that an
+  // entry pushed in the cycle before an idle cycle is never younger than it.
+  // The start of its span is registered twice, so that the sweepers judge a
+  // record with one subtraction from a register.
+  logic [12:0] threshold_early;
+
   always_ff @(posedge clk) begin
     if (first_stage_valid) begin
-      threshold_base <= first_slice - 13'(SPAN_SLICES + 1);
+      threshold_early <= first_slice - 13'(SPAN_SLICES + 1);
     end else begin
-      threshold_base <= open_slice - 13'(SPAN_SLICES);
+      threshold_early <= open_slice - 13'(SPAN_SLICES);
     end
+    threshold_base <= threshold_early;
   end
 
   // ==== Pending windows ======================================================
@@ -888,22 +894,25 @@ module window_dispatcher (
   end
 
   // ---- Dispatcher idle ------------------------------------------------------
-  // Idle holds in a cycle with an empty queue, no selection, no reader and no
-  // pass read in the three cycles before, so that no pass update of an oldest
-  // pointer meets a removal. It is formed from registers alone, since taking
-  // it from the next state loaded the due decision, the slowest loop of the
-  // top, with one more gate.
+  // The dispatcher is idle in a cycle when, in the cycle before, the queue
+  // was empty, no selection was held, no reader ran and no pass read had been
+  // made in the three cycles before that. No pass can then read or start in
+  // the idle cycle, and no pass update of an oldest pointer can meet a
+  // removal. The signal is registered from registers alone: formed from the
+  // next state it loaded the due decision, and formed without a register the
+  // queue count launched paths across the column that left no room for the
+  // capture delay of the due loop.
   logic read_third;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_third <= 1'b0;
+      read_third    <= 1'b0;
+      dispatch_idle <= 1'b1;
     end else begin
-      read_third <= stage_read[1] != 2'b00;
+      read_third    <= stage_read[1] != 2'b00;
+      dispatch_idle <= (queue_count == 3'd0) && !select_valid && !reader_active && (stage_read == '0) && !read_third;
     end
   end
-
-  assign dispatch_idle = (queue_count == 3'd0) && !select_valid && !reader_active && (stage_read == '0) && !read_third;
 
   // ==== Record decode ========================================================
   // Side 0 holds the record of group g and side 1 that of group g+1.
