@@ -586,6 +586,10 @@ class SegmentFitterModel:
         self.load = [None] * TILES
 
         self.grant_history = [False] * 3
+        self.idle_register = True
+        # The threshold register has no reset, so it holds None until loaded
+        self.threshold_register = None
+        self.close_register = False
         self.sweep_pointer = [0] * GROUPS
         self.sweep_stop = [False] * GROUPS
         self.sweep_stages = [[None, None] for _ in range(GROUPS)]
@@ -787,10 +791,16 @@ class SegmentFitterModel:
         # threshold slice. A result counts only while its word is still the
         # head, and any other result is ignored, so that reads in flight never
         # restart the sweep. A record of the span stops the sweeper until the
-        # next decision cycle.
-        idle = not self.queue and self.select is None and self.reader is None \
+        # end of the cycle after the next decision cycle, when the threshold
+        # moves on.
+        # Idle and the threshold are registered, so the sweepers see those of
+        # the cycle before. An entry pushed in that cycle is then never younger
+        # than the threshold, and no pass reads or starts in an idle cycle.
+        idle = self.idle_register
+        threshold = self.threshold_register
+        idle_next = not self.queue and self.select is None and self.reader is None \
             and not pass_start and not any(self.grant_history)
-        threshold = self.close_slice if self.slice_close else self.open_slice
+        threshold_next = self.close_slice if self.slice_close else self.open_slice
         sweep_issue = [None] * GROUPS
         sweep_result = [None] * GROUPS
         if self.idle_removal:
@@ -799,6 +809,7 @@ class SegmentFitterModel:
                 if stage is not None and idle and not self.sweep_stop[group] \
                         and stage[0] == self.oldest_pointer[group]:
                     pointer, record = stage
+                    assert threshold is not None, "removal judged before the threshold is loaded"
                     delta = ((record[2] >> 4) - (threshold - (SPAN_SLICES - 1))) & SLICE_MASK
                     sweep_result[group] = ("remove" if delta >> 12 else "stop", pointer)
                 pointer = self.sweep_pointer[group]
@@ -1055,11 +1066,14 @@ class SegmentFitterModel:
                     self.sweep_pointer[group] = sweep_result[group][1]
                 elif sweep_issue[group] is not None:
                     self.sweep_pointer[group] = (self.sweep_pointer[group] + 1) % 512
-                if self.slice_close:
+                if self.close_register:
                     self.sweep_stop[group] = False
                 elif halt:
                     self.sweep_stop[group] = True
                 self.sweep_stages[group] = [sweep_issue[group], self.sweep_stages[group][0]]
+        self.idle_register = idle_next
+        self.threshold_register = threshold_next
+        self.close_register = self.slice_close
         self.grant_history = [pass_read] + self.grant_history[:2]
 
         # Hit maps and memory writes from the write stage

@@ -73,6 +73,7 @@ module ring_group #(
   logic             removal_read;
   logic [8:0]       sweep_pointer;
   logic             sweep_stop;
+  logic             threshold_moved;
   logic [1:0]       sweep_valid;
   logic [1:0][8:0]  sweep_address;
   logic             removal_older;
@@ -255,7 +256,8 @@ module ring_group #(
   // removes each record that lies before the span of the threshold slice. A
   // word is judged at the read data register, two cycles after its read, and
   // counts only while it is still the head. A record of the span stops the
-  // sweep until the next decision cycle moves the threshold on. A result that
+  // sweep until the threshold moves on, which is two cycles after a decision
+  // cycle, so the stop is cleared at the end of the cycle after it. A result that
   // is no longer the head is ignored, so reads in flight never restart the
   // sweep. Every busy cycle and every emptying restart it from the head.
   assign removal_read   = dispatch_idle && !stage_valid && !sweep_stop && (sweep_pointer != write_pointer);
@@ -263,6 +265,14 @@ module ring_group #(
   assign removal_counts = sweep_valid[1] && dispatch_idle && !sweep_stop && (sweep_address[1] == oldest_pointer);
   assign removal_retire = removal_counts && removal_older;
   assign removal_halt   = removal_counts && !removal_older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_moved <= 1'b0;
+    end else begin
+      threshold_moved <= slice_close;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +288,7 @@ module ring_group #(
       end else if (removal_read) begin
         sweep_pointer <= sweep_pointer + 9'd1;
       end
-      if (slice_close) begin
+      if (threshold_moved) begin
         sweep_stop <= 1'b0;
       end else if (removal_halt) begin
         sweep_stop <= 1'b1;
