@@ -1508,7 +1508,8 @@ def noise_case():
 
     cycle = add_late_layer3(case, rng, cycle)
     cycle = add_recent_edge(case, rng, cycle)
-    add_limit_change(case, rng, cycle)
+    cycle = add_limit_change(case, rng, cycle)
+    add_expired_layer0(case, rng, cycle)
     case.tail = 200
     return case
 
@@ -1639,6 +1640,7 @@ def add_limit_change(case, rng, cycle):
                  [(s, 63), (late, 63), (late + LIMIT_NOISE, 63)], cell)
     case.checks.append(lambda case, result, queue: check_limit_change(case, result, s, late,
                                                                       cell))
+    return stimulus.first_cycle_at(noise[2], case.start) + NOISE_SPACING
 
 
 LIMIT_LEAD    = 200
@@ -1670,6 +1672,68 @@ def check_limit_change(case, result, s, late, cell):
            f"with the K of the current close, window {cell} gives {found}")
     expect({word for _, word in expected_of(other)} != {word for _, word in expected_of(result)},
            case, "the K of the current close gives the same segment words")
+
+
+# ---- A layer 0 hit older than K ---------------------------------------------
+
+EXPIRED_CELL   = 17
+EXPIRED_WINDOW = 16
+
+
+class HeldCountModel(model.SegmentFitterModel):
+    """The model with the newest-hit count of one window and layer held once set.
+
+    The count is still loaded at a hit of that layer but never runs down, so
+    the layer stays recent. Used only to show that a case tells a count that
+    runs out from one that does not.
+    """
+
+    def __init__(self, configurations, window, layer):
+        super().__init__(configurations)
+        self.held = (window, layer)
+
+    def step(self, words):
+        window, layer = self.held
+        count = self.newest_count[window][layer]
+        decide = self.slice_close
+        maps = self.hit_map[self.close_slice % model.AHEAD_SLICES]
+        loaded = decide and (maps[layer] >> window) & 7
+        super().step(words)
+        if decide and not loaded:
+            self.newest_count[window][layer] = count
+
+
+def add_expired_layer0(case, rng, cycle):
+    """A layer 0 noise hit 30 slices before a track whose layer 0 hit comes last.
+
+    The noise hit is dispatched by age, and its layer is no longer recent
+    when the track's layers 1 to 3 are pending at the close of s + 1, so the
+    windows of cell 17 are dispatched once, at the close of s + 3. A layer 0
+    count of window 16 that did not run out would make that window due at
+    s + 1 as well.
+    """
+    cell = EXPIRED_CELL
+    s = slice_of(stimulus.tdc(cycle + 80, case.start))
+    noise = (0, cell, 16 * (s - 30) + rng.randint(0, 15))
+    track = track_in_slices(rng, cell, (s + 3, s, s + 1, s + 1))
+    add_sequence(case, [noise] + track, [(track, s + 3, "issue")],
+                 [(s - 5, 38), (s + 3, 60)], cell, four_hit_in(1))
+    case.checks.append(lambda case, result, queue: check_expired_layer0(case, result, s))
+
+
+def check_expired_layer0(case, result, s):
+    """With the layer 0 count of window 16 held, that window is dispatched at s + 1."""
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
+    fitter = HeldCountModel(case.configurations, EXPIRED_WINDOW, 0)
+    for cycle_words in list(words) + continuation(words, case.start, DRAIN_CYCLES):
+        fitter.step(cycle_words)
+    found = [d.slice_number for d in window_dispatches(fitter.result, EXPIRED_WINDOW, s - 5,
+                                                       s + 5)]
+    expect((s + 1) & model.SLICE_MASK in found, case,
+           f"with a held layer 0 count, window {EXPIRED_WINDOW} is dispatched in slices {found}")
+    expect(expected_of(fitter.result) != expected_of(result), case,
+           "a held layer 0 count gives the same segments")
 
 
 def noisy_case():
@@ -1724,6 +1788,8 @@ BEHIND_SCENES  = (
     (3, 8, 66, None),
     (6, 16, 100, 47),
 )
+NEAR_RECORDS   = 16
+NEAR_GAP       = 67
 
 
 def old_hits(group, count, first_time):
@@ -1808,6 +1874,18 @@ def behind_case():
         case.checks.append(lambda case, result, queue, group=group, emptying=track_slice - 1:
                            check_emptying(case, group, emptying))
         cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
+
+    # Old records that become removable in the last slices before the track,
+    # in every group, on side a for even groups and on side b for odd ones
+    scenes = []
+    for group in range(model.GROUPS):
+        cell = 8 * group + (2 if group % 2 == 0 else 1)
+        hits, track, track_slice = track_after_old(rng, group, NEAR_RECORDS, NEAR_GAP,
+                                                   stimulus.tdc(cycle, start), cell)
+        add_behind_track(case, hits, track, track_slice)
+        scenes.append((group, len(case.tracks) - 1))
+        cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
+    case.checks.append(lambda case, result, queue: check_sweep_rate(case, result, queue, scenes))
     case.checks.append(check_behind)
     case.tail = 150
     return case
@@ -1853,6 +1931,70 @@ def check_behind(case, result, queue):
         latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
         expect(latency > LATENCY_BOUND, case, f"slice {track_slice}: {latency} cycles with "
                f"head_removal off")
+
+
+class RestartingSweeper(model.SegmentFitterModel):
+    """The model with the sweeper of one group sent back to the head in every idle cycle.
+
+    Its reads then return to words already in flight, and it removes about
+    one record in three cycles. Used only to show that a case needs the
+    sweeper's rate of one record a cycle.
+    """
+
+    def __init__(self, configurations, timing, group):
+        super().__init__(configurations, timing)
+        self.slow_group = group
+
+    def step(self, words):
+        group = self.slow_group
+        idle = self.idle_register
+        emptying = self.slice_close and model.slice_difference(
+            self.close_slice, self.close_last_slice[group]) > model.RETENTION_SLICES
+        pointer = self.sweep_pointer[group]
+        super().step(words)
+        self.sweep_pointer[group] = self.oldest_pointer[group] if idle or emptying else pointer
+
+
+def pass_words(fitter, words, slices):
+    """Run a model and give the words of each group read by the pass of each slice in slices."""
+    found = {}
+    for cycle_words in words:
+        select = fitter.select
+        fitter.step(cycle_words)
+        if fitter.clear is not None and fitter.clear[0] in slices and select is not None:
+            group = select["group"]
+            found.setdefault(fitter.clear[0], {
+                group: (select["write_a"] - select["oldest_a"]) % 512,
+                (group + 1) % model.GROUPS: (select["write_b"] - select["oldest_b"]) % 512})
+    return found
+
+
+def check_sweep_rate(case, result, queue, scenes):
+    """Records that become removable just before a track leave at one a cycle, and must.
+
+    scenes holds the group and track entry of each such track. The pass of
+    the track reads only the track's four records of the group. With a
+    sweeper that removes about one record in three cycles, old records are
+    still in the ring at that pass, which reads them, and the track takes
+    more than 64 cycles.
+    """
+    words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                          case.silences, case.tail)
+    words = list(words) + continuation(words, case.start, DRAIN_CYCLES)
+    slices = {case.tracks[track][1] & model.SLICE_MASK for _, track in scenes}
+    read = pass_words(model.SegmentFitterModel(case.configurations, RTL_TIMING), words, slices)
+    for group, track in scenes:
+        indices, track_slice, _ = case.tracks[track]
+        track_slice &= model.SLICE_MASK
+        expect(read[track_slice][group] == 4, case, f"slice {track_slice}: the pass reads "
+               f"{read[track_slice][group]} words of group {group}")
+        fitter = RestartingSweeper(case.configurations, RTL_TIMING, group)
+        slow = pass_words(fitter, words, {track_slice})
+        dispatches = [d for d in fitter.result.dispatches if d.slice_number == track_slice]
+        latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
+        expect(slow[track_slice][group] > 4 and latency > LATENCY_BOUND, case,
+               f"slice {track_slice}: {slow[track_slice][group]} words of group {group} and "
+               f"{latency} cycles with the sweeper at a third of its rate")
 
 
 # ---- Main -------------------------------------------------------------------

@@ -1123,6 +1123,29 @@ class EarlyDispatchTest(unittest.TestCase):
                 self.assertEqual(full.candidates, 88)
                 self.assertEqual(model.decode_segment(full.segments[0])["layer_mask"], 15)
 
+    def test_layer0_noise_hit_older_than_limit(self):
+        # The same with the noise hit and the track's last hit on layer 0.
+        # A layer 0 count of window 9 that never ran down would make that
+        # window due at 201, when layers 1 to 3 are pending.
+        noise = (0, EARLY_CELL, 16 * 170 + 9)
+        track = self.track(38, (203, 200, 201, 201))
+        hits = [noise] + track
+        result = self.run_early(hits)
+        self.assertEqual(self.summary(result), [(195, w, 38) for w in EARLY_WINDOWS]
+                         + [(203, w, 60) for w in EARLY_WINDOWS])
+        for window in EARLY_WINDOWS:
+            full = window_dispatches(result, {window})[1]
+            self.assertEqual(full.candidates, 88)
+            self.assertEqual(model.decode_segment(full.segments[0])["layer_mask"], 15)
+        self.assert_each_combination_once(result, hits)
+
+        words, _ = stimulus.build_stimulus(hits, EARLY_START, [model.Configuration()], (), 400)
+        fitter = generate_cases.HeldCountModel([model.Configuration()], 9, 0)
+        for cycle_words in list(words) + generate_cases.continuation(words, EARLY_START, 600):
+            fitter.step(cycle_words)
+        held = self.summary(fitter.result)
+        self.assertEqual([d for d in held if d[0] == 201], [(201, 9, 62)])
+
     def test_two_noise_hits_beside_track(self):
         # The window is still waiting in the queue at the close of 202, so
         # the dispatch after 203 takes both late hits of the track
@@ -1235,8 +1258,11 @@ LATENCY_BOUND = generate_cases.LATENCY_BOUND
 
 
 def removal_model(head_removal=True, idle_removal=None, timing=generate_cases.RTL_TIMING,
-                  configurations=None):
-    fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal)
+                  configurations=None, slow_group=None):
+    if slow_group is None:
+        fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal)
+    else:
+        fitter = generate_cases.RestartingSweeper(configurations, timing, slow_group)
     if idle_removal is not None:
         fitter.idle_removal = idle_removal
     return fitter
@@ -1306,6 +1332,24 @@ class HeadRemovalTest(unittest.TestCase):
         alone = track_latency([], track, track_slice)
         self.assertEqual(track_latency(old, track, track_slice), alone)
         self.assertGreater(track_latency(old, track, track_slice, head_removal=False), alone)
+
+    def test_old_records_just_before_the_span(self):
+        # Sixteen old records in the eight or nine slices up to L become
+        # removable in the last slices before the track in slice L + 67. The
+        # sweeper takes them all before the pass at one a cycle, and leaves
+        # some at a third of that rate, so the track is late.
+        rng = random.Random(1608)
+        for group in range(model.GROUPS):
+            cell = 8 * group + (2 if group % 2 == 0 else 1)
+            old, track, track_slice = generate_cases.track_after_old(
+                rng, group, generate_cases.NEAR_RECORDS, generate_cases.NEAR_GAP,
+                REMOVAL_START, cell)
+            with self.subTest(group=group):
+                alone = track_latency([], track, track_slice)
+                self.assertLessEqual(alone, LATENCY_BOUND)
+                self.assertEqual(track_latency(old, track, track_slice), alone)
+                self.assertGreater(track_latency(old, track, track_slice, slow_group=group),
+                                   LATENCY_BOUND)
 
     def test_many_old_records_keep_the_dispatcher_busy(self):
         # 120 old records are read by every pass of their own windows, one
@@ -1439,6 +1483,32 @@ class HeadRemovalTest(unittest.TestCase):
         self.assertEqual(length, 6 + 5)
         self.assertTrue(all(fills[cycle][0] == 0 for cycle in range(header, header + length)))
         self.assertGreaterEqual(fills[header + 60][0], 2)
+
+    def test_record_at_the_span_boundary_costs_a_pair(self):
+        # Two records of cell 15 in slice s - 64 and a track in cell 12
+        # whose four hits reach the link ports together, in the arrival
+        # pattern of the 63-cycle budget. Slices s - 1 and s close in
+        # consecutive cycles, so the records lie before the span of the
+        # threshold only in the decision cycle of s. The sweeper stopped at
+        # them while the threshold was s - 1 and reads the head again in
+        # that cycle, but the selection takes the oldest pointer before the
+        # word is judged. The pass reads both records, one pair each, and the
+        # track takes 65 cycles, one more than the bound of 64. Six slices
+        # earlier the same records are removed in time.
+        s = 1949
+        track = [(0, 12, 16 * s - 4), (1, 12, 16 * s), (2, 12, 16 * s - 1), (3, 12, 16 * s - 3)]
+        old = [(0, 15, 16 * (s - 64) + 2), (1, 15, 16 * (s - 64) + 10)]
+        self.assertEqual(track_latency([], track, s), 63)
+        self.assertEqual(track_latency(old, track, s), 65)
+        self.assertGreater(track_latency(old, track, s), LATENCY_BOUND)
+        self.assertEqual(track_latency(old, track, s, head_removal=False), 65)
+
+        fitter, _ = removal_run(old + track)
+        header = next(d.header_cycle for d in fitter.result.dispatches if d.slice_number == s)
+        self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING)[header], 6 + 5)
+
+        earlier = [(layer, cell, time - 16 * 6) for layer, cell, time in old]
+        self.assertEqual(track_latency(earlier, track, s), 63)
 
 
 def slice_of_hit(hit):
