@@ -74,9 +74,20 @@ TOP_ROUTE_INPUTS := $(TOP_STAGE_INPUTS) $(TOP_SDC) $(TOP_SCAN_INPUTS) flow/segme
 $(eval $(call openroad_stage,$(TOP_BUILD),2_1_floorplan,flow/segment_fitter/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$(TOP_STAGE_INPUTS) flow/lib/floorplan.tcl flow/pin_order.csv,$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),2_2_pdn,flow/segment_fitter/pdn.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_STAGE_INPUTS),$(TOP_ENV)))
 
-# Global placement is run again without timing weights when the resizer
-# inside timing-driven placement stops with RSZ-2008, and only then.
+# When the resizer inside timing-driven placement stops with RSZ-2008, global
+# placement is run again, timing-driven, with every pin named in those stops
+# left to the later repair, up to three times, and then without timing
+# weights.
 TOP_GPLACE  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/segment_fitter/gplace.tcl
+TOP_GPLACE_RETRY = keep=""; \
+	  for attempt in 1 2 3; do \
+	    grep -q RSZ-2008 $(TOP_BUILD)/logs/3_1_gplace.log || exit 1; \
+	    keep=$$(sed -n 's/.*RSZ-2008\] buffering pin \([^:]*\):.*/\1/p' $(TOP_BUILD)/logs/3_1_gplace.log | sort -u | tr '\n' ' '); \
+	    echo "global placement again, timing-driven, leaving the nets of: $$keep" | tee -a $(TOP_BUILD)/logs/3_1_gplace.log; \
+	    if $(TOP_ENV) GPLACE_KEEP_PINS="$$keep" $(TOP_GPLACE) 2>&1 | tee -a $(TOP_BUILD)/logs/3_1_gplace.log; then exit 0; fi; \
+	  done; \
+	  grep -q RSZ-2008 $(TOP_BUILD)/logs/3_1_gplace.log && \
+	    $(TOP_ENV) PLACE_WITHOUT_TIMING=1 $(TOP_GPLACE) 2>&1 | tee -a $(TOP_BUILD)/logs/3_1_gplace.log
 
 $(TOP_BUILD)/3_1_gplace.stamp: FORCE | $(TOP_BUILD)/2_2_pdn.odb
 	$(call content_stamp,flow/segment_fitter/gplace.tcl $(TOP_BUILD)/2_2_pdn.odb $(TOP_STAGE_INPUTS) $(TOP_SDC) $(TOP_SCAN_INPUTS))
@@ -84,8 +95,7 @@ $(TOP_BUILD)/3_1_gplace.stamp: FORCE | $(TOP_BUILD)/2_2_pdn.odb
 $(TOP_BUILD)/3_1_gplace.odb: $(TOP_BUILD)/3_1_gplace.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	$(call timed,$(TOP_BUILD),3_1_gplace,$(TOP_ENV) $(TOP_GPLACE) 2>&1 | tee $(TOP_BUILD)/logs/3_1_gplace.log || \
-	  { grep -q RSZ-2008 $(TOP_BUILD)/logs/3_1_gplace.log && \
-	    $(TOP_ENV) PLACE_WITHOUT_TIMING=1 $(TOP_GPLACE) 2>&1 | tee -a $(TOP_BUILD)/logs/3_1_gplace.log; })
+	  ( $(TOP_GPLACE_RETRY) ))
 $(eval $(call openroad_stage,$(TOP_BUILD),3_2_place,flow/segment_fitter/place.tcl,$(TOP_BUILD)/3_1_gplace.odb,$(TOP_STAGE_INPUTS) $(TOP_SDC),$(TOP_ENV)))
 
 # ---- Clock trees, routing and layout ---------------------------------------

@@ -58,14 +58,51 @@ puts "port buffers joined to regions: $joined"
 
 # ---- Global placement ------------------------------------------------------
 # Timing weights cut the overflow of one trial die from 82,079 to 19,305
-# edges (top-route-19 and 15). Their virtual repair stopped the run with
-# RSZ-2008 (wire step options empty) on a merger net in the frozen outline,
-# and make then runs the stage again with PLACE_WITHOUT_TIMING set.
+# edges (top-route-19 and 15). Placed without them, the due loop of main
+# after release 1.3 spread out and missed by 3.254 ns at legal placement
+# against 0.809 ns for release 1.3 (top-route-71 and 72). Their virtual
+# repair can stop the run with RSZ-2008 (wire step options empty) on one
+# driver pin. On main after release 1.3 it stopped on four inverters of the
+# group slices in turn, each driving five o21ai_1 and a buffer, so every net
+# driven inside a group slice is left to the repair after global placement.
+# Make runs the stage again with the pins of any further stop in
+# GPLACE_KEEP_PINS, and without timing weights (PLACE_WITHOUT_TIMING) as the
+# last resort.
+set keep_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_feeder.g_ring*} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend keep_nets $net
+    }
+  }
+}
+if {[info exists ::env(GPLACE_KEEP_PINS)]} {
+  foreach name $::env(GPLACE_KEEP_PINS) {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "GPLACE_KEEP_PINS: no single pin $name"
+    }
+    lappend keep_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  }
+}
+foreach net $keep_nets {
+  $net setDoNotTouch 1
+}
+if {[llength $keep_nets]} {
+  puts "nets left alone by the timing-driven repair: [llength $keep_nets]"
+}
 if {[info exists ::env(PLACE_WITHOUT_TIMING)]} {
-  puts "global placement without timing weights, after RSZ-2008 in the timing-driven run"
+  puts "global placement without timing weights, after RSZ-2008 in the timing-driven runs"
   global_placement -density $place_density
 } else {
   global_placement -density $place_density -timing_driven
+}
+foreach net $keep_nets {
+  $net setDoNotTouch 0
 }
 
 # The regions guide global placement only. They are removed before any
