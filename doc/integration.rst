@@ -18,8 +18,11 @@ what the chip needs from the layouts.
 
 Every figure names the run that made it. Release 1.2 is commit 0531b43,
 with the cluster floorplan in the frozen outline and its pin table. Release
-1.3 changes only the top's dispatcher, and its layout is top-route-67, whose
-clean sign-off run is in progress. The top's figures that the new layout can
+1.3 changes only the top's dispatcher, and its layout is top-route-67. The
+text of sections 2.1, 3 and 5.1 on the status snapshot and on the ring
+reset in shift describes the top's RTL and constraints after release 1.3,
+whose layout is not yet closed, so every figure in them is still release
+1.3's. The top's figures that the new layout can
 change were measured again on the sign-off run top-signoff-17 of
 top-route-67 and on the views written from that layout, except the IR drop
 with the tiles counted (section 6.2). A figure that names only top-route-62

@@ -239,10 +239,14 @@ slice S are removed (head-of-ring removal).
 
 While the dispatcher is idle, each group removes such records from the head
 of its ring by itself (idle head removal). The dispatcher is idle in a cycle
-when the window queue is empty at the start of the cycle, no selection is
-held, no pass reads or starts, and no pass read was granted in the three
-cycles before. The threshold slice of a cycle is the closing slice in a
-decision cycle (section 5.2) and the open slice otherwise. In each idle
+when, in the cycle before, the window queue was empty at the start of that
+cycle, no selection was held, no pass was reading, and no pass read had been
+granted in the three cycles before that. No pass then reads or starts in an
+idle cycle, though the queue can hold the entry of a close decided in the
+cycle before. The threshold slice of a cycle is that of the cycle before:
+the closing slice when the cycle before was a decision cycle (section 5.2),
+and the open slice of the cycle before otherwise. So an entry in the queue
+during an idle cycle is never for a slice before its threshold slice. In each idle
 cycle in which its SRAM has no write, a group whose removal is not stopped
 (below) reads the next word of its ring, from the head up to the write
 pointer. The word is judged two cycles after its read, when it is in the
@@ -250,8 +254,9 @@ SRAM's read data register, and it counts only when that cycle is idle as
 well and the word is still at the head. A record that lies before the span
 of the threshold slice of that cycle then leaves the ring, and the oldest
 pointer moves past it at the end of the cycle. Any other record stops the
-removal in its group until the end of the next decision cycle (the same
-cycle when the record is judged in a decision cycle), and the records behind
+removal in its group until the end of the cycle after the next decision
+cycle, the last cycle with the old threshold slice (the same cycle when the
+record is judged in the cycle after a decision cycle), and the records behind
 it stay in the ring as long as it is at the head. A result that is not at
 the head, or that comes in a cycle that is not idle, is ignored. After every
 cycle that is not idle, and after an emptying, the reads start again from

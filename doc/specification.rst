@@ -263,11 +263,16 @@ dispatcher was not idle in that time, which is contention. Old records of a
 group that is emptied in that decision cycle or earlier cost nothing,
 because the selection is registered after the emptying.
 
-The behind case of the testbench holds five clean tracks whose groups hold
-older records. In three of them the records lie 66 or 100 slices before the
-track, and in two the group is emptied at the close in whose close or
-decision cycle the track's first hit is granted. Their latencies are
-BEHIND_FIGURES against the bound of 64 cycles.
+The behind case of the testbench holds thirteen clean tracks whose groups
+hold older records. In three of them the records lie 66 or 100 slices
+before the track, in two the group is emptied at the close in whose close
+or decision cycle the track's first hit is granted, and in eight, one for
+each group, 16 records become removable 9 to 29 cycles before the track's
+close. Their latencies are 61 to 63 cycles against the bound of 64. The
+largest is that of the track granted in the decision cycle of the
+emptying, whose pass finds a tile still held by the pass that the emptying
+ended. With release 1.3's rings the first five tracks took 69, 69, 74, 145
+and 75 cycles.
 
 A track that never gets a fourth layer is due at the close of slice F_w + K,
 where F_w is the slice of its first hit and K the deferral limit (section
