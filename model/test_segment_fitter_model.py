@@ -1489,12 +1489,11 @@ class HeadRemovalTest(unittest.TestCase):
         # whose four hits reach the link ports together, in the arrival
         # pattern of the 63-cycle budget. Slices s - 1 and s close in
         # consecutive cycles, so the records lie before the span of the
-        # threshold only in the decision cycle of s. The sweeper stopped at
-        # them while the threshold was s - 1 and reads the head again in
-        # that cycle, but the selection takes the oldest pointer before the
-        # word is judged. The pass reads both records, one pair each, and the
-        # track takes 65 cycles, one more than the bound of 64. Six slices
-        # earlier the same records are removed in time.
+        # removal threshold in one idle cycle only, and a removal read is
+        # judged two cycles after it is issued. The selection takes the
+        # oldest pointer before then, the pass reads both records, one pair
+        # each, and the track takes 65 cycles, one more than the bound of 64.
+        # Six slices earlier the same records are removed in time.
         s = 1949
         track = [(0, 12, 16 * s - 4), (1, 12, 16 * s), (2, 12, 16 * s - 1), (3, 12, 16 * s - 3)]
         old = [(0, 15, 16 * (s - 64) + 2), (1, 15, 16 * (s - 64) + 10)]
