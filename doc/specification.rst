@@ -263,6 +263,14 @@ dispatcher was not idle in that time, which is contention. Old records of a
 group that is emptied in that decision cycle or earlier cost nothing,
 because the selection is registered after the emptying.
 
+In the worst-case arrival of the budget the last slices close in
+consecutive cycles and the track's own four writes take its group's SRAM
+just before, so records of the slices 64 to 67 before the track's slice
+are still in the ring at the pass. In the reference model two such records
+give 65 cycles and eight give up to 71, beyond the bound of 64 cycles.
+Records 70 slices or more before the track's slice cost nothing in the same
+arrivals.
+
 The behind case of the testbench holds thirteen clean tracks whose groups
 hold older records. In three of them the records lie 66 or 100 slices
 before the track, in two the group is emptied at the close in whose close

@@ -1576,6 +1576,95 @@ when the run used RTL between commits.
      - 0
      - 46,434 (synthesis), 59,644 placed
      - 7,628,418
+   * - top-route-68
+     - top
+     - d582f36
+     - legal placement; stopped (idle signal from the due decision)
+     - -4.078
+     - \-
+     - \-
+     - \-
+     - \-
+     - 49,330 (synthesis)
+     - 7,628,418
+   * - top-route-69
+     - top
+     - 4325abe
+     - global routing; stopped (queue count launched the sweepers)
+     - -0.758 (tree)
+     - \-
+     - +0.080
+     - \-
+     - \-
+     - 49,330 (synthesis)
+     - 7,628,418
+   * - top-route-70
+     - top
+     - ca2c36a
+     - legal placement; stopped for the next commit
+     - -3.879
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,628,418
+   * - top-route-71
+     - top
+     - 6fd811a
+     - global routing repair; placed without timing weights after RSZ-2008
+     - -5.782
+     - -67.166
+     - +0.016
+     - 1,192
+     - \-
+     - 49,704 (synthesis)
+     - 7,628,418
+   * - top-route-72
+     - top
+     - 84718f8 (release 1.3), in a clone, as a reference
+     - global routing repair
+     - -0.274
+     - \-
+     - +0.053
+     - 193
+     - \-
+     - 46,434 (synthesis)
+     - 7,628,418
+   * - top-route-73
+     - top
+     - 6fd811a, flow of 61ed8af
+     - final layout, after the ECO (top_route.rst, section 25)
+     - +0.103
+     - 0
+     - +0.051
+     - 1,351
+     - 0 (router)
+     - 49,704 (synthesis)
+     - 7,628,418
+   * - tile-signoff-24
+     - tile
+     - 80b5426, main's build, layout equal in figures to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-signoff-20
+     - top
+     - 80b5426, main's build, layout top-route-73
+     - SIGNOFF FAIL: crossings (status snapshot cleared by ring_rst_n
+       without a synchronizer), electrical (two pins at fanout 10)
+     - +0.103
+     - 0
+     - +0.066
+     - \-
+     - 0
+     - 49,704 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1589,8 +1678,8 @@ Records:
   command
 - ``tile_route.rst``: clock tree, routing and sign-off of the tile
 - ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
-  top, the release runs of release 1.2 (section 23) and the trials of
-  release 1.3 (section 24)
+  top, the release runs of release 1.2 (section 23), the trials of
+  release 1.3 (section 24) and of main after it (section 25)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
