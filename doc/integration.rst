@@ -86,9 +86,9 @@ Both clocks are primary inputs without a relation between them. Every
 crossing between them inside the block goes through a synchronizer, or
 carries data held stable under a synchronized handshake. The status
 snapshot that the ring copies changes in ``clk`` only at a commit, while the
-ring does not copy it, and is cleared only by the ring reset, which holds the
-ring's own registers in reset at the same time. The periods of each mode are
-given below.
+ring does not copy it, and is cleared only while the ring reset flag is set,
+when the ring's own registers are held in reset. The periods of each mode
+are given below.
 
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
@@ -237,14 +237,13 @@ ring_rst_n    4 ``ring_clk``       at most 7.27 ns to every    input budget (sec
               cycles               register
 ============  ===================  ==========================  ==========================
 
-The ring reset also clears two groups of ``clk`` registers in the core, the
-ring reset flag (2 flops) and the status snapshot (16 flops), and in
-``func`` it reaches those 18 registers within 7.27 ns, the crossing bound.
-With ``test_mode`` high the reset pins bypass the synchronizers and the
-tiles' reset registers, so each pin drives the registers of its own clock
-directly. In ``shift``, ``scan_en`` holds the ring reset off the flag and
-the snapshot, so ``ring_rst_n`` reaches only ``ring_clk`` registers and no
-reset path crosses the clocks. In top-signoff-17 the removal of ``rst_n`` in
+The ring reset also sets the core's ring reset flag, two ``clk`` flops, and
+in ``func`` it reaches them within 7.27 ns, the crossing bound. The flag
+clears the status snapshot through its data input. With ``test_mode`` high
+the reset pins bypass the synchronizers and the tiles' reset registers, so
+each pin drives the registers of its own clock directly. In ``shift``,
+``scan_en`` holds the ring reset off the flag, so ``ring_rst_n`` reaches
+only ``ring_clk`` registers and no reset path crosses the clocks. In top-signoff-17 the removal of ``rst_n`` in
 ``shift`` is met by 0.501 ns at the fast corner, at
 ``u_dispatcher.pending_layers[28]``, and by 0.608 ns at the reset
 synchronizer ``u_core_reset``.

@@ -900,9 +900,10 @@ copies the last snapshot as in section 10.3, and so can an update at the
 third edge when the first edge follows the fall too closely to sample the
 core's reload request. Every later update until the reload has ended
 (section 10.3) leaves positions 1 and 0 as they were, so a read of them
-returns a whole snapshot. The ring reset clears the snapshot at once, so
-positions 1 and 0 hold 0 until an update copies the snapshot of the next
-commit.
+returns a whole snapshot. The ring reset clears the snapshot at the first
+clk edge after ``ring_rst_n`` falls, while the ring registers are already
+held in reset, so positions 1 and 0 hold 0 until an update copies the
+snapshot of the next commit.
 
 12. Readout bus
 ===============

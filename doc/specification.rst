@@ -69,13 +69,14 @@ The only signals that cross between the domains are the configuration
 transfer (a four-phase request and acknowledge through ``sync_cell``, with the
 configuration and the status snapshot held stable while they are sampled),
 the core's reload request, and the ring reset seen from the core. The ring
-reset sets a flag in ``clk`` that is released through two stages of its own,
-and it also clears the status snapshot in ``clk``. The snapshot otherwise
-changes only at a commit, while the ring holds positions 1 and 0. Its reset
-needs no synchronized release, because the set flag blocks every commit up
-to the second ``clk`` edge after ``ring_rst_n`` rises, so the register holds
-0 through the release. In ``shift``, ``scan_en`` holds the ring reset off
-the core's flag and snapshot (section 7).
+reset sets a flag in ``clk`` that is released through two stages of its own.
+The flag is the only ``clk`` register that the ring reset reaches. While the
+flag is set, it clears the status snapshot at each ``clk`` edge and blocks
+every commit. The snapshot therefore holds 0 from the first ``clk`` edge of
+a ring reset, when the ring's own registers are already held in reset, to
+the second ``clk`` edge after ``ring_rst_n`` rises. It otherwise changes
+only at a commit, while the ring holds positions 1 and 0. In ``shift``,
+``scan_en`` holds the ring reset off the core's flag (section 7).
 
 3. Data flow
 ============
@@ -525,9 +526,8 @@ the tiles ``test_mode`` does too, so in the top's capture the gates follow
 their enables. ``test_mode`` passes ``rst_n`` and ``ring_rst_n`` around the
 reset synchronizers and the tile reset registers, so that each pin drives the
 registers of its own clock directly. The ring reset also reaches the core's
-ring reset flag and status snapshot in ``clk``. ``scan_en`` holds it off both
-in ``shift``, so that no reset path crosses between the clocks while the
-chains shift.
+ring reset flag in ``clk``. ``scan_en`` holds it off the flag in ``shift``,
+so that no reset path crosses between the clocks while the chains shift.
 
 8. Derivation of the main sizes and margins
 ===========================================

@@ -66,9 +66,9 @@ module config_sync (
     .data_out (request_sync)
   );
 
-  // The ring reset reaches two groups of clk registers here, the flag and
-  // the status snapshot. Scan shift holds it off both, so that in shift the
-  // pin drives ring_clk registers alone and no reset path crosses the clocks.
+  // The flag is the only clk register that the ring reset reaches without a
+  // clock. Scan shift holds the ring reset off it, so that in shift the pin
+  // drives ring_clk registers alone and no reset path crosses the clocks.
   assign ring_reset_n = ring_rst_n || test_enable;
 
   // The flag is set at once by the ring reset and clears two cycles after
@@ -265,12 +265,13 @@ module config_sync (
 
   // ---- Status snapshot -------------------------------------------------------
   // The snapshot changes only at a commit, while the ring holds positions 1
-  // and 0, and in the ring reset, which holds those positions in reset too.
-  // The core reset leaves it alone, because the ring sees a core reset only
-  // through its reload synchronizer. The ring reset ends while the flag
-  // still blocks a commit, so the register holds zero through the release.
-  always_ff @(posedge clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  // and 0, and while the ring reset flag is set. The flag clears it from the
+  // first clk edge of a ring reset, when the ring's own registers are
+  // already held in reset, to two edges after the release, so no ring_clk
+  // register samples it while it changes. The core reset leaves it alone,
+  // because the ring sees a core reset only through its reload synchronizer.
+  always_ff @(posedge clk) begin
+    if (ring_reset_seen) begin
       status <= 16'h0000;
     end else if (commit) begin
       status <= {hits_dropped, slices_dropped, link_silent};

@@ -43,13 +43,13 @@ lib  = { slow = "$tile_views/fitter_tile_slow.lib", typical = "$tile_views/fitte
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted without a clock and released through a two-stage synchroniser of its own domain; the ring reset also sets a flag in clk, released through the flag's own two stages, and clears the status snapshot in clk, which holds zero through the release because the set flag blocks every commit"
+reason = "each reset is asserted without a clock and released through a two-stage synchroniser of its own domain; in clk the ring reset reaches only a flag, set without a clock and released through its own two stages, and the flag clears the status snapshot synchronously while it is set"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "in test mode each reset pin bypasses its synchroniser and reaches only the registers of its own clock, against which the tester times it like any input; during shift scan_en holds the ring reset off the flag and the status snapshot in clk"
+reason = "in test mode each reset pin bypasses its synchroniser and reaches only the registers of its own clock, against which the tester times it like any input; during shift scan_en holds the ring reset off its flag in clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +69,7 @@ reason = "configuration bytes held by the ring from the request until the acknow
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_sync.status"]
-reason = "status snapshot that clk loads only at a commit, while the ring holds its request or sees the acknowledge through its synchroniser, and clears only in the ring reset; ring_clk copies it only when neither the request nor the synchronised acknowledge was high in that cycle or the one before and the synchronised reload request is low, so a core reset that meets a commit is held over until the reload commits"
+reason = "status snapshot that clk loads only at a commit, while the ring holds its request or sees the acknowledge through its synchroniser, and clears only while the ring reset flag is set, from the first clk edge of a ring reset, when the ring registers are already held in reset, to the second clk edge after its release; ring_clk copies it only when neither the request nor the synchronised acknowledge was high in that cycle or the one before and the synchronised reload request is low, so a core reset that meets a commit is held over until the reload commits"
 
 # ---- Scan ------------------------------------------------------------------
 [[inserted]]
