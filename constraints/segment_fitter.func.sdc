@@ -30,11 +30,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode is off, so every register takes its synchronized reset.
 set_case_analysis 0 [get_ports test_mode]
 
-# ---- Variation -------------------------------------------------------------
+# ---- Variation and limits --------------------------------------------------
 set_timing_derate -early [expr {1.0 - $derate}] -cell_delay
 set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 set_timing_derate -late  [expr {1.0 + $derate}] -cell_delay
 set_timing_derate -late  [expr {1.0 + $derate}] -net_delay
+set_max_fanout 8 [current_design]
 
 # ---- Drivers and loads -----------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

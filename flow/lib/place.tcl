@@ -142,3 +142,45 @@ proc remove_buffer_chains {pattern} {
   }
   puts "remove_buffer_chains: [llength $names] buffers removed"
 }
+
+# Nets that the electrical repair leaves over the fanout limit. The loads of
+# each, ordered by position, are shared between the driver and new buffers
+# placed at the centre of the loads they take.
+proc split_fanout_violators {buffer_cell limit report_file} {
+  report_check_types -max_fanout -violators > $report_file
+  set channel [open $report_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set split 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set kept [expr {$limit - ([llength $loads] - 1) / $limit}]
+    for {set first $kept} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y pin
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name fanout_split -net_name fanout_split
+      incr split
+    }
+  }
+  puts "split_fanout_violators: $split buffers added"
+}

@@ -115,9 +115,12 @@ top-gds:    $(TOP_BUILD)/6_final.gds
 # Sourced by the tree and ECO stages alone.
 TOP_CAPTURE_DELAY := flow/segment_fitter/capture_delay.tcl
 
+# Sourced by the global routing stages alone.
+TOP_CHANNEL       := flow/segment_fitter/channel.tcl
+
 $(eval $(call openroad_stage,$(TOP_BUILD),4_cts,flow/segment_fitter/cts.tcl,$(TOP_BUILD)/3_2_place.odb,$(TOP_ROUTE_INPUTS) $(TOP_CAPTURE_DELAY) flow/lib/eco.tcl,$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_BUILD),5_1_route,flow/segment_fitter/groute.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
-$(eval $(call openroad_stage,$(TOP_BUILD),5_1_groute,flow/segment_fitter/grepair.tcl,$(TOP_BUILD)/5_1_route.odb,$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl,$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_1_route,flow/segment_fitter/groute.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_ROUTE_INPUTS) $(TOP_CHANNEL),$(TOP_ENV)))
+$(eval $(call openroad_stage,$(TOP_BUILD),5_1_groute,flow/segment_fitter/grepair.tcl,$(TOP_BUILD)/5_1_route.odb,$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl $(TOP_CHANNEL),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),5_2_droute,flow/segment_fitter/droute.tcl,$(TOP_BUILD)/5_1_groute.odb,$(TOP_ROUTE_INPUTS),$(TOP_ENV)))
 $(eval $(call openroad_stage,$(TOP_BUILD),5_3_eco,flow/segment_fitter/eco.tcl,$(TOP_BUILD)/5_2_droute.odb,$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl $(TOP_CAPTURE_DELAY),$(TOP_ENV)))
 # The layout is finished from the ECO stage, or from the detailed route with

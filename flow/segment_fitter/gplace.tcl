@@ -80,6 +80,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# The seg_ port buffers and the nets on both sides of them are left alone
+# too. The repair replaced them with long-wire buffers outside the merger's
+# region, which spread up to 250 um north and south of the channel, and
+# global routing then ran seven rows of seg_ wires over the east tiles,
+# where some Metal5 rows have no free track (1,351 overflowing edges,
+# top-route-73).
+set seg_buffers {}
+foreach term [$block getBTerms] {
+  if {![string match seg_* [$term getName]] || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set iterms [[$term getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "seg_ port [$term getName] has [llength $iterms] connections, not its buffer alone"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  lappend seg_buffers [list [$term getBBox] $buffer]
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend keep_nets $net
+    }
+  }
+}
 if {[info exists ::env(GPLACE_KEEP_PINS)]} {
   foreach name $::env(GPLACE_KEEP_PINS) {
     set pin [get_pins $name]
@@ -104,6 +129,51 @@ if {[info exists ::env(PLACE_WITHOUT_TIMING)]} {
 foreach net $keep_nets {
   $net setDoNotTouch 0
 }
+
+# ---- seg_ port buffers -----------------------------------------------------
+# Every seg_ wire runs 1.4 mm through the channel between the east tiles to
+# its pin. Its buffer is put on the column's rows level with the channel, at
+# the column's east edge and in the order of the pins, so that the wire
+# enters the channel at once. Legalisation then finds each a site nearby.
+set column_right  {}
+set channel_bottom {}
+set channel_top    {}
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set die_middle  [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_tile* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $die_middle} {
+    continue
+  }
+  lappend column_right [$box xMin]
+  if {[$box yMax] + [$box yMin] < 2 * $core_middle} {
+    lappend channel_bottom [$box yMax]
+  } else {
+    lappend channel_top [$box yMin]
+  }
+}
+if {[llength $column_right] != 2 || [llength $channel_bottom] != 1 || [llength $channel_top] != 1} {
+  error "expected one east tile on each side of the channel"
+}
+set column_right [tcl::mathfunc::min {*}$column_right]
+set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin   [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set band_bottom  [expr {$row_origin + (($channel_bottom - $row_origin + $row_height - 1) / $row_height) * $row_height}]
+set band_rows    [expr {max(1, ($channel_top - $band_bottom) / $row_height)}]
+set seg_buffers  [lsort -command {apply {{a b} {expr {[[lindex $a 0] yMin] - [[lindex $b 0] yMin]}}}} $seg_buffers]
+set count        [llength $seg_buffers]
+set row_x        [lrepeat $band_rows $column_right]
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [lindex $seg_buffers $index 1]
+  set row    [expr {$index * $band_rows / $count}]
+  set x      [expr {[lindex $row_x $row] - [[$buffer getMaster] getWidth]}]
+  lset row_x $row $x
+  $buffer setLocation $x [expr {$band_bottom + $row * $row_height}]
+}
+puts "seg_ port buffers put at the channel: $count in $band_rows rows"
 
 # The regions guide global placement only. They are removed before any
 # legalisation, since the detailed placer's check stopped with an index
@@ -146,6 +216,11 @@ puts "long-wire repair: [llength $channel_nets] seg_ port nets left out"
 set_dont_touch $channel_nets
 repair_design -max_wire_length 500
 unset_dont_touch $channel_nets
+
+# repair_design finds two nets of a group slice over the fanout limit of 8
+# and leaves them, each a synthesized sg13g2_buf_1 driving ten gates
+# (top-route-74), so their loads are shared with buffers of their own.
+split_fanout_violators sg13g2_buf_2 8 $build/reports/3_1_gplace.fanout.rpt
 
 # ---- Reports ---------------------------------------------------------------
 estimate_parasitics -placement

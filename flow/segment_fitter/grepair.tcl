@@ -5,6 +5,7 @@
 
 source flow/segment_fitter/views.tcl
 source flow/segment_fitter/report.tcl
+source flow/segment_fitter/channel.tcl
 source flow/lib/eco.tcl
 read_timing_views {slow fast}
 read_db $build/5_1_route.odb
@@ -14,6 +15,7 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_parasitic_estimates
 set_top_routing_layers
+open_channel_metal3
 
 # ---- Setup and hold repair -------------------------------------------------
 # With the SRAMs in one row the detours are short, and in a trial on the

@@ -5,6 +5,7 @@
 
 source flow/segment_fitter/views.tcl
 source flow/segment_fitter/report.tcl
+source flow/segment_fitter/channel.tcl
 read_timing_views {slow fast}
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -13,6 +14,7 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_parasitic_estimates
 set_top_routing_layers
+open_channel_metal3
 
 # ---- Global route ----------------------------------------------------------
 # Overflow left after ten passes is reported and passed to the detailed
