@@ -513,8 +513,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   buffer_macro_outputs sg13g2_buf_8 $macro_outputs
   split_overloaded_nets sg13g2_buf_8 $overloaded
   # Without a margin, eight outputs of the extracted top were left up to
-  # 11% over their capacitance limit (top-signoff-6).
-  repair_design -max_utilization $repair_utilization -cap_margin 15
+  # 11% over their capacitance limit (top-signoff-6). Both modes hold
+  # scan_en and test_mode constant, so the repair skipped their trees,
+  # which the tree stage built on placement estimates, and ten scan_en
+  # buffers were left at 2.83 ns of slew at slow against 2.51 ns
+  # (top-signoff-21). The case analysis is lifted for this repair.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -max_utilization $repair_utilization -cap_margin 15 -slew_margin 10
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
   buffer_slow_drivers sg13g2_buf_8 0.02 0.4
   # No rebuffering, which strings single-load buffers in series (top-route-31).
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization $repair_utilization -skip_pin_swap \
