@@ -1665,6 +1665,51 @@ when the run used RTL between commits.
      - 0
      - 49,704 (synthesis)
      - 7,628,418
+   * - top-route-74
+     - top
+     - 79b65e1, flow of 05ab053, ECO of 632a0a1
+     - final layout, after the ECO (top_route.rst, section 26)
+     - +0.056
+     - 0
+     - +0.038
+     - 33
+     - 0 (router)
+     - 49,352 (synthesis)
+     - 7,628,418
+   * - tile-signoff-25
+     - tile
+     - 05ab053, clean clone, layout equal in files to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-signoff-21
+     - top
+     - 79b65e1, main's build, layout top-route-74 after its first ECO
+     - SIGNOFF FAIL: electrical (ten scan_en buffer inputs over the slew
+       limit at slow)
+     - +0.065
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 49,352 (synthesis)
+     - 7,628,418
+   * - top-signoff-22
+     - top
+     - 79b65e1, main's build, layout top-route-74 after the ECO of 632a0a1
+     - SIGNOFF PASS
+     - +0.056
+     - 0
+     - +0.052
+     - \-
+     - 0
+     - 49,352 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1679,7 +1724,7 @@ Records:
 - ``tile_route.rst``: clock tree, routing and sign-off of the tile
 - ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
   top, the release runs of release 1.2 (section 23), the trials of
-  release 1.3 (section 24) and of main after it (section 25)
+  release 1.3 (section 24) and of main after it (sections 25 and 26)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
