@@ -16,22 +16,15 @@ given in the Segment Fitter Interface Specification, and the structure and
 clocking in the Segment Fitter Design Specification. This datasheet gives
 what the chip needs from the layouts.
 
-Every figure names the run that made it. Release 1.2 is commit 0531b43,
-with the cluster floorplan in the frozen outline and its pin table. Release
-1.3 changes only the top's dispatcher, and its layout is top-route-67. The
-text of sections 2.1, 3 and 5.1 on the status snapshot and on the ring
-reset in shift describes the top's RTL and constraints after release 1.3,
-whose layout is not yet closed, so every figure in them is still release
-1.3's. The top's figures that the new layout can
-change were measured again on the sign-off run top-signoff-17 of
-top-route-67 and on the views written from that layout, except the IR drop
-with the tiles counted (section 6.2). A figure that names only top-route-62
-or top-signoff-14 is release 1.2's. The tile is unchanged, and its figures
-come from the sign-off run tile-signoff-18 of its layout tile-route-18 and
-from the hand-off views written from it. The runs tile-signoff-18 and
-top-signoff-14 passed, and top-signoff-17 passed every check but the
-record, LVS and the levels check. The open items of the block stand in the
-README.
+Every figure names the run that made it. The top's layout is top-route-74
+(commit 632a0a1), and its sign-off run top-signoff-22 passed. Every top
+figure in this datasheet was measured on top-signoff-22 or on the layout
+and the views of top-route-74. The
+tile is unchanged, and its figures come from the sign-off run
+tile-signoff-18 of its layout tile-route-18 and from the hand-off views
+written from it. The tile's sign-off run beside top-signoff-22,
+tile-signoff-25, passed on the same layout, and the figures that name it
+were measured there. The open items of the block stand in the README.
 
 1. Deliverables
 ===============
@@ -93,13 +86,14 @@ are given below.
 ============  ===================  ===============  =========================
 Clock pin     Mode ``func``        Mode ``shift``   Registers clocked
 ============  ===================  ===============  =========================
-clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   8,464 in the top, 4,550
+clk           7.27 ns (137.5 MHz)  40 ns (25 MHz)   8,756 in the top, 4,550
                                                     in each tile
-ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   178, configuration ring
+ring_clk      25 ns (40 MHz)       40 ns (25 MHz)   179, configuration ring
 ============  ===================  ===============  =========================
 
-The counts are the clock pins of the functional timing of top-signoff-17
-and tile-signoff-18, less the macros' pins.
+The counts are the clock pins of the functional timing of top-signoff-22
+(8,947) and tile-signoff-25 (4,550), less the top's twelve macro clock pins
+(eight SRAMs and four tiles).
 
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks
 in both modes, with 5% on-chip variation. In ``shift`` the two clocks come
@@ -113,79 +107,86 @@ driven by the top's tree.
 The insertion delay is the arrival of the rising edge at the registers'
 clock pins, counted from the block's clock pin on sign-off's extraction.
 The mean and the range of mid values (midway between the early and the late
-arrival) are the sign-off's own figures from top-signoff-17. The earliest
+arrival) are the sign-off's own figures from top-signoff-22. The earliest
 and latest arrivals, with the 5% derates, were computed by
-``scripts/clock_arrival.tcl`` with OpenSTA on the same netlist and
-parasitics, one corner per session, with the functional SDC, the tile's
+``scripts/clock_arrival.tcl`` with OpenSTA on the netlist and parasitics of
+top-signoff-22, one corner per session, with the functional SDC, the tile's
 Liberty views of tile-route-18 and propagated clocks. The figures below
-cover the top's own registers, and sign-off gives the same in both modes.
+cover the top's own registers (8,756 on ``clk`` and 179 on ``ring_clk``),
+and sign-off gives the same in both modes.
 
 ==========  ============  ========  ===============  =========  ========
 Clock pin   Corner        Mean      Mid range        Earliest   Latest
 ==========  ============  ========  ===============  =========  ========
-clk         slow          3.185 ns  2.856 to 4.177   2.713 ns   4.386 ns
-clk         typical       2.151 ns  1.899 to 2.765   1.804 ns   2.904 ns
-clk         fast          1.551 ns  1.358 to 1.968   1.290 ns   2.067 ns
-ring_clk    slow          0.725 ns  0.642 to 0.782   0.610 ns   0.821 ns
-ring_clk    typical       0.458 ns  0.409 to 0.493   0.388 ns   0.518 ns
-ring_clk    fast          0.309 ns  0.285 to 0.328   0.270 ns   0.344 ns
+clk         slow          3.371 ns  3.019 to 4.286   2.868 ns   4.500 ns
+clk         typical       2.279 ns  2.023 to 2.876   1.922 ns   3.020 ns
+clk         fast          1.640 ns  1.448 to 2.075   1.375 ns   2.179 ns
+ring_clk    slow          0.731 ns  0.648 to 0.774   0.616 ns   0.812 ns
+ring_clk    typical       0.463 ns  0.412 to 0.489   0.391 ns   0.513 ns
+ring_clk    fast          0.313 ns  0.286 to 0.328   0.272 ns   0.344 ns
 ==========  ============  ========  ===============  =========  ========
+
+At every corner the top's earliest ``clk`` register is
+``u_dispatcher.layer_count[37]`` and its latest
+``u_dispatcher.queue_count[0]``. On ``ring_clk`` the earliest is
+``u_config_ring.acknowledge_sync`` and the latest
+``u_config_ring.g_position[5].stored[1]``.
 
 The top's tree also drives the macros' clock pins. Their early and late
 arrivals come from the same sessions and are given below. A tile's registers
 see the arrival at its clock pin plus the tile's own insertion delay
 (section 2.3). By the tile's Liberty view, the earliest tile register at the
-slow corner is clocked at 1.075 + 1.683 = 2.758 ns (``u_tile0`` and
-``u_tile2``), later than the top's earliest register
-(``u_dispatcher.stage_first[2]``, 2.713 ns). At every corner the top's
-earliest ``clk`` register is ``u_dispatcher.stage_first[2]``. Its latest is
-``g_link[3].u_receiver.g_entry[12].low_byte[7]`` at slow and typical and
-``u_dispatcher.queue_drop`` at fast.
+slow corner is clocked at 1.158 + 1.683 = 2.841 ns (``u_tile0``), earlier
+than the earliest SRAM clock pin (``u_memory2``, 2.853 ns) and the top's
+earliest register (2.868 ns). The same holds at typical (1.913 ns at
+``u_tile0``) and fast (1.364 ns at ``u_tile1``), where the earliest SRAM
+clock pin is that of ``u_memory3``.
 
 ==========  ===================  ===================
 Corner      Tile ``clk`` pins    SRAM ``A_CLK`` pins
 ==========  ===================  ===================
-slow        1.075 to 1.258 ns    2.635 to 3.178 ns
-typical     0.744 to 0.874 ns    1.779 to 2.171 ns
-fast        0.543 to 0.640 ns    1.283 to 1.588 ns
+slow        1.158 to 1.290 ns    2.853 to 3.476 ns
+typical     0.809 to 0.897 ns    1.918 to 2.388 ns
+fast        0.590 to 0.656 ns    1.368 to 1.742 ns
 ==========  ===================  ===================
 
-The top's Liberty models written from top-route-67 give the clock tree
+The top's Liberty models written from top-route-74 give the clock tree
 paths below (rise), read from their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. They were written by ``make top-handoff``,
 which runs the same script as ``make handoff`` into the layout's own build
-folder. ``make handoff`` has not been run on top-route-67. The maximum lies
-above the minimum at every corner.
+folder. The maximum lies above the minimum at every corner.
 
 ==========  ===================  ===================
 Corner      ``clk`` path         ``ring_clk`` path
 ==========  ===================  ===================
-slow        2.588 to 3.992 ns    0.581 to 0.721 ns
-typical     1.776 to 2.669 ns    0.373 to 0.458 ns
-fast        1.297 to 1.917 ns    0.265 to 0.308 ns
+slow        2.702 to 4.078 ns    0.582 to 0.708 ns
+typical     1.848 to 2.764 ns    0.374 to 0.451 ns
+fast        1.338 to 2.016 ns    0.265 to 0.306 ns
 ==========  ===================  ===================
 
-The ``clk`` minimum follows the earliest clock pin, which is the SRAM clock
-pin of ``u_memory3`` at every corner. Its mid values in the sessions above
-are 2.774, 1.873 and 1.351 ns. The maximum follows the top's latest register
-(4.177 and 2.765 ns at slow and typical, 1.968 ns at fast), which lies above
-every tile register at every corner. Both ``clk`` arcs lie below these mid
-values by 0.185 to 0.186 ns at slow, 0.096 to 0.097 ns at typical and 0.051
-to 0.053 ns at fast. The ``ring_clk`` arcs lie below the sign-off's mid
-range by 0.061, 0.035 and 0.020 ns. The models are timed without a driving
-cell on the clock pins (section 1), whereas sign-off drives them as by
-``sg13g2_buf_8``. The offset was not traced further. Against the derated
-arrivals in the tables above, whose earliest is at ``u_memory3`` at every
-corner, the minimum arc lies 0.047 ns below the earliest arrival at slow
-and 0.003 ns below it at typical, but 0.014 ns above it at fast. The
-maximum arc lies 0.394, 0.235 and 0.150 ns below the latest arrival. A chip
-that needs those margins should take the earliest and latest arrivals from
-the tables above. The script of ``make check-timing-model``
-(``scripts/check_timing_model.tcl``) was run with OpenSTA, one session per
-corner, on the models, netlist and extraction written from top-route-67. It
-finds every setup, hold and clock-to-output arc of these models within its
-tolerance (10 ps or 1%) of OpenSTA on the routed top, 1,898 arcs at each
-corner. It does not compare the clock tree arcs.
+The ``clk`` minimum follows the earliest tile register, the tile's clock pin
+plus its minimum clock tree path, at ``u_tile0`` at slow and typical and at
+``u_tile1`` at fast. Its mid values in the sessions above are 2.902, 1.956
+and 1.396 ns. The maximum follows the top's latest register (4.286, 2.876
+and 2.075 ns), which lies above every tile register at every corner. Both
+``clk`` arcs lie below these mid values by 0.200 to 0.208 ns at slow, 0.108
+to 0.112 ns at typical and 0.058 to 0.059 ns at fast. The ``ring_clk`` arcs
+lie below the sign-off's mid range by 0.066, 0.038 and 0.022 ns. The models
+are timed without a driving cell on the clock pins (section 1), whereas
+sign-off drives them as by ``sg13g2_buf_8``. The offset was not traced
+further. OpenSTA's clock latency report in the same sessions adds the
+tile's minimum clock tree path at its pin and gives 2.841, 1.913 and
+1.364 ns as the earliest derated arrival. The minimum arc lies 0.139, 0.065
+and 0.026 ns below it, and the maximum arc lies 0.422, 0.256 and 0.163 ns
+below the latest arrival. A chip that needs those margins should take the
+earliest and latest arrivals from the tables above.
+
+``make check-timing-model`` runs ``scripts/check_timing_model.tcl`` with
+OpenSTA, one session per corner, on the models, netlist and extraction that
+``make handoff`` writes. On top-route-74 it found every setup, hold and
+clock-to-output arc within its tolerance (10 ps or 1%) of OpenSTA on the
+routed top, 1,898 arcs at each corner. It does not
+compare the clock tree arcs.
 
 2.3 Insertion delay of the tile
 -------------------------------
@@ -243,10 +244,23 @@ clears the status snapshot through its data input. With ``test_mode`` high
 the reset pins bypass the synchronizers and the tiles' reset registers, so
 each pin drives the registers of its own clock directly. In ``shift``,
 ``scan_en`` holds the ring reset off the flag, so ``ring_rst_n`` reaches
-only ``ring_clk`` registers and no reset path crosses the clocks. In top-signoff-17 the removal of ``rst_n`` in
-``shift`` is met by 0.501 ns at the fast corner, at
-``u_dispatcher.pending_layers[28]``, and by 0.608 ns at the reset
-synchronizer ``u_core_reset``.
+only ``ring_clk`` registers and no reset path crosses the clocks.
+
+The removal checks in ``shift`` are closest at the fast corner. In
+top-signoff-22 they are met there by the margins below.
+
+==============  ==================================  ============
+Reset pin       Registers                           Removal
+==============  ==================================  ============
+ring_rst_n      synchronizer ``u_ring_reset``       0.243 ns
+ring_rst_n      ring (``u_config_ring``)            0.497 ns
+rst_n           synchronizer ``u_core_reset``       0.651 ns
+rst_n           core (``u_merger.head_slot[1]``)    0.770 ns
+==============  ==================================  ============
+
+The same run finds ``ring_rst_n`` at 131 ``ring_clk`` registers in
+``shift`` and at none of the flag's, and the recovery in ``shift`` is met by
+at least 20.018 ns (``rst_n``, slow corner).
 
 4. Scan
 =======
@@ -279,27 +293,28 @@ registers. A rising-edge register of the top drives every scan output, and
 no chain crosses between the clocks.
 
 The lengths below were traced by ``scripts/scan_chains.py`` through the
-routed netlists of top-route-67 (run top-signoff-17) and tile-route-18 (run
-tile-signoff-18), from each scan input to its scan output. The global
-placement of top-route-67 reports the same 2,116 top flops in each ``clk``
-chain. The scan shift simulation of the own checks, run on the netlists of
-top-signoff-17 and tile-signoff-18, shifted the same lengths without an
-error.
+routed netlists of top-signoff-22 (layout top-route-74) and tile-signoff-25
+(layout tile-route-18), from each scan input to its scan output. The global
+placement of top-route-74 reports the same 2,189 top flops in each ``clk``
+chain and 179 ring flops in chain 4. The scan shift simulation of the own
+checks, run with Verilator on the netlists of top-signoff-22 and
+tile-signoff-25, shifted the same lengths without an error, with the flops
+filled with zeros, ones and random bits in three runs.
 
 =======  ==========  ============  ==========  ==========================
 Chain    Clock       Tile flops    Top flops   Length (shift cycles)
 =======  ==========  ============  ==========  ==========================
-0        clk         4 x 1,137     2,116       6,664
-1        clk         4 x 1,137     2,116       6,664
-2        clk         4 x 1,137     2,116       6,664
-3        clk         4 x 1,135     2,116       6,656
-4        ring_clk    none          178         178
+0        clk         4 x 1,137     2,189       6,737
+1        clk         4 x 1,137     2,189       6,737
+2        clk         4 x 1,137     2,189       6,737
+3        clk         4 x 1,135     2,189       6,729
+4        ring_clk    none          179         179
 =======  ==========  ============  ==========  ==========================
 
 Each tile chain holds the register groups below, listed from the scan
-input. They were traced through the routed netlist of tile-route-18 (run
-tile-signoff-18) by ``scripts/scan_chains.py``, and the four chains hold
-all 4,546 flops of the tile.
+input. They were traced through the routed netlist of tile-signoff-25
+(layout tile-route-18) by ``scripts/scan_chains.py``, and the four chains
+hold all 4,546 flops of the tile.
 
 =======  ======  ==============================================================
 Chain    Flops   Register groups
@@ -315,16 +330,16 @@ Chain    Flops   Register groups
 =======  ======  ==============================================================
 
 The top's part of each ``clk`` chain mixes its units in placement order.
-In top-route-67 chain 0 holds the dispatcher (1,080), the feeder (712), the
+In top-route-74 chain 0 holds the dispatcher (1,018), the feeder (847), the
 readout pipe (258) and the SRAM output registers of ``u_memory5`` to
-``u_memory7`` (66). Chain 1 holds the dispatcher (1,718), the merger (346),
-the feeder (30) and the SRAM output registers of ``u_memory4`` (22). Chain 2
-holds the dispatcher (1,022), the merger (405), the links (302), the
-configuration crossing (211), the feeder (103), the tiles' configuration
+``u_memory7`` (66). Chain 1 holds the dispatcher (1,778), the merger (363),
+the feeder (26) and the SRAM output registers of ``u_memory4`` (22). Chain 2
+holds the dispatcher (1,052), the merger (388), the links (342), the
+configuration crossing (211), the feeder (123), the tiles' configuration
 registers (48), the SRAM output registers of ``u_memory3`` (22) and three
-reset registers. Chain 3 holds the feeder (648), the links (1,402) and the
+reset registers. Chain 3 holds the feeder (761), the links (1,362) and the
 SRAM output registers of ``u_memory0`` to ``u_memory2`` (66). Chain 4 holds
-the ring (176) and its reset synchronizer (2).
+the ring (177) and its reset synchronizer (2).
 
 4.3 Lockup latches
 ------------------
@@ -334,7 +349,7 @@ Each tile chain ends in a lockup latch (``lockup_scan_out_0`` to
 output. It is open while ``clk`` is low, so the next part of the chain,
 behind another tile's tree or the top's, gets half a period of hold margin.
 The latches add no shift cycle. The top adds no latch of its own, and
-chain 4 has none (top-route-67).
+chain 4 has none (top-route-74).
 
 5. Port budgets
 ===============
@@ -370,26 +385,28 @@ drives 15 fF. ``scan_en`` and ``test_mode`` are held constant in each mode
 (section 4.1) and have no budget.
 
 The block's port registers are clocked close to the mean. The clock check
-of top-signoff-17 measures the distance of each port register from the mean
+of top-signoff-22 measures the distance of each port register from the mean
 of its clock, and none exceeds its limit at any corner in either mode. It
-counts 442 port registers on ``clk`` in ``func``, 4,000 in ``shift`` and
-76 on ``ring_clk`` in both modes. The largest distances are given below.
+counts 442 port registers on ``clk`` in ``func`` and 4,107 in ``shift``, and
+76 on ``ring_clk`` in ``func`` and 132 in ``shift``. The largest distances
+are given below.
 
 ==========  ==========  =======  ========  ========  ========
 Clock       Mode        Limit    Slow      Typical   Fast
 ==========  ==========  =======  ========  ========  ========
-clk         ``func``    0.5 ns   0.174 ns  0.150 ns  0.127 ns
-clk         ``shift``   1.2 ns   0.878 ns  0.578 ns  0.417 ns
-ring_clk    ``func``    0.75 ns  0.082 ns  0.049 ns  0.024 ns
-ring_clk    ``shift``   1.2 ns   0.082 ns  0.049 ns  0.024 ns
+clk         ``func``    0.5 ns   0.262 ns  0.191 ns  0.140 ns
+clk         ``shift``   1.2 ns   0.915 ns  0.597 ns  0.435 ns
+ring_clk    ``func``    0.75 ns  0.082 ns  0.050 ns  0.025 ns
+ring_clk    ``shift``   1.2 ns   0.083 ns  0.051 ns  0.027 ns
 ==========  ==========  =======  ========  ========  ========
 
 At the slow corner in ``func`` the furthest ``clk`` port register is
-``u_merger.seg_valid``, clocked 0.174 ns before the mean of 3.185 ns, and on
+``u_merger.seg_valid``, clocked 0.262 ns before the mean of 3.371 ns, and on
 ``ring_clk`` it is ``u_config_ring.update_pending``, 0.082 ns before the
 mean. In ``shift`` the furthest ``clk`` port register is
-``u_dispatcher.queue_drop``, 0.878 ns after the mean. The same registers are
-the furthest at every corner.
+``u_dispatcher.queue_count[0]``, 0.915 ns after the mean, and on
+``ring_clk`` it is ``u_config_ring.acknowledge_sync``, 0.083 ns before the
+mean. The same registers are the furthest at every corner.
 
 5.2 Tile
 --------
@@ -435,17 +452,16 @@ top      TopMetal2   horizontal  4.00   60.00     yes         x 10.08 to 3,897.0
 =======  ==========  ==========  =====  ========  ==========  ===========================
 
 Widths and pitches are in um. The rows were read from the layouts of
-tile-route-18 and top-route-62 and from their abstracts. The supply nets and
-the abstract of top-route-67 are the same as those of top-route-62. The tile
-has 30 ``VDD`` and 30 ``VSS`` pin shapes on Metal5. The top's supply pins are 4 um
+tile-route-18 and top-route-74 and from their abstracts. The tile has 30
+``VDD`` and 30 ``VSS`` pin shapes on Metal5. The top's supply pins are 4 um
 wide and centred at y = 56.34 + 60 n um (``VDD``, 32 shapes) and
 y = 26.34 + 60 n um (``VSS``, 32 shapes), with n counted from 0. They start
 at x = 10.08 um, 10.08 um inside the west edge, and end at x = 3,897.08 um
 (``VDD``) and 3,895.68 um (``VSS``), 8.92 and 10.32 um inside the east
-edge. These positions were read from the abstract in the hand-off folder of
-top-route-62, and the abstract written from top-route-67 is the same file.
-The chip's TopMetal2 straps must meet them at the same height. The top
-connects each tile through TopMetal1 vias onto the tile's Metal5 pins.
+edge. These positions were read from the abstract written from
+top-route-74. The chip's TopMetal2 straps must meet them at the same
+height. The top connects each tile through TopMetal1 vias onto the tile's
+Metal5 pins.
 
 6.2 IR drop
 -----------
@@ -453,28 +469,23 @@ connects each tile through TopMetal1 vias onto the tile's Metal5 pins.
 The static drop limit of 3% per rail is shared as 1.0% inside the tile and
 2.0% in the top, because the drops of the two levels add. The drops below
 were measured with ideal supplies at each level's own supply pins, with the
-power of the workload test at the typical corner. In top-signoff-14
-(release 1.2) the top counts each tile at the 57.68 mW of tile-signoff-18,
-and draws 283.1 mW in all. The run top-signoff-17 left the tiles out of its
-power, so its drops are those of the top's own 63.3 mW.
+power of the workload test at the typical corner. In top-signoff-22 the
+top counts each tile at the 57.98 mW of tile-signoff-25 and draws 300.8 mW
+in all.
 
 ==============  ======  ==================  ==================  ===============
 Level           Share   ``VDD``             ``VSS``             Run
 ==============  ======  ==================  ==================  ===============
 tile            1.0%    0.082% (0.980 mV)   0.081% (0.972 mV)   tile-signoff-18
-top, 283.1 mW   2.0%    0.135% (1.62 mV)    0.130% (1.56 mV)    top-signoff-14
-top, 63.3 mW    2.0%    0.130% (1.55 mV)    0.111% (1.33 mV)    top-signoff-17
+top, 300.8 mW   2.0%    0.136% (1.63 mV)    0.131% (1.57 mV)    top-signoff-22
 ==============  ======  ==================  ==================  ===============
 
-The power of top-route-67 with the tiles counted is 294.03 mW (4 x 57.68
-mW for the tiles), from the power check of top-signoff-17 run again on the
-released tile's stream. No drop was computed at that power, so the drop of
-release 1.3's top with its tiles is not known yet. In release 1.2 the two
-levels added drop at most 0.217% on ``VDD``, and the top's largest drops lie
-over ``u_tile1`` (``VDD``) and ``u_tile0`` (``VSS``). In top-signoff-17 they
-lie near the south-west corner of the core (``VDD``) and in the channel
-between the tile rows (``VSS``). The chip's own grid was not part of these
-runs.
+The run tile-signoff-25 finds the tile's drops at 0.979 mV (``VDD``) and
+0.971 mV (``VSS``), and with them the two levels add at most 0.217% on
+``VDD`` and 0.212% on ``VSS``. The top's largest drops lie over
+``u_tile1`` (``VDD``, at x = 3,202.08 um, y = 1,493.10 um) and ``u_tile0``
+(``VSS``, at x = 703.68 um, y = 1,477.98 um). The chip's own grid was not
+part of these runs.
 
 6.3 Routing over the block and keep-outs
 ----------------------------------------
@@ -484,16 +495,15 @@ whole area, and Metal5 only under its 60 supply straps. The top can
 therefore route over a tile on Metal5 between the straps, and on TopMetal1
 and TopMetal2, which carry its grid.
 
-The top's abstract (top-route-62, and the same file from top-route-67)
-obstructs every layer from Metal1 to TopMetal2 over the whole die, so the
-chip may route nothing over the block and reaches it only at its pins.
+The top's abstract (top-route-74) obstructs every layer from Metal1 to
+TopMetal2 over the whole die, so the chip may route nothing over the block
+and reaches it only at its pins.
 
 Inside the top, each SRAM keeps a halo of 10 um at its sides and 4 um at its
 ends, and each tile a halo of 10 um on the side that faces the column, where
-its pins stand, and none elsewhere. The rows of top-route-62 stop 10.08 um
+its pins stand, and none elsewhere. The rows of top-route-74 stop 10.08 um
 beside every SRAM and tile and 4.87 um beyond each SRAM end, so no cell is
-placed there. The layout top-route-67 has the same rows and macro
-placements. The channel between the tile rows lies at 997.92 to 1,020.60 um
+placed there. The channel between the tile rows lies at 997.92 to 1,020.60 um
 (22.68 um) and has rows only inside the column, so it holds no cells beside
 a tile.
 
@@ -540,15 +550,13 @@ Pins                                    Edge      Layer           Offset
 
 The ``seg_`` pins stand in pairs on the same track of Metal3 and Metal5,
 and the readout pins alternate between the two layers. The signal pins of
-the abstracts in the hand-off folders of tile-route-18 (190 pins) and
-top-route-62 (507 pins) were compared with the table, and every pin agrees
-in edge, layer, offset and size. The abstract and the pins of top-route-67
-are the same as those of top-route-62, and ``scripts/check_abstract.py``
-finds no difference between that abstract and the stream of top-route-67.
-In both layouts the tiles stand as in the table above, ``u_tile0`` and
-``u_tile2`` against the west core edge (x = 10.08 um) and ``u_tile1`` and
-``u_tile3`` against the east core edge, so the column between them is
-1,111.2 um wide.
+the abstracts written from tile-route-18 (190 pins) and top-route-74 (507
+pins) were compared with the table, and every pin agrees in edge, layer,
+offset and size. ``scripts/check_abstract.py`` finds no difference between
+the abstract of top-route-74 and its stream. The tiles stand as in the
+table above, ``u_tile0`` and ``u_tile2`` against the west core edge
+(x = 10.08 um) and ``u_tile1`` and ``u_tile3`` against the east core edge,
+so the column between them is 1,111.2 um wide.
 
 The table below lists every signal pin of both levels.
 
