@@ -1710,6 +1710,29 @@ when the run used RTL between commits.
      - 0
      - 49,352 (synthesis)
      - 7,628,418
+   * - tile-signoff-26
+     - tile
+     - 632a0a1, clean make signoff, layout equal in files to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-signoff-23
+     - top
+     - 632a0a1, clean make signoff (records of e7bb9cc), layout equal in
+       files to top-route-74
+     - SIGNOFF PASS
+     - +0.056
+     - 0
+     - +0.052
+     - \-
+     - 0
+     - 49,352 (synthesis)
+     - 7,628,418
 
 Records:
 
