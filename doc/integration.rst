@@ -19,8 +19,9 @@ what the chip needs from the layouts.
 Every figure names the run that made it. The top's layout is top-route-74
 (commit 632a0a1), and its sign-off run top-signoff-22 passed. Every top
 figure in this datasheet was measured on top-signoff-22 or on the layout
-and the views of top-route-74. The
-tile is unchanged, and its figures come from the sign-off run
+and the views of top-route-74. The clean ``make signoff`` of commit
+d5a92fd rebuilt the same layout and gave the same sign-off figures
+(top-signoff-24 and tile-signoff-27). The tile is unchanged, and its figures come from the sign-off run
 tile-signoff-18 of its layout tile-route-18 and from the hand-off views
 written from it. The tile's sign-off run beside top-signoff-22,
 tile-signoff-25, passed on the same layout, and the figures that name it

@@ -1733,6 +1733,40 @@ when the run used RTL between commits.
      - 0
      - 49,352 (synthesis)
      - 7,628,418
+   * - top-drc-74
+     - top
+     - 632a0a1, main's build, layout top-route-74, DRC with the extra rules
+     - DRC only, 862 rules in 3,587 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 7,628,418
+   * - tile-signoff-27
+     - tile
+     - d5a92fd, clean make signoff, layout equal in files to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-signoff-24
+     - top
+     - d5a92fd, clean make signoff, layout equal in files to top-route-74;
+       all eleven own checks pass
+     - SIGNOFF PASS
+     - +0.056
+     - 0
+     - +0.052
+     - \-
+     - 0
+     - 49,352 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1747,7 +1781,8 @@ Records:
 - ``tile_route.rst``: clock tree, routing and sign-off of the tile
 - ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
   top, the release runs of release 1.2 (section 23), the trials of
-  release 1.3 (section 24) and of main after it (sections 25 and 26)
+  release 1.3 (section 24) and of main after it (sections 25 and 26,
+  with the clean ``make signoff`` of commit d5a92fd in section 26.8)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each

@@ -86,10 +86,9 @@ reason = "bits 22 to 17 of a link word are zero and bits 30 and 29 hold the laye
 
 # ---- Layout decks ----------------------------------------------------------
 # The deck's extra rules are left out, as a release of over 10,000 cells
-# leaves them out. They were run once on the closing layout top-route-62,
-# in a DRC run of their own from a copy of this file without the line
-# below, and passed with no marker in 68 minutes, the front-end and
-# latch-up decks taking 54 and 64 minutes of it (runs/top_route.rst,
-# section 22.6). The tile's sign-off runs them on every run.
+# leaves them out. They are run on each closing layout in a DRC run of
+# its own from a copy of this file without the line below, and passed on
+# top-route-74 with no marker in 60 minutes (runs/top_route.rst, section
+# 26.7). The tile's sign-off runs them on every run.
 [decks]
 extra_rules = false
