@@ -195,15 +195,15 @@ Bits     Record field
 16:0     corrected time
 =======  ======================================
 
-A write pointer and an oldest pointer per group are the only metadata. A hit
-is granted its write in the cycle in which it leaves the head of its link
-buffer, and its record is written to the SRAM in the next cycle. A hit that
-finds its group ring full (256 records) is dropped and counted, and sets no
-bit in the hit maps (section 5.2). Each SRAM takes one access per cycle, and
-writes have priority over reads. The reads of the idle head removal (section
-4.3) are made only in cycles without a write or a pass read. A hit whose
-slice is four or more slices after the oldest open slice waits in its link
-buffer.
+A write pointer, an oldest pointer and two head runs (section 4.3) per group
+are the only metadata. A hit is granted its write in the cycle in which it
+leaves the head of its link buffer, and its record is written to the SRAM in
+the next cycle. A hit that finds its group ring full (256 records) is
+dropped and counted, and sets no bit in the hit maps (section 5.2). Each
+SRAM takes one access per cycle, and writes have priority over reads. The
+reads of the idle head removal (section 4.3) are made only in cycles without
+a write or a pass read. A hit whose slice is four or more slices after the
+oldest open slice waits in its link buffer.
 
 4.2 Slice close
 ---------------
@@ -234,11 +234,13 @@ has bit 12 set, that is when it is negative (section 3.2). A record leaves
 its ring in one of the three ways below.
 
 While the dispatcher reads a group for a window of slice S (section 5.3),
-the records at the head of the ring whose time lies before the span of
-slice S are removed (head-of-ring removal).
+the records before the span of slice S at the start of the pass's read
+order leave the ring, together with the words before the pass's start
+pointer (head-of-ring removal).
 
-While the dispatcher is idle, each group removes such records from the head
-of its ring by itself (idle head removal). The dispatcher is idle in a cycle
+While the dispatcher is idle, each group reads its ring ahead of the head
+by itself, removes such records and sorts the records behind them into head
+runs (idle head removal). The dispatcher is idle in a cycle
 when, in the cycle before, the window queue was empty at the start of that
 cycle, no selection was held, no pass was reading, and no pass read had been
 granted in the three cycles before that. No pass then reads or starts in an
@@ -246,23 +248,44 @@ idle cycle, though the queue can hold the entry of a close decided in the
 cycle before. The threshold slice of a cycle is that of the cycle before:
 the closing slice when the cycle before was a decision cycle (section 5.2),
 and the open slice of the cycle before otherwise. So an entry in the queue
-during an idle cycle is never for a slice before its threshold slice. In each idle
-cycle in which its SRAM has no write, a group whose removal is not stopped
-(below) reads the next word of its ring, from the head up to the write
-pointer. The word is judged two cycles after its read, when it is in the
-SRAM's read data register, and it counts only when that cycle is idle as
-well and the word is still at the head. A record that lies before the span
-of the threshold slice of that cycle then leaves the ring, and the oldest
-pointer moves past it at the end of the cycle. Any other record stops the
-removal in its group until the end of the cycle after the next decision
-cycle, the last cycle with the old threshold slice (the same cycle when the
-record is judged in the cycle after a decision cycle), and the records behind
-it stay in the ring as long as it is at the head. A result that is not at
-the head, or that comes in a cycle that is not idle, is ignored. After every
-cycle that is not idle, and after an emptying, the reads start again from
-the head. The idle head removal takes up to one record per cycle from each
-group. It never delays a write, which goes first, or a pass, since it reads
-only while the dispatcher is idle.
+during an idle cycle is never for a slice before its threshold slice.
+
+A group holds up to two head runs. A run is a range of consecutive records
+of the ring with an end pointer and a run slice, the newest slice among its
+records. Run 0 starts at the oldest pointer and run 1 at the end of run 0,
+and run 1 is held only while run 0 is. The slice of run 1 is always newer
+than that of run 0. The frontier of a group is the end of its last run, or
+the oldest pointer when it holds no run. The runs change as below.
+
+- Pop. In an idle cycle in which run 0 is held and its slice lies before
+  the span of the threshold slice, the oldest pointer moves to the end of
+  run 0 at the end of the cycle, and run 1 becomes run 0.
+- Read. In each idle cycle in which its SRAM has no write, a group whose
+  sweep is not stopped reads the next word of its ring, from the frontier up
+  to the write pointer.
+- Judgment. The word is judged two cycles after its read, when it is in the
+  SRAM's read data register. It counts only when that cycle is idle as well,
+  the sweep is not stopped and the word is still at the frontier, and it is
+  judged against the runs left by that cycle's pop. With no run held, a
+  record that lies before the span of the threshold slice leaves the ring,
+  and the oldest pointer moves past it at the end of the cycle. Otherwise a
+  record whose slice is not newer than the slice of the last run extends
+  that run by one record, and any other record opens a new last run of its
+  own slice when fewer than two runs are held.
+- Stop. A record that finds two runs held and is newer than the last one
+  stops the sweep in its group until the end of the cycle after the next
+  decision cycle, the last cycle with the old threshold slice (the same
+  cycle when the record is judged in the cycle after a decision cycle).
+- Restart. A result that is not at the frontier, or that comes in a cycle
+  that is not idle, is ignored. After every cycle that is not idle, and
+  after an emptying, the reads start again from the frontier.
+- Clear. A head-of-ring removal and an emptying clear both runs.
+
+The idle head removal takes up to one record per cycle from each group by
+judgment and a whole run by a pop. It never delays a write, which goes
+first, or a pass, since it reads only while the dispatcher is idle. A pass
+of the threshold slice starts behind every run whose slice lies before its
+span (section 5.3).
 
 At the decision of the close of slice S, a group whose last record granted
 before the close cycle is more than 128 slices older than S is emptied. The
@@ -428,19 +451,25 @@ same pass every waiting window of that entry up to 8g+13, one per free tile,
 lowest window to lowest free tile. Each tile receives the new_from and the
 recorded silent bit of its own window in its header.
 
-The two groups of a pass are read side by side, each from its oldest pointer
-to its write pointer as registered with the selection, so a record written to
-the SRAM in the pass-start cycle or later is left for later passes. Each SRAM
-word is read once per pass. The k-th word of group g and the k-th word of
-group g+1 form pair k and are read in the same cycle. Pair k counts from the
-oldest pointers as registered with the selection. A word that the pass
-removes from the head of its ring (section 4.3) still takes its pair. The
-removal moves the oldest pointer at the end of the third cycle after the read
-of the word, so a pass that starts up to four cycles after that read reads
-the word again, and there it takes its pair as well. A write to an SRAM goes
-before a read, and a pair advances only in a cycle in which both of its reads
-are granted, so a read whose partner waits for a write is repeated with it.
-When one group has no more words, the other continues alone.
+The two groups of a pass are read side by side, each from its start pointer
+to its write pointer as registered with the selection, so a record written
+to the SRAM in the pass-start cycle or later is left for later passes. When
+the slice S of the pass is the threshold slice of the selection cycle
+(section 4.3), the start pointer of a group is the end of its newest head
+run whose slice lies before the span of S, or its oldest pointer when it
+holds no such run, both as in the selection cycle. For a pass of an earlier
+slice the start pointer is the oldest pointer. The words before the start
+pointer are not read. Each SRAM word is read once per pass. The k-th word of
+group g and the k-th word of group g+1 form pair k and are read in the same
+cycle. Pair k counts from the start pointers as registered with the
+selection. A word that the pass removes from the head of its ring (section
+4.3) still takes its pair. The removal moves the oldest pointer at the end
+of the third cycle after the read of the word, so a pass that starts up to
+four cycles after that read reads the word again, and there it takes its
+pair as well. A write to an SRAM goes before a read, and a pair advances
+only in a cycle in which both of its reads are granted, so a read whose
+partner waits for a write is repeated with it. When one group has no more
+words, the other continues alone.
 
 A group that is emptied (section 4.3) in decision cycle E also ends its
 side of a pass. A pass that started in cycle E + 1 or before reads no word

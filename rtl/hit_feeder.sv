@@ -3,7 +3,9 @@
 // Link head arbitration over the eight group rings
 // ============================================================================
 
-module hit_feeder (
+module hit_feeder #(
+  parameter int RUNS = 2
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
@@ -30,6 +32,7 @@ module hit_feeder (
   input  logic [12:0]      threshold_base,
   input  logic [7:0][12:0] read_slice,
   output logic [7:0]       group_emptied,
+  output logic [7:0][8:0]  start_pointer,
   output logic [7:0]       memory_enable,
   output logic [7:0]       memory_write,
   output logic [7:0][7:0]  memory_address,
@@ -136,7 +139,8 @@ module hit_feeder (
   // ---- Group rings ----------------------------------------------------------
   for (genvar g = 0; g < GROUPS; g++) begin : g_ring
     ring_group #(
-      .GROUP (g)
+      .GROUP (g),
+      .RUNS  (RUNS)
     ) u_ring (
       .clk                   (clk),
       .rst_n                 (rst_n),
@@ -166,6 +170,7 @@ module hit_feeder (
       .memory_address        (memory_address[g]),
       .memory_data           (memory_data[g]),
       .group_emptied         (group_emptied[g]),
+      .start_pointer         (start_pointer[g]),
       .slice_map             (group_map[g])
     );
   end

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module ring_group #(
-  parameter int GROUP = 0
+  parameter int GROUP = 0,
+  parameter int RUNS  = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -34,6 +35,7 @@ module ring_group #(
   output logic [7:0]       memory_address,
   output logic [31:0]      memory_data,
   output logic             group_emptied,
+  output logic [8:0]       start_pointer,
   output logic [3:0][7:0]  slice_map
 );
 
@@ -80,6 +82,24 @@ module ring_group #(
   logic             removal_counts;
   logic             removal_retire;
   logic             removal_halt;
+  logic [8:0]       frontier;
+  logic [8:0]       frontier_next;
+  logic             run_pop;
+  logic [RUNS-1:0]        run_valid;
+  logic [RUNS-1:0][8:0]   run_end;
+  logic [RUNS-1:0][12:0]  run_slice;
+  logic [RUNS-1:0]        run_before;
+  logic             run_extend;
+  logic             run_append;
+  logic             runs_cleared;
+  logic [RUNS-1:0]        popped_valid;
+  logic [RUNS-1:0][8:0]   popped_end;
+  logic [RUNS-1:0][12:0]  popped_slice;
+  logic [12:0]            last_slice;
+  logic                   within_last;
+  logic [RUNS-1:0]        run_valid_next;
+  logic [RUNS-1:0][8:0]   run_end_next;
+  logic [RUNS-1:0][12:0]  run_slice_next;
   logic [MAP_SLICES-1:0][3:0][7:0] hit_map;
 
   // ---- Write decision -------------------------------------------------------
@@ -228,7 +248,7 @@ module ring_group #(
   assign fill_wrapped    = write_pointer < oldest_pointer;
   assign update_in_range = (|update_addressed) && (fill_wrapped ? (update_above || update_below) : (update_above && update_below));
 
-  // A removal never meets a pass update, because removals are judged only
+  // A removal or a pop never meets a pass update, because both happen only
   // while the dispatcher is idle, which rules out a pass read in the three
   // cycles before.
   always_comb begin
@@ -237,7 +257,9 @@ module ring_group #(
     end else if (update_in_range) begin
       oldest_next = update_pointer;
     end else if (removal_retire) begin
-      oldest_next = oldest_pointer + 9'd1;
+      oldest_next = frontier + 9'd1;
+    end else if (run_pop) begin
+      oldest_next = run_end[0];
     end else begin
       oldest_next = oldest_pointer;
     end
@@ -252,19 +274,110 @@ module ring_group #(
   end
 
   // ---- Idle head removal ----------------------------------------------------
-  // While the dispatcher is idle, the sweeper reads the ring from its head and
-  // removes each record that lies before the span of the threshold slice. A
-  // word is judged at the read data register, two cycles after its read, and
-  // counts only while it is still the head. A record of the span stops the
-  // sweep until the threshold moves on, which is two cycles after a decision
-  // cycle, so the stop is cleared at the end of the cycle after it. A result that
-  // is no longer the head is ignored, so reads in flight never restart the
-  // sweep. Every busy cycle and every emptying restart it from the head.
+  // While the dispatcher is idle, the sweeper reads the ring ahead of its head
+  // and sorts the records into up to RUNS head runs, each with the newest
+  // slice among its records. Run 0 starts at the oldest pointer and each
+  // further run at the end of the one before, so a pass can start behind
+  // every run whose slice lies before its span without reading those words.
+  // A run whose slice lies before the span of the threshold slice is popped
+  // at once. A word is judged at the read data register, two cycles after
+  // its read, and counts only while it is still at the frontier, the end of
+  // the last run. A word that fits no run stops the sweep until the
+  // threshold moves on, two cycles after a decision cycle, so the stop is
+  // cleared at the end of the cycle after it. Results that are no longer at
+  // the frontier are ignored, so reads in flight never restart the sweep.
+  // Every busy cycle and every emptying restart it from the frontier.
+  function automatic logic [8:0] last_end(input logic [RUNS-1:0] valid,
+                                          input logic [RUNS-1:0][8:0] ends,
+                                          input logic [8:0] head);
+    last_end = head;
+    for (int k = 0; k < RUNS; k++) begin
+      if (valid[k]) begin
+        last_end = ends[k];
+      end
+    end
+  endfunction
+
+  assign frontier = last_end(run_valid, run_end, oldest_pointer);
+
+  // Start pointer of a pass of the threshold slice, behind every run that
+  // lies before its span
+  always_comb begin
+    start_pointer = oldest_pointer;
+    for (int k = 0; k < RUNS; k++) begin
+      run_before[k] = (run_slice[k] - threshold_base) >= 13'h1000;
+      if (run_valid[k] && run_before[k]) begin
+        start_pointer = run_end[k];
+      end
+    end
+  end
+
+  assign run_pop = dispatch_idle && run_valid[0] && run_before[0];
+
+  always_comb begin
+    popped_valid = run_valid;
+    popped_end   = run_end;
+    popped_slice = run_slice;
+    if (run_pop) begin
+      for (int k = 0; k < RUNS - 1; k++) begin
+        popped_valid[k] = run_valid[k + 1];
+        popped_end[k]   = run_end[k + 1];
+        popped_slice[k] = run_slice[k + 1];
+      end
+      popped_valid[RUNS - 1] = 1'b0;
+    end
+    last_slice = popped_slice[0];
+    for (int k = 1; k < RUNS; k++) begin
+      if (popped_valid[k]) begin
+        last_slice = popped_slice[k];
+      end
+    end
+  end
+
   assign removal_read   = dispatch_idle && !stage_valid && !sweep_stop && (sweep_pointer != write_pointer);
   assign removal_older  = (read_slice - threshold_base) >= 13'h1000;
-  assign removal_counts = sweep_valid[1] && dispatch_idle && !sweep_stop && (sweep_address[1] == oldest_pointer);
-  assign removal_retire = removal_counts && removal_older;
-  assign removal_halt   = removal_counts && !removal_older;
+  assign within_last    = (last_slice - read_slice) < 13'h1000;
+  assign removal_counts = sweep_valid[1] && dispatch_idle && !sweep_stop && (sweep_address[1] == frontier);
+  assign removal_retire = removal_counts && !popped_valid[0] && removal_older;
+  assign run_extend     = removal_counts && popped_valid[0] && within_last;
+  assign run_append     = removal_counts && !removal_retire && !run_extend && !popped_valid[RUNS - 1];
+  assign removal_halt   = removal_counts && popped_valid[RUNS - 1] && !within_last;
+  assign runs_cleared   = ring_emptying || update_in_range;
+
+  // Run registers. A run is extended or opened right after the last run held.
+  always_comb begin
+    run_valid_next = popped_valid;
+    run_end_next   = popped_end;
+    run_slice_next = popped_slice;
+    for (int k = 0; k < RUNS; k++) begin
+      if (popped_valid[k] && (k == RUNS - 1 || !popped_valid[k + 1]) && run_extend) begin
+        run_end_next[k] = frontier + 9'd1;
+      end
+      if (!popped_valid[k] && (k == 0 || popped_valid[k - 1]) && run_append) begin
+        run_valid_next[k] = 1'b1;
+        run_end_next[k]   = frontier + 9'd1;
+        run_slice_next[k] = read_slice;
+      end
+    end
+    if (runs_cleared) begin
+      run_valid_next = '0;
+    end
+  end
+
+  assign frontier_next = last_end(run_valid_next, run_end_next, oldest_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= '0;
+    end else begin
+      run_valid <= run_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_end   <= run_end_next;
+    run_slice <= run_slice_next;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,7 +395,7 @@ module ring_group #(
     end else begin
       sweep_valid <= {sweep_valid[0], removal_read};
       if (!dispatch_idle || ring_emptying) begin
-        sweep_pointer <= oldest_next;
+        sweep_pointer <= frontier_next;
       end else if (removal_halt) begin
         sweep_pointer <= sweep_address[1];
       end else if (removal_read) begin

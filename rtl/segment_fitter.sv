@@ -47,6 +47,7 @@ module segment_fitter (
   localparam int TILES  = 4;
   localparam int LINKS  = 4;
   localparam int GROUPS = 8;
+  localparam int HEAD_RUNS = 2;
 
   // ---- Resets ----------------------------------------------------------------
   logic core_rst_n;
@@ -227,13 +228,16 @@ module segment_fitter (
   logic [12:0]              threshold_base;
   logic [GROUPS-1:0][12:0]  read_slice;
   logic [GROUPS-1:0]        group_emptied;
+  logic [GROUPS-1:0][8:0]   start_pointer;
   logic [GROUPS-1:0]        memory_enable;
   logic [GROUPS-1:0]        memory_write;
   logic [GROUPS-1:0][7:0]   memory_address;
   logic [GROUPS-1:0][31:0]  memory_data;
   logic [GROUPS-1:0][31:0]  read_data;
 
-  hit_feeder u_feeder (
+  hit_feeder #(
+    .RUNS (HEAD_RUNS)
+  ) u_feeder (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .test_enable           (scan_en),
@@ -260,6 +264,7 @@ module segment_fitter (
     .threshold_base        (threshold_base),
     .read_slice            (read_slice),
     .group_emptied         (group_emptied),
+    .start_pointer         (start_pointer),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
     .memory_address        (memory_address),
@@ -312,6 +317,7 @@ module segment_fitter (
     .close_slice           (close_slice),
     .write_pointer         (write_pointer),
     .oldest_pointer        (oldest_pointer),
+    .start_pointer         (start_pointer),
     .read_request          (read_request),
     .read_group            (read_group),
     .read_address          (read_address),

@@ -21,6 +21,7 @@ module window_dispatcher (
   output logic [12:0]           close_slice,
   input  logic [7:0][8:0]       write_pointer,
   input  logic [7:0][8:0]       oldest_pointer,
+  input  logic [7:0][8:0]       start_pointer,
   output logic [1:0]            read_request,
   output logic [2:0]            read_group,
   output logic [1:0][7:0]       read_address,
@@ -145,14 +146,19 @@ module window_dispatcher (
   // The start of its span is registered twice, so that the sweepers judge a
   // record with one subtraction from a register.
   logic [12:0] threshold_early;
+  logic [12:0] threshold_slice_early;
+  logic [12:0] threshold_slice;
 
   always_ff @(posedge clk) begin
     if (first_stage_valid) begin
-      threshold_early <= first_slice - 13'(SPAN_SLICES + 1);
+      threshold_early       <= first_slice - 13'(SPAN_SLICES + 1);
+      threshold_slice_early <= first_slice - 13'd1;
     end else begin
-      threshold_early <= open_slice - 13'(SPAN_SLICES);
+      threshold_early       <= open_slice - 13'(SPAN_SLICES);
+      threshold_slice_early <= open_slice;
     end
-    threshold_base <= threshold_early;
+    threshold_base  <= threshold_early;
+    threshold_slice <= threshold_slice_early;
   end
 
   // ==== Pending windows ======================================================
@@ -571,7 +577,7 @@ module window_dispatcher (
   logic [2:0]        select_group;
   logic [13:0]       select_windows;
   logic [12:0]       select_slice;
-  logic [1:0][8:0]   select_oldest;
+  logic [1:0][8:0]   select_start;
   logic [1:0][8:0]   select_write;
   logic [1:0]        select_slot;
   logic [13:0][5:0]  pass_new_from;
@@ -580,6 +586,8 @@ module window_dispatcher (
   logic [71:0]       silent_padded;
   logic [1:0]        settle_count;
   logic              select_next;
+  logic [QUEUE_DEPTH-1:0] entry_at_threshold;
+  logic              head_at_threshold;
 
   // ---- Lowest waiting group -------------------------------------------------
   always_comb begin
@@ -604,6 +612,18 @@ module window_dispatcher (
   assign silent_padded   = {10'd0, dispatch_silent};
 
   assign select_next = head_valid && (|group_waiting);
+
+  // ---- Start pointers -------------------------------------------------------
+  // The groups offer start pointers behind their head runs that lie before
+  // the span of the threshold slice. They are taken only for an entry of
+  // that slice, so each queue entry is compared with it from registers.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_at_threshold[i] = entry_slice[i] == threshold_slice;
+    end
+  end
+
+  assign head_at_threshold = entry_at_threshold[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -631,13 +651,13 @@ module window_dispatcher (
     select_windows   <= head_padded[{1'b0, head_group, 3'b000} +: PASS_WINDOWS];
     select_slice     <= head_slice;
     select_slot      <= queue_head;
-    select_oldest[0] <= oldest_pointer[head_group];
+    select_start[0]  <= head_at_threshold ? start_pointer[head_group] : oldest_pointer[head_group];
     select_write[0]  <= write_pointer[head_group];
     if (head_group == 3'd7) begin
-      select_oldest[1] <= 9'd0;
+      select_start[1]  <= 9'd0;
       select_write[1]  <= 9'd0;
     end else begin
-      select_oldest[1] <= oldest_pointer[head_group + 3'd1];
+      select_start[1]  <= head_at_threshold ? start_pointer[head_group + 3'd1] : oldest_pointer[head_group + 3'd1];
       select_write[1]  <= write_pointer[head_group + 3'd1];
     end
   end
@@ -809,7 +829,7 @@ module window_dispatcher (
       start_emptied[p]   = group_emptied[select_group + 3'(p)];
       reader_emptied[p]  = group_emptied[reader_group + 3'(p)];
       read_address[p]    = reader_pointer[p][7:0];
-      remaining_start[p] = (select_oldest[p] != select_write[p]) && !start_emptied[p];
+      remaining_start[p] = (select_start[p] != select_write[p]) && !start_emptied[p];
       remaining_left[p]  = remaining[p] && !reader_emptied[p];
       remaining_step[p]  = (reader_pointer[p] + 9'd1) != reader_end[p];
       read_request[p]    = reader_active && remaining[p];
@@ -838,7 +858,7 @@ module window_dispatcher (
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      reader_pointer <= select_oldest;
+      reader_pointer <= select_start;
       reader_end     <= select_write;
       reader_first   <= 2'b11;
       reader_group   <= select_group;

@@ -68,6 +68,7 @@ module hit_path_tb;
   logic [12:0]      threshold_base;
   logic [7:0][12:0] read_slice;
   logic [7:0]       group_emptied;
+  logic [7:0][8:0]  start_pointer;
   logic [7:0]       memory_enable;
   logic [7:0]       memory_write;
   logic [7:0][7:0]  memory_address;
@@ -134,6 +135,7 @@ module hit_path_tb;
     .threshold_base        (threshold_base),
     .read_slice            (read_slice),
     .group_emptied         (group_emptied),
+    .start_pointer         (start_pointer),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
     .memory_address        (memory_address),
@@ -184,6 +186,7 @@ module hit_path_tb;
     .dispatch_idle         (dispatch_idle),
     .threshold_base        (threshold_base),
     .group_emptied         (group_emptied),
+    .start_pointer         (start_pointer),
     .queue_drop            (queue_drop),
     .load_valid            (load_valid),
     .load_header           (load_header),
