@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=maps,noise,behind",
+      "+test=latency +then=maps,noise,behind,boundary",
       "+test=busy +then=noisy",
       "+test=sparse +then=corners",
       "+test=edges",

@@ -115,10 +115,11 @@ def continuation(words, start, length):
 
 
 def simulate(case, words, timing=model.Timing(), slot_order="read", newest_record=True,
-             head_removal=True):
+             head_removal=True, head_runs=model.RUNS):
     extended = list(words) + continuation(words, case.start, DRAIN_CYCLES)
     return model.run(extended, case.configurations, timing, slot_order,
-                     newest_record=newest_record, head_removal=head_removal)
+                     newest_record=newest_record, head_removal=head_removal,
+                     head_runs=head_runs)
 
 
 def expected_of(result):
@@ -1952,7 +1953,7 @@ class RestartingSweeper(model.SegmentFitterModel):
             self.close_slice, self.close_last_slice[group]) > model.RETENTION_SLICES
         pointer = self.sweep_pointer[group]
         super().step(words)
-        self.sweep_pointer[group] = self.oldest_pointer[group] if idle or emptying else pointer
+        self.sweep_pointer[group] = self.frontier(group) if idle or emptying else pointer
 
 
 def pass_words(fitter, words, slices):
@@ -1964,8 +1965,8 @@ def pass_words(fitter, words, slices):
         if fitter.clear is not None and fitter.clear[0] in slices and select is not None:
             group = select["group"]
             found.setdefault(fitter.clear[0], {
-                group: (select["write_a"] - select["oldest_a"]) % 512,
-                (group + 1) % model.GROUPS: (select["write_b"] - select["oldest_b"]) % 512})
+                group: (select["write_a"] - select["start_a"]) % 512,
+                (group + 1) % model.GROUPS: (select["write_b"] - select["start_b"]) % 512})
     return found
 
 
@@ -1997,6 +1998,153 @@ def check_sweep_rate(case, result, queue, scenes):
                f"{latency} cycles with the sweeper at a third of its rate")
 
 
+# ---- boundary ---------------------------------------------------------------
+
+# Eight records at the head of group 2 that lie one slice before the span of
+# the track in cell 17, all on the link ports between cycles -141 and -138
+BOUNDARY_START    = 70004
+BOUNDARY_OLD      = [(index % 2, 22 + (index // 2) % 2, 70897 + index) for index in range(8)]
+BOUNDARY_TRACK    = [(3, 17, 71660), (1, 17, 71678), (0, 17, 71904), (2, 17, 71922)]
+BOUNDARY_SLICE    = 4495
+BOUNDARY_TODAY    = 67
+BOUNDARY_SPACING  = 120
+BOUNDARY_RANDOM   = 16
+BOUNDARY_LATE     = 14
+BUDGET_LEAD       = 160
+
+# Old records ahead of the worst-case arrival of the 63-cycle budget: lead
+# in slices, records, latency without head runs
+BOUNDARY_VARIANTS = (
+    (0, 0, 63),
+    (64, 2, 65), (64, 4, 67), (64, 8, 71),
+    (65, 2, 64), (65, 4, 66), (65, 8, 70),
+    (66, 2, 63), (66, 4, 63), (66, 8, 66),
+    (67, 2, 63), (67, 4, 63), (67, 8, 66),
+)
+
+
+def boundary_hits(group, count, old_slice, first=1, cells=None):
+    """Hits on links 0 and 1 in turn, 1 ns apart, in old_slice, in cells 8g+6 and 8g+7 by pairs.
+
+    Their windows hold two layers, so they give no candidate.
+    """
+    cells = cells or (8 * group + 6, 8 * group + 7)
+    return [(index % 2, cells[(index // 2) % len(cells)], 16 * old_slice + first + index)
+            for index in range(count)]
+
+
+def random_boundary_track(rng, cell, last_slice):
+    """A clean track in one cell, of random shape, whose last hit lies in last_slice."""
+    while True:
+        times = relative_times(cell, rng.uniform(-9.0, 9.0), rng.uniform(-0.2, 0.2))
+        if times is not None:
+            break
+    last = max(time for _, time in times)
+    crossing = 16 * last_slice + rng.randint(0, 15) - last
+    return [(layer, cell, crossing + time) for layer, time in times]
+
+
+def boundary_cell(index):
+    """Group of the old records and cell of random track index.
+
+    The first eight tracks lie in cell 8g+2, whose pass reads group g on
+    side a, the others in cell 8g+1, read on side b.
+    """
+    if index < model.GROUPS:
+        return index, 8 * index + 2
+    group = 1 + (index - model.GROUPS) % (model.GROUPS - 1)
+    return group, 8 * group + 1
+
+
+def budget_track(group, track_slice):
+    """Four hits in cell 8g+4 that reach the link ports in one cycle, the worst case of the budget."""
+    cell = 8 * group + 4
+    time = 16 * track_slice
+    return [(0, cell, time - 4), (1, cell, time), (2, cell, time - 1), (3, cell, time - 3)]
+
+
+def budget_slice(start, cycle):
+    """The first slice after cycle with the arrival phase of the figures in BOUNDARY_VARIANTS.
+
+    The budget track then reaches the link ports 1 ns after the start of its
+    slice s, and the first word of slice s - 63 comes 6 ns after the start of
+    that slice. The latency behind old records changes by up to two cycles
+    with the second phase.
+    """
+    def late(time):
+        return stimulus.tdc(stimulus.first_cycle_at(time, start), start) - time
+
+    track_slice = slice_of(stimulus.tdc(cycle, start)) + 1
+    while late(16 * track_slice) != 1 or late(16 * (track_slice - 63)) != 6:
+        track_slice += 1
+    return track_slice
+
+
+def boundary_case():
+    """Clean tracks behind old records that lie just before their span."""
+    rng = random.Random(4495)
+    start = BOUNDARY_START
+    case = Case("boundary", start, [model.Configuration()], tracks=[])
+    plan = []
+
+    # Case of the eight records in group 2, on side b
+    add_boundary_track(case, BOUNDARY_OLD, BOUNDARY_TRACK, BOUNDARY_SLICE)
+    plan.append(BOUNDARY_TODAY)
+    cycle = stimulus.first_cycle_at(BOUNDARY_TRACK[-1][2], start) + BOUNDARY_SPACING
+
+    for index in range(BOUNDARY_RANDOM):
+        group, cell = boundary_cell(index)
+        old_slice = slice_of(stimulus.tdc(cycle, start)) + 1
+        last_slice = old_slice + model.SPAN_SLICES + index % 2
+        hits = boundary_hits(group, 8, old_slice, rng.randint(0, 8))
+        track = random_boundary_track(rng, cell, last_slice)
+        add_boundary_track(case, hits, track, last_slice)
+        plan.append(None)
+        cycle = stimulus.first_cycle_at(max(time for _, _, time in track), start) \
+            + BOUNDARY_SPACING
+
+    # Worst-case arrival behind records of one slice, group 7 alone with an empty side b
+    for index, (lead, count, today) in enumerate(BOUNDARY_VARIANTS):
+        group = index % model.GROUPS
+        track_slice = budget_slice(start, cycle + BUDGET_LEAD)
+        hits = [(number % 2, 8 * group + 7, 16 * (track_slice - lead) + 2 * number)
+                for number in range(count)]
+        track = budget_track(group, track_slice)
+        add_boundary_track(case, hits, track, track_slice)
+        plan.append(today)
+        cycle = stimulus.first_cycle_at(16 * track_slice, start) + BOUNDARY_SPACING
+
+    case.checks.append(lambda case, result, queue: check_boundary(case, plan))
+    case.tail = 150
+    return case
+
+
+def add_boundary_track(case, hits, track, track_slice):
+    add_behind_track(case, hits, track, track_slice)
+    case.clean_slices.add(track_slice)
+
+
+def check_boundary(case, plan):
+    """Without head runs, the tracks are as late as planned, and most random ones above 64.
+
+    A planned figure of None marks a random track.
+    """
+    words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                          case.silences, case.tail)
+    old = simulate(case, words, RTL_TIMING, head_runs=0)
+    late = 0
+    for (indices, track_slice, _), today in zip(case.tracks, plan):
+        dispatches = [d for d in old.dispatches if d.slice_number == track_slice & model.SLICE_MASK]
+        latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
+        if today is None:
+            late += latency > LATENCY_BOUND
+        else:
+            expect(latency == today, case, f"slice {track_slice}: {latency} cycles without head "
+                   f"runs, planned {today}")
+    expect(late >= BOUNDARY_LATE, case, f"{late} random tracks above {LATENCY_BOUND} cycles "
+           f"without head runs, planned {BOUNDARY_LATE} at least")
+
+
 # ---- Main -------------------------------------------------------------------
 
 CASES = {
@@ -2014,6 +2162,7 @@ CASES = {
     "noise": noise_case,
     "noisy": noisy_case,
     "behind": behind_case,
+    "boundary": boundary_case,
 }
 
 

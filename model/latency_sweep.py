@@ -184,6 +184,71 @@ def early_sweep(timing, jobs):
     return 0
 
 
+# ---- Worst-case arrival behind old records ----------------------------------
+
+# Start and track slice of each arrival phase. The track arrives 1 or 2 ns
+# after the start of its slice, and the phases differ in the cycles in which
+# the slices before it close.
+BEHIND_PHASES = ((30000, 1948), (30000, 1949), (30001, 1954))
+BEHIND_GROUP  = 1
+BEHIND_LEADS  = range(64, 71)
+BEHIND_WIDTHS = range(1, 5)
+BEHIND_COUNTS = range(1, 9)
+
+
+def behind_points(timing, runs, counts, widths):
+    """Old records in 1 to 4 distinct slices of s - 64 to s - 70, each slice with a count."""
+    for start, track_slice in BEHIND_PHASES:
+        for width in widths:
+            for leads in itertools.combinations(BEHIND_LEADS, width):
+                for numbers in itertools.product(counts, repeat=width):
+                    yield timing, runs, start, track_slice, leads, numbers
+
+
+def behind_hits(track_slice, leads, numbers):
+    """Old hits on layers 0 and 1 of cell 8g+7, oldest slice first, and the budget track."""
+    old = []
+    for lead, number in sorted(zip(leads, numbers), reverse=True):
+        old += [(index % 2, 8 * BEHIND_GROUP + 7, 16 * (track_slice - lead) + 2 * index)
+                for index in range(number)]
+    return old, generate_cases.budget_track(BEHIND_GROUP, track_slice)
+
+
+def measure_behind(point):
+    timing, runs, start, track_slice, leads, numbers = point
+    old, track = behind_hits(track_slice, leads, numbers)
+    configurations = [model.Configuration()]
+    words, sent = stimulus.build_stimulus(old + track, start, configurations, (), 10)
+    words = list(words) + generate_cases.continuation(words, start, 150)
+    result = model.run(words, configurations, timing, head_runs=runs)
+    dispatches = [d for d in result.dispatches if d.slice_number == track_slice]
+    if len(dispatches) != 3 or any(len(d.segments) != 2 for d in dispatches):
+        return None
+    latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[len(old):])
+    return latency, (start, track_slice), leads, numbers
+
+
+def behind_sweep(timing, jobs, runs, counts, widths):
+    worst = {}
+    skipped = 0
+    with Pool(jobs) as pool:
+        for found in pool.imap_unordered(measure_behind, behind_points(timing, runs, counts, widths),
+                                         chunksize=64):
+            if found is None:
+                skipped += 1
+                continue
+            width = len(found[2])
+            if width not in worst or found[0] > worst[width][0]:
+                worst[width] = found
+    print(f"timing {timing}, {runs} head runs, {len(counts)} counts a slice")
+    for width, (latency, (start, track_slice), leads, numbers) in sorted(worst.items()):
+        pattern = ", ".join(f"{number} of s-{lead}" for lead, number in zip(leads, numbers))
+        print(f"{width} slices  {latency:3d}  T0 {start} ns, s = {track_slice}: {pattern}")
+    print(f"worst case {max(found[0] for found in worst.values())} cycles, "
+          f"{skipped} tracks without six segments")
+    return 0
+
+
 # ---- Main -------------------------------------------------------------------
 
 def main():
@@ -197,6 +262,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--early", action="store_true",
                         help="tracks whose window a noise hit dispatched before the last hit")
+    parser.add_argument("--behind", action="store_true",
+                        help="the worst-case arrival behind old records of up to four slices")
+    parser.add_argument("--runs", type=int, default=model.RUNS,
+                        help="head runs a group keeps, for --behind")
+    parser.add_argument("--counts", type=int, nargs="+", default=list(BEHIND_COUNTS),
+                        help="records a slice, for --behind")
+    parser.add_argument("--widths", type=int, nargs="+", default=list(BEHIND_WIDTHS),
+                        help="distinct slices of old records, for --behind")
     args = parser.parse_args()
 
     timing = generate_cases.TIMING_CORNERS[args.corner]
@@ -204,6 +277,8 @@ def main():
         timing = dataclasses.replace(timing, fit_depth=args.fit_depth)
     if args.early:
         return early_sweep(timing, args.jobs)
+    if args.behind:
+        return behind_sweep(timing, args.jobs, args.runs, args.counts, args.widths)
     worst = {}
     skipped = 0
     with Pool(args.jobs) as pool:

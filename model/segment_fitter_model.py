@@ -32,6 +32,7 @@ LINK_BUFFER         = 16
 RING_RECORDS        = 256
 AHEAD_SLICES        = 4
 RETENTION_SLICES    = 128
+RUNS                = 2
 QUEUE_DEPTH         = 4
 QUEUE_AGE           = 64
 DEFERRAL_LIMIT      = 62
@@ -79,6 +80,11 @@ def to_signed(value, bits):
 def slice_difference(later, earlier):
     """Signed difference of two 13-bit slice numbers."""
     return to_signed(later - earlier, SLICE_BITS)
+
+
+def before_span(slice_number, reference):
+    """True when a slice lies before the span of the reference slice."""
+    return ((slice_number - (reference - (SPAN_SLICES - 1))) & SLICE_MASK) >> 12 == 1
 
 
 def cell_time(drift_velocity):
@@ -513,15 +519,18 @@ class SegmentFitterModel:
     1.2, without the record of newest hits. With head_removal False the
     rings are those of release 1.3: no idle head removal, and a group is
     emptied at a close only when no write was granted in the close cycle.
+    head_runs sets the head runs that a group keeps; with 0 the sweeper
+    stops at the first record of the span, as in release 1.4.
     """
 
     def __init__(self, configurations=None, timing=Timing(), slot_order="read",
-                 newest_record=True, head_removal=True):
+                 newest_record=True, head_removal=True, head_runs=RUNS):
         self.configurations = list(configurations or [Configuration()])
         self.timing = timing
         self.slot_order = slot_order
         self.newest_record = newest_record
         self.idle_removal = head_removal
+        self.head_runs = head_runs
         self.close_emptying = head_removal
         self.applied = self.configurations[0]
         self.pending = deque(replace(c, cycle=c.cycle + timing.transfer_delay)
@@ -593,6 +602,7 @@ class SegmentFitterModel:
         self.sweep_pointer = [0] * GROUPS
         self.sweep_stop = [False] * GROUPS
         self.sweep_stages = [[None, None] for _ in range(GROUPS)]
+        self.runs = [[] for _ in range(GROUPS)]
         self.close_write_pointer = [0] * GROUPS
         self.close_last_slice = [0] * GROUPS
         self.emptied = [False] * GROUPS
@@ -602,6 +612,23 @@ class SegmentFitterModel:
 
     def silent(self):
         return [link.idle == SILENT_CYCLES for link in self.links]
+
+    def frontier(self, group):
+        runs = self.runs[group]
+        return runs[-1][0] if runs else self.oldest_pointer[group]
+
+    def start_pointer(self, group, slice_number):
+        """Where a pass of slice_number starts to read a group.
+
+        A pass of the threshold slice starts past the newest run before the
+        span of that slice, any other pass at the oldest pointer.
+        """
+        if slice_number != self.threshold_register:
+            return self.oldest_pointer[group]
+        for end, run_slice in reversed(self.runs[group]):
+            if before_span(run_slice, slice_number):
+                return end
+        return self.oldest_pointer[group]
 
     # ---- One clk cycle ------------------------------------------------------
     def step(self, words):
@@ -749,7 +776,7 @@ class SegmentFitterModel:
         started = None
         if pass_start:
             started = {
-                "pointer": [select["oldest_a"], select["oldest_b"]],
+                "pointer": [select["start_a"], select["start_b"]],
                 "end": [select["write_a"], select["write_b"]],
                 "first": [True, True],
                 "group": select["group"],
@@ -786,13 +813,16 @@ class SegmentFitterModel:
             end_tag = started["tag"]
 
         # Idle head removal
-        # While the dispatcher is idle, a sweeper per group reads the head of
-        # its ring and removes it when it lies before the span of the
-        # threshold slice. A result counts only while its word is still the
-        # head, and any other result is ignored, so that reads in flight never
-        # restart the sweep. A record of the span stops the sweeper until the
-        # end of the cycle after the next decision cycle, when the threshold
-        # moves on.
+        # While the dispatcher is idle, a sweeper per group reads its ring
+        # from the frontier on. With no head run held, a record before the
+        # span of the threshold slice is removed. Any other record joins the
+        # last run when it is no newer, or opens a run while one is free. A
+        # record that needs a run when none is free stops the sweeper until
+        # the end of the cycle after the next decision cycle, when the
+        # threshold moves on. A result counts only while its word is at the
+        # frontier, so that reads in flight never restart the sweep. A run
+        # whose slice falls before the span leaves the ring whole, at most
+        # one a cycle.
         # Idle and the threshold are registered, so the sweepers see those of
         # the cycle before. An entry pushed in that cycle is then never younger
         # than the threshold, and no pass reads or starts in an idle cycle.
@@ -803,15 +833,27 @@ class SegmentFitterModel:
         threshold_next = self.close_slice if self.slice_close else self.open_slice
         sweep_issue = [None] * GROUPS
         sweep_result = [None] * GROUPS
+        sweep_pop = [False] * GROUPS
         if self.idle_removal:
             for group in range(GROUPS):
+                runs = self.runs[group]
+                sweep_pop[group] = idle and bool(runs) and before_span(runs[0][1], threshold)
+                if sweep_pop[group]:
+                    runs = runs[1:]
                 stage = self.sweep_stages[group][1]
                 if stage is not None and idle and not self.sweep_stop[group] \
-                        and stage[0] == self.oldest_pointer[group]:
+                        and stage[0] == self.frontier(group):
                     pointer, record = stage
                     assert threshold is not None, "removal judged before the threshold is loaded"
-                    delta = ((record[2] >> 4) - (threshold - (SPAN_SLICES - 1))) & SLICE_MASK
-                    sweep_result[group] = ("remove" if delta >> 12 else "stop", pointer)
+                    record_slice = record[2] >> 4
+                    if not runs and before_span(record_slice, threshold):
+                        sweep_result[group] = ("remove", pointer)
+                    elif runs and slice_difference(record_slice, runs[-1][1]) <= 0:
+                        sweep_result[group] = ("extend", pointer)
+                    elif len(runs) < self.head_runs:
+                        sweep_result[group] = ("open", pointer, record_slice)
+                    else:
+                        sweep_result[group] = ("stop", pointer)
                 pointer = self.sweep_pointer[group]
                 if idle and self.stage[group] is None and not self.sweep_stop[group] \
                         and pointer != self.write_pointer[group]:
@@ -983,13 +1025,14 @@ class SegmentFitterModel:
         # Selection registers
         if self.queue and head_group is not None:
             g = head_group
+            slice_number = self.queue[0].slice_number
             self.select = {
                 "group": g,
                 "windows": ((self.queue[0].windows >> (8 * g)) & ((1 << PASS_WINDOWS) - 1)),
-                "slice": self.queue[0].slice_number,
-                "oldest_a": self.oldest_pointer[g],
+                "slice": slice_number,
+                "start_a": self.start_pointer(g, slice_number),
                 "write_a": self.write_pointer[g],
-                "oldest_b": self.oldest_pointer[g + 1] if g < 7 else 0,
+                "start_b": self.start_pointer(g + 1, slice_number) if g < 7 else 0,
                 "write_b": self.write_pointer[g + 1] if g < 7 else 0,
             }
         else:
@@ -1020,9 +1063,10 @@ class SegmentFitterModel:
         # Ready sample
         self.ready_sample = ready_sample
 
-        # Oldest pointers
+        # Oldest pointers and head runs
         # An emptying wins over a dispatcher update in range, which wins over
-        # an idle removal.
+        # a run leaving and an idle removal. An update or an emptying clears
+        # the runs.
         oldest_start = list(self.oldest_pointer)
         emptying = [False] * GROUPS
         emptied = [False] * GROUPS
@@ -1032,10 +1076,22 @@ class SegmentFitterModel:
             fill = (self.write_pointer[group] - self.oldest_pointer[group]) % 512
             if span <= fill:
                 self.oldest_pointer[group] = pointer
+                self.runs[group] = []
                 updated[group] = True
         for group, result in enumerate(sweep_result):
-            if result is not None and result[0] == "remove" and not updated[group]:
+            if updated[group]:
+                continue
+            runs = self.runs[group]
+            if sweep_pop[group]:
+                self.oldest_pointer[group] = runs[0][0]
+                runs = runs[1:]
+            if result is not None and result[0] == "remove":
                 self.oldest_pointer[group] = (result[1] + 1) % 512
+            elif result is not None and result[0] == "extend":
+                runs = runs[:-1] + [((runs[-1][0] + 1) % 512, runs[-1][1])]
+            elif result is not None and result[0] == "open":
+                runs = runs + [((result[1] + 1) % 512, result[2])]
+            self.runs[group] = runs
         if self.slice_close and self.close_emptying:
             # Emptying by the last write before the close cycle, so that a
             # record granted in the close or decision cycle stays. The pulse
@@ -1046,11 +1102,13 @@ class SegmentFitterModel:
                     emptying[group] = True
                     emptied[group] = oldest_start[group] != self.close_write_pointer[group]
                     self.oldest_pointer[group] = self.close_write_pointer[group]
+                    self.runs[group] = []
         elif self.slice_close:
             for group in range(GROUPS):
                 quiet = slice_difference(self.close_slice, self.last_slice[group])
                 if quiet > RETENTION_SLICES:
                     self.oldest_pointer[group] = self.write_pointer[group]
+                    self.runs[group] = []
         self.emptied = emptied
         if close_now:
             self.close_write_pointer = list(self.write_pointer)
@@ -1060,10 +1118,8 @@ class SegmentFitterModel:
         if self.idle_removal:
             for group in range(GROUPS):
                 halt = sweep_result[group] is not None and sweep_result[group][0] == "stop"
-                if not idle or emptying[group]:
-                    self.sweep_pointer[group] = self.oldest_pointer[group]
-                elif halt:
-                    self.sweep_pointer[group] = sweep_result[group][1]
+                if not idle or emptying[group] or halt:
+                    self.sweep_pointer[group] = self.frontier(group)
                 elif sweep_issue[group] is not None:
                     self.sweep_pointer[group] = (self.sweep_pointer[group] + 1) % 512
                 if self.close_register:
@@ -1221,13 +1277,14 @@ class SegmentFitterModel:
 
 
 def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0,
-        newest_record=True, head_removal=True):
+        newest_record=True, head_removal=True, head_runs=RUNS):
     """Model a whole stimulus: one (valid, data) pair per link for each cycle.
 
     drain cycles of idle links follow the stimulus, so that every window
     already closed is fitted; the links then fall silent.
     """
-    model = SegmentFitterModel(configurations, timing, slot_order, newest_record, head_removal)
+    model = SegmentFitterModel(configurations, timing, slot_order, newest_record, head_removal,
+                               head_runs)
     for words in stimulus:
         model.step(words)
     idle = ((0, 0),) * LAYERS

@@ -1258,9 +1258,13 @@ LATENCY_BOUND = generate_cases.LATENCY_BOUND
 
 
 def removal_model(head_removal=True, idle_removal=None, timing=generate_cases.RTL_TIMING,
-                  configurations=None, slow_group=None):
+                  configurations=None, slow_group=None, head_runs=None):
     if slow_group is None:
-        fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal)
+        # head_runs is passed only when given, so that the tests also run on
+        # a model without head runs
+        runs = {} if head_runs is None else {"head_runs": head_runs}
+        fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal,
+                                          **runs)
     else:
         fitter = generate_cases.RestartingSweeper(configurations, timing, slow_group)
     if idle_removal is not None:
@@ -1268,11 +1272,12 @@ def removal_model(head_removal=True, idle_removal=None, timing=generate_cases.RT
     return fitter
 
 
-def removal_run(hits, configurations=None, tail=150, watch=None, **options):
-    """Hits from REMOVAL_START at the RTL's fit depth; watch(fitter) is called after each cycle."""
+def removal_run(hits, configurations=None, tail=150, watch=None, start=REMOVAL_START,
+                **options):
+    """Hits from start at the RTL's fit depth; watch(fitter) is called after each cycle."""
     configurations = configurations or [model.Configuration()]
-    words, sent = stimulus.build_stimulus(hits, REMOVAL_START, configurations, (), tail)
-    words = list(words) + generate_cases.continuation(words, REMOVAL_START, 300)
+    words, sent = stimulus.build_stimulus(hits, start, configurations, (), tail)
+    words = list(words) + generate_cases.continuation(words, start, 300)
     fitter = removal_model(configurations=configurations, **options)
     for cycle_words in words:
         fitter.step(cycle_words)
@@ -1355,8 +1360,8 @@ class HeadRemovalTest(unittest.TestCase):
         # 120 old records are read by every pass of their own windows, one
         # cycle each, so the dispatcher is busy from their first dispatch to
         # the track and removes nothing while idle. The track then waits for
-        # those passes, which is contention, and both rings give the same
-        # latency.
+        # those passes, which is contention, and every rule gives the same
+        # latency, head runs included.
         rng = random.Random(1604)
         for gap in (100, 125, 128):
             old, track, track_slice = generate_cases.track_after_old(
@@ -1367,8 +1372,10 @@ class HeadRemovalTest(unittest.TestCase):
                 first = busy.index(True)
                 close = fitter.result.closes[track_slice & model.SLICE_MASK]
                 self.assertTrue(all(busy[first:close]))
-                self.assertEqual(track_latency(old, track, track_slice),
+                without_runs = track_latency(old, track, track_slice, head_runs=0)
+                self.assertEqual(without_runs,
                                  track_latency(old, track, track_slice, head_removal=False))
+                self.assertEqual(track_latency(old, track, track_slice), without_runs)
 
     def emptying_run(self, delay, configurations=None, **options):
         """120 old records of group 4, the track's first hit granted delay cycles after the
@@ -1412,12 +1419,15 @@ class HeadRemovalTest(unittest.TestCase):
         # A layer 3 offset of 5 ns holds the close of L + 129 until the
         # track's first record is granted in the cycle before it. That is
         # the group's last write before the close cycle, so the group is not
-        # emptied and the track's pass reads the old records, under both rings.
+        # emptied and the track's pass reads the old records under every
+        # rule.
         configurations = [model.Configuration(offsets=(0, 0, 0, 5))]
         old, track, track_slice, _, oldest, _, close = self.emptying_run(-1, configurations)
         self.assertLess(oldest[close + 2], len(old) // 2)
         latencies = [track_latency(old, track, track_slice, configurations=configurations,
-                                   head_removal=rule) for rule in (True, False)]
+                                   **options)
+                     for options in ({}, {"head_runs": 0}, {"head_removal": False})]
+        self.assertEqual(latencies[1], latencies[2])
         self.assertEqual(latencies[0], latencies[1])
         self.assertGreater(latencies[0], LATENCY_BOUND)
 
@@ -1484,30 +1494,87 @@ class HeadRemovalTest(unittest.TestCase):
         self.assertTrue(all(fills[cycle][0] == 0 for cycle in range(header, header + length)))
         self.assertGreaterEqual(fills[header + 60][0], 2)
 
-    def test_record_at_the_span_boundary_costs_a_pair(self):
+    def test_record_at_the_span_boundary_costs_no_pair(self):
         # Two records of cell 15 in slice s - 64 and a track in cell 12
         # whose four hits reach the link ports together, in the arrival
         # pattern of the 63-cycle budget. Slices s - 1 and s close in
         # consecutive cycles, so the records lie before the span of the
-        # removal threshold in one idle cycle only, and a removal read is
-        # judged two cycles after it is issued. The selection takes the
-        # oldest pointer before then, the pass reads both records, one pair
-        # each, and the track takes 65 cycles, one more than the bound of 64.
-        # Six slices earlier the same records are removed in time.
+        # removal threshold in one idle cycle only, too late to remove them.
+        # The sweeper has put them in a head run before, and the pass starts
+        # after it. Without head runs the pass reads both records, one pair
+        # each, and the track takes 65 cycles.
         s = 1949
-        track = [(0, 12, 16 * s - 4), (1, 12, 16 * s), (2, 12, 16 * s - 1), (3, 12, 16 * s - 3)]
+        track = generate_cases.budget_track(1, s)
         old = [(0, 15, 16 * (s - 64) + 2), (1, 15, 16 * (s - 64) + 10)]
+        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
+        self.assertEqual(track_latency(old, track, s), 63)
         self.assertEqual(track_latency([], track, s), 63)
-        self.assertEqual(track_latency(old, track, s), 65)
-        self.assertGreater(track_latency(old, track, s), LATENCY_BOUND)
+        self.assertEqual(track_latency(old, track, s, head_runs=0), 65)
         self.assertEqual(track_latency(old, track, s, head_removal=False), 65)
 
         fitter, _ = removal_run(old + track)
         header = next(d.header_cycle for d in fitter.result.dispatches if d.slice_number == s)
-        self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING)[header], 6 + 5)
+        self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING)[header], 4 + 5)
+        self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING,
+                                      head_runs=0)[header], 6 + 5)
 
         earlier = [(layer, cell, time - 16 * 6) for layer, cell, time in old]
-        self.assertEqual(track_latency(earlier, track, s), 63)
+        self.assertEqual(track_latency(earlier, track, s, head_runs=0), 63)
+
+    def test_ordinary_track_behind_records_before_its_span(self):
+        # Eight two-layer hits of group 2 in slice 4431 and a clean track in
+        # cell 17 whose last hit is in slice 4495. The records leave the
+        # span of the threshold only in the decision cycle of that close.
+        # The track's pass starts behind their head run and the track takes
+        # as long as it does alone. Without head runs the pass reads all
+        # eight records first.
+        options = {"start": generate_cases.BOUNDARY_START}
+        old = generate_cases.BOUNDARY_OLD
+        track = generate_cases.BOUNDARY_TRACK
+        track_slice = generate_cases.BOUNDARY_SLICE
+        alone = track_latency([], track, track_slice, **options)
+        self.assertEqual(alone, 59)
+        self.assertEqual(track_latency(old, track, track_slice, **options), alone)
+        self.assertEqual(track_latency(old, track, track_slice, head_runs=0, **options), 67)
+
+    def test_worst_case_arrival_behind_records_of_one_slice(self):
+        # The budget's worst-case arrival in cell 12 behind 2, 4 or 8
+        # records of cell 15 in one slice s - 64 to s - 67 takes the 63
+        # cycles of the budget. Without head runs, records of s - 64 cost
+        # one cycle each.
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        for lead in (64, 65, 66, 67):
+            for count in (2, 4, 8):
+                with self.subTest(lead=lead, count=count):
+                    old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
+                           for number in range(count)]
+                    self.assertEqual(track_latency(old, track, s), 63)
+                    if lead == 64:
+                        self.assertEqual(track_latency(old, track, s, head_runs=0),
+                                         63 + count)
+
+    def test_worst_case_arrival_behind_records_of_two_slices(self):
+        # Eight records in each of slices s - 64 and s - 65 fill both head
+        # runs of the group, and the pass starts behind the second.
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
+               for lead in (64, 65) for number in range(8)]
+        self.assertEqual(track_latency(old, track, s), 63)
+        self.assertEqual(track_latency(old, track, s, head_runs=0), 76)
+
+    @unittest.expectedFailure
+    def test_worst_case_arrival_behind_records_of_three_slices(self):
+        # Listed miss. A group keeps two head runs, so records of a third
+        # slice just before the span are read by the pass, one cycle each.
+        # The model gives 76 cycles for eight records in each of slices
+        # s - 64 to s - 66, and 84 without head runs.
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
+               for lead in (64, 65, 66) for number in range(8)]
+        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
 
 
 def slice_of_hit(hit):

@@ -986,6 +986,8 @@ module segment_fitter_tb;
       $display("FIGURE latency_cycles %0d", worst);
     if (test_name == "behind")
       $display("behind: largest latency behind old records %0d cycles, bound %0d", worst, LATENCY_BOUND);
+    if (test_name == "boundary")
+      $display("boundary: largest latency behind records just before the span %0d cycles, bound %0d", worst, LATENCY_BOUND);
     if (test_name == "noise") begin
       if (repaired < 0)
         fail($sformatf("noise: no track with a bound above %0d cycles", LATENCY_BOUND));
@@ -1786,7 +1788,8 @@ module segment_fitter_tb;
       $display("FIGURE traffic_start_ns %0d", longint'(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", longint'(traffic_end_ns));
     end
-    if (test_name == "latency" || test_name == "maps" || test_name == "noise" || test_name == "behind")
+    if (test_name == "latency" || test_name == "maps" || test_name == "noise" || test_name == "behind" ||
+        test_name == "boundary")
       report_latency();
     if (test_name == "noisy")
       report_dispatches();
