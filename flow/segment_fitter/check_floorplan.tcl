@@ -62,8 +62,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 # ---- Utilization of the top's own area -------------------------------------
 # The top's own cells and SRAMs over the core less the tile outlines, fill
-# left out. A stage after placement may read up to 14 points above the
-# starting target, since the tree and repair add cells.
+# left out. The floorplan is held to the starting target within two points.
+# A later stage may read up to 14 points above it, since the tree and repair
+# add cells.
 set own_area 0.0
 set tile_area 0.0
 foreach inst [$block getInsts] {
@@ -77,11 +78,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used [expr {$own_area / ($core_area - $tile_area)}]
-puts [format "%-32s %8.3f (%.2f to %.2f)" "utilization of own area" $used [expr {$utilization - 0.02}] [expr {$utilization + 0.14}]]
+set low  [expr {$utilization - 0.02}]
+set high [expr {$utilization + ([string match "*2_1_floorplan*" $::env(CHECK_ODB)] ? 0.02 : 0.14)}]
+puts [format "%-32s %8.3f (%.2f to %.2f)" "utilization of own area" $used $low $high]
 # A miss listed under the key top_utilization in signoff/pending is reported
 # as open and does not fail the check.
-if {$used < $utilization - 0.02 || $used > $utilization + 0.14} {
-  set message [format "utilization of own area %.3f is outside %.2f to %.2f" $used [expr {$utilization - 0.02}] [expr {$utilization + 0.14}]]
+if {$used < $low || $used > $high} {
+  set message [format "utilization of own area %.3f is outside %.2f to %.2f" $used $low $high]
   if {[pending_row top_utilization]} {
     puts "OPEN $message, listed in signoff/pending"
   } else {
