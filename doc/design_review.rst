@@ -28,7 +28,10 @@ to R7-3 and was withdrawn. The plan of the dispatch rule for a track whose
 window a noise hit completed early gave R8-1 to R8-5. The rule as written
 in the Interface Specification, section 5.2, was then read by a reviewer
 with no part in it, before the RTL change was committed, and gave R9-1 to
-R9-10. Test names refer to the
+R9-10. The head runs of the group rings (Interface Specification, sections
+4.3 and 5.3) were reviewed in the same way, from the requirements and the
+two specifications with the reference model, after the RTL change had been
+committed, and gave R10-1 to R10-7. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -635,4 +638,63 @@ Segment Fitter Interface Specification, and the test or run that covers it.
      - The core reset row did not name the window state and the record.
      - low
      - fixed in the reset table.
+     - none
+   * - R10-1
+     - The miss behind records before the span reaches beyond the slices
+       just before it, and the 64-cycle bound was stated without
+       exception. Eight records in each of the slices s-77 to s-70 give
+       the budget's worst-case arrival 85 cycles, and four in each of s-71
+       to s-64 give 76.
+     - high
+     - stated in the Interface Specification, section 9.2, and the
+       Specification, section 4, with the model's figures, and listed in
+       ``signoff/pending``. Four head runs would mend most such cases in
+       the model but not the densest, and were not built.
+     - model test
+       ``test_worst_case_arrival_behind_records_of_eight_slices``
+       (expected failure)
+   * - R10-2
+     - A record of slice s-64 written in the same cycle as, and behind, a
+       record of s-63 of a lower layer joins a run in the span, and the
+       pass reads it: 65 cycles.
+     - medium
+     - stated as a case of the miss (Interface Specification, section
+       9.2). Writing the older time first when two hits meet on one group
+       would mend the same-cycle case and was not built.
+     - model test
+       ``test_worst_case_arrival_behind_an_old_record_written_late``
+       (expected failure)
+   * - R10-3
+     - A head-of-ring removal that lands after an emptying would move the
+       oldest pointer back over records more than 128 slices old, as the
+       text read.
+     - medium
+     - fixed in the text (section 5.3). The RTL and the model already
+       ignore a removal outside the ring's fill, and an emptying goes
+       first.
+     - none
+   * - R10-4
+     - The text did not say where the sweep starts again after a stop.
+     - medium
+     - fixed in the text (section 4.3). The sweep starts again at the
+       word that stopped it, as in the RTL and the model.
+     - model tests of class ``HeadRemovalTest``
+   * - R10-5
+     - The Specification put the threshold's move to slice s in the
+       decision cycle, one cycle early.
+     - low
+     - fixed. It moves in the cycle in which the track's pass is
+       selected.
+     - none
+   * - R10-6
+     - The sweep state and the head runs were not named among the group
+       metadata or in the core reset.
+     - low
+     - fixed in sections 4.1 and 11.
+     - none
+   * - R10-7
+     - An emptying was said to end a pass side in every case, where the
+       RTL and the model end it only when records leave.
+     - low
+     - fixed in the text (section 5.3).
      - none

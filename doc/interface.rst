@@ -195,8 +195,8 @@ Bits     Record field
 16:0     corrected time
 =======  ======================================
 
-A write pointer, an oldest pointer and two head runs (section 4.3) per group
-are the only metadata. A hit is granted its write in the cycle in which it
+A write pointer, an oldest pointer, two head runs, and the sweep's read
+pointer and stop flag (section 4.3) per group are the only metadata. A hit is granted its write in the cycle in which it
 leaves the head of its link buffer, and its record is written to the SRAM in
 the next cycle. A hit that finds its group ring full (256 records) is
 dropped and counted, and sets no bit in the hit maps (section 5.2). Each
@@ -278,7 +278,8 @@ the oldest pointer when it holds no run. The runs change as below.
   cycle when the record is judged in the cycle after a decision cycle).
 - Restart. A result that is not at the frontier, or that comes in a cycle
   that is not idle, is ignored. After every cycle that is not idle, and
-  after an emptying, the reads start again from the frontier.
+  after an emptying, the reads start again from the frontier, and so do
+  they after a stop, with the word that stopped the sweep.
 - Clear. A head-of-ring removal and an emptying clear both runs.
 
 The idle head removal takes up to one record per cycle from each group by
@@ -466,13 +467,15 @@ selection. A word that the pass removes from the head of its ring (section
 4.3) still takes its pair. The removal moves the oldest pointer at the end
 of the third cycle after the read of the word, so a pass that starts up to
 four cycles after that read reads the word again, and there it takes its
-pair as well. A write to an SRAM goes before a read, and a pair advances
+pair as well. An emptying in that cycle goes first, and a removal whose new
+oldest pointer does not lie from the oldest to the write pointer around the
+ring is ignored, as it comes from a pass that began before an emptying. A write to an SRAM goes before a read, and a pair advances
 only in a cycle in which both of its reads are granted, so a read whose
 partner waits for a write is repeated with it. When one group has no more
 words, the other continues alone.
 
-A group that is emptied (section 4.3) in decision cycle E also ends its
-side of a pass. A pass that started in cycle E + 1 or before reads no word
+A group from which an emptying (section 4.3) removes records in decision
+cycle E also ends its side of a pass. A pass that started in cycle E + 1 or before reads no word
 of that group from E + 1 on, so a pass that starts in E or E + 1 takes no
 word of it. The words of that side read in E or before keep their pairs,
 and the other side continues alone with the pairs not yet read. When the
@@ -769,6 +772,15 @@ of 0 to 15 ns on the four layers. The figure ``latency_cycles`` is the
 largest latency measured for an isolated clean track whose last hit falls in
 each position of a slice and that is clean in three overlapping windows.
 
+Records of the track's groups that lie before the span of its slice cost
+nothing when the idle head removal has removed them or put them in a head
+run before the pass (section 4.3). The bound is not met when the pass still
+reads such records without contention. That happens when a group holds
+records of three or more slices that come to lie before the span shortly
+before the pass, since the sweep stops behind two runs, and when a record
+before the span is written behind a record of the span, so that it joins a
+run that lies in the span. Each such record costs up to one cycle.
+
 9.3 Tracks after an early dispatch
 ----------------------------------
 
@@ -897,9 +909,10 @@ alone and its minimum length.
 ===========  ===================  ========================================================
 Reset        Minimum length       Effect
 ===========  ===================  ========================================================
-rst_n        8 clk cycles         clears link buffers, slices, group rings, the pending
-                                  state of every window, the record of newest hits (every
-                                  count 0), the window queue, the tiles, the merger and
+rst_n        8 clk cycles         clears link buffers, slices, group rings (pointers, head
+                                  runs and sweep state), the pending state of every
+                                  window, the record of newest hits (every count 0), the
+                                  window queue, the tiles, the merger and
                                   the status counters; segments in flight are lost;
                                   ``seg_valid`` and ``rdo_out_valid`` are low; the ring
                                   keeps its registers, and the status snapshot is kept

@@ -247,30 +247,68 @@ boundary gains min(N_g, N_g+1) cycles. The clean track of the budget has its
 four records in one group and gains nothing.
 
 Every word that a pass reads takes a pair, whether its record lies in the
-span or not. A record before the span that is still in its ring when the
-pass is selected therefore costs the pass one read cycle, unless the other
-group of the pass has at least as many words, and so does a record of a
-later slice written before the selection. Records before the span are
-removed while the dispatcher is idle, at up to one a cycle in each group
-(Interface Specification, section 4.3), so after a quiet period they cost
-nothing. Such a record, the n-th of the run before the span at the head of
-its ring, is removed before the pass when the dispatcher stays idle from the
-first cycle in which the record lies before the span of the threshold slice
-up to the decision cycle at which the track's window is due, and that time
-holds n cycles without a write to its SRAM followed by two more cycles. It
-can still be read when it became removable later than that, when it lies
-behind a record of the span, which stops the removal, or when the
-dispatcher was not idle in that time, which is contention. Old records of a
-group that is emptied in that decision cycle or earlier cost nothing,
-because the selection is registered after the emptying.
+span or not. A record that the pass reads before the track's records
+therefore costs it one read cycle, unless the other group of the pass has
+at least as many words. Records of the span written before the selection
+are read, as they must be. Records before the span leave their rings
+while the dispatcher is idle (Interface Specification, section 4.3). Each
+group's sweeper sorts the records at the head of its ring into two head
+runs, one record in each idle cycle without a write to its SRAM, and a run
+leaves whole once its slice lies before the span of the threshold slice.
+A pass of the threshold slice starts behind every run whose slice lies
+before its span (section 5.3).
 
-In the worst-case arrival of the budget the last slices close in
-consecutive cycles and the track's own four writes take its group's SRAM
-just before, so records of the slices 64 to 67 before the track's slice
-are still in the ring at the pass. In the reference model two such records
-give 65 cycles and eight give up to 71, beyond the bound of 64 cycles.
-Records 70 slices or more before the track's slice cost nothing in the same
-arrivals.
+A record of slice s-64 lies in the span of every slice up to s-1, so it
+lies before the span of the threshold only from the cycle in which the
+track's pass is selected, one cycle before the pass starts, and the
+track's own writes hold the group's SRAM just before. The record can no
+longer be swept then, but the sweeper has put it in a head run long
+before, and the pass starts behind that run. Old records of a group that
+is emptied in the decision cycle or earlier cost nothing either, because
+the selection is registered after the emptying.
+
+A record before the span is still read, and costs its cycle, in four
+cases:
+
+- the dispatcher was busy from the record's write to the track's pass, so
+  the sweeper never reached it, which is contention;
+- the track's pass is not of the threshold slice, because a later slice
+  closed before its selection, which is also contention;
+- the group holds records of three or more slices that come to lie before
+  the span shortly before the pass. With both runs held, a record of a newer slice stops the sweep until the
+  threshold moves, and the records of the third slice are swept only after
+  the first run leaves, often too late;
+- the record was written behind a record of the span, which happens when
+  hits of two slices reach one group in the same cycle and the lower layer
+  holds the newer one, so it joins a run that lies in the span.
+
+The last two cases miss the bound of 64 cycles without contention
+(Interface Specification, section 9.2). The sweep of the reference model
+(``latency_sweep.py --behind --fit-depth 10 --counts 2 4 8``) put 2, 4 or
+8 records in each of one to four slices between s-70 and s-64 ahead of the
+worst-case arrival of the budget, in three arrival phases, 11,970 runs in
+all. The largest latencies are given below, with those of the rule without
+head runs (``--runs 0``, one and two slices only).
+
+==========================  =============  ================
+Slices with old records     Head runs      No head runs
+==========================  =============  ================
+One                         63             71
+Two                         63             78
+Three                       76             \-
+Four                        82             \-
+==========================  =============  ================
+
+The reference model's test suite holds the listed misses as expected
+failures: 76 cycles behind eight records in each of the slices s-66 to
+s-64, 85 behind eight in each of s-77 to s-70, and 65 behind a record of
+s-64 written in the same cycle as one of s-63, which alone gives 64.
+
+The boundary case of the testbench holds 30 clean tracks, each behind
+records of one slice 64 to 67 slices before its own. Every track takes the
+cycles it takes alone, 59 to 63 against the bound of 64. The RTL without head runs gave the same
+tracks up to 71 cycles, and 67 for the ordinary track of cell 17 behind
+eight records of slice 4431.
 
 The behind case of the testbench holds thirteen clean tracks whose groups
 hold older records. In three of them the records lie 66 or 100 slices

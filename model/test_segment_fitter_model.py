@@ -1467,9 +1467,9 @@ class HeadRemovalTest(unittest.TestCase):
         # Record B (cell 22, slice s + 1) is written before record A (cell 23,
         # slice s), which waits on link 1 behind three hits of cell 60. The
         # track in cell 18, slice s + 64, reads group 2 on side a: B lies in
-        # its span and A before it. The sweeper stops at B, so A stays, and
-        # the pass reads both without loading them. Both leave the ring
-        # later, while idle.
+        # its span and A before it. The sweeper puts both in one head run of
+        # slice s + 1, which lies in the span, so the pass reads both without
+        # loading them. Both leave the ring later, while idle.
         s = REMOVAL_START // 16 + 20
         record_b = (0, 22, 16 * (s + 1) + 1)
         record_a = (1, 23, 16 * s + 15)
@@ -1574,6 +1574,34 @@ class HeadRemovalTest(unittest.TestCase):
         track = generate_cases.budget_track(1, s)
         old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
                for lead in (64, 65, 66) for number in range(8)]
+        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
+
+    @unittest.expectedFailure
+    def test_worst_case_arrival_behind_records_of_eight_slices(self):
+        # Listed miss. Eight records in each of the slices s - 77 to s - 70,
+        # with the stimulus started two slices earlier so that all of them
+        # are written. The sweep stops behind two runs at every slice, and
+        # the idle cycles between pops are too few to sweep the rest, so
+        # the pass reads them. The model gives 85 cycles, 93 without head
+        # runs.
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
+               for lead in range(77, 69, -1) for number in range(8)]
+        self.assertLessEqual(track_latency(old, track, s, start=REMOVAL_START - 2 * 727),
+                             LATENCY_BOUND)
+
+    @unittest.expectedFailure
+    def test_worst_case_arrival_behind_an_old_record_written_late(self):
+        # Listed miss. Hits of cell 15 reach the link ports in one cycle,
+        # layer 0 in slice s - 63 and layer 1 at the end of slice s - 64.
+        # The lower layer is written first, so the old record joins the run
+        # of a slice in the span and the pass reads it. The model gives 65
+        # cycles, 64 with the record of the span alone.
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        old = [(0, 15, 16 * (s - 63)), (1, 15, 16 * (s - 63) - 1)]
+        self.assertEqual(track_latency(old[:1], track, s), 64)
         self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
 
 
