@@ -21,7 +21,10 @@ Every figure names the run that made it. The top's layout is top-route-74
 figure in this datasheet was measured on top-signoff-22 or on the layout
 and the views of top-route-74. The clean ``make signoff`` of commit
 d5a92fd rebuilt the same layout and gave the same sign-off figures
-(top-signoff-24 and tile-signoff-27). The tile is unchanged, and its figures come from the sign-off run
+(top-signoff-24 and tile-signoff-27). Main's RTL has changed since then
+(the head runs of the group rings), and no layout of it has been signed
+off, so the top's figures below are those of the last signed-off layout
+and will change with the next one. The tile is unchanged, and its figures come from the sign-off run
 tile-signoff-18 of its layout tile-route-18 and from the hand-off views
 written from it. The tile's sign-off run beside top-signoff-22,
 tile-signoff-25, passed on the same layout, and the figures that name it

@@ -710,7 +710,10 @@ the 52% at which the outline was frozen (52.1% on the frozen RTL,
 top-place-12). The record of newest hits of release 1.3 (Interface
 Specification, section 5.2) adds 168,847 um2 at synthesis, so the own area
 is used at 54.4% at the floorplan and 61.6% after the clock tree
-(top-route-67), above the 52%. The die is kept at the frozen outline.
+(top-route-67), above the 52%. The head runs of the group rings (Interface
+Specification, section 4.3) bring the top to 54,889 cells at synthesis and
+its own area to 59.2% at the floorplan (top-route-75). The die is kept at
+the frozen outline.
 
 In the column, stack B spans 75.60 to 665.28 um and stack A 1,334.34 to
 1,924.02 um above the die's south edge, and the 669.06 um between them hold

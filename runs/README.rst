@@ -1767,6 +1767,40 @@ when the run used RTL between commits.
      - 0
      - 49,352 (synthesis)
      - 7,628,418
+   * - tile-signoff-28
+     - tile
+     - e5f3538, clean make signoff, layout equal in files to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-route-75
+     - top
+     - e5f3538, clean make signoff (head runs)
+     - detailed routing, not converged (top_route.rst, section 27)
+     - -0.778 (global route repair)
+     - -41.93
+     - -0.111 (fast)
+     - 858
+     - 1,363 at iteration 49 (router)
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - top-route-76
+     - top
+     - variant of e5f3538 with one start pointer per group, not on main
+     - global route repair, stopped with GRT-0232 (top_route.rst,
+       section 27.4)
+     - -3.098 (first global route)
+     - -918.8
+     - -0.734 (fast)
+     - 544 (first global route)
+     - \-
+     - 54,674 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1782,7 +1816,8 @@ Records:
 - ``top_route.rst``: scan chains, clock trees, routing and sign-off of the
   top, the release runs of release 1.2 (section 23), the trials of
   release 1.3 (section 24) and of main after it (sections 25 and 26,
-  with the clean ``make signoff`` of commit d5a92fd in section 26.8)
+  with the clean ``make signoff`` of commit d5a92fd in section 26.8), and
+  the head runs' layouts top-route-75 and 76 (section 27)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
