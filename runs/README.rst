@@ -1786,7 +1786,7 @@ when the run used RTL between commits.
      - -41.93
      - -0.111 (fast)
      - 858
-     - 1,363 at iteration 49 (router)
+     - 2,317 at iteration 67 (router)
      - 54,889 (synthesis)
      - 7,628,418
    * - top-route-76
