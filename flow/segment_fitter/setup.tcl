@@ -105,11 +105,18 @@ set sram_end_halo     4.0
 # Gaps of 10 rows left 578 um between the stacks, the dispatcher spread
 # beside stack B, and global routing overflowed on 11,345 edges against
 # 7,451 with 5 rows (top-route-44 and 43).
+#
+# The group slices are held at 70% of their rows, so that they and the
+# link receivers fit beside stack A (about 340 and 295 um of its 634 um).
+# At 60% the link receivers reached 270 um below the stack, the dispatcher
+# filled the SRAM gaps and the lane, and its wires crossed the SRAMs where
+# global routing has no capacity (432 overflowing edges at the first global
+# route of the placed top against 34, top-route-77 and 78).
 set stack_lane        30.0
 set link_band_rows    5
 set sram_slot_rows    32
 set sram_pin_rows     7
-set group_density     0.60
+set group_density     0.70
 set memory_density    0.40
 set merger_density    0.60
 set sync_density      0.60
