@@ -194,12 +194,36 @@ proc row_spans {} {
 }
 
 # Puts an instance at the legal place nearest to (x, y), in dbu, where its
-# width fits between the occupied spans of a row within 150 um. The south
-# band has no free place within 40 um of some drivers (top-route-40).
+# width fits between the occupied spans of a row, first within 150 um. The
+# south band has no free place within 40 um of some drivers (top-route-40),
+# and at its west end the readout inputs' hold delays can fill the rows for
+# more than 150 um. The nearest place at any distance is then taken and
+# reported, since the balance measures each buffer's wires as placed.
 proc place_in_free_gap {instance x y} {
+  set best [nearest_free_gap $instance $x $y [ord::microns_to_dbu 150]]
+  if {$best eq ""} {
+    set best [nearest_free_gap $instance $x $y Inf]
+    if {$best eq ""} {
+      error "place_in_free_gap: no free place in any row for [$instance getName]"
+    }
+    puts [format "place_in_free_gap: %s placed %.1f um from (%.1f, %.1f), beyond 150 um" [$instance getName] \
+      [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  lassign $best cost key place row
+  set width [[$instance getMaster] getWidth]
+  $instance setOrient [$row getOrient]
+  $instance setLocation $place $key
+  $instance setPlacementStatus PLACED
+  set entry [dict get $::row_spans $key]
+  lset entry 3 [concat [lindex $entry 3] [list [list $place [expr {$place + $width}]]]]
+  dict set ::row_spans $key $entry
+}
+
+# The free place nearest to (x, y) within reach, as {cost row_y x row}, or
+# an empty list.
+proc nearest_free_gap {instance x y reach} {
   set rows [row_spans]
   set width [[$instance getMaster] getWidth]
-  set reach [ord::microns_to_dbu 150]
   set best ""
   dict for {key entry} $rows {
     if {abs($key - $y) > $reach} {
@@ -227,16 +251,7 @@ proc place_in_free_gap {instance x y} {
       set edge [expr {max($edge, $end)}]
     }
   }
-  if {$best eq ""} {
-    error "place_in_free_gap: no free place within 150 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [$instance getName]"
-  }
-  lassign $best cost key place row
-  $instance setOrient [$row getOrient]
-  $instance setLocation $place $key
-  $instance setPlacementStatus PLACED
-  set entry [dict get $rows $key]
-  lset entry 3 [concat [lindex $entry 3] [list [list $place [expr {$place + $width}]]]]
-  dict set ::row_spans $key $entry
+  return $best
 }
 
 proc late_arrival {pins} {
