@@ -295,29 +295,6 @@ foreach sram $srams {
 # take the west end of the pin rows, where every net of the gap leaves it.
 # Sized at the group density, these regions left global placement no room
 # to converge (GPL-0305, top-route-48), so they hold their registers at 40%.
-# A gap between two SRAMs is held whole for its SRAM's registers and the
-# ties at its pins, since the dispatcher's cells there sent their wires
-# across the SRAM below or above (186 cells between SRAMs 2 and 3 and 70 of
-# the 217 overflowing edges over SRAM 3's west end, top-route-78). The gaps
-# of groups 3 and 4 open onto the dispatcher and stay shared.
-proc macro_ties {macro} {
-  set ties {}
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      set instance [$driver getInst]
-      if {[$driver isOutputSignal] && [lsearch -exact [list [lindex $::tie_high 0] [lindex $::tie_low 0]] \
-            [[$instance getMaster] getName]] >= 0 && [lsearch -exact $ties $instance] < 0} {
-        lappend ties $instance
-      }
-    }
-  }
-  return $ties
-}
-
 set index 0
 foreach sram $srams {
   set box   [$sram getBBox]
@@ -326,10 +303,6 @@ foreach sram $srams {
     if {![[$inst getMaster] isBlock]} {
       lappend cells $inst
     }
-  }
-  set whole_gap [expr {$index != 3 && $index != 4}]
-  if {$whole_gap} {
-    set cells [concat $cells [macro_ties $sram]]
   }
   if {$index < 4} {
     set y2 [on_rows [microns [$box yMin]] down]
@@ -340,7 +313,7 @@ foreach sram $srams {
   }
   set width [snap [expr {[cell_area $cells] / $memory_density / ($y2 - $y1)}] $site_width]
   set x1 [microns [$box xMin]]
-  set x2 [expr {$whole_gap ? [microns [$box xMax]] : $x1 + $width}]
+  set x2 [expr {$x1 + $width}]
   create_region memory_$index INCLUSIVE [list $x1 $y1 $x2 $y2] $cells
   incr index
 }
