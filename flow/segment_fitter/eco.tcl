@@ -503,6 +503,37 @@ proc trim_clock_fanout {limit} {
 # third round on top-route-9 stopped in setup repair, with buffer removal
 # on a crash of the tool (signal 11) and without it on RSZ-0074, so the
 # stage runs two, and buffer removal is left out as at global route.
+#
+# A detailed route that ended with markers is still taken through the ECO,
+# so that sign-off judges a whole layout, and each round may leave no more
+# markers than it found. The count of the route comes from its marker
+# report, which holds one violation type line per marker. The library's
+# route of the changed nets fails on any marker, so only that failure, with
+# a clean antenna check, is taken back here.
+proc route_keeping_markers {report_prefix start_markers} {
+  if {[catch {route_changed_nets $report_prefix 24} message]} {
+    if {![regexp {^route_changed_nets: ([0-9]+) markers and 0 antenna nets remain$} $message -> markers]} {
+      error $message
+    }
+    if {$markers > $start_markers} {
+      error "$message, against $start_markers before the round"
+    }
+    puts "eco: $markers markers left, against $start_markers before the round"
+    return $markers
+  }
+  return 0
+}
+
+set markers 0
+set channel [open $build/reports/5_2_droute.drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $channel
+puts "eco: the detailed route left $markers markers"
+
 set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [dict create]
@@ -576,10 +607,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   destroy_wires $nets
   puts "eco round $round: [llength $changed] cells changed, $removed removed, [dict size $nets] nets to route again"
   global_route -end_incremental -allow_congestion
-  route_changed_nets $build/reports/5_3_eco_$round 24
+  set markers [route_keeping_markers $build/reports/5_3_eco_$round $markers]
 
   read_parasitics_keeping_wires $build/5_3_eco_$round.spef
   report_top_stage 5_3_eco_$round none
+
+  # Every route of changed nets works again on each marker left in the
+  # layout. On top-route-80 the first round took the detailed route's 1,677
+  # markers to 1,403, and the second took them to about 2,000, so no round
+  # follows one that left markers.
+  if {$markers > 0} {
+    puts "eco: no further round, since $markers markers remain"
+    break
+  }
 }
 
 # ---- Reports ---------------------------------------------------------------
