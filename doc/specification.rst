@@ -434,6 +434,7 @@ the SRAMs span 2,051.52 to 2,468.16 um from the die's west edge. The link
 receivers, the eight feeder slices (``ring_group``) and the SRAM output
 registers stand west of the stacks, each slice beside the SRAM of its
 group, so no wire from a link head or a slice to its SRAM crosses a stack.
+Each slice's region is sized for its cells at 70% of its rows.
 From north to south the column holds the items below.
 
 =================================  ==========================================

@@ -1801,6 +1801,94 @@ when the run used RTL between commits.
      - \-
      - 54,674 (synthesis)
      - 7,628,418
+   * - top-route-77
+     - top
+     - c9fdf7b, own build on stand-in tile views from the tile's global placement, four threads
+     - clock tree and a first global route of the placement (top_route.rst, section 28.1)
+     - -1.180 (tree)
+     - \-
+     - \-
+     - 432 (first global route of the placement)
+     - \-
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - top-route-78
+     - top
+     - c9fdf7b with the group slices at 70%, own build on stand-in tile views
+     - global route repair (top_route.rst, section 28.1)
+     - -1.784 (global route repair)
+     - -27.77
+     - +0.038 (fast)
+     - 247 (34 at the first global route of the placement)
+     - \-
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - top-route-79
+     - top
+     - 825e2f2, main's build
+     - global placement, diverged with GPL-0307 (top_route.rst, section 28.2)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - tile-signoff-29
+     - tile
+     - 2f7398f, main's build from an empty folder, layout equal in files to tile-route-18
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-route-80
+     - top
+     - 2f7398f, main's build, ECO and final layout by the flow of 845e1a9
+     - final layout and hand-off views, detailed route not converged (top_route.rst, sections 28.3 and 28.4)
+     - -0.839 (ECO)
+     - -4.269
+     - -0.016 (fast, ECO)
+     - 372
+     - 1,677 after detailed routing, 1,403 after the ECO (router)
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - tile-signoff-30
+     - tile
+     - 2f7398f, main's build, the same layout with its stream written again
+     - SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.024
+     - \-
+     - 0
+     - 50,054 (synthesis)
+     - 1,279,442
+   * - top-signoff-26
+     - top
+     - 2f7398f, top-route-80's detailed route finished without the ECO, in a build folder of its own
+     - SIGNOFF FAIL: routing, drc, lvs, slack, clocks, levels, record (top_route.rst, section 28.5)
+     - -0.865
+     - -15.18
+     - +0.019
+     - \-
+     - 766 (router), 63 (deck)
+     - 54,889 (synthesis)
+     - 7,628,418
+   * - top-signoff-27
+     - top
+     - 2f7398f with the flow of 845e1a9, main's build, layout top-route-80 after the ECO, ``--record``
+     - SIGNOFF FAIL: routing, drc, lvs, slack, listed in signoff/pending (top_route.rst, section 28.5)
+     - -0.839
+     - -4.27
+     - -0.016 (fast)
+     - \-
+     - 717 (router), 57 (deck)
+     - 54,889 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1817,7 +1905,8 @@ Records:
   top, the release runs of release 1.2 (section 23), the trials of
   release 1.3 (section 24) and of main after it (sections 25 and 26,
   with the clean ``make signoff`` of commit d5a92fd in section 26.8), and
-  the head runs' layouts top-route-75 and 76 (section 27)
+  the head runs' layouts top-route-75 and 76 (section 27), and main's
+  layout top-route-80 with its trials and sign-off runs (section 28)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``signoff.csv``: the figures of the last recorded sign-off run of each

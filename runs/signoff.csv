@@ -19,16 +19,16 @@ segment_fitter,bench_fits_per_tile_cycle,2
 segment_fitter,bench_latency_cycles,61
 segment_fitter,bench_traffic_end_ns,37172
 segment_fitter,bench_traffic_start_ns,2406
-segment_fitter,cell_area_um2,1.15722e+06
+segment_fitter,cell_area_um2,1.25011e+06
 segment_fitter,core_area_um2,7.50535e+06
 segment_fitter,die_area_um2,7.62842e+06
-segment_fitter,excepted_endpoints,418
+segment_fitter,excepted_endpoints,420
 segment_fitter,exceptions,16
-segment_fitter,hold_slack_ns,0.052334
+segment_fitter,hold_slack_ns,-0.015922
 segment_fitter,max_delays_ns,7.27
 segment_fitter,period_ns,7.27
-segment_fitter,power_mw,300.793
-segment_fitter,setup_slack_ns,0.056422
-segment_fitter,synth_cells,49352
-segment_fitter,timed_endpoints,47072
-segment_fitter,wire_length_um,5.17747e+06
+segment_fitter,power_mw,302.586
+segment_fitter,setup_slack_ns,-0.838623
+segment_fitter,synth_cells,54889
+segment_fitter,timed_endpoints,48681
+segment_fitter,wire_length_um,5.46048e+06
