@@ -68,7 +68,7 @@
       "+test=latency +then=maps,noise,behind,boundary",
       "+test=busy +then=noisy",
       "+test=sparse +then=corners",
-      "+test=edges",
+      "+test=edges +then=retention",
       "+test=silent",
       "+test=update",
       "+test=readout +then=snapshot",

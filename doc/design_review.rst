@@ -31,7 +31,10 @@ with no part in it, before the RTL change was committed, and gave R9-1 to
 R9-10. The head runs of the group rings (Interface Specification, sections
 4.3 and 5.3) were reviewed in the same way, from the requirements and the
 two specifications with the reference model, after the RTL change had been
-committed, and gave R10-1 to R10-7. Test names refer to the
+committed, and gave R10-1 to R10-7. The runs that replaced the sweep,
+cut at each write with three held in registers and further ones kept as
+links in the SRAM, were reviewed the same way before the RTL change was
+committed, and gave R11-1 to R11-5. Test names refer to the
 testbench runs (``test=NAME``) and to the reference model's test suite.
 
 2. Findings
@@ -646,24 +649,22 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        the budget's worst-case arrival 85 cycles, and four in each of s-71
        to s-64 give 76.
      - high
-     - stated in the Interface Specification, section 9.2, and the
-       Specification, section 4, with the model's figures, and listed in
-       ``signoff/pending``. Four head runs would mend most such cases in
-       the model but not the densest, and were not built.
-     - model test
+     - fixed. A run is cut at every record of a newer slice, three runs
+       are held, and further runs are kept as links in the SRAM and
+       fetched back as registers free up (Interface Specification, section
+       4.3). The track takes 62 cycles in the model and the RTL.
+     - bench case ``boundary``, tracks 30 to 35; model test
        ``test_worst_case_arrival_behind_records_of_eight_slices``
-       (expected failure)
    * - R10-2
      - A record of slice s-64 written in the same cycle as, and behind, a
        record of s-63 of a lower layer joins a run in the span, and the
        pass reads it: 65 cycles.
      - medium
-     - stated as a case of the miss (Interface Specification, section
-       9.2). Writing the older time first when two hits meet on one group
-       would mend the same-cycle case and was not built.
-     - model test
+     - fixed. Of two hits that meet on one group, the older slice is
+       written first (Interface Specification, section 4.1). The track
+       takes 63 cycles in the model and the RTL.
+     - bench case ``boundary``, track 36; model test
        ``test_worst_case_arrival_behind_an_old_record_written_late``
-       (expected failure)
    * - R10-3
      - A head-of-ring removal that lands after an emptying would move the
        oldest pointer back over records more than 128 slices old, as the
@@ -676,9 +677,9 @@ Segment Fitter Interface Specification, and the test or run that covers it.
    * - R10-4
      - The text did not say where the sweep starts again after a stop.
      - medium
-     - fixed in the text (section 4.3). The sweep starts again at the
-       word that stopped it, as in the RTL and the model.
-     - model tests of class ``HeadRemovalTest``
+     - withdrawn with the sweep, which the cut of runs at each write
+       replaced (section 4.3).
+     - none
    * - R10-5
      - The Specification put the threshold's move to slice s in the
        decision cycle, one cycle early.
@@ -697,4 +698,59 @@ Segment Fitter Interface Specification, and the test or run that covers it.
        RTL and the model end it only when records leave.
      - low
      - fixed in the text (section 5.3).
+     - none
+   * - R11-1
+     - Records before the span that came to lie before it while passes of
+       another window kept the dispatcher busy stayed as links in the
+       SRAM, since the held runs could not pop and the fetch found no free
+       register. The pass read each of them: the worst-case arrival behind
+       two records in each of s-71 to s-64, with hits of cell 63 keeping
+       window 61 busy, took 72 cycles, and behind three in each of 16
+       slices 101.
+     - high
+     - fixed. While the dispatcher is busy, the first two held runs are
+       joined once both lie before the span, and the oldest pointer stays
+       (section 4.3). The track takes 62 cycles in the model and the RTL.
+     - bench case ``boundary``, track 37; model tests
+       ``test_worst_case_arrival_behind_records_joined_while_busy`` and
+       ``test_runs_before_the_span_join_while_busy``
+   * - R11-2
+     - The definition of contention left out a pass of another window that
+       is still reading when the track arrives. Hits of cell 63, one in
+       each of the slices s-58 to s-30, make window 61 due seven cycles
+       before the track's hits reach the ports, and its pass reads group 7
+       until the cycle before the track's pass starts: 74 cycles, as with
+       release 1.3's rings.
+     - medium
+     - fixed in the text (section 9.2). A window that the dispatcher still
+       reads or loads when the track's last hit arrives is contention.
+     - model test
+       ``test_worst_case_arrival_behind_a_pass_in_flight``
+   * - R11-3
+     - A run that should spill while the previous link write waited was
+       merged into the open run, which stayed merged while the registers
+       were full, took the track's records and so could not be skipped:
+       80 cycles behind two records in each of s-75 to s-64 with window 61
+       busy.
+     - medium
+     - fixed by the join of R11-1, which frees a register before the
+       track's writes, so the merged run is pushed at the track's first
+       write. The case that remains needs contention and is stated in
+       section 9.2.
+     - bench case ``boundary``, track 38; model test
+       ``test_worst_case_arrival_behind_records_joined_while_busy``
+   * - R11-4
+     - A comment in the dispatcher still named the withdrawn sweepers.
+     - low
+     - fixed.
+     - none
+   * - R11-5
+     - The guarantee that no record is read when its time could be
+       ambiguous rests on the emptying of quiet groups. With the window
+       queue dropping slices, records were read up to 413 slices after
+       their own.
+     - low
+     - stated in section 4.3. The 13-bit slice differences hold up to
+       4,095 slices, so those reads were correct. No test reaches that
+       limit.
      - none

@@ -189,21 +189,28 @@ records in arrival order, one record per word.
 =======  ======================================
 Bits     Record field
 =======  ======================================
-31:22    0
+31:23    link of a spilled run (section 4.3)
+22       0
 21:20    layer
 19:17    cell within the group
 16:0     corrected time
 =======  ======================================
 
-A write pointer, an oldest pointer, two head runs, and the sweep's read
-pointer and stop flag (section 4.3) per group are the only metadata. A hit is granted its write in the cycle in which it
-leaves the head of its link buffer, and its record is written to the SRAM in
-the next cycle. A hit that finds its group ring full (256 records) is
-dropped and counted, and sets no bit in the hit maps (section 5.2). Each
-SRAM takes one access per cycle, and writes have priority over reads. The
-reads of the idle head removal (section 4.3) are made only in cycles without
-a write or a pass read. A hit whose slice is four or more slices after the
-oldest open slice waits in its link buffer.
+A record write sets bits 31:22 to 0, and a link write (section 4.3)
+changes bits 31:23 alone. A pass ignores the link field. The write pointer,
+the oldest pointer, the open run and up to three held runs of each group
+(section 4.3) are held in registers.
+
+A hit is granted its write in the cycle in which it leaves the head of its
+link buffer, and its record is written to the SRAM in the next cycle. When
+several link heads of one group are eligible in a cycle, the head of the
+oldest slice is granted, and of two heads of one slice the lower layer. A
+hit that finds its group ring full (256 records) is dropped and counted,
+and sets no bit in the hit maps (section 5.2). A hit whose slice is four or
+more slices after the oldest open slice waits in its link buffer.
+
+Each SRAM takes one access per cycle. A record write goes first, then a
+pass read (section 5.3), then a link write, then a link read (section 4.3).
 
 4.2 Slice close
 ---------------
@@ -231,62 +238,69 @@ word received.
 Records leave a group ring in arrival order. A record lies before the span
 of slice T (section 5.1) when its slice less T - 63, a 13-bit difference,
 has bit 12 set, that is when it is negative (section 3.2). A record leaves
-its ring in one of the three ways below.
+its ring in one of three ways: a pass removes it from the head of the ring
+(head-of-ring removal, section 5.3), the held run that contains it leaves while
+the dispatcher is idle, or the ring is emptied.
 
-While the dispatcher reads a group for a window of slice S (section 5.3),
-the records before the span of slice S at the start of the pass's read
-order leave the ring, together with the words before the pass's start
-pointer (head-of-ring removal).
+Each group cuts its ring into runs of consecutive records. The slice of a
+run is the newest slice among its records. The open run is the last one,
+up to the write pointer. When a record is granted whose slice is newer than
+that of the open run, the open run closes at that record, and the record
+starts a new open run of its own slice. The first record of a closed run
+therefore holds the run's slice, and a record written behind a record of a
+newer slice belongs to the run of the newer slice.
 
-While the dispatcher is idle, each group reads its ring ahead of the head
-by itself, removes such records and sorts the records behind them into head
-runs (idle head removal). The dispatcher is idle in a cycle
-when, in the cycle before, the window queue was empty at the start of that
-cycle, no selection was held, no pass was reading, and no pass read had been
-granted in the three cycles before that. No pass then reads or starts in an
-idle cycle, though the queue can hold the entry of a close decided in the
-cycle before. The threshold slice of a cycle is that of the cycle before:
-the closing slice when the cycle before was a decision cycle (section 5.2),
-and the open slice of the cycle before otherwise. So an entry in the queue
-during an idle cycle is never for a slice before its threshold slice.
+A group holds up to three closed runs in registers, the oldest first, each
+with its end pointer and its slice. The frontier of a group is the end of
+its last held run, or the oldest pointer when it holds none. The runs
+change as below.
 
-A group holds up to two head runs. A run is a range of consecutive records
-of the ring with an end pointer and a run slice, the newest slice among its
-records. Run 0 starts at the oldest pointer and run 1 at the end of run 0,
-and run 1 is held only while run 0 is. The slice of run 1 is always newer
-than that of run 0. The frontier of a group is the end of its last run, or
-the oldest pointer when it holds no run. The runs change as below.
+- Push. A run that closes while fewer than three runs are held and no run
+  waits in the SRAM becomes the last held run.
+- Spill. A run that closes while three runs are held, or while runs wait
+  in the SRAM, is spilled. Its end is written as the link of its first word
+  (bits 31:23) in the first cycle in which the SRAM has no record write and
+  no pass read, and its slice is kept as the spill slice.
+- Merge. A run that would spill while the link of the previous spill is
+  not yet written does not close. The open run takes the newer slice and
+  goes on, and it is then closed only by a push. The open run left by an
+  emptying is treated the same way.
+- Fetch. While runs wait in the SRAM and fewer than three are held, the
+  group reads the link of the word at the frontier, with at most one read
+  in flight and never from the word whose link write is pending. The link
+  is taken two cycles after its read, and the run from the frontier to the
+  link becomes the last held run, with the slice of that word's record. The
+  next read follows in the same cycle from the link just taken, so one run
+  is fetched every two cycles. The fetch ends when a link equals the start
+  of the open run.
+- Pop. In an idle cycle in which the first held run lies before the span of
+  the threshold slice, the oldest pointer moves to the run's end at the end
+  of the cycle, and the other held runs move up.
+- Join. In a cycle without a pop in which the second held run lies before
+  the span of the threshold slice, the first two held runs become one, with
+  the end and slice of the second, and the runs behind them move up. The
+  oldest pointer stays, so a pass of an earlier slice still reads them.
+- Clear. A head-of-ring removal clears the held runs and ends the fetch.
+  When runs were held or waited in the SRAM and its new oldest pointer lies
+  before the start of the open run, the records up to that start become one
+  held run with the slice of the open run. An emptying clears the held runs and ends the fetch, and the open run
+  then holds only the records granted in the close and decision cycles.
 
-- Pop. In an idle cycle in which run 0 is held and its slice lies before
-  the span of the threshold slice, the oldest pointer moves to the end of
-  run 0 at the end of the cycle, and run 1 becomes run 0.
-- Read. In each idle cycle in which its SRAM has no write, a group whose
-  sweep is not stopped reads the next word of its ring, from the frontier up
-  to the write pointer.
-- Judgment. The word is judged two cycles after its read, when it is in the
-  SRAM's read data register. It counts only when that cycle is idle as well,
-  the sweep is not stopped and the word is still at the frontier, and it is
-  judged against the runs left by that cycle's pop. With no run held, a
-  record that lies before the span of the threshold slice leaves the ring,
-  and the oldest pointer moves past it at the end of the cycle. Otherwise a
-  record whose slice is not newer than the slice of the last run extends
-  that run by one record, and any other record opens a new last run of its
-  own slice when fewer than two runs are held.
-- Stop. A record that finds two runs held and is newer than the last one
-  stops the sweep in its group until the end of the cycle after the next
-  decision cycle, the last cycle with the old threshold slice (the same
-  cycle when the record is judged in the cycle after a decision cycle).
-- Restart. A result that is not at the frontier, or that comes in a cycle
-  that is not idle, is ignored. After every cycle that is not idle, and
-  after an emptying, the reads start again from the frontier, and so do
-  they after a stop, with the word that stopped the sweep.
-- Clear. A head-of-ring removal and an emptying clear both runs.
+The dispatcher is idle in a cycle when, in the cycle before, the window
+queue was empty at the start of that cycle, no selection was held, no pass
+was reading, and no pass read had been granted in the three cycles before
+that. No pass then reads or starts in an idle cycle, though the queue can
+hold the entry of a close decided in the cycle before. The threshold slice
+of a cycle is that of the cycle before: the closing slice when the cycle
+before was a decision cycle (section 5.2), and the open slice of the cycle
+before otherwise. So an entry in the queue during an idle cycle is never for
+a slice before its threshold slice.
 
-The idle head removal takes up to one record per cycle from each group by
-judgment and a whole run by a pop. It never delays a write, which goes
-first, or a pass, since it reads only while the dispatcher is idle. A pass
-of the threshold slice starts behind every run whose slice lies before its
-span (section 5.3).
+The runs never delay a record write or a pass, because their link writes
+and link reads take only cycles in which the SRAM has neither. A pass of the
+threshold slice starts behind the runs that lie before its span (section
+5.3). Since the slice of a run is the newest of its records, a run that lies
+before the span holds no record of the span.
 
 At the decision of the close of slice S, a group whose last record granted
 before the close cycle is more than 128 slices older than S is emptied. The
@@ -294,7 +308,10 @@ emptying removes every record granted before the close cycle, and the
 records granted in the close cycle or the decision cycle stay. The oldest
 pointer moves at the end of the decision cycle.
 
-So no record is read when its 17-bit time could be ambiguous.
+So no record is read when its 17-bit time could be ambiguous. A group that
+keeps being written while the window queue drops slices can hold records
+for more than 128 slices. Those are still compared correctly, because the
+13-bit slice differences of section 3.2 hold up to 4,095 slices.
 
 5. Windows and dispatch
 =======================
@@ -456,11 +473,21 @@ The two groups of a pass are read side by side, each from its start pointer
 to its write pointer as registered with the selection, so a record written
 to the SRAM in the pass-start cycle or later is left for later passes. When
 the slice S of the pass is the threshold slice of the selection cycle
-(section 4.3), the start pointer of a group is the end of its newest head
-run whose slice lies before the span of S, or its oldest pointer when it
-holds no such run, both as in the selection cycle. For a pass of an earlier
-slice the start pointer is the oldest pointer. The words before the start
-pointer are not read. Each SRAM word is read once per pass. The k-th word of
+(section 4.3), the start pointer of a group is taken from its runs as in
+the selection cycle, by the first of the rules below that applies. A run
+waiting in the SRAM is never newer than the last one spilled, so the spill
+slice stands for all of them.
+
+1. The write pointer, when every held run and the open run lie before the
+   span of S, and either no run waits in the SRAM or the spill slice lies
+   before the span of S.
+2. The start of the open run, when every held run and the spill slice lie
+   before the span of S and runs wait in the SRAM.
+3. The end of the newest held run that lies before the span of S.
+4. The oldest pointer.
+
+For a pass of an earlier slice the start pointer is the oldest pointer.
+The words before the start pointer are not read. Each SRAM word is read once per pass. The k-th word of
 group g and the k-th word of group g+1 form pair k and are read in the same
 cycle. Pair k counts from the start pointers as registered with the
 selection. A word that the pass removes from the head of its ring (section
@@ -772,14 +799,26 @@ of 0 to 15 ns on the four layers. The figure ``latency_cycles`` is the
 largest latency measured for an isolated clean track whose last hit falls in
 each position of a slice and that is clean in three overlapping windows.
 
-Records of the track's groups that lie before the span of its slice cost
-nothing when the idle head removal has removed them or put them in a head
-run before the pass (section 4.3). The bound is not met when the pass still
-reads such records without contention. That happens when a group holds
-records of three or more slices that come to lie before the span shortly
-before the pass, since the sweep stops behind two runs, and when a record
-before the span is written behind a record of the span, so that it joins a
-run that lies in the span. Each such record costs up to one cycle.
+Contention is any record of the span in the track's groups other than the
+track's own, and any other window that the dispatcher still reads or loads,
+or that waits for the dispatcher or a tile, when the track's last hit is on
+the link ports.
+Records of the track's groups that lie before the span of its slice are
+not contention and cost no cycle, however many slices they hold, in every
+pass and on both sides of it. Their runs are joined or leave as they come
+to lie before the span, and the pass of the threshold slice starts behind
+them (sections 4.3 and 5.3).
+
+A record before the span that was written behind a record of a newer slice
+of the span belongs to that record's run, so a pass reads it and it takes
+one pair. This needs a record of the span in its group, which is
+contention. It also needs time offsets that differ between layers, or a hit
+that waited in its link buffer behind another, since records reach a group
+in slice order otherwise (section 4.1). Records before the span can also
+lie in a merged open run (section 4.3) that the track's first record joins.
+That needs runs that still wait in the SRAM while old records are written,
+which happens when passes of other windows read the group then or runs of
+the span fill the registers.
 
 9.3 Tracks after an early dispatch
 ----------------------------------
@@ -909,8 +948,8 @@ alone and its minimum length.
 ===========  ===================  ========================================================
 Reset        Minimum length       Effect
 ===========  ===================  ========================================================
-rst_n        8 clk cycles         clears link buffers, slices, group rings (pointers, head
-                                  runs and sweep state), the pending state of every
+rst_n        8 clk cycles         clears link buffers, slices, group rings (pointers and
+                                  runs), the pending state of every
                                   window, the record of newest hits (every count 0), the
                                   window queue, the tiles, the merger and
                                   the status counters; segments in flight are lost;
@@ -963,11 +1002,14 @@ their outcome.
 =====================================  =========================================================
 Case                                   Outcome
 =====================================  =========================================================
-two links write one group SRAM         the lower layer writes first; the other waits a cycle
+two links write one group SRAM         the older slice writes first, then the lower layer, and
+                                       the other waits a cycle (section 4.1)
 write and dispatcher read on one SRAM  the write goes first; both reads of the pair wait
-old records before the span at a pass  removed from the head of the ring while the dispatcher
-                                       is idle, and read, at one pair each, only when still
-                                       in the ring (section 4.3)
+old records before the span at a pass  their runs leave while the dispatcher is idle and are
+                                       joined while it is busy, and a pass of the threshold
+                                       slice starts behind them (sections 4.3 and 5.3)
+record write, pass read and runs on    record write, then pass read, then link write, then
+one SRAM                               link read (section 4.1)
 group emptied while a pass reads it    the pass reads no word of that group from the cycle
                                        after the decision on, and the other group continues
                                        alone (section 5.3)

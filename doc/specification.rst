@@ -93,9 +93,10 @@ link_receiver (x4)   input register, offset correction, link time, silent
 hit_feeder           link head classification, write grants, drop counting,
                      read grants, slice-close hold
 ring_group (x8)      write select, stage registers, ring pointers and age,
-                     idle head removal, SRAM port and per-slice hit maps of
-                     one group
-hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM
+                     head runs, SRAM port and per-slice hit maps of one
+                     group
+hit_memory (x8)      wrapper of the 256 x 32 single-port SRAM, with a write
+                     mask for the link field
 window_dispatcher    slice close, pending windows, window queue, paired
                      group reads, tile loading
 segment_merger       round-robin merge onto the segment port
@@ -125,9 +126,9 @@ port b.
 
 The feeder keeps the state of each group in a group slice beside its SRAM.
 The slice of group g takes the four link heads, writes the hit of the
-lowest eligible link whose cell lies in the group, and keeps the group's
-ring pointers, ring age, SRAM port select and the hit maps of its eight
-cells. It reports only its full and write flags to the feeder, so the link
+eligible link of the oldest slice whose cell lies in the group, the lowest
+such link on a tie, and keeps the group's ring pointers, head runs, ring
+age, SRAM port select and the hit maps of its eight cells. It reports only its full and write flags to the feeder, so the link
 heads cross the logic band once.
 
 4. Latency budget
@@ -138,44 +139,46 @@ ports to its last segment at the output, without contention. The latency is
 counted from the cycle in which the last hit word is on the link ports
 (cycle 0) to the cycle in which the last segment is on ``seg_data``.
 
-The bound is met. The worst case of the reference model is 63 cycles, for a
+The bound is met. The worst case of the reference model is 62 cycles, for a
 track whose four hits are in one cell and reach the link ports in the same
-cycle, with the corrected time of the last-written hit in the slice before
-the due slice. The table below gives its steps. Rows 1 to 12 follow the
-cycle-accurate part of the reference model, and the rows from the fit
-pipeline on give the cycles of the result buffer and the merger (Interface
-Specification, sections 8.1 and 8.3).
+cycle, three of them in the slice before the due slice. The table below
+gives its steps. Rows 1 to 12 follow the cycle-accurate part of the
+reference model, and the rows from the fit pipeline on give the cycles of
+the result buffer and the merger (Interface Specification, sections 8.1 and
+8.3).
 
 ======================================================  =========  =========
 Step                                                    Cycles     Ends at
 ======================================================  =========  =========
 Link register and offset correction                     1          1
 Link buffer                                             1          2
-Write stage, four records of one group, one per cycle   4          6
-Close of the slice before, after the last write         1          7
-Close of the due slice                                  1          8
-Decision cycle                                          1          9
-Window queue and selection registers                    2          11
-Header                                                  1          12
-SRAM access, read register and record register          3          15
-Four entry cycles                                       4          19
-Last cycle and bank swap                                2          21
-Candidate issue, 48 at two per cycle                    24         45
-Register-file read and fit pipeline                     10         55
-Ranker and result buffer                                1          56
-Merger and output register, first segment               2          58
-Five further segments at one per cycle                  5          63
-Total                                                   63
+Write stage, three records of the slice before          3          5
+Close of the slice before, with the due slice's write   1          6
+Close of the due slice                                  1          7
+Decision cycle                                          1          8
+Window queue and selection registers                    2          10
+Header                                                  1          11
+SRAM access, read register and record register          3          14
+Four entry cycles                                       4          18
+Last cycle and bank swap                                2          20
+Candidate issue, 48 at two per cycle                    24         44
+Register-file read and fit pipeline                     10         54
+Ranker and result buffer                                1          55
+Merger and output register, first segment               2          57
+Five further segments at one per cycle                  5          62
+Total                                                   62
 ======================================================  =========  =========
 
-The feeder writes one record per group and cycle, so the four hits of one
-cell that arrive together take four write cycles. The close hold register
-holds the close of their slice while one of them waits at a buffer head, so
-the slice closes in the cycle after the last write. The write stage does not
-hold the close, because the map of a slice is read in the cycle after its
-close. The due slice then closes in the next cycle, because its link time
-has passed meanwhile. A hit that arrives alone takes one write cycle, and the
-close of its slice then waits on link time instead. Every link must show a
+The feeder writes one record per group and cycle, the oldest slice first,
+so the four hits of one cell that arrive together take four write cycles,
+and the record of the due slice is written last. The close hold register
+holds the close of a slice while a hit of it waits at a buffer head, so the
+slice before closes in the cycle after the grant of its last record, while
+the due slice's record is written. The write stage does not hold the close,
+because the map of a slice is read in the cycle after its close. The due
+slice then closes in the next cycle, because its link time has passed
+meanwhile. A hit that arrives alone takes one write cycle, and the close
+of its slice then waits on link time instead. Every link must show a
 corrected time past the end of the slice, which is up to 31 ns after the
 last hit (position 0 of its slice, offset 0 on its own link and 15 ns on
 another). The two waits overlap, and the later of them sets the close.
@@ -198,8 +201,8 @@ default estimate of 11. The largest latencies are given below.
 Tracks                                         Cycles
 =============================================  =========
 Four hits in one slice                         62
-Four hits in two or three slices               63
-Four hits in four slices                       63
+Four hits in two or three slices               62
+Four hits in four slices                       62
 =============================================  =========
 
 The group position changes no maximum. The reference model takes the delays
@@ -209,11 +212,11 @@ the timing corners below. The first row holds the cycles of the RTL.
 ===========  ==========  ========  ==========  ==========  =========
 Fit depth    Ranker      Merger    Pass delay  Worst case  Margin
 ===========  ==========  ========  ==========  ==========  =========
-10           1           2         0           63          1
-5            0           1         0           57          7
-12           3           4         0           69          -5
-10           2           2         0           64          0
-10           1           2         1           64          0
+10           1           2         0           62          2
+5            0           1         0           56          8
+12           3           4         0           68          -4
+10           2           2         0           63          1
+11           1           2         1           64          0
 ===========  ==========  ========  ==========  ==========  =========
 
 The latency run of the testbench measures 61 cycles, because its tracks do
@@ -250,65 +253,94 @@ Every word that a pass reads takes a pair, whether its record lies in the
 span or not. A record that the pass reads before the track's records
 therefore costs it one read cycle, unless the other group of the pass has
 at least as many words. Records of the span written before the selection
-are read, as they must be. Records before the span leave their rings
-while the dispatcher is idle (Interface Specification, section 4.3). Each
-group's sweeper sorts the records at the head of its ring into two head
-runs, one record in each idle cycle without a write to its SRAM, and a run
-leaves whole once its slice lies before the span of the threshold slice.
-A pass of the threshold slice starts behind every run whose slice lies
-before its span (section 5.3).
+are read, as they must be. Records before the span are not read
+(Interface Specification, sections 4.3 and 5.3). Each group ring is cut
+into runs at every record of a newer slice, so the first record of a run
+holds the run's slice. Three runs are held in registers, and the ends of
+further runs are written as links into the SRAM and fetched back as the
+registers free up, one run every two cycles, in cycles in which the SRAM
+has no record write and no pass read. A run whose slice lies before the
+span of the threshold slice leaves while the dispatcher is idle, and a
+pass of the threshold slice starts behind every such run, behind the runs
+kept as links when the last one spilled lies before the span, and behind
+the open run too when it and everything ahead of it lie before the span.
 
 A record of slice s-64 lies in the span of every slice up to s-1, so it
 lies before the span of the threshold only from the cycle in which the
-track's pass is selected, one cycle before the pass starts, and the
-track's own writes hold the group's SRAM just before. The record can no
-longer be swept then, but the sweeper has put it in a head run long
-before, and the pass starts behind that run. Old records of a group that
-is emptied in the decision cycle or earlier cost nothing either, because
-the selection is registered after the emptying.
+track's pass is selected, one cycle before the pass starts. The track's
+first write closes its run, which is then held or spilled, so the pass
+starts behind it. Records of many slices that come to lie before the span
+a few cycles apart leave as whole runs while the dispatcher is idle. While
+it is busy, the held runs before the span are joined, so the fetch finds a
+free register. Runs that still wait as links when the track's pass is
+selected, because passes of another window held the SRAM, are skipped with
+them. Old records of a group that is emptied in the decision cycle or
+earlier cost nothing either, because the selection is registered after the
+emptying. The older slice is written first when two hits reach one group
+in one cycle, so with equal offsets a record before the span never lies in
+the run of a record of the span.
 
-A record before the span is still read, and costs its cycle, in four
-cases:
+A record before the span is still read, and costs its cycle, in the cases
+below. The first three involve contention as the Interface Specification,
+section 9.2, defines it, and the last was not seen without it in the busy
+sweep below.
 
-- the dispatcher was busy from the record's write to the track's pass, so
-  the sweeper never reached it, which is contention;
-- the track's pass is not of the threshold slice, because a later slice
-  closed before its selection, which is also contention;
-- the group holds records of three or more slices that come to lie before
-  the span shortly before the pass. With both runs held, a record of a newer slice stops the sweep until the
-  threshold moves, and the records of the third slice are swept only after
-  the first run leaves, often too late;
-- the record was written behind a record of the span, which happens when
-  hits of two slices reach one group in the same cycle and the lower layer
-  holds the newer one, so it joins a run that lies in the span.
+- The track's pass is not of the threshold slice, because a later slice
+  closed before its selection while the dispatcher was busy.
+- Runs of the span fill the registers.
+- The record was written behind a record of a newer slice of the span,
+  which needs offsets that differ between layers or a hit held back in a
+  link buffer.
+- The record lies in a merged open run that the track's first record
+  joins, which needs runs that still wait as links when the track's first
+  record is written and passes of another window that read the group while
+  the old records were written.
 
-The last two cases miss the bound of 64 cycles without contention
-(Interface Specification, section 9.2). The sweep of the reference model
-(``latency_sweep.py --behind --fit-depth 10 --counts 2 4 8``) put 2, 4 or
-8 records in each of one to four slices between s-70 and s-64 ahead of the
-worst-case arrival of the budget, in three arrival phases, 11,970 runs in
-all. The largest latencies are given below, with those of the rule without
-head runs (``--runs 0``, one and two slices only).
+The sweep of the reference model
+(``latency_sweep.py --behind --fit-depth 10``) put records in one to seven
+of the slices s-70 to s-64 ahead of the worst-case arrival of the budget,
+in three arrival phases: 2, 4 or 8 records a slice in one to four slices
+(11,970 runs) and 2 or 8 in five to seven slices (3,744 runs). The largest
+latencies are given below, with those that the same sweep gave on the
+model of commit 7be396c (two head runs and a sweep) and on release 1.3's
+rings.
 
-==========================  =============  ================
-Slices with old records     Head runs      No head runs
-==========================  =============  ================
-One                         63             71
-Two                         63             78
-Three                       76             \-
-Four                        82             \-
-==========================  =============  ================
+==========================  ==========  ============  ==================
+Slices with old records     Runs        Two runs and  Release 1.3's
+                                        a sweep       rings
+==========================  ==========  ============  ==================
+One                         62          63            71
+Two                         62          63            78
+Three                       62          76            \-
+Four                        62          82            \-
+Five to seven               62          \-            \-
+==========================  ==========  ============  ==================
 
-The reference model's test suite holds the listed misses as expected
-failures: 76 cycles behind eight records in each of the slices s-66 to
-s-64, 85 behind eight in each of s-77 to s-70, and 65 behind a record of
-s-64 written in the same cycle as one of s-63, which alone gives 64.
+The busy sweep of the reference model (``latency_sweep.py --busy
+--fit-depth 10``) put one or two records in each of 4 to 20 slices before
+the span ahead of the worst-case arrival in group 1, and 29 hits one a
+slice in cell 0, 5, 7, 17 or 63, ending 22 to 48 slices before the track's,
+whose passes keep the dispatcher busy and read group 1 as well from cells
+0 to 17. Each of its 560 scenes was run with the old records, with the
+other hits and with both. In 423 scenes the dispatcher was busy as the
+track's last hit arrived, or the other hits alone took the track above 64
+cycles, which is contention. In the other 137 the old records cost the
+track no cycle. The same sweep on the model without the skip of the runs
+kept as links found a cost of 7 cycles (69 in all, behind one record in
+each of 20 slices with hits of cell 0 up to s-42).
 
-The boundary case of the testbench holds 30 clean tracks, each behind
-records of one slice 64 to 67 slices before its own. Every track takes the
-cycles it takes alone, 59 to 63 against the bound of 64. The RTL without head runs gave the same
-tracks up to 71 cycles, and 67 for the ordinary track of cell 17 behind
-eight records of slice 4431.
+The boundary case of the testbench holds 40 clean tracks behind records
+before their span. Thirty lie behind records of one slice 64 to 67 slices
+before their own, and seven repeat the worst-case arrival behind records
+of 3 to 20 slices (eight in each of s-67 to s-64, the densest) and behind
+records of s-64 and s-63 that reach one group in one cycle. In the last
+three, records of 8 to 20 slices come to lie before the span while passes
+of another window keep the dispatcher busy, and in the last of them those
+passes read the track's group as well. Every track takes the cycles
+it takes alone, 59 to 63 against the bound of 64. The RTL of commit
+7be396c (two head runs and a sweep) gave the ten tracks of the
+worst-case arrival behind old records 63 to 85 cycles, and the model with
+release 1.3's rings gives the track of cell 17 67 cycles.
 
 The behind case of the testbench holds thirteen clean tracks whose groups
 hold older records. In three of them the records lie 66 or 100 slices
@@ -355,7 +387,8 @@ The hub holds eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs (416.64 x
 118.78 um), one per group of eight cells, behind ``hit_memory``, which ties
 the BIST inputs off and ``A_DLY`` to 1. Each word holds one hit record with
 its full 17-bit corrected time, so a record can never be taken for a newer
-one when the time wraps. At the planned hit rates a group holds far fewer
+one when the time wraps. Bits 31:23 hold the link of a spilled head run,
+which is written through the SRAM's bit mask without touching the record. At the planned hit rates a group holds far fewer
 than its 256 records within the 1,024 ns span. Clock to data out is 5.19 ns
 at the slow corner, so ``A_DOUT`` goes straight to a register.
 
@@ -660,8 +693,8 @@ pipeline has 9 stages.
 8.5 Latency
 -----------
 
-The budget of section 4 totals 63 cycles against the bound of 64, so the
-margin is 1 cycle. The largest items are the candidate issue (24 cycles,
+The budget of section 4 totals 62 cycles against the bound of 64, so the
+margin is 2 cycles. The largest items are the candidate issue (24 cycles,
 fixed by the number of fit units) and the fit pipeline.
 
 8.6 Floorplan sizes
@@ -712,9 +745,11 @@ top-place-12). The record of newest hits of release 1.3 (Interface
 Specification, section 5.2) adds 168,847 um2 at synthesis, so the own area
 is used at 54.4% at the floorplan and 61.6% after the clock tree
 (top-route-67), above the 52%. The head runs of the group rings (Interface
-Specification, section 4.3) bring the top to 54,889 cells at synthesis and
-its own area to 59.2% at the floorplan (top-route-75). The die is kept at
-the frozen outline.
+Specification, section 4.3) brought the top to 54,889 cells at synthesis and
+its own area to 59.2% at the floorplan in their first form (top-route-75),
+and bring it to 59,381 cells and 61.8% with three runs in registers and
+further runs as links in the SRAM (main's build, on tile views made from a
+placed tile). The die is kept at the frozen outline.
 
 In the column, stack B spans 75.60 to 665.28 um and stack A 1,334.34 to
 1,924.02 um above the die's south edge, and the 669.06 um between them hold
@@ -769,6 +804,11 @@ dispatcher, a window also due when     completed a window early left a
 every layer is pending or recent       track's four-hit segment to a
                                        dispatch K slices after its last hit
                                        (release 1.3)
+Head runs of the group rings, three    Requirement 7: a clean track behind
+in registers and further ones as       records that lay before its span took
+links in the SRAM, and the older       up to 71 cycles (commit d5a92fd), and
+slice written first                    up to 85 with two runs and a sweep
+                                       (commit 7be396c)
 =====================================  ======================================
 
 The first synthesis gave the sizes below. They replace the estimates of

@@ -115,11 +115,10 @@ def continuation(words, start, length):
 
 
 def simulate(case, words, timing=model.Timing(), slot_order="read", newest_record=True,
-             head_removal=True, head_runs=model.RUNS):
+             head_removal=True):
     extended = list(words) + continuation(words, case.start, DRAIN_CYCLES)
     return model.run(extended, case.configurations, timing, slot_order,
-                     newest_record=newest_record, head_removal=head_removal,
-                     head_runs=head_runs)
+                     newest_record=newest_record, head_removal=head_removal)
 
 
 def expected_of(result):
@@ -1876,17 +1875,18 @@ def behind_case():
                            check_emptying(case, group, emptying))
         cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
 
-    # Old records that become removable in the last slices before the track,
-    # in every group, on side a for even groups and on side b for odd ones
+    # Old records that come to lie before the span in the last slices before
+    # the track, in every group, on side a for even groups and on side b for
+    # odd ones
     scenes = []
     for group in range(model.GROUPS):
         cell = 8 * group + (2 if group % 2 == 0 else 1)
         hits, track, track_slice = track_after_old(rng, group, NEAR_RECORDS, NEAR_GAP,
                                                    stimulus.tdc(cycle, start), cell)
         add_behind_track(case, hits, track, track_slice)
-        scenes.append((group, len(case.tracks) - 1))
+        scenes.append((len(case.tracks) - 1, group, 4))
         cycle = stimulus.first_cycle_at(track[-1][2], start) + BEHIND_SPACING
-    case.checks.append(lambda case, result, queue: check_sweep_rate(case, result, queue, scenes))
+    case.checks.append(lambda case, result, queue: check_pass_words(case, scenes))
     case.checks.append(check_behind)
     case.tail = 150
     return case
@@ -1934,28 +1934,6 @@ def check_behind(case, result, queue):
                f"head_removal off")
 
 
-class RestartingSweeper(model.SegmentFitterModel):
-    """The model with the sweeper of one group sent back to the head in every idle cycle.
-
-    Its reads then return to words already in flight, and it removes about
-    one record in three cycles. Used only to show that a case needs the
-    sweeper's rate of one record a cycle.
-    """
-
-    def __init__(self, configurations, timing, group):
-        super().__init__(configurations, timing)
-        self.slow_group = group
-
-    def step(self, words):
-        group = self.slow_group
-        idle = self.idle_register
-        emptying = self.slice_close and model.slice_difference(
-            self.close_slice, self.close_last_slice[group]) > model.RETENTION_SLICES
-        pointer = self.sweep_pointer[group]
-        super().step(words)
-        self.sweep_pointer[group] = self.frontier(group) if idle or emptying else pointer
-
-
 def pass_words(fitter, words, slices):
     """Run a model and give the words of each group read by the pass of each slice in slices."""
     found = {}
@@ -1970,32 +1948,23 @@ def pass_words(fitter, words, slices):
     return found
 
 
-def check_sweep_rate(case, result, queue, scenes):
-    """Records that become removable just before a track leave at one a cycle, and must.
+def check_pass_words(case, scenes):
+    """The first pass of each track reads only the planned words of the old records' group.
 
-    scenes holds the group and track entry of each such track. The pass of
-    the track reads only the track's four records of the group. With a
-    sweeper that removes about one record in three cycles, old records are
-    still in the ring at that pass, which reads them, and the track takes
-    more than 64 cycles.
+    scenes holds the track entry, the group of the old records and the
+    words planned: the track's records of that group and any old record
+    that lies in the span.
     """
-    words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
-                                          case.silences, case.tail)
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
     words = list(words) + continuation(words, case.start, DRAIN_CYCLES)
-    slices = {case.tracks[track][1] & model.SLICE_MASK for _, track in scenes}
+    slices = {case.tracks[track][1] & model.SLICE_MASK for track, _, _ in scenes}
     read = pass_words(model.SegmentFitterModel(case.configurations, RTL_TIMING), words, slices)
-    for group, track in scenes:
-        indices, track_slice, _ = case.tracks[track]
-        track_slice &= model.SLICE_MASK
-        expect(read[track_slice][group] == 4, case, f"slice {track_slice}: the pass reads "
-               f"{read[track_slice][group]} words of group {group}")
-        fitter = RestartingSweeper(case.configurations, RTL_TIMING, group)
-        slow = pass_words(fitter, words, {track_slice})
-        dispatches = [d for d in fitter.result.dispatches if d.slice_number == track_slice]
-        latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
-        expect(slow[track_slice][group] > 4 and latency > LATENCY_BOUND, case,
-               f"slice {track_slice}: {slow[track_slice][group]} words of group {group} and "
-               f"{latency} cycles with the sweeper at a third of its rate")
+    for track, group, planned in scenes:
+        track_slice = case.tracks[track][1] & model.SLICE_MASK
+        found = read.get(track_slice, {}).get(group)
+        expect(found == planned, case, f"slice {track_slice}: the pass reads {found} words of "
+               f"group {group}, planned {planned}")
 
 
 # ---- boundary ---------------------------------------------------------------
@@ -2006,21 +1975,58 @@ BOUNDARY_START    = 70004
 BOUNDARY_OLD      = [(index % 2, 22 + (index // 2) % 2, 70897 + index) for index in range(8)]
 BOUNDARY_TRACK    = [(3, 17, 71660), (1, 17, 71678), (0, 17, 71904), (2, 17, 71922)]
 BOUNDARY_SLICE    = 4495
-BOUNDARY_TODAY    = 67
+BOUNDARY_OLD_RINGS = 67
 BOUNDARY_SPACING  = 120
 BOUNDARY_RANDOM   = 16
 BOUNDARY_LATE     = 14
 BUDGET_LEAD       = 160
 
-# Old records ahead of the worst-case arrival of the 63-cycle budget: lead
-# in slices, records, latency without head runs
+# Old records ahead of the worst-case arrival of the budget: lead in slices,
+# records, latency with the rings of release 1.3
 BOUNDARY_VARIANTS = (
-    (0, 0, 63),
-    (64, 2, 65), (64, 4, 67), (64, 8, 71),
+    (0, 0, 62),
+    (64, 2, 64), (64, 4, 66), (64, 8, 70),
     (65, 2, 64), (65, 4, 66), (65, 8, 70),
-    (66, 2, 63), (66, 4, 63), (66, 8, 66),
-    (67, 2, 63), (67, 4, 63), (67, 8, 66),
+    (66, 2, 64), (66, 4, 66), (66, 8, 70),
+    (67, 2, 64), (67, 4, 66), (67, 8, 70),
 )
+
+# Old records of cell 8g+7 ahead of the worst-case arrival, in more slices
+# than a group holds head runs, and two records of one cycle on either side
+# of the span. Each scene keeps the arrival phase that it has with the link
+# start and track slice of its reference: group, leads in slices (None for
+# the pair across the span), records a slice, reference, cell of the track
+# in its group (4 reads the old records on side a, 1 on side b), latency
+# with the rings of release 1.3.
+ARRIVAL_REFERENCE = (74477, 4791)
+LATE_REFERENCE    = (97515, 6231)
+ARRIVAL_SCENES    = (
+    (5, range(64, 68), 8, ARRIVAL_REFERENCE, 4, 94),
+    (5, range(64, 67), 8, ARRIVAL_REFERENCE, 4, 86),
+    (5, range(64, 67), 4, ARRIVAL_REFERENCE, 4, 74),
+    (5, range(70, 78), 8, ARRIVAL_REFERENCE, 4, 124),
+    (5, range(64, 84), 1, ARRIVAL_REFERENCE, 4, 82),
+    (6, range(64, 68), 8, ARRIVAL_REFERENCE, 1, 94),
+    (1, None, 2, LATE_REFERENCE, 4, 64),
+)
+
+# Old records of cell 8g+7 while the dispatcher is busy with the window of
+# another cell, whose hits come one a slice on links 0 and 1 in turn, so
+# that it is idle only in the last cycles before the track: group, leads of
+# the old records in slices, records a slice, leads of the other hits, their
+# cell, latency with the rings of release 1.3. The passes of cell 0 read
+# group 1 as well, which holds up the link reads there.
+BUSY_REFERENCE    = (27092, 1949)
+BUSY_SCENES       = (
+    (1, range(64, 72), 2, range(40, 69), 63, 78),
+    (1, range(64, 76), 2, range(36, 65), 63, 86),
+    (1, range(64, 84), 1, range(40, 69), 0, 79),
+)
+
+# Hits of the scene of slices s-77 to s-70 that find their link buffer full,
+# because it brings eight records of one group in each slice and the group
+# writes one a cycle
+BOUNDARY_DROPPED  = 2
 
 
 def boundary_hits(group, count, old_slice, first=1, cells=None):
@@ -2056,20 +2062,20 @@ def boundary_cell(index):
     return group, 8 * group + 1
 
 
-def budget_track(group, track_slice):
-    """Four hits in cell 8g+4 that reach the link ports in one cycle, the worst case of the budget."""
-    cell = 8 * group + 4
+def budget_track(group, track_slice, offset=4):
+    """Four hits in cell 8g+offset that reach the link ports in one cycle, the worst case of
+    the budget."""
+    cell = 8 * group + offset
     time = 16 * track_slice
     return [(0, cell, time - 4), (1, cell, time), (2, cell, time - 1), (3, cell, time - 3)]
 
 
 def budget_slice(start, cycle):
-    """The first slice after cycle with the arrival phase of the figures in BOUNDARY_VARIANTS.
+    """The first slice after cycle with one arrival phase for all of BOUNDARY_VARIANTS.
 
     The budget track then reaches the link ports 1 ns after the start of its
     slice s, and the first word of slice s - 63 comes 6 ns after the start of
-    that slice. The latency behind old records changes by up to two cycles
-    with the second phase.
+    that slice.
     """
     def late(time):
         return stimulus.tdc(stimulus.first_cycle_at(time, start), start) - time
@@ -2080,16 +2086,81 @@ def budget_slice(start, cycle):
     return track_slice
 
 
+def arrival_hits(group, track_slice, leads, count):
+    """Old hits of an arrival scene in cell 8g+7, oldest slice first.
+
+    With leads, count hits in each slice track_slice - lead, on links 0 and
+    1 in turn, from 1 ns after the slice start and 1 ns apart. Without, a
+    hit at the start of slice track_slice - 63 on link 0 and one at the end
+    of track_slice - 64 on link 1, which reach the link ports in one cycle.
+    """
+    cell = 8 * group + 7
+    if leads is None:
+        time = 16 * (track_slice - (model.SPAN_SLICES - 1))
+        return [(0, cell, time), (1, cell, time - 1)]
+    hits = []
+    for lead in sorted(leads, reverse=True):
+        hits += [(index % 2, cell, 16 * (track_slice - lead) + 1 + index)
+                 for index in range(count)]
+    return hits
+
+
+def busy_hits(group, track_slice, leads, count, stream, cell):
+    """Old hits of a busy scene and the hits of another cell that keep the dispatcher busy."""
+    far = [(lead % 2, cell, 16 * (track_slice - lead) + 3) for lead in stream]
+    return arrival_hits(group, track_slice, leads, count) + far
+
+
+def busy_slice(start, cycle, group, leads, count, stream, cell):
+    """The first slice whose busy scene starts after cycle with the arrival pattern of its
+    reference."""
+    reference_start, reference_slice = BUSY_REFERENCE
+    planned = relative_sends(busy_hits(group, reference_slice, leads, count, stream, cell)
+                             + budget_track(group, reference_slice), reference_start)
+    track_slice = slice_of(stimulus.tdc(cycle, start)) + max(leads) + 6
+    while relative_sends(busy_hits(group, track_slice, leads, count, stream, cell)
+                         + budget_track(group, track_slice), start) != planned:
+        track_slice += 1
+    return track_slice
+
+
+def relative_sends(hits, start):
+    """Send cycles of hits on idle links, counted from the send of the last one.
+
+    A start moved by 727 ns moves every send by 100 cycles, so the links
+    start a few hundred cycles before the hits.
+    """
+    first = min(time for _, _, time in hits)
+    start += max(0, (first - start) // 727 - 3) * 727
+    _, sent = stimulus.build_stimulus(hits, start, [model.Configuration()], (), 1)
+    return [cycle - sent[-1] for cycle in sent]
+
+
+def arrival_slice(start, cycle, group, leads, count, reference, offset):
+    """The first slice whose scene starts after cycle with the arrival pattern of reference."""
+    reference_start, reference_slice = reference
+    planned = relative_sends(arrival_hits(group, reference_slice, leads, count)
+                             + budget_track(group, reference_slice, offset), reference_start)
+    oldest = max(leads) if leads is not None else model.SPAN_SLICES
+    track_slice = slice_of(stimulus.tdc(cycle, start)) + oldest + 6
+    while relative_sends(arrival_hits(group, track_slice, leads, count)
+                         + budget_track(group, track_slice, offset), start) != planned:
+        track_slice += 1
+    return track_slice
+
+
 def boundary_case():
     """Clean tracks behind old records that lie just before their span."""
     rng = random.Random(4495)
     start = BOUNDARY_START
     case = Case("boundary", start, [model.Configuration()], tracks=[])
     plan = []
+    scenes = []
 
     # Case of the eight records in group 2, on side b
     add_boundary_track(case, BOUNDARY_OLD, BOUNDARY_TRACK, BOUNDARY_SLICE)
-    plan.append(BOUNDARY_TODAY)
+    plan.append(BOUNDARY_OLD_RINGS)
+    scenes.append((len(case.tracks) - 1, 2, 4))
     cycle = stimulus.first_cycle_at(BOUNDARY_TRACK[-1][2], start) + BOUNDARY_SPACING
 
     for index in range(BOUNDARY_RANDOM):
@@ -2104,17 +2175,42 @@ def boundary_case():
             + BOUNDARY_SPACING
 
     # Worst-case arrival behind records of one slice, group 7 alone with an empty side b
-    for index, (lead, count, today) in enumerate(BOUNDARY_VARIANTS):
+    for index, (lead, count, old_rings) in enumerate(BOUNDARY_VARIANTS):
         group = index % model.GROUPS
         track_slice = budget_slice(start, cycle + BUDGET_LEAD)
         hits = [(number % 2, 8 * group + 7, 16 * (track_slice - lead) + 2 * number)
                 for number in range(count)]
         track = budget_track(group, track_slice)
         add_boundary_track(case, hits, track, track_slice)
-        plan.append(today)
+        plan.append(old_rings)
+        scenes.append((len(case.tracks) - 1, group, 4))
         cycle = stimulus.first_cycle_at(16 * track_slice, start) + BOUNDARY_SPACING
 
+    # Worst-case arrival behind records of three to twenty slices, and behind
+    # a record before the span written in the cycle of one of the span. The
+    # pass reads the record of the span, one word more than the track alone.
+    for group, leads, count, reference, offset, old_rings in ARRIVAL_SCENES:
+        track_slice = arrival_slice(start, cycle, group, leads, count, reference, offset)
+        hits = arrival_hits(group, track_slice, leads, count)
+        add_boundary_track(case, hits, budget_track(group, track_slice, offset), track_slice)
+        plan.append(old_rings)
+        scenes.append((len(case.tracks) - 1, group, 4 + (leads is None)))
+        cycle = stimulus.first_cycle_at(16 * track_slice, start) + BOUNDARY_SPACING
+
+    # Worst-case arrival behind records of 8 to 20 slices that come to lie
+    # before the span while the dispatcher is busy with another window
+    for group, leads, count, stream, cell, old_rings in BUSY_SCENES:
+        track_slice = busy_slice(start, cycle, group, leads, count, stream, cell)
+        hits = sorted(busy_hits(group, track_slice, leads, count, stream, cell),
+                      key=lambda hit: hit[2])
+        add_boundary_track(case, hits, budget_track(group, track_slice), track_slice)
+        plan.append(old_rings)
+        scenes.append((len(case.tracks) - 1, group, 4))
+        cycle = stimulus.first_cycle_at(16 * track_slice, start) + BOUNDARY_SPACING
+
+    case.checks.append(lambda case, result, queue: check_pass_words(case, scenes))
     case.checks.append(lambda case, result, queue: check_boundary(case, plan))
+    case.status = (BOUNDARY_DROPPED, 0, 0)
     case.tail = 150
     return case
 
@@ -2125,24 +2221,90 @@ def add_boundary_track(case, hits, track, track_slice):
 
 
 def check_boundary(case, plan):
-    """Without head runs, the tracks are as late as planned, and most random ones above 64.
+    """With the rings of release 1.3 the tracks are as late as planned, and most random ones
+    above 64.
 
     A planned figure of None marks a random track.
     """
     words, sent = stimulus.build_stimulus(case.hits, case.start, case.configurations,
                                           case.silences, case.tail)
-    old = simulate(case, words, RTL_TIMING, head_runs=0)
+    old = simulate(case, words, RTL_TIMING, head_removal=False)
     late = 0
-    for (indices, track_slice, _), today in zip(case.tracks, plan):
+    for (indices, track_slice, _), planned in zip(case.tracks, plan):
         dispatches = [d for d in old.dispatches if d.slice_number == track_slice & model.SLICE_MASK]
         latency = max(c for d in dispatches for c in d.out_cycles) - max(sent[i] for i in indices)
-        if today is None:
+        if planned is None:
             late += latency > LATENCY_BOUND
         else:
-            expect(latency == today, case, f"slice {track_slice}: {latency} cycles without head "
-                   f"runs, planned {today}")
+            expect(latency == planned, case, f"slice {track_slice}: {latency} cycles with the "
+                   f"rings of release 1.3, planned {planned}")
     expect(late >= BOUNDARY_LATE, case, f"{late} random tracks above {LATENCY_BOUND} cycles "
-           f"without head runs, planned {BOUNDARY_LATE} at least")
+           f"with the rings of release 1.3, planned {BOUNDARY_LATE} at least")
+
+
+# ---- retention --------------------------------------------------------------
+
+# Two bursts of two-layer hits in cell 12, one every 7 ns on links 0 and 1
+# in turn, so that group 1 is written in nearly every cycle, with a cell
+# drift time that makes K = 62. The first burst lies in 61 slices and is
+# dispatched in one pass whose span holds all of it, so the pass removes
+# none of it and only the runs that leave while the dispatcher is idle
+# empty the ring before the second burst. That burst starts 79 slices after
+# the first ends, before the emptying, and the two together would not fit
+# in the ring.
+RETENTION_START    = 40000
+RETENTION_VELOCITY = SLOW_VELOCITY
+RETENTION_CELL     = 12
+RETENTION_SLICES   = 61
+RETENTION_GAP      = 79
+RETENTION_SPACING  = 7
+RETENTION_TRACK    = 44
+
+
+class NeverIdleModel(model.SegmentFitterModel):
+    """The model with a dispatcher that is never idle, so no run leaves the ring."""
+
+    def step_runs(self, group, granted, idle, *others):
+        return super().step_runs(group, granted, False, *others)
+
+
+def retention_burst(first_slice):
+    end = 16 * (first_slice + RETENTION_SLICES)
+    return [(index % 2, RETENTION_CELL, time) for index, time in
+            enumerate(range(16 * first_slice + 1, end, RETENTION_SPACING))]
+
+
+def retention_case():
+    """Records that only the idle departure of runs removes before a second burst."""
+    start = RETENTION_START
+    configuration = model.Configuration(drift_velocity=RETENTION_VELOCITY)
+    case = Case("retention", start, [configuration], tracks=[])
+    first = slice_of(stimulus.tdc(100, start))
+    second = first + RETENTION_SLICES + RETENTION_GAP
+    case.hits.extend(retention_burst(first) + retention_burst(second))
+
+    # A clean track after the second burst's pass
+    track_slice = second + 2 * RETENTION_SLICES + 20
+    cell = RETENTION_TRACK
+    times = relative_times(cell, 0.0, 0.0, velocity=RETENTION_VELOCITY)
+    crossing = 16 * track_slice + 8 - max(time for _, time in times)
+    track = [(layer, cell, crossing + time) for layer, time in times]
+    add_behind_track(case, [], track, track_slice)
+    case.clean_slices.add(track_slice)
+    case.checks.append(check_retention)
+    return case
+
+
+def check_retention(case, result, queue):
+    """Without the idle departure of runs the second burst overflows the ring."""
+    words, _ = stimulus.build_stimulus(case.hits, case.start, case.configurations,
+                                       case.silences, case.tail)
+    words = list(words) + continuation(words, case.start, DRAIN_CYCLES)
+    never_idle = NeverIdleModel(case.configurations, RTL_TIMING)
+    for word in words:
+        never_idle.step(word)
+    ring_full = never_idle.result.counters.ring_full
+    expect(ring_full > 0, case, f"{ring_full} hits dropped at a full ring without idle cycles")
 
 
 # ---- Main -------------------------------------------------------------------
@@ -2163,6 +2325,7 @@ CASES = {
     "noisy": noisy_case,
     "behind": behind_case,
     "boundary": boundary_case,
+    "retention": retention_case,
 }
 
 

@@ -196,13 +196,13 @@ BEHIND_WIDTHS = range(1, 5)
 BEHIND_COUNTS = range(1, 9)
 
 
-def behind_points(timing, runs, counts, widths):
+def behind_points(timing, counts, widths):
     """Old records in 1 to 4 distinct slices of s - 64 to s - 70, each slice with a count."""
     for start, track_slice in BEHIND_PHASES:
         for width in widths:
             for leads in itertools.combinations(BEHIND_LEADS, width):
                 for numbers in itertools.product(counts, repeat=width):
-                    yield timing, runs, start, track_slice, leads, numbers
+                    yield timing, start, track_slice, leads, numbers
 
 
 def behind_hits(track_slice, leads, numbers):
@@ -215,12 +215,12 @@ def behind_hits(track_slice, leads, numbers):
 
 
 def measure_behind(point):
-    timing, runs, start, track_slice, leads, numbers = point
+    timing, start, track_slice, leads, numbers = point
     old, track = behind_hits(track_slice, leads, numbers)
     configurations = [model.Configuration()]
     words, sent = stimulus.build_stimulus(old + track, start, configurations, (), 10)
     words = list(words) + generate_cases.continuation(words, start, 150)
-    result = model.run(words, configurations, timing, head_runs=runs)
+    result = model.run(words, configurations, timing)
     dispatches = [d for d in result.dispatches if d.slice_number == track_slice]
     if len(dispatches) != 3 or any(len(d.segments) != 2 for d in dispatches):
         return None
@@ -228,11 +228,11 @@ def measure_behind(point):
     return latency, (start, track_slice), leads, numbers
 
 
-def behind_sweep(timing, jobs, runs, counts, widths):
+def behind_sweep(timing, jobs, counts, widths):
     worst = {}
     skipped = 0
     with Pool(jobs) as pool:
-        for found in pool.imap_unordered(measure_behind, behind_points(timing, runs, counts, widths),
+        for found in pool.imap_unordered(measure_behind, behind_points(timing, counts, widths),
                                          chunksize=64):
             if found is None:
                 skipped += 1
@@ -240,12 +240,90 @@ def behind_sweep(timing, jobs, runs, counts, widths):
             width = len(found[2])
             if width not in worst or found[0] > worst[width][0]:
                 worst[width] = found
-    print(f"timing {timing}, {runs} head runs, {len(counts)} counts a slice")
+    print(f"timing {timing}, {len(counts)} counts a slice")
     for width, (latency, (start, track_slice), leads, numbers) in sorted(worst.items()):
         pattern = ", ".join(f"{number} of s-{lead}" for lead, number in zip(leads, numbers))
         print(f"{width} slices  {latency:3d}  T0 {start} ns, s = {track_slice}: {pattern}")
     print(f"worst case {max(found[0] for found in worst.values())} cycles, "
           f"{skipped} tracks without six segments")
+    return 0
+
+
+# ---- Old records while another window keeps the dispatcher busy -------------
+
+# Cells of the other hits: windows of group 0 (cells 0, 5 and 7) read groups
+# 0 and 1, cell 17 reads groups 1 and 2, and cell 63 reads group 7 alone.
+BUSY_PHASE        = (27092, 1949)
+BUSY_CELLS        = (0, 5, 7, 17, 63)
+BUSY_OLD_SLICES   = (4, 8, 12, 20)
+BUSY_PER_SLICE    = (1, 2)
+BUSY_STREAM_ENDS  = range(22, 50, 2)
+BUSY_STREAM_HITS  = 29
+
+
+def busy_points(timing):
+    """Old records of cell 15 before the span, with one hit a slice in another cell."""
+    for cell in BUSY_CELLS:
+        for slices in BUSY_OLD_SLICES:
+            for per_slice in BUSY_PER_SLICE:
+                for end in BUSY_STREAM_ENDS:
+                    yield timing, cell, slices, per_slice, end
+
+
+def busy_latency(timing, hits, track, track_slice):
+    """Latency of the track and whether the dispatcher is busy as its last hit arrives."""
+    start = BUSY_PHASE[0]
+    configurations = [model.Configuration()]
+    hits = sorted(hits, key=lambda hit: hit[2])
+    words, sent = stimulus.build_stimulus(hits + track, start, configurations, (), 150)
+    words = list(words) + generate_cases.continuation(words, start, 300)
+    fitter = model.SegmentFitterModel(configurations, timing)
+    last = max(sent[len(hits):])
+    busy = False
+    for cycle, word in enumerate(words):
+        fitter.step(word)
+        if cycle == last:
+            busy = bool(fitter.queue) or fitter.select is not None or fitter.reader is not None
+    dispatches = [d for d in fitter.result.dispatches if d.slice_number == track_slice]
+    return max(c for d in dispatches for c in d.out_cycles) - last, busy
+
+
+def measure_busy(point):
+    timing, cell, slices, per_slice, end = point
+    track_slice = BUSY_PHASE[1]
+    track = generate_cases.budget_track(1, track_slice)
+    old = [(index % 2, 15, 16 * (track_slice - 64 - lead) + 1 + 4 * index)
+           for lead in range(slices) for index in range(per_slice)]
+    stream = [(lead % 2, cell, 16 * (track_slice - lead) + 3)
+              for lead in range(end, end + BUSY_STREAM_HITS)]
+    together, busy = busy_latency(timing, old + stream, track, track_slice)
+    old_alone, _ = busy_latency(timing, old, track, track_slice)
+    stream_alone, _ = busy_latency(timing, stream, track, track_slice)
+    return together, old_alone, stream_alone, busy, (cell, slices, per_slice, end)
+
+
+def busy_sweep(timing, jobs):
+    """Cost of the old records beyond the larger of their own and the other hits' latency."""
+    runs = 0
+    contended = 0
+    worst = None
+    with Pool(jobs) as pool:
+        for found in pool.imap_unordered(measure_busy, busy_points(timing), chunksize=4):
+            together, old_alone, stream_alone, busy, scene = found
+            runs += 1
+            if busy or stream_alone > generate_cases.LATENCY_BOUND:
+                contended += 1
+                continue
+            cost = together - max(old_alone, stream_alone)
+            if worst is None or cost > worst[0]:
+                worst = (cost, together, scene)
+    print(f"timing {timing}")
+    print(f"{runs} runs, {contended} with the dispatcher busy as the track's last hit arrives "
+          f"or the other hits alone above {generate_cases.LATENCY_BOUND} cycles")
+    cost, together, (cell, slices, per_slice, end) = worst
+    print(f"largest cost of the old records in the other {runs - contended} runs: {cost} cycles "
+          f"({together} in all), cell {cell}, {per_slice} records in each of {slices} slices, "
+          f"other hits up to s-{end}")
     return 0
 
 
@@ -264,8 +342,9 @@ def main():
                         help="tracks whose window a noise hit dispatched before the last hit")
     parser.add_argument("--behind", action="store_true",
                         help="the worst-case arrival behind old records of up to four slices")
-    parser.add_argument("--runs", type=int, default=model.RUNS,
-                        help="head runs a group keeps, for --behind")
+    parser.add_argument("--busy", action="store_true",
+                        help="the worst-case arrival behind old records while another window "
+                             "keeps the dispatcher busy")
     parser.add_argument("--counts", type=int, nargs="+", default=list(BEHIND_COUNTS),
                         help="records a slice, for --behind")
     parser.add_argument("--widths", type=int, nargs="+", default=list(BEHIND_WIDTHS),
@@ -278,7 +357,9 @@ def main():
     if args.early:
         return early_sweep(timing, args.jobs)
     if args.behind:
-        return behind_sweep(timing, args.jobs, args.runs, args.counts, args.widths)
+        return behind_sweep(timing, args.jobs, args.counts, args.widths)
+    if args.busy:
+        return busy_sweep(timing, args.jobs)
     worst = {}
     skipped = 0
     with Pool(args.jobs) as pool:

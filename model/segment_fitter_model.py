@@ -32,7 +32,7 @@ LINK_BUFFER         = 16
 RING_RECORDS        = 256
 AHEAD_SLICES        = 4
 RETENTION_SLICES    = 128
-RUNS                = 2
+RUNS                = 3
 QUEUE_DEPTH         = 4
 QUEUE_AGE           = 64
 DEFERRAL_LIMIT      = 62
@@ -517,21 +517,21 @@ class SegmentFitterModel:
     pair. For comparison slot_order can also be "arrival" (arrival order at
     the block). With newest_record False the due test is that of release
     1.2, without the record of newest hits. With head_removal False the
-    rings are those of release 1.3: no idle head removal, and a group is
-    emptied at a close only when no write was granted in the close cycle.
-    head_runs sets the head runs that a group keeps; with 0 the sweeper
-    stops at the first record of the span, as in release 1.4.
+    rings keep their records as in release 1.3: no run leaves while the
+    dispatcher is idle, every pass starts at the oldest pointer, a ring is
+    emptied by its last write before the decision cycle, and an emptying
+    does not end the pass sides that read the group.
     """
 
     def __init__(self, configurations=None, timing=Timing(), slot_order="read",
-                 newest_record=True, head_removal=True, head_runs=RUNS):
+                 newest_record=True, head_removal=True):
         self.configurations = list(configurations or [Configuration()])
         self.timing = timing
         self.slot_order = slot_order
         self.newest_record = newest_record
         self.idle_removal = head_removal
-        self.head_runs = head_runs
-        self.close_emptying = head_removal
+        self.emptying_ends_reads = head_removal
+        self.head_runs = head_removal
         self.applied = self.configurations[0]
         self.pending = deque(replace(c, cycle=c.cycle + timing.transfer_delay)
                              for c in self.configurations[1:])
@@ -598,11 +598,16 @@ class SegmentFitterModel:
         self.idle_register = True
         # The threshold register has no reset, so it holds None until loaded
         self.threshold_register = None
-        self.close_register = False
-        self.sweep_pointer = [0] * GROUPS
-        self.sweep_stop = [False] * GROUPS
-        self.sweep_stages = [[None, None] for _ in range(GROUPS)]
+        self.run_any = [False] * GROUPS
+        self.run_slice = [0] * GROUPS
+        self.run_start = [0] * GROUPS
+        self.open_merged = [False] * GROUPS
         self.runs = [[] for _ in range(GROUPS)]
+        self.chain_behind = [False] * GROUPS
+        self.spill = [None] * GROUPS
+        self.spill_slice = [0] * GROUPS
+        self.fetch_stages = [[None, None] for _ in range(GROUPS)]
+        self.link = [[0] * RING_RECORDS for _ in range(GROUPS)]
         self.close_write_pointer = [0] * GROUPS
         self.close_last_slice = [0] * GROUPS
         self.emptied = [False] * GROUPS
@@ -620,15 +625,158 @@ class SegmentFitterModel:
     def start_pointer(self, group, slice_number):
         """Where a pass of slice_number starts to read a group.
 
-        A pass of the threshold slice starts past the newest run before the
-        span of that slice, any other pass at the oldest pointer.
+        A pass of the threshold slice starts behind every held run whose
+        slice lies before the span of that slice, behind the runs kept as
+        links too when the newest of them does, and behind the open run
+        when that run and everything ahead of it do. Any other pass starts
+        at the oldest pointer.
         """
-        if slice_number != self.threshold_register:
-            return self.oldest_pointer[group]
-        for end, run_slice in reversed(self.runs[group]):
-            if before_span(run_slice, slice_number):
-                return end
-        return self.oldest_pointer[group]
+        start = self.oldest_pointer[group]
+        if slice_number != self.threshold_register or not self.idle_removal:
+            return start
+        before = [before_span(run_slice, slice_number) for _, run_slice in self.runs[group]]
+        for (end, _), old in zip(self.runs[group], before):
+            if old:
+                start = end
+        chain = self.chain_behind[group]
+        chain_before = chain and before_span(self.spill_slice[group], slice_number)
+        if all(before) and chain_before:
+            start = self.run_start[group]
+        if all(before) and (not chain or chain_before) and self.run_any[group] \
+                and before_span(self.run_slice[group], slice_number):
+            start = self.write_pointer[group]
+        return start
+
+    def step_runs(self, group, granted, idle, threshold, update, emptying, pass_read):
+        """The head runs and oldest pointer of one group at the end of a cycle.
+
+        granted is the slice of the record granted to the group in this
+        cycle, update a pass update in range and emptying the pointer of an
+        emptying, each None when absent. Returns whether the emptying
+        removed records.
+        """
+        if not self.head_runs:
+            if emptying is not None:
+                self.oldest_pointer[group] = emptying
+            elif update is not None:
+                self.oldest_pointer[group] = update
+            return False
+
+        runs = self.runs[group]
+        write = self.write_pointer[group]
+        oldest = self.oldest_pointer[group]
+        run_start = self.run_start[group]
+        open_slice = self.run_slice[group]
+        stage_valid = self.stage[group] is not None
+        chain = self.chain_behind[group]
+        spill = self.spill[group]
+        fetch = self.fetch_stages[group]
+        frontier = runs[-1][0] if runs else oldest
+        ends = emptying is not None or update is not None
+
+        # Memory port: record write, pass read, link write, link read
+        spill_write = spill is not None and not stage_valid and not pass_read
+
+        # A run before the span leaves while the dispatcher is idle
+        pop = self.idle_removal and idle and bool(runs) and threshold is not None \
+            and before_span(runs[0][1], threshold)
+        popped = runs[1:] if pop else list(runs)
+
+        # While the dispatcher is busy, two runs before the span are joined
+        # and the oldest pointer stays
+        if not pop and len(runs) >= 2 and threshold is not None \
+                and before_span(runs[1][1], threshold):
+            popped = runs[1:]
+
+        # Fetched link, judged at the read data register
+        result = fetch[1] if chain and not ends else None
+        if result is not None:
+            assert fetch[1][2] == frontier % RING_RECORDS, "link fetched away from the frontier"
+        caught = result is not None and result[0] == run_start
+
+        # Run boundary at a grant. A record of a slice newer than every
+        # record of the open run closes it. The closing run is pushed while a
+        # register is free and nothing waits in the memory, else spilled,
+        # unless a spill is still pending or the open run is merged, when the
+        # open run takes the newer slice instead. A pass update clears the
+        # runs, so a run closing with it is pushed.
+        write_group = granted is not None
+        boundary = write_group and self.run_any[group] \
+            and slice_difference(granted, open_slice) > 0
+        need_spill = (chain or len(popped) == RUNS) and update is None
+        merge = boundary and need_spill and emptying is None \
+            and ((spill is not None and not spill_write) or self.open_merged[group])
+        run_spill = boundary and need_spill and not merge and emptying is None
+        run_push = boundary and (stage_valid if emptying is not None else not need_spill)
+        merge_push = update is not None and emptying is None and (chain or bool(runs)) \
+            and (update - oldest) % 512 < (run_start - oldest) % 512
+
+        push = None
+        if result is not None:
+            push = (result[0], result[1])
+        elif run_push:
+            push = (write, open_slice)
+        elif merge_push:
+            push = (run_start, open_slice)
+        runs_next = [] if ends else popped
+        chain_next = chain and not caught and not ends
+        if push is not None:
+            assert len(runs_next) < RUNS, "run pushed into full registers"
+            runs_next = runs_next + [push]
+        if run_spill:
+            chain_next = True
+
+        # Link fetch, one read in flight
+        fetch_pointer = result[0] if result is not None else frontier
+        issue = None
+        if chain and not caught and not stage_valid and not pass_read and not spill_write \
+                and fetch[0] is None and len(runs_next) < RUNS and not ends \
+                and spill != fetch_pointer % RING_RECORDS:
+            word = fetch_pointer % RING_RECORDS
+            issue = (self.link[group][word], self.memory[group][word][2] >> 4, word)
+        self.fetch_stages[group] = [issue, None if ends else fetch[0]]
+
+        # Link write and spill register
+        if spill_write:
+            self.link[group][spill] = run_start
+        if run_spill:
+            self.spill[group] = run_start % RING_RECORDS
+            self.spill_slice[group] = open_slice
+        elif spill_write:
+            self.spill[group] = None
+
+        # Open run
+        empty_pointer = (write - int(stage_valid)) % 512
+        emptying_alone = emptying is not None and not stage_valid
+        if emptying is not None:
+            assert emptying == empty_pointer, "emptying away from the write pointer"
+        if write_group and merge:
+            self.open_merged[group] = True
+        elif write_group and (not self.run_any[group] or boundary or emptying_alone):
+            self.open_merged[group] = False
+        elif emptying is not None:
+            self.open_merged[group] = stage_valid
+        if write_group and (not self.run_any[group] or (boundary and not merge) or emptying_alone):
+            self.run_start[group] = write
+        elif emptying is not None:
+            self.run_start[group] = empty_pointer
+        if write_group and (not self.run_any[group] or boundary or emptying_alone):
+            self.run_slice[group] = granted
+        if write_group:
+            self.run_any[group] = True
+        elif emptying is not None:
+            self.run_any[group] = stage_valid
+        self.runs[group] = runs_next
+        self.chain_behind[group] = chain_next
+
+        # Oldest pointer: an emptying, then a pass update, then a run leaving
+        if emptying is not None:
+            self.oldest_pointer[group] = empty_pointer
+        elif update is not None:
+            self.oldest_pointer[group] = update
+        elif pop:
+            self.oldest_pointer[group] = runs[0][0]
+        return emptying is not None and self.emptying_ends_reads and oldest != empty_pointer
 
     # ---- One clk cycle ------------------------------------------------------
     def step(self, words):
@@ -641,29 +789,14 @@ class SegmentFitterModel:
         buffer_full = [len(link.buffer) == LINK_BUFFER for link in links]
         late = [False] * LAYERS
         eligible = [False] * LAYERS
-        head_delta = []
+        head_delta = [None] * LAYERS
         for layer, head in enumerate(heads):
             if head is None:
                 continue
             delta = slice_difference(head[1] >> 4, self.open_slice)
             late[layer] = self.open_valid and delta < 0
             eligible[layer] = self.open_valid and 0 <= delta < AHEAD_SLICES
-            head_delta.append(delta)
-
-        ring_full = [(self.write_pointer[g] - self.oldest_pointer[g]) % 512 == RING_RECORDS
-                     for g in range(GROUPS)]
-        grant = [False] * LAYERS
-        full_drop = [False] * LAYERS
-        for layer in range(LAYERS):
-            if not eligible[layer]:
-                continue
-            group = heads[layer][0] >> 3
-            if ring_full[group]:
-                full_drop[layer] = True
-                continue
-            grant[layer] = not any(eligible[lower] and heads[lower][0] >> 3 == group
-                                   for lower in range(layer))
-        pop = [grant[l] or full_drop[l] or late[l] for l in range(LAYERS)]
+            head_delta[layer] = delta
 
         # Close hold
         # The heads count one cycle late, because the feeder registers the
@@ -671,8 +804,8 @@ class SegmentFitterModel:
         # it, which a close in between makes the open one. The write stage
         # needs no flag. A record is written in the cycle after it leaves its
         # buffer head, so before the close, and the map is read after the close.
-        held_now = any(d <= 0 for d in head_delta)
-        held_next = any(d <= 1 for d in head_delta)
+        held_now = any(d is not None and d <= 0 for d in head_delta)
+        held_next = any(d is not None and d <= 1 for d in head_delta)
         held = self.held_next if self.slice_close else self.held_now
         hits_pending = not self.open_seen or held
 
@@ -812,52 +945,61 @@ class SegmentFitterModel:
             reader_done = True
             end_tag = started["tag"]
 
-        # Idle head removal
-        # While the dispatcher is idle, a sweeper per group reads its ring
-        # from the frontier on. With no head run held, a record before the
-        # span of the threshold slice is removed. Any other record joins the
-        # last run when it is no newer, or opens a run while one is free. A
-        # record that needs a run when none is free stops the sweeper until
-        # the end of the cycle after the next decision cycle, when the
-        # threshold moves on. A result counts only while its word is at the
-        # frontier, so that reads in flight never restart the sweep. A run
-        # whose slice falls before the span leaves the ring whole, at most
-        # one a cycle.
-        # Idle and the threshold are registered, so the sweepers see those of
-        # the cycle before. An entry pushed in that cycle is then never younger
-        # than the threshold, and no pass reads or starts in an idle cycle.
+        # Head runs
+        # Idle and the threshold are registered, so the run removal sees
+        # those of the cycle before. An entry pushed in that cycle is then
+        # never younger than the threshold, and no pass reads or starts in an
+        # idle cycle.
         idle = self.idle_register
         threshold = self.threshold_register
         idle_next = not self.queue and self.select is None and self.reader is None \
             and not pass_start and not any(self.grant_history)
         threshold_next = self.close_slice if self.slice_close else self.open_slice
-        sweep_issue = [None] * GROUPS
-        sweep_result = [None] * GROUPS
-        sweep_pop = [False] * GROUPS
-        if self.idle_removal:
+        in_range = [None] * GROUPS
+        for group, pointer in self.oldest_update:
+            span = (pointer - self.oldest_pointer[group]) % 512
+            fill = (self.write_pointer[group] - self.oldest_pointer[group]) % 512
+            if span <= fill:
+                in_range[group] = pointer
+
+        # Emptying in the decision cycle by the write pointer of the close
+        # cycle, so that a record granted in the decision cycle stays
+        emptying = [None] * GROUPS
+        if self.slice_close and self.head_runs:
             for group in range(GROUPS):
-                runs = self.runs[group]
-                sweep_pop[group] = idle and bool(runs) and before_span(runs[0][1], threshold)
-                if sweep_pop[group]:
-                    runs = runs[1:]
-                stage = self.sweep_stages[group][1]
-                if stage is not None and idle and not self.sweep_stop[group] \
-                        and stage[0] == self.frontier(group):
-                    pointer, record = stage
-                    assert threshold is not None, "removal judged before the threshold is loaded"
-                    record_slice = record[2] >> 4
-                    if not runs and before_span(record_slice, threshold):
-                        sweep_result[group] = ("remove", pointer)
-                    elif runs and slice_difference(record_slice, runs[-1][1]) <= 0:
-                        sweep_result[group] = ("extend", pointer)
-                    elif len(runs) < self.head_runs:
-                        sweep_result[group] = ("open", pointer, record_slice)
-                    else:
-                        sweep_result[group] = ("stop", pointer)
-                pointer = self.sweep_pointer[group]
-                if idle and self.stage[group] is None and not self.sweep_stop[group] \
-                        and pointer != self.write_pointer[group]:
-                    sweep_issue[group] = (pointer, self.memory[group][pointer % RING_RECORDS])
+                quiet = slice_difference(self.close_slice, self.close_last_slice[group])
+                if quiet > RETENTION_SLICES:
+                    emptying[group] = self.close_write_pointer[group]
+        elif self.slice_close:
+            # Release 1.3 emptied a ring by its last write before the
+            # decision cycle, so a record granted in the close cycle left too
+            for group in range(GROUPS):
+                quiet = slice_difference(self.close_slice, self.last_slice[group])
+                if quiet > RETENTION_SLICES:
+                    emptying[group] = self.write_pointer[group]
+        read_groups = set()
+        if pass_read:
+            read_groups = {(current["group"] + side) % GROUPS for side in read_sides}
+
+        # Feeder grants
+        # The head of the oldest slice wins a group, and the lower layer among
+        # heads of one slice. A full ring drops every head that asks for it.
+        ring_full = [(self.write_pointer[g] - self.oldest_pointer[g]) % 512 == RING_RECORDS
+                     for g in range(GROUPS)]
+        grant = [False] * LAYERS
+        full_drop = [False] * LAYERS
+        for layer in range(LAYERS):
+            if not eligible[layer]:
+                continue
+            group = heads[layer][0] >> 3
+            if ring_full[group]:
+                full_drop[layer] = True
+                continue
+            grant[layer] = not any(
+                eligible[other] and heads[other][0] >> 3 == group
+                and (head_delta[other], other) < (head_delta[layer], layer)
+                for other in range(LAYERS))
+        pop = [grant[l] or full_drop[l] or late[l] for l in range(LAYERS)]
 
         # Record decode at the read register
         read_stage = self.read_stages[1]
@@ -1064,72 +1206,22 @@ class SegmentFitterModel:
         self.ready_sample = ready_sample
 
         # Oldest pointers and head runs
-        # An emptying wins over a dispatcher update in range, which wins over
-        # a run leaving and an idle removal. An update or an emptying clears
-        # the runs.
-        oldest_start = list(self.oldest_pointer)
-        emptying = [False] * GROUPS
+        granted = [None] * GROUPS
+        for layer in range(LAYERS):
+            if grant[layer]:
+                granted[heads[layer][0] >> 3] = heads[layer][1] >> 4
         emptied = [False] * GROUPS
-        updated = [False] * GROUPS
-        for group, pointer in update:
-            span = (pointer - self.oldest_pointer[group]) % 512
-            fill = (self.write_pointer[group] - self.oldest_pointer[group]) % 512
-            if span <= fill:
-                self.oldest_pointer[group] = pointer
-                self.runs[group] = []
-                updated[group] = True
-        for group, result in enumerate(sweep_result):
-            if updated[group]:
-                continue
-            runs = self.runs[group]
-            if sweep_pop[group]:
-                self.oldest_pointer[group] = runs[0][0]
-                runs = runs[1:]
-            if result is not None and result[0] == "remove":
-                self.oldest_pointer[group] = (result[1] + 1) % 512
-            elif result is not None and result[0] == "extend":
-                runs = runs[:-1] + [((runs[-1][0] + 1) % 512, runs[-1][1])]
-            elif result is not None and result[0] == "open":
-                runs = runs + [((result[1] + 1) % 512, result[2])]
-            self.runs[group] = runs
-        if self.slice_close and self.close_emptying:
-            # Emptying by the last write before the close cycle, so that a
-            # record granted in the close or decision cycle stays. The pulse
-            # that ends a pass side is raised only when records leave.
-            for group in range(GROUPS):
-                quiet = slice_difference(self.close_slice, self.close_last_slice[group])
-                if quiet > RETENTION_SLICES:
-                    emptying[group] = True
-                    emptied[group] = oldest_start[group] != self.close_write_pointer[group]
-                    self.oldest_pointer[group] = self.close_write_pointer[group]
-                    self.runs[group] = []
-        elif self.slice_close:
-            for group in range(GROUPS):
-                quiet = slice_difference(self.close_slice, self.last_slice[group])
-                if quiet > RETENTION_SLICES:
-                    self.oldest_pointer[group] = self.write_pointer[group]
-                    self.runs[group] = []
+        for group in range(GROUPS):
+            emptied[group] = self.step_runs(group, granted[group], idle, threshold,
+                                            in_range[group], emptying[group],
+                                            group in read_groups)
         self.emptied = emptied
         if close_now:
             self.close_write_pointer = list(self.write_pointer)
             self.close_last_slice = list(self.last_slice)
 
-        # Sweepers
-        if self.idle_removal:
-            for group in range(GROUPS):
-                halt = sweep_result[group] is not None and sweep_result[group][0] == "stop"
-                if not idle or emptying[group] or halt:
-                    self.sweep_pointer[group] = self.frontier(group)
-                elif sweep_issue[group] is not None:
-                    self.sweep_pointer[group] = (self.sweep_pointer[group] + 1) % 512
-                if self.close_register:
-                    self.sweep_stop[group] = False
-                elif halt:
-                    self.sweep_stop[group] = True
-                self.sweep_stages[group] = [sweep_issue[group], self.sweep_stages[group][0]]
         self.idle_register = idle_next
         self.threshold_register = threshold_next
-        self.close_register = self.slice_close
         self.grant_history = [pass_read] + self.grant_history[:2]
 
         # Hit maps and memory writes from the write stage
@@ -1140,6 +1232,7 @@ class SegmentFitterModel:
                 continue
             layer, cell_low, time, number, address = stage
             self.memory[group][address] = (layer, cell_low, time, number)
+            self.link[group][address] = 0
             self.result.last_write[time >> 4] = cycle
             self.hit_map[(time >> 4) % AHEAD_SLICES][layer] |= 1 << (8 * group + cell_low)
 
@@ -1277,14 +1370,13 @@ class SegmentFitterModel:
 
 
 def run(stimulus, configurations=None, timing=Timing(), slot_order="read", drain=0,
-        newest_record=True, head_removal=True, head_runs=RUNS):
+        newest_record=True, head_removal=True):
     """Model a whole stimulus: one (valid, data) pair per link for each cycle.
 
     drain cycles of idle links follow the stimulus, so that every window
     already closed is fitted; the links then fall silent.
     """
-    model = SegmentFitterModel(configurations, timing, slot_order, newest_record, head_removal,
-                               head_runs)
+    model = SegmentFitterModel(configurations, timing, slot_order, newest_record, head_removal)
     for words in stimulus:
         model.step(words)
     idle = ((0, 0),) * LAYERS

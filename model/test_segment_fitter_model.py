@@ -3,6 +3,8 @@
 # Unit tests of the segment fitter reference model
 # ============================================================================
 
+import collections
+import copy
 import itertools
 import random
 import sys
@@ -1258,15 +1260,8 @@ LATENCY_BOUND = generate_cases.LATENCY_BOUND
 
 
 def removal_model(head_removal=True, idle_removal=None, timing=generate_cases.RTL_TIMING,
-                  configurations=None, slow_group=None, head_runs=None):
-    if slow_group is None:
-        # head_runs is passed only when given, so that the tests also run on
-        # a model without head runs
-        runs = {} if head_runs is None else {"head_runs": head_runs}
-        fitter = model.SegmentFitterModel(configurations, timing, head_removal=head_removal,
-                                          **runs)
-    else:
-        fitter = generate_cases.RestartingSweeper(configurations, timing, slow_group)
+                  configurations=None, model_class=model.SegmentFitterModel):
+    fitter = model_class(configurations, timing, head_removal=head_removal)
     if idle_removal is not None:
         fitter.idle_removal = idle_removal
     return fitter
@@ -1303,7 +1298,7 @@ class HeadRemovalTest(unittest.TestCase):
     """Clean tracks behind old records of their groups and at the emptying of a group.
 
     The latencies are those of the RTL's fit depth, each compared with the
-    same track alone.
+    same track alone or with the rings of release 1.3 (head_removal off).
     """
 
     def test_clean_track_alone_alike_under_both_rings(self):
@@ -1339,10 +1334,10 @@ class HeadRemovalTest(unittest.TestCase):
         self.assertGreater(track_latency(old, track, track_slice, head_removal=False), alone)
 
     def test_old_records_just_before_the_span(self):
-        # Sixteen old records in the eight or nine slices up to L become
-        # removable in the last slices before the track in slice L + 67. The
-        # sweeper takes them all before the pass at one a cycle, and leaves
-        # some at a third of that rate, so the track is late.
+        # Sixteen old records in the eight or nine slices up to L come to lie
+        # before the span only in the last slices before the track in slice
+        # L + 67. The pass starts behind their runs and the track takes as
+        # long as it does alone. The rings of release 1.3 read all sixteen.
         rng = random.Random(1608)
         for group in range(model.GROUPS):
             cell = 8 * group + (2 if group % 2 == 0 else 1)
@@ -1353,15 +1348,15 @@ class HeadRemovalTest(unittest.TestCase):
                 alone = track_latency([], track, track_slice)
                 self.assertLessEqual(alone, LATENCY_BOUND)
                 self.assertEqual(track_latency(old, track, track_slice), alone)
-                self.assertGreater(track_latency(old, track, track_slice, slow_group=group),
-                                   LATENCY_BOUND)
+                self.assertEqual(track_latency(old, track, track_slice, head_removal=False),
+                                 alone + generate_cases.NEAR_RECORDS)
 
     def test_many_old_records_keep_the_dispatcher_busy(self):
         # 120 old records are read by every pass of their own windows, one
         # cycle each, so the dispatcher is busy from their first dispatch to
-        # the track and removes nothing while idle. The track then waits for
-        # those passes, which is contention, and every rule gives the same
-        # latency, head runs included.
+        # the track and no run leaves while idle. The track then waits for
+        # those passes, which is contention, and the rings of release 1.3
+        # give the same latency.
         rng = random.Random(1604)
         for gap in (100, 125, 128):
             old, track, track_slice = generate_cases.track_after_old(
@@ -1372,10 +1367,8 @@ class HeadRemovalTest(unittest.TestCase):
                 first = busy.index(True)
                 close = fitter.result.closes[track_slice & model.SLICE_MASK]
                 self.assertTrue(all(busy[first:close]))
-                without_runs = track_latency(old, track, track_slice, head_runs=0)
-                self.assertEqual(without_runs,
+                self.assertEqual(track_latency(old, track, track_slice),
                                  track_latency(old, track, track_slice, head_removal=False))
-                self.assertEqual(track_latency(old, track, track_slice), without_runs)
 
     def emptying_run(self, delay, configurations=None, **options):
         """120 old records of group 4, the track's first hit granted delay cycles after the
@@ -1400,7 +1393,7 @@ class HeadRemovalTest(unittest.TestCase):
         # or in its decision cycle. Group 4 is emptied in the decision cycle
         # (cycle close + 1) down to that record, which stays and is fitted.
         # The old records' own passes keep the dispatcher busy from L + 60
-        # on, so nothing was removed while idle.
+        # on, so no run left while idle.
         for delay in (0, 1):
             with self.subTest(delay=delay):
                 old, track, track_slice, result, oldest, busy, close = self.emptying_run(delay)
@@ -1426,7 +1419,7 @@ class HeadRemovalTest(unittest.TestCase):
         self.assertLess(oldest[close + 2], len(old) // 2)
         latencies = [track_latency(old, track, track_slice, configurations=configurations,
                                    **options)
-                     for options in ({}, {"head_runs": 0}, {"head_removal": False})]
+                     for options in ({}, {"idle_removal": False}, {"head_removal": False})]
         self.assertEqual(latencies[1], latencies[2])
         self.assertEqual(latencies[0], latencies[1])
         self.assertGreater(latencies[0], LATENCY_BOUND)
@@ -1435,9 +1428,9 @@ class HeadRemovalTest(unittest.TestCase):
         # Group 4 holds 30 old records and is emptied at the close of L + 129.
         # A track in cell 31 is dispatched in one pass of groups 3 and 4,
         # started in the decision cycle E of that close, in E + 1, or in E - 1
-        # and so still reading in E + 1. The sweeper is off, so that the old
-        # records are still in the ring. Side b then reads at most the words
-        # of cycle E, and the load holds the track's four pairs only.
+        # and so still reading in E + 1. No run leaves while idle, so that the
+        # old records are still in the ring. Side b then reads at most the
+        # words of cycle E, and the load holds the track's four pairs only.
         rng = random.Random(1606)
         old = generate_cases.old_hits(4, 30, REMOVAL_START)
         emptying = slice_of_hit(old[-1]) + generate_cases.EMPTYING_GAP
@@ -1467,9 +1460,9 @@ class HeadRemovalTest(unittest.TestCase):
         # Record B (cell 22, slice s + 1) is written before record A (cell 23,
         # slice s), which waits on link 1 behind three hits of cell 60. The
         # track in cell 18, slice s + 64, reads group 2 on side a: B lies in
-        # its span and A before it. The sweeper puts both in one head run of
-        # slice s + 1, which lies in the span, so the pass reads both without
-        # loading them. Both leave the ring later, while idle.
+        # its span and A before it. Both are in the open run of slice s + 1,
+        # which lies in the span, so the pass reads both without loading
+        # them. Both leave the ring later, while idle.
         s = REMOVAL_START // 16 + 20
         record_b = (0, 22, 16 * (s + 1) + 1)
         record_a = (1, 23, 16 * s + 15)
@@ -1496,38 +1489,30 @@ class HeadRemovalTest(unittest.TestCase):
 
     def test_record_at_the_span_boundary_costs_no_pair(self):
         # Two records of cell 15 in slice s - 64 and a track in cell 12
-        # whose four hits reach the link ports together, in the arrival
-        # pattern of the 63-cycle budget. Slices s - 1 and s close in
-        # consecutive cycles, so the records lie before the span of the
-        # removal threshold in one idle cycle only, too late to remove them.
-        # The sweeper has put them in a head run before, and the pass starts
-        # after it. Without head runs the pass reads both records, one pair
-        # each, and the track takes 65 cycles.
+        # whose four hits reach the link ports together, in the worst-case
+        # arrival of the budget. The records form a run before the span of
+        # s, and the pass starts behind it. The rings of release 1.3 read
+        # both records, one pair each.
         s = 1949
         track = generate_cases.budget_track(1, s)
         old = [(0, 15, 16 * (s - 64) + 2), (1, 15, 16 * (s - 64) + 10)]
-        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
-        self.assertEqual(track_latency(old, track, s), 63)
-        self.assertEqual(track_latency([], track, s), 63)
-        self.assertEqual(track_latency(old, track, s, head_runs=0), 65)
-        self.assertEqual(track_latency(old, track, s, head_removal=False), 65)
+        self.assertEqual(track_latency([], track, s), 62)
+        self.assertEqual(track_latency(old, track, s), 62)
+        self.assertEqual(track_latency(old, track, s, head_removal=False), 64)
 
         fitter, _ = removal_run(old + track)
         header = next(d.header_cycle for d in fitter.result.dispatches if d.slice_number == s)
         self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING)[header], 4 + 5)
         self.assertEqual(load_lengths(old + track, generate_cases.RTL_TIMING,
-                                      head_runs=0)[header], 6 + 5)
-
-        earlier = [(layer, cell, time - 16 * 6) for layer, cell, time in old]
-        self.assertEqual(track_latency(earlier, track, s, head_runs=0), 63)
+                                      head_removal=False)[header], 6 + 5)
 
     def test_ordinary_track_behind_records_before_its_span(self):
         # Eight two-layer hits of group 2 in slice 4431 and a clean track in
         # cell 17 whose last hit is in slice 4495. The records leave the
         # span of the threshold only in the decision cycle of that close.
-        # The track's pass starts behind their head run and the track takes
-        # as long as it does alone. Without head runs the pass reads all
-        # eight records first.
+        # The track's pass starts behind their run and the track takes as
+        # long as it does alone. The rings of release 1.3 read all eight
+        # records first.
         options = {"start": generate_cases.BOUNDARY_START}
         old = generate_cases.BOUNDARY_OLD
         track = generate_cases.BOUNDARY_TRACK
@@ -1535,74 +1520,261 @@ class HeadRemovalTest(unittest.TestCase):
         alone = track_latency([], track, track_slice, **options)
         self.assertEqual(alone, 59)
         self.assertEqual(track_latency(old, track, track_slice, **options), alone)
-        self.assertEqual(track_latency(old, track, track_slice, head_runs=0, **options), 67)
+        self.assertEqual(track_latency(old, track, track_slice, head_removal=False, **options),
+                         generate_cases.BOUNDARY_OLD_RINGS)
+        self.assertEqual(generate_cases.BOUNDARY_OLD_RINGS, 67)
+
+    def test_worst_case_arrival_alone(self):
+        s = 1949
+        track = generate_cases.budget_track(1, s)
+        self.assertEqual(track_latency([], track, s), 62)
+        self.assertEqual(track_latency([], track, s, head_removal=False), 62)
 
     def test_worst_case_arrival_behind_records_of_one_slice(self):
-        # The budget's worst-case arrival in cell 12 behind 2, 4 or 8
-        # records of cell 15 in one slice s - 64 to s - 67 takes the 63
-        # cycles of the budget. Without head runs, records of s - 64 cost
-        # one cycle each.
+        # The worst-case arrival in cell 12 behind 1 to 8 records of cell 15
+        # in one slice s - 64 to s - 67 takes 62 cycles, as alone. The rings
+        # of release 1.3 cost one cycle a record.
         s = 1949
         track = generate_cases.budget_track(1, s)
         for lead in (64, 65, 66, 67):
-            for count in (2, 4, 8):
+            for count in (1, 2, 4, 8):
                 with self.subTest(lead=lead, count=count):
                     old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
                            for number in range(count)]
-                    self.assertEqual(track_latency(old, track, s), 63)
-                    if lead == 64:
-                        self.assertEqual(track_latency(old, track, s, head_runs=0),
-                                         63 + count)
+                    self.assertEqual(track_latency(old, track, s), 62)
+                    self.assertEqual(track_latency(old, track, s, head_removal=False),
+                                     62 + count)
 
     def test_worst_case_arrival_behind_records_of_two_slices(self):
-        # Eight records in each of slices s - 64 and s - 65 fill both head
-        # runs of the group, and the pass starts behind the second.
         s = 1949
         track = generate_cases.budget_track(1, s)
         old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
                for lead in (64, 65) for number in range(8)]
-        self.assertEqual(track_latency(old, track, s), 63)
-        self.assertEqual(track_latency(old, track, s, head_runs=0), 76)
+        self.assertEqual(track_latency(old, track, s), 62)
+        self.assertEqual(track_latency(old, track, s, head_removal=False), 78)
 
-    @unittest.expectedFailure
     def test_worst_case_arrival_behind_records_of_three_slices(self):
-        # Listed miss. A group keeps two head runs, so records of a third
-        # slice just before the span are read by the pass, one cycle each.
-        # The model gives 76 cycles for eight records in each of slices
-        # s - 64 to s - 66, and 84 without head runs.
+        # Eight records in each of slices s - 64 to s - 66 fill the three
+        # held runs of the group
         s = 1949
         track = generate_cases.budget_track(1, s)
         old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
                for lead in (64, 65, 66) for number in range(8)]
-        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
+        self.assertEqual(pass_reads(old + track, s, REMOVAL_START)[1], 4)
+        self.assertEqual(track_latency(old, track, s), 62)
+        self.assertEqual(track_latency(old, track, s, head_removal=False), 86)
 
-    @unittest.expectedFailure
     def test_worst_case_arrival_behind_records_of_eight_slices(self):
-        # Listed miss. Eight records in each of the slices s - 77 to s - 70,
-        # with the stimulus started two slices earlier so that all of them
-        # are written. The sweep stops behind two runs at every slice, and
-        # the idle cycles between pops are too few to sweep the rest, so
-        # the pass reads them. The model gives 85 cycles, 93 without head
-        # runs.
+        # Eight records in each of the slices s - 77 to s - 70, with the
+        # stimulus started two slices earlier. The group takes a record every
+        # cycle, so two hits find the link 1 buffer full. The spill of the
+        # run of s - 74 waits for the port, and the records of s - 72 to
+        # s - 70 merge into the open run of s - 73.
         s = 1949
         track = generate_cases.budget_track(1, s)
         old = [(number % 2, 15, 16 * (s - lead) + 2 * number)
                for lead in range(77, 69, -1) for number in range(8)]
-        self.assertLessEqual(track_latency(old, track, s, start=REMOVAL_START - 2 * 727),
-                             LATENCY_BOUND)
+        start = REMOVAL_START - 2 * 727
+        fitter, _ = removal_run(old + track, start=start)
+        self.assertEqual(fitter.result.counters.buffer_full, 2)
+        events = self.scene_events(old + track, start)
+        self.assertEqual((events["spill"], events["merge under a spill"]), (1, 3))
+        self.assertEqual(pass_reads(old + track, s, start)[1], 4)
+        self.assertEqual(track_latency(old, track, s, start=start), 62)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 124)
 
-    @unittest.expectedFailure
     def test_worst_case_arrival_behind_an_old_record_written_late(self):
-        # Listed miss. Hits of cell 15 reach the link ports in one cycle,
-        # layer 0 in slice s - 63 and layer 1 at the end of slice s - 64.
-        # The lower layer is written first, so the old record joins the run
-        # of a slice in the span and the pass reads it. The model gives 65
-        # cycles, 64 with the record of the span alone.
+        # Hits of cell 15 reach the link ports in one cycle, layer 0 in
+        # slice s - 63 and layer 1 at the end of slice s - 64. The feeder
+        # writes the older slice first, so the record before the span is a
+        # run of its own and only the record of the span is read.
         s = 1949
         track = generate_cases.budget_track(1, s)
         old = [(0, 15, 16 * (s - 63)), (1, 15, 16 * (s - 63) - 1)]
-        self.assertEqual(track_latency(old[:1], track, s), 64)
-        self.assertLessEqual(track_latency(old, track, s), LATENCY_BOUND)
+        fitter, _ = removal_run(old + track)
+        self.assertEqual([record[2] for record in fitter.memory[1][:2]],
+                         [old[1][2], old[0][2]])
+        self.assertEqual(track_latency(old, track, s), 63)
+        self.assertEqual(track_latency(old[:1], track, s), 63)
+        self.assertEqual(track_latency(old, track, s, head_removal=False), 64)
+
+    def arrival_scene(self, group, leads, count, reference, offset):
+        """Old hits, track, slice, start and send cycles of a scene of
+        generate_cases.ARRIVAL_SCENES, sends counted from the track's."""
+        start, track_slice = reference
+        old = generate_cases.arrival_hits(group, track_slice, leads, count)
+        track = generate_cases.budget_track(group, track_slice, offset)
+        _, sent = stimulus.build_stimulus(old + track, start, [model.Configuration()], (), 1)
+        return old, track, track_slice, start, [cycle - sent[-1] for cycle in sent]
+
+    def scene_events(self, hits, start, group=None):
+        """Head run events of a scene, of every group or of one."""
+        words, _ = stimulus.build_stimulus(hits, start, [model.Configuration()], (), 150)
+        fitter = CountingModel([model.Configuration()], generate_cases.RTL_TIMING)
+        for cycle_words in words:
+            fitter.step(cycle_words)
+        return fitter.events if group is None else fitter.group_events[group]
+
+    def checked_latency(self, old, track, track_slice, **options):
+        errors = []
+        latency = track_latency(old, track, track_slice,
+                                watch=lambda fitter: errors.extend(ring_errors(fitter)),
+                                **options)
+        self.assertEqual(errors[:3], [])
+        return latency
+
+    def test_worst_case_arrival_behind_four_slices_of_eight_records(self):
+        # Cell 47 takes 32 hits, one on each of links 0 and 1 in cycles
+        # -147 to -132, eight in each of slices s - 67 to s - 64. The
+        # worst-case arrival in cell 44 follows in cycle 0.
+        old, track, s, start, sends = self.arrival_scene(
+            5, range(64, 68), 8, generate_cases.ARRIVAL_REFERENCE, 4)
+        self.assertEqual(s, 4791)
+        self.assertEqual(sends, [cycle for cycle in range(-147, -131) for _ in range(2)] + [0] * 4)
+        self.assertEqual(sorted(time for _, _, time in old)[::8], [75585, 75601, 75617, 75633])
+        self.assertEqual(track, [(0, 44, 76652), (1, 44, 76656), (2, 44, 76655), (3, 44, 76653)])
+        self.assertEqual(pass_reads(old + track, s, start)[5], 4)
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 94)
+
+    def test_worst_case_arrival_behind_twenty_slices_of_one_record(self):
+        # Sixteen of the twenty runs are spilled into the link fields and
+        # fetched back as the oldest leave
+        old, track, s, start, _ = self.arrival_scene(
+            5, range(64, 84), 1, generate_cases.ARRIVAL_REFERENCE, 4)
+        events = self.scene_events(old + track, start)
+        self.assertEqual((events["spill"], events["fetch"]), (16, 16))
+        self.assertEqual(pass_reads(old + track, s, start)[5], 4)
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 82)
+
+    def test_worst_case_arrival_on_side_b(self):
+        # The scene of four slices in group 6, with the track in cell 49,
+        # whose pass reads group 5 on side a and group 6 on side b
+        old, track, s, start, _ = self.arrival_scene(
+            6, range(64, 68), 8, generate_cases.ARRIVAL_REFERENCE, 1)
+        self.assertEqual(track[0][1], 8 * 6 + 1)
+        self.assertEqual(pass_reads(old + track, s, start), {5: 0, 6: 4})
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 94)
+
+    def test_worst_case_arrival_behind_a_pair_across_the_span(self):
+        # Cell 15 takes 98,688 ns on link 0 (slice s - 63) and 98,687 ns on
+        # link 1 (slice s - 64) in cycle -138. The pass reads the record of
+        # the span, one word more than the track alone, and the record
+        # before the span costs nothing.
+        old, track, s, start, sends = self.arrival_scene(
+            1, None, 2, generate_cases.LATE_REFERENCE, 4)
+        self.assertEqual(s, 6231)
+        self.assertEqual(old, [(0, 15, 98688), (1, 15, 98687)])
+        self.assertEqual(track, [(0, 12, 99692), (1, 12, 99696), (2, 12, 99695), (3, 12, 99693)])
+        self.assertEqual(sends, [-138, -138, 0, 0, 0, 0])
+        self.assertEqual(pass_reads(old + track, s, start)[1], 5)
+        self.assertEqual(track_latency([], track, s, start=start), 62)
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 63)
+        self.assertEqual(self.checked_latency(old[:1], track, s, start=start), 63)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 64)
+
+    def busy_scene(self, group, leads, count, stream, cell):
+        """Old hits in time order, track, slice and start of a scene at BUSY_REFERENCE."""
+        start, s = generate_cases.BUSY_REFERENCE
+        old = sorted(generate_cases.busy_hits(group, s, leads, count, stream, cell),
+                     key=lambda hit: hit[2])
+        return old, generate_cases.budget_track(group, s), s, start
+
+    def test_worst_case_arrival_behind_records_joined_while_busy(self):
+        # The stream of cell 63 or cell 0 keeps the dispatcher busy while the
+        # records of cell 15 come to lie before the span, so their runs
+        # cannot pop. Group 1 joins them instead, which frees a register for
+        # the fetch, and the track takes as long as behind the stream alone.
+        # With the rings of release 1.3 the track waits one cycle for every
+        # old record its pass reads. There the passes of window 0 take the
+        # three oldest records of cell 15 out of group 1 before the track.
+        for group, leads, count, stream, cell, old_rings in generate_cases.BUSY_SCENES:
+            old, track, s, start = self.busy_scene(group, leads, count, stream, cell)
+            stream_only, _, _, _ = self.busy_scene(group, (), count, stream, cell)
+            with self.subTest(leads=leads, stream=stream, cell=cell):
+                self.assertEqual(track_latency(stream_only, track, s, start=start), 62)
+                self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+                self.assertEqual(pass_reads(old + track, s, start)[group], 4)
+                self.assertGreater(self.scene_events(old + track, start, group)["join"], 0)
+                self.assertEqual(track_latency(old, track, s, start=start, head_removal=False),
+                                 old_rings)
+                old_reads = pass_reads(old + track, s, start, head_removal=False)[group]
+                self.assertEqual(old_reads, 4 + len(leads) * count - 3 * (cell == 0))
+                self.assertEqual(old_rings, 62 + old_reads - 4)
+
+    def test_worst_case_arrival_behind_a_chain_held_up_by_another_window(self):
+        # One record of cell 15 in each of slices s - 83 to s - 64, and the
+        # stream of cell 0 from s - 68 to s - 40. The passes of window 0
+        # read group 1 too and hold its link reads back, so spilled runs
+        # still wait when the track's pass is selected, with the dispatcher
+        # idle since the track's last hit. The newest of them lies before
+        # the span, and the pass starts at the open run. A pass that stops
+        # at the chain reads six old records and ends six cycles later.
+        group, leads, count, stream, cell, old_rings = generate_cases.BUSY_SCENES[2]
+        old, track, s, start = self.busy_scene(group, leads, count, stream, cell)
+        self.assertEqual((group, cell, s, start), (1, 0, 1949, 27092))
+        self.assertEqual(sorted(time // model.SLICE_NS for _, hit_cell, time in old
+                                if hit_cell == 15), list(range(s - 83, s - 63)))
+
+        selections = []
+        idle = {}
+
+        def watch(fitter):
+            idle[fitter.cycle] = not dispatcher_busy(fitter)
+            select = fitter.select
+            if select is not None and select["slice"] == s & model.SLICE_MASK:
+                selections.append((select["group"], select["start_a"], fitter.run_start[1],
+                                   fitter.chain_behind[1], fitter.spill_slice[1]))
+
+        fitter, sent = removal_run(old + track, start=start, watch=watch)
+        last = max(sent[len(old):])
+        close = fitter.result.closes[s & model.SLICE_MASK]
+        self.assertTrue(all(idle[cycle] for cycle in range(last, close)))
+        select_group, pass_start, run_start, chain, spill_slice = selections[0]
+        self.assertEqual((select_group, chain), (1, True))
+        self.assertEqual(pass_start, run_start)
+        self.assertTrue(model.before_span(spill_slice, s))
+
+        self.assertEqual(pass_reads(old + track, s, start), {1: 4, 2: 0})
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+        self.assertEqual(pass_reads(old + track, s, start, model_class=ChainBlindModel)[1], 10)
+        self.assertEqual(track_latency(old, track, s, start=start, model_class=ChainBlindModel),
+                         68)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False),
+                         old_rings)
+        self.assertEqual(old_rings, 79)
+
+    def test_worst_case_arrival_behind_dense_records_joined_while_busy(self):
+        # Three records of cell 15 in each of slices s - 79 to s - 64 behind
+        # the stream of cell 63 from s - 68 to s - 40
+        old, track, s, start = self.busy_scene(1, range(64, 80), 3, range(40, 69), 63)
+        self.assertEqual(self.checked_latency(old, track, s, start=start), 62)
+        self.assertEqual(pass_reads(old + track, s, start)[1], 4)
+        self.assertEqual(track_latency(old, track, s, start=start, head_removal=False), 110)
+
+    def test_worst_case_arrival_behind_a_pass_in_flight(self):
+        # The stream of cell 63 from s - 58 to s - 30, without old records.
+        # The pass of window 61 for slice s - 7 is still reading in the close
+        # cycle of s, and the track takes 12 cycles more than behind the
+        # stream of s - 68 to s - 40. That is contention. The track's pass
+        # reads only its own words, and the rings of release 1.3 give the
+        # same latency.
+        stream, track, s, start = self.busy_scene(1, (), 1, range(30, 59), 63)
+        reading = {}
+
+        def watch(fitter):
+            reading[fitter.cycle] = fitter.reader is not None
+
+        fitter, _ = removal_run(stream + track, start=start, watch=watch)
+        close = fitter.result.closes[s & model.SLICE_MASK]
+        self.assertTrue(reading[close])
+        self.assertEqual(pass_reads(stream + track, s, start)[1], 4)
+        self.assertEqual(self.checked_latency(stream, track, s, start=start), 74)
+        self.assertEqual(track_latency(stream, track, s, start=start, head_removal=False), 74)
+        earlier, _, _, _ = self.busy_scene(1, (), 1, range(40, 69), 63)
+        self.assertEqual(track_latency(earlier, track, s, start=start), 62)
 
 
 def slice_of_hit(hit):
@@ -1626,6 +1798,611 @@ def load_lengths(hits, timing, **options):
             lengths[header] = fitter.cycle - header + 1
             header = None
     return lengths
+
+
+# ---- Block: head runs ------------------------------------------------------------
+
+RUN_GROUP     = 3
+RUN_BASE      = 1000
+RUN_SEQUENCES = 300
+RUN_EVENTS    = ("spill", "merge under a spill", "fetch", "chain caught", "pop", "join",
+                 "merge push", "emptying")
+
+
+def ring_distance(pointer, base):
+    return (pointer - base) % 512
+
+
+def record_slice(fitter, group, pointer):
+    """Slice of a ring record, from the write stage while the record waits there."""
+    stage = fitter.stage[group]
+    if stage is not None and (pointer + 1) % 512 == fitter.write_pointer[group]:
+        return stage[2] >> 4
+    record = fitter.memory[group][pointer % model.RING_RECORDS]
+    return None if record is None else record[2] >> 4
+
+
+def newer_record(fitter, group, first, end, slice_number):
+    """The first pointer from first up to end whose record is newer than slice_number."""
+    pointer = first
+    while pointer != end:
+        found = record_slice(fitter, group, pointer)
+        if found is None or model.slice_difference(found, slice_number) > 0:
+            return pointer
+        pointer = (pointer + 1) % 512
+    return None
+
+
+def group_errors(fitter, group):
+    write = fitter.write_pointer[group]
+    oldest = fitter.oldest_pointer[group]
+    run_start = fitter.run_start[group]
+    chain = fitter.chain_behind[group]
+    spill = fitter.spill[group]
+    links = fitter.link[group]
+    fill = ring_distance(write, oldest)
+    if fill > model.RING_RECORDS:
+        return [f"{fill} records, more than the ring holds"]
+    errors = []
+
+    # Held runs
+    # A pass update that removes the whole open run leaves the run empty, and
+    # its next boundary pushes it as it is, so a held run may be empty.
+    begin = oldest
+    previous = None
+    for end, run_slice in fitter.runs[group]:
+        if ring_distance(end, begin) > ring_distance(write, begin):
+            return errors + [f"run end {end} out of order or outside the ring"]
+        newer = newer_record(fitter, group, begin, end, run_slice)
+        if newer is not None:
+            errors.append(f"record {newer} newer than its run slice {run_slice}")
+        if previous is not None and model.slice_difference(run_slice, previous) < 0:
+            errors.append(f"run slice {run_slice} older than the run before")
+        previous = run_slice
+        begin = end
+    frontier = begin
+
+    if not fitter.run_any[group]:
+        if fill or fitter.runs[group] or chain:
+            errors.append("records or runs without an open run")
+        return errors
+
+    # Spilled runs
+    if chain:
+        if not 0 < ring_distance(run_start, frontier) <= ring_distance(write, frontier):
+            return errors + [f"open run at {run_start} not behind the frontier {frontier}"]
+        pointer = frontier
+        last_word = None
+        while pointer != run_start:
+            word = pointer % model.RING_RECORDS
+            following = run_start if spill == word else links[word]
+            if not 0 < ring_distance(following, pointer) <= ring_distance(run_start, pointer):
+                return errors + [f"link {following} of word {word} leaves the chain"]
+            head = record_slice(fitter, group, pointer)
+            newer = newer_record(fitter, group, pointer, following, head)
+            if newer is not None:
+                errors.append(f"record {newer} newer than its spilled run")
+            if previous is not None and model.slice_difference(head, previous) < 0:
+                errors.append(f"spilled run slice {head} older than the run before")
+            previous = head
+            last_word = word
+            pointer = following
+        if spill is not None and spill != last_word:
+            errors.append(f"pending spill of word {spill} not at the end of the chain")
+        if fitter.spill_slice[group] != previous:
+            errors.append(f"spill slice {fitter.spill_slice[group]} not that of the last "
+                          f"spilled run {previous}")
+        for fetched in fitter.fetch_stages[group]:
+            if fetched is None:
+                continue
+            value, head, word = fetched
+            if word != frontier % model.RING_RECORDS or value != links[word] \
+                    or head != record_slice(fitter, group, frontier):
+                errors.append(f"fetch of word {word} away from the chain")
+    else:
+        if ring_distance(frontier, run_start) > ring_distance(write, run_start):
+            errors.append(f"frontier {frontier} outside the open run from {run_start}")
+        if any(fitter.fetch_stages[group]):
+            errors.append("fetch without spilled runs")
+
+    # Open run
+    # Only a merged open run may have a first record older than its slice,
+    # because the fetch takes the slice of a spilled run from its first record.
+    if previous is not None and model.slice_difference(fitter.run_slice[group], previous) < 0:
+        errors.append("open run slice older than the runs before")
+    if not fitter.open_merged[group] and ring_distance(write, run_start) <= model.RING_RECORDS \
+            and record_slice(fitter, group, run_start) != fitter.run_slice[group]:
+        errors.append("first record of an open run, not merged, older than its slice")
+    newer = newer_record(fitter, group, run_start if chain else frontier, write,
+                         fitter.run_slice[group])
+    if newer is not None:
+        errors.append(f"record {newer} newer than the open run slice")
+
+    # Start of a pass of the threshold slice
+    threshold = fitter.threshold_register
+    if threshold is not None:
+        start = fitter.start_pointer(group, threshold)
+        if ring_distance(start, oldest) > fill:
+            return errors + [f"pass start {start} outside the ring"]
+        pointer = oldest
+        while pointer != start:
+            if not model.before_span(record_slice(fitter, group, pointer), threshold):
+                errors.append(f"pass start {start} skips record {pointer} in the span")
+                break
+            pointer = (pointer + 1) % 512
+    return errors
+
+
+def ring_errors(fitter):
+    """Every broken rule of the head runs, the chain and the pass start, by group."""
+    return [f"group {group}: {error}" for group in range(model.GROUPS)
+            for error in group_errors(fitter, group)]
+
+
+class CountingModel(model.SegmentFitterModel):
+    """The model with a count of the head run events of every group."""
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.events = collections.Counter()
+        self.group_events = [collections.Counter() for _ in range(model.GROUPS)]
+
+    def step_runs(self, group, granted, idle, threshold, update, emptying, pass_read):
+        chain = self.chain_behind[group]
+        runs = list(self.runs[group])
+        spill = self.spill[group]
+        oldest = self.oldest_pointer[group]
+        run_start = self.run_start[group]
+        boundary = granted is not None and self.run_any[group] \
+            and model.slice_difference(granted, self.run_slice[group]) > 0
+        removed = super().step_runs(group, granted, idle, threshold, update, emptying, pass_read)
+        quiet = update is None and emptying is None
+        events = {
+            "spill": self.spill[group] not in (None, spill),
+            "merge under a spill": boundary and quiet and spill is not None
+            and self.run_start[group] == run_start,
+            "fetch": self.fetch_stages[group][0] is not None,
+            "chain caught": chain and not self.chain_behind[group] and quiet,
+            "pop": quiet and self.oldest_pointer[group] != oldest,
+            "join": quiet and self.oldest_pointer[group] == oldest and len(runs) >= 2
+            and runs[0] not in self.runs[group],
+            "merge push": update is not None and emptying is None and (chain or bool(runs))
+            and ring_distance(update, oldest) < ring_distance(run_start, oldest),
+            "emptying": removed,
+        }
+        seen = [event for event, happened in events.items() if happened]
+        self.events.update(seen)
+        self.group_events[group].update(seen)
+        return removed
+
+
+class ChainBlindModel(model.SegmentFitterModel):
+    """The model with passes that never start behind a chain of spilled runs."""
+
+    def start_pointer(self, group, slice_number):
+        # A spill slice equal to the pass slice lies in the span, so the
+        # pass stops at the first spilled run
+        spill_slice = self.spill_slice[group]
+        self.spill_slice[group] = slice_number
+        start = super().start_pointer(group, slice_number)
+        self.spill_slice[group] = spill_slice
+        return start
+
+
+def random_ring_hits(rng, first_slice):
+    """Dense bursts of 2 to 8 slices in one to three groups, and scattered hits."""
+    hits = []
+    for _ in range(rng.randint(1, 3)):
+        group = rng.randrange(model.GROUPS)
+        base = first_slice + rng.randint(0, 24)
+        density = rng.choice((1, 2, 3, 8))
+        for slice_number in range(base, base + rng.randint(2, 8)):
+            hits += [(rng.randrange(model.LAYERS), 8 * group + rng.randrange(8),
+                      16 * slice_number + rng.randrange(16))
+                     for _ in range(rng.randint(1, density))]
+    hits += [(rng.randrange(model.LAYERS), rng.randrange(model.CELLS),
+              16 * (first_slice + rng.randint(0, 80)) + rng.randrange(16))
+             for _ in range(rng.choice((0, 0, 5, 20)))]
+    return hits
+
+
+def ring_of(slices, group=RUN_GROUP):
+    """A model whose group holds one record of each slice from pointer 0, in one open run."""
+    fitter = model.SegmentFitterModel()
+    for pointer, slice_number in enumerate(slices):
+        fitter.memory[group][pointer] = (0, 0, 16 * slice_number, pointer)
+    fitter.write_pointer[group] = len(slices)
+    fitter.run_any[group] = True
+    fitter.run_slice[group] = max(slices)
+    return fitter
+
+
+def hold_runs(fitter, runs, run_start, links=(), group=RUN_GROUP):
+    """Held runs (end, slice), spilled runs (word, end) and the open run from run_start."""
+    fitter.runs[group] = list(runs)
+    fitter.run_start[group] = run_start
+    for word, end in links:
+        fitter.link[group][word] = end
+    fitter.chain_behind[group] = bool(links)
+    if links:
+        fitter.spill_slice[group] = fitter.memory[group][links[-1][0]][2] >> 4
+
+
+def run_cycle(fitter, granted=None, update=None, emptying=None, idle=False, threshold=None,
+              pass_read=False, group=RUN_GROUP):
+    """One cycle of a group's runs, with the record write of the write stage."""
+    fitter.step_runs(group, granted, idle, threshold, update, emptying, pass_read)
+    stage = fitter.stage[group]
+    if stage is not None:
+        fitter.memory[group][stage[4]] = stage[:4]
+        fitter.link[group][stage[4]] = 0
+    fitter.stage[group] = None
+    if granted is not None:
+        pointer = fitter.write_pointer[group]
+        fitter.stage[group] = (0, 0, 16 * granted, pointer, pointer % model.RING_RECORDS)
+        fitter.write_pointer[group] = (pointer + 1) % 512
+
+
+def group_state(fitter, group=RUN_GROUP):
+    return {
+        "oldest": fitter.oldest_pointer[group],
+        "runs": fitter.runs[group],
+        "chain": fitter.chain_behind[group],
+        "spill": fitter.spill[group],
+        "run_start": fitter.run_start[group],
+        "run_slice": fitter.run_slice[group],
+        "merged": fitter.open_merged[group],
+        "any": fitter.run_any[group],
+    }
+
+
+def pass_reads(hits, track_slice, start, **options):
+    """Words of each group read by the first pass of track_slice."""
+    words, _ = stimulus.build_stimulus(hits, start, [model.Configuration()], (), 150)
+    words = list(words) + generate_cases.continuation(words, start, 300)
+    slice_number = track_slice & model.SLICE_MASK
+    return generate_cases.pass_words(removal_model(**options), words,
+                                     {slice_number})[slice_number]
+
+
+class HeadRunTest(unittest.TestCase):
+    """The head runs of one group, step by step, and their rules under random hits."""
+
+    B = RUN_BASE
+
+    def assert_clean(self, fitter):
+        self.assertEqual(ring_errors(fitter), [])
+
+    def test_ring_errors_find_broken_state(self):
+        # A state of group 5 from the scene of twenty slices, with three held
+        # runs, two spilled ones and a pending spill, and each rule broken
+        # on a copy of it
+        start, s = generate_cases.ARRIVAL_REFERENCE
+        hits = generate_cases.arrival_hits(5, s, range(64, 84), 1)
+        words, _ = stimulus.build_stimulus(hits, start, [model.Configuration()], (), 1)
+        fitter = removal_model()
+        for cycle_words in words:
+            fitter.step(cycle_words)
+            runs = fitter.runs[5]
+            spill = fitter.spill[5]
+            if len(runs) == model.RUNS and spill not in (None, runs[-1][0] % model.RING_RECORDS):
+                break
+        else:
+            self.fail("no state with a chain of two spilled runs")
+        self.assert_clean(fitter)
+        (first_end, first_slice), _, (last_end, last_slice) = fitter.runs[5]
+        frontier_word = last_end % model.RING_RECORDS
+
+        def older_run(state):
+            state.runs[5][0] = (first_end, first_slice - 1)
+
+        def run_past_write(state):
+            state.runs[5][-1] = (state.write_pointer[5] + 1, last_slice)
+
+        def looped_link(state):
+            state.link[5][frontier_word] = last_end
+
+        def stray_spill(state):
+            state.link[5][state.spill[5]] = state.run_start[5]
+            state.spill[5] = (state.run_start[5] + 1) % model.RING_RECORDS
+
+        def older_open_run(state):
+            state.run_slice[5] -= 1
+
+        def newer_open_run(state):
+            state.run_slice[5] += 1
+
+        def start_in_span(state):
+            state.threshold_register = first_slice + model.SPAN_SLICES - 1
+            state.runs[5][0] = (first_end, first_slice - 1)
+
+        def stray_fetch(state):
+            state.fetch_stages[5] = [None, (last_end + 2, last_slice + 1, frontier_word)]
+
+        def older_spill_slice(state):
+            state.spill_slice[5] -= 1
+
+        def chain_skipped(state):
+            # Every held run lies before the span and the last spilled run in
+            # it, and the spill slice claims that run lies before the span
+            chain_slice = state.memory[5][state.spill[5]][2] >> 4
+            state.threshold_register = chain_slice + model.SPAN_SLICES - 1
+            state.spill_slice[5] = chain_slice - 1
+
+        broken_rules = {
+            older_run: "newer than its run slice",
+            run_past_write: "outside the ring",
+            looped_link: "leaves the chain",
+            stray_spill: "pending spill",
+            older_open_run: "newer than the open run slice",
+            newer_open_run: "not merged",
+            start_in_span: "skips record",
+            stray_fetch: "fetch of word",
+            older_spill_slice: "spill slice",
+            chain_skipped: "skips record",
+        }
+        for breaking, message in broken_rules.items():
+            with self.subTest(state=breaking.__name__):
+                state = copy.deepcopy(fitter)
+                breaking(state)
+                errors = ring_errors(state)
+                self.assertTrue(any(message in error for error in errors), errors)
+
+    def test_run_closing_with_a_pass_update_is_pushed(self):
+        # A record of a newer slice closes the open run in the cycle of a pass
+        # update inside that run, while the held runs are full or a chain
+        # waits behind them. The run is pushed from the update on. A spill
+        # would start a chain in the middle of the run, from a word whose
+        # link was never written.
+        B = self.B
+        scenes = {
+            "full registers": ([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 3],
+                               [(2, B), (4, B + 1), (6, B + 2)], 6, (), 7),
+            "chain behind": ([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4, B + 4, B + 4],
+                             [(2, B), (4, B + 1), (6, B + 2)], 8, ((6, 8),), 9),
+        }
+        for name, (slices, runs, run_start, links, update) in scenes.items():
+            with self.subTest(scene=name):
+                fitter = ring_of(slices)
+                hold_runs(fitter, runs, run_start, links)
+                self.assert_clean(fitter)
+                write = fitter.write_pointer[RUN_GROUP]
+                newest = max(slices)
+                run_cycle(fitter, granted=newest + 1, update=update)
+                self.assertEqual(group_state(fitter), {
+                    "oldest": update, "runs": [(write, newest)], "chain": False,
+                    "spill": None, "run_start": write, "run_slice": newest + 1,
+                    "merged": False, "any": True})
+                self.assert_clean(fitter)
+
+                # The spill of the rule before
+                fitter.runs[RUN_GROUP] = []
+                fitter.chain_behind[RUN_GROUP] = True
+                fitter.spill[RUN_GROUP] = run_start
+                self.assertNotEqual(ring_errors(fitter), [])
+
+    def test_merge_under_a_pending_spill(self):
+        # Three held runs, so the run of B + 3 is spilled at the record of
+        # B + 4. A pass read holds the link write back, and the next boundary
+        # merges into the open run. The merged run is never spilled, even
+        # with the port free. The link is written, and the fetch brings the
+        # spilled run into the register that a pop frees.
+        B = self.B
+        fitter = ring_of([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3])
+        hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 6)
+        held = list(fitter.runs[RUN_GROUP])
+
+        # Spill
+        run_cycle(fitter, granted=B + 4)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 0, "runs": held, "chain": True, "spill": 6, "run_start": 8,
+            "run_slice": B + 4, "merged": False, "any": True})
+        self.assert_clean(fitter)
+
+        # Merge while the pass read holds the port
+        run_cycle(fitter, pass_read=True)
+        run_cycle(fitter, granted=B + 5, pass_read=True)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 0, "runs": held, "chain": True, "spill": 6, "run_start": 8,
+            "run_slice": B + 5, "merged": True, "any": True})
+        self.assert_clean(fitter)
+
+        # Link write
+        run_cycle(fitter)
+        self.assertEqual(fitter.spill[RUN_GROUP], 6)
+        run_cycle(fitter)
+        self.assertIsNone(fitter.spill[RUN_GROUP])
+        self.assertEqual(fitter.link[RUN_GROUP][6], 8)
+        self.assert_clean(fitter)
+
+        # Merge with the port free
+        run_cycle(fitter, granted=B + 6)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 0, "runs": held, "chain": True, "spill": None, "run_start": 8,
+            "run_slice": B + 6, "merged": True, "any": True})
+        self.assert_clean(fitter)
+
+        # Pop, fetch and catch
+        threshold = B + model.SPAN_SLICES
+        run_cycle(fitter, idle=True, threshold=threshold)
+        self.assertEqual(fitter.runs[RUN_GROUP], held[1:])
+        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [None, None])
+        run_cycle(fitter, idle=True, threshold=threshold)
+        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [(8, B + 3, 6), None])
+        self.assert_clean(fitter)
+        run_cycle(fitter, idle=True, threshold=threshold)
+        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [None, (8, B + 3, 6)])
+        run_cycle(fitter, idle=True, threshold=threshold)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 2, "runs": held[1:] + [(8, B + 3)], "chain": False, "spill": None,
+            "run_start": 8, "run_slice": B + 6, "merged": True, "any": True})
+        self.assert_clean(fitter)
+
+    def test_runs_before_the_span_join_while_busy(self):
+        # Three held runs, the first two before the span of the threshold
+        # slice B + 65. With the dispatcher busy the first two are joined and
+        # the oldest pointer stays. With the dispatcher idle the first run
+        # pops instead. The pass of the threshold slice starts behind the run
+        # of B + 1 either way.
+        B = self.B
+        slices = [B, B, B + 1, B + 1, B + 2, B + 2, B + 3]
+        held = [(2, B), (4, B + 1), (6, B + 2)]
+        threshold = B + model.SPAN_SLICES + 1
+        for idle, oldest in ((False, 0), (True, 2)):
+            with self.subTest(idle=idle):
+                fitter = ring_of(slices)
+                hold_runs(fitter, held, 6)
+                fitter.threshold_register = threshold
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold), 4)
+                run_cycle(fitter, idle=idle, threshold=threshold)
+                self.assertEqual(group_state(fitter), {
+                    "oldest": oldest, "runs": held[1:], "chain": False, "spill": None,
+                    "run_start": 6, "run_slice": B + 3, "merged": False, "any": True})
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold), 4)
+                self.assert_clean(fitter)
+
+        # Second run still in the span
+        fitter = ring_of(slices)
+        hold_runs(fitter, held, 6)
+        fitter.threshold_register = threshold - 1
+        run_cycle(fitter, threshold=threshold - 1)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 0, "runs": held, "chain": False, "spill": None,
+            "run_start": 6, "run_slice": B + 3, "merged": False, "any": True})
+        self.assert_clean(fitter)
+
+    def test_pass_starts_behind_a_chain_before_the_span(self):
+        # Three held runs, the spilled runs of B + 3 and B + 4 and the open
+        # run of B + 5 from word 10. The pass of the threshold slice skips the
+        # chain once its last spilled run lies before the span, and the open
+        # run too once that run does.
+        B = self.B
+        slices = [B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4, B + 4, B + 5]
+        cases = {
+            # threshold: start of its pass
+            "held run in the span": (B + model.SPAN_SLICES + 1, 4),
+            "last spilled run in the span": (B + model.SPAN_SLICES + 3, 6),
+            "chain before the span": (B + model.SPAN_SLICES + 4, 10),
+            "open run before the span": (B + model.SPAN_SLICES + 5, 11),
+        }
+        for name, (threshold, start) in cases.items():
+            with self.subTest(case=name):
+                fitter = ring_of(slices)
+                hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 10, ((6, 8), (8, 10)))
+                fitter.threshold_register = threshold
+                self.assertEqual(fitter.spill_slice[RUN_GROUP], B + 4)
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold), start)
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold - 1), 0)
+                self.assert_clean(fitter)
+
+        # Write pointer from the write stage
+        fitter = ring_of(slices)
+        hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 10, ((6, 8), (8, 10)))
+        fitter.threshold_register = B + model.SPAN_SLICES + 5
+        run_cycle(fitter, granted=B + 5)
+        self.assertEqual(fitter.write_pointer[RUN_GROUP], 12)
+        self.assertEqual(fitter.start_pointer(RUN_GROUP, B + model.SPAN_SLICES + 5), 12)
+        self.assert_clean(fitter)
+
+    def test_join_frees_a_register_for_the_fetch(self):
+        # Three held runs and the spilled run of B + 3, with the dispatcher
+        # busy. The link read is issued in the cycle of the join, and the
+        # fetched run takes the freed register two cycles later.
+        B = self.B
+        fitter = ring_of([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4])
+        hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 8, ((6, 8),))
+        threshold = B + model.SPAN_SLICES + 1
+        fitter.threshold_register = threshold
+        self.assert_clean(fitter)
+
+        # Join and link read
+        run_cycle(fitter, threshold=threshold)
+        self.assertEqual(fitter.runs[RUN_GROUP], [(4, B + 1), (6, B + 2)])
+        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [(8, B + 3, 6), None])
+        self.assert_clean(fitter)
+
+        # Catch
+        run_cycle(fitter, threshold=threshold)
+        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [None, (8, B + 3, 6)])
+        run_cycle(fitter, threshold=threshold)
+        self.assertEqual(group_state(fitter), {
+            "oldest": 0, "runs": [(4, B + 1), (6, B + 2), (8, B + 3)], "chain": False,
+            "spill": None, "run_start": 8, "run_slice": B + 4, "merged": False, "any": True})
+        self.assert_clean(fitter)
+
+    def test_pass_update_merges_the_held_runs(self):
+        # Two held runs, two spilled runs with a fetch in flight, and the
+        # open run from word 8. An update before the open run leaves one run
+        # up to it, with the slice of the open run. An update at or beyond
+        # the open run leaves none.
+        B = self.B
+        slices = [B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4]
+        for update, runs in ((3, [(8, B + 4)]), (8, []), (9, [])):
+            with self.subTest(update=update):
+                fitter = ring_of(slices)
+                hold_runs(fitter, [(2, B), (4, B + 1)], 8, ((4, 6), (6, 8)))
+                fitter.fetch_stages[RUN_GROUP] = [None, (6, B + 2, 4)]
+                self.assert_clean(fitter)
+                run_cycle(fitter, update=update)
+                self.assertEqual(group_state(fitter), {
+                    "oldest": update, "runs": runs, "chain": False, "spill": None,
+                    "run_start": 8, "run_slice": B + 4, "merged": False, "any": True})
+                self.assertEqual(fitter.fetch_stages[RUN_GROUP], [None, None])
+                self.assert_clean(fitter)
+
+    def test_emptying_rebuilds_the_open_run(self):
+        # Three held runs and a chain. The emptying takes the ring down to
+        # the write pointer, or to the record in the write stage, which
+        # stays as a merged open run of the old slice.
+        B = self.B
+        slices = [B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4]
+        cases = {
+            # staged, granted: runs, run start, run slice, merged, any
+            "alone": (False, None, [], 9, B + 4, False, False),
+            "write": (False, B + 5, [], 9, B + 5, False, True),
+            "staged record": (True, None, [], 8, B + 4, True, True),
+            "staged record and write": (True, B + 5, [(9, B + 4)], 9, B + 5, False, True),
+        }
+        for name, (staged, granted, runs, run_start, run_slice, merged, any_run) in cases.items():
+            with self.subTest(case=name):
+                fitter = ring_of(slices)
+                hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 8, ((6, 8),))
+                if staged:
+                    fitter.stage[RUN_GROUP] = (0, 0, 16 * (B + 4), 8, 8)
+                    fitter.memory[RUN_GROUP][8] = None
+                self.assert_clean(fitter)
+                empty = 9 - int(staged)
+                run_cycle(fitter, granted=granted, emptying=empty)
+                self.assertEqual(group_state(fitter), {
+                    "oldest": empty, "runs": runs, "chain": False, "spill": None,
+                    "run_start": run_start, "run_slice": run_slice, "merged": merged,
+                    "any": any_run})
+                self.assert_clean(fitter)
+
+    def test_runs_follow_the_ring(self):
+        # Short random sequences, with per-layer offsets that change the
+        # order in which a ring takes the records of a few slices. One in
+        # three runs long enough for every group to be emptied.
+        rng = random.Random(1609)
+        events = collections.Counter()
+        for sequence in range(RUN_SEQUENCES):
+            offsets = tuple(rng.randrange(16) if rng.random() < 0.5 else 0
+                            for _ in range(model.LAYERS))
+            configurations = [model.Configuration(offsets=offsets)]
+            start = REMOVAL_START + rng.randrange(727)
+            hits = random_ring_hits(rng, start // model.SLICE_NS + 8)
+            words, _ = stimulus.build_stimulus(hits, start, configurations, (), 60)
+            tail = 260 if sequence % 3 == 0 else 130
+            words = list(words) + generate_cases.continuation(words, start, tail)
+            fitter = CountingModel(configurations, generate_cases.RTL_TIMING)
+            for cycle_words in words:
+                fitter.step(cycle_words)
+                errors = ring_errors(fitter)
+                if errors:
+                    self.fail(f"sequence {sequence}, cycle {fitter.cycle}: {errors[:3]}")
+            events += fitter.events
+        for event in RUN_EVENTS:
+            self.assertGreater(events[event], 0, event)
 
 
 # ---- Generated cases ------------------------------------------------------------

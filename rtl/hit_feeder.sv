@@ -4,7 +4,7 @@
 // ============================================================================
 
 module hit_feeder #(
-  parameter int RUNS = 2
+  parameter int RUNS = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -31,10 +31,12 @@ module hit_feeder #(
   input  logic             dispatch_idle,
   input  logic [12:0]      threshold_base,
   input  logic [7:0][12:0] read_slice,
+  input  logic [7:0][8:0]  read_link,
   output logic [7:0]       group_emptied,
   output logic [7:0][8:0]  start_pointer,
   output logic [7:0]       memory_enable,
   output logic [7:0]       memory_write,
+  output logic [7:0]       memory_link,
   output logic [7:0][7:0]  memory_address,
   output logic [7:0][31:0] memory_data,
   output logic [3:0]       late_drop,
@@ -76,14 +78,17 @@ module hit_feeder #(
   end
 
   // ---- Write arbitration ----------------------------------------------------
-  // The lower layer wins a group. A full ring drops every hit that asks for it.
-  // Each group takes the same decision for its own ring from the link heads.
+  // The oldest slice wins a group, and the lower layer among heads of one
+  // slice. A full ring drops every hit that asks for it. Each group takes
+  // the same decision for its own ring from the link heads.
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
       full_drop[l]   = head_eligible[l] && ring_full[head_group[l]];
       write_grant[l] = head_eligible[l] && !ring_full[head_group[l]];
-      for (int lower = 0; lower < l; lower++) begin
-        if (head_eligible[lower] && (head_group[lower] == head_group[l])) begin
+      for (int other = 0; other < LINKS; other++) begin
+        if (head_eligible[other] && (head_group[other] == head_group[l]) &&
+            ((head_delta[other][1:0] < head_delta[l][1:0]) ||
+             ((head_delta[other][1:0] == head_delta[l][1:0]) && (other < l)))) begin
           write_grant[l] = 1'b0;
         end
       end
@@ -161,12 +166,14 @@ module hit_feeder #(
       .dispatch_idle         (dispatch_idle),
       .threshold_base        (threshold_base),
       .read_slice            (read_slice[g]),
+      .read_link             (read_link[g]),
       .ring_full             (ring_full[g]),
       .stage_valid           (stage_valid[g]),
       .write_pointer         (write_pointer[g]),
       .oldest_pointer        (oldest_pointer[g]),
       .memory_enable         (memory_enable[g]),
       .memory_write          (memory_write[g]),
+      .memory_link           (memory_link[g]),
       .memory_address        (memory_address[g]),
       .memory_data           (memory_data[g]),
       .group_emptied         (group_emptied[g]),

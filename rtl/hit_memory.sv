@@ -7,6 +7,7 @@ module hit_memory (
   input  logic        clk,
   input  logic        memory_enable,
   input  logic        write_enable,
+  input  logic        link_only,
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
   output logic [31:0] read_data
@@ -24,7 +25,7 @@ module hit_memory (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (memory_out),
-    .A_BM        ({32{1'b1}}),
+    .A_BM        ({{9{1'b1}}, {23{!link_only}}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

@@ -5,7 +5,7 @@
 
 module ring_group #(
   parameter int GROUP = 0,
-  parameter int RUNS  = 2
+  parameter int RUNS  = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,12 +26,14 @@ module ring_group #(
   input  logic             dispatch_idle,
   input  logic [12:0]      threshold_base,
   input  logic [12:0]      read_slice,
+  input  logic [8:0]       read_link,
   output logic             ring_full,
   output logic             stage_valid,
   output logic [8:0]       write_pointer,
   output logic [8:0]       oldest_pointer,
   output logic             memory_enable,
   output logic             memory_write,
+  output logic             memory_link,
   output logic [7:0]       memory_address,
   output logic [31:0]      memory_data,
   output logic             group_emptied,
@@ -47,6 +49,9 @@ module ring_group #(
   logic [3:0]       head_match;
   logic             group_write;
   logic [1:0]       group_link;
+  logic             link_found;
+  logic [3:0][1:0]  head_age;
+  logic [12:0]      group_slice;
   logic [3:0]       stage_clk;
   logic [7:0]       address_byte;
   logic [7:0]       low_byte;
@@ -64,6 +69,8 @@ module ring_group #(
   logic             ring_emptying;
   logic [8:0]       empty_pointer;
   logic [1:0][2:0]  port_group;
+  logic             pass_read;
+  logic [7:0]       pass_address;
   logic [1:0][2:0]  update_group;
   logic [1:0]       update_addressed;
   logic [8:0]       update_pointer;
@@ -72,53 +79,74 @@ module ring_group #(
   logic             fill_wrapped;
   logic             update_in_range;
   logic [8:0]       oldest_next;
-  logic             removal_read;
-  logic [8:0]       sweep_pointer;
-  logic             sweep_stop;
-  logic             threshold_moved;
-  logic [1:0]       sweep_valid;
-  logic [1:0][8:0]  sweep_address;
-  logic             removal_older;
-  logic             removal_counts;
-  logic             removal_retire;
-  logic             removal_halt;
+
+  logic             run_any;
+  logic [12:0]      run_slice_open;
+  logic [8:0]       run_start;
+  logic             run_boundary;
+  logic             run_merge;
+  logic             open_merged;
+  logic [12:0]      slice_step;
+  logic             need_spill;
+  logic             run_push;
+  logic             run_spill;
+  logic             chain_behind;
+  logic             spill_valid;
+  logic [7:0]       spill_address;
+  logic [12:0]      spill_slice;
+  logic             chain_before;
+  logic             spill_write;
+  logic [1:0]       fetch_valid;
+  logic             fetch_result;
+  logic             fetch_caught;
+  logic             fetch_issue;
+  logic [8:0]       fetch_pointer;
   logic [8:0]       frontier;
-  logic [8:0]       frontier_next;
   logic             run_pop;
+  logic             run_join;
+  logic             all_before;
+  logic             open_before;
   logic [RUNS-1:0]        run_valid;
   logic [RUNS-1:0][8:0]   run_end;
   logic [RUNS-1:0][12:0]  run_slice;
   logic [RUNS-1:0]        run_before;
-  logic             run_extend;
-  logic             run_append;
-  logic             runs_cleared;
   logic [RUNS-1:0]        popped_valid;
   logic [RUNS-1:0][8:0]   popped_end;
   logic [RUNS-1:0][12:0]  popped_slice;
-  logic [12:0]            last_slice;
-  logic                   within_last;
   logic [RUNS-1:0]        run_valid_next;
   logic [RUNS-1:0][8:0]   run_end_next;
   logic [RUNS-1:0][12:0]  run_slice_next;
+  logic                   push_valid;
+  logic [8:0]             push_end;
+  logic [12:0]            push_slice;
+  logic                   chain_next;
+  logic                   merge_push;
   logic [MAP_SLICES-1:0][3:0][7:0] hit_map;
 
   // ---- Write decision -------------------------------------------------------
-  // The lowest eligible link of the group is written unless the ring is full,
-  // the same rule by which the feeder grants and drops the link heads. The
-  // link stays 0 without a write, because the stage registers take it in
-  // scan mode, when their clock gates are open.
+  // The eligible link of the group with the oldest slice, and the lowest of
+  // those, is written unless the ring is full, the same rule by which
+  // the feeder grants and drops the link heads. The link stays 0 without a
+  // request, because the stage registers take it in scan mode, when their
+  // clock gates are open.
   always_comb begin
     group_link = 2'd0;
-    for (int l = LINKS - 1; l >= 0; l--) begin
+    link_found = 1'b0;
+    for (int l = 0; l < LINKS; l++) begin
       head_match[l] = head_eligible[l] && (head_cell[l][5:3] == 3'(GROUP));
-      if (head_match[l] && !ring_full) begin
+      head_age[l]   = head_time[l][5:4] - open_slice_low[1:0];
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      if (head_match[l] && !ring_full && (!link_found || (head_age[l] < head_age[group_link]))) begin
         group_link = 2'(l);
+        link_found = 1'b1;
       end
     end
   end
 
-  assign ring_full   = (write_pointer[8] != oldest_pointer[8]) && (write_pointer[7:0] == oldest_pointer[7:0]);
-  assign group_write = (|head_match) && !ring_full;
+  assign ring_full     = (write_pointer[8] != oldest_pointer[8]) && (write_pointer[7:0] == oldest_pointer[7:0]);
+  assign group_slice   = head_time[group_link][16:4];
+  assign group_write   = (|head_match) && !ring_full;
 
   // ---- Write stage ----------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,20 +194,37 @@ module ring_group #(
 
   // ---- Memory port ----------------------------------------------------------
   // Read port 0 serves group read_group and port 1 the group above it. A
-  // write goes first, then a pass read, then a removal read. In the cycle
-  // after the ring is emptied the pass takes no word of this group, so its
-  // read is not made.
+  // record write goes first, then a pass read, then a link write, then a
+  // link read. In the cycle after the ring is emptied the pass takes no word
+  // of this group, so its read is not made.
   always_comb begin
-    memory_write   = stage_valid;
-    memory_enable  = stage_valid || removal_read;
-    memory_address = removal_read ? sweep_pointer[7:0] : stage_address;
-    memory_data    = {10'd0, stage_layer, stage_cell, stage_time};
+    pass_read    = 1'b0;
+    pass_address = read_address[0];
     for (int p = 0; p < 2; p++) begin
       port_group[p] = read_group + 3'(p);
       if (!stage_valid && !group_emptied && read_request[p] && (port_group[p] == 3'(GROUP))) begin
-        memory_enable  = 1'b1;
-        memory_address = read_address[p];
+        pass_read    = 1'b1;
+        pass_address = read_address[p];
       end
+    end
+  end
+
+  assign spill_write = spill_valid && !stage_valid && !pass_read;
+
+  always_comb begin
+    memory_write  = stage_valid || spill_write;
+    memory_link   = !stage_valid;
+    memory_enable = stage_valid || pass_read || spill_write || fetch_issue;
+    memory_data   = {10'd0, stage_layer, stage_cell, stage_time};
+    if (stage_valid) begin
+      memory_address = stage_address;
+    end else if (pass_read) begin
+      memory_address = pass_address;
+    end else if (spill_write) begin
+      memory_address = spill_address;
+      memory_data    = {run_start, 23'd0};
+    end else begin
+      memory_address = fetch_pointer[7:0];
     end
   end
 
@@ -248,16 +293,12 @@ module ring_group #(
   assign fill_wrapped    = write_pointer < oldest_pointer;
   assign update_in_range = (|update_addressed) && (fill_wrapped ? (update_above || update_below) : (update_above && update_below));
 
-  // A removal or a pop never meets a pass update, because both happen only
-  // while the dispatcher is idle, which rules out a pass read in the three
-  // cycles before.
+
   always_comb begin
     if (ring_emptying) begin
       oldest_next = empty_pointer;
     end else if (update_in_range) begin
       oldest_next = update_pointer;
-    end else if (removal_retire) begin
-      oldest_next = frontier + 9'd1;
     end else if (run_pop) begin
       oldest_next = run_end[0];
     end else begin
@@ -273,20 +314,26 @@ module ring_group #(
     end
   end
 
-  // ---- Idle head removal ----------------------------------------------------
-  // While the dispatcher is idle, the sweeper reads the ring ahead of its head
-  // and sorts the records into up to RUNS head runs, each with the newest
-  // slice among its records. Run 0 starts at the oldest pointer and each
-  // further run at the end of the one before, so a pass can start behind
-  // every run whose slice lies before its span without reading those words.
-  // A run whose slice lies before the span of the threshold slice is popped
-  // at once. A word is judged at the read data register, two cycles after
-  // its read, and counts only while it is still at the frontier, the end of
-  // the last run. A word that fits no run stops the sweep until the
-  // threshold moves on, two cycles after a decision cycle, so the stop is
-  // cleared at the end of the cycle after it. Results that are no longer at
-  // the frontier are ignored, so reads in flight never restart the sweep.
-  // Every busy cycle and every emptying restart it from the frontier.
+  // ---- Head runs ------------------------------------------------------------
+  // The ring is cut into runs at every record of a slice newer than all
+  // records before it, so the first record of a run holds the run's newest
+  // slice. Up to RUNS closed runs are held in registers, the oldest first,
+  // each with its end and slice. A run that closes while they are full, or
+  // while older runs wait in the memory, is spilled instead: its end is
+  // written into the link field (bits 31:23) of the run's first word, and
+  // the fetch reads those links back in ring order as registers free up,
+  // one run every two cycles. A pass of the threshold slice starts behind
+  // every held run that lies before its span, behind the runs in the memory
+  // when the last one spilled does, since no run ahead of it is newer, and
+  // behind the open run too when that run and everything ahead of it lie
+  // before the span.
+  //
+  // A run that should spill while the last spill still waits for the port
+  // is not closed. The open run goes on and takes the newer slice, so it
+  // leaves later than its oldest records allow, never earlier. Its first
+  // record then no longer holds its slice, so it is never spilled and
+  // closes only into a free register. The run that stays after an emptying
+  // is treated the same way.
   function automatic logic [8:0] last_end(input logic [RUNS-1:0] valid,
                                           input logic [RUNS-1:0][8:0] ends,
                                           input logic [8:0] head);
@@ -300,25 +347,42 @@ module ring_group #(
 
   assign frontier = last_end(run_valid, run_end, oldest_pointer);
 
-  // Start pointer of a pass of the threshold slice, behind every run that
-  // lies before its span
+  // Start of a pass of the threshold slice
   always_comb begin
     start_pointer = oldest_pointer;
+    all_before    = 1'b1;
     for (int k = 0; k < RUNS; k++) begin
       run_before[k] = (run_slice[k] - threshold_base) >= 13'h1000;
       if (run_valid[k] && run_before[k]) begin
         start_pointer = run_end[k];
       end
+      if (run_valid[k] && !run_before[k]) begin
+        all_before = 1'b0;
+      end
+    end
+    open_before  = (run_slice_open - threshold_base) >= 13'h1000;
+    chain_before = chain_behind && ((spill_slice - threshold_base) >= 13'h1000);
+    if (all_before && chain_before) begin
+      start_pointer = run_start;
+    end
+    if (all_before && (!chain_behind || chain_before) && run_any && open_before) begin
+      start_pointer = write_pointer;
     end
   end
 
-  assign run_pop = dispatch_idle && run_valid[0] && run_before[0];
+  // A run before the span leaves while the dispatcher is idle, which rules
+  // out a pass update in the same cycle. While it is busy, the first two
+  // runs are joined once both lie before the span, so that the fetch finds
+  // a free register. The oldest pointer stays, because a queued pass of an
+  // earlier slice may still need those records.
+  assign run_pop  = dispatch_idle && run_valid[0] && run_before[0];
+  assign run_join = !run_pop && run_valid[1] && run_before[1];
 
   always_comb begin
     popped_valid = run_valid;
     popped_end   = run_end;
     popped_slice = run_slice;
-    if (run_pop) begin
+    if (run_pop || run_join) begin
       for (int k = 0; k < RUNS - 1; k++) begin
         popped_valid[k] = run_valid[k + 1];
         popped_end[k]   = run_end[k + 1];
@@ -326,93 +390,118 @@ module ring_group #(
       end
       popped_valid[RUNS - 1] = 1'b0;
     end
-    last_slice = popped_slice[0];
-    for (int k = 1; k < RUNS; k++) begin
-      if (popped_valid[k]) begin
-        last_slice = popped_slice[k];
-      end
-    end
   end
 
-  assign removal_read   = dispatch_idle && !stage_valid && !sweep_stop && (sweep_pointer != write_pointer);
-  assign removal_older  = (read_slice - threshold_base) >= 13'h1000;
-  assign within_last    = (last_slice - read_slice) < 13'h1000;
-  assign removal_counts = sweep_valid[1] && dispatch_idle && !sweep_stop && (sweep_address[1] == frontier);
-  assign removal_retire = removal_counts && !popped_valid[0] && removal_older;
-  assign run_extend     = removal_counts && popped_valid[0] && within_last;
-  assign run_append     = removal_counts && !removal_retire && !run_extend && !popped_valid[RUNS - 1];
-  assign removal_halt   = removal_counts && popped_valid[RUNS - 1] && !within_last;
-  assign runs_cleared   = ring_emptying || update_in_range;
+  // Fetched link, judged at the read data register. While runs wait in
+  // the memory only the fetch moves the frontier, and an update or an
+  // emptying drops the read in flight, so the word is still at the frontier.
+  assign fetch_result = fetch_valid[1] && chain_behind && !ring_emptying && !update_in_range;
+  assign fetch_caught = fetch_result && (read_link == run_start);
 
-  // Run registers. A run is extended or opened right after the last run held.
+  // Run boundary at a grant. A pass update clears the held and spilled
+  // runs, so a run that closes in the same cycle is pushed, since the
+  // update may lie inside it and a chain would then start in its middle.
+  assign slice_step   = group_slice - run_slice_open;
+  assign run_boundary = run_any && (slice_step != 13'd0) && !slice_step[12];
+  assign need_spill   = (chain_behind || popped_valid[RUNS - 1]) && !update_in_range;
+  assign run_merge    = run_boundary && need_spill && ((spill_valid && !spill_write) || open_merged) && !ring_emptying;
+  assign run_spill    = group_write && run_boundary && need_spill && !run_merge && !ring_emptying;
+  assign run_push     = group_write && run_boundary && (ring_emptying ? stage_valid : !need_spill);
+
+  // A pass update replaces the held and spilled runs by one run from it to
+  // the open run, with the slice of the open run.
+  assign merge_push   = update_in_range && !ring_emptying && (chain_behind || (run_valid != '0))
+                        && ((update_pointer - oldest_pointer) < (run_start - oldest_pointer));
+
+  always_comb begin
+    push_valid = fetch_result || run_push || merge_push;
+    push_end   = fetch_result ? read_link : (run_push ? write_pointer : run_start);
+    push_slice = fetch_result ? read_slice : run_slice_open;
+  end
+
+  // Next runs: a pop or an update, an emptying, then at most one push
   always_comb begin
     run_valid_next = popped_valid;
     run_end_next   = popped_end;
     run_slice_next = popped_slice;
-    for (int k = 0; k < RUNS; k++) begin
-      if (popped_valid[k] && (k == RUNS - 1 || !popped_valid[k + 1]) && run_extend) begin
-        run_end_next[k] = frontier + 9'd1;
-      end
-      if (!popped_valid[k] && (k == 0 || popped_valid[k - 1]) && run_append) begin
-        run_valid_next[k] = 1'b1;
-        run_end_next[k]   = frontier + 9'd1;
-        run_slice_next[k] = read_slice;
+    chain_next     = chain_behind && !fetch_caught;
+    if (update_in_range) begin
+      run_valid_next = '0;
+      chain_next     = 1'b0;
+    end
+    if (ring_emptying) begin
+      run_valid_next = '0;
+      chain_next     = 1'b0;
+    end
+    if (push_valid) begin
+      for (int k = RUNS - 1; k >= 0; k--) begin
+        if (!run_valid_next[k] && (k == 0 || run_valid_next[k - 1])) begin
+          run_valid_next[k] = 1'b1;
+          run_end_next[k]   = push_end;
+          run_slice_next[k] = push_slice;
+        end
       end
     end
-    if (runs_cleared) begin
-      run_valid_next = '0;
+    if (run_spill) begin
+      chain_next = 1'b1;
     end
   end
 
-  assign frontier_next = last_end(run_valid_next, run_end_next, oldest_next);
+  // Fetch of spilled links. The address of the next word comes from the
+  // link just read, so that the fetch keeps pace with a close every slice.
+  assign fetch_pointer = fetch_result ? read_link : frontier;
+  assign fetch_issue   = chain_behind && !fetch_caught && !stage_valid && !pass_read && !spill_write && !fetch_valid[0]
+                         && !run_valid_next[RUNS - 1] && !ring_emptying && !update_in_range
+                         && !(spill_valid && (spill_address == fetch_pointer[7:0]));
 
+  // ---- Run registers ----------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_valid <= '0;
+      run_valid    <= '0;
+      chain_behind <= 1'b0;
+      spill_valid  <= 1'b0;
+      fetch_valid  <= 2'b00;
+      run_any      <= 1'b0;
+      open_merged  <= 1'b0;
     end else begin
-      run_valid <= run_valid_next;
+      run_valid    <= run_valid_next;
+      chain_behind <= chain_next;
+      if (run_spill) begin
+        spill_valid <= 1'b1;
+      end else if (spill_write) begin
+        spill_valid <= 1'b0;
+      end
+      fetch_valid <= {fetch_valid[0] && !ring_emptying && !update_in_range, fetch_issue};
+      if (group_write) begin
+        run_any <= 1'b1;
+      end else if (ring_emptying) begin
+        run_any <= stage_valid;
+      end
+      if (group_write && run_merge) begin
+        open_merged <= 1'b1;
+      end else if (group_write && (!run_any || run_boundary || (ring_emptying && !stage_valid))) begin
+        open_merged <= 1'b0;
+      end else if (ring_emptying) begin
+        open_merged <= stage_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     run_end   <= run_end_next;
     run_slice <= run_slice_next;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold_moved <= 1'b0;
-    end else begin
-      threshold_moved <= slice_close;
+    if (run_spill) begin
+      spill_address <= run_start[7:0];
+      spill_slice   <= run_slice_open;
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_valid   <= 2'b00;
-      sweep_pointer <= 9'd0;
-      sweep_stop    <= 1'b0;
-    end else begin
-      sweep_valid <= {sweep_valid[0], removal_read};
-      if (!dispatch_idle || ring_emptying) begin
-        sweep_pointer <= frontier_next;
-      end else if (removal_halt) begin
-        sweep_pointer <= sweep_address[1];
-      end else if (removal_read) begin
-        sweep_pointer <= sweep_pointer + 9'd1;
-      end
-      if (threshold_moved) begin
-        sweep_stop <= 1'b0;
-      end else if (removal_halt) begin
-        sweep_stop <= 1'b1;
-      end
+    if (group_write && (!run_any || (run_boundary && !run_merge) || (ring_emptying && !stage_valid))) begin
+      run_start <= write_pointer;
+    end else if (ring_emptying) begin
+      run_start <= empty_pointer;
     end
-  end
-
-  // Read addresses in flight
-  always_ff @(posedge clk) begin
-    sweep_address[0] <= sweep_pointer;
-    sweep_address[1] <= sweep_address[0];
+    if (group_write && (!run_any || run_boundary || (ring_emptying && !stage_valid))) begin
+      run_slice_open <= group_slice;
+    end
   end
 
   // ---- Slice hit maps -------------------------------------------------------

@@ -47,7 +47,7 @@ module segment_fitter (
   localparam int TILES  = 4;
   localparam int LINKS  = 4;
   localparam int GROUPS = 8;
-  localparam int HEAD_RUNS = 2;
+  localparam int HEAD_RUNS = 3;
 
   // ---- Resets ----------------------------------------------------------------
   logic core_rst_n;
@@ -227,10 +227,12 @@ module segment_fitter (
   logic                     dispatch_idle;
   logic [12:0]              threshold_base;
   logic [GROUPS-1:0][12:0]  read_slice;
+  logic [GROUPS-1:0][8:0]   read_link;
   logic [GROUPS-1:0]        group_emptied;
   logic [GROUPS-1:0][8:0]   start_pointer;
   logic [GROUPS-1:0]        memory_enable;
   logic [GROUPS-1:0]        memory_write;
+  logic [GROUPS-1:0]        memory_link;
   logic [GROUPS-1:0][7:0]   memory_address;
   logic [GROUPS-1:0][31:0]  memory_data;
   logic [GROUPS-1:0][31:0]  read_data;
@@ -263,10 +265,12 @@ module segment_fitter (
     .dispatch_idle         (dispatch_idle),
     .threshold_base        (threshold_base),
     .read_slice            (read_slice),
+    .read_link             (read_link),
     .group_emptied         (group_emptied),
     .start_pointer         (start_pointer),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
+    .memory_link           (memory_link),
     .memory_address        (memory_address),
     .memory_data           (memory_data),
     .late_drop             (late_drop),
@@ -274,18 +278,19 @@ module segment_fitter (
   );
 
   // The memories keep their own names, which the floorplan places by.
-  hit_memory u_memory0 (.clk(clk), .memory_enable(memory_enable[0]), .write_enable(memory_write[0]), .address(memory_address[0]), .write_data(memory_data[0]), .read_data(read_data[0]));
-  hit_memory u_memory1 (.clk(clk), .memory_enable(memory_enable[1]), .write_enable(memory_write[1]), .address(memory_address[1]), .write_data(memory_data[1]), .read_data(read_data[1]));
-  hit_memory u_memory2 (.clk(clk), .memory_enable(memory_enable[2]), .write_enable(memory_write[2]), .address(memory_address[2]), .write_data(memory_data[2]), .read_data(read_data[2]));
-  hit_memory u_memory3 (.clk(clk), .memory_enable(memory_enable[3]), .write_enable(memory_write[3]), .address(memory_address[3]), .write_data(memory_data[3]), .read_data(read_data[3]));
-  hit_memory u_memory4 (.clk(clk), .memory_enable(memory_enable[4]), .write_enable(memory_write[4]), .address(memory_address[4]), .write_data(memory_data[4]), .read_data(read_data[4]));
-  hit_memory u_memory5 (.clk(clk), .memory_enable(memory_enable[5]), .write_enable(memory_write[5]), .address(memory_address[5]), .write_data(memory_data[5]), .read_data(read_data[5]));
-  hit_memory u_memory6 (.clk(clk), .memory_enable(memory_enable[6]), .write_enable(memory_write[6]), .address(memory_address[6]), .write_data(memory_data[6]), .read_data(read_data[6]));
-  hit_memory u_memory7 (.clk(clk), .memory_enable(memory_enable[7]), .write_enable(memory_write[7]), .address(memory_address[7]), .write_data(memory_data[7]), .read_data(read_data[7]));
+  hit_memory u_memory0 (.clk(clk), .memory_enable(memory_enable[0]), .write_enable(memory_write[0]), .link_only(memory_link[0]), .address(memory_address[0]), .write_data(memory_data[0]), .read_data(read_data[0]));
+  hit_memory u_memory1 (.clk(clk), .memory_enable(memory_enable[1]), .write_enable(memory_write[1]), .link_only(memory_link[1]), .address(memory_address[1]), .write_data(memory_data[1]), .read_data(read_data[1]));
+  hit_memory u_memory2 (.clk(clk), .memory_enable(memory_enable[2]), .write_enable(memory_write[2]), .link_only(memory_link[2]), .address(memory_address[2]), .write_data(memory_data[2]), .read_data(read_data[2]));
+  hit_memory u_memory3 (.clk(clk), .memory_enable(memory_enable[3]), .write_enable(memory_write[3]), .link_only(memory_link[3]), .address(memory_address[3]), .write_data(memory_data[3]), .read_data(read_data[3]));
+  hit_memory u_memory4 (.clk(clk), .memory_enable(memory_enable[4]), .write_enable(memory_write[4]), .link_only(memory_link[4]), .address(memory_address[4]), .write_data(memory_data[4]), .read_data(read_data[4]));
+  hit_memory u_memory5 (.clk(clk), .memory_enable(memory_enable[5]), .write_enable(memory_write[5]), .link_only(memory_link[5]), .address(memory_address[5]), .write_data(memory_data[5]), .read_data(read_data[5]));
+  hit_memory u_memory6 (.clk(clk), .memory_enable(memory_enable[6]), .write_enable(memory_write[6]), .link_only(memory_link[6]), .address(memory_address[6]), .write_data(memory_data[6]), .read_data(read_data[6]));
+  hit_memory u_memory7 (.clk(clk), .memory_enable(memory_enable[7]), .write_enable(memory_write[7]), .link_only(memory_link[7]), .address(memory_address[7]), .write_data(memory_data[7]), .read_data(read_data[7]));
 
-  // Slice field of each read data register, for the group's sweeper
-  for (genvar g = 0; g < GROUPS; g++) begin : g_read_slice
+  // Slice and link fields of each read data register, for the group's run fetch
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read_fields
     assign read_slice[g] = read_data[g][16:4];
+    assign read_link[g]  = read_data[g][31:23];
   end
 
   // ---- Dispatcher ------------------------------------------------------------

@@ -143,8 +143,8 @@ module window_dispatcher (
   // which is the open slice two cycles back, or the first slice as it is set.
   // It lags a cycle behind the queue, like the idle signal below, so that an
   // entry pushed in the cycle before an idle cycle is never younger than it.
-  // The start of its span is registered twice, so that the sweepers judge a
-  // record with one subtraction from a register.
+  // The start of its span is registered twice, so that the ring groups judge
+  // a run's slice with one subtraction from a register.
   logic [12:0] threshold_early;
   logic [12:0] threshold_slice_early;
   logic [12:0] threshold_slice;

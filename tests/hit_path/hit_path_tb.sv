@@ -67,10 +67,12 @@ module hit_path_tb;
   logic             dispatch_idle;
   logic [12:0]      threshold_base;
   logic [7:0][12:0] read_slice;
+  logic [7:0][8:0]  read_link;
   logic [7:0]       group_emptied;
   logic [7:0][8:0]  start_pointer;
   logic [7:0]       memory_enable;
   logic [7:0]       memory_write;
+  logic [7:0]       memory_link;
   logic [7:0][7:0]  memory_address;
   logic [7:0][31:0] memory_data;
   logic [7:0][31:0] read_data;
@@ -134,10 +136,12 @@ module hit_path_tb;
     .dispatch_idle         (dispatch_idle),
     .threshold_base        (threshold_base),
     .read_slice            (read_slice),
+    .read_link             (read_link),
     .group_emptied         (group_emptied),
     .start_pointer         (start_pointer),
     .memory_enable         (memory_enable),
     .memory_write          (memory_write),
+    .memory_link           (memory_link),
     .memory_address        (memory_address),
     .memory_data           (memory_data),
     .late_drop             (late_drop),
@@ -149,12 +153,14 @@ module hit_path_tb;
       .clk           (clk),
       .memory_enable (memory_enable[g]),
       .write_enable  (memory_write[g]),
+      .link_only     (memory_link[g]),
       .address       (memory_address[g]),
       .write_data    (memory_data[g]),
       .read_data     (read_data[g])
     );
 
     assign read_slice[g] = read_data[g][16:4];
+    assign read_link[g]  = read_data[g][31:23];
   end
 
   window_dispatcher u_dispatcher (
