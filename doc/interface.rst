@@ -239,8 +239,8 @@ Records leave a group ring in arrival order. A record lies before the span
 of slice T (section 5.1) when its slice less T - 63, a 13-bit difference,
 has bit 12 set, that is when it is negative (section 3.2). A record leaves
 its ring in one of three ways: a pass removes it from the head of the ring
-(head-of-ring removal, section 5.3), the held run that contains it leaves while
-the dispatcher is idle, or the ring is emptied.
+(head-of-ring removal, section 5.3), the held run that contains it leaves
+while the dispatcher is idle, or the ring is emptied.
 
 Each group cuts its ring into runs of consecutive records. The slice of a
 run is the newest slice among its records. The open run is the last one,
@@ -283,8 +283,9 @@ change as below.
 - Clear. A head-of-ring removal clears the held runs and ends the fetch.
   When runs were held or waited in the SRAM and its new oldest pointer lies
   before the start of the open run, the records up to that start become one
-  held run with the slice of the open run. An emptying clears the held runs and ends the fetch, and the open run
-  then holds only the records granted in the close and decision cycles.
+  held run with the slice of the open run. An emptying clears the held runs
+  and ends the fetch, and the open run then holds only the records granted
+  in the close and decision cycles.
 
 The dispatcher is idle in a cycle when, in the cycle before, the window
 queue was empty at the start of that cycle, no selection was held, no pass

@@ -1889,6 +1889,17 @@ when the run used RTL between commits.
      - 717 (router), 57 (deck)
      - 54,889 (synthesis)
      - 7,628,418
+   * - top-route-81
+     - top
+     - 1cdaeec, main's build on stand-in tile views from the tile's global placement
+     - global route repair, stopped with GRT-0232 (top_route.rst, section 29)
+     - -3.340 (clock tree)
+     - -2,768
+     - +0.080 (fast)
+     - 3,158
+     - \-
+     - 59,381 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1906,8 +1917,11 @@ Records:
   release 1.3 (section 24) and of main after it (sections 25 and 26,
   with the clean ``make signoff`` of commit d5a92fd in section 26.8), and
   the head runs' layouts top-route-75 and 76 (section 27), and main's
-  layout top-route-80 with its trials and sign-off runs (section 28)
+  layout top-route-80 with its trials and sign-off runs (section 28), and
+  the placement trial top-route-81 of the ring runs (section 29)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
+- ``ring_runs.rst``: bench and model runs of the group ring runs that
+  replaced the sweep
 - ``signoff.csv``: the figures of the last recorded sign-off run of each
   level, written by ``signoff run --record``

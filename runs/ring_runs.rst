@@ -89,8 +89,10 @@ Busy sweep, without contention at the arrival   137 of 560       62, no cost
 4. Not checked
 ==============
 
-No layout of the RTL was made, so its timing after placement, its
-congestion and its sign-off are not known. The random probes with
+No layout of the RTL was finished. Its placement trial, top-route-81,
+missed setup by 3.340 ns after the clock tree and overflowed on 3,158
+edges at global routing (runs/top_route.rst, section 29), and no sign-off
+was run. The random probes with
 differing layer offsets that chose three held runs were run outside the
 repository and are not kept. The merged open run that takes old records
 and the track's first record (Design Specification, section 4) was not
