@@ -244,9 +244,10 @@ while the dispatcher is idle, or the ring is emptied.
 
 Each group cuts its ring into runs of consecutive records. The slice of a
 run is the newest slice among its records. The open run is the last one,
-up to the write pointer. When a record is granted whose slice is newer than
-that of the open run, the open run closes at that record, and the record
-starts a new open run of its own slice. The first record of a closed run
+up to the write pointer. The runs take each record in the cycle in which it
+is written, one cycle after its grant (section 4.1). When a record is
+written whose slice is newer than that of the open run, the open run closes
+at that record, and the record starts a new open run of its own slice. The first record of a closed run
 therefore holds the run's slice, and a record written behind a record of a
 newer slice belongs to the run of the newer slice.
 
@@ -263,8 +264,7 @@ change as below.
   no pass read, and its slice is kept as the spill slice.
 - Merge. A run that would spill while the link of the previous spill is
   not yet written does not close. The open run takes the newer slice and
-  goes on, and it is then closed only by a push. The open run left by an
-  emptying is treated the same way.
+  goes on, and it is then closed only by a push.
 - Fetch. While runs wait in the SRAM and fewer than three are held, the
   group reads the link of the word at the frontier, with at most one read
   in flight and never from the word whose link write is pending. The link
@@ -284,8 +284,8 @@ change as below.
   When runs were held or waited in the SRAM and its new oldest pointer lies
   before the start of the open run, the records up to that start become one
   held run with the slice of the open run. An emptying clears the held runs
-  and ends the fetch, and the open run then holds only the records granted
-  in the close and decision cycles.
+  and ends the fetch, and a record granted in the close cycle, which is
+  written in the decision cycle, starts the open run alone.
 
 The dispatcher is idle in a cycle when, in the cycle before, the window
 queue was empty at the start of that cycle, no selection was held, no pass
@@ -479,9 +479,10 @@ the selection cycle, by the first of the rules below that applies. A run
 waiting in the SRAM is never newer than the last one spilled, so the spill
 slice stands for all of them.
 
-1. The write pointer, when every held run and the open run lie before the
-   span of S, and either no run waits in the SRAM or the spill slice lies
-   before the span of S.
+1. The write pointer, or the pointer of the record being written when there
+   is one, since the runs do not yet hold it, when every held run and the
+   open run lie before the span of S, and either no run waits in the SRAM or
+   the spill slice lies before the span of S.
 2. The start of the open run, when every held run and the spill slice lie
    before the span of S and runs wait in the SRAM.
 3. The end of the newest held run that lies before the span of S.

@@ -207,7 +207,10 @@ Four hits in four slices                       62
 
 The group position changes no maximum. The reference model takes the delays
 of the tile and the merger as parameters, so the same tracks were also run at
-the timing corners below. The first row holds the cycles of the RTL.
+the timing corners below. The first row holds the cycles of the RTL. The
+other rows were run on the model of commit 1cdaeec, whose runs took each
+record at its grant rather than at its write. The runs do not act on
+isolated tracks, and the first row gave the same figures on both models.
 
 ===========  ==========  ========  ==========  ==========  =========
 Fit depth    Ranker      Merger    Pass delay  Worst case  Margin
@@ -747,7 +750,7 @@ is used at 54.4% at the floorplan and 61.6% after the clock tree
 (top-route-67), above the 52%. The head runs of the group rings (Interface
 Specification, section 4.3) brought the top to 54,889 cells at synthesis and
 its own area to 59.2% at the floorplan in their first form (top-route-75),
-and bring it to 59,381 cells and 61.8% with three runs in registers and
+and bring it to 59,011 cells and 61.7% with three runs in registers and
 further runs as links in the SRAM (main's build, on tile views made from a
 placed tile). The die is kept at the frozen outline.
 

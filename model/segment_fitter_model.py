@@ -644,13 +644,13 @@ class SegmentFitterModel:
             start = self.run_start[group]
         if all(before) and (not chain or chain_before) and self.run_any[group] \
                 and before_span(self.run_slice[group], slice_number):
-            start = self.write_pointer[group]
+            start = (self.write_pointer[group] - int(self.stage[group] is not None)) % 512
         return start
 
-    def step_runs(self, group, granted, idle, threshold, update, emptying, pass_read):
+    def step_runs(self, group, staged, idle, threshold, update, emptying, pass_read):
         """The head runs and oldest pointer of one group at the end of a cycle.
 
-        granted is the slice of the record granted to the group in this
+        staged is the slice of the record in the group's write stage in this
         cycle, update a pass update in range and emptying the pointer of an
         emptying, each None when absent. Returns whether the emptying
         removed records.
@@ -673,6 +673,8 @@ class SegmentFitterModel:
         fetch = self.fetch_stages[group]
         frontier = runs[-1][0] if runs else oldest
         ends = emptying is not None or update is not None
+        empty_pointer = (write - int(stage_valid)) % 512
+        assert (staged is not None) == stage_valid, "staged slice without a write stage"
 
         # Memory port: record write, pass read, link write, link read
         spill_write = spill is not None and not stage_valid and not pass_read
@@ -694,20 +696,20 @@ class SegmentFitterModel:
             assert fetch[1][2] == frontier % RING_RECORDS, "link fetched away from the frontier"
         caught = result is not None and result[0] == run_start
 
-        # Run boundary at a grant. A record of a slice newer than every
-        # record of the open run closes it. The closing run is pushed while a
-        # register is free and nothing waits in the memory, else spilled,
-        # unless a spill is still pending or the open run is merged, when the
-        # open run takes the newer slice instead. A pass update clears the
-        # runs, so a run closing with it is pushed.
-        write_group = granted is not None
-        boundary = write_group and self.run_any[group] \
-            and slice_difference(granted, open_slice) > 0
+        # Run boundary at the write stage. A record of a slice newer than
+        # every record of the open run closes it. The closing run is pushed
+        # while a register is free and nothing waits in the memory, else
+        # spilled, unless a spill is still pending or the open run is merged,
+        # when the open run takes the newer slice instead. A pass update
+        # clears the runs, so a run closing with it is pushed. An emptying
+        # leaves the staged record alone as the open run.
+        boundary = stage_valid and self.run_any[group] \
+            and slice_difference(staged, open_slice) > 0
         need_spill = (chain or len(popped) == RUNS) and update is None
         merge = boundary and need_spill and emptying is None \
-            and ((spill is not None and not spill_write) or self.open_merged[group])
+            and (spill is not None or self.open_merged[group])
         run_spill = boundary and need_spill and not merge and emptying is None
-        run_push = boundary and (stage_valid if emptying is not None else not need_spill)
+        run_push = boundary and not need_spill and emptying is None
         merge_push = update is not None and emptying is None and (chain or bool(runs)) \
             and (update - oldest) % 512 < (run_start - oldest) % 512
 
@@ -715,7 +717,7 @@ class SegmentFitterModel:
         if result is not None:
             push = (result[0], result[1])
         elif run_push:
-            push = (write, open_slice)
+            push = (empty_pointer, open_slice)
         elif merge_push:
             push = (run_start, open_slice)
         runs_next = [] if ends else popped
@@ -746,26 +748,23 @@ class SegmentFitterModel:
             self.spill[group] = None
 
         # Open run
-        empty_pointer = (write - int(stage_valid)) % 512
-        emptying_alone = emptying is not None and not stage_valid
         if emptying is not None:
             assert emptying == empty_pointer, "emptying away from the write pointer"
-        if write_group and merge:
-            self.open_merged[group] = True
-        elif write_group and (not self.run_any[group] or boundary or emptying_alone):
+        if emptying is not None:
             self.open_merged[group] = False
-        elif emptying is not None:
-            self.open_merged[group] = stage_valid
-        if write_group and (not self.run_any[group] or (boundary and not merge) or emptying_alone):
-            self.run_start[group] = write
-        elif emptying is not None:
+        elif merge:
+            self.open_merged[group] = True
+        elif stage_valid and (not self.run_any[group] or boundary):
+            self.open_merged[group] = False
+        if emptying is not None or (stage_valid and (not self.run_any[group]
+                                                     or (boundary and not merge))):
             self.run_start[group] = empty_pointer
-        if write_group and (not self.run_any[group] or boundary or emptying_alone):
-            self.run_slice[group] = granted
-        if write_group:
-            self.run_any[group] = True
-        elif emptying is not None:
+        if stage_valid and (not self.run_any[group] or boundary or emptying is not None):
+            self.run_slice[group] = staged
+        if emptying is not None:
             self.run_any[group] = stage_valid
+        elif stage_valid:
+            self.run_any[group] = True
         self.runs[group] = runs_next
         self.chain_behind[group] = chain_next
 
@@ -1205,14 +1204,11 @@ class SegmentFitterModel:
         # Ready sample
         self.ready_sample = ready_sample
 
-        # Oldest pointers and head runs
-        granted = [None] * GROUPS
-        for layer in range(LAYERS):
-            if grant[layer]:
-                granted[heads[layer][0] >> 3] = heads[layer][1] >> 4
+        # Oldest pointers and head runs, from the write stage
         emptied = [False] * GROUPS
         for group in range(GROUPS):
-            emptied[group] = self.step_runs(group, granted[group], idle, threshold,
+            staged = self.stage[group][2] >> 4 if self.stage[group] is not None else None
+            emptied[group] = self.step_runs(group, staged, idle, threshold,
                                             in_range[group], emptying[group],
                                             group in read_groups)
         self.emptied = emptied

@@ -1836,6 +1836,9 @@ def newer_record(fitter, group, first, end, slice_number):
 def group_errors(fitter, group):
     write = fitter.write_pointer[group]
     oldest = fitter.oldest_pointer[group]
+    # The runs take the record in the write stage only in the cycle that
+    # writes it, so they end before it
+    run_end = (write - int(fitter.stage[group] is not None)) % 512
     run_start = fitter.run_start[group]
     chain = fitter.chain_behind[group]
     spill = fitter.spill[group]
@@ -1843,6 +1846,8 @@ def group_errors(fitter, group):
     fill = ring_distance(write, oldest)
     if fill > model.RING_RECORDS:
         return [f"{fill} records, more than the ring holds"]
+    if ring_distance(run_end, oldest) > fill:
+        return [f"oldest pointer {oldest} past the record in the write stage"]
     errors = []
 
     # Held runs
@@ -1851,7 +1856,7 @@ def group_errors(fitter, group):
     begin = oldest
     previous = None
     for end, run_slice in fitter.runs[group]:
-        if ring_distance(end, begin) > ring_distance(write, begin):
+        if ring_distance(end, begin) > ring_distance(run_end, begin):
             return errors + [f"run end {end} out of order or outside the ring"]
         newer = newer_record(fitter, group, begin, end, run_slice)
         if newer is not None:
@@ -1863,13 +1868,13 @@ def group_errors(fitter, group):
     frontier = begin
 
     if not fitter.run_any[group]:
-        if fill or fitter.runs[group] or chain:
+        if ring_distance(run_end, oldest) or fitter.runs[group] or chain:
             errors.append("records or runs without an open run")
         return errors
 
     # Spilled runs
     if chain:
-        if not 0 < ring_distance(run_start, frontier) <= ring_distance(write, frontier):
+        if not 0 < ring_distance(run_start, frontier) <= ring_distance(run_end, frontier):
             return errors + [f"open run at {run_start} not behind the frontier {frontier}"]
         pointer = frontier
         last_word = None
@@ -1900,7 +1905,7 @@ def group_errors(fitter, group):
                     or head != record_slice(fitter, group, frontier):
                 errors.append(f"fetch of word {word} away from the chain")
     else:
-        if ring_distance(frontier, run_start) > ring_distance(write, run_start):
+        if ring_distance(frontier, run_start) > ring_distance(run_end, run_start):
             errors.append(f"frontier {frontier} outside the open run from {run_start}")
         if any(fitter.fetch_stages[group]):
             errors.append("fetch without spilled runs")
@@ -1913,7 +1918,7 @@ def group_errors(fitter, group):
     if not fitter.open_merged[group] and ring_distance(write, run_start) <= model.RING_RECORDS \
             and record_slice(fitter, group, run_start) != fitter.run_slice[group]:
         errors.append("first record of an open run, not merged, older than its slice")
-    newer = newer_record(fitter, group, run_start if chain else frontier, write,
+    newer = newer_record(fitter, group, run_start if chain else frontier, run_end,
                          fitter.run_slice[group])
     if newer is not None:
         errors.append(f"record {newer} newer than the open run slice")
@@ -1947,15 +1952,15 @@ class CountingModel(model.SegmentFitterModel):
         self.events = collections.Counter()
         self.group_events = [collections.Counter() for _ in range(model.GROUPS)]
 
-    def step_runs(self, group, granted, idle, threshold, update, emptying, pass_read):
+    def step_runs(self, group, staged, idle, threshold, update, emptying, pass_read):
         chain = self.chain_behind[group]
         runs = list(self.runs[group])
         spill = self.spill[group]
         oldest = self.oldest_pointer[group]
         run_start = self.run_start[group]
-        boundary = granted is not None and self.run_any[group] \
-            and model.slice_difference(granted, self.run_slice[group]) > 0
-        removed = super().step_runs(group, granted, idle, threshold, update, emptying, pass_read)
+        boundary = staged is not None and self.run_any[group] \
+            and model.slice_difference(staged, self.run_slice[group]) > 0
+        removed = super().step_runs(group, staged, idle, threshold, update, emptying, pass_read)
         quiet = update is None and emptying is None
         events = {
             "spill": self.spill[group] not in (None, spill),
@@ -2028,19 +2033,26 @@ def hold_runs(fitter, runs, run_start, links=(), group=RUN_GROUP):
         fitter.spill_slice[group] = fitter.memory[group][links[-1][0]][2] >> 4
 
 
-def run_cycle(fitter, granted=None, update=None, emptying=None, idle=False, threshold=None,
+def stage_record(fitter, slice_number, group=RUN_GROUP):
+    """A record of slice_number granted into the write stage, at the write pointer."""
+    pointer = fitter.write_pointer[group]
+    fitter.stage[group] = (0, 0, 16 * slice_number, pointer, pointer % model.RING_RECORDS)
+    fitter.write_pointer[group] = (pointer + 1) % 512
+
+
+def run_cycle(fitter, staged=None, update=None, emptying=None, idle=False, threshold=None,
               pass_read=False, group=RUN_GROUP):
-    """One cycle of a group's runs, with the record write of the write stage."""
-    fitter.step_runs(group, granted, idle, threshold, update, emptying, pass_read)
+    """One cycle of a group's runs and record write. A record of slice staged is
+    granted into the write stage first."""
+    if staged is not None:
+        stage_record(fitter, staged, group)
     stage = fitter.stage[group]
+    fitter.step_runs(group, None if stage is None else stage[2] >> 4, idle, threshold,
+                     update, emptying, pass_read)
     if stage is not None:
         fitter.memory[group][stage[4]] = stage[:4]
         fitter.link[group][stage[4]] = 0
     fitter.stage[group] = None
-    if granted is not None:
-        pointer = fitter.write_pointer[group]
-        fitter.stage[group] = (0, 0, 16 * granted, pointer, pointer % model.RING_RECORDS)
-        fitter.write_pointer[group] = (pointer + 1) % 512
 
 
 def group_state(fitter, group=RUN_GROUP):
@@ -2129,6 +2141,34 @@ class HeadRunTest(unittest.TestCase):
             state.threshold_register = chain_slice + model.SPAN_SLICES - 1
             state.spill_slice[5] = chain_slice - 1
 
+        def stage_in_span(state):
+            # A record of the span in the write stage, behind runs that all
+            # lie before the span
+            stage_record(state, state.run_slice[5] + 1, group=5)
+            state.threshold_register = state.run_slice[5] + model.SPAN_SLICES
+
+        def run_over_stage(state):
+            stage_record(state, state.run_slice[5], group=5)
+            state.runs[5][-1] = (state.write_pointer[5], last_slice)
+
+        def oldest_past_stage(state):
+            stage_record(state, state.run_slice[5], group=5)
+            state.oldest_pointer[5] = state.write_pointer[5]
+
+        def staged_skipped(state):
+            # The pass start of runs that took a record at its grant, at the
+            # write pointer
+            stage_in_span(state)
+
+            def start_at_write(group, slice_number):
+                stage = state.stage[group]
+                state.stage[group] = None
+                start = model.SegmentFitterModel.start_pointer(state, group, slice_number)
+                state.stage[group] = stage
+                return start
+
+            state.start_pointer = start_at_write
+
         broken_rules = {
             older_run: "newer than its run slice",
             run_past_write: "outside the ring",
@@ -2140,6 +2180,9 @@ class HeadRunTest(unittest.TestCase):
             stray_fetch: "fetch of word",
             older_spill_slice: "spill slice",
             chain_skipped: "skips record",
+            run_over_stage: "outside the ring",
+            oldest_past_stage: "past the record in the write stage",
+            staged_skipped: "skips record",
         }
         for breaking, message in broken_rules.items():
             with self.subTest(state=breaking.__name__):
@@ -2148,12 +2191,19 @@ class HeadRunTest(unittest.TestCase):
                 errors = ring_errors(state)
                 self.assertTrue(any(message in error for error in errors), errors)
 
+        # The staged record alone breaks no rule
+        state = copy.deepcopy(fitter)
+        stage_in_span(state)
+        self.assertEqual(state.start_pointer(5, state.threshold_register),
+                         (state.write_pointer[5] - 1) % 512)
+        self.assert_clean(state)
+
     def test_run_closing_with_a_pass_update_is_pushed(self):
-        # A record of a newer slice closes the open run in the cycle of a pass
-        # update inside that run, while the held runs are full or a chain
-        # waits behind them. The run is pushed from the update on. A spill
-        # would start a chain in the middle of the run, from a word whose
-        # link was never written.
+        # A record of a newer slice in the write stage closes the open run in
+        # the cycle of a pass update inside that run, while the held runs are
+        # full or a chain waits behind them. The run is pushed from the update
+        # on. A spill would start a chain in the middle of the run, from a
+        # word whose link was never written.
         B = self.B
         scenes = {
             "full registers": ([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 3],
@@ -2168,7 +2218,7 @@ class HeadRunTest(unittest.TestCase):
                 self.assert_clean(fitter)
                 write = fitter.write_pointer[RUN_GROUP]
                 newest = max(slices)
-                run_cycle(fitter, granted=newest + 1, update=update)
+                run_cycle(fitter, staged=newest + 1, update=update)
                 self.assertEqual(group_state(fitter), {
                     "oldest": update, "runs": [(write, newest)], "chain": False,
                     "spill": None, "run_start": write, "run_slice": newest + 1,
@@ -2185,23 +2235,27 @@ class HeadRunTest(unittest.TestCase):
         # Three held runs, so the run of B + 3 is spilled at the record of
         # B + 4. A pass read holds the link write back, and the next boundary
         # merges into the open run. The merged run is never spilled, even
-        # with the port free. The link is written, and the fetch brings the
-        # spilled run into the register that a pop frees.
+        # with no spill pending. The link is written in the first cycle that
+        # neither a record nor a pass takes the port, and the fetch brings
+        # the spilled run into the register that a pop frees.
         B = self.B
         fitter = ring_of([B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3])
         hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 6)
         held = list(fitter.runs[RUN_GROUP])
 
         # Spill
-        run_cycle(fitter, granted=B + 4)
+        run_cycle(fitter, staged=B + 4)
         self.assertEqual(group_state(fitter), {
             "oldest": 0, "runs": held, "chain": True, "spill": 6, "run_start": 8,
             "run_slice": B + 4, "merged": False, "any": True})
         self.assert_clean(fitter)
 
-        # Merge while the pass read holds the port
+        # Merge after the pass read held the port
         run_cycle(fitter, pass_read=True)
-        run_cycle(fitter, granted=B + 5, pass_read=True)
+        self.assertEqual(fitter.spill[RUN_GROUP], 6)
+        stage_record(fitter, B + 5)
+        self.assert_clean(fitter)
+        run_cycle(fitter)
         self.assertEqual(group_state(fitter), {
             "oldest": 0, "runs": held, "chain": True, "spill": 6, "run_start": 8,
             "run_slice": B + 5, "merged": True, "any": True})
@@ -2209,25 +2263,21 @@ class HeadRunTest(unittest.TestCase):
 
         # Link write
         run_cycle(fitter)
-        self.assertEqual(fitter.spill[RUN_GROUP], 6)
-        run_cycle(fitter)
         self.assertIsNone(fitter.spill[RUN_GROUP])
         self.assertEqual(fitter.link[RUN_GROUP][6], 8)
         self.assert_clean(fitter)
 
-        # Merge with the port free
-        run_cycle(fitter, granted=B + 6)
+        # Merge with no spill pending
+        run_cycle(fitter, staged=B + 6)
         self.assertEqual(group_state(fitter), {
             "oldest": 0, "runs": held, "chain": True, "spill": None, "run_start": 8,
             "run_slice": B + 6, "merged": True, "any": True})
         self.assert_clean(fitter)
 
-        # Pop, fetch and catch
+        # Pop with the link read, then catch
         threshold = B + model.SPAN_SLICES
         run_cycle(fitter, idle=True, threshold=threshold)
         self.assertEqual(fitter.runs[RUN_GROUP], held[1:])
-        self.assertEqual(fitter.fetch_stages[RUN_GROUP], [None, None])
-        run_cycle(fitter, idle=True, threshold=threshold)
         self.assertEqual(fitter.fetch_stages[RUN_GROUP], [(8, B + 3, 6), None])
         self.assert_clean(fitter)
         run_cycle(fitter, idle=True, threshold=threshold)
@@ -2295,14 +2345,22 @@ class HeadRunTest(unittest.TestCase):
                 self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold - 1), 0)
                 self.assert_clean(fitter)
 
-        # Write pointer from the write stage
-        fitter = ring_of(slices)
-        hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 10, ((6, 8), (8, 10)))
-        fitter.threshold_register = B + model.SPAN_SLICES + 5
-        run_cycle(fitter, granted=B + 5)
-        self.assertEqual(fitter.write_pointer[RUN_GROUP], 12)
-        self.assertEqual(fitter.start_pointer(RUN_GROUP, B + model.SPAN_SLICES + 5), 12)
-        self.assert_clean(fitter)
+        # A record in the write stage is not in the runs yet, so the pass
+        # starts at it. At its write it joins the open run of B + 5, or it
+        # lies in the span and spills that run.
+        threshold = B + model.SPAN_SLICES + 5
+        for staged, written in ((B + 5, 12), (B + 6, 11)):
+            with self.subTest(staged=staged):
+                fitter = ring_of(slices)
+                hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 10, ((6, 8), (8, 10)))
+                fitter.threshold_register = threshold
+                stage_record(fitter, staged)
+                self.assertEqual(fitter.write_pointer[RUN_GROUP], 12)
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold), 11)
+                self.assert_clean(fitter)
+                run_cycle(fitter)
+                self.assertEqual(fitter.start_pointer(RUN_GROUP, threshold), written)
+                self.assert_clean(fitter)
 
     def test_join_frees_a_register_for_the_fetch(self):
         # Three held runs and the spilled run of B + 3, with the dispatcher
@@ -2351,31 +2409,37 @@ class HeadRunTest(unittest.TestCase):
                 self.assert_clean(fitter)
 
     def test_emptying_rebuilds_the_open_run(self):
-        # Three held runs and a chain. The emptying takes the ring down to
-        # the write pointer, or to the record in the write stage, which
-        # stays as a merged open run of the old slice.
+        # Three held runs, a chain and a merged open run. The emptying takes
+        # the ring down to the record in the write stage, which stays as the
+        # open run alone, of its own slice and not merged, or else down to
+        # the write pointer with no open run. A newer staged record neither
+        # pushes nor spills. The record granted in the emptying cycle joins
+        # the runs in the next one.
         B = self.B
         slices = [B, B, B + 1, B + 1, B + 2, B + 2, B + 3, B + 3, B + 4]
         cases = {
-            # staged, granted: runs, run start, run slice, merged, any
-            "alone": (False, None, [], 9, B + 4, False, False),
-            "write": (False, B + 5, [], 9, B + 5, False, True),
-            "staged record": (True, None, [], 8, B + 4, True, True),
-            "staged record and write": (True, B + 5, [(9, B + 4)], 9, B + 5, False, True),
+            # staged, next: runs, run start, run slice, any
+            "alone": (None, None, [], 9, B + 4, False),
+            "write": (None, B + 5, [], 9, B + 5, True),
+            "staged record": (B + 4, None, [], 9, B + 4, True),
+            "newer staged record": (B + 5, None, [], 9, B + 5, True),
+            "staged record and write": (B + 4, B + 5, [(10, B + 4)], 10, B + 5, True),
         }
-        for name, (staged, granted, runs, run_start, run_slice, merged, any_run) in cases.items():
+        for name, (staged, following, runs, run_start, run_slice, any_run) in cases.items():
             with self.subTest(case=name):
                 fitter = ring_of(slices)
                 hold_runs(fitter, [(2, B), (4, B + 1), (6, B + 2)], 8, ((6, 8),))
-                if staged:
-                    fitter.stage[RUN_GROUP] = (0, 0, 16 * (B + 4), 8, 8)
-                    fitter.memory[RUN_GROUP][8] = None
+                fitter.open_merged[RUN_GROUP] = True
+                if staged is not None:
+                    stage_record(fitter, staged)
                 self.assert_clean(fitter)
-                empty = 9 - int(staged)
-                run_cycle(fitter, granted=granted, emptying=empty)
+                run_cycle(fitter, emptying=9)
+                self.assert_clean(fitter)
+                if following is not None:
+                    run_cycle(fitter, staged=following)
                 self.assertEqual(group_state(fitter), {
-                    "oldest": empty, "runs": runs, "chain": False, "spill": None,
-                    "run_start": run_start, "run_slice": run_slice, "merged": merged,
+                    "oldest": 9, "runs": runs, "chain": False, "spill": None,
+                    "run_start": run_start, "run_slice": run_slice, "merged": False,
                     "any": any_run})
                 self.assert_clean(fitter)
 

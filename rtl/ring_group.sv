@@ -51,7 +51,7 @@ module ring_group #(
   logic [1:0]       group_link;
   logic             link_found;
   logic [3:0][1:0]  head_age;
-  logic [12:0]      group_slice;
+  logic [12:0]      stage_slice;
   logic [3:0]       stage_clk;
   logic [7:0]       address_byte;
   logic [7:0]       low_byte;
@@ -145,7 +145,6 @@ module ring_group #(
   end
 
   assign ring_full     = (write_pointer[8] != oldest_pointer[8]) && (write_pointer[7:0] == oldest_pointer[7:0]);
-  assign group_slice   = head_time[group_link][16:4];
   assign group_write   = (|head_match) && !ring_full;
 
   // ---- Write stage ----------------------------------------------------------
@@ -189,6 +188,7 @@ module ring_group #(
 
   assign stage_address = address_byte;
   assign stage_time    = {field_bits[0], high_byte, low_byte};
+  assign stage_slice   = stage_time[16:4];
   assign stage_cell    = field_bits[3:1];
   assign stage_layer   = field_bits[5:4];
 
@@ -326,14 +326,14 @@ module ring_group #(
   // every held run that lies before its span, behind the runs in the memory
   // when the last one spilled does, since no run ahead of it is newer, and
   // behind the open run too when that run and everything ahead of it lie
-  // before the span.
+  // before the span. The runs take a record in its write stage, so a pass
+  // always reads the record that is staged in its selection cycle.
   //
   // A run that should spill while the last spill still waits for the port
   // is not closed. The open run goes on and takes the newer slice, so it
   // leaves later than its oldest records allow, never earlier. Its first
   // record then no longer holds its slice, so it is never spilled and
-  // closes only into a free register. The run that stays after an emptying
-  // is treated the same way.
+  // closes only into a free register.
   function automatic logic [8:0] last_end(input logic [RUNS-1:0] valid,
                                           input logic [RUNS-1:0][8:0] ends,
                                           input logic [8:0] head);
@@ -366,7 +366,7 @@ module ring_group #(
       start_pointer = run_start;
     end
     if (all_before && (!chain_behind || chain_before) && run_any && open_before) begin
-      start_pointer = write_pointer;
+      start_pointer = empty_pointer;
     end
   end
 
@@ -398,15 +398,17 @@ module ring_group #(
   assign fetch_result = fetch_valid[1] && chain_behind && !ring_emptying && !update_in_range;
   assign fetch_caught = fetch_result && (read_link == run_start);
 
-  // Run boundary at a grant. A pass update clears the held and spilled
-  // runs, so a run that closes in the same cycle is pushed, since the
-  // update may lie inside it and a chain would then start in its middle.
-  assign slice_step   = group_slice - run_slice_open;
-  assign run_boundary = run_any && (slice_step != 13'd0) && !slice_step[12];
+  // Run boundary at the write stage, a cycle after the grant, so that the
+  // runs stay off the grant path. A pass update clears the held and
+  // spilled runs, so a run that closes in the same cycle is pushed, since
+  // the update may lie inside it and a chain would then start in its
+  // middle. An emptying leaves the staged record alone as the open run.
+  assign slice_step   = stage_slice - run_slice_open;
+  assign run_boundary = stage_valid && run_any && (slice_step != 13'd0) && !slice_step[12];
   assign need_spill   = (chain_behind || popped_valid[RUNS - 1]) && !update_in_range;
-  assign run_merge    = run_boundary && need_spill && ((spill_valid && !spill_write) || open_merged) && !ring_emptying;
-  assign run_spill    = group_write && run_boundary && need_spill && !run_merge && !ring_emptying;
-  assign run_push     = group_write && run_boundary && (ring_emptying ? stage_valid : !need_spill);
+  assign run_merge    = run_boundary && need_spill && (spill_valid || open_merged) && !ring_emptying;
+  assign run_spill    = run_boundary && need_spill && !run_merge && !ring_emptying;
+  assign run_push     = run_boundary && !need_spill && !ring_emptying;
 
   // A pass update replaces the held and spilled runs by one run from it to
   // the open run, with the slice of the open run.
@@ -415,7 +417,7 @@ module ring_group #(
 
   always_comb begin
     push_valid = fetch_result || run_push || merge_push;
-    push_end   = fetch_result ? read_link : (run_push ? write_pointer : run_start);
+    push_end   = fetch_result ? read_link : (run_push ? empty_pointer : run_start);
     push_slice = fetch_result ? read_slice : run_slice_open;
   end
 
@@ -472,17 +474,17 @@ module ring_group #(
         spill_valid <= 1'b0;
       end
       fetch_valid <= {fetch_valid[0] && !ring_emptying && !update_in_range, fetch_issue};
-      if (group_write) begin
-        run_any <= 1'b1;
-      end else if (ring_emptying) begin
+      if (ring_emptying) begin
         run_any <= stage_valid;
+      end else if (stage_valid) begin
+        run_any <= 1'b1;
       end
-      if (group_write && run_merge) begin
-        open_merged <= 1'b1;
-      end else if (group_write && (!run_any || run_boundary || (ring_emptying && !stage_valid))) begin
+      if (ring_emptying) begin
         open_merged <= 1'b0;
-      end else if (ring_emptying) begin
-        open_merged <= stage_valid;
+      end else if (run_merge) begin
+        open_merged <= 1'b1;
+      end else if (stage_valid && (!run_any || run_boundary)) begin
+        open_merged <= 1'b0;
       end
     end
   end
@@ -494,13 +496,11 @@ module ring_group #(
       spill_address <= run_start[7:0];
       spill_slice   <= run_slice_open;
     end
-    if (group_write && (!run_any || (run_boundary && !run_merge) || (ring_emptying && !stage_valid))) begin
-      run_start <= write_pointer;
-    end else if (ring_emptying) begin
+    if (ring_emptying || (stage_valid && (!run_any || (run_boundary && !run_merge)))) begin
       run_start <= empty_pointer;
     end
-    if (group_write && (!run_any || run_boundary || (ring_emptying && !stage_valid))) begin
-      run_slice_open <= group_slice;
+    if (stage_valid && (!run_any || run_boundary || ring_emptying)) begin
+      run_slice_open <= stage_slice;
     end
   end
 

@@ -1900,6 +1900,17 @@ when the run used RTL between commits.
      - \-
      - 59,381 (synthesis)
      - 7,628,418
+   * - top-route-82
+     - top
+     - working tree after 8f15bd9 (runs at the write stage), main's build on stand-in tile views
+     - global route repair, ended by hand after the first global route (top_route.rst, section 29.1)
+     - -1.199 (clock tree)
+     - -15.85
+     - +0.079 (fast)
+     - 1,880
+     - \-
+     - 59,011 (synthesis)
+     - 7,628,418
 
 Records:
 
@@ -1918,7 +1929,7 @@ Records:
   with the clean ``make signoff`` of commit d5a92fd in section 26.8), and
   the head runs' layouts top-route-75 and 76 (section 27), and main's
   layout top-route-80 with its trials and sign-off runs (section 28), and
-  the placement trial top-route-81 of the ring runs (section 29)
+  the placement trials top-route-81 and 82 of the ring runs (section 29)
 - ``dispatcher_mutants.rst``: hand-made mutants of the record of newest
   hits of release 1.3
 - ``ring_runs.rst``: bench and model runs of the group ring runs that
