@@ -1902,7 +1902,7 @@ when the run used RTL between commits.
      - 7,628,418
    * - top-route-82
      - top
-     - working tree after 8f15bd9 (runs at the write stage), main's build on stand-in tile views
+     - e674908 (runs at the write stage), main's build on stand-in tile views
      - global route repair, ended by hand after the first global route (top_route.rst, section 29.1)
      - -1.199 (clock tree)
      - -15.85
